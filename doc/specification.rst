@@ -1,0 +1,1044 @@
+====================================
+Arboga-WRP image warp subsystem
+====================================
+
+Arboga-WRP is the image warp subsystem of a head-up display controller, built
+in IHP SG13G2 for a 128 MHz core clock. The display is one 1600 x 600 panel at
+60 Hz that shows two focal planes. Output columns 0 to 1199 are the far plane
+(road overlay) and columns 1200 to 1599 the near plane (cluster). A renderer
+streams one RGB565 frame into a ring of ten source lines held in 16 two-port
+banks. Four warp lanes read that ring through a gather arbiter, and each lane
+computes one output pixel at a time from a 4 x 4 source footprint, at a source
+position that it interpolates from its plane's inverse mesh. An output merge
+sends the warped 1600 x 600 frame to the panel timing controller as RGB888. An
+MCU loads the meshes and the controls through a register port on its own
+clock.
+
+The lane is a hardened partition, ``wrp_lane``, placed four times
+(``u_lane0`` to ``u_lane3``). Everything else belongs to the top level,
+``wrp_top``. Lanes 0 and 1 compute the far plane's even and odd columns, lanes
+2 and 3 the near plane's. Which lane a copy is comes only from its tied
+``lane_id`` input. The ports, the handshakes and the register map are given in
+doc/interface.rst, and the bit-exact behaviour in the reference model
+(model/wrp_model.py).
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - unit
+     - level
+     - job
+   * - source writer
+     - top
+     - packs the video input into words and writes port A of the 16 banks
+   * - gather ports and arbiter
+     - top
+     - queue each lane's requests and grant one read per bank and cycle on port B
+   * - return crossbar
+     - top
+     - registers each bank's read data and routes it back to the lanes
+   * - warp lane (4)
+     - ``wrp_lane``
+     - mesh store, position interpolation, footprint requests, bicubic filter
+   * - output merge
+     - top
+     - far FIFOs, near line buffers, the output stream and its markers
+   * - line sequencer
+     - top
+     - starts each output line in the lanes, tagged with its source frame
+   * - register port
+     - top
+     - MCU handshake, clock crossing, control and status registers, mesh access
+
+The video data flows west to east. The writer takes one pixel per cycle at
+most and never stalls, because the renderer cannot. The lanes read the source
+through the gather path, filter, and hand their pixels to the merge, which
+sends one pixel per cycle while ``vout_ready`` is high.
+
+Memories
+--------
+
+Every macro sits behind a wrapper in rtl/common. The ``*_DLY`` inputs are tied
+high and the BIST inputs are held inactive, as the macro datasheet asks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - size (um)
+     - area (mm2)
+   * - source banks
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 16
+     - 685.49 x 219.77
+     - 2.410
+   * - near line buffers
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 2
+     - 685.49 x 219.77
+     - 0.301
+   * - lane meshes
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 4
+     - 784.48 x 191.34
+     - 0.600
+
+Source buffer and bank map
+==========================
+
+A source pixel is RGB565, ``{R5[15:11], G6[10:5], B5[4:0]}``. The writer packs
+two pixels into one 32-bit word, the even pixel in bits 15:0 and the odd pixel
+in bits 31:16, so word ``w`` (0 to 799) of row ``r`` holds pixels ``2w`` and
+``2w+1``. Row ``r`` lives in ring slot ``s = r mod 10``.
+
+Word ``w`` of row ``r`` is stored in bank ``b = (w + 4*(r mod 4)) mod 16`` at
+address ``a = 50*s + (w >> 4)``. Each bank then holds exactly 50 words of every
+slot, 500 of its 512 words, and addresses 500 to 511 are never used. The map
+rotates each row by four banks, so a run of three words falls into three
+different banks, and the same run in four consecutive rows falls into twelve
+different banks. One pixel's footprint therefore never meets itself in a bank.
+
+For example, words 21 to 23 of row 13 (slot 3, ``r mod 4 = 1``) lie in banks 9,
+10 and 11 at address 151. The same words of rows 14, 15 and 16 lie in banks 13
+to 15, 1 to 3 and 5 to 7.
+
+Source writer
+=============
+
+The writer takes ``vin_data`` in each cycle in which ``vin_valid`` is high.
+``vin_sof`` marks the first pixel of a frame and ``vin_eol`` the last pixel of
+each line. It writes a word to port A of its bank once both pixels of the word
+have arrived. A row is complete when all 800 of its words are written. The
+writer publishes the number of rows completed in the current frame
+(``ln_wr_rows``, 0 to 600), the number completed in the previous frame
+(``ln_wr_last_rows``) and a frame toggle (``ln_wr_frame``) that flips at each
+``vin_sof``.
+
+Nothing may stall the writer, so it limits what it writes and reports the rest
+in sticky status bits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - action
+   * - long line
+     - pixels after the 1600th of a line are dropped, LONG_LINE is set
+   * - short line
+     - ``vin_eol`` before the 1600th pixel: the row is completed by repeating
+       its last word up to word 799 in free port-A cycles, SHORT_LINE is set.
+       In a line of odd length, the upper half of the last word repeats the
+       last pixel.
+   * - long frame
+     - pixels after the 600th completed row of a frame are dropped,
+       LONG_FRAME is set
+   * - short frame
+     - a ``vin_sof`` before 600 rows ends the frame. A row cut short by it is
+       not counted as completed.
+   * - overrun
+     - a lane found a row it needed overwritten or never written, OVERRUN is
+       set (see `Line and frame sequencing`_)
+
+While ``rst_n`` is asserted, the writer drops its input. After a core reset it
+starts at the next ``vin_sof``. Port A and port B of a bank meet on one address
+only when a row overwrites a slot that a lane still reads, which is an overrun.
+The macro does not resolve that case and the read data is then undefined.
+
+Gather path
+===========
+
+Each lane sends requests for the source rows of its current pixel, R rows per
+request. The sizing parameter R (``ROWS`` in rtl/wrp_pkg.sv) is 1 or 2 and is
+set once at the first synthesis (see `Floorplan`_). A row's part of a request
+is a run of three consecutive words, which covers four texels at any
+alignment. A request therefore names ``3*R`` words, each by bank and address.
+
+Gather ports
+------------
+
+Every lane has its own gather port at the top, beside the lane's pins. The port
+holds a queue of Q requests (``QUEUE_DEPTH``). Only the oldest request of each
+lane, the head, takes part in arbitration, so data returns in request order.
+The head keeps one pending bit per word. It stays at the head until every word
+has been granted, then leaves the queue, and its credit goes back to the lane.
+
+The lane starts with Q credits. It issues a request only when it holds a
+credit and a free place in its own return buffer, so the top never needs to
+stall a return. The credit crosses two registered boundaries on its way back
+(the top's credit register and the lane's input register), which is why Q must
+be at least 4 for a lane to issue one request per cycle: a request entered at
+edge 1 is granted at edge 2 at the earliest, the credit reaches the lane at
+edge 3, and the lane's next request with it enters at edge 5. Each register
+stage later added on the request or credit path adds one to Q. Q is set by the
+cycle model (see `Throughput`_).
+
+Arbiter
+-------
+
+Each of the 16 banks grants one read per cycle on port B. Its candidates are
+the pending head words of all four lanes that name the bank. The winner is the
+lowest lane number, and within a lane the lowest word index. Every pending
+head word, of any lane, that names the same bank and the same address as the
+winner is granted in the same cycle, and the one read serves all of them. So
+equal addresses merge and the far port (lanes 0 and 1) wins over the near port
+(lanes 2 and 3). This far-first order is the frozen design's. The arbitration
+and the address multiplexer fit in one cycle, and the SRAM captures the
+winning address at the end of it.
+
+The words of one request always lie in ``3*R`` different banks, because the
+rows of one request are distinct and differ by less than four. Two rows of one
+request therefore never compete, and a merge always joins different lanes.
+
+Round trip and return crossbar
+------------------------------
+
+Each bank's read data is registered beside its DOUT pins. The crossbar selects
+each lane's ``3*R`` words from the 16 bank registers into a return register
+beside the lane's pins, and the lane registers them again. Without contention
+a request makes the round trip in five cycles, and the requirement allows
+seven:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - stage
+   * - 0
+     - lane request register (in the lane)
+   * - 1
+     - gather port entry (top, beside the lane's pins)
+   * - 2
+     - arbitration and address mux, captured by the SRAM
+   * - 3
+     - bank read register, at the bank's DOUT pins
+   * - 4
+     - crossbar select, return register beside the lane's pins
+   * - 5
+     - texels registered in the lane
+
+The two spare cycles are kept for wire pipelining on the request and return
+paths, should placement show the need. The return crossbar carries
+``4 * 3R * 32`` data bits, 384 at R=1 and 768 at R=2, plus one valid bit per
+word and a last flag per lane. Words of one request may return over several
+cycles, in request order. The lane's return buffer holds one round trip of
+requests plus the one being filtered (six at five cycles), so a lane issuing
+one request per cycle never waits for a place while the path is free.
+
+Warp lane
+=========
+
+A lane holds its plane's mesh in one single-port 512 x 64 SRAM, two 32-bit
+nodes per word. Node ``(i, j)`` sits at plane-local output pixel
+``(32i, 32j)``. The far mesh has 39 x 20 nodes (390 words) and the near mesh
+14 x 20 (140 words). Node ``n = j*NX + i`` (``NX`` is 39 or 14) is stored in
+word ``n >> 1``, in bits 31:0 for even ``n`` and bits 63:32 for odd ``n``. A
+node word is ``{v[15:0], u[15:0]}``. Both coordinates are unsigned with 5
+fraction bits (the 32 filter phases) and an offset of 256.0, so the stored
+value is ``(coordinate + 256.0) * 32``. A node can lie from -256.0 to 1791.97,
+which lets a mesh reach past the source's left and top edges.
+
+A plane-local column is ``x`` (the output column, less 1200 for the near
+plane). The lane with ``lane_id[0] = p`` computes the columns ``x = 2n + p`` of
+every output line ``y``, in order of ``n``, 600 pixels a line in a far lane and
+200 in a near lane. For each pixel it does the following steps, all exact
+integer arithmetic:
+
+#. Cell and weights: ``i = x >> 5``, ``fx = x & 31``, ``j = y >> 5``,
+   ``fy = y & 31``. Nodes ``i+1`` and ``j+1`` always exist.
+#. Bilinear interpolation of each coordinate:
+   ``S = (32-fx)(32-fy) P(i,j) + fx(32-fy) P(i+1,j) + (32-fx)fy P(i,j+1) + fx fy P(i+1,j+1)``
+   and ``pos = (S + 512) >> 10``.
+#. Offset removal and clamp to the source frame:
+   ``us = pos_u - 8192`` clamped to 0 to 51199 (1599.97),
+   ``vs = pos_v - 8192`` clamped to 0 to 19199 (599.97).
+#. Integer part and phase: ``ui = us >> 5``, ``pu = us & 31``,
+   ``vi = vs >> 5``, ``pv = vs & 31``.
+#. Footprint: columns ``c_k = clamp(ui - 1 + k, 0, 1599)`` and rows
+   ``r_k = clamp(vi - 1 + k, 0, 599)`` for ``k = 0..3``, so edge pixels repeat
+   and no word outside a written row is read.
+#. Requests: start word ``ws = min(c_0 >> 1, 797)``, and each row's run is
+   words ``ws`` to ``ws + 2``. The lane requests each distinct row among
+   ``r_0..r_3`` once, R rows per request, lowest row first.
+#. Texels: texel ``k`` of a row is pixel ``c_k``, from word ``c_k >> 1``,
+   half ``c_k[0]``, widened to 8 bits per channel as
+   ``{R5, R5[4:2]}``, ``{G6, G6[5:4]}``, ``{B5, B5[4:2]}``.
+#. Horizontal filter per row ``k`` and channel:
+   ``H = sum C_(m-1)(pu) * T_m`` over ``m = 0..3``, ``h = (H + 64) >>> 7``.
+#. Vertical filter per channel:
+   ``V = sum C_(k-1)(pv) * h_k``, ``out = (V + 64) >>> 7`` clamped to 0 to 255.
+#. Pixel: ``{R[23:16], G[15:8], B[7:0]}``.
+
+The shifts ``>>>`` are arithmetic, so they round half up. The lane pipelines
+its requests ahead of the filter, with enough credits to hide the round trip.
+With an identity mesh (node ``(i, j)`` at ``u = 32i``, ``v = 32j``) every
+phase is zero and each output pixel is its source pixel widened to RGB888.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - range used
+   * - node ``u``, ``v``
+     - unsigned 16 bits, 5 fraction bits, offset 256.0
+     - 0 to 65535
+   * - ``S``
+     - unsigned 26 bits
+     - 0 to 67,107,840
+   * - ``pos``
+     - unsigned 16 bits, 5 fraction bits, offset kept
+     - 0 to 65535
+   * - ``us``, ``vs``
+     - unsigned 16 and 15 bits after the clamp
+     - 0 to 51199, 0 to 19199
+   * - texel ``T``
+     - unsigned 8 bits per channel
+     - 0 to 255
+   * - coefficient ``C``
+     - signed 9 bits, 7 fraction bits
+     - -9 to 128
+   * - ``H``
+     - signed 17 bits
+     - -4080 to 36720
+   * - ``h``
+     - signed 11 bits, no clamp
+     - -32 to 287
+   * - ``V``
+     - signed 17 bits
+     - -9200 to 41840
+   * - ``out``
+     - unsigned 8 bits after the clamp
+     - 0 to 255
+
+Coefficient tables
+------------------
+
+Both filters use the same 32-phase Catmull-Rom table (``a = -0.5``), held as
+constants. For phase ``p`` and ``t = p/32``, ``C_-1``, ``C_1`` and ``C_2`` are
+128 times the kernel weights, rounded half away from zero, and
+``C_0 = 128 - C_-1 - C_1 - C_2`` so that every phase sums to exactly 128. Tap
+``k`` (0 to 3) uses ``C_(k-1)``. The weights are
+``w_-1 = (-t^3 + 2t^2 - t)/2``, ``w_0 = (3t^3 - 5t^2 + 2)/2``,
+``w_1 = (-3t^3 + 4t^2 + t)/2`` and ``w_2 = (t^3 - t^2)/2``. The table is
+printed by ``python3 model/wrp_model.py --coefficients``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - p
+     - ``C_-1``
+     - ``C_0``
+     - ``C_1``
+     - ``C_2``
+     - p
+     - ``C_-1``
+     - ``C_0``
+     - ``C_1``
+     - ``C_2``
+   * - 0
+     - 0
+     - 128
+     - 0
+     - 0
+     - 16
+     - -8
+     - 72
+     - 72
+     - -8
+   * - 1
+     - -2
+     - 128
+     - 2
+     - 0
+     - 17
+     - -7
+     - 66
+     - 77
+     - -8
+   * - 2
+     - -4
+     - 127
+     - 5
+     - 0
+     - 18
+     - -7
+     - 61
+     - 83
+     - -9
+   * - 3
+     - -5
+     - 126
+     - 8
+     - -1
+     - 19
+     - -6
+     - 55
+     - 88
+     - -9
+   * - 4
+     - -6
+     - 123
+     - 12
+     - -1
+     - 20
+     - -6
+     - 50
+     - 93
+     - -9
+   * - 5
+     - -7
+     - 120
+     - 16
+     - -1
+     - 21
+     - -5
+     - 44
+     - 98
+     - -9
+   * - 6
+     - -8
+     - 118
+     - 20
+     - -2
+     - 22
+     - -4
+     - 38
+     - 103
+     - -9
+   * - 7
+     - -9
+     - 115
+     - 24
+     - -2
+     - 23
+     - -4
+     - 34
+     - 107
+     - -9
+   * - 8
+     - -9
+     - 111
+     - 29
+     - -3
+     - 24
+     - -3
+     - 29
+     - 111
+     - -9
+   * - 9
+     - -9
+     - 107
+     - 34
+     - -4
+     - 25
+     - -2
+     - 24
+     - 115
+     - -9
+   * - 10
+     - -9
+     - 102
+     - 39
+     - -4
+     - 26
+     - -2
+     - 20
+     - 118
+     - -8
+   * - 11
+     - -9
+     - 98
+     - 44
+     - -5
+     - 27
+     - -1
+     - 15
+     - 121
+     - -7
+   * - 12
+     - -9
+     - 93
+     - 50
+     - -6
+     - 28
+     - -1
+     - 12
+     - 123
+     - -6
+   * - 13
+     - -9
+     - 88
+     - 55
+     - -6
+     - 29
+     - -1
+     - 9
+     - 125
+     - -5
+   * - 14
+     - -9
+     - 83
+     - 61
+     - -7
+     - 30
+     - 0
+     - 5
+     - 127
+     - -4
+   * - 15
+     - -8
+     - 77
+     - 66
+     - -7
+     - 31
+     - 0
+     - 2
+     - 128
+     - -2
+
+Note that the table is not mirror-symmetric (phase 10 has ``C_1 = 39`` and
+phase 22 has ``C_0 = 38``), because ``C_0`` absorbs the rounding. The RTL's
+constants must match this table exactly.
+
+Mesh access
+-----------
+
+The register port reaches a lane's mesh through the ``cfg_`` port. A far mesh
+write goes to lanes 0 and 1, a near mesh write to lanes 2 and 3, and mesh reads
+come from lanes 0 and 2. A lane gives its own mesh reads priority, and a
+register access takes the next free SRAM cycle. A write uses the macro's bit
+mask to change one 32-bit half of a word.
+
+Output merge
+============
+
+Each far lane writes its own FIFO of eight pixels. The near lanes fill one of
+two line buffers (two-port 512 x 32, RGB888 in bits 23:0) with their next line
+while the merge reads the other. Near lane ``p``'s pixel ``n`` goes to word
+``2n + p``. The two near lanes share the buffer's one write port, and lane 2
+goes first when both have a pixel. The buffers swap at each line.
+
+The merge sends output line ``y`` in column order. Columns 0 to 1199 come from
+the far FIFOs, alternately lane 0 and lane 1. Columns 1200 to 1599 come from
+the line buffer, once the near line is complete. ``vout_sof`` marks column 0 of
+line 0 and ``vout_eol`` column 1599 of every line. While ``vout_ready`` is
+high, the merge sends one pixel per cycle whenever the next one is available.
+
+A lane's pixel port is registered on both sides, so ``px_ready`` reaches the
+lane one cycle late. The top therefore raises ``px_ready`` only while its
+buffer has room for every pixel that may still arrive before the lane sees the
+ready fall.
+
+Register port
+=============
+
+The register port runs on ``mcu_clk`` with a four-phase request and
+acknowledge. The MCU raises ``reg_req`` with the address, direction and write
+data held stable. The subsystem raises ``reg_ack`` once the access is done in
+the core domain, with ``reg_rdata`` on a read. ``reg_req`` then falls, and then
+``reg_ack``. The protocol and the register map are in doc/interface.rst.
+
+The request and the completion cross between the clocks through two-flop
+synchronizers (``wrp_sync``). The address, direction and data cross as
+qualified signals that the handshake holds stable. The core acts on the level
+of the synchronized request. It takes the address and data in the cycle in
+which it first sees the request high, and the registers that hold them carry
+no reset. A register in the core domain (CTRL, STATUS, WRITER, ID) is read or
+written there. A mesh access goes to the lanes, and the core acknowledges it
+when every addressed lane has reported ``cfg_done``.
+
+Line and frame sequencing
+=========================
+
+The line sequencer starts each output line in the lanes with ``ln_start``,
+``ln_line`` and the frame toggle ``ln_frame`` of the source frame that the
+line reads. Once CTRL.ENABLE is set and the writer has seen a ``vin_sof``
+after it, the sequencer starts an output frame tagged with the writer's
+current toggle. The far lanes start line ``y+1`` once both have finished line
+``y`` (``ln_done``). The near lanes run one line ahead, and start line ``y+1``
+as soon as the other line buffer is free. After line 599 the sequencer waits
+for a frame toggle that differs from the last frame's tag, that is, for the
+next ``vin_sof``, unless it has already come. An output frame, the near lanes'
+early first line included, never starts before the writer has seen that
+frame's ``vin_sof``.
+
+A lane releases the request for row ``r`` of a line tagged ``f`` as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - writer state
+     - release
+     - overrun flagged when
+   * - ``f == ln_wr_frame``
+     - when ``r < ln_wr_rows``
+     - ``r + 9 < ln_wr_rows`` (slot rewritten or being rewritten)
+   * - ``f != ln_wr_frame``
+     - at once
+     - ``r >= ln_wr_last_rows`` (never written), or
+       ``r + 10 < ln_wr_last_rows`` (overwritten in that frame), or
+       ``(r mod 10) <= ln_wr_rows`` (slot taken by the new frame)
+
+A toggle that differs from the line's tag means that the writer has passed
+the line's frame, which has ended. Every row of that frame is then available,
+and the lane goes on at once rather than wait for rows that will never come.
+A row that was overwritten or never written is still read, and the lane pulses
+``ln_overrun``, which sets STATUS.OVERRUN. The pixels computed from such a row
+are undefined, but the output frame keeps its size and its markers. This is
+how a ``vin_sof`` that arrives before the last lines of a frame are gathered,
+or a frame of fewer than 600 rows, is handled.
+
+With an identity mesh, the last line of a frame needs rows 598 and 599, in
+slots 8 and 9, so the writer may complete eight rows of the next frame before
+that line is flagged.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 7.81 ns (128 MHz)
+     - writer, gather path, lanes, merge, sequencer, core half of the register port
+   * - ``mcu_clk``
+     - 20.83 ns (48 MHz), asynchronous to ``clk``
+     - MCU half of the register port
+
+The resets ``rst_n`` (core) and ``mcu_rst_n`` (MCU) are active low. Each is
+asserted asynchronously and released through a two-stage reset synchronizer
+(``wrp_reset_sync``) in its own domain, which ``scan_mode`` bypasses. Each
+reset is also brought into the other domain through a synchronizer and acts
+there as a synchronous clear of that domain's half of the register handshake.
+Control registers have an asynchronous reset. Wide datapath registers have
+none, and their valid bits are reset instead.
+
+Reset of one domain alone
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - effect on
+     - ``rst_n`` alone
+     - ``mcu_rst_n`` alone
+   * - core logic
+     - cleared at once: writer, gather ports, lanes, merge, sequencer, CTRL
+       (ENABLE = 0), STATUS. Input pixels are dropped.
+     - not reset. The core's handshake state is cleared by the synchronized
+       clear. An access the core has taken finishes in every addressed lane,
+       and only its acknowledge is dropped.
+   * - MCU logic
+     - MCU-side handshake cleared by the synchronized clear. No access is
+       acknowledged while the core is in reset.
+     - cleared at once, ``reg_ack`` low
+   * - meshes
+     - contents may be disturbed (see below)
+     - kept
+   * - a ``reg_req`` held high
+     - taken as a new request when the core leaves reset, executed in full and
+       acknowledged
+     - ignored until the MCU side leaves reset, then served normally
+
+Four cases are settled as follows.
+
+* A ``vin_sof`` that arrives before the last lines of a frame have been
+  gathered flips the writer's toggle. A line of the old frame then sees a
+  toggle that differs from its tag, treats all rows as available and flags
+  overwritten or missing rows as OVERRUN (see `Line and frame sequencing`_).
+* A ``reg_req`` still high when a core reset ends is a new request. It is
+  executed in full and acknowledged. If the core had already done it before
+  the reset, a write is simply repeated, which is harmless for every register
+  (a STATUS write only clears bits again) and every mesh node.
+* An MCU reset reaches the core as a synchronized synchronous clear. An access
+  that the core has already taken finishes in both lanes of its plane, so no
+  mesh is left half written, and only its acknowledge is dropped. The next
+  request after the reset waits until that access is done.
+* ``rst_n`` clears CTRL.ENABLE. An asynchronous core reset can cut a mesh
+  SRAM access short, so the mesh contents are not trusted after it. Software
+  must reload both meshes before it sets ENABLE again.
+
+Minimum reset length
+--------------------
+
+A reset must last long enough for the other domain to see it and clear its
+half of the handshake. The count, in edges of the other domain's clock, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - step
+     - edges
+   * - sampling the asynchronous assertion
+     - 1
+   * - two-stage synchronizer into the other domain
+     - 2
+   * - clear held while the request or acknowledge, already cleared at its
+       source, passes the two-stage synchronizer and the port register behind it
+     - 3
+   * - late resolution of each of the two synchronizers
+     - 2
+   * - total
+     - 8
+
+In its own domain the reset acts at once, and eight edges also cover the
+two-stage release. We state the rule the same way for both resets, so it
+holds whichever clock is slower: each reset is asserted for at least 8 cycles
+of ``clk`` and 8 cycles of ``mcu_clk``. At the nominal clocks that is
+``8 * 20.83 ns = 166.7 ns``, rounded up to 170 ns. Both resets may be asserted
+together, in any order and overlap, and the same length applies to each.
+
+Scan and clock gating
+=====================
+
+Every register is a scan flop. In ``shift`` mode both clock ports carry the
+50 ns (20 MHz) shift clock, ``scan_en`` and ``scan_mode`` are 1, and no chain
+mixes the two clocks. The reset synchronizers pass the reset pin straight
+through while ``scan_mode`` is 1, so that every reset is controllable. No chain
+ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scan ports
+     - chains
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - the lanes' chains, two per lane (lane ``k`` on bits ``2k`` and ``2k+1``)
+   * - ``scan_in[14:8]``, ``scan_out[14:8]``
+     - the top's ``clk`` registers, seven chains
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - the top's ``mcu_clk`` registers
+
+Clock gates are the kit's test-enabled gate (``sg13g2_slgcp_1``) through
+``wrp_clock_gate``, with the test enable driven by ``scan_en``, so every gated
+register shifts. They are used for wide registers that load rarely.
+
+Throughput
+==========
+
+An unblocked lane returns a pixel every ``4/R`` cycles, because each pixel
+needs four rows and the lane gathers R rows a cycle. The panel needs 1600
+pixels per 3387-cycle line. A far lane computes 600 pixels of each line and a
+near lane 200. The merge reads the far pixels at up to one per cycle and the
+near line from its buffer at one per cycle, so a line takes about
+``600 * 4/R`` cycles of far work plus 400 cycles of near pixels: 2800 cycles at
+R=1 with no contention.
+
+The requirement is met when, on the worst legal mesh (each output line's source
+rows span at most six) with both planes running, every lane sustains at least
+85% of one pixel per 4 cycles, measured over four output lines after the
+source ring fills. A lane's rate is its pixels divided by the cycles in which
+it had work and room for its result. The workload run of the testbench prints
+``FIGURE worst_lane_rate_pct`` (at least 85) and ``FIGURE worst_line_cycles``
+(at most 3387).
+
+At R=2 a lane needs only 43% of its peak to meet this, but at R=1 it needs
+85%, which far-first arbitration may not leave. The gather cycle model
+(model/gather_cycle_model.py) therefore simulates the four gather ports, the
+16 banks, the arbiter and the lanes cycle by cycle before the arbiter RTL is
+final, and Q is chosen from it.
+
+Floorplan
+=========
+
+The top is a rectangle near 1.2:1, with video in on the west edge, video out
+on the east edge and the register port on the north edge. The far lanes sit
+along the north edge (``u_lane0`` west, ``u_lane1`` east), unmirrored, with
+their pin edge facing south. The near lanes sit along the south edge
+(``u_lane2`` west, ``u_lane3`` east), mirrored about the x axis, so that their
+pin edge faces north. The two lanes of a row stand side by side, centred, with
+a plain channel of at most 40 um between them. Top logic fills the margins
+beside the lane rows: the writer's input stage in the west margins, the
+merge's output stage in the east margins, and the register port logic in the
+north-west margin with its 79 pins on the north edge, on Metal2 and Metal4.
+
+The bank field fills the middle in four columns of macros, each 685.49 um
+wide, and five macro rows. Each bank's interface (arbiter, address mux, read
+register) sits at its own pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - band
+     - contents, north to south
+   * - channel U
+     - gather ports and return registers of lanes 0 and 1, interface of banks 0 to 3
+   * - row 1
+     - banks 0 to 3, pins facing north
+   * - row 2
+     - banks 4 to 7, pins facing south
+   * - channel M1
+     - interface of banks 4 to 7, request fan-out, crossbar
+   * - row 3
+     - source writer logic (west, beside video in), line buffers (east, beside
+       video out), pins facing south
+   * - channel M2
+     - interface of banks 8 to 11 and the line buffers, output merge (east),
+       line sequencer and the core half of the register port
+   * - row 4
+     - banks 8 to 11, pins facing north
+   * - row 5
+     - banks 12 to 15, pins facing south
+   * - channel L
+     - gather ports and return registers of lanes 2 and 3, interface of banks 12 to 15
+
+Macros are placed by script at computed positions on the manufacturing grid,
+with halos that keep standard cells off their pin edges' first rows, and with
+soft blockages at channel mouths where the first global route shows crowding.
+
+Sizes
+-----
+
+The sizes below are estimates from the planned cell counts at 15 um2 per cell
+and 66% utilization. The first synthesis replaces the cell counts, and the
+placed layout the outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - R=1 (estimate)
+     - R=2 (estimate)
+   * - lane cells
+     - 17,300
+     - 26,000
+   * - lane cell area at 66%
+     - 0.39 mm2
+     - 0.59 mm2
+   * - lane with its mesh macro and halo
+     - 0.58 mm2 (1.08 x 0.54 mm)
+     - 0.78 mm2 (1.25 x 0.62 mm)
+   * - bank field, macros only
+     - 2.742 x 1.099 mm
+     - 2.742 x 1.099 mm
+   * - column gaps (three), from the crossing count
+     - about 25 um each
+     - about 55 um each
+   * - outline
+     - 2.86 x 2.38 mm, 6.8 mm2, 1.20:1
+     - 2.94 x 2.55 mm, 7.5 mm2
+
+The height is two lane rows, five macro rows (1.099 mm) and the four channels.
+The width is set by the bank field, four macro columns plus the column gaps
+and the edge margins, which is wider than two lanes side by side (2.20 mm at
+R=1). The top's 27,000 cells need about 0.61 mm2 at 66%, well within the lane
+row margins, row 3 west and the channels. The 7.0 mm2 ceiling binds at R=2,
+which is expected to fail it, so R=1 is the likely outcome.
+
+R is set once, at the first synthesis, from the measured cell areas of both
+levels: R=2 if its outline fits 7.0 mm2, otherwise R=1. Where a measured count
+is off the estimate, this section's planned size is corrected to it, and the
+design is neither padded nor cut. If the outline still exceeds 7.0 mm2, the
+floorplan is redone three well-founded ways before the area is listed as a
+miss.
+
+.. list-table:: Measured at the first synthesis
+   :header-rows: 1
+
+   * - item
+     - value
+     - run
+   * - R chosen
+     - not yet synthesized
+     - first synthesis record in runs/
+   * - cells per lane
+     - not yet synthesized
+     - first synthesis record in runs/
+   * - top cells
+     - not yet synthesized
+     - first synthesis record in runs/
+   * - outline from the measured areas
+     - not yet computed
+     - first synthesis record in runs/
+
+Crossing the bank field
+-----------------------
+
+Metal5 and TopMetal2 run east-west and TopMetal1 north-south, and the macros
+block Metal1 to Metal4. A signal crosses a macro row only on TopMetal1 or
+through a gap between macro columns on Metal2 and Metal4. TopMetal1 has a
+3.28 um pitch (1.64 um width and space), about 836 tracks over the four macro
+columns. The top's TopMetal1 straps (pairs of 10 um straps at about 228 um
+pitch) take about 90 of them, and at 80% use about 600 remain for signals.
+
+The wires that cross each band, estimated from the port widths with
+``W = 3R`` words per request:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - per lane or bank
+     - rows 1-2, R=1
+     - rows 4-5, R=1
+     - rows 1-2, R=2
+   * - head requests to every bank (4 lanes)
+     - ``14W + 1``
+     - 172
+     - 172
+     - 340
+   * - bank read data to the crossbar
+     - 32 per bank
+     - 128
+     - 128
+     - 128
+   * - returns to the lanes (2 lanes)
+     - ``33W + 1``
+     - 200
+     - 200
+     - 398
+   * - pixels to the merge (2 lanes)
+     - 26
+     - 52
+     - 52
+     - 52
+   * - mesh access (one plane)
+     - 79
+     - 80
+     - 80
+     - 80
+   * - writer port A
+     - data, address, enables
+     - 45
+     - 45
+     - 45
+   * - line sequencing (2 lanes)
+     - 35
+     - 70
+     - 70
+     - 70
+   * - scan, status and spare
+     -
+     - 20
+     - 20
+     - 20
+   * - total
+     -
+     - 767
+     - 767
+     - 1133
+
+Row 3 is crossed freely in its west half, where the writer logic stands. The
+excess over 600 TopMetal1 wires goes through the three column gaps, on Metal2
+and Metal4 (0.48 um pitch, two layers) at 80% use, which is 3.3 wires per um
+of gap. At R=1 the excess is about 170 wires, or 51 um of gap in total, and we
+plan three gaps of about 25 um including halos. At R=2 the excess of about 530
+wires needs about 160 um. These counts are estimates that the RTL's own count
+replaces. The return bits and the head requests also leave the bank field
+through channels U and L, whose heights are set from the first global route's
+congestion map, not guessed.
+
+Budgets and timing
+==================
+
+Every lane port is registered on both sides of the boundary, so no path
+crosses a lane combinationally. A lane's outputs get 25% of the period inside
+the lane (1.95 ns from the clock pin to the output pin) and its inputs 25% to
+their first register. The top keeps the rest, 5.63 ns after the 0.23 ns setup
+uncertainty, for the wire and logic on its side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - external delay
+     - left inside, before setup
+   * - ``vin_*``
+     - ``func``
+     - 3.5 ns on ``clk``
+     - 4.08 ns
+   * - ``vout_*``, including ``vout_ready``
+     - ``func``
+     - 3.1 ns on ``clk``
+     - 4.48 ns
+   * - ``reg_*``
+     - ``func``
+     - 10.4 ns on ``mcu_clk``, 20 fF load
+     - 10.20 ns
+   * - ``scan_*``
+     - ``func``
+     - 3.9 ns (half the core period)
+     - 3.68 ns
+   * - every port
+     - ``shift``
+     - 10 ns of 50 ns
+     - 39.77 ns
+
+Every port is driven by ``sg13g2_buf_4`` (the clock ports by
+``sg13g2_buf_8``) and loaded with 10 fF unless stated. The setup uncertainty
+is 0.23 ns and the hold uncertainty 50 ps. The MCU crossings are bounded by
+``set_max_delay -ignore_clock_latency`` of 7.81 ns, which keeps the
+synchronizers' inputs and the held address and data within one core cycle of
+their source.
+
+The bank read is the tightest path. The kit's Liberty gives 6.56 to 6.78 ns
+from ``B_CLK`` to ``B_DOUT`` at the slow corner, about 7.0 ns with the 5%
+derate. With 0.23 ns uncertainty and the register's setup, about 0.4 ns are
+left, so the bank read register sits at the DOUT pins with no logic between,
+and the SRAM's clock pin must not be later than that register's clock pin.
+
+The top is timed against the lanes' Liberty views. A project script also
+times both levels flat with extracted parasitics at every corner and mode.
+
+Clock trees
+-----------
+
+Each level has one tree on ``clk``. The top's tree treats each lane's ``clk``
+pin as a sink with the insertion delay of the lane's timing view, and taps the
+bank clock pins ahead of their read registers. ``mcu_clk`` has a small tree in
+the register port logic.
+
+Power grid
+==========
+
+The lanes route signals on Metal1 to Metal5 and carry their grid on Metal5
+and TopMetal1, with their supply pins on TopMetal1. The top routes on Metal1
+to TopMetal2 and carries its grid on TopMetal1 (north-south) and TopMetal2
+(east-west), joined to the lanes' TopMetal1 pins. Metal5 straps cross every
+SRAM's Metal4 supply pins. The top is fed at the ends of its TopMetal2 straps
+on the outline. TopMetal2 lines wider than 5 um keep 5 um apart where they run
+side by side for more than 50 um (the kit's TM2.bR), straps and rings
+included.
+
+The 3% static IR drop per rail is shared between the levels, because a lane's
+drop adds to the top's. Each level gets 1.5%, which is 16.2 mV per rail at the
+slow corner's 1.08 V. The drop is measured by the sign-off run of each level
+at the workload's power.
+
+The late change (not built now)
+===============================
+
+After sign-off the arbiter is to change so that any gather request that has
+waited four cycles wins its bank, with every gather wait held to 8 cycles on
+the worst legal mesh. A request's wait counts from the cycle in which it enters
+its gather port queue to the cycle of its last grant, so time spent behind the
+head counts too. Requests that have waited four cycles or more win over all
+others, the oldest first, with ties in lane order. Equal addresses still
+merge.
+
+The frozen arbiter is written so that this change touches only the per-bank
+grant order and adds a wait counter to each gather port entry. Spare gates and
+flip-flops are placed beside each bank's arbiter from the first placement, and
+the channels around the arbiters keep room for the new cells. The partitions,
+the outline, the pins and the macros stay as frozen. The cycle model reports
+the longest wait under this rule for each Q, so that a Q which cannot hold
+8 cycles is found before the freeze.
