@@ -1,0 +1,132 @@
+# Arboga-WRP: synthesis, layout, views and checks of both levels
+
+-include tools/tools.mk
+include tools/layout.mk
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+export PLATFORM_DIR
+
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+
+.PHONY: all test signoff lane lane-floorplan lane-pdn lane-place lane-cts lane-route lane-final \
+	lane-views lane-views-early lane-gds lane-picture lane-eco clean-lane \
+	top top-floorplan top-pdn top-place top-cts top-route top-final
+
+all: lane top
+
+# Warp lane
+
+LANE_BUILD := build/wrp_lane
+LANE_FLOW := flow/wrp_lane
+LANE_NETLIST ?= $(SYNTH_NETLIST_lane)
+LANE_SDC ?= constraints/wrp_lane.func.sdc
+export LANE_BUILD LANE_NETLIST LANE_SDC
+
+lane_db = $(LANE_BUILD)/$(1)/wrp_lane.odb
+LANE_SETUP := $(LANE_FLOW)/setup.tcl $(FLOW_LIB) $(LAYOUT_HOOKS)
+
+$(call lane_db,floorplan): $(LANE_FLOW)/floorplan.tcl $(LANE_SETUP) $(LANE_NETLIST) $(LANE_SDC)
+	rm -f $(LANE_BUILD)/stages.txt
+	$(call run_layout,$<,$(LANE_BUILD)/floorplan/floorplan.log)
+
+$(call lane_db,pdn): $(LANE_FLOW)/pdn.tcl $(LANE_SETUP) $(call lane_db,floorplan)
+	$(call run_layout,$<,$(LANE_BUILD)/pdn/pdn.log)
+
+$(call lane_db,place): $(LANE_FLOW)/place.tcl $(LANE_SETUP) $(call lane_db,pdn)
+	$(call run_layout,$<,$(LANE_BUILD)/place/place.log)
+
+$(call lane_db,clock): $(LANE_FLOW)/clock.tcl $(LANE_SETUP) $(call lane_db,place)
+	$(call run_layout,$<,$(LANE_BUILD)/clock/clock.log)
+
+$(call lane_db,route): $(LANE_FLOW)/route.tcl $(LANE_SETUP) $(call lane_db,clock)
+	$(call run_layout,$<,$(LANE_BUILD)/route/route.log)
+
+$(call lane_db,final): $(LANE_FLOW)/final.tcl $(LANE_SETUP) $(call lane_db,route)
+	$(call run_layout,$<,$(LANE_BUILD)/final/final.log)
+
+$(call lane_db,eco): $(LANE_FLOW)/eco.tcl $(LANE_SETUP) $(call lane_db,route)
+	$(call run_layout,$<,$(LANE_BUILD)/eco/eco.log)
+
+lane-floorplan: $(call lane_db,floorplan)
+lane-pdn: $(call lane_db,pdn)
+lane-place: $(call lane_db,place)
+lane-cts: $(call lane_db,clock)
+lane-route: $(call lane_db,route)
+lane-final: $(call lane_db,final)
+lane-eco: $(call lane_db,eco)
+lane-gds: $(FINAL_GDS_lane)
+lane: lane-final lane-views lane-gds
+
+clean-lane:
+	rm -rf $(LANE_BUILD)/floorplan $(LANE_BUILD)/pdn $(LANE_BUILD)/place $(LANE_BUILD)/clock \
+		$(LANE_BUILD)/route $(LANE_BUILD)/final $(LANE_BUILD)/eco $(LANE_BUILD)/views $(LANE_BUILD)/stages.txt
+
+# Views for the top, each corner in a session of its own
+LANE_CORNERS := slow typ fast
+
+lane-views: $(call lane_db,final) $(LANE_FLOW)/views.tcl
+	$(foreach corner,$(LANE_CORNERS),$(call run_layout,$(LANE_FLOW)/views.tcl,$(LANE_BUILD)/views/views_$(corner).log,VIEW_STAGE=final VIEW_CORNER=$(corner)) &&) true
+
+lane-views-early: $(call lane_db,place) $(LANE_FLOW)/views.tcl
+	$(foreach corner,$(LANE_CORNERS),$(call run_layout,$(LANE_FLOW)/views.tcl,$(LANE_BUILD)/views/views_$(corner).log,VIEW_STAGE=place VIEW_CORNER=$(corner)) &&) true
+
+# GDS with the cells' and the mesh SRAM's own layouts
+KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+MESH_SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+
+$(FINAL_GDS_lane): $(call lane_db,final) flow/lib/gds_merge.py
+	klayout -zz -r flow/lib/gds_merge.py -rd def_file=$(FINAL_DEF_lane) -rd gds_out=$@ -rd top_cell=wrp_lane \
+		-rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+		-rd lef_files="$(KIT_LEFS) $(PLATFORM_DIR)/lef/$(MESH_SRAM).lef" \
+		-rd gds_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(MESH_SRAM).gds" \
+		> $(LANE_BUILD)/final/gds.log 2>&1 || { tail -5 $(LANE_BUILD)/final/gds.log; exit 1; }
+
+# Layout picture of the routed lane, kept in the build folder
+lane-picture: $(call lane_db,final)
+	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/wrp_lane/picture.tcl \
+		> $(LANE_BUILD)/final/picture.log 2>&1
+
+# Top level, on the lane's views
+
+TOP_BUILD := build/wrp_top
+TOP_FLOW := flow/wrp_top
+TOP_NETLIST ?= $(SYNTH_NETLIST_top)
+TOP_SDC ?= constraints/wrp_top.func.sdc
+export TOP_BUILD TOP_NETLIST TOP_SDC LANE_LEF LANE_LIB_slow LANE_LIB_typ LANE_LIB_fast
+
+top_db = $(TOP_BUILD)/$(1)/wrp_top.odb
+TOP_SETUP := $(wildcard $(TOP_FLOW)/setup.tcl) $(FLOW_LIB) $(LAYOUT_HOOKS)
+
+$(call top_db,floorplan): $(TOP_FLOW)/floorplan.tcl $(TOP_SETUP) $(TOP_NETLIST) $(TOP_SDC) $(LANE_LEF) $(LANE_LIB_slow)
+	$(call run_layout,$<,$(TOP_BUILD)/floorplan/floorplan.log)
+
+$(call top_db,pdn): $(TOP_FLOW)/pdn.tcl $(TOP_SETUP) $(call top_db,floorplan)
+	$(call run_layout,$<,$(TOP_BUILD)/pdn/pdn.log)
+
+$(call top_db,place): $(TOP_FLOW)/place.tcl $(TOP_SETUP) $(call top_db,pdn)
+	$(call run_layout,$<,$(TOP_BUILD)/place/place.log)
+
+$(call top_db,clock): $(TOP_FLOW)/clock.tcl $(TOP_SETUP) $(call top_db,place)
+	$(call run_layout,$<,$(TOP_BUILD)/clock/clock.log)
+
+$(call top_db,route): $(TOP_FLOW)/route.tcl $(TOP_SETUP) $(call top_db,clock)
+	$(call run_layout,$<,$(TOP_BUILD)/route/route.log)
+
+$(call top_db,final): $(TOP_FLOW)/final.tcl $(TOP_SETUP) $(call top_db,route)
+	$(call run_layout,$<,$(TOP_BUILD)/final/final.log)
+
+top-floorplan: $(call top_db,floorplan)
+top-pdn: $(call top_db,pdn)
+top-place: $(call top_db,place)
+top-cts: $(call top_db,clock)
+top-route: $(call top_db,route)
+top-final: $(call top_db,final)
+top: top-final
+
+# Checks: the project's tests, and the sign-off run of every level with its own scripts
+
+test:
+	sh tests/run.sh
+
+signoff:
+	sh signoff/run.sh
