@@ -57,7 +57,8 @@ module wrp_lane
   input  logic                  px_ready
 );
 
-  localparam int PLACES = 12;
+  localparam int PLACES = 8;
+  localparam int PIXEL_SLOTS = 8;
 
   // port registers
   logic [1:0]        lane_q;
@@ -107,8 +108,13 @@ module wrp_lane
   logic [1:0]        issue_first_row;
   logic              issue_pixel_end;
   logic              issue_line_end;
-  logic              place_release;
-  logic              filtered_valid;
+  logic              pixel_taken;
+  logic              aligned_valid;
+  logic [4:0]        aligned_phase_v;
+  logic [1:0]        aligned_edge;
+  logic [1:0]        aligned_first_row;
+  logic              aligned_pixel_end;
+  logic              aligned_line_end;
   logic [ROWS*3*11-1:0] filtered;
 
   // Chains are stitched in the layout flow, which replaces this tie.
@@ -214,7 +220,8 @@ module wrp_lane
   );
 
   wrp_lane_request #(
-    .PLACES (PLACES)
+    .PLACES      (PLACES),
+    .PIXEL_SLOTS (PIXEL_SLOTS)
   ) u_request (
     .clk              (clk),
     .gated_clk        (gated_clk),
@@ -234,7 +241,8 @@ module wrp_lane
     .desc_slot        (desc_slot),
     .desc_last        (desc_last),
     .credit_q         (gq_credit_q),
-    .place_release    (place_release),
+    .returned         (gr_last_q),
+    .pixel_taken      (pixel_taken),
     .issue            (issue),
     .issue_lead       (issue_lead),
     .issue_phase_u    (issue_phase_u),
@@ -253,38 +261,47 @@ module wrp_lane
   wrp_lane_horizontal #(
     .PLACES (PLACES)
   ) u_horizontal (
-    .clk            (clk),
-    .gated_clk      (gated_clk),
-    .rst_n          (rst_n),
-    .issue          (issue),
-    .issue_lead     (issue_lead),
-    .issue_phase_u  (issue_phase_u),
-    .gr_valid_q     (gr_valid_q),
-    .gr_last_q      (gr_last_q),
-    .gr_data_q      (gr_data_q),
-    .filtered_valid (filtered_valid),
-    .filtered       (filtered)
+    .clk               (clk),
+    .gated_clk         (gated_clk),
+    .rst_n             (rst_n),
+    .issue             (issue),
+    .issue_lead        (issue_lead),
+    .issue_phase_u     (issue_phase_u),
+    .issue_phase_v     (issue_phase_v),
+    .issue_edge        (issue_edge),
+    .issue_first_row   (issue_first_row),
+    .issue_pixel_end   (issue_pixel_end),
+    .issue_line_end    (issue_line_end),
+    .gr_valid_q        (gr_valid_q),
+    .gr_last_q         (gr_last_q),
+    .gr_data_q         (gr_data_q),
+    .aligned_valid     (aligned_valid),
+    .aligned_phase_v   (aligned_phase_v),
+    .aligned_edge      (aligned_edge),
+    .aligned_first_row (aligned_first_row),
+    .aligned_pixel_end (aligned_pixel_end),
+    .aligned_line_end  (aligned_line_end),
+    .filtered          (filtered)
   );
 
   wrp_lane_vertical #(
-    .PLACES (PLACES)
+    .PIXEL_SLOTS (PIXEL_SLOTS)
   ) u_vertical (
-    .clk             (clk),
-    .gated_clk       (gated_clk),
-    .rst_n           (rst_n),
-    .issue           (issue),
-    .issue_phase_v   (issue_phase_v),
-    .issue_edge      (issue_edge),
-    .issue_first_row (issue_first_row),
-    .issue_pixel_end (issue_pixel_end),
-    .issue_line_end  (issue_line_end),
-    .filtered_valid  (filtered_valid),
-    .filtered        (filtered),
-    .place_release   (place_release),
-    .px_ready_q      (px_ready_q),
-    .px_valid        (px_valid),
-    .px_data         (px_data),
-    .ln_done         (ln_done)
+    .clk               (clk),
+    .gated_clk         (gated_clk),
+    .rst_n             (rst_n),
+    .aligned_valid     (aligned_valid),
+    .aligned_phase_v   (aligned_phase_v),
+    .aligned_edge      (aligned_edge),
+    .aligned_first_row (aligned_first_row),
+    .aligned_pixel_end (aligned_pixel_end),
+    .aligned_line_end  (aligned_line_end),
+    .filtered          (filtered),
+    .px_ready_q        (px_ready_q),
+    .px_valid          (px_valid),
+    .px_data           (px_data),
+    .pixel_taken       (pixel_taken),
+    .ln_done           (ln_done)
   );
 
 endmodule

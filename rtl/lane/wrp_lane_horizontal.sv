@@ -1,14 +1,14 @@
 // Texel alignment and horizontal filter of returned gather words.
 //
 // Words of a request land straight in the four texel registers of their row,
-// placed by the alignment taken at issue, so a request may arrive over several
-// cycles. Once its last word is in, the horizontal 4-tap filter runs on all its
-// rows in three stages and hands one result per row and channel to the return
-// buffer.
+// placed by the alignment kept since issue, so a request may arrive over
+// several cycles. Once its last word is in, the 4-tap filter runs on all its
+// rows in two stages. The request's vertical fields leave with the texels, two
+// cycles ahead of the filtered rows.
 module wrp_lane_horizontal
   import wrp_pkg::*;
 #(
-  parameter int PLACES = 12
+  parameter int PLACES = 8
 ) (
   input  logic                     clk,
   input  logic                     gated_clk,
@@ -18,14 +18,26 @@ module wrp_lane_horizontal
   input  logic                     issue,
   input  logic [2:0]               issue_lead,
   input  logic [4:0]               issue_phase_u,
+  input  logic [4:0]               issue_phase_v,
+  input  logic [1:0]               issue_edge,
+  input  logic [1:0]               issue_first_row,
+  input  logic                     issue_pixel_end,
+  input  logic                     issue_line_end,
 
   // gather return, registered at the lane pins
   input  logic [WORDS-1:0]         gr_valid_q,
   input  logic                     gr_last_q,
   input  logic [WORDS*32-1:0]      gr_data_q,
 
-  // filtered rows, channel c of row j at bits (3j+c)*11
-  output logic                     filtered_valid,
+  // returned request, with its vertical fields
+  output logic                     aligned_valid,
+  output logic [4:0]               aligned_phase_v,
+  output logic [1:0]               aligned_edge,
+  output logic [1:0]               aligned_first_row,
+  output logic                     aligned_pixel_end,
+  output logic                     aligned_line_end,
+
+  // filtered rows two cycles later, channel c of row j at bits (3j+c)*11
   output logic [ROWS*3*11-1:0]     filtered
 );
 
@@ -47,28 +59,37 @@ module wrp_lane_horizontal
   endfunction
 
   logic [2:0]  queue_lead [PLACES];
-  logic [4:0]  queue_phase [PLACES];
+  logic [4:0]  queue_phase_u [PLACES];
+  logic [4:0]  queue_phase_v [PLACES];
+  logic [1:0]  queue_edge [PLACES];
+  logic [1:0]  queue_first_row [PLACES];
+  logic        queue_pixel_end [PLACES];
+  logic        queue_line_end [PLACES];
   logic [POINTER_BITS-1:0] write_place;
   logic [POINTER_BITS-1:0] read_place;
-  logic [POINTER_BITS-1:0] read_next;
-  logic [2:0]  current_lead;
-  logic [4:0]  current_phase;
+  logic [POINTER_BITS-1:0] head_place;
+  logic [2:0]  head_lead;
+  logic [4:0]  head_phase_u;
+  logic [4:0]  head_phase_v;
+  logic [1:0]  head_edge;
+  logic [1:0]  head_first_row;
+  logic        head_pixel_end;
+  logic        head_line_end;
   logic [2:0]  select [4];
 
   logic [15:0] texel [ROWS][4];
-  logic        aligned_valid;
   logic signed [8:0] coef [4];
-  logic signed [8:0] tap [4];
+  logic [3:0]  outer_low;
+  logic [7:0]  inner_low;
+  logic [7:0]  inner_high;
+  logic [3:0]  outer_high;
 
-  logic        product_valid;
-  logic signed [16:0] product [ROWS][3][4];
-  logic        pair_valid;
-  logic signed [17:0] pair_low [ROWS][3];
-  logic signed [17:0] pair_high [ROWS][3];
+  logic [11:0] product_outer_low [ROWS][3];
+  logic [15:0] product_inner_low [ROWS][3];
+  logic [15:0] product_inner_high [ROWS][3];
+  logic [11:0] product_outer_high [ROWS][3];
 
-  // alignment and phase of each outstanding request, in issue order
-  assign read_next = next_place(read_place);
-
+  // fields of each outstanding request, in issue order
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_place <= '0;
@@ -78,7 +99,7 @@ module wrp_lane_horizontal
         write_place <= next_place(write_place);
       end
       if (gr_last_q) begin
-        read_place <= read_next;
+        read_place <= next_place(read_place);
       end
     end
   end
@@ -86,27 +107,34 @@ module wrp_lane_horizontal
   always_ff @(posedge gated_clk) begin
     if (issue) begin
       queue_lead[write_place] <= issue_lead;
-      queue_phase[write_place] <= issue_phase_u;
+      queue_phase_u[write_place] <= issue_phase_u;
+      queue_phase_v[write_place] <= issue_phase_v;
+      queue_edge[write_place] <= issue_edge;
+      queue_first_row[write_place] <= issue_first_row;
+      queue_pixel_end[write_place] <= issue_pixel_end;
+      queue_line_end[write_place] <= issue_line_end;
     end
   end
 
   // The head is fetched a cycle ahead and refreshed every cycle, so it is
-  // correct even when the request was issued after the previous one returned.
+  // right even for a request issued after the previous one returned.
+  assign head_place = gr_last_q ? next_place(read_place) : read_place;
+
   always_ff @(posedge gated_clk) begin
-    if (gr_last_q) begin
-      current_lead <= queue_lead[read_next];
-      current_phase <= queue_phase[read_next];
-    end else begin
-      current_lead <= queue_lead[read_place];
-      current_phase <= queue_phase[read_place];
-    end
+    head_lead <= queue_lead[head_place];
+    head_phase_u <= queue_phase_u[head_place];
+    head_phase_v <= queue_phase_v[head_place];
+    head_edge <= queue_edge[head_place];
+    head_first_row <= queue_first_row[head_place];
+    head_pixel_end <= queue_pixel_end[head_place];
+    head_line_end <= queue_line_end[head_place];
   end
 
   // texel k is half (lead + k - 1) of the run, limited to 0..5
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       logic [3:0] position;
-      position = 4'(current_lead) + 4'(k);
+      position = 4'(head_lead) + 4'(k);
       if (position == 4'd0) begin
         select[k] = 3'd0;
       end else if (position >= 4'd6) begin
@@ -127,8 +155,10 @@ module wrp_lane_horizontal
     end
   end
 
+  // Outer taps are never positive and inner taps never negative, so the
+  // products are formed on magnitudes and the outer ones subtracted.
   wrp_lane_coef u_coef (
-    .phase (current_phase),
+    .phase (head_phase_u),
     .tap0  (coef[0]),
     .tap1  (coef[1]),
     .tap2  (coef[2]),
@@ -137,50 +167,46 @@ module wrp_lane_horizontal
 
   always_ff @(posedge gated_clk) begin
     if (gr_last_q) begin
-      tap <= coef;
+      outer_low <= 4'(-coef[0]);
+      inner_low <= coef[1][7:0];
+      inner_high <= coef[2][7:0];
+      outer_high <= 4'(-coef[3]);
+      aligned_phase_v <= head_phase_v;
+      aligned_edge <= head_edge;
+      aligned_first_row <= head_first_row;
+      aligned_pixel_end <= head_pixel_end;
+      aligned_line_end <= head_line_end;
     end
   end
 
-  // products, pair sums, then the rounded sum
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aligned_valid <= 1'b0;
-      product_valid <= 1'b0;
-      pair_valid <= 1'b0;
     end else begin
       aligned_valid <= gr_last_q;
-      product_valid <= aligned_valid;
-      pair_valid <= product_valid;
     end
   end
 
+  // products
   always_ff @(posedge gated_clk) begin
     for (int j = 0; j < ROWS; j++) begin
       for (int c = 0; c < 3; c++) begin
-        for (int m = 0; m < 4; m++) begin
-          product[j][c][m] <= 17'(tap[m] * $signed({1'b0, channel(texel[j][m], c)}));
-        end
+        product_outer_low[j][c] <= outer_low * channel(texel[j][0], c);
+        product_inner_low[j][c] <= inner_low * channel(texel[j][1], c);
+        product_inner_high[j][c] <= inner_high * channel(texel[j][2], c);
+        product_outer_high[j][c] <= outer_high * channel(texel[j][3], c);
       end
     end
   end
 
+  // rounded sum, kept as 11-bit signed
   always_ff @(posedge gated_clk) begin
-    for (int j = 0; j < ROWS; j++) begin
-      for (int c = 0; c < 3; c++) begin
-        pair_low[j][c] <= 18'(product[j][c][0]) + 18'(product[j][c][1]);
-        pair_high[j][c] <= 18'(product[j][c][2]) + 18'(product[j][c][3]);
-      end
-    end
-  end
-
-  assign filtered_valid = pair_valid;
-
-  always_comb begin
     for (int j = 0; j < ROWS; j++) begin
       for (int c = 0; c < 3; c++) begin
         logic signed [18:0] total;
-        total = 19'(pair_low[j][c]) + 19'(pair_high[j][c]) + 19'sd64;
-        filtered[(3 * j + c) * 11 +: 11] = 11'(total >>> 7);
+        total = 19'(product_inner_low[j][c]) + 19'(product_inner_high[j][c])
+              - 19'(product_outer_low[j][c]) - 19'(product_outer_high[j][c]) + 19'sd64;
+        filtered[(3 * j + c) * 11 +: 11] <= 11'(total >>> 7);
       end
     end
   end

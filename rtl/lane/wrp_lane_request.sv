@@ -3,11 +3,13 @@
 // Every footprint asks for its distinct rows, ROWS of them per request, each as
 // a run of three words placed by the bank map. A request waits in a staging
 // register until the writer has completed its rows, the lane holds a credit and
-// the return buffer has a free place. The overrun check runs as it leaves.
+// a return place, and, for a pixel's first request, a pixel queue entry. The
+// overrun check runs as it leaves.
 module wrp_lane_request
   import wrp_pkg::*;
 #(
-  parameter int PLACES = 12
+  parameter int PLACES = 8,
+  parameter int PIXEL_SLOTS = 8
 ) (
   input  logic                  clk,
   input  logic                  gated_clk,
@@ -33,7 +35,8 @@ module wrp_lane_request
 
   // flow control
   input  logic                  credit_q,
-  input  logic                  place_release,
+  input  logic                  returned,
+  input  logic                  pixel_taken,
 
   // issued request, for the return buffer
   output logic                  issue,
@@ -56,6 +59,7 @@ module wrp_lane_request
   localparam int BANK_BITS = $clog2(BANKS);
   localparam int CREDIT_BITS = $clog2(QUEUE_DEPTH + 1);
   localparam int PLACE_BITS = $clog2(PLACES + 1);
+  localparam int SLOT_BITS = $clog2(PIXEL_SLOTS + 1);
   localparam logic [1:0] EDGE_NONE = 2'd0;
   localparam logic [1:0] EDGE_TOP = 2'd1;
   localparam logic [1:0] EDGE_LAST2 = 2'd2;
@@ -101,8 +105,11 @@ module wrp_lane_request
   logic        overrun;
   logic        credit_ok;
   logic        place_ok;
+  logic        slot_ok;
+  logic        stage_first;
   logic [CREDIT_BITS-1:0] credits;
   logic [PLACE_BITS-1:0]  places;
+  logic [SLOT_BITS-1:0]   slots;
 
   // rows of the head footprint covered by its next request
   always_comb begin
@@ -191,15 +198,19 @@ module wrp_lane_request
   // flow control
   assign credit_ok = (credits != '0) | credit_q;
   assign place_ok = places != '0;
-  assign issue = stage_valid & released & credit_ok & place_ok;
+  assign stage_first = stage_first_row == 2'd0;
+  assign slot_ok = (slots != '0) | ~stage_first;
+  assign issue = stage_valid & released & credit_ok & place_ok & slot_ok;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credits <= CREDIT_BITS'(QUEUE_DEPTH);
       places <= PLACE_BITS'(PLACES);
+      slots <= SLOT_BITS'(PIXEL_SLOTS);
     end else begin
       credits <= credits + CREDIT_BITS'(credit_q) - CREDIT_BITS'(issue);
-      places <= places + PLACE_BITS'(place_release) - PLACE_BITS'(issue);
+      places <= places + PLACE_BITS'(returned) - PLACE_BITS'(issue);
+      slots <= slots + SLOT_BITS'(pixel_taken) - SLOT_BITS'(issue & stage_first);
     end
   end
 
