@@ -148,8 +148,36 @@ module wrp_lane_horizontal
   always_ff @(posedge gated_clk) begin
     for (int j = 0; j < ROWS; j++) begin
       for (int k = 0; k < 4; k++) begin
-        if (gr_valid_q[3 * j + 32'(select[k][2:1])]) begin
-          texel[j][k] <= gr_data_q[32 * (3 * j + 32'(select[k][2:1])) + 16 * 32'(select[k][0]) +: 16];
+        logic        arrived;
+        logic [15:0] half;
+        unique case (select[k])
+          3'd0: begin
+            arrived = gr_valid_q[3 * j];
+            half = gr_data_q[96 * j +: 16];
+          end
+          3'd1: begin
+            arrived = gr_valid_q[3 * j];
+            half = gr_data_q[96 * j + 16 +: 16];
+          end
+          3'd2: begin
+            arrived = gr_valid_q[3 * j + 1];
+            half = gr_data_q[96 * j + 32 +: 16];
+          end
+          3'd3: begin
+            arrived = gr_valid_q[3 * j + 1];
+            half = gr_data_q[96 * j + 48 +: 16];
+          end
+          3'd4: begin
+            arrived = gr_valid_q[3 * j + 2];
+            half = gr_data_q[96 * j + 64 +: 16];
+          end
+          default: begin
+            arrived = gr_valid_q[3 * j + 2];
+            half = gr_data_q[96 * j + 80 +: 16];
+          end
+        endcase
+        if (arrived) begin
+          texel[j][k] <= half;
         end
       end
     end
