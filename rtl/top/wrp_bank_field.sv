@@ -30,6 +30,7 @@ module wrp_bank_field
 
   // heads of the four queues, lane-major, so the index is the grant order
   logic [3:0][WORDS-1:0]     head_pending;
+  logic [3:0][WORDS*BANKS-1:0] head_select;
   logic [3:0][WORDS*4-1:0]   head_bank;
   logic [3:0][WORDS*9-1:0]   head_addr;
   logic [3:0]                head_leave;
@@ -46,11 +47,23 @@ module wrp_bank_field
       .request_addr      (gq_addr[l]),
       .granted           (granted[l]),
       .head_pending      (head_pending[l]),
+      .head_select       (head_select[l]),
       .head_bank         (head_bank[l]),
       .head_addr         (head_addr[l]),
       .head_leave        (head_leave[l]),
       .credit            (gq_credit[l])
     );
+  end
+
+  // pending head words naming each bank
+  logic [BANKS-1:0][CANDIDATES-1:0] bank_request;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int c = 0; c < CANDIDATES; c++) begin
+        bank_request[b][c] = head_pending[c / WORDS][c % WORDS] & head_select[c / WORDS][BANKS * (c % WORDS) + b];
+      end
+    end
   end
 
   // banks
@@ -69,8 +82,7 @@ module wrp_bank_field
       .write_bank  (wr_bank),
       .write_addr  (wr_addr),
       .write_data  (wr_data),
-      .pending     (head_pending),
-      .bank        (head_bank),
+      .request     (bank_request[b]),
       .addr        (head_addr),
       .winner      (bank_winner[b]),
       .read_data   (read_data[b])

@@ -14,22 +14,12 @@ module wrp_bank_unit
   input  logic [8:0]                write_addr,
   input  logic [31:0]               write_data,
 
-  input  logic [CANDIDATES-1:0]     pending,
-  input  logic [CANDIDATES*4-1:0]   bank,
+  input  logic [CANDIDATES-1:0]     request,
   input  logic [CANDIDATES*9-1:0]   addr,
   output logic [CANDIDATES-1:0]     winner,
 
   output logic [31:0]               read_data
 );
-
-  // candidates naming this bank
-  logic [CANDIDATES-1:0] request;
-
-  always_comb begin
-    for (int c = 0; c < CANDIDATES; c++) begin
-      request[c] = pending[c] & (bank[4*c +: 4] == 4'(BANK));
-    end
-  end
 
   wrp_bank_arbiter #(
     .CANDIDATES (CANDIDATES)

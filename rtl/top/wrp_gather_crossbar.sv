@@ -56,9 +56,13 @@ module wrp_gather_crossbar
     logic [WORDS*32-1:0] lane_data;
     logic                return_clk;
 
+    // decoded select into an AND-OR, which maps smaller than a tree of 4:1 muxes
     always_comb begin
+      lane_data = '0;
       for (int k = 0; k < WORDS; k++) begin
-        lane_data[32*k +: 32] = read_data[select_bank[l][4*k +: 4]];
+        for (int b = 0; b < BANKS; b++) begin
+          lane_data[32*k +: 32] = lane_data[32*k +: 32] | (read_data[b] & {32{select_bank[l][4*k +: 4] == 4'(b)}});
+        end
       end
     end
 

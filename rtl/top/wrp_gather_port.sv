@@ -1,9 +1,9 @@
-// Gather port of one lane: a queue of requests, written straight from the
-// lane's pins, of which only the head is offered to the banks. The head keeps
-// a pending bit per word and leaves once every pending word is granted; its
-// credit goes back to the lane in the next cycle. Entries stay in place and a
-// head pointer moves, so the grant path ends at the pending bits and the
-// pointer and never at a shift of the whole queue.
+// Gather port of one lane: a head register, which alone is offered to the
+// banks, and a buffer of the requests behind it. The head keeps a pending bit
+// per word and leaves once every pending word is granted; its credit goes back
+// to the lane in the next cycle. A request that finds the buffer empty and the
+// head free or leaving goes straight to the head, so it is arbitrated in the
+// cycle after the lane's pins are registered.
 module wrp_gather_port
   import wrp_pkg::*;
 (
@@ -18,108 +18,135 @@ module wrp_gather_port
 
   input  logic [WORDS-1:0]         granted,
   output logic [WORDS-1:0]         head_pending,
+  output logic [WORDS*BANKS-1:0]   head_select,
   output logic [WORDS*4-1:0]       head_bank,
   output logic [WORDS*9-1:0]       head_addr,
   output logic                     head_leave,
   output logic                     credit
 );
 
-  // entry state
-  logic [QUEUE_DEPTH-1:0]              entry_valid;
-  logic [QUEUE_DEPTH-1:0][WORDS-1:0]   entry_pending;
-  logic [QUEUE_DEPTH-1:0][WORDS*4-1:0] entry_bank;
-  logic [QUEUE_DEPTH-1:0][WORDS*9-1:0] entry_addr;
+  localparam int BUFFER_DEPTH = QUEUE_DEPTH - 1;
+  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH);
 
-  // one-hot pointers
-  logic [QUEUE_DEPTH-1:0]              head;
-  logic [QUEUE_DEPTH-1:0]              tail;
+  // buffer entries, written on every request, one-hot pointers
+  logic [BUFFER_DEPTH-1:0][ROWS-1:0]    entry_row_valid;
+  logic [BUFFER_DEPTH-1:0][WORDS*4-1:0] entry_bank;
+  logic [BUFFER_DEPTH-1:0][WORDS*9-1:0] entry_addr;
+  logic [BUFFER_DEPTH-1:0]              write_pointer;
+  logic [BUFFER_DEPTH-1:0]              read_pointer;
+  logic [COUNT_BITS-1:0]                count;
+  logic                                 buffer_empty;
 
-  logic [QUEUE_DEPTH-1:0]              entry_write;
-  logic [WORDS-1:0]                    request_pending;
+  assign buffer_empty = count == '0;
 
-  assign entry_write = tail & {QUEUE_DEPTH{request_valid}};
+  for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_entry
 
-  // only words of valid rows wait for a grant
-  always_comb begin
-    for (int k = 0; k < WORDS; k++) begin
-      request_pending[k] = request_row_valid[k / 3];
-    end
-  end
-
-  // head select
-  logic                                head_valid;
-
-  always_comb begin
-    head_valid = 1'b0;
-    head_pending = '0;
-    head_bank = '0;
-    head_addr = '0;
-    for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      head_valid = head_valid | (head[e] & entry_valid[e]);
-      head_pending = head_pending | (entry_pending[e] & {WORDS{head[e]}});
-      head_bank = head_bank | (entry_bank[e] & {WORDS*4{head[e]}});
-      head_addr = head_addr | (entry_addr[e] & {WORDS*9{head[e]}});
-    end
-  end
-
-  assign head_leave = head_valid & ((head_pending & ~granted) == '0);
-
-  // control state
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      head <= QUEUE_DEPTH'(1);
-      tail <= QUEUE_DEPTH'(1);
-      credit <= 1'b0;
-    end else begin
-      if (head_leave) begin
-        head <= {head[QUEUE_DEPTH-2:0], head[QUEUE_DEPTH-1]};
-      end
-      if (request_valid) begin
-        tail <= {tail[QUEUE_DEPTH-2:0], tail[QUEUE_DEPTH-1]};
-      end
-      credit <= head_leave;
-    end
-  end
-
-  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        entry_valid[e] <= 1'b0;
-        entry_pending[e] <= '0;
-      end else if (entry_write[e]) begin
-        entry_valid[e] <= 1'b1;
-        entry_pending[e] <= request_pending;
-      end else if (head[e]) begin
-        entry_valid[e] <= entry_valid[e] & !head_leave;
-        entry_pending[e] <= entry_pending[e] & ~granted;
-      end
-    end
-
-    // request fields only change on a write, so each entry has its own clock gate
     logic entry_clk;
 
     wrp_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (entry_write[e]),
+      .enable      (request_valid & write_pointer[e]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
+      entry_row_valid[e] <= request_row_valid;
       entry_bank[e] <= request_bank;
       entry_addr[e] <= request_addr;
     end
 
   end
 
+  // next head: oldest buffered request, or the arriving one
+  logic [ROWS-1:0]      next_row_valid;
+  logic [WORDS*4-1:0]   next_bank;
+  logic [WORDS*9-1:0]   next_addr;
+  logic [WORDS-1:0]     next_pending;
+  logic [WORDS*BANKS-1:0] next_select;
+
+  always_comb begin
+    if (buffer_empty) begin
+      next_row_valid = request_row_valid;
+      next_bank = request_bank;
+      next_addr = request_addr;
+    end else begin
+      next_row_valid = '0;
+      next_bank = '0;
+      next_addr = '0;
+      for (int e = 0; e < BUFFER_DEPTH; e++) begin
+        next_row_valid = next_row_valid | (entry_row_valid[e] & {ROWS{read_pointer[e]}});
+        next_bank = next_bank | (entry_bank[e] & {WORDS*4{read_pointer[e]}});
+        next_addr = next_addr | (entry_addr[e] & {WORDS*9{read_pointer[e]}});
+      end
+    end
+  end
+
+  // only words of valid rows wait for a grant; banks decoded ahead of the arbiters
+  always_comb begin
+    for (int k = 0; k < WORDS; k++) begin
+      next_pending[k] = next_row_valid[k / 3];
+      for (int b = 0; b < BANKS; b++) begin
+        next_select[BANKS*k + b] = next_bank[4*k +: 4] == 4'(b);
+      end
+    end
+  end
+
+  // head
+  logic head_valid;
+  logic head_load;
+  logic head_clk;
+
+  assign head_leave = head_valid & ((head_pending & ~granted) == '0);
+  assign head_load = (!head_valid | head_leave) & (request_valid | !buffer_empty);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_pending <= '0;
+      write_pointer <= BUFFER_DEPTH'(1);
+      read_pointer <= BUFFER_DEPTH'(1);
+      count <= '0;
+      credit <= 1'b0;
+    end else begin
+      head_valid <= head_load | (head_valid & !head_leave);
+      if (head_load) begin
+        head_pending <= next_pending;
+      end else begin
+        head_pending <= head_pending & ~granted;
+      end
+      if (request_valid) begin
+        write_pointer <= {write_pointer[BUFFER_DEPTH-2:0], write_pointer[BUFFER_DEPTH-1]};
+      end
+      if (head_load) begin
+        read_pointer <= {read_pointer[BUFFER_DEPTH-2:0], read_pointer[BUFFER_DEPTH-1]};
+      end
+      count <= count + COUNT_BITS'(request_valid) - COUNT_BITS'(head_load);
+      credit <= head_leave;
+    end
+  end
+
+  // the late leave decision reaches the head's fields only through this gate's enable
+  wrp_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_select <= next_select;
+    head_bank <= next_bank;
+    head_addr <= next_addr;
+  end
+
   // checks
-  queue_overflow : assert property (@(posedge clk) disable iff (!rst_n) request_valid |-> !(|(tail & entry_valid)));
+  queue_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(request_valid & (count == COUNT_BITS'(BUFFER_DEPTH))));
 
   grant_not_pending : assert property (@(posedge clk) disable iff (!rst_n) (granted & ~head_pending) == '0);
 
   for (genvar k = 0; k < WORDS; k++) begin : g_address_check
-    address_in_slot_range : assert property (@(posedge clk) disable iff (!rst_n) (request_valid & request_row_valid[k / 3]) |-> (request_addr[9*k +: 9] < 9'(RING_SLOTS * SLOT_WORDS)));
+    address_in_slot_range : assert property (@(posedge clk) disable iff (!rst_n) !(request_valid & request_row_valid[k / 3]) | (request_addr[9*k +: 9] < 9'(RING_SLOTS * SLOT_WORDS)));
   end
 
 endmodule

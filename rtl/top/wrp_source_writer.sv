@@ -293,6 +293,6 @@ module wrp_source_writer
   end
 
   // a full line always outlasts the padding of the line before it
-  padding_done_first : assert property (@(posedge clk) disable iff (!rst_n) (new_word & (current_word == 10'(LINE_WORDS - 1))) |-> !pad_active);
+  padding_done_first : assert property (@(posedge clk) disable iff (!rst_n) !(new_word & (current_word == 10'(LINE_WORDS - 1)) & pad_active));
 
 endmodule
