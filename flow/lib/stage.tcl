@@ -78,6 +78,13 @@ proc core_utilization {} {
   return [expr {100.0 * $used / $core_area}]
 }
 
+proc drc_count {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
 # Timing at each corner, area, and a summary line in build/DESIGN/stages.txt
 proc report_stage {stage} {
   set dir [file join $::build_dir $stage]
@@ -94,6 +101,9 @@ proc report_stage {stage} {
   set line [format "%-9s cells %6d  util %5.1f%%  die %.2f x %.2f um  wns %7.3f  tns %9.2f  hold %7.3f" \
     $stage $cells [core_utilization] [expr {double([$die dx]) / $units}] [expr {double([$die dy]) / $units}] \
     $setup $tns $hold]
+  if {[file exists $dir/drc.rpt]} {
+    append line "  drc [drc_count $dir/drc.rpt]"
+  }
   puts $line
   set summary [open [file join $::build_dir stages.txt] a]
   puts $summary $line

@@ -24,6 +24,9 @@ write_sdc $stage_dir/$design.sdc
 report_stage final
 report_clock_latency > $stage_dir/latency.rpt
 report_clock_skew >> $stage_dir/latency.rpt
+# Static IR drop at the slow corner, with the libraries' default activity, fed along the
+# TopMetal1 pins as the top will feed them
 foreach net {VDD VSS} {
   check_power_grid -net $net
+  analyze_power_grid -net $net -corner slow -source_type STRAPS -voltage_file $stage_dir/$net.voltage.csv
 }

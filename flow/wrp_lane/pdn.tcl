@@ -14,12 +14,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # TopMetal1 straps are the lane's supply pins; the top crosses them with its TopMetal2
-# straps. Each pair is 75.6 um (20 rows) apart, so no rail runs over 38 um to a strap.
+# straps. A VDD and a VSS strap stand side by side in the middle of each of equal slices
+# of the core, about 50 um wide, so no rail runs over 25 um to a strap of its net, at the
+# edges too.
+set block [ord::get_db_block]
+set units [$block getDefUnits]
+set core_width [expr {double([[$block getCoreArea] dx]) / $units}]
+set slices [expr {int(ceil($core_width / 50.0))}]
+set strap_pitch [expr {round(100.0 * $core_width / $slices) / 100.0}]
 set strap_width 2.2
-set strap_pitch 75.6
+set strap_spacing 2.0
+set strap_offset [expr {$strap_pitch / 2 - $strap_width - $strap_spacing / 2}]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
+  -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Mesh SRAM grid

@@ -8,7 +8,7 @@ file mkdir $stage_dir
 # Global route
 # It stops on any overflow, so detailed routing never starts on a crowded die.
 set_route_adjustments
-global_route -congestion_report_file $stage_dir/congestion.rpt
+global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 # Repair on global routes
