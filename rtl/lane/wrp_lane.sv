@@ -57,8 +57,10 @@ module wrp_lane
   input  logic                  px_ready
 );
 
-  localparam int PLACES = 8;
-  localparam int PIXEL_SLOTS = 8;
+  // Places and pixel queue entries cover the loop from issue back to issue at
+  // full rate with a round trip of up to 7 cycles.
+  localparam int PLACES = 10;
+  localparam int PIXEL_SLOTS = 4 * ROWS + 2;
 
   // port registers
   logic [1:0]        lane_q;

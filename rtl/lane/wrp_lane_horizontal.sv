@@ -8,7 +8,7 @@
 module wrp_lane_horizontal
   import wrp_pkg::*;
 #(
-  parameter int PLACES = 8
+  parameter int PLACES = 10
 ) (
   input  logic                     clk,
   input  logic                     gated_clk,

@@ -8,8 +8,8 @@
 module wrp_lane_request
   import wrp_pkg::*;
 #(
-  parameter int PLACES = 8,
-  parameter int PIXEL_SLOTS = 8
+  parameter int PLACES = 10,
+  parameter int PIXEL_SLOTS = 10
 ) (
   input  logic                  clk,
   input  logic                  gated_clk,

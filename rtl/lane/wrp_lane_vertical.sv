@@ -8,7 +8,7 @@
 module wrp_lane_vertical
   import wrp_pkg::*;
 #(
-  parameter int PIXEL_SLOTS = 8
+  parameter int PIXEL_SLOTS = 10
 ) (
   input  logic                     clk,
   input  logic                     gated_clk,
@@ -35,6 +35,10 @@ module wrp_lane_vertical
   localparam logic [1:0] EDGE_NONE = 2'd0;
   localparam logic [1:0] EDGE_TOP = 2'd1;
   localparam logic [1:0] EDGE_LAST2 = 2'd2;
+
+  function automatic logic [SLOT_BITS-1:0] next_slot(input logic [SLOT_BITS-1:0] slot);
+    return (slot == SLOT_BITS'(PIXEL_SLOTS - 1)) ? '0 : slot + 1'b1;
+  endfunction
 
   logic signed [8:0] coef [4];
   logic signed [8:0] weight_next [ROWS];
@@ -205,10 +209,10 @@ module wrp_lane_vertical
       queue_count <= '0;
     end else begin
       if (sum_valid) begin
-        queue_write <= queue_write + 1'b1;
+        queue_write <= next_slot(queue_write);
       end
       if (px_load) begin
-        queue_read <= queue_read + 1'b1;
+        queue_read <= next_slot(queue_read);
       end
       queue_count <= queue_count + (SLOT_BITS + 1)'(sum_valid) - (SLOT_BITS + 1)'(px_load);
     end
