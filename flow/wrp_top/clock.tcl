@@ -1,0 +1,47 @@
+# Top clock trees on clk and mcu_clk, then timing repair against them
+source [file join [file dirname [info script]] setup.tcl]
+
+open_stage place
+set stage_dir [file join $build_dir clock]
+file mkdir $stage_dir
+
+# Trees
+# Leaves drive at most 8 registers, the kit's fanout limit, within 60 um. Each lane's clk pin
+# is a sink whose insertion delay is that of the lane's timing view, so the tree reaches it
+# that much ahead of the top's own registers.
+set_cts_config -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  {*}[tool_options clock_tree_synthesis]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM clocks
+# A read takes about 7 ns of the 7.81 ns period, so each bank's and line buffer's B_CLK
+# must lead the registers that capture B_DOUT. Where the tree gives it less than a tenth of
+# a nanosecond, it is moved one buffer stage up the tree, at most twice.
+set srams [lmap cell [get_cells -filter "ref_name == $sram_master"] { get_full_name $cell }]
+foreach sram $srams {
+  for {set move 0} {$move < 2 && [macro_clock_lead $sram B_CLK B_DOUT* slow] < 0.1} {incr move} {
+    advance_macro_clock $sram B_CLK
+    estimate_parasitics -placement
+  }
+}
+report_clock_latency -corner slow > $stage_dir/latency.rpt
+foreach sram $srams {
+  macro_clock_lead $sram B_CLK B_DOUT* slow
+}
+
+# Constraints again
+# Port budgets count from the mean clock arrival at the registers, which exists only now.
+set clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# Repair
+repair_timing -setup
+# Hold into the SRAMs' inputs needs the wider margin at the fast corner.
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+
+save_stage clock

@@ -1,0 +1,81 @@
+# Top power grid: TopMetal2 east-west, TopMetal1 north-south, Metal5 over the SRAMs
+source [file join [file dirname [info script]] setup.tcl]
+
+open_stage floorplan
+
+# Supply nets
+# The SRAMs' array supply VDDARRAY! is tied to the core supply.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# TopMetal2 straps stay at or under 5 um, so the kit's wide-line spacing (TM2.bR) never
+# applies, not to the straps and not to signal wires beside them.
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width [dict get $grid_tm1 width] -pitch [dict get $grid_tm1 pitch] \
+  -offset [dict get $grid_tm1 offset]
+add_pdn_stripe -grid core -layer TopMetal2 -width [dict get $grid_tm2 width] -pitch [dict get $grid_tm2 pitch] \
+  -offset [dict get $grid_tm2 offset] -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# SRAMs
+# Metal5 straps cross the Metal4 supply pins (VDD!, VDDARRAY!, VSS!) and meet the
+# TopMetal1 straps above.
+define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid sram -layer Metal5 -width [dict get $grid_m5 width] -pitch [dict get $grid_m5 pitch] \
+  -offset [dict get $grid_m5 offset]
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+# Lanes
+# A lane brings its supply on TopMetal1 pins; the top's TopMetal2 straps only land on them.
+define_pdn_grid -name lane -macro -cells $lane_master -voltage_domains CORE
+add_pdn_connect -grid lane -layers {TopMetal1 TopMetal2}
+
+pdngen
+
+# Feed points
+# Each TopMetal2 strap end on the west and east edges becomes a pin of its net, so the grid
+# is fed where the package would feed it and nowhere else.
+set block [ord::get_db_block]
+set feed_length [expr {int(2 * [dict get $grid_tm2 width] * [$block getDefUnits])}]
+set die [$block getDieArea]
+set layer [[[ord::get_db] getTech] findLayer TopMetal2]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set bterm [lindex [$net getBTerms] 0]
+  if {$bterm eq ""} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+    $bterm setSigType [$net getSigType]
+    $bterm setIoType INOUT
+    $bterm setSpecial
+  }
+  set feeds 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+      foreach {edge x1 x2} [list west [$die xMin] [expr {[$die xMin] + $feed_length}] \
+                                 east [expr {[$die xMax] - $feed_length}] [$die xMax]] {
+        if {[$box xMin] <= $x1 && [$box xMax] >= $x2} {
+          set pin [odb::dbBPin_create $bterm]
+          odb::dbBox_create $pin $layer $x1 [$box yMin] $x2 [$box yMax]
+          $pin setPlacementStatus FIRM
+          incr feeds
+        }
+      }
+    }
+  }
+  puts "pdn: $net_name fed at $feeds TopMetal2 strap ends"
+}
+
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+save_stage pdn

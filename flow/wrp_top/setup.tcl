@@ -1,0 +1,91 @@
+# Top level settings shared by every stage
+
+set design wrp_top
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set root_dir [file dirname $flow_dir]
+foreach library [lsort [glob $flow_dir/lib/*.tcl]] {
+  source $library
+}
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set build_dir [setting TOP_BUILD $root_dir/build/wrp_top]
+set netlist_file [setting TOP_NETLIST $build_dir/synth/synth.v]
+set sdc_file [setting TOP_SDC $root_dir/constraints/wrp_top.func.sdc]
+set platform [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2]
+set lane_lef [setting LANE_LEF $root_dir/build/wrp_lane/views/wrp_lane.lef]
+
+# The two-port SRAM is not among the platform's views, so it and the lane are read from
+# their own folders after the kit's views.
+set macros {}
+set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set lane_master wrp_lane
+set corners {
+  slow {cells slow_1p08V_125C macros slow_1p08V_125C}
+  fast {cells fast_1p32V_m40C macros fast_1p32V_m55C}
+}
+
+# A lane view that is not written yet leaves its corner out, so early runs time the slow
+# corner alone.
+foreach corner [dict keys $corners] {
+  set lane_lib($corner) [setting LANE_LIB_$corner $root_dir/build/wrp_lane/views/wrp_lane_$corner.lib]
+  if {![file exists $lane_lib($corner)]} {
+    puts "setup: no lane view $lane_lib($corner), corner $corner left out"
+    dict unset corners $corner
+  }
+}
+
+rename read_physical_views read_kit_physical_views
+proc read_physical_views {} {
+  read_kit_physical_views
+  read_lef $::sram_views/lef/$::sram_master.lef
+  read_lef $::lane_lef
+}
+
+rename read_timing_views read_kit_timing_views
+proc read_timing_views {{names {}}} {
+  if {$names eq {}} {
+    set names [dict keys $::corners]
+  }
+  read_kit_timing_views $names
+  foreach corner $names {
+    read_liberty -corner $corner $::sram_views/lib/${::sram_master}_[dict get $::corners $corner macros].lib
+    read_liberty -corner $corner $::lane_lib($corner)
+  }
+}
+
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set signal_layers Metal2-TopMetal2
+
+set tie_low {sg13g2_tielo L_LO}
+set tie_high {sg13g2_tiehi L_HI}
+set port_buffer sg13g2_buf_4
+set antenna_diode sg13g2_antennanp
+# No decap cells: they break the kit's rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Scan: chains 8 to 14 on clk, chain 15 on mcu_clk; 0 to 7 are the lanes' own. The core
+# chains keep to the open areas between the macro rows: the north (lane margins and
+# channel U), the middle (M1, the writer, M2) and the south (channel L and lane margins).
+set scan_chains {
+  clk     {north {8 9} middle {10 11 12} south {13 14}}
+  mcu_clk {all {15}}
+}
+
+# Power grid
+# TopMetal1 north-south over the bank field and the channels, TopMetal2 east-west over
+# everything, Metal5 over each SRAM. The TopMetal1 pitch sets the tracks left for the
+# wires that cross the macro rows, so the floorplan reads it too.
+set grid_tm1 {width 2.2 pitch 302.4 offset 75.6}
+set grid_tm2 {width 4.8 pitch 50.4 offset 12.6}
+set grid_m5 {width 2.0 pitch 20.16 offset 5.04}
+
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
