@@ -46,8 +46,8 @@ module wrp_bank_unit
 
   assign write_enable = write_valid & (write_bank == 4'(BANK));
 
-  // a read and a write of one address in one cycle are not resolved by the
-  // macro; only a source overrun can cause it
+  // The macro does not resolve a read and a write of one address in the same
+  // cycle. Only a source overrun can cause that, so no logic guards it.
   wrp_sram_2p u_sram (
     .clk          (clk),
     .write_enable (write_enable),

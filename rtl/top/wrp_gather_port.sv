@@ -1,9 +1,9 @@
 // Gather port of one lane: a head register, which alone is offered to the
 // banks, and a buffer of the requests behind it. The head keeps a pending bit
-// per word and leaves once every pending word is granted; its credit goes back
-// to the lane in the next cycle. A request that finds the buffer empty and the
-// head free or leaving goes straight to the head, so it is arbitrated in the
-// cycle after the lane's pins are registered.
+// per word and leaves once every pending word is granted, and its credit goes
+// back to the lane in the next cycle. A request that finds the buffer empty
+// and the head free or leaving is registered straight into the head, so it is
+// arbitrated in the very next cycle.
 module wrp_gather_port
   import wrp_pkg::*;
 (
@@ -29,9 +29,9 @@ module wrp_gather_port
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH);
 
   // buffer entries, written on every request, one-hot pointers
-  logic [BUFFER_DEPTH-1:0][ROWS-1:0]    entry_row_valid;
-  logic [BUFFER_DEPTH-1:0][WORDS*4-1:0] entry_bank;
-  logic [BUFFER_DEPTH-1:0][WORDS*9-1:0] entry_addr;
+  logic [ROWS-1:0]                      entry_row_valid [BUFFER_DEPTH];
+  logic [WORDS*4-1:0]                   entry_bank [BUFFER_DEPTH];
+  logic [WORDS*9-1:0]                   entry_addr [BUFFER_DEPTH];
   logic [BUFFER_DEPTH-1:0]              write_pointer;
   logic [BUFFER_DEPTH-1:0]              read_pointer;
   logic [COUNT_BITS-1:0]                count;
@@ -41,7 +41,10 @@ module wrp_gather_port
 
   for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_entry
 
-    logic entry_clk;
+    logic               entry_clk;
+    logic [ROWS-1:0]    row_valid;
+    logic [WORDS*4-1:0] bank;
+    logic [WORDS*9-1:0] addr;
 
     wrp_clock_gate u_entry_gate (
       .clk         (clk),
@@ -51,10 +54,14 @@ module wrp_gather_port
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_row_valid[e] <= request_row_valid;
-      entry_bank[e] <= request_bank;
-      entry_addr[e] <= request_addr;
+      row_valid <= request_row_valid;
+      bank <= request_bank;
+      addr <= request_addr;
     end
+
+    assign entry_row_valid[e] = row_valid;
+    assign entry_bank[e] = bank;
+    assign entry_addr[e] = addr;
 
   end
 
