@@ -11,7 +11,7 @@ module wrp_lane_coef (
   // rounded half away from zero and tap 1 takes the remainder, so every row sums
   // to 128 exactly.
   always_comb begin
-    unique case (phase)
+    case (phase)
       5'd0 : begin tap0 =  9'sd0; tap1 =  9'sd128; tap2 =  9'sd0; tap3 =  9'sd0; end
       5'd1 : begin tap0 = -9'sd2; tap1 =  9'sd128; tap2 =  9'sd2; tap3 =  9'sd0; end
       5'd2 : begin tap0 = -9'sd4; tap1 =  9'sd127; tap2 =  9'sd5; tap3 =  9'sd0; end
