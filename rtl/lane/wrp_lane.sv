@@ -153,6 +153,10 @@ module wrp_lane
     ln_wr_frame_q <= ln_wr_frame;
     ln_wr_rows_q <= ln_wr_rows;
     ln_wr_last_rows_q <= ln_wr_last_rows;
+  end
+
+  // Returned words only arrive while a line runs.
+  always_ff @(posedge gated_clk) begin
     gr_data_q <= gr_data;
   end
 
@@ -187,6 +191,7 @@ module wrp_lane
   wrp_lane_mesh u_mesh (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .fetch_valid (fetch_valid),
     .fetch_address (fetch_address),
     .mesh_data   (mesh_data),

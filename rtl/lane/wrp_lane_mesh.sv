@@ -2,6 +2,7 @@
 module wrp_lane_mesh (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // position engine reads, which always win the macro
   input  logic        fetch_valid,
@@ -24,6 +25,8 @@ module wrp_lane_mesh (
   logic [8:0]  sram_addr;
   logic [63:0] sram_mask;
   logic [63:0] sram_rdata;
+  logic        read_done;
+  logic        read_clk;
   logic        step1;
   logic        step1_read;
   logic        step1_upper;
@@ -48,9 +51,25 @@ module wrp_lane_mesh (
     .read_data  (sram_rdata)
   );
 
-  // The macro's clock-to-output leaves no room for logic, so its output is
-  // registered every cycle without an enable. The macro holds its last read.
-  always_ff @(posedge clk) begin
+  // The macro's clock-to-output leaves no room for logic, so its output
+  // register has no enable mux. Its clock is gated instead and runs only in the
+  // cycle after a read.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= sram_enable & ~sram_write;
+    end
+  end
+
+  wrp_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     mesh_data <= sram_rdata;
   end
 
