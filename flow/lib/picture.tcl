@@ -9,5 +9,5 @@ proc save_layout_picture {platform macro_lefs def png} {
   read_def $def
   gui::set_display_controls "*" visible true
   gui::set_display_controls "Misc/Fills" visible false
-  save_image -width 1600 $png
+  save_image -width 800 $png
 }

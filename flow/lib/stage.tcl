@@ -91,16 +91,23 @@ proc report_stage {stage} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set units [$block getDefUnits]
-  lassign [slack_figures] setup tns hold
   set cells 0
+  set placed 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $::fill_cells} {
       incr cells
+      if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+        incr placed
+      }
     }
   }
-  set line [format "%-9s cells %6d  util %5.1f%%  die %.2f x %.2f um  wns %7.3f  tns %9.2f  hold %7.3f" \
-    $stage $cells [core_utilization] [expr {double([$die dx]) / $units}] [expr {double([$die dy]) / $units}] \
-    $setup $tns $hold]
+  set line [format "%-9s cells %6d  util %5.1f%%  die %.2f x %.2f um" $stage $cells [core_utilization] \
+    [expr {double([$die dx]) / $units}] [expr {double([$die dy]) / $units}]]
+  # Slack means little before the cells have places.
+  if {$placed} {
+    lassign [slack_figures] setup tns hold
+    append line [format "  wns %7.3f  tns %9.2f  hold %7.3f" $setup $tns $hold]
+  }
   if {[file exists $dir/drc.rpt]} {
     append line "  drc [drc_count $dir/drc.rpt]"
   }
