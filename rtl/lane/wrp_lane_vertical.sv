@@ -47,14 +47,12 @@ module wrp_lane_vertical
 
   logic        weight_valid;
   logic signed [8:0] weight [ROWS];
-  logic        weight_used [ROWS];
   logic        weight_first;
   logic        weight_pixel_end;
   logic        weight_line_end;
 
   logic        filtered_valid;
   logic signed [8:0] filtered_weight [ROWS];
-  logic        filtered_used [ROWS];
   logic        filtered_first;
   logic        filtered_pixel_end;
   logic        filtered_line_end;
@@ -144,26 +142,24 @@ module wrp_lane_vertical
   end
 
   always_ff @(posedge gated_clk) begin
-    weight <= weight_next;
-    weight_used <= row_used_next;
+    // An unused row of a request holds the texels of an earlier one, so it
+    // gets weight zero.
+    for (int j = 0; j < ROWS; j++) begin
+      weight[j] <= row_used_next[j] ? weight_next[j] : 9'sd0;
+    end
     weight_first <= aligned_first_row == 2'd0;
     weight_pixel_end <= aligned_pixel_end;
     weight_line_end <= aligned_line_end;
     filtered_weight <= weight;
-    filtered_used <= weight_used;
     filtered_first <= weight_first;
     filtered_pixel_end <= weight_pixel_end;
     filtered_line_end <= weight_line_end;
   end
 
-  // An unused row of a request holds stale texels, so it is forced to zero
-  // rather than only weighted by zero.
   always_ff @(posedge gated_clk) begin
     for (int j = 0; j < ROWS; j++) begin
       for (int c = 0; c < 3; c++) begin
-        logic signed [10:0] row_value;
-        row_value = filtered_used[j] ? filtered[(3 * j + c) * 11 +: 11] : 11'sd0;
-        product[j][c] <= 20'(filtered_weight[j] * row_value);
+        product[j][c] <= 20'(filtered_weight[j] * $signed(filtered[(3 * j + c) * 11 +: 11]));
       end
     end
     product_first <= filtered_first;
