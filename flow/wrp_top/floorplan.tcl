@@ -203,7 +203,7 @@ place_fixed [dict get $lanes 3] $lane_east [dict get $band lane_south] MX
 # off the column gaps and the channel between the lanes, which carry wires only.
 cut_rows -halo_width_x $site_width -halo_width_y [expr {$row_height / 4}]
 
-set pin_halo $row_height
+set pin_halo [expr {2 * $row_height}]
 proc keep_out {x1 y1 x2 y2} {
   create_blockage -region [list [expr {$::margin_x + $x1}] [expr {$::margin_y + $y1}] \
     [expr {$::margin_x + $x2}] [expr {$::margin_y + $y2}]]
