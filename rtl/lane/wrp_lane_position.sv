@@ -2,8 +2,8 @@
 //
 // A small engine reads the two mesh nodes of each mesh column, blends them
 // vertically for the line's fy, and hands the next segment (the 16 pixels of
-// this lane between two mesh columns) to the pixel generator as a start value
-// and a per-pixel step, so the horizontal blend needs no multiplier. Each
+// this lane between two mesh columns) to the pixel generator as its left
+// column and slope, so the horizontal blend is a running sum. Each
 // position then has its offset removed, is clamped to the source and turned
 // into a footprint descriptor, which waits in a small queue for the requester.
 module wrp_lane_position
@@ -57,7 +57,6 @@ module wrp_lane_position
     ENGINE_SCALE,
     ENGINE_SUM,
     ENGINE_SLOPE,
-    ENGINE_START,
     ENGINE_HOLD
   } engine_state_t;
 
@@ -97,20 +96,14 @@ module wrp_lane_position
   logic [4:0]  fy;
 
   logic [31:0] node_word;
-  logic [15:0] top_u;
-  logic [15:0] top_v;
-  logic signed [16:0] diff_u;
-  logic signed [16:0] diff_v;
-  logic signed [21:0] scaled_u;
-  logic signed [21:0] scaled_v;
   logic [20:0] blend_u;
   logic [20:0] blend_v;
+  logic signed [21:0] delta_u;
+  logic signed [21:0] delta_v;
   logic [20:0] previous_u;
   logic [20:0] previous_v;
   logic signed [21:0] slope_u;
   logic signed [21:0] slope_v;
-  logic signed [27:0] start_u;
-  logic signed [27:0] start_v;
 
   logic        generator_busy;
   logic [3:0]  segment_count;
@@ -212,12 +205,9 @@ module wrp_lane_position
             top_node <= top_node + 10'd1;
             bottom_node <= bottom_node + 10'd1;
           end else begin
-            engine_state <= ENGINE_START;
+            engine_state <= ENGINE_HOLD;
+            segment_ready <= 1'b1;
           end
-        end
-        ENGINE_START: begin
-          engine_state <= ENGINE_HOLD;
-          segment_ready <= 1'b1;
         end
         ENGINE_HOLD: begin
           if (segment_take) begin
@@ -239,26 +229,29 @@ module wrp_lane_position
     end
   end
 
-  // vertical blend of one mesh column: 32 top + fy (bottom - top)
+  // Vertical blend of one mesh column, 32 top + fy (bottom - top), built up in
+  // the blend register: top node, then the blend. The slope to the previous
+  // column waits for the generator, and the blend becomes the previous column
+  // when it is taken.
   assign node_word = (engine_state == ENGINE_CAPTURE) ? (top_node[0] ? mesh_data[63:32] : mesh_data[31:0])
                                                       : (bottom_node[0] ? mesh_data[63:32] : mesh_data[31:0]);
 
   always_ff @(posedge gated_clk) begin
     if (engine_state == ENGINE_CAPTURE) begin
-      top_u <= node_word[15:0];
-      top_v <= node_word[31:16];
+      blend_u <= 21'(node_word[15:0]);
+      blend_v <= 21'(node_word[31:16]);
     end
     if (engine_state == ENGINE_DIFF) begin
-      diff_u <= $signed({1'b0, node_word[15:0]}) - $signed({1'b0, top_u});
-      diff_v <= $signed({1'b0, node_word[31:16]}) - $signed({1'b0, top_v});
+      delta_u <= 22'($signed({1'b0, node_word[15:0]}) - $signed({1'b0, blend_u[15:0]}));
+      delta_v <= 22'($signed({1'b0, node_word[31:16]}) - $signed({1'b0, blend_v[15:0]}));
     end
     if (engine_state == ENGINE_SCALE) begin
-      scaled_u <= $signed({1'b0, fy}) * diff_u;
-      scaled_v <= $signed({1'b0, fy}) * diff_v;
+      delta_u <= 22'($signed({1'b0, fy}) * $signed(delta_u[16:0]));
+      delta_v <= 22'($signed({1'b0, fy}) * $signed(delta_v[16:0]));
     end
     if (engine_state == ENGINE_SUM) begin
-      blend_u <= 21'($signed({1'b0, top_u, 5'd0}) + scaled_u);
-      blend_v <= 21'($signed({1'b0, top_v, 5'd0}) + scaled_v);
+      blend_u <= 21'($signed({1'b0, blend_u[15:0], 5'd0}) + delta_u);
+      blend_v <= 21'($signed({1'b0, blend_v[15:0], 5'd0}) + delta_v);
     end
     if ((engine_state == ENGINE_SLOPE && column == 6'd0) || (engine_state == ENGINE_HOLD && segment_take)) begin
       previous_u <= blend_u;
@@ -267,10 +260,6 @@ module wrp_lane_position
     if (engine_state == ENGINE_SLOPE) begin
       slope_u <= $signed({1'b0, blend_u}) - $signed({1'b0, previous_u});
       slope_v <= $signed({1'b0, blend_v}) - $signed({1'b0, previous_v});
-    end
-    if (engine_state == ENGINE_START) begin
-      start_u <= $signed({2'b00, previous_u, 5'd0}) + (parity ? 28'(slope_u) : 28'sd0) + BIAS;
-      start_v <= $signed({2'b00, previous_v, 5'd0}) + (parity ? 28'(slope_v) : 28'sd0) + BIAS;
     end
   end
 
@@ -302,8 +291,8 @@ module wrp_lane_position
 
   always_ff @(posedge gated_clk) begin
     if (segment_take) begin
-      sum_u <= start_u;
-      sum_v <= start_v;
+      sum_u <= $signed({2'b00, previous_u, 5'd0}) + (parity ? 28'(slope_u) : 28'sd0) + BIAS;
+      sum_v <= $signed({2'b00, previous_v, 5'd0}) + (parity ? 28'(slope_v) : 28'sd0) + BIAS;
       step_u <= {slope_u, 1'b0};
       step_v <= {slope_v, 1'b0};
     end else if (emit) begin
