@@ -38,11 +38,14 @@ module wrp_lane_position
 );
 
   localparam int DESC_DEPTH = 4;
+
+  // The running sum starts with the rounding constant and less the mesh
+  // offset, so its bits 27:10 are the source position with the offset removed.
   localparam logic signed [27:0] BIAS = 28'sd512 - 28'(MESH_OFFSET * 1024);
   localparam int U_MAX = SOURCE_WIDTH * 32 - 1;
   localparam int V_MAX = SOURCE_HEIGHT * 32 - 1;
 
-  // row edge cases, also used by the vertical filter
+  // footprint row cases, as the requester and the vertical filter decode them
   localparam logic [1:0] EDGE_NONE = 2'd0;
   localparam logic [1:0] EDGE_TOP = 2'd1;
   localparam logic [1:0] EDGE_LAST2 = 2'd2;
@@ -325,14 +328,14 @@ module wrp_lane_position
     clamp_last <= pixel_last;
     if (position_u < 18'sd0) begin
       clamp_u <= 16'd0;
-    end else if (position_u > 18'sd51199) begin
+    end else if (position_u > 18'(U_MAX)) begin
       clamp_u <= 16'(U_MAX);
     end else begin
       clamp_u <= position_u[15:0];
     end
     if (position_v < 18'sd0) begin
       clamp_v <= 15'd0;
-    end else if (position_v > 18'sd19199) begin
+    end else if (position_v > 18'(V_MAX)) begin
       clamp_v <= 15'(V_MAX);
     end else begin
       clamp_v <= position_v[14:0];
