@@ -63,12 +63,19 @@ clean-lane:
 
 # Views for the top, each corner in a session of its own
 LANE_CORNERS := slow typ fast
+LANE_VIEWS := $(LANE_LEF) $(foreach corner,$(LANE_CORNERS),$(LANE_LIB_$(corner)))
+lane_views = $(foreach corner,$(LANE_CORNERS),$(call run_layout,$(LANE_FLOW)/views.tcl,$(LANE_BUILD)/views/views_$(corner).log,VIEW_STAGE=$(1) VIEW_CORNER=$(corner)) &&) true
 
-lane-views: $(call lane_db,final) $(LANE_FLOW)/views.tcl
-	$(foreach corner,$(LANE_CORNERS),$(call run_layout,$(LANE_FLOW)/views.tcl,$(LANE_BUILD)/views/views_$(corner).log,VIEW_STAGE=final VIEW_CORNER=$(corner)) &&) true
+$(LANE_VIEWS) &: $(call lane_db,final) $(LANE_FLOW)/views.tcl $(LANE_SETUP)
+	$(call lane_views,final)
 
+$(FINAL_DEF_lane): $(call lane_db,final)
+
+lane-views: $(LANE_VIEWS)
+
+# Views from the placed lane, for a top that starts before the lane is routed
 lane-views-early: $(call lane_db,place) $(LANE_FLOW)/views.tcl
-	$(foreach corner,$(LANE_CORNERS),$(call run_layout,$(LANE_FLOW)/views.tcl,$(LANE_BUILD)/views/views_$(corner).log,VIEW_STAGE=place VIEW_CORNER=$(corner)) &&) true
+	$(call lane_views,place)
 
 # GDS with the cells' and the mesh SRAM's own layouts
 KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
