@@ -21,9 +21,7 @@ module wrp_bank_unit
   output logic [31:0]               read_data
 );
 
-  wrp_bank_arbiter #(
-    .CANDIDATES (CANDIDATES)
-  ) u_arbiter (
+  wrp_bank_arbiter u_arbiter (
     .request (request),
     .grant   (winner)
   );

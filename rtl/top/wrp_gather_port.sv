@@ -26,7 +26,6 @@ module wrp_gather_port
 );
 
   localparam int BUFFER_DEPTH = QUEUE_DEPTH - 1;
-  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH);
 
   // buffer entries, written on every request, one-hot pointers
   logic [ROWS-1:0]                      entry_row_valid [BUFFER_DEPTH];
@@ -34,10 +33,13 @@ module wrp_gather_port
   logic [WORDS*9-1:0]                   entry_addr [BUFFER_DEPTH];
   logic [BUFFER_DEPTH-1:0]              write_pointer;
   logic [BUFFER_DEPTH-1:0]              read_pointer;
-  logic [COUNT_BITS-1:0]                count;
+  logic [BUFFER_DEPTH-1:0]              occupancy;
   logic                                 buffer_empty;
+  logic                                 buffer_full;
 
-  assign buffer_empty = count == '0;
+  // occupancy is a thermometer code: bit i set when more than i entries wait
+  assign buffer_empty = !occupancy[0];
+  assign buffer_full = occupancy[BUFFER_DEPTH-1];
 
   for (genvar e = 0; e < BUFFER_DEPTH; e++) begin : g_entry
 
@@ -113,7 +115,7 @@ module wrp_gather_port
       head_pending <= '0;
       write_pointer <= BUFFER_DEPTH'(1);
       read_pointer <= BUFFER_DEPTH'(1);
-      count <= '0;
+      occupancy <= '0;
       credit <= 1'b0;
     end else begin
       head_valid <= head_load | (head_valid & !head_leave);
@@ -128,7 +130,11 @@ module wrp_gather_port
       if (head_load) begin
         read_pointer <= {read_pointer[BUFFER_DEPTH-2:0], read_pointer[BUFFER_DEPTH-1]};
       end
-      count <= count + COUNT_BITS'(request_valid) - COUNT_BITS'(head_load);
+      if (request_valid & !head_load) begin
+        occupancy <= {occupancy[BUFFER_DEPTH-2:0], 1'b1};
+      end else if (head_load & !request_valid) begin
+        occupancy <= {1'b0, occupancy[BUFFER_DEPTH-1:1]};
+      end
       credit <= head_leave;
     end
   end
@@ -148,7 +154,7 @@ module wrp_gather_port
   end
 
   // checks
-  queue_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(request_valid & (count == COUNT_BITS'(BUFFER_DEPTH))));
+  queue_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(request_valid & buffer_full));
 
   grant_not_pending : assert property (@(posedge clk) disable iff (!rst_n) (granted & ~head_pending) == '0);
 
