@@ -3,6 +3,18 @@
 -include tools/tools.mk
 include tools/layout.mk
 
+# The names that tools/tools.mk shares with the layout flow, should it be missing
+SYNTH_NETLIST_lane ?= build/wrp_lane/synth/synth.v
+SYNTH_NETLIST_top ?= build/wrp_top/synth/synth.v
+FINAL_DEF_lane ?= build/wrp_lane/final/wrp_lane.def
+FINAL_GDS_lane ?= build/wrp_lane/final/wrp_lane.gds
+FINAL_DEF_top ?= build/wrp_top/final/wrp_top.def
+FINAL_GDS_top ?= build/wrp_top/final/wrp_top.gds
+LANE_LEF ?= build/wrp_lane/views/wrp_lane.lef
+LANE_LIB_slow ?= build/wrp_lane/views/wrp_lane_slow.lib
+LANE_LIB_typ ?= build/wrp_lane/views/wrp_lane_typ.lib
+LANE_LIB_fast ?= build/wrp_lane/views/wrp_lane_fast.lib
+
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 export PLATFORM_DIR
 
@@ -10,7 +22,7 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
 .PHONY: all test signoff lane lane-floorplan lane-pdn lane-place lane-cts lane-route lane-final \
 	lane-views lane-views-early lane-gds lane-picture lane-eco clean-lane \
-	top top-floorplan top-pdn top-place top-cts top-route top-final
+	top top-floorplan top-pdn top-place top-cts top-route top-final top-eco top-gds
 
 all: lane top
 
@@ -77,16 +89,20 @@ lane-views: $(LANE_VIEWS)
 lane-views-early: $(call lane_db,place) $(LANE_FLOW)/views.tcl
 	$(call lane_views,place)
 
-# GDS with the cells' and the mesh SRAM's own layouts
+# GDS with the drawn layouts of cells, macros and the lane
 KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 MESH_SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+BANK_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
+BANK_SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# $(call merge_gds,DEF,GDS,TOP,LEFS,DRAWN GDS FILES)
+merge_gds = klayout -zz -r flow/lib/gds_merge.py -rd def_file=$(1) -rd gds_out=$(2) -rd top_cell=$(3) \
+	-rd map_file=$(PLATFORM_DIR)/sg13g2.map -rd lef_files="$(KIT_LEFS) $(4)" -rd gds_files="$(KIT_GDS) $(5)" \
+	> $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
 
 $(FINAL_GDS_lane): $(call lane_db,final) flow/lib/gds_merge.py
-	klayout -zz -r flow/lib/gds_merge.py -rd def_file=$(FINAL_DEF_lane) -rd gds_out=$@ -rd top_cell=wrp_lane \
-		-rd map_file=$(PLATFORM_DIR)/sg13g2.map \
-		-rd lef_files="$(KIT_LEFS) $(PLATFORM_DIR)/lef/$(MESH_SRAM).lef" \
-		-rd gds_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/$(MESH_SRAM).gds" \
-		> $(LANE_BUILD)/final/gds.log 2>&1 || { tail -5 $(LANE_BUILD)/final/gds.log; exit 1; }
+	$(call merge_gds,$(FINAL_DEF_lane),$@,wrp_lane,$(PLATFORM_DIR)/lef/$(MESH_SRAM).lef,$(PLATFORM_DIR)/gds/$(MESH_SRAM).gds)
 
 # Layout picture of the routed lane, kept in the build folder
 lane-picture: $(call lane_db,final)
@@ -127,8 +143,18 @@ top-pdn: $(call top_db,pdn)
 top-place: $(call top_db,place)
 top-cts: $(call top_db,clock)
 top-route: $(call top_db,route)
+$(call top_db,eco): $(TOP_FLOW)/eco.tcl $(TOP_SETUP) $(call top_db,route)
+	$(call run_layout,$<,$(TOP_BUILD)/eco/eco.log)
+
+$(FINAL_DEF_top): $(call top_db,final)
+
+$(FINAL_GDS_top): $(call top_db,final) $(FINAL_GDS_lane) flow/lib/gds_merge.py
+	$(call merge_gds,$(FINAL_DEF_top),$@,wrp_top,$(BANK_SRAM_VIEWS)/lef/$(BANK_SRAM).lef $(LANE_LEF),$(BANK_SRAM_VIEWS)/gds/$(BANK_SRAM).gds $(FINAL_GDS_lane))
+
 top-final: $(call top_db,final)
-top: top-final
+top-eco: $(call top_db,eco)
+top-gds: $(FINAL_GDS_top)
+top: top-final top-gds
 
 # Checks: the project's tests, and the sign-off run of every level with its own scripts
 

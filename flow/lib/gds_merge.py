@@ -1,6 +1,6 @@
-# GDS of a routed DEF with the drawn layouts of its cells and macros, for klayout -zz -r.
-# Variables (-rd): def_file, gds_out, map_file, top_cell, and lef_files and gds_files,
-# file lists parted by spaces.
+# GDS of a routed DEF with the drawn layouts of its cells, macros and hardened blocks,
+# for klayout -zz -r. Variables (-rd): def_file, gds_out, map_file, top_cell, and
+# lef_files and gds_files, file lists parted by spaces.
 import re
 import pya
 
@@ -20,23 +20,25 @@ for path in lef_list:
     with open(path) as text:
         masters.update(re.findall(r"^\s*MACRO\s+(\S+)", text.read(), re.MULTILINE))
 
-# Each cell of a LEF macro takes the drawn layout of that name.
+# The cells of LEF macros lose their abstract shapes and take the drawn layout of that
+# name. A cell that is drawn already is skipped, so a block's own copy of a kit cell
+# does not land twice.
 used = {inst.cell.name for inst in layout.cell(layout.cell_by_name(top_cell)).each_inst()} & masters
-drawn_cells = set()
+for name in used:
+    layout.cell(layout.cell_by_name(name)).clear()
+drawn = pya.LoadLayoutOptions()
+drawn.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for path in gds_files.split():
-    drawn = pya.Layout()
-    drawn.read(path)
-    for cell in drawn.each_cell():
-        if cell.name in used and cell.name not in drawn_cells:
-            target = layout.cell(layout.cell_by_name(cell.name))
-            target.clear()
-            target.copy_tree(cell)
-            drawn_cells.add(cell.name)
+    layout.read(path, drawn)
 
-# A cell without a drawn layout stops the merge, so nothing goes out as a bare abstract.
-missing = sorted(used - drawn_cells)
+missing = sorted(name for name in used if layout.cell(layout.cell_by_name(name)).is_empty())
 if missing:
     raise RuntimeError("gds_merge: no drawn layout for " + ", ".join(missing))
 
+# Library cells that the design does not use go.
+for cell in list(layout.top_cells()):
+    if cell.name != top_cell:
+        layout.prune_cell(cell.cell_index(), -1)
+
 layout.write(gds_out)
-print("gds_merge: wrote %s, %d cells drawn" % (gds_out, len(drawn_cells)))
+print("gds_merge: wrote %s, %d cells drawn" % (gds_out, len(used)))
