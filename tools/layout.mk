@@ -1,15 +1,15 @@
 # Layout tool: laypnr, which takes OpenROAD's commands and scripts.
 #
 # $(call run_layout,SCRIPT,LOG[,VARIABLES]) runs one stage script in a fresh session, with
-# the shell variables given (NAME=value ...). The thread
-# count is pinned, so a stage run twice gives the same database. laypnr's own options
-# for a stage stand in tools/layout_hooks.tcl, which the stage scripts read through
-# LAYOUT_HOOKS and go without when it is empty.
+# the shell variables given (NAME=value ...). The thread count is pinned, so a stage run
+# twice gives the same database. laypnr's own options stand in tools/layout_hooks.tcl,
+# which the stage scripts read through LAYOUT_HOOKS; they run without it on OpenROAD.
 #
 # Views of the warp lane for the top level are written to build/wrp_lane/views/:
-# wrp_lane.lef (abstract), wrp_lane_slow.lib and wrp_lane_fast.lib, each Liberty file
-# from a session with that corner alone. `make lane-views-early` writes them from the
-# placed lane, `make lane-views` from the routed one.
+# wrp_lane.lef (abstract, with the pins' antenna areas) and wrp_lane_slow.lib,
+# wrp_lane_typ.lib and wrp_lane_fast.lib, each from a session with that corner alone and
+# an SDC without set_driving_cell. `make lane-views` writes them from the routed lane,
+# `make lane-views-early` from the placed one.
 
 LAYOUT := laypnr
 LAYOUT_THREADS := 8
