@@ -3,7 +3,8 @@
 # $(call run_layout,SCRIPT,LOG[,VARIABLES]) runs one stage script in a fresh session, with
 # the shell variables given (NAME=value ...). The thread count is pinned, so a stage run
 # twice gives the same database. laypnr's own options stand in tools/layout_hooks.tcl,
-# which the stage scripts read through LAYOUT_HOOKS; they run without it on OpenROAD.
+# which the stage scripts read through LAYOUT_HOOKS; they run without it on OpenROAD. A
+# failed stage shows the end of its log.
 #
 # Views of the warp lane for the top level are written to build/wrp_lane/views/:
 # wrp_lane.lef (abstract, with the pins' antenna areas) and wrp_lane_slow.lib,
@@ -15,5 +16,5 @@ LAYOUT := laypnr
 LAYOUT_THREADS := 8
 LAYOUT_HOOKS := $(CURDIR)/tools/layout_hooks.tcl
 
-run_layout = mkdir -p $(dir $(2)) && $(3) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
-	$(LAYOUT) -exit -no_splash -threads $(LAYOUT_THREADS) -log $(2) $(1) > /dev/null
+run_layout = mkdir -p $(dir $(2)) && { $(3) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	$(LAYOUT) -exit -no_splash -threads $(LAYOUT_THREADS) -log $(2) $(1) > /dev/null || { tail -5 $(2); exit 1; }; }
