@@ -13,6 +13,39 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# TopMetal1 strap offset
+# A strap that ends over a macro's side lands its via on a sliver of the macro grid's
+# Metal5, below the least cut. The offset is the one, on the site grid, that keeps every
+# strap farthest from the sides of the SRAMs and lanes.
+set block [ord::get_db_block]
+set units [$block getDefUnits]
+set core_x [expr {double([[$block getCoreArea] xMin]) / $units}]
+set core_width [expr {double([[$block getCoreArea] dx]) / $units}]
+set sides {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend sides [expr {double([$box xMin]) / $units - $core_x}] [expr {double([$box xMax]) / $units - $core_x}]
+  }
+}
+set tm1_pitch [dict get $grid_tm1 pitch]
+set tm1_width [dict get $grid_tm1 width]
+set best_clearance -1
+for {set offset 0.0} {$offset < $tm1_pitch / 2} {set offset [expr {$offset + 0.48}]} {
+  set clearance 1e9
+  for {set x $offset} {$x < $core_width} {set x [expr {$x + $tm1_pitch / 2}]} {
+    foreach side $sides {
+      set clearance [expr {min($clearance, abs($x + $tm1_width / 2 - $side) - $tm1_width / 2)}]
+    }
+  }
+  if {$clearance > $best_clearance} {
+    set best_clearance $clearance
+    dict set grid_tm1 offset $offset
+  }
+}
+puts [format "pdn: TopMetal1 straps at offset %.2f um, %.2f um clear of every macro side" \
+  [dict get $grid_tm1 offset] $best_clearance]
+
 # Core grid
 # TopMetal2 straps stay at or under 5 um, so the kit's wide-line spacing (TM2.bR) never
 # applies, not to the straps and not to signal wires beside them.
@@ -44,7 +77,6 @@ pdngen
 # Feed points
 # Each TopMetal2 strap end on the west and east edges becomes a pin of its net, so the grid
 # is fed where the package would feed it and nowhere else.
-set block [ord::get_db_block]
 set feed_length [expr {int(2 * [dict get $grid_tm2 width] * [$block getDefUnits])}]
 set die [$block getDieArea]
 set layer [[[ord::get_db] getTech] findLayer TopMetal2]

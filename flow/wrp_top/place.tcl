@@ -57,6 +57,39 @@ foreach sram [bank_srams] {
     -max_density $room_density
 }
 
+# Channel mouths
+# Where a column gap opens into a channel, wires turn from the gap into the channel. The
+# first global routes crowded channel U at the mouths of the two western gaps, so cells are
+# kept out of those mouths during global placement, over the channel's height and a gap's
+# width to each side.
+set crowded_mouths {U {0 1}}
+set columns [lsort -unique -real [lmap sram [bank_srams] { expr {double([[$sram getBBox] xMin]) / $units} }]]
+set sram_width [expr {double([[[lindex [bank_srams] 0] getBBox] dx]) / $units}]
+set rows [lsort -unique -real [lmap sram [bank_srams] { expr {double([[$sram getBBox] yMin]) / $units} }]]
+set lane_bottoms {}
+set lane_tops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $lane_master} {
+    lappend lane_bottoms [expr {double([[$inst getBBox] yMin]) / $units}]
+    lappend lane_tops [expr {double([[$inst getBBox] yMax]) / $units}]
+  }
+}
+set lane_bottoms [lsort -real $lane_bottoms]
+set lane_tops [lsort -real $lane_tops]
+set sram_height [expr {double([[[lindex [bank_srams] 0] getBBox] dy]) / $units}]
+set channel_span [dict create \
+  U [list [expr {[lindex $rows end] + $sram_height}] [lindex $lane_bottoms end]] \
+  L [list [lindex $lane_tops 0] [lindex $rows 0]]]
+dict for {channel gaps} $crowded_mouths {
+  lassign [dict get $channel_span $channel] y1 y2
+  foreach gap $gaps {
+    set x1 [expr {[lindex $columns $gap] + $sram_width}]
+    set x2 [lindex $columns [expr {$gap + 1}]]
+    set width [expr {$x2 - $x1}]
+    create_blockage -region [list [expr {$x1 - $width}] $y1 [expr {$x2 + $width}] $y2] -soft
+  }
+}
+
 # Global placement
 global_placement -timing_driven -density 0.6 {*}[tool_options global_placement]
 
