@@ -77,7 +77,7 @@ make_cell_tracks
 set_layer_settings
 
 # Mesh SRAM
-# Centred on the north edge of the core, pins (its south edge) facing the logic. The
+# Centered on the north edge of the core, pins (its south edge) facing the logic. The
 # x position is a whole number of sites, so it is on the manufacturing grid.
 set mesh_x [expr {$margin_x + round(($core_width - $mesh_width) / 2 / $site_width) * $site_width}]
 set mesh_y [expr {$margin_y + $core_height - $mesh_height}]
@@ -119,6 +119,7 @@ foreach names $groups {
   set_io_pin_constraint -pin_names $names -group -order
   set start [expr {$start + $length + $group_gap}]
 }
+
 # Pins of a group share one layer and stand 2.4 um apart, so each group fills most of its
 # stretch of the edge, which is in proportion to its size.
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 2.4
