@@ -21,28 +21,31 @@ AGE_LIMIT = 4
 
 # the hostile legal mesh
 
-def hostile_mesh(plane, far_step=None, near_step=None, near_shift=None):
-    """Worst legal mesh: every line spans six source rows, and the planes chase each other's banks.
+def hostile_mesh(plane, far_step=None, near_step=None, near_shift=None, row_shift=None):
+    """Legal mesh chosen to make the far and near lanes meet in the banks.
 
-    Both planes sweep the same source columns with their rows aligned, so that
-    the far and near lanes' footprints fall into the same banks at different
-    addresses. The row bow alternates every mesh cell, so every lane keeps
-    changing its row phase. The steps are source pixels per output pixel.
+    Every output line spans six source rows, through a bow of 2.97 rows that
+    rises over one mesh cell and falls over the next, so every lane keeps
+    changing its row phase. Both planes read the same source rows, and their
+    horizontal steps (source pixels per output pixel) differ, so the near
+    lanes' footprints drift across the far lanes' banks at different addresses.
+    The default is the worst that the search found.
     """
     far_step = HOSTILE["far_step"] if far_step is None else far_step
     near_step = HOSTILE["near_step"] if near_step is None else near_step
     near_shift = HOSTILE["near_shift"] if near_shift is None else near_shift
+    row_shift = HOSTILE["row_shift"] if row_shift is None else row_shift
     step = Fraction(far_step) if plane == "far" else Fraction(near_step)
     start = 0 if plane == "far" else Fraction(near_shift)
-    row_shift = 0 if plane == "far" else -1
+    rows = 0 if plane == "far" else row_shift
 
     def function(x, y):
         bow = Fraction(95, 32) if (x // 32) % 2 else 0
-        return start + step * x, y + 1 + row_shift + bow
+        return start + step * x, y + 1 + rows + bow
     return wrp_model.Mesh.from_function(plane, function)
 
 
-HOSTILE = {"far_step": Fraction(1), "near_step": Fraction(1), "near_shift": 32}
+HOSTILE = {"far_step": Fraction(1, 2), "near_step": Fraction(1), "near_shift": 24, "row_shift": 0}
 
 
 # model
@@ -301,11 +304,13 @@ def simulate(rows_per_request, queue_depth, rule, first, count, return_places, f
 
 
 def table(args):
-    far_mesh = hostile_mesh("far")
-    near_mesh = hostile_mesh("near")
+    far_mesh = wrp_model.MESH_SHAPES[args.mesh]("far")
+    near_mesh = wrp_model.MESH_SHAPES[args.mesh]("near")
     spans = (check_legal(far_mesh, args.first + args.count), check_legal(near_mesh, args.first + args.count))
-    print("mesh: hostile, far step %s, near step %s, near shift %s, widest row span far %d near %d"
-          % (HOSTILE["far_step"], HOSTILE["near_step"], HOSTILE["near_shift"], spans[0], spans[1]))
+    if args.mesh == "worst":
+        print("hostile mesh: far step %s, near step %s, near shift %s, row shift %s"
+              % (HOSTILE["far_step"], HOSTILE["near_step"], HOSTILE["near_shift"], HOSTILE["row_shift"]))
+    print("mesh %s, widest row span far %d near %d" % (args.mesh, spans[0], spans[1]))
     print("lines %d to %d, return places %d" % (args.first, args.first + args.count - 1, args.places))
     print("%2s %-9s %2s  %6s %6s %6s %6s  %6s  %6s  %5s" % (
         "R", "rule", "Q", "lane0", "lane1", "lane2", "lane3", "worst", "line", "wait"))
@@ -319,23 +324,36 @@ def table(args):
                     min(rates), line, wait))
 
 
+def search_job(job):
+    far_step, near_step, near_shift, row_shift, rows_per_request, queue_depth, rule = job
+    far_mesh = hostile_mesh("far", far_step, near_step, near_shift, row_shift)
+    near_mesh = hostile_mesh("near", far_step, near_step, near_shift, row_shift)
+    rates, line, wait = simulate(rows_per_request, queue_depth, rule, 1, 3, 7, far_mesh, near_mesh)
+    return min(rates), line, wait, job
+
+
 def search(args):
-    """Coarse search of the hostile mesh's parameters for the lowest lane rate at R=1, far first."""
-    results = []
-    steps = [Fraction(n, 8) for n in range(4, 17, 2)]
-    for far_step in steps:
-        for near_step in steps:
-            for near_shift in range(0, 64, 8):
-                HOSTILE.update(far_step=far_step, near_step=near_step, near_shift=near_shift)
-                far_mesh = hostile_mesh("far")
-                near_mesh = hostile_mesh("near")
-                rates, line, wait = simulate(1, args.queue[0], "far-first", 1, 2, args.places,
-                                             far_mesh, near_mesh)
-                results.append((min(rates), far_step, near_step, near_shift, line, wait))
-                print("far %-5s near %-5s shift %2d  worst %6.1f  line %5d  wait %3d" % (
-                    far_step, near_step, near_shift, min(rates), line, wait), flush=True)
-    results.sort()
-    print("lowest:", results[:5])
+    """Worst lane rate, longest line and longest wait over the hostile family, per R, Q and rule."""
+    import multiprocessing
+    steps = [Fraction(n, 4) for n in range(2, 9)]
+    family = [(far_step, near_step, near_shift, row_shift)
+              for far_step in steps for near_step in steps
+              for near_shift in range(0, 64, 8) for row_shift in (-1, 0)]
+    settings = [(rows_per_request, queue_depth, rule) for rows_per_request in args.rows
+                for rule in args.rules for queue_depth in args.queue]
+    jobs = [shape + setting for setting in settings for shape in family]
+    with multiprocessing.Pool(args.jobs) as pool:
+        results = pool.map(search_job, jobs, chunksize=8)
+    print("hostile family: steps 0.5 to 2.0 by 0.25, near shift 0 to 56 by 8, row shift -1 and 0, lines 1 to 3")
+    print("%2s %-9s %2s  %6s  %-24s  %6s  %5s" % ("R", "rule", "Q", "worst", "at (far, near, shift, rows)",
+                                                 "line", "wait"))
+    for setting in settings:
+        chosen = [result for result in results if result[3][4:] == setting]
+        worst = min(chosen, key=lambda result: result[0])
+        shape = ", ".join(str(value) for value in worst[3][:4])
+        print("%2d %-9s %2d  %6.1f  %-24s  %6d  %5d" % (
+            setting[0], setting[2], setting[1], worst[0], shape,
+            max(result[1] for result in chosen), max(result[2] for result in chosen)))
 
 
 def main():
@@ -345,8 +363,11 @@ def main():
     parser.add_argument("--rules", nargs="+", default=["far-first", "aged"], choices=["far-first", "aged"])
     parser.add_argument("--first", type=int, default=4, help="first measured output line")
     parser.add_argument("--count", type=int, default=4, help="measured output lines")
+    parser.add_argument("--mesh", default="worst", choices=sorted(wrp_model.MESH_SHAPES),
+                        help="mesh shape of both planes; worst is the hostile legal mesh")
     parser.add_argument("--places", type=int, default=7, help="return buffer places per lane")
-    parser.add_argument("--search", action="store_true", help="search the hostile mesh's parameters")
+    parser.add_argument("--search", action="store_true", help="worst case over the hostile mesh family")
+    parser.add_argument("--jobs", type=int, default=os.cpu_count(), help="processes for --search")
     args = parser.parse_args()
     if args.search:
         search(args)

@@ -1,0 +1,135 @@
+=========================
+Arboga-WRP design review
+=========================
+
+The plan was reviewed against the customer's requirements before design work
+began, and reviewed again on the cases below DR-10. Each row gives the case
+that failed, its severity, the fix now in the specification, and the test or
+run that must show it. A cover marked planned does not exist yet, and the row
+stays open until it exists and passes. Testbench runs are named by their
+plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - With one gather entry per lane, a request enters at edge 1, its credit
+       is back at edge 3 and the next request enters at edge 5, so a lane
+       gets one request per four cycles (25% of the R=1 rate at R=1). The
+       credit also ignored the lane's return buffer.
+     - high
+     - A queue of Q >= 4 requests per lane with Q credits, head-only
+       arbitration, and a lane issues only with a credit and a free return
+       place.
+     - cycle model table in the specification (run); ``+test=workload``
+       and ``+test=backpressure`` (planned)
+   * - DR-2
+     - Unclamped taps: line 598 asks for row 600, which is never written, so
+       the lane waits for ever. Column 1599 reads word 800, which is another
+       slot's word.
+     - high
+     - Clamp rows to 0 to 599 and columns to 0 to 1599 before requesting,
+       start word at most 797, and request each distinct row once.
+     - ``+test=edges``, with every gather address checked to be at most 499
+       (planned)
+   * - DR-3
+     - The near lanes start frame f+1's line 0 while the writer still shows
+       row 599 of frame f, pass the row test at once and read frame f's rows.
+     - high
+     - The writer publishes a frame toggle with its row count, each line
+       carries its frame's toggle, and an output frame starts only after its
+       ``vin_sof``.
+     - ``+test=frames`` (planned)
+   * - DR-4
+     - At R=2 two lane rows and five macro rows stack to an outline of about
+       7.3 mm2, over the 7.0 mm2 ceiling.
+     - high
+     - R=2 only if its measured outline fits 7.0 mm2, otherwise R=1 (about
+       6.8 mm2 at 1.2:1). Three floorplan attempts before an area miss is
+       listed.
+     - first synthesis record in runs/ (planned)
+   * - DR-5
+     - Only TopMetal1 runs north-south over the macro rows, about 600 usable
+       tracks, against 770 or more crossing wires per band.
+     - high
+     - Count the crossing wires per band, size three column gaps for the
+       excess on Metal2 and Metal4, and include them in the outline width.
+     - crossing estimate in the specification (done, from port widths); the
+       RTL's count and the global route congestion map of the top (planned)
+   * - DR-6
+     - Under the late change, aged requests ordered by lane let a stream of
+       aged far requests hold a near request past 8 cycles, and requests
+       behind the head were not counted as waiting.
+     - medium
+     - The wait counts from queue entry to the last grant, aged requests beat
+       all others, oldest first, ties in lane order.
+     - cycle model's longest wait (run); ``+test=workload`` on the ECO
+       database (planned)
+   * - DR-7
+     - ``rst_n`` alone during an access left the MCU side with a stale
+       acknowledge, and ``mcu_rst_n`` alone let the core write with changing
+       address and data.
+     - medium
+     - The core takes address and data when it first sees the request, each
+       reset clears the other domain's handshake through a synchronizer, and
+       nothing is acknowledged while the core is in reset.
+     - ``+test=core_reset``, ``+test=mcu_reset``, ``+test=reset_min``
+       (planned)
+   * - DR-8
+     - A line of more than 1600 pixels writes into the next slot, and a frame
+       of more than 600 rows wraps the row count.
+     - medium
+     - Write at most 800 words a line and 600 rows a frame, pad a short line,
+       drop the excess, and set sticky status bits.
+     - ``+test=writer_limits`` (planned)
+   * - DR-9
+     - With unsigned coordinates a node left of or above the source cannot be
+       stored, so an output near the edge lands 8 source pixels off.
+     - medium
+     - Store coordinates with an offset of 256.0, remove it after
+       interpolation, then clamp.
+     - ``+test=edges`` with off-source nodes (planned)
+   * - DR-10
+     - The 79 register port pins do not fit the 40 um channel between the far
+       lanes (about 41 slots).
+     - medium
+     - Place them on the north edge in the margin beside the lane row, on
+       Metal2 and Metal4.
+     - floorplan target script (planned)
+   * - DR-11
+     - A ``vin_sof`` arrives before the last lines of a frame are gathered.
+       The old lines would wait for rows of a frame that has ended.
+     - high
+     - A frame toggle that differs from the line's tag means the frame has
+       ended: all its rows count as available, and rows overwritten or never
+       written are read and flagged as OVERRUN.
+     - ``+test=frames`` (short frames, delayed second ``vin_sof``),
+       ``+test=writer_limits`` (overrun) (planned)
+   * - DR-12
+     - ``reg_req`` is still high when a core reset ends, after the core may
+       already have done the access.
+     - low
+     - The request is new. It is executed in full and acknowledged, and a
+       repeated write is harmless for every register and node.
+     - ``+test=core_reset`` (planned)
+   * - DR-13
+     - ``mcu_rst_n`` alone while the core is writing a mesh node to both lanes
+       of a plane.
+     - medium
+     - The reset reaches the core as a synchronized synchronous clear. The
+       access that the core has taken finishes in both lanes, and only its
+       acknowledge is dropped.
+     - ``+test=mcu_reset``, ``+test=reset_min`` (planned)
+   * - DR-14
+     - An asynchronous core reset cuts a mesh SRAM access short and may leave
+       the mesh corrupted, while the output resumes with it.
+     - medium
+     - ``rst_n`` clears CTRL.ENABLE, and both meshes must be reloaded before
+       ENABLE is set again.
+     - ``+test=core_reset``, ``+test=regs`` (planned)
