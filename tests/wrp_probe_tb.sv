@@ -1,0 +1,172 @@
+`timescale 1ns/1ps
+// Gather path probe: lane rates and gather waits seen at the four lanes' pins
+module wrp_probe_tb;
+
+  localparam int LANES = 4;
+
+  // the top-level testbench drives the workload and checks every pixel
+  wrp_tb bench ();
+
+  // Lane pins, the only points probed. A request is pulsed on gq_valid in cycle c
+  // and enters its gather port queue at edge c+1; a word granted at edge G returns
+  // on gr_* in cycle G+2, so gr_last in cycle d marks the last grant at edge d-2.
+  logic [LANES-1:0] gq_valid;
+  logic [LANES-1:0] gr_last;
+  logic [LANES-1:0] px_valid;
+  logic [LANES-1:0] px_ready;
+  logic [LANES-1:0] ln_start;
+  logic [LANES-1:0] ln_done;
+  logic [9:0] ln_line[LANES];
+
+  assign gq_valid = {bench.dut.u_lane3.gq_valid, bench.dut.u_lane2.gq_valid,
+                     bench.dut.u_lane1.gq_valid, bench.dut.u_lane0.gq_valid};
+  assign gr_last = {bench.dut.u_lane3.gr_last, bench.dut.u_lane2.gr_last,
+                    bench.dut.u_lane1.gr_last, bench.dut.u_lane0.gr_last};
+  assign px_valid = {bench.dut.u_lane3.px_valid, bench.dut.u_lane2.px_valid,
+                     bench.dut.u_lane1.px_valid, bench.dut.u_lane0.px_valid};
+  assign px_ready = {bench.dut.u_lane3.px_ready, bench.dut.u_lane2.px_ready,
+                     bench.dut.u_lane1.px_ready, bench.dut.u_lane0.px_ready};
+  assign ln_start = {bench.dut.u_lane3.ln_start, bench.dut.u_lane2.ln_start,
+                     bench.dut.u_lane1.ln_start, bench.dut.u_lane0.ln_start};
+  assign ln_done = {bench.dut.u_lane3.ln_done, bench.dut.u_lane2.ln_done,
+                    bench.dut.u_lane1.ln_done, bench.dut.u_lane0.ln_done};
+  assign ln_line[0] = bench.dut.u_lane0.ln_line;
+  assign ln_line[1] = bench.dut.u_lane1.ln_line;
+  assign ln_line[2] = bench.dut.u_lane2.ln_line;
+  assign ln_line[3] = bench.dut.u_lane3.ln_line;
+
+  // measured lines, as in the workload run
+  int first_line;
+  int last_line;
+  int wait_limit;
+  int rate_limit;
+  bit natural_schedule;
+
+  // per-lane state
+  int current_line[LANES];
+  bit on_line[LANES];
+  bit working[LANES];
+  logic [LANES-1:0] ready_seen;
+  longint pixels[LANES];
+  longint cycles[LANES];
+  longint entry_edge[LANES][$];
+  int longest_wait;
+  int longest_wait_lane;
+  longint edge_count;
+  longint requests;
+
+  initial begin
+    if (!$value$plusargs("probe_first=%d", first_line)) first_line = 6;
+    if (!$value$plusargs("probe_count=%d", last_line)) last_line = 4;
+    last_line = first_line + last_line - 1;
+    if (!$value$plusargs("max_gather_wait=%d", wait_limit)) wait_limit = 0;
+    rate_limit = 85;
+    natural_schedule = $test$plusargs("hostile");
+    edge_count = 0;
+    longest_wait = 0;
+    longest_wait_lane = -1;
+    requests = 0;
+    ready_seen = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      current_line[lane] = -1;
+      on_line[lane] = 1'b0;
+      working[lane] = 1'b0;
+      pixels[lane] = 0;
+      cycles[lane] = 0;
+    end
+  end
+
+  // In the workload run the near lanes' first pixel waits for a row that the source
+  // holds back until mid-line; that wait is for the source, not the gather path.
+  function automatic bit released(int lane);
+    if (lane < 2 || current_line[lane] < 0 || natural_schedule) return 1'b1;
+    return bench.release_cycle[current_line[lane]] != 0
+        && bench.cycle > bench.release_cycle[current_line[lane]];
+  endfunction
+
+  always @(posedge bench.clk) begin
+    edge_count++;
+    if (!bench.rst_n) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        on_line[lane] = 1'b0;
+        working[lane] = 1'b0;
+        entry_edge[lane].delete();
+      end
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        // A lane has work from its line's first request (its rows are released)
+        // to its last pixel. Cycles in which its output is held still count,
+        // because the lane goes on filling its own pipeline then, so the far
+        // lanes' figure is a lower bound set by the merge's one pixel a cycle.
+        if (on_line[lane] && working[lane] && current_line[lane] >= first_line
+            && current_line[lane] <= last_line && released(lane)) begin
+          cycles[lane]++;
+          if (px_valid[lane] && ready_seen[lane]) pixels[lane]++;
+        end
+
+        if (gq_valid[lane]) begin
+          entry_edge[lane].push_back(edge_count + 1);
+          working[lane] = on_line[lane];
+          requests++;
+        end
+        if (gr_last[lane]) begin
+          if (entry_edge[lane].size() == 0)
+            $display("PROBE FAIL lane %0d: a request returned that was never sent", lane);
+          else begin
+            int waited;
+            waited = int'(edge_count - 2 - entry_edge[lane].pop_front());
+            if (waited > longest_wait) begin
+              longest_wait = waited;
+              longest_wait_lane = lane;
+            end
+          end
+        end
+
+        if (ln_done[lane]) begin
+          on_line[lane] = 1'b0;
+          working[lane] = 1'b0;
+        end
+        if (ln_start[lane]) begin
+          on_line[lane] = 1'b1;
+          working[lane] = 1'b0;
+          current_line[lane] = ln_line[lane];
+        end
+      end
+    end
+    ready_seen = px_ready;
+  end
+
+  final begin
+    int rate;
+    int worst;
+    bit failed;
+    worst = 1000000;
+    failed = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      rate = (cycles[lane] > 0) ? int'(100 * 4 * pixels[lane] / cycles[lane]) : 0;
+      $display("lane %0d: %0d pixels in %0d cycles with work over lines %0d to %0d, %0d%% of one pixel per 4 cycles",
+               lane, pixels[lane], cycles[lane], first_line, last_line, rate);
+      if (rate < worst) worst = rate;
+      if (pixels[lane] == 0) begin
+        $display("PROBE FAIL lane %0d made no pixel in the measured lines", lane);
+        failed = 1'b1;
+      end
+    end
+    $display("FIGURE probe_worst_lane_rate_pct %0d", worst);
+    $display("FIGURE max_gather_wait %0d", longest_wait);
+    $display("%0d gather requests, longest wait in lane %0d", requests, longest_wait_lane);
+    if (worst < rate_limit) begin
+      $display("PROBE FAIL lowest lane rate %0d%% is under %0d%%", worst, rate_limit);
+      failed = 1'b1;
+    end
+    if (wait_limit > 0 && longest_wait > wait_limit) begin
+      $display("PROBE FAIL longest gather wait %0d cycles is over %0d", longest_wait, wait_limit);
+      failed = 1'b1;
+    end
+    if (failed)
+      $display("PROBE FAIL");
+    else
+      $display("PROBE PASS");
+  end
+
+endmodule
