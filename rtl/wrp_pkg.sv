@@ -2,7 +2,7 @@
 package wrp_pkg;
 
   // texel rows gathered per lane per cycle (R)
-  localparam int ROWS = 2;
+  localparam int ROWS = 1;
 
   // words per gather request, three per row
   localparam int WORDS = 3 * ROWS;
