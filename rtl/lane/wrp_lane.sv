@@ -191,7 +191,6 @@ module wrp_lane
   wrp_lane_mesh u_mesh (
     .clk         (clk),
     .rst_n       (rst_n),
-    .scan_en     (scan_en),
     .fetch_valid (fetch_valid),
     .fetch_address (fetch_address),
     .mesh_data   (mesh_data),

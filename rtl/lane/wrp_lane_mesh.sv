@@ -2,7 +2,6 @@
 module wrp_lane_mesh (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   // position engine reads, which always win the macro
   input  logic        fetch_valid,
@@ -25,8 +24,6 @@ module wrp_lane_mesh (
   logic [8:0]  sram_addr;
   logic [63:0] sram_mask;
   logic [63:0] sram_rdata;
-  logic        read_done;
-  logic        read_clk;
   logic        step1;
   logic        step1_read;
   logic        step1_upper;
@@ -51,25 +48,11 @@ module wrp_lane_mesh (
     .read_data  (sram_rdata)
   );
 
-  // The macro's clock-to-output leaves no room for logic, so its output
-  // register has no enable mux. Its clock is gated instead and runs only in the
-  // cycle after a read.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_done <= 1'b0;
-    end else begin
-      read_done <= sram_enable & ~sram_write;
-    end
-  end
-
-  wrp_clock_gate u_read_gate (
-    .clk         (clk),
-    .enable      (read_done),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
-  always_ff @(posedge read_clk) begin
+  // The macro's clock-to-output leaves no room for logic, so its output is
+  // registered every cycle without an enable. The macro holds its last read.
+  // It stays ungated: a gated clock here would be a second derived clock beside
+  // the macro model's, and a cycle-based simulator may order the two either way.
+  always_ff @(posedge clk) begin
     mesh_data <= sram_rdata;
   end
 
