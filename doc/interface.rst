@@ -322,9 +322,12 @@ dropped.
    * - ``vin_eol`` on pixel ``k < 1599`` of a line
      - the row is completed by repeating its last word up to word 799. In a
        line of odd length the upper half of the last word repeats the last
-       pixel. STATUS.SHORT_LINE is set. The padding uses cycles in which the
-       writer writes no pixel word, and it ends before the next line completes
-       at any input rate.
+       pixel. STATUS.SHORT_LINE is set. The padding uses the port-A cycles
+       that carry no pixel word, so it runs on into the next line. If that
+       line also ends short, or a ``vin_sof`` comes, before the padding is
+       done, the padding stops and its row never counts as completed: the
+       WRITER row count then stays below that row until the next
+       ``vin_sof``.
    * - a pixel after 600 completed rows, before the next ``vin_sof``
      - dropped, STATUS.LONG_FRAME is set. Every such pixel is dropped until
        the next ``vin_sof``.
@@ -359,11 +362,13 @@ taken. With ``vout_ready`` held at 1 and both planes on a
 legal mesh, each output line takes at most 3387 cycles once the source ring has
 filled.
 
+While ENABLE is 0, the frame tag follows the writer's toggle, so the first
+output frame after ENABLE rises is the input frame of the next ``vin_sof``.
 Clearing ENABLE stops new lines from starting. It is meant for use between
-frames, after the last ``vout_eol`` of a frame. If it is cleared during a frame,
-the output stops after the line that the merge is sending, and the rest of that
-output frame is not sent. Setting ENABLE again starts with the next
-``vin_sof``.
+frames, after the last ``vout_eol`` of a frame. If it is cleared during a
+frame, the lines that the far lanes have already started are sent in full, a
+near line computed ahead of them is dropped, and the rest of that output frame
+is not sent. Setting ENABLE again starts with the next ``vin_sof``.
 
 Register port
 =============

@@ -231,8 +231,10 @@ word and a last flag per lane. Words of one request may return over several
 cycles, in request order. A lane reserves a place in its return buffer when it
 decides to issue a request and frees it when its filter takes the request's
 words. Uncontended, a place is held for seven cycles (the decision, the
-five-cycle round trip and the filter's take), so the return buffer has seven
-places. With six, an unblocked lane reaches only 6/7 of its rate.
+five-cycle round trip and the filter's take), so an unblocked lane needs seven
+places and would reach only 6/7 of its rate with six. The lane has ten, which
+keeps its full rate over the seven-cycle round trip that the requirement
+allows.
 
 Warp lane
 =========
@@ -765,7 +767,7 @@ credits per lane, credits back over two registered boundaries, head-only
 arbitration with per-word pending bits, merging of equal addresses, one grant
 per bank and cycle, and the five-cycle round trip. Each lane requests its
 pixels' distinct footprint rows, R per request, from the reference model's
-footprint, issues at most one request per cycle, and has seven return places.
+footprint, issues at most one request per cycle, and has ten return places.
 Its filter takes one request per cycle. Its pixel reaches the top's buffer five
 cycles after the last take, and the lane stops when that buffer is full. The
 far FIFOs hold eight pixels, the merge reads one far pixel per cycle and then
@@ -780,88 +782,88 @@ grant, and is 1 without contention.
 
 The hostile legal mesh spans six source rows on every output line, with a bow
 of 2.97 rows that rises over one mesh cell and falls over the next, so every
-lane keeps changing its row phase. Both planes read the same rows. The far
-plane steps 0.5 source pixel per output pixel from column 0, and the near plane
-1.0 from column 24, so the near lanes' footprints keep drifting across the far
-lanes' banks at other addresses. It is the worst for R=1 under far-first of a
-family searched over steps of 0.5 to 2.0 in both planes, near shifts of 0 to
-56 pixels and two row alignments. Its meshes and first output lines are the
-reference case ``worst`` in tests/cases/.
+lane keeps changing its row phase. The far plane steps 0.5 source pixel per
+output pixel from column 0, and the near plane 1.0 from column 16. The near
+mesh sits one row higher, so the near lanes, one line ahead, read the same rows
+as the far lanes at the same time, and their footprints keep drifting across
+the far lanes' banks at other addresses. It is the worst for R=1 under
+far-first of a family searched over steps of 0.5 to 2.0 in both planes, near
+shifts of 0 to 56 pixels and two row alignments. Its meshes and first output
+lines are the reference case ``worst`` in tests/cases/.
 
 Results on the hostile mesh, from ``python3 model/gather_cycle_model.py``
-(rates in percent of one pixel per 4 cycles):
+(rates in percent of one pixel per 4 cycles, line and wait in cycles):
 
-= ========= = ===== ===== ===== ===== ===== ====== ====
-R rule      Q lane0 lane1 lane2 lane3 worst line   wait
-= ========= = ===== ===== ===== ===== ===== ====== ====
-1 far-first 4  99.5  99.5  58.9  52.6  52.6   2773   11
-1 far-first 5  99.5  99.5  58.9  52.6  52.6   2773   13
-1 far-first 6  99.5  99.5  58.9  52.6  52.6   2773   15
-1 aged      4  99.5  99.4  90.9  90.4  90.4   2775    5
-1 aged      5  99.5  99.4  92.1  92.1  92.1   2775    5
-1 aged      6  99.5  99.4  92.1  92.1  92.1   2775    5
-2 far-first 4 198.2 198.0  99.1  98.6  98.6   1600   15
-2 far-first 5 198.2 198.0  99.1  98.6  98.6   1600   16
-2 far-first 6 198.2 198.0  99.1  98.6  98.6   1600   17
-2 aged      4 196.4 155.2 106.4 105.7 105.7   2037    6
-2 aged      5 184.5 184.5 127.0 126.4 126.4   1710    7
-2 aged      6 182.9 165.5 129.4 128.4 128.4   1908    6
-= ========= = ===== ===== ===== ===== ===== ====== ====
+= ========= = ===== ===== ===== ===== ===== ==== ====
+R rule      Q lane0 lane1 lane2 lane3 worst line wait
+= ========= = ===== ===== ===== ===== ===== ==== ====
+1 far-first 4  99.5  99.5  58.0  52.8  52.8 2772   10
+1 far-first 5  99.5  99.5  58.0  52.8  52.8 2772   13
+1 far-first 6  99.5  99.5  58.0  52.8  52.8 2772   15
+1 aged      4  99.5  99.5  91.7  91.7  91.7 2772    5
+1 aged      5  99.5  99.4  91.2  91.2  91.2 2777    5
+1 aged      6  99.3  99.2  91.5  91.1  91.1 2782    6
+2 far-first 4 198.2 198.2 101.7 101.1 101.1 1600   10
+2 far-first 5 198.2 198.2 101.7 101.1 101.1 1600   10
+2 far-first 6 198.2 198.2 101.7 101.1 101.1 1600   12
+2 aged      4 191.5 191.2 109.4 108.8 108.8 1649    6
+2 aged      5 186.1 186.2 130.1 129.4 129.4 1695    8
+2 aged      6 183.9 184.0 144.4 143.4 143.4 1715    7
+= ========= = ===== ===== ===== ===== ===== ==== ====
 
 The worst case over the whole family, measured over lines 1 to 3, with the
 mesh that gives it (far step, near step, near shift in pixels, near row
-shift), from
-``python3 model/gather_cycle_model.py --search --jobs 14``:
+shift), from ``python3 model/gather_cycle_model.py --search --jobs 14``:
 
 = ========= = ===== ====================== ==== ====
 R rule      Q worst far, near, shift, rows line wait
 = ========= = ===== ====================== ==== ====
-1 far-first 4  61.6 0.5, 1, 24, 0          2773   15
-1 far-first 5  61.6 0.5, 1, 24, 0          2773   19
-1 far-first 6  61.6 0.5, 1, 24, 0          2773   22
-1 aged      4  76.5 1.5, 2, 24, -1         3052    6
-1 aged      5  75.2 1.75, 1.5, 32, 0       3009    6
-1 aged      6  75.7 2, 2, 16, -1           3180    6
-2 far-first 4  73.7 1.75, 1.75, 0, 0       1600   40
-2 far-first 5  73.7 1.75, 1.75, 0, 0       1600   50
-2 far-first 6  73.7 1.75, 1.75, 0, 0       1600   56
-2 aged      4  97.8 1.75, 1.75, 32, 0      2318    8
-2 aged      5 105.4 1.25, 1.75, 8, -1      2303   10
-2 aged      6 108.2 1.75, 1.75, 32, 0      2238   10
+1 far-first 4  62.3 0.5, 1, 16, -1         2772   16
+1 far-first 5  62.3 0.5, 1, 16, -1         2772   19
+1 far-first 6  62.3 0.5, 1, 16, -1         2772   24
+1 aged      4  74.9 1.5, 2, 56, -1         2958    6
+1 aged      5  79.1 1.5, 0.75, 24, 0       2958    7
+1 aged      6  83.6 1.25, 1.75, 40, 0      2993    8
+2 far-first 4  72.1 1.5, 1.5, 56, 0        1600   41
+2 far-first 5  72.1 1.5, 1.5, 56, 0        1600   50
+2 far-first 6  72.1 1.5, 1.5, 56, 0        1600   56
+2 aged      4  96.9 0.75, 1.75, 32, 0      2306    8
+2 aged      5 105.8 1.75, 1.75, 40, -1     2248   10
+2 aged      6 119.3 2, 1.25, 56, -1        2052   10
 = ========= = ===== ====================== ==== ====
 
-For comparison, milder meshes under far-first with Q=4, from
+For comparison, smooth meshes under far-first with Q=4, from
 ``python3 model/gather_cycle_model.py --mesh identity --rows 1 2 --rules far-first --queue 4``
 and the same with ``--mesh warp``:
 
-======== = ===== ===== ===== ===== ====== ====
-mesh     R lane0 lane1 lane2 lane3 line   wait
-======== = ===== ===== ===== ===== ====== ====
-identity 1  99.5  99.5  98.6  98.6   2772    3
-identity 2 198.2 198.2  56.9  56.9   1600   24
-warp     1  99.5  99.5  97.8  97.7   2772    4
-warp     2 198.2 198.0  63.1  58.9   1600   36
-======== = ===== ===== ===== ===== ====== ====
+======== = ===== ===== ===== ===== ==== ====
+mesh     R lane0 lane1 lane2 lane3 line wait
+======== = ===== ===== ===== ===== ==== ====
+identity 1  99.5  99.5  98.5  98.5 2772    3
+identity 2 198.2 198.2  56.9  56.9 1600   24
+warp     1  99.5  99.5  97.7  97.7 2772    4
+warp     2 198.2 198.2  63.6  59.1 1600   36
+======== = ===== ===== ===== ===== ==== ====
 
 The model shows the following.
 
 * Under far-first the far lanes always run at full rate and the near lanes
   take what is left. A near lane's head loses every bank that a far head uses
   at another address, and with head-only arbitration nothing behind it can use
-  the free banks, so a deeper queue changes nothing. At R=1 the near lanes
-  keep above 97% on smooth meshes, but fall to 52.6% on the hostile mesh. At
-  R=2 the far lanes issue a request every cycle while the merge reads far
-  pixels, and the near lanes fall to 57% even on the identity mesh. On a
-  deliberately hostile legal mesh, far-first arbitration therefore does not
-  meet the customer's requirements, requirement 6, at either R. The panel is
-  not at risk, because no line exceeds 2773 cycles under far-first, and a near
-  lane needs only a third of a line.
-* The late change's rule lifts the near lanes on the hostile mesh to 90.4% at
-  R=1 and above 100% at R=2. Over the family it still leaves 75% at R=1 for
-  meshes that step 1.5 to 2 source pixels per output pixel, and it lengthens
-  the longest line to 3180 cycles, within 3387.
+  the free banks, so a deeper queue changes nothing. At R=1 the near lanes stay
+  above 97% on smooth meshes but fall to 52.8% on the hostile mesh. At R=2 the
+  far lanes issue a request every cycle while the merge reads far pixels, and
+  the near lanes fall to 57% even on the identity mesh. On a deliberately
+  hostile legal mesh, far-first arbitration therefore does not meet the
+  customer's requirements, requirement 6, at either R. The panel is not at
+  risk, because no line exceeds 2772 cycles under far-first, and a near lane
+  needs only a third of a line.
+* The late change's rule lifts the near lanes on the hostile mesh to 91.7% at
+  R=1 and above 100% at R=2. Over the family it still leaves 74.9% to 83.6% at
+  R=1 (Q=4 to 6) for meshes that step 1.25 to 2 source pixels per output
+  pixel, and it lengthens the longest line to 2993 cycles, within 3387.
 * Q=4 is chosen. It is the smallest depth that gives an unblocked lane its
-  full rate (Q=3 gives 75%), deeper queues raise no worst-case rate, and Q=4 is
+  full rate (Q=3 gives 75%), the far-first rates do not depend on Q, and Q=4 is
   the only one of the three that holds every wait to 8 cycles under the later
   rule at both R (at R=2, Q=5 and Q=6 reach 10).
 * On smooth meshes under far-first, R=1 keeps every lane above 85% and R=2

@@ -45,7 +45,7 @@ def hostile_mesh(plane, far_step=None, near_step=None, near_shift=None, row_shif
     return wrp_model.Mesh.from_function(plane, function)
 
 
-HOSTILE = {"far_step": Fraction(1, 2), "near_step": Fraction(1), "near_shift": 24, "row_shift": 0}
+HOSTILE = {"far_step": Fraction(1, 2), "near_step": Fraction(1), "near_shift": 16, "row_shift": -1}
 
 
 # model
@@ -97,7 +97,7 @@ class Lane:
 
 class Simulation:
     def __init__(self, far_mesh, near_mesh, rows_per_request, queue_depth, rule,
-                 return_places=7, lines=8):
+                 return_places=10, lines=8):
         self.rule = rule
         self.lines = lines
         self.lanes = [Lane(number, far_mesh if number < 2 else near_mesh, rows_per_request,
@@ -325,10 +325,10 @@ def table(args):
 
 
 def search_job(job):
-    far_step, near_step, near_shift, row_shift, rows_per_request, queue_depth, rule = job
+    far_step, near_step, near_shift, row_shift, rows_per_request, queue_depth, rule, places = job
     far_mesh = hostile_mesh("far", far_step, near_step, near_shift, row_shift)
     near_mesh = hostile_mesh("near", far_step, near_step, near_shift, row_shift)
-    rates, line, wait = simulate(rows_per_request, queue_depth, rule, 1, 3, 7, far_mesh, near_mesh)
+    rates, line, wait = simulate(rows_per_request, queue_depth, rule, 1, 3, places, far_mesh, near_mesh)
     return min(rates), line, wait, job
 
 
@@ -341,14 +341,15 @@ def search(args):
               for near_shift in range(0, 64, 8) for row_shift in (-1, 0)]
     settings = [(rows_per_request, queue_depth, rule) for rows_per_request in args.rows
                 for rule in args.rules for queue_depth in args.queue]
-    jobs = [shape + setting for setting in settings for shape in family]
+    jobs = [shape + setting + (args.places,) for setting in settings for shape in family]
     with multiprocessing.Pool(args.jobs) as pool:
         results = pool.map(search_job, jobs, chunksize=8)
-    print("hostile family: steps 0.5 to 2.0 by 0.25, near shift 0 to 56 by 8, row shift -1 and 0, lines 1 to 3")
+    print("hostile family: steps 0.5 to 2.0 by 0.25, near shift 0 to 56 by 8, row shift -1 and 0, lines 1 to 3, "
+          "return places %d" % args.places)
     print("%2s %-9s %2s  %6s  %-24s  %6s  %5s" % ("R", "rule", "Q", "worst", "at (far, near, shift, rows)",
                                                  "line", "wait"))
     for setting in settings:
-        chosen = [result for result in results if result[3][4:] == setting]
+        chosen = [result for result in results if result[3][4:7] == setting]
         worst = min(chosen, key=lambda result: result[0])
         shape = ", ".join(str(value) for value in worst[3][:4])
         print("%2d %-9s %2d  %6.1f  %-24s  %6d  %5d" % (
@@ -365,7 +366,7 @@ def main():
     parser.add_argument("--count", type=int, default=4, help="measured output lines")
     parser.add_argument("--mesh", default="worst", choices=sorted(wrp_model.MESH_SHAPES),
                         help="mesh shape of both planes; worst is the hostile legal mesh")
-    parser.add_argument("--places", type=int, default=7, help="return buffer places per lane")
+    parser.add_argument("--places", type=int, default=10, help="return buffer places per lane")
     parser.add_argument("--search", action="store_true", help="worst case over the hostile mesh family")
     parser.add_argument("--jobs", type=int, default=os.cpu_count(), help="processes for --search")
     args = parser.parse_args()
