@@ -53,15 +53,16 @@ plusargs.
      - R=2 only if its measured outline fits 7.0 mm2, otherwise R=1 (about
        6.8 mm2 at 1.2:1). Three floorplan attempts before an area miss is
        listed.
-     - first synthesis record in runs/ (planned)
+     - first synthesis record, runs/001-first-synthesis.rst (run, R=1 at
+       6.89 mm2); the placed outline's area (planned)
    * - DR-5
      - Only TopMetal1 runs north-south over the macro rows, about 600 usable
        tracks, against 770 or more crossing wires per band.
      - high
      - Count the crossing wires per band, size three column gaps for the
        excess on Metal2 and Metal4, and include them in the outline width.
-     - crossing estimate in the specification (done, from port widths); the
-       RTL's count and the global route congestion map of the top (planned)
+     - crossing count of the top floorplan and its column gaps (run 001);
+       the global route congestion map of the top (planned)
    * - DR-6
      - Under the late change, aged requests ordered by lane let a stream of
        aged far requests hold a near request past 8 cycles, and requests

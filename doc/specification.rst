@@ -135,7 +135,9 @@ in sticky status bits:
      - ``vin_eol`` before the 1600th pixel: the row is completed by repeating
        its last word up to word 799 in free port-A cycles, SHORT_LINE is set.
        In a line of odd length, the upper half of the last word repeats the
-       last pixel.
+       last pixel. If the next line also ends short, or a ``vin_sof`` comes,
+       before the padding is done, the padding stops and the row never counts
+       as completed.
    * - long frame
      - pixels after the 600th completed row of a frame are dropped,
        LONG_FRAME is set
@@ -155,8 +157,8 @@ Gather path
 ===========
 
 Each lane sends requests for the source rows of its current pixel, R rows per
-request. The sizing parameter R (``ROWS`` in rtl/wrp_pkg.sv) is 1 or 2 and is
-set once at the first synthesis (see `Floorplan`_). A row's part of a request
+request. The sizing parameter R (``ROWS`` in rtl/wrp_pkg.sv) may be 1 or 2,
+and the first synthesis set it to 1 (see `Floorplan`_). A row's part of a request
 is a run of three consecutive words, which covers four texels at any
 alignment. A request therefore names ``3*R`` words, each by bank and address.
 
@@ -922,144 +924,75 @@ soft blockages at channel mouths where the first global route shows crowding.
 Sizes
 -----
 
-The sizes below are estimates from the planned cell counts at 15 um2 per cell
-and 66% utilization. The first synthesis replaces the cell counts, and the
-placed layout the outline.
+The plan sized the design from estimated cell counts at 15 um2 per cell and
+66% utilization: a lane of 17,300 cells at R=1 (1.08 x 0.54 mm with its mesh
+macro) or 26,000 at R=2 (1.25 x 0.62 mm), and a top of 27,000 cells. The
+height of the top is two lane rows, five macro rows (1.099 mm) and the four
+channels. Its width is set by the bank field, four macro columns of
+685.49 um plus three column gaps, which is wider than two lanes side by side.
+
+R is set once, at the first synthesis, from the measured cell areas of both
+levels: R=2 if its outline fits 7.0 mm2, otherwise R=1. The first synthesis
+(runs/001-first-synthesis.rst) measured both and set R=1:
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - R=1 (estimate)
-     - R=2 (estimate)
-   * - lane cells
+     - R=1
+     - R=2
+   * - lane cells, planned
      - 17,300
      - 26,000
-   * - lane cell area at 66%
-     - 0.39 mm2
-     - 0.59 mm2
-   * - lane with its mesh macro and halo
-     - 0.58 mm2 (1.08 x 0.54 mm)
-     - 0.78 mm2 (1.25 x 0.62 mm)
-   * - bank field, macros only
-     - 2.742 x 1.099 mm
-     - 2.742 x 1.099 mm
-   * - column gaps (three), from the crossing count
-     - about 25 um each
-     - about 55 um each
-   * - outline
-     - 2.86 x 2.38 mm, 6.8 mm2, 1.20:1
-     - 2.94 x 2.55 mm, 7.5 mm2
+   * - lane cells, run 001
+     - 13,183
+     - 19,295
+   * - top cells, planned
+     - 27,000
+     - 27,000
+   * - top cells, run 001
+     - 18,584
+     - 35,650
+   * - lane die from the synthesized area
+     - 1043.52 x 521.64 um
+     - 1156.80 x 578.34 um
+   * - column gap, from the crossing count
+     - 45.12 um
+     - 106.08 um
+   * - outline from the synthesized area
+     - 2888.64 x 2385.18 um, 6.890 mm2
+     - 3071.52 x 2498.58 um, 7.674 mm2
 
-The height is two lane rows, five macro rows (1.099 mm) and the four channels.
-The width is set by the bank field, four macro columns plus the column gaps
-and the edge margins, which is wider than two lanes side by side (2.20 mm at
-R=1). The top's 27,000 cells need about 0.61 mm2 at 66%, well within the lane
-row margins, row 3 west and the channels. The 7.0 mm2 ceiling binds at R=2,
-which is expected to fail it, so R=1 is the likely outcome.
-
-R is set once, at the first synthesis, from the measured cell areas of both
-levels: R=2 if its outline fits 7.0 mm2, otherwise R=1. Where a measured count
-is off the estimate, this section's planned size is corrected to it, and the
-design is neither padded nor cut. If the outline still exceeds 7.0 mm2, the
-floorplan is redone three well-founded ways before the area is listed as a
-miss.
-
-.. list-table:: Measured at the first synthesis
-   :header-rows: 1
-
-   * - item
-     - value
-     - run
-   * - R chosen
-     - not yet synthesized
-     - first synthesis record in runs/
-   * - cells per lane
-     - not yet synthesized
-     - first synthesis record in runs/
-   * - top cells
-     - not yet synthesized
-     - first synthesis record in runs/
-   * - outline from the measured areas
-     - not yet computed
-     - first synthesis record in runs/
+R=2 does not fit 7.0 mm2. R=1 fits at 6.89 mm2, near 1.2:1. Counted with every
+flop at its scan flop's area and one tie cell per tied pin, as the lane's
+layout sizes it, R=1 comes to 7.04 mm2, 0.6% over, which must come out of the
+four channel heights (52.92 um each, estimates until the first global route).
+The top's own cells fill only about a fifth of the area left between the
+macros and the lanes, so the top logic does not set the outline. Where a
+measured count is off the plan, this section's size follows the measurement,
+and the design is neither padded nor cut. If the placed outline still exceeds
+7.0 mm2, the floorplan is redone three well-founded ways before the area is
+listed as a miss. The placed outline is still to be measured.
 
 Crossing the bank field
 -----------------------
 
 Metal5 and TopMetal2 run east-west and TopMetal1 north-south, and the macros
 block Metal1 to Metal4. A signal crosses a macro row only on TopMetal1 or
-through a gap between macro columns on Metal2 and Metal4. TopMetal1 has a
-3.28 um pitch (1.64 um width and space), about 836 tracks over the four macro
-columns. The top's TopMetal1 straps (pairs of 10 um straps at about 228 um
-pitch) take about 90 of them, and at 80% use about 600 remain for signals.
+through a gap between macro columns on Metal2 and Metal4. TopMetal1 is counted
+at its width plus spacing (3.28 um), because the kit's track pitch of 2.28 um
+would put wires closer than the spacing rule allows.
 
-The wires that cross each band, estimated from the port widths with
-``W = 3R`` words per request:
-
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - per lane or bank
-     - rows 1-2, R=1
-     - rows 4-5, R=1
-     - rows 1-2, R=2
-   * - head requests to every bank (4 lanes)
-     - ``14W + 1``
-     - 172
-     - 172
-     - 340
-   * - bank read data to the crossbar
-     - 32 per bank
-     - 128
-     - 128
-     - 128
-   * - returns to the lanes (2 lanes)
-     - ``33W + 1``
-     - 200
-     - 200
-     - 398
-   * - pixels to the merge (2 lanes)
-     - 26
-     - 52
-     - 52
-     - 52
-   * - mesh access (one plane)
-     - 79
-     - 80
-     - 80
-     - 80
-   * - writer port A
-     - data, address, enables
-     - 45
-     - 45
-     - 45
-   * - line sequencing (2 lanes)
-     - 35
-     - 70
-     - 70
-     - 70
-   * - scan, status and spare
-     -
-     - 20
-     - 20
-     - 20
-   * - total
-     -
-     - 767
-     - 767
-     - 1133
-
-Row 3 is crossed freely in its west half, where the writer logic stands. The
-excess over 600 TopMetal1 wires goes through the three column gaps, on Metal2
-and Metal4 (0.48 um pitch, two layers) at 80% use, which is 3.3 wires per um
-of gap. At R=1 the excess is about 170 wires, or 51 um of gap in total, and we
-plan three gaps of about 25 um including halos. At R=2 the excess of about 530
-wires needs about 160 um. These counts are estimates that the RTL's own count
-replaces. The return bits and the head requests also leave the bank field
-through channels U and L, whose heights are set from the first global route's
-congestion map, not guessed.
+The top floorplan counts the wires that cross each band between two channels:
+the ports of the lanes on the far side, the requests of the other lane row,
+four banks' read data and the writer's bus. That gives 820 wires at R=1 and
+1,178 at R=2. After the top's TopMetal1 straps, 797 TopMetal1 tracks lie over
+the four macro columns. A column gap carries 2.79 wires per um, TopMetal1
+over it plus Metal2 and Metal4 at the share that the global router leaves them
+(35% and 85%). At 70% use the three gaps then come to 45.12 um each at R=1
+(106.08 um at R=2). The return bits and the head requests also leave the bank
+field through channels U and L, whose heights are set from the first global
+route's congestion map, not guessed.
 
 Budgets and timing
 ==================
