@@ -5,27 +5,23 @@ proc pin_arrival {pin} {
 }
 
 # The least lead, in ns, of a macro's clock pin over the clock pins of the registers that
-# capture its outputs, at one corner. Below 0 the macro's clock comes later than theirs and
-# the late clock is taken from its read path.
-proc macro_clock_lead {macro clock_pin data_pins corner} {
-  set ends [find_timing_paths -from [get_pins $macro/$clock_pin] -through [get_pins $macro/$data_pins] \
-    -scenes $corner -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+# capture its outputs, at the slow corner. Below 0 the macro's clock comes later than theirs
+# and the late clock is taken from its read path.
+proc macro_clock_lead {macro clock_pin data_pins} {
+  set ends [get_fanout -from [get_pins $macro/$data_pins] -endpoints_only -flat]
+  set captures [get_pins -of_objects [get_cells -of_objects $ends] -filter "is_clock"]
   set own [pin_arrival $macro/$clock_pin]
   set lead {}
   set latest ""
-  foreach end $ends {
-    set capture [get_cells -of_objects [get_property $end endpoint]]
-    set clock_pins [get_pins -of_objects $capture -filter "is_clock"]
-    foreach clock_pin_of_capture $clock_pins {
-      set gap [expr {[pin_arrival $clock_pin_of_capture] - $own}]
-      if {$lead eq {} || $gap < $lead} {
-        set lead $gap
-        set latest [get_full_name $clock_pin_of_capture]
-      }
+  foreach capture $captures {
+    set gap [expr {[pin_arrival $capture] - $own}]
+    if {$lead eq {} || $gap < $lead} {
+      set lead $gap
+      set latest [get_full_name $capture]
     }
   }
   puts [format "clock: %s/%s at %.3f ns, %d capturing registers, least lead %.3f ns (%s)" \
-    $macro $clock_pin $own [llength $ends] $lead $latest]
+    $macro $clock_pin $own [llength $captures] $lead $latest]
   return $lead
 }
 

@@ -13,7 +13,7 @@ proc read_physical_views {} {
 # Liberty of each corner named, kit cells first so that they set the units.
 # Views for the top are written with one corner loaded, so the list may hold one.
 proc read_timing_views {{names {}}} {
-  global platform macros corners
+  global platform macros corners macro_liberty
   if {$names eq {}} {
     set names $::flow_corners
   }
@@ -23,7 +23,7 @@ proc read_timing_views {{names {}}} {
     set suffix [dict get $corners $corner cells]
     read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$suffix.lib
     foreach macro $macros {
-      read_liberty -corner $corner $platform/lib/${macro}_[dict get $corners $corner macros].lib
+      read_liberty -corner $corner $macro_liberty/${macro}_[dict get $corners $corner macros].lib
     }
   }
 }

@@ -104,7 +104,7 @@ proc report_stage {stage} {
   set line [format "%-9s cells %6d  util %5.1f%%  die %.2f x %.2f um" $stage $cells [core_utilization] \
     [expr {double([$die dx]) / $units}] [expr {double([$die dy]) / $units}]]
   # Slack means little before the cells have places.
-  if {$placed} {
+  if {2 * $placed > $cells} {
     lassign [slack_figures] setup tns hold
     append line [format "  wns %7.3f  tns %9.2f  hold %7.3f" $setup $tns $hold]
   }
@@ -120,8 +120,8 @@ proc report_stage {stage} {
   puts $report $line
   close $report
   foreach corner $::loaded_corners {
-    report_checks -corner $corner -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $dir/timing.rpt
-    report_checks -corner $corner -path_delay min -group_path_count 5 -digits 3 >> $dir/timing.rpt
+    report_checks -scenes $corner -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $dir/timing.rpt
+    report_checks -scenes $corner -path_delay min -group_path_count 5 -digits 3 >> $dir/timing.rpt
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $dir/timing.rpt
 }

@@ -6,7 +6,7 @@ open_stage place
 # Tree
 # Leaves drive at most 8 registers, the kit's fanout limit, within 60 um.
 set_cts_config -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 -dont_use_dummy_load \
   {*}[tool_options clock_tree_synthesis]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -16,11 +16,11 @@ estimate_parasitics -placement
 # that capture its data. Where the tree gives it less than a tenth of a nanosecond, it
 # is moved one buffer stage up the tree, at most twice.
 set mesh [get_name [get_cells -filter "ref_name == [lindex $macros 0]"]]
-for {set move 0} {$move < 2 && [macro_clock_lead $mesh A_CLK A_DOUT* slow] < 0.1} {incr move} {
+for {set move 0} {$move < 2 && [macro_clock_lead $mesh A_CLK A_DOUT*] < 0.1} {incr move} {
   advance_macro_clock $mesh A_CLK
   estimate_parasitics -placement
 }
-report_clock_latency -corner slow > [file join $build_dir clock latency.rpt]
+report_clock_latency -scenes slow > [file join $build_dir clock latency.rpt]
 
 # Constraints again
 # Port budgets count from the mean clock arrival at the registers, which exists only now.

@@ -8,8 +8,7 @@ write_stage final
 # Checks
 check_placement
 check_antennas
-set wiring_faults [check_wiring]
-detailed_route -check_only -output_drc $stage_dir/drc.rpt
+run_tool_hook final_checks
 
 # Parasitics
 define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
@@ -24,6 +23,7 @@ write_sdc $stage_dir/$design.sdc
 report_stage final
 report_clock_latency > $stage_dir/latency.rpt
 report_clock_skew >> $stage_dir/latency.rpt
+
 # Static IR drop at the slow corner, with the libraries' default activity, fed along the
 # TopMetal1 pins as the top will feed them
 foreach net {VDD VSS} {

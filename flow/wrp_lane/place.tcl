@@ -12,6 +12,7 @@ buffer_ports -buffer_cell $port_buffer
 # placed again with the chains in.
 set density 0.70
 global_placement -density $density
+file mkdir [file join $build_dir place]
 stitch_scan_chains 2 scan_in scan_out $port_buffer [file join $build_dir place scan_chains.txt]
 global_placement -density $density -timing_driven -routability_driven -incremental
 

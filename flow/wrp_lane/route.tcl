@@ -36,7 +36,7 @@ filler_placement $fill_cells
 global_connect
 
 # Detailed route
-detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+detailed_route -output_drc $stage_dir/drc.rpt \
   {*}[tool_options detailed_route]
 check_antennas
 

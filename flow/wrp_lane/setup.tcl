@@ -12,6 +12,9 @@ set sdc_file $::env(LANE_SDC)
 set platform $::env(PLATFORM_DIR)
 
 set macros {RM_IHPSG13_1P_512x64_c2_bm_bist}
+# The SRAM's Liberty comes from the kit's own folder: the flow platform's copy gives A_DOUT
+# a capacitance limit of 6.4e-14 pF, which no driver meets. LEF and GDS are the platform's.
+set macro_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 # The flow repairs setup at the slow corner and hold at the fast one; views are
 # written for all three.
 set corners {

@@ -20,7 +20,7 @@ if {$stage eq "final"} {
   estimate_parasitics -placement
 }
 
-write_timing_model -corner $corner -library_name ${design}_$corner $views_dir/${design}_$corner.lib
+write_timing_model -scene $corner -library_name ${design}_$corner $views_dir/${design}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef $views_dir/$design.lef
 }
