@@ -9,3 +9,9 @@ set ::tool_options(clock_tree_synthesis) {-max_skew 0.12}
 proc hook_layer_settings {} {
   set_extraction_rules_file $::platform/rcx_patterns.rules
 }
+
+# Wiring faults and a fresh count of the router's violations on the routed lane
+proc hook_final_checks {} {
+  check_wiring
+  detailed_route -check_only -output_drc [file join $::build_dir final drc.rpt]
+}
