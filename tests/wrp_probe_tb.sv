@@ -95,11 +95,12 @@ module wrp_probe_tb;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         // A lane has work from its line's first request (its rows are released)
-        // to its last pixel. Cycles in which its output is held still count,
-        // because the lane goes on filling its own pipeline then, so the far
-        // lanes' figure is a lower bound set by the merge's one pixel a cycle.
+        // to its last pixel. It lacks room when it holds a pixel that the top does
+        // not take and sends no request either; while it still sends requests it
+        // is filling its own pipeline, so that cycle counts.
         if (on_line[lane] && working[lane] && current_line[lane] >= first_line
-            && current_line[lane] <= last_line && released(lane)) begin
+            && current_line[lane] <= last_line && released(lane)
+            && !(px_valid[lane] && !ready_seen[lane] && !gq_valid[lane])) begin
           cycles[lane]++;
           if (px_valid[lane] && ready_seen[lane]) pixels[lane]++;
         end
@@ -144,7 +145,7 @@ module wrp_probe_tb;
     failed = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
       rate = (cycles[lane] > 0) ? int'(100 * 4 * pixels[lane] / cycles[lane]) : 0;
-      $display("lane %0d: %0d pixels in %0d cycles with work over lines %0d to %0d, %0d%% of one pixel per 4 cycles",
+      $display("lane %0d: %0d pixels in %0d cycles with work and room over lines %0d to %0d, %0d%% of one pixel per 4 cycles",
                lane, pixels[lane], cycles[lane], first_line, last_line, rate);
       if (rate < worst) worst = rate;
       if (pixels[lane] == 0) begin
