@@ -270,13 +270,14 @@ proc check_tm2_spacing {} {
   check "TopMetal2 wide-line spacing" [expr {$faults == 0}] "[llength $shapes] supply shapes, $wide wider than 5 um, $faults too close"
 }
 
+# Layers of the supply straps and rails; the pads inside via stacks are left out.
 proc supply_layers {} {
   set layers {}
   foreach net [$::block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
-        if {![$box isVia]} {
+        if {![$box isVia] && max([$box getDX], [$box getDY]) > 10 * $::units} {
           lappend layers [[$box getTechLayer] getName]
         }
       }

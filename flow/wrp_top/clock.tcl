@@ -10,7 +10,7 @@ file mkdir $stage_dir
 # is a sink whose insertion delay is that of the lane's timing view, so the tree reaches it
 # that much ahead of the top's own registers.
 set_cts_config -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 -dont_use_dummy_load \
   {*}[tool_options clock_tree_synthesis]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -21,14 +21,14 @@ estimate_parasitics -placement
 # a nanosecond, it is moved one buffer stage up the tree, at most twice.
 set srams [lmap cell [get_cells -filter "ref_name == $sram_master"] { get_full_name $cell }]
 foreach sram $srams {
-  for {set move 0} {$move < 2 && [macro_clock_lead $sram B_CLK B_DOUT* slow] < 0.1} {incr move} {
+  for {set move 0} {$move < 2 && [macro_clock_lead $sram B_CLK B_DOUT*] < 0.1} {incr move} {
     advance_macro_clock $sram B_CLK
     estimate_parasitics -placement
   }
 }
-report_clock_latency -corner slow > $stage_dir/latency.rpt
+report_clock_latency -scenes slow > $stage_dir/latency.rpt
 foreach sram $srams {
-  macro_clock_lead $sram B_CLK B_DOUT* slow
+  macro_clock_lead $sram B_CLK B_DOUT*
 }
 
 # Constraints again

@@ -122,10 +122,10 @@ puts [format "floorplan: %d wires cross each band, %.0f TopMetal1 tracks over th
 # y from the south core edge, in rows: lanes 2 and 3, channel L, banks 12-15 and 8-11 back
 # to back, channel M2, line buffers, channel M1, banks 4-7 and 0-3 back to back, channel U,
 # lanes 0 and 1. Channel heights come from the global route's congestion map.
-set channel_height {U 52.92 M1 52.92 M2 52.92 L 52.92}
+set channel_height {U 52.92 M1 45.36 M2 45.36 L 52.92}
 set lane_channel 20.16
 set margin_x [expr {10 * $site_width}]
-set margin_y [expr {2 * $row_height}]
+set margin_y $row_height
 
 set column_pitch [snap [expr {$sram_width + $column_gap}] $site_width]
 set core_width [snap [expr {3 * $column_pitch + $sram_width}] $site_width]
@@ -198,10 +198,11 @@ place_fixed [dict get $lanes 2] $lane_west [dict get $band lane_south] MX
 place_fixed [dict get $lanes 3] $lane_east [dict get $band lane_south] MX
 
 # Keep-outs
-# The rows that touch a macro go, so no rail runs over its Metal1 obstruction. Cells keep
+# The rows that touch a macro go, so no rail runs over its Metal1 obstruction, and so do the
+# pieces left in the column gaps and between the lanes, which carry wires only. Cells keep
 # off one more row in front of each pin edge, so the pins have room to reach Metal3, and
 # off the column gaps and the channel between the lanes, which carry wires only.
-cut_rows -halo_width_x $site_width -halo_width_y [expr {$row_height / 4}]
+cut_rows -halo_width_x $site_width -halo_width_y [expr {$row_height / 4}] -row_min_width [expr {$column_gap + 1.0}]
 
 set pin_halo [expr {2 * $row_height}]
 proc keep_out {x1 y1 x2 y2} {
@@ -246,8 +247,8 @@ foreach tie [list $tie_low $tie_high] {
 # A group is centred at a height (west and east edges, on Metal3) or at an x (north edge,
 # alternating Metal2 and Metal4), in the given order. Video in, the core clock and the scan
 # controls enter on the west beside the writer, video out leaves on the east beside the
-# merge, and the register port and the MCU clock sit on the north edge in the margin east of
-# lane 1. Each lane's chain ports face its own channel, and each core chain starts on the
+# merge, and the register port and the MCU clock sit on the north edge in the margin west of
+# lane 0. Each lane's chain ports face its own channel, and each core chain starts on the
 # west and ends on the east at the band it is stitched in.
 proc ports {patterns} {
   set names {}
@@ -260,7 +261,7 @@ proc ports {patterns} {
 proc place_pin_group {edge center names} {
   set count [llength $names]
   if {$edge eq "north"} {
-    set step [expr {2 * $::site_width}]
+    set step $::site_width
   } else {
     set step [expr {2 * 0.42}]
   }
@@ -291,11 +292,11 @@ set u_middle [band_middle [expr {[dict get $band row1] + $sram_height}] [dict ge
 set l_middle [band_middle [expr {[dict get $band lane_south] + $lane_height}] [dict get $band row5]]
 set north_middle [band_middle [dict get $band lane_north] $core_height]
 set south_middle [band_middle 0 $lane_height]
-set east_margin [expr {$margin_x + ($lane_east + [snap $lane_width $site_width] + $core_width) / 2}]
+set west_margin [expr {$margin_x + $lane_west / 2}]
 
 place_pin_group west $row3_middle [ports {vin_valid vin_sof vin_eol vin_data* clk rst_n scan_en scan_mode}]
 place_pin_group east $m2_middle [ports {vout_valid vout_ready vout_sof vout_eol vout_data*}]
-place_pin_group north $east_margin [ports {mcu_clk mcu_rst_n reg_* scan_in[15] scan_out[15]}]
+place_pin_group north $west_margin [ports {mcu_clk mcu_rst_n reg_* scan_in[15] scan_out[15]}]
 
 place_pin_group west [expr {$u_middle - 10}] [ports {scan_in[0] scan_in[1] scan_out[0] scan_out[1]}]
 place_pin_group east [expr {$u_middle - 10}] [ports {scan_in[2] scan_in[3] scan_out[2] scan_out[3]}]

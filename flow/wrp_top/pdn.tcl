@@ -55,6 +55,10 @@ add_pdn_stripe -grid core -layer TopMetal1 -width [dict get $grid_tm1 width] -pi
   -offset [dict get $grid_tm1 offset]
 add_pdn_stripe -grid core -layer TopMetal2 -width [dict get $grid_tm2 width] -pitch [dict get $grid_tm2 pitch] \
   -offset [dict get $grid_tm2 offset] -extend_to_boundary
+add_pdn_stripe -grid core -layer Metal4 -width [dict get $grid_m4 width] -pitch [dict get $grid_m4 pitch] \
+  -offset [dict get $grid_m4 offset]
+add_pdn_connect -grid core -layers {Metal1 Metal4}
+add_pdn_connect -grid core -layers {Metal4 TopMetal2}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -73,6 +77,91 @@ define_pdn_grid -name lane -macro -cells $lane_master -voltage_domains CORE
 add_pdn_connect -grid lane -layers {TopMetal1 TopMetal2}
 
 pdngen
+
+# Column gaps and lane pins
+# The Metal4 straps stop at the column gaps of the bank rows, so every Metal4 track there is
+# left to the wires that cross the rows, and half a micron short of the first rail in front
+# of each lane's pin edge, whose pins may be on Metal4. No rail runs in a gap, so nothing
+# hangs on them there. The slivers left between rows that stand back to back go too, with
+# the vias that joined the straps to TopMetal2 in the gaps.
+set gaps {}
+set clear {}
+set columns {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    dict lappend columns [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+  } elseif {[[$inst getMaster] getName] eq $lane_master} {
+    set depth [expr {int((3.78 - 0.5) * $units)}]
+    if {[$inst getOrient] eq "MX"} {
+      lappend clear [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $depth}]]
+    } else {
+      lappend clear [list [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [$box yMin]]
+    }
+  }
+}
+dict for {bottom row} $columns {
+  set row [lsort -integer -index 0 $row]
+  for {set index 1} {$index < [llength $row]} {incr index} {
+    lappend gaps [list [lindex $row [expr {$index - 1}] 1] $bottom [lindex $row $index 0] [lindex $row $index 2]]
+  }
+}
+lappend clear {*}$gaps
+set metal4 [[[ord::get_db] getTech] findLayer Metal4]
+set trimmed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      set pad [expr {![$box isVia] && [$box getTechLayer] ne $metal4 && [$box getDX] < 10 * $units && [$box getDY] < 10 * $units}]
+      if {[$box isVia] || $pad} {
+        if {[$box isVia]} {
+          lassign [$box getViaXY] x y
+        } else {
+          set x [$box xCenter]
+          set y [$box yCenter]
+        }
+        foreach region $gaps {
+          lassign $region x1 y1 x2 y2
+          if {$x > $x1 && $x < $x2 && $y > $y1 - 2 * $units && $y < $y2 + 2 * $units} {
+            odb::dbSBox_destroy $box
+            break
+          }
+        }
+        continue
+      }
+      if {[$box getTechLayer] ne $metal4} continue
+      set pieces [list [list [$box yMin] [$box yMax]]]
+      foreach region $clear {
+        lassign $region x1 y1 x2 y2
+        if {[$box xMax] <= $x1 || [$box xMin] >= $x2} continue
+        set kept {}
+        foreach piece $pieces {
+          lassign $piece low high
+          if {$high <= $y1 || $low >= $y2} {
+            lappend kept $piece
+            continue
+          }
+          if {$low < $y1} {
+            lappend kept [list $low $y1]
+          }
+          if {$high > $y2} {
+            lappend kept [list $y2 $high]
+          }
+        }
+        set pieces $kept
+      }
+      if {$pieces eq [list [list [$box yMin] [$box yMax]]]} continue
+      set pieces [lmap piece $pieces { expr {[lindex $piece 1] - [lindex $piece 0] > 10 * $units ? $piece : [continue]} }]
+      lassign [list [$box xMin] [$box xMax] [$box getWireShapeType]] x1 x2 shape
+      odb::dbSBox_destroy $box
+      foreach piece $pieces {
+        odb::dbSBox_create $swire $metal4 $x1 [lindex $piece 0] $x2 [lindex $piece 1] $shape
+      }
+      incr trimmed
+    }
+  }
+}
+puts "pdn: $trimmed Metal4 straps cut back from [llength $clear] column gaps and lane pin edges"
 
 # Feed points
 # Each TopMetal2 strap end on the west and east edges becomes a pin of its net, so the grid

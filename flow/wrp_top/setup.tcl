@@ -41,6 +41,8 @@ foreach corner [dict keys $corners] {
   }
 }
 
+set flow_corners [dict keys $corners]
+
 rename read_physical_views read_kit_physical_views
 proc read_physical_views {} {
   read_kit_physical_views
@@ -51,7 +53,7 @@ proc read_physical_views {} {
 rename read_timing_views read_kit_timing_views
 proc read_timing_views {{names {}}} {
   if {$names eq {}} {
-    set names [dict keys $::corners]
+    set names $::flow_corners
   }
   read_kit_timing_views $names
   foreach corner $names {
@@ -85,6 +87,7 @@ set scan_chains {
 set grid_tm1 {width 2.2 pitch 302.4}
 set grid_tm2 {width 4.8 pitch 50.4 offset 12.6}
 set grid_m5 {width 2.0 pitch 20.16 offset 5.04}
+set grid_m4 {width 1.0 pitch 50.4 offset 12.6}
 
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
