@@ -122,7 +122,7 @@ puts [format "floorplan: %d wires cross each band, %.0f TopMetal1 tracks over th
 # y from the south core edge, in rows: lanes 2 and 3, channel L, banks 12-15 and 8-11 back
 # to back, channel M2, line buffers, channel M1, banks 4-7 and 0-3 back to back, channel U,
 # lanes 0 and 1. Channel heights come from the global route's congestion map.
-set channel_height {U 52.92 M1 45.36 M2 45.36 L 52.92}
+set channel_height {U 52.92 M1 37.8 M2 45.36 L 60.48}
 set lane_channel 20.16
 set margin_x [expr {10 * $site_width}]
 set margin_y $row_height

@@ -1,0 +1,398 @@
+========================
+wrp_top floorplan
+========================
+
+The top level is a rectangle of about 2.9 x 2.4 mm. The two far lanes stand along its
+north edge and the two near lanes along its south edge, and the bank field of 18 two-port
+SRAMs fills the middle in four columns and five rows, with a routing channel between each
+lane row and the bank field and two more inside the field. Every size below is computed by
+``flow/wrp_top/floorplan.tcl`` and ``flow/wrp_top/pdn.tcl`` at run time from the lane's
+abstract view, the SRAM's LEF and the settings named here, so a new lane view moves the
+outline without an edit. The runs that produced the figures are listed in `Runs`_, and each
+figure names its run (F1 to F6).
+
+Outline
+=======
+
+The width is set by the bank field: four columns of 685.49 um SRAMs with three column gaps,
+plus a margin of 4.8 um (10 sites) on each side. The two lanes of a row are narrower and
+stand centred, 20.16 um apart. The height is the sum of the bands below, each rounded up to
+whole cell rows of 3.78 um, plus a margin of one row at the north and south edges.
+
+.. list-table:: Bands from north to south (run F6)
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - band
+     - height (um)
+     - contents
+   * - lanes 0 and 1
+     - 548.10
+     - ``u_lane0`` west, ``u_lane1`` east, R0, pins facing south
+   * - channel U
+     - 52.92
+     - gather ports and return registers of the far lanes, interface of banks 0 to 3
+   * - rows 1 and 2
+     - 446.04
+     - banks 0 to 3 (MX, pins north) back to back with banks 4 to 7 (R0, pins south)
+   * - channel M1
+     - 37.80
+     - interface of banks 4 to 7, crossbar
+   * - row 3
+     - 223.02
+     - writer logic in the west half, line buffers 0 and 1 in columns 2 and 3 (R0, pins south)
+   * - channel M2
+     - 45.36
+     - interface of banks 8 to 11 and of the line buffers, output merge
+   * - rows 4 and 5
+     - 446.04
+     - banks 8 to 11 (MX, pins north) back to back with banks 12 to 15 (R0, pins south)
+   * - channel L
+     - 60.48
+     - gather ports and return registers of the near lanes, interface of banks 12 to 15
+   * - lanes 2 and 3
+     - 548.10
+     - ``u_lane2`` west, ``u_lane3`` east, MX, pins facing north
+
+A macro row is 219.77 um; the pair of rows that stand back to back takes 59 cell rows each,
+so 3.25 um is left between them and every macro starts on a row boundary. With the lane's
+view of run F5 (1096.32 x 548.10 um) the die is 2888.64 x 2415.42 um, 6.977 mm2, at an
+aspect of 1.196. The outline limit is 7.0 mm2.
+
+Macro positions
+===============
+
+Macros and lanes are found by their master (``RM_IHPSG13_2P_512x32_c2_bm_bist``,
+``wrp_lane``). A bank's number and a line buffer's are the last index in the instance name,
+a line buffer is the SRAM whose name contains ``line``, and a lane's number follows
+``lane`` in its name. Each is placed with ``place_macro -exact`` on whole sites and rows
+from the core's corner, so on the manufacturing grid, and fixed.
+
+.. list-table:: Lower left corners, run F6
+   :header-rows: 1
+
+   * - instance
+     - x (um)
+     - orientation
+   * - bank column 0, 1, 2, 3
+     - 4.80, 735.84, 1466.88, 2197.92
+     - see the band table
+   * - line buffers 0, 1
+     - 1466.88, 2197.92
+     - R0
+   * - lanes 0 and 2
+     - 337.92
+     - R0, MX
+   * - lanes 1 and 3
+     - 1454.40
+     - R0, MX
+
+Column gaps
+===========
+
+Metal5 and TopMetal2 run east-west and TopMetal1 north-south, and the SRAMs block Metal1 to
+Metal4, so a wire crosses a macro row only on TopMetal1 over the macros or on Metal2 and
+Metal4 in a column gap. The floorplan counts the wires that cross each pair of bank rows
+from the lane's port widths and the SRAM's pins:
+
+.. list-table:: Wires across one pair of bank rows, R=1
+   :header-rows: 1
+
+   * - kind
+     - count
+     - from
+   * - requests and credits of the two lanes beyond the band
+     - 2 x 42
+     - ``gq_*``
+   * - returns to those lanes
+     - 2 x 100
+     - ``gr_*``
+   * - pixels
+     - 2 x 26
+     - ``px_*``
+   * - mesh access
+     - 2 x 78
+     - ``cfg_*``
+   * - line control and writer status
+     - 2 x 35
+     - ``ln_*``
+   * - requests of the other lane row, to the band's banks
+     - 2 x 42
+     - ``gq_*``
+   * - read data of the band's four banks, to the crossbar
+     - 4 x 32
+     - ``B_DOUT``
+   * - writer's bus
+     - 46
+     - ``A_DIN``, ``A_ADDR``, bank select and valid
+   * - total
+     - 820
+     -
+
+At R=2 the same count gives 1,178.
+
+TopMetal1 is counted at its width plus its spacing, 3.28 um, since the kit's track pitch of
+2.28 um would place wires closer than the spacing rule. A strap of the grid takes its width,
+a spacing and a wire on each side, 2.17 tracks for a 2.2 um strap, so the straps of
+`Power grid`_ leave 95.3% of the tracks and 797 tracks lie over the four macro columns. In a
+gap, Metal2 and Metal4 count at the share that the global router leaves them after the
+flow's layer adjustments (35% and 85%), and TopMetal1 over the gap counts too: 2.79 tracks
+per um of gap.
+
+The first global route (run F1) crossed each band 1.14 times for every net that crosses it,
+since trees branch on both sides and some nets come back, so the count is taken at 70% use.
+The three gaps then share ``820 / 0.7 - 797 = 375`` tracks:
+``375 / (3 x 2.79) = 44.8 um``, 45.12 um on the site grid. At R=2 the gaps would be
+106.08 um.
+
+.. list-table:: Crossing a band in the global route
+   :header-rows: 1
+
+   * - run
+     - gap (um)
+     - nets across rows 1 and 2
+     - route crossings
+     - TopMetal1 / Metal2 / Metal4
+     - gcell edges short of tracks
+   * - F1
+     - 22.08
+     - 870
+     - 993
+     - 648 / 129 / 216
+     - 918
+   * - F3
+     - 45.12
+     - not counted
+     - 960
+     - 552 / 148 / 260
+     - 0
+
+Run F1 overflowed in every gap while TopMetal1 over the macros still had room; the router
+prefers the gaps, which need fewer vias, so the gaps are sized at the router's own shares.
+Gaps 0 and 1 stay busier than gap 2 in every run, because the lanes carry their request and
+return pins in the west half of their edges and the middle of row 3 (the writer's half) is
+west of centre. Overflow left in the gaps is counted against the adjusted Metal2 capacity
+only: from run F3 on, no gcell edge in a gap is short of real tracks, and the detailed
+router finishes there.
+
+Channel heights
+===============
+
+The channels carry the cells at each bank's pins and the east-west wiring between the gap
+mouths, the lane pins and the TopMetal1 crossings. Their heights were set from the
+horizontal overflow that the global route after placement reports in each channel:
+
+.. list-table:: Horizontal overflow after placement, in tracks
+   :header-rows: 1
+
+   * - run
+     - U
+     - M1
+     - M2
+     - L
+     - heights U / M1 / M2 / L (um)
+   * - F2
+     - 721
+     - 110
+     - 107
+     - 326
+     - 45.36 / 52.92 / 52.92 / 45.36
+   * - F3
+     - 417
+     - 57
+     - 48
+     - 168
+     - 52.92 / 52.92 / 52.92 / 52.92
+   * - F5
+     - 383
+     - 20
+     - 29
+     - 1,054
+     - 52.92 / 45.36 / 45.36 / 52.92
+   * - F6
+     - 196
+     - 29
+     - 40
+     - 99
+     - 52.92 / 37.80 / 45.36 / 60.48
+
+Channel M1 has SRAM pins on one side only (row 3 turns its back to it) and the lightest
+load, so it gave two rows to channel L. The overflow in L in run F5 was at its west end, where
+the return bus of lane 2 runs east from its registers to the lane's ``gr_data`` pins; with
+two more rows it fell from 1,054 to 99 tracks. In U
+the overflow gathers at the mouths of gaps 0 and 1, so cells are kept out of those two
+mouths during global placement (soft blockages over the channel's height and a gap's width
+to each side). Holding the lanes' port registers in their own channels by placement regions
+was tried in run F5 and made every channel worse (44% of the die over capacity with the
+gather ports held, 35% with the return registers alone), because the arbiters and the
+crossbar then pulled wires back across the bank field; it is not used.
+
+Keep-outs
+=========
+
+- Rows that touch a macro are cut, so no rail lies on an SRAM's Metal1 obstruction, and the
+  row pieces left in the column gaps and between the lanes go with them (``cut_rows
+  -row_min_width``).
+- A hard placement blockage covers the next row in front of every SRAM's and lane's pin
+  edge, so cells keep two rows from the pins.
+- Hard blockages keep cells out of the column gaps of the bank rows and the channel between
+  the lanes of a row, which carry wires only.
+- Before global placement, 80 x 24 um of channel in front of each bank's read port is held
+  at 50% density, for the spare cells and for the cells of a later change of the arbiter.
+
+Pins
+====
+
+Pins are placed by ``place_pin`` at computed places: a group is centred at the middle of a
+band on the west or east edge (Metal3, 0.84 um apart) or at the middle of a margin on the
+north edge (alternately Metal2 and Metal4, 0.48 um apart).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - pins
+     - edge
+     - place
+   * - ``vin_*``, ``clk``, ``rst_n``, ``scan_en``, ``scan_mode``
+     - west
+     - middle of row 3, beside the writer
+   * - ``vout_*``
+     - east
+     - middle of channel M2, beside the merge
+   * - ``reg_*`` (79), ``mcu_clk``, ``mcu_rst_n``, ``scan_in[15]``, ``scan_out[15]``
+     - north
+     - middle of the margin west of lane 0, 40 um wide
+   * - ``scan_in``/``scan_out`` 0 to 3
+     - west, east
+     - channel U, 10 um below its middle (lanes 0 and 1)
+   * - ``scan_in``/``scan_out`` 4 to 7
+     - west, east
+     - channel L, 10 um above its middle (lanes 2 and 3)
+   * - ``scan_in[8]`` to ``[14]``
+     - west
+     - north lane row, U, M1, row 3, M2, L, south lane row
+   * - ``scan_out[8]`` to ``[14]``
+     - east
+     - north lane row, U, M1 (two), M2, L, south lane row
+
+Power grid
+==========
+
+.. list-table:: Grid, run F6
+   :header-rows: 1
+   :widths: 14 12 16 58
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - where
+   * - Metal1
+     - 0.44
+     - rows
+     - rails on every cell row
+   * - Metal4
+     - 1.0
+     - 50.4
+     - straps over the cell areas, cut back from the column gaps and from the first rail in
+       front of each lane's pins
+   * - Metal5
+     - 2.0
+     - 20.16
+     - over every SRAM, across its Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``
+   * - TopMetal1
+     - 2.2
+     - 302.4
+     - north-south over the core outside the lanes, VDD and VSS 151.2 um apart
+   * - TopMetal2
+     - 4.8
+     - 50.4
+     - east-west over the whole die, lanes included, to the west and east edges
+
+Vias join Metal1 to Metal4 and to TopMetal1, Metal4 and TopMetal1 to TopMetal2, the SRAMs'
+Metal4 pins to Metal5 and Metal5 to TopMetal1. The lanes bring their supply on TopMetal1
+straps, which a macro grid joins to the TopMetal2 straps above with vias alone.
+
+The TopMetal1 pitch is the one that the column gaps assume. Its offset is searched on the
+site grid for the largest clearance from every SRAM and lane side, 14.12 um in run F6: a
+strap ending over a macro's side landed its via on a sliver of the SRAM grid's Metal5
+(18 router violations in run F3). The Metal4 straps came in after run F4, where the rails ran
+up to 302 um between TopMetal1 vias and the worst static drop was 2.85% of 1.08 V; with
+them a rail meets a via of each net every 50.4 um.
+
+TopMetal2 lines are at most 5 um wide, so the kit's rule TM2.bR (5 um between lines wider
+than 5 um over a run of 50 um) does not apply to the grid or to signal wires beside it; the
+target check measures it on every layout. The grid is fed only at its TopMetal2 strap ends on
+the west and east edges, 96 pins a net, each 9.6 um long, and these are the sources of the
+drop analysis. Its share of the IR budget is 1.5%.
+
+Scan chains and clock
+=====================
+
+The top's flops become scan flops after the floorplan, before the grid, and are stitched by
+location after global placement. Chains keep to the open areas between the pairs of bank
+rows, so no chain crosses a macro row: the north (lane margins and channel U) holds chains
+8 and 9, the middle (M1, the writer's half of row 3, M2) chains 10 to 12, and the south
+(channel L and lane margins) chains 13 and 14, all on ``clk``. Chain 15 holds every flop on
+``mcu_clk``. Inside an area the flops are split into bands from north to south and snaked
+through 40 um strips from west to east, and a chain whose last flop would be a
+synchronizer's first stage ends on the flop before it.
+
+The tree on ``clk`` takes each lane's ``clk`` pin as a sink with the insertion delay of the
+lane's timing view (about 1.1 ns at the slow corner). Each SRAM's ``B_CLK`` must lead the
+registers that capture ``B_DOUT``; where the tree gives less than 0.1 ns it is moved one
+buffer stage up, at most twice. In run F6 all 16 banks and both line buffers were moved
+once, and then led by 0.106 to 0.253 ns.
+
+Runs
+====
+
+Runs F1 to F4 used a stand-in for the lane, an outline of 1.08 x 0.54 mm (the plan's R=1
+estimate) with the port list's pins on its south edge, and an R=1 netlist of the top; their
+figures are estimates. Runs F5 and F6 used the lane's own views and the top netlist of
+``make synth-top`` at R=1. The timing figures are at the slow corner (WNS and TNS from the
+stage reports: global routes after placement, estimates after the tree and the global
+route, extraction at the final stage).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - run
+     - change
+     - result
+   * - F1
+     - gaps from the count with Metal2 and Metal4 counted whole, 80% use, TopMetal1 straps
+       4 um at 151.2 um
+     - 6.789 mm2; global route: 33% of the die over capacity, 918 gcell edges short of
+       tracks, all gaps overflowing
+   * - F2
+     - gaps at the router's shares (35.04 um)
+     - 6.883 mm2; 23% of the die over, 20 edges short
+   * - F3
+     - TopMetal1 straps 2.2 um at 302.4 um, 70% use (45.12 um gaps), all channels
+       52.92 um, chains by area
+     - 6.999 mm2; 8% over, no edge short; routed with 18 violations on the grid's vias,
+       WNS +0.21 ns
+   * - F4
+     - TopMetal1 offset searched, cells out of the U mouths, two-row pin halos
+     - routed with no violation, WNS +0.18 ns, hold +0.13 ns; static drop 2.85%
+   * - F5
+     - lane views and netlist of R=1, Metal4 straps, register port in the north-west
+       margin, M1 and M2 45.36 um, one-row die margins
+     - 6.977 mm2; placement WNS -1.14 ns, TNS -12.07 ns before repair, 12% over; routed
+       with 1 violation (a Metal2 spacing at ``u_lane1``'s ``scan_out[3]`` pin), WNS
+       -0.27 ns before extraction and +0.07 ns, hold +0.03 ns after; static drop 0.56%
+       (VDD) and 0.43% (VSS) at the slow corner with the library's default activity and
+       without the lanes' own draw
+   * - F6
+     - M1 37.80 um, L 60.48 um
+     - 6.977 mm2; placement WNS -1.12 ns, TNS -5.53 ns before repair, 12% over, no edge
+       short, 1,891 tracks of overflow (3,106 in F5); after the tree WNS +0.22 ns, hold
+       +0.10 ns; routed with no violation, WNS +0.01 ns before extraction and +0.02 ns,
+       hold +0.07 ns after; static drop 0.51% (VDD) and 0.48% (VSS), as for F5; all 29
+       floorplan and scan targets met
+
+The drop analysis of ``flow/wrp_top/final.tcl`` adds each lane's draw when
+``LANE_POWER_W`` gives the four lanes' power; no run has had that figure yet, so the drop
+through the top grid with the lanes' current is still to be measured.
