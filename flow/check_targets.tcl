@@ -286,19 +286,24 @@ proc supply_layers {} {
   return [lsort -unique $layers]
 }
 
+# Layers of the routed signal wires, read from the DEF's NETS section
 proc signal_wire_layers {} {
   set layers {}
-  foreach net [$::block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia]} {
-        lappend layers [[$shape getTechLayer] getName]
+  set file [open $::env(CHECK_DEF)]
+  set in_nets 0
+  while {[gets $file line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+      set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+      break
+    } elseif {$in_nets} {
+      foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) (\S+)} $line] {
+        dict set layers $layer 1
       }
     }
   }
-  return [lsort -unique $layers]
+  close $file
+  return [lsort [dict keys $layers]]
 }
 
 proc layer_number {name} {
