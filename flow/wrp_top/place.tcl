@@ -168,7 +168,7 @@ foreach sram [bank_srams] {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] ne "SIGNAL" || [$iterm isOutputSignal]} continue
+      if {[$iterm getSigType] in {POWER GROUND} || [$iterm isOutputSignal]} continue
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "CLK"} {
         $iterm connect $clock_net
