@@ -172,7 +172,8 @@ on ``clk``.
      - in
      - 2
      - tied at the top: 0 to 3 for ``u_lane0`` to ``u_lane3``. Bit 1 selects
-       the plane (near), bit 0 the column parity.
+       the plane (near), bit 0 the column parity. Registered like the other
+       inputs, so the lane reads 0 until the first edge after its reset.
    * - ``scan_en``
      - in
      - 1
@@ -232,11 +233,12 @@ on ``clk``.
    * - ``ln_done``
      - out
      - 1
-     - one-cycle pulse: the line's last pixel has transferred
+     - one-cycle pulse in the cycle after the line's last pixel transferred
    * - ``ln_overrun``
      - out
      - 1
-     - one-cycle pulse: a released row was overwritten or never written
+     - one-cycle pulse with ``gq_valid``: a row of that request was
+       overwritten or never written
    * - ``ln_wr_frame``
      - in
      - 1
@@ -506,16 +508,26 @@ Line start and status
 ---------------------
 
 ``ln_start`` is a one-cycle pulse with ``ln_line`` and ``ln_frame`` valid in
-that cycle. The top sends it only while ``cfg_enable`` is 1, and never while
-the lane is on a line, which is from its ``ln_start`` until its ``ln_done``.
-``ln_done`` is a one-cycle pulse in the cycle in which the line's last pixel
-transfers.
+that cycle. The lane starts the line only if ``cfg_enable`` is 1 in the same
+cycle and it is not on a line. A lane is on a line from the cycle after an
+accepted ``ln_start`` until the cycle before its ``ln_done``. A ``ln_start``
+while ``cfg_enable`` is 0 or while the lane is on a line is ignored and gives
+no ``ln_done``. The top sends neither, and a line that has started always runs
+to its end.
+
+``ln_done`` is a one-cycle pulse in the cycle after the line's last pixel
+transfers (see `Pixels`_). A ``ln_start`` in the same cycle as ``ln_done`` is
+accepted. For example, if the last pixel transfers in cycle ``m``,
+``ln_done`` is 1 in cycle ``m+1``, and a ``ln_start`` in cycle ``m`` is
+ignored while one in cycle ``m+1`` starts the next line.
 
 ``ln_wr_frame``, ``ln_wr_rows`` and ``ln_wr_last_rows`` are levels registered
 at the top. They may change in any cycle, and the lane uses them as given in
-the specification's release rule. ``ln_overrun`` is a one-cycle pulse for each
-row released under the overrun condition. The top sets STATUS.OVERRUN on any
-pulse.
+the specification's release rule. The lane releases a request when all its
+rows are released, and checks the overrun condition on its rows at the same
+time. ``ln_overrun`` is then a one-cycle pulse in the cycle of the request's
+``gq_valid``, once per request however many of its rows meet the condition.
+The top sets STATUS.OVERRUN on any pulse.
 
 Pixels
 ------
@@ -537,9 +549,9 @@ synchronizer in its own domain. A domain's registers leave reset just after
 the second edge of its clock after its reset pin rises, or the third when the
 pin rises within a setup time of an edge. Inputs sampled at that edge or
 earlier are ignored, so the first input taken is the one sampled at the next
-edge. Each reset must
-be asserted for at least 8 cycles of ``clk`` and 8 cycles of ``mcu_clk``
-(170 ns at the nominal clocks), alone or together with the other.
+edge. Each reset, alone or together with the other, must last at least the
+minimum length derived in the specification (Clocks and resets, Minimum reset
+length).
 
 .. list-table::
    :header-rows: 1
@@ -557,8 +569,14 @@ be asserted for at least 8 cycles of ``clk`` and 8 cycles of ``mcu_clk``
        which needs ENABLE set again. ``vout_ready`` is ignored.
      - no effect
    * - ``reg_ack``, ``reg_rdata``
-     - no access is acknowledged during reset. An ``reg_ack`` already high
-       falls within 8 ``mcu_clk`` cycles.
+     - an access that the core completed just before the reset can still be
+       acknowledged: ``reg_ack`` may rise at the first or second ``mcu_clk``
+       edge after ``rst_n`` falls, with ``reg_rdata`` of that access, because
+       the acknowledge synchronizer already holds it. At the third edge (the
+       fourth if ``rst_n`` falls within a setup time of an edge) ``reg_ack``
+       falls, whether it rose in this window or was high before, and it stays
+       0 until the core has left reset. No other access is acknowledged
+       during reset.
      - ``reg_ack`` falls at once
    * - ``reg_req``
      - a request that is high when the core leaves reset is executed in full

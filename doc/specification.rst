@@ -651,8 +651,10 @@ Reset of one domain alone
        clear. An access the core has taken finishes in every addressed lane,
        and only its acknowledge is dropped.
    * - MCU logic
-     - MCU-side handshake cleared by the synchronized clear. No access is
-       acknowledged while the core is in reset.
+     - MCU-side handshake cleared by the synchronized clear, which arrives
+       at the third ``mcu_clk`` edge. An access that the core completed just
+       before the reset can still be acknowledged at the first or second edge,
+       and that acknowledge falls at the third.
      - cleared at once, ``reg_ack`` low
    * - meshes
      - contents may be disturbed (see below)
@@ -707,9 +709,9 @@ half of the handshake. The count, in edges of the other domain's clock, is:
 In its own domain the reset acts at once, and eight edges also cover the
 two-stage release. We state the rule the same way for both resets, so it
 holds whichever clock is slower: each reset is asserted for at least 8 cycles
-of ``clk`` and 8 cycles of ``mcu_clk``. At the nominal clocks that is
-``8 * 20.83 ns = 166.7 ns``, rounded up to 170 ns. Both resets may be asserted
-together, in any order and overlap, and the same length applies to each.
+of ``clk`` and 8 cycles of ``mcu_clk``, which is ``8 * 20.83 ns = 166.7 ns``
+at the nominal clocks. Both resets may be asserted together, in any order and
+overlap, and the same length applies to each.
 
 Scan and clock gating
 =====================
