@@ -210,9 +210,9 @@ horizontal overflow that the global route after placement reports in each channe
      - 1,054
      - 52.92 / 45.36 / 45.36 / 52.92
    * - F6
-     - 196
-     - 29
-     - 40
+     - 229
+     - 25
+     - 38
      - 99
      - 52.92 / 37.80 / 45.36 / 60.48
 
@@ -342,7 +342,7 @@ The tree on ``clk`` takes each lane's ``clk`` pin as a sink with the insertion d
 lane's timing view (about 1.1 ns at the slow corner). Each SRAM's ``B_CLK`` must lead the
 registers that capture ``B_DOUT``; where the tree gives less than 0.1 ns it is moved one
 buffer stage up, at most twice. In run F6 all 16 banks and both line buffers were moved
-once, and then led by 0.106 to 0.253 ns.
+once, and then led by 0.153 to 0.256 ns.
 
 Runs
 ====
@@ -386,12 +386,14 @@ route, extraction at the final stage).
        (VDD) and 0.43% (VSS) at the slow corner with the library's default activity and
        without the lanes' own draw
    * - F6
-     - M1 37.80 um, L 60.48 um
-     - 6.977 mm2; placement WNS -1.12 ns, TNS -5.53 ns before repair, 12% over, no edge
-       short, 1,891 tracks of overflow (3,106 in F5); after the tree WNS +0.22 ns, hold
-       +0.10 ns; routed with no violation, WNS +0.01 ns before extraction and +0.02 ns,
-       hold +0.07 ns after; static drop 0.51% (VDD) and 0.48% (VSS), as for F5; all 29
-       floorplan and scan targets met
+     - M1 37.80 um, L 60.48 um; spare flops on ``clk``
+     - 6.977 mm2; placement WNS -0.61 ns, TNS -3.60 ns before repair, 12% over, no edge
+       short, 1,847 tracks of overflow (3,106 in F5); after the tree WNS +0.20 ns, hold
+       +0.10 ns; routed with 1 violation (a Metal2 spacing at ``u_lane3``'s
+       ``scan_out[7]`` pin, which the lane's own Metal2 obstruction comes within 0.32 um
+       of), WNS +0.17 ns before extraction and +0.21 ns, hold +0.06 ns after; static drop
+       0.48% (VDD) and 0.55% (VSS); all 29 floorplan and scan targets met, and the early
+       sign-off run passes on the placed layout
 
 The drop analysis of ``flow/wrp_top/final.tcl`` adds each lane's draw when
 ``LANE_POWER_W`` gives the four lanes' power; no run has had that figure yet, so the drop
