@@ -60,3 +60,8 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in shift the top bypasses its reset synchronizer, so the tester's reset reaches every clear pin directly while the shift clock is stopped"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the lane has no reset synchronizer or test mux of its own; scan_mode is a port so that every lane copy and the top carry the same test interface"
