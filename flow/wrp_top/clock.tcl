@@ -18,10 +18,21 @@ estimate_parasitics -placement
 # SRAM clocks
 # A read takes about 7 ns of the 7.81 ns period, so each bank's and line buffer's B_CLK
 # must lead the registers that capture B_DOUT. Where the tree gives it less than a tenth of
-# a nanosecond, it is moved one buffer stage up the tree, at most twice.
-set srams [lmap cell [get_cells -filter "ref_name == $sram_master"] { get_full_name $cell }]
+# a nanosecond, it is moved one buffer stage up the tree, at most twice, and never past the
+# clock port's own net.
+set srams {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend srams [$inst getName]
+  }
+}
+proc on_root_net {inst pin} {
+  set net [[[ord::get_db_block] findInst $inst] findITerm $pin]
+  return [expr {[[$net getNet] getFirstOutput] eq "NULL"}]
+}
+
 foreach sram $srams {
-  for {set move 0} {$move < 2 && [macro_clock_lead $sram B_CLK B_DOUT*] < 0.1} {incr move} {
+  for {set move 0} {$move < 2 && ![on_root_net $sram B_CLK] && [macro_clock_lead $sram B_CLK B_DOUT*] < 0.1} {incr move} {
     advance_macro_clock $sram B_CLK
     estimate_parasitics -placement
   }

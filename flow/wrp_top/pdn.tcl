@@ -117,8 +117,8 @@ foreach net_name {VDD VSS} {
         if {[$box isVia]} {
           lassign [$box getViaXY] x y
         } else {
-          set x [$box xCenter]
-          set y [$box yCenter]
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
         }
         foreach region $gaps {
           lassign $region x1 y1 x2 y2

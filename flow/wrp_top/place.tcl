@@ -64,7 +64,7 @@ foreach sram [bank_srams] {
 # width to each side.
 set crowded_mouths {U {0 1}}
 set columns [lsort -unique -real [lmap sram [bank_srams] { expr {double([[$sram getBBox] xMin]) / $units} }]]
-set sram_width [expr {double([[[lindex [bank_srams] 0] getBBox] dx]) / $units}]
+set sram_width [expr {double([[[lindex [bank_srams] 0] getBBox] getDX]) / $units}]
 set rows [lsort -unique -real [lmap sram [bank_srams] { expr {double([[$sram getBBox] yMin]) / $units} }]]
 set lane_bottoms {}
 set lane_tops {}
@@ -76,7 +76,7 @@ foreach inst [$block getInsts] {
 }
 set lane_bottoms [lsort -real $lane_bottoms]
 set lane_tops [lsort -real $lane_tops]
-set sram_height [expr {double([[[lindex [bank_srams] 0] getBBox] dy]) / $units}]
+set sram_height [expr {double([[[lindex [bank_srams] 0] getBBox] getDY]) / $units}]
 set channel_span [dict create \
   U [list [expr {[lindex $rows end] + $sram_height}] [lindex $lane_bottoms end]] \
   L [list [lindex $lane_tops 0] [lindex $rows 0]]]
