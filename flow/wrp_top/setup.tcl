@@ -82,8 +82,9 @@ set scan_chains {
 
 # Power grid
 # TopMetal1 north-south over the bank field and the channels, TopMetal2 east-west over
-# everything, Metal5 over each SRAM. The TopMetal1 pitch sets the tracks left for the
-# wires that cross the macro rows, so the floorplan reads it too.
+# everything, Metal5 over each SRAM, Metal4 over the cell areas. The TopMetal1 pitch sets
+# the tracks left for the wires that cross the macro rows, so the floorplan reads it too;
+# its offset is searched in the grid stage.
 set grid_tm1 {width 2.2 pitch 302.4}
 set grid_tm2 {width 4.8 pitch 50.4 offset 12.6}
 set grid_m5 {width 2.0 pitch 20.16 offset 5.04}
