@@ -69,10 +69,7 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": null,
-    "sdc": [
-      "constraints/wrp_top.func.sdc",
-      "constraints/wrp_top.shift.sdc"
-    ]
+    "sdc": ["constraints/wrp_top.func.sdc"]
   },
   "goal": {"figure": "area", "claimed": null},
   "lineage": {"kind": "own", "documents": []}

@@ -65,10 +65,7 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": null,
-    "sdc": [
-      "constraints/wrp_lane.func.sdc",
-      "constraints/wrp_lane.shift.sdc"
-    ]
+    "sdc": ["constraints/wrp_lane.func.sdc"]
   },
   "goal": {"figure": "area", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
