@@ -1,7 +1,33 @@
 # Arboga-WRP: synthesis, layout, views and checks of both levels
 
+# Content stamps
+# A stage depends on a stamp of its sources instead of their dates. The stamp holds the
+# checksum of each source file and the values of the make variables that the stage reads, and
+# it is rewritten only when that content changes, so a fresh clone or a touched file rebuilds
+# nothing that was built from the same content. A stamp NAME covers STAMP_FILES_NAME and
+# STAMP_VARIABLES_NAME, and also those of the level in front of the first hyphen (lane for
+# lane-place). Built inputs, such as the database of the stage before, stay date prerequisites.
+STAMP_DIR := build/stamps
+stamp = $(STAMP_DIR)/$(1).sha256
+stamp_level = $(firstword $(subst -, ,$(1)))
+stamp_files = $(sort $(STAMP_FILES_$(call stamp_level,$(1))) $(STAMP_FILES_$(1)))
+stamp_variables = $(STAMP_VARIABLES_$(call stamp_level,$(1))) $(STAMP_VARIABLES_$(1))
+shell_quote = '$(subst ','\'',$(1))'
+
+# The new stamp is written beside the old one under the shell's process number, so make runs
+# side by side never share a half-written file.
+$(STAMP_DIR)/%.sha256: FORCE
+	@mkdir -p $(@D); new=$@.$$$$; \
+	{ sha256sum $(call stamp_files,$*) < /dev/null && \
+	  printf '%s\n' $(foreach variable,$(call stamp_variables,$*),$(call shell_quote,$(variable)=$($(variable)))); } > $$new \
+	  || { rm -f $$new; exit 1; }; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "$*: sources changed"; fi
+
+FORCE:
+
 -include tools/tools.mk
 include tools/layout.mk
+-include tools/simulation.mk
 
 # The names that tools/tools.mk shares with the layout flow, should it be missing
 SYNTH_NETLIST_lane ?= build/wrp_lane/synth/synth.v
@@ -19,6 +45,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 export PLATFORM_DIR
 
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
+LAYOUT_VARIABLES := LAYOUT LAYOUT_THREADS PLATFORM_DIR PDK_ROOT
 
 .PHONY: all test signoff lane lane-floorplan lane-pdn lane-place lane-cts lane-route lane-final \
 	lane-views lane-views-early lane-gds lane-picture lane-eco clean-lane \
@@ -35,29 +62,38 @@ LANE_SDC ?= constraints/wrp_lane.func.sdc
 export LANE_BUILD LANE_NETLIST LANE_SDC
 
 lane_db = $(LANE_BUILD)/$(1)/wrp_lane.odb
-LANE_SETUP := $(LANE_FLOW)/setup.tcl $(FLOW_LIB) $(LAYOUT_HOOKS)
+STAMP_FILES_lane := $(LANE_FLOW)/setup.tcl $(FLOW_LIB) tools/layout_hooks.tcl
+STAMP_VARIABLES_lane := $(LAYOUT_VARIABLES) LANE_NETLIST LANE_SDC
 
-$(call lane_db,floorplan): $(LANE_FLOW)/floorplan.tcl $(LANE_SETUP) $(LANE_NETLIST) $(LANE_SDC)
+STAMP_FILES_lane-floorplan := $(LANE_FLOW)/floorplan.tcl $(LANE_SDC)
+STAMP_FILES_lane-pdn := $(LANE_FLOW)/pdn.tcl
+STAMP_FILES_lane-place := $(LANE_FLOW)/place.tcl
+STAMP_FILES_lane-clock := $(LANE_FLOW)/clock.tcl
+STAMP_FILES_lane-route := $(LANE_FLOW)/route.tcl
+STAMP_FILES_lane-final := $(LANE_FLOW)/final.tcl
+STAMP_FILES_lane-eco := $(LANE_FLOW)/eco.tcl
+
+$(call lane_db,floorplan): $(call stamp,lane-floorplan) $(LANE_NETLIST)
 	rm -f $(LANE_BUILD)/stages.txt
-	$(call run_layout,$<,$(LANE_BUILD)/floorplan/floorplan.log)
+	$(call run_layout,$(LANE_FLOW)/floorplan.tcl,$(LANE_BUILD)/floorplan/floorplan.log)
 
-$(call lane_db,pdn): $(LANE_FLOW)/pdn.tcl $(LANE_SETUP) $(call lane_db,floorplan)
-	$(call run_layout,$<,$(LANE_BUILD)/pdn/pdn.log)
+$(call lane_db,pdn): $(call stamp,lane-pdn) $(call lane_db,floorplan)
+	$(call run_layout,$(LANE_FLOW)/pdn.tcl,$(LANE_BUILD)/pdn/pdn.log)
 
-$(call lane_db,place): $(LANE_FLOW)/place.tcl $(LANE_SETUP) $(call lane_db,pdn)
-	$(call run_layout,$<,$(LANE_BUILD)/place/place.log)
+$(call lane_db,place): $(call stamp,lane-place) $(call lane_db,pdn)
+	$(call run_layout,$(LANE_FLOW)/place.tcl,$(LANE_BUILD)/place/place.log)
 
-$(call lane_db,clock): $(LANE_FLOW)/clock.tcl $(LANE_SETUP) $(call lane_db,place)
-	$(call run_layout,$<,$(LANE_BUILD)/clock/clock.log)
+$(call lane_db,clock): $(call stamp,lane-clock) $(call lane_db,place)
+	$(call run_layout,$(LANE_FLOW)/clock.tcl,$(LANE_BUILD)/clock/clock.log)
 
-$(call lane_db,route): $(LANE_FLOW)/route.tcl $(LANE_SETUP) $(call lane_db,clock)
-	$(call run_layout,$<,$(LANE_BUILD)/route/route.log)
+$(call lane_db,route): $(call stamp,lane-route) $(call lane_db,clock)
+	$(call run_layout,$(LANE_FLOW)/route.tcl,$(LANE_BUILD)/route/route.log)
 
-$(call lane_db,final): $(LANE_FLOW)/final.tcl $(LANE_SETUP) $(call lane_db,route)
-	$(call run_layout,$<,$(LANE_BUILD)/final/final.log)
+$(call lane_db,final): $(call stamp,lane-final) $(call lane_db,route)
+	$(call run_layout,$(LANE_FLOW)/final.tcl,$(LANE_BUILD)/final/final.log)
 
-$(call lane_db,eco): $(LANE_FLOW)/eco.tcl $(LANE_SETUP) $(call lane_db,route)
-	$(call run_layout,$<,$(LANE_BUILD)/eco/eco.log)
+$(call lane_db,eco): $(call stamp,lane-eco) $(call lane_db,route)
+	$(call run_layout,$(LANE_FLOW)/eco.tcl,$(LANE_BUILD)/eco/eco.log)
 
 lane-floorplan: $(call lane_db,floorplan)
 lane-pdn: $(call lane_db,pdn)
@@ -77,11 +113,13 @@ clean-lane:
 LANE_CORNERS := slow typ fast
 LANE_VIEWS := $(LANE_LEF) $(foreach corner,$(LANE_CORNERS),$(LANE_LIB_$(corner)))
 lane_views = $(foreach corner,$(LANE_CORNERS),$(call run_layout,$(LANE_FLOW)/views.tcl,$(LANE_BUILD)/views/views_$(corner).log,VIEW_STAGE=$(1) VIEW_CORNER=$(corner)) &&) true
+STAMP_FILES_lane-views := $(LANE_FLOW)/views.tcl
+STAMP_VARIABLES_lane-views := LANE_CORNERS LANE_VIEWS
 
-$(LANE_VIEWS) &: $(call lane_db,final) $(LANE_FLOW)/views.tcl $(LANE_SETUP)
+$(LANE_VIEWS) &: $(call stamp,lane-views) $(call lane_db,final)
 	$(call lane_views,final)
 
-$(FINAL_DEF_lane): $(call lane_db,final)
+$(FINAL_DEF_lane) $(LANE_BUILD)/final/wrp_lane.v: $(call lane_db,final)
 
 lane-views: $(LANE_VIEWS)
 
@@ -95,13 +133,15 @@ KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 MESH_SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 BANK_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist
 BANK_SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+STAMP_FILES_gds := flow/lib/gds_merge.py
+STAMP_VARIABLES_gds := KIT_LEFS KIT_GDS MESH_SRAM BANK_SRAM BANK_SRAM_VIEWS
 
 # $(call merge_gds,DEF,GDS,TOP,LEFS,DRAWN GDS FILES)
 merge_gds = klayout -zz -r flow/lib/gds_merge.py -rd def_file=$(1) -rd gds_out=$(2) -rd top_cell=$(3) \
 	-rd map_file=$(PLATFORM_DIR)/sg13g2.map -rd lef_files="$(KIT_LEFS) $(4)" -rd gds_files="$(KIT_GDS) $(5)" \
 	> $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
 
-$(FINAL_GDS_lane): $(call lane_db,final) flow/lib/gds_merge.py
+$(FINAL_GDS_lane): $(call stamp,gds-lane) $(call lane_db,final)
 	$(call merge_gds,$(FINAL_DEF_lane),$@,wrp_lane,$(PLATFORM_DIR)/lef/$(MESH_SRAM).lef,$(PLATFORM_DIR)/gds/$(MESH_SRAM).gds)
 
 # Layout picture of the routed lane, kept in the build folder
@@ -118,37 +158,47 @@ TOP_SDC ?= constraints/wrp_top.func.sdc
 export TOP_BUILD TOP_NETLIST TOP_SDC LANE_LEF LANE_LIB_slow LANE_LIB_typ LANE_LIB_fast
 
 top_db = $(TOP_BUILD)/$(1)/wrp_top.odb
-TOP_SETUP := $(wildcard $(TOP_FLOW)/setup.tcl) $(FLOW_LIB) $(LAYOUT_HOOKS)
+STAMP_FILES_top := $(wildcard $(TOP_FLOW)/setup.tcl) $(FLOW_LIB) tools/layout_hooks.tcl
+STAMP_VARIABLES_top := $(LAYOUT_VARIABLES) TOP_NETLIST TOP_SDC LANE_LEF LANE_LIB_slow LANE_LIB_typ LANE_LIB_fast
 
-$(call top_db,floorplan): $(TOP_FLOW)/floorplan.tcl $(TOP_SETUP) $(TOP_NETLIST) $(TOP_SDC) $(LANE_LEF) $(LANE_LIB_slow)
-	$(call run_layout,$<,$(TOP_BUILD)/floorplan/floorplan.log)
+STAMP_FILES_top-floorplan := $(TOP_FLOW)/floorplan.tcl $(TOP_SDC)
+STAMP_FILES_top-pdn := $(TOP_FLOW)/pdn.tcl
+STAMP_FILES_top-place := $(TOP_FLOW)/place.tcl
+STAMP_FILES_top-clock := $(TOP_FLOW)/clock.tcl
+STAMP_FILES_top-route := $(TOP_FLOW)/route.tcl
+STAMP_FILES_top-final := $(TOP_FLOW)/final.tcl
+STAMP_FILES_top-eco := $(TOP_FLOW)/eco.tcl
 
-$(call top_db,pdn): $(TOP_FLOW)/pdn.tcl $(TOP_SETUP) $(call top_db,floorplan)
-	$(call run_layout,$<,$(TOP_BUILD)/pdn/pdn.log)
+$(call top_db,floorplan): $(call stamp,top-floorplan) $(TOP_NETLIST) $(LANE_LEF) $(LANE_LIB_slow)
+	$(call run_layout,$(TOP_FLOW)/floorplan.tcl,$(TOP_BUILD)/floorplan/floorplan.log)
 
-$(call top_db,place): $(TOP_FLOW)/place.tcl $(TOP_SETUP) $(call top_db,pdn)
-	$(call run_layout,$<,$(TOP_BUILD)/place/place.log)
+$(call top_db,pdn): $(call stamp,top-pdn) $(call top_db,floorplan)
+	$(call run_layout,$(TOP_FLOW)/pdn.tcl,$(TOP_BUILD)/pdn/pdn.log)
 
-$(call top_db,clock): $(TOP_FLOW)/clock.tcl $(TOP_SETUP) $(call top_db,place)
-	$(call run_layout,$<,$(TOP_BUILD)/clock/clock.log)
+$(call top_db,place): $(call stamp,top-place) $(call top_db,pdn)
+	$(call run_layout,$(TOP_FLOW)/place.tcl,$(TOP_BUILD)/place/place.log)
 
-$(call top_db,route): $(TOP_FLOW)/route.tcl $(TOP_SETUP) $(call top_db,clock)
-	$(call run_layout,$<,$(TOP_BUILD)/route/route.log)
+$(call top_db,clock): $(call stamp,top-clock) $(call top_db,place)
+	$(call run_layout,$(TOP_FLOW)/clock.tcl,$(TOP_BUILD)/clock/clock.log)
 
-$(call top_db,final): $(TOP_FLOW)/final.tcl $(TOP_SETUP) $(call top_db,route)
-	$(call run_layout,$<,$(TOP_BUILD)/final/final.log)
+$(call top_db,route): $(call stamp,top-route) $(call top_db,clock)
+	$(call run_layout,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/route/route.log)
+
+$(call top_db,final): $(call stamp,top-final) $(call top_db,route)
+	$(call run_layout,$(TOP_FLOW)/final.tcl,$(TOP_BUILD)/final/final.log)
+
+$(call top_db,eco): $(call stamp,top-eco) $(call top_db,route)
+	$(call run_layout,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/eco/eco.log)
 
 top-floorplan: $(call top_db,floorplan)
 top-pdn: $(call top_db,pdn)
 top-place: $(call top_db,place)
 top-cts: $(call top_db,clock)
 top-route: $(call top_db,route)
-$(call top_db,eco): $(TOP_FLOW)/eco.tcl $(TOP_SETUP) $(call top_db,route)
-	$(call run_layout,$<,$(TOP_BUILD)/eco/eco.log)
 
-$(FINAL_DEF_top): $(call top_db,final)
+$(FINAL_DEF_top) $(TOP_BUILD)/final/wrp_top.v: $(call top_db,final)
 
-$(FINAL_GDS_top): $(call top_db,final) $(FINAL_GDS_lane) flow/lib/gds_merge.py
+$(FINAL_GDS_top): $(call stamp,gds-top) $(call top_db,final) $(FINAL_GDS_lane)
 	$(call merge_gds,$(FINAL_DEF_top),$@,wrp_top,$(BANK_SRAM_VIEWS)/lef/$(BANK_SRAM).lef $(LANE_LEF),$(BANK_SRAM_VIEWS)/gds/$(BANK_SRAM).gds $(FINAL_GDS_lane))
 
 top-final: $(call top_db,final)
@@ -156,10 +206,17 @@ top-eco: $(call top_db,eco)
 top-gds: $(FINAL_GDS_top)
 top: top-final top-gds
 
+# Floorplan and scan targets of the placed levels
+
+include flow/check_targets.mk
+
 # Checks: the project's tests, and the sign-off run of every level with its own scripts
 
 test:
-	sh tests/run.sh
+	bash tests/run.sh
 
 signoff:
-	sh signoff/run.sh
+	bash signoff/run.sh
+
+# The project's own checks on the final layouts, and their planted faults
+-include flow/checks.mk
