@@ -13,6 +13,7 @@
 #                                         one timing view a corner, each written in its own session
 #   RTL_FILES_top, RTL_FILES_lane         the RTL in dependency order, from design.json and designs/wrp_lane.json
 #   EQ_NETLIST_lane, EQ_NETLIST_top       the netlist that eqcheck-lane and eqcheck-top prove (default: synthesis)
+#   EQ_FINAL_NETLIST_lane, EQ_FINAL_NETLIST_top   the routed netlists of eqcheck-lane-final and eqcheck-top-final
 
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
@@ -45,14 +46,20 @@ synth-lane: $(SYNTH_NETLIST_lane)
 synth-top: $(SYNTH_NETLIST_top)
 
 # synthesis
-$(SYNTH_NETLIST_lane): tools/synth_lane.tcl tools/cell_counts.awk constraints/wrp_lane.func.sdc designs/wrp_lane.json $(RTL_FILES_lane)
+# Each run depends on the content stamp of its sources (see the Makefile). The top reads the
+# routed lane's slow timing view, so it follows the lane's layout.
+STAMP_FILES_synth-lane := tools/synth_lane.tcl tools/cell_counts.awk constraints/wrp_lane.func.sdc designs/wrp_lane.json $(RTL_FILES_lane)
+STAMP_FILES_synth-top := tools/synth_top.tcl tools/cell_counts.awk constraints/wrp_top.func.sdc design.json $(RTL_FILES_top)
+STAMP_VARIABLES_synth := GATESYN PDK_ROOT
+
+$(SYNTH_NETLIST_lane): $(call stamp,synth-lane)
 	mkdir -p $(@D)
 	rm -rf $(@D)/stages
 	$(GATESYN) tools/synth_lane.tcl $(@D) $(RTL_FILES_lane) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	awk -f tools/cell_counts.awk $(@D)/cells.txt > $(@D)/counts.txt
 	cat $(@D)/counts.txt
 
-$(SYNTH_NETLIST_top): tools/synth_top.tcl tools/cell_counts.awk constraints/wrp_top.func.sdc design.json $(RTL_FILES_top)
+$(SYNTH_NETLIST_top): $(call stamp,synth-top) $(LANE_LIB_slow)
 	mkdir -p $(@D)
 	rm -rf $(@D)/stages
 	WRP_LANE_LIB=$(LANE_LIB_slow) $(GATESYN) tools/synth_top.tcl $(@D) $(RTL_FILES_top) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
@@ -62,32 +69,40 @@ $(SYNTH_NETLIST_top): tools/synth_top.tcl tools/cell_counts.awk constraints/wrp_
 # equivalence with the RTL
 # eqcheck refuses paths through a link and inputs in its own folder, so each job runs in the
 # real folder under build/eq with its inputs copied one folder below. The scan outputs come off
-# both sides, since stitching rewires them after synthesis.
+# both sides, since stitching rewires them after synthesis. A job proves the synthesized
+# netlist (eqcheck-lane, eqcheck-top) or the routed one (eqcheck-lane-final, eqcheck-top-final),
+# with the synthesis stages as hints in both.
 EQ_NETLIST_lane ?= $(SYNTH_NETLIST_lane)
 EQ_NETLIST_top ?= $(SYNTH_NETLIST_top)
 EQ_STAGES_lane ?= build/wrp_lane/synth/stages
 EQ_STAGES_top ?= build/wrp_top/synth/stages
+EQ_FINAL_NETLIST_lane := build/wrp_lane/final/wrp_lane.v
+EQ_FINAL_NETLIST_top := build/wrp_top/final/wrp_top.v
+EQ_LIBS_lane := $(KIT_LIB) $(MESH_SRAM_LIB)
+EQ_LIBS_top := $(KIT_LIB) $(BANK_SRAM_LIB)
+EQ_BOXES_top := --blackbox wrp_lane
+
+# $(call eqcheck_job,LEVEL,NETLIST,FOLDER) for LEVEL lane or top
+eqcheck_job = rm -rf $(3) && mkdir -p $(3)/in && cp $(EQ_LIBS_$(1)) $(3)/in/ && \
+	{ $(GATESYN) ref --top wrp_$(1) $(foreach lib,$(EQ_LIBS_$(1)),--lib $(lib)) $(EQ_BOXES_$(1)) --remove-port scan_out \
+	  --findings $(3)/in/findings.txt -o $(3)/in/ref.v $(RTL_FILES_$(1)) > $(3)/ref.log 2>&1 || { tail -5 $(3)/ref.log; exit 1; }; } && \
+	perl tools/eqcheck/drop_port.pl scan_out < $(2) > $(3)/in/net.v && \
+	cp -r $(EQ_STAGES_$(1)) $(3)/in/st && \
+	cp tools/eqcheck/wrp_$(1).yaml $(3)/job.yaml && \
+	cd $$(realpath $(3)) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+
+.PHONY: eqcheck-lane-final eqcheck-top-final
 
 eqcheck: eqcheck-lane eqcheck-top
 
 eqcheck-lane: $(EQ_NETLIST_lane) tools/eqcheck/wrp_lane.yaml tools/eqcheck/drop_port.pl
-	rm -rf build/eq/wrp_lane
-	mkdir -p build/eq/wrp_lane/in
-	cp $(KIT_LIB) $(MESH_SRAM_LIB) build/eq/wrp_lane/in/
-	$(GATESYN) ref --top wrp_lane --lib $(KIT_LIB) --lib $(MESH_SRAM_LIB) --remove-port scan_out \
-	  --findings build/eq/wrp_lane/in/findings.txt -o build/eq/wrp_lane/in/ref.v $(RTL_FILES_lane) > build/eq/wrp_lane/ref.log 2>&1
-	perl tools/eqcheck/drop_port.pl scan_out < $(EQ_NETLIST_lane) > build/eq/wrp_lane/in/net.v
-	cp -r $(EQ_STAGES_lane) build/eq/wrp_lane/in/st
-	cp tools/eqcheck/wrp_lane.yaml build/eq/wrp_lane/job.yaml
-	cd $$(realpath build/eq/wrp_lane) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+	$(call eqcheck_job,lane,$(EQ_NETLIST_lane),build/eq/wrp_lane)
 
 eqcheck-top: $(EQ_NETLIST_top) tools/eqcheck/wrp_top.yaml tools/eqcheck/drop_port.pl
-	rm -rf build/eq/wrp_top
-	mkdir -p build/eq/wrp_top/in
-	cp $(KIT_LIB) $(BANK_SRAM_LIB) build/eq/wrp_top/in/
-	$(GATESYN) ref --top wrp_top --lib $(KIT_LIB) --lib $(BANK_SRAM_LIB) --blackbox wrp_lane --remove-port scan_out \
-	  --findings build/eq/wrp_top/in/findings.txt -o build/eq/wrp_top/in/ref.v $(RTL_FILES_top) > build/eq/wrp_top/ref.log 2>&1
-	perl tools/eqcheck/drop_port.pl scan_out < $(EQ_NETLIST_top) > build/eq/wrp_top/in/net.v
-	cp -r $(EQ_STAGES_top) build/eq/wrp_top/in/st
-	cp tools/eqcheck/wrp_top.yaml build/eq/wrp_top/job.yaml
-	cd $$(realpath build/eq/wrp_top) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+	$(call eqcheck_job,top,$(EQ_NETLIST_top),build/eq/wrp_top)
+
+eqcheck-lane-final: $(EQ_FINAL_NETLIST_lane) tools/eqcheck/wrp_lane.yaml tools/eqcheck/drop_port.pl
+	$(call eqcheck_job,lane,$(EQ_FINAL_NETLIST_lane),build/eq/wrp_lane_final)
+
+eqcheck-top-final: $(EQ_FINAL_NETLIST_top) tools/eqcheck/wrp_top.yaml tools/eqcheck/drop_port.pl
+	$(call eqcheck_job,top,$(EQ_FINAL_NETLIST_top),build/eq/wrp_top_final)
