@@ -49,7 +49,8 @@ LAYOUT_VARIABLES := LAYOUT LAYOUT_THREADS PLATFORM_DIR PDK_ROOT
 
 .PHONY: all test signoff lane lane-floorplan lane-pdn lane-place lane-cts lane-route lane-final \
 	lane-views lane-views-early lane-gds lane-picture lane-eco clean-lane \
-	top top-floorplan top-pdn top-place top-cts top-route top-final top-eco top-gds
+	top top-floorplan top-pdn top-place top-cts top-route top-final top-eco top-gds \
+	check-flow-lane check-flow-top
 
 all: lane top
 
@@ -206,7 +207,20 @@ top-eco: $(call top_db,eco)
 top-gds: $(FINAL_GDS_top)
 top: top-final top-gds
 
-# Floorplan and scan targets of the placed levels
+# Checks of the layouts: the flow's own results, and the floorplan and scan targets
+
+# $(call check_flow,LEVEL,BUILD FOLDER) checks the final stage of a level: constraints that
+# match nothing, unconstrained endpoints, macros, supplies, unrouted nets, router violations
+# and slack, the last two unless signoff/pending lists them.
+CHECK_PENDING ?= signoff/pending
+check_flow = @( $(call run_layout,flow/check_flow.tcl,$(2)/final/check_flow.log,CHECK_LEVEL=$(1) CHECK_PENDING=$(CHECK_PENDING)) ); \
+	status=$$?; grep -E '^(PASS|FAIL|LISTED|flow:)' $(2)/final/check_flow.log; exit $$status
+
+check-flow-lane: $(call lane_db,final) flow/check_flow.tcl
+	$(call check_flow,wrp_lane,$(LANE_BUILD))
+
+check-flow-top: $(call top_db,final) flow/check_flow.tcl
+	$(call check_flow,wrp_top,$(TOP_BUILD))
 
 include flow/check_targets.mk
 
