@@ -40,6 +40,7 @@ detected = status=$$?; if [ $$status -eq 0 ] || ! grep -Eq '$(2)' $(1); then \
 # $(call flat_env,MODE,CORNER,REPORT_FOLDER)
 flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=constraints/wrp_top.$(1).sdc FLAT_REPORT_DIR=$(3) \
 	FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_LANE_NETLIST=$(CHECK_LANE_NETLIST) \
+	FLAT_TOP_LAYOUT=$(FINAL_DEF_top) FLAT_LANE_LAYOUT=$(FINAL_DEF_lane) \
 	FLAT_TOP_PARASITICS="$(CHECK_TOP_PARASITICS)" FLAT_LANE_PARASITICS="$(CHECK_LANE_PARASITICS)"
 
 FLAT_SCRIPTS := scripts/flat_design.tcl scripts/flat_timing.tcl scripts/clock_tree.tcl

@@ -43,9 +43,10 @@ if {$lanes ne {u_lane0 u_lane1 u_lane2 u_lane3}} {
 
 # Parasitics
 # Each level names candidates in order: a folder of sign-off's per-corner files, then a single
-# file of the layout flow. The first that exists and is not older than the level's netlist is
-# read; a single file serves every corner at its nominal values, which the report notes.
-proc parasitics_of {level candidates netlist} {
+# file of the layout flow. The first that exists and is not older than the level's routed DEF,
+# which the final stage writes ahead of its netlist and parasitics, is read. A single file
+# serves every corner at its nominal values, which the report notes.
+proc parasitics_of {level candidates layout} {
   set spef_name [dict get $::corner_views $::corner spef].spef
   foreach candidate $candidates {
     if {[file isdirectory $candidate]} {
@@ -54,17 +55,17 @@ proc parasitics_of {level candidates netlist} {
     } else {
       set kind "nominal, at every corner"
     }
-    if {[file exists $candidate] && [file mtime $candidate] >= [file mtime $netlist]} {
+    if {[file exists $candidate] && [file mtime $candidate] >= [file mtime $layout]} {
       puts "parasitics $level: $candidate ($kind)"
       return $candidate
     }
   }
-  fail "parasitics $level: none of '$candidates' is present and as new as $netlist"
+  fail "parasitics $level: none of '$candidates' is present and as new as $layout"
   return ""
 }
 
-set top_spef [parasitics_of wrp_top $::env(FLAT_TOP_PARASITICS) $::env(FLAT_TOP_NETLIST)]
-set lane_spef [parasitics_of wrp_lane $::env(FLAT_LANE_PARASITICS) $::env(FLAT_LANE_NETLIST)]
+set top_spef [parasitics_of wrp_top $::env(FLAT_TOP_PARASITICS) $::env(FLAT_TOP_LAYOUT)]
+set lane_spef [parasitics_of wrp_lane $::env(FLAT_LANE_PARASITICS) $::env(FLAT_LANE_LAYOUT)]
 if {$top_spef ne ""} {
   read_spef $top_spef
 }
