@@ -1,0 +1,5 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
+001,wrp_lane,synthesis R=2,0.04,0.00,,,,276780,19295
+001,wrp_top,synthesis R=2,0.02,0.00,,,,540241,35650
+001,wrp_lane,synthesis R=1,0.08,0.00,,,,195935,13183
+001,wrp_top,synthesis R=1,0.00,0.00,,,,314559,18584
