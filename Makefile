@@ -138,8 +138,9 @@ STAMP_FILES_gds := flow/lib/gds_merge.py
 STAMP_VARIABLES_gds := KIT_LEFS KIT_GDS MESH_SRAM BANK_SRAM BANK_SRAM_VIEWS
 
 # $(call merge_gds,DEF,GDS,TOP,LEFS,DRAWN GDS FILES)
+# The DEF reader takes LEF paths from the DEF's folder, so every path is made absolute
 merge_gds = klayout -zz -r flow/lib/gds_merge.py -rd def_file=$(1) -rd gds_out=$(2) -rd top_cell=$(3) \
-	-rd map_file=$(PLATFORM_DIR)/sg13g2.map -rd lef_files="$(KIT_LEFS) $(4)" -rd gds_files="$(KIT_GDS) $(5)" \
+	-rd map_file=$(PLATFORM_DIR)/sg13g2.map -rd lef_files="$(abspath $(KIT_LEFS) $(4))" -rd gds_files="$(abspath $(KIT_GDS) $(5))" \
 	> $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
 
 $(FINAL_GDS_lane): $(call stamp,gds-lane) $(call lane_db,final)
