@@ -58,3 +58,12 @@ set_output_delay {*}$mcu -min 0.0 [get_ports {scan_out[15]}]
 # They assert asynchronously and are bounded to one core period with no hold check.
 set_max_delay 7.81 -ignore_clock_latency -from [get_ports {rst_n mcu_rst_n}]
 set_false_path -hold -from [get_ports {rst_n mcu_rst_n}]
+
+# The register port's paths between the two clocks end in two-flop synchronizers or are held by
+# the handshake, as in func. No chain mixes the clocks, so no shift path crosses here, and the
+# scan flops at the ends of these paths take their scan input while shifting. They keep the
+# func bound of one core period and have no hold check.
+set_max_delay 7.81 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks mcu_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks mcu_clk]
+set_max_delay 7.81 -ignore_clock_latency -from [get_clocks mcu_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks mcu_clk] -to [get_clocks clk]
