@@ -3,3 +3,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 001,wrp_top,synthesis R=2,0.02,0.00,,,,540241,35650
 001,wrp_lane,synthesis R=1,0.08,0.00,,,,195935,13183
 001,wrp_top,synthesis R=1,0.00,0.00,,,,314559,18584
+002,wrp_lane,routed and signed off (whole run),0.563,0.00,0.051,0,0,600890,14818
+003,wrp_top,routed and signed off (whole run),0.214,0.00,-0.962,,1,6977000,29236
