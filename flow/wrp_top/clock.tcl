@@ -42,6 +42,22 @@ foreach sram $srams {
   macro_clock_lead $sram B_CLK B_DOUT*
 }
 
+# Clock port buffers
+# Without them the tree's root buffer stands near the die's centre, and the wire from the
+# port reaches its gate on TopMetal2 with no diffusion on the net, far over the antenna
+# ratio. A buffer at each clock port puts a driver's diffusion on that wire.
+set core [[ord::get_db_block] getCoreArea]
+set units [[ord::get_db_block] getDefUnits]
+foreach port {clk mcu_clk} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 10 * $units)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 4 * $units)}]
+  insert_buffer -net $port -buffer_cell sg13g2_buf_16 -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+    -buffer_name ${port}_port_buffer -net_name ${port}_port
+}
+estimate_parasitics -placement
+
 # Constraints again
 # Port budgets count from the mean clock arrival at the registers, which exists only now.
 set clock_tree_built 1

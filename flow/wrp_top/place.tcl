@@ -185,6 +185,24 @@ foreach sram [bank_srams] {
 global_connect
 puts "place: $spares spare cells beside [llength [bank_srams]] arbiters"
 
+# Port buffers
+# Every switching port gets a buffer of its own; clocks get theirs after the tree.
+buffer_ports -buffer_cell $port_buffer
+# buffer_ports leaves out inputs under case analysis, which switch in the other mode.
+foreach port {scan_en scan_mode} {
+  insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_port_buffer -net_name ${port}_port
+}
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+  set cells [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+  if {[llength $cells] != 1 || ![string match sg13g2_buf_* [lindex $cells 0]]} {
+    lappend unbuffered [$bterm getName]
+  }
+}
+puts "place: [llength $unbuffered] ports without a buffer of their own: $unbuffered"
+
 # Repair and legal places
 estimate_parasitics -placement
 repair_design {*}[tool_options repair_design]
