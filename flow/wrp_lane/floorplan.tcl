@@ -121,8 +121,42 @@ foreach names $groups {
 }
 
 # Pins of a group share one layer and stand 2.4 um apart, so each group fills most of its
-# stretch of the edge, which is in proportion to its size.
+# stretch of the edge, which is in proportion to its size. Each runs 2.52 um into the die,
+# past the pin band below.
+set_pin_length -ver_length 2.52
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 2.4
+
+# Pin band
+# The lane's wires stay out of the outer 1.26 um of the south edge and join their pins
+# above it, so the top finds the outer end of every pin free for a via or a jog. Wires
+# that joined on the first track covered the pins from 0.32 um, too close for a top wire
+# that turned inside one. Each pin keeps an opening of one spacing either side, because a
+# pin under an obstruction counts as a short.
+set pin_band 1.26
+set tech [[ord::get_db] getTech]
+foreach layer_name {Metal2 Metal3 Metal4 Metal5} {
+  set layer [$tech findLayer $layer_name]
+  set space [expr {double([$layer getSpacing]) / $units}]
+  set openings {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $layer && [$box yMin] == 0} {
+          lappend openings [list [expr {double([$box xMin]) / $units - $space}] [expr {double([$box xMax]) / $units + $space}]]
+        }
+      }
+    }
+  }
+  set left 0.0
+  foreach opening [lsort -real -index 0 $openings] {
+    lassign $opening begin end
+    if {$begin > $left} {
+      create_obstruction -region [list $left 0 $begin $pin_band] -layer $layer_name
+    }
+    set left [expr {max($left, $end)}]
+  }
+  create_obstruction -region [list $left 0 $die_width $pin_band] -layer $layer_name
+}
 
 # Scan flops
 # Swapped now: on IHP the swap must come before the power grid. The chains are

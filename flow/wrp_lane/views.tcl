@@ -21,6 +21,12 @@ if {$stage eq "final"} {
 }
 
 write_timing_model -scene $corner -library_name ${design}_$corner $views_dir/${design}_$corner.lib
+
+# The pin band's obstructions only steer the lane's own router. The top must see the band
+# open, so they stay out of the abstract.
 if {$corner eq "slow"} {
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+  }
   write_abstract_lef $views_dir/$design.lef
 }
