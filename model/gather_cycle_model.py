@@ -19,33 +19,56 @@ PIXEL_OUT_CYCLES = 5
 AGE_LIMIT = 4
 
 
-# the hostile legal mesh
+# hostile meshes
 
-def hostile_mesh(plane, far_step=None, near_step=None, near_shift=None, row_shift=None):
-    """Legal mesh chosen to make the far and near lanes meet in the banks.
+# A hostile mesh steps far_step source pixels per output pixel in the far plane
+# from column 0, and near_step in the near plane from near_shift, so that the
+# near lanes' footprints drift across the far lanes' banks at other addresses.
+# Its rows follow the output line, one row down, and every other mesh cell bows
+# down by far_bow (far) or near_bow (near) rows, which keeps changing each lane's
+# row phase. near_rows moves the near plane down by whole rows, and
+# near_phase chooses which cells of the near plane bow.
+Shape = collections.namedtuple(
+    "Shape", "far_step near_step near_shift near_rows far_bow near_bow near_phase")
 
-    Every output line spans six source rows, through a bow of 2.97 rows that
-    rises over one mesh cell and falls over the next, so every lane keeps
-    changing its row phase. Both planes read the same source rows, and their
-    horizontal steps (source pixels per output pixel) differ, so the near
-    lanes' footprints drift across the far lanes' banks at different addresses.
-    The default is the worst that the search found.
-    """
-    far_step = HOSTILE["far_step"] if far_step is None else far_step
-    near_step = HOSTILE["near_step"] if near_step is None else near_step
-    near_shift = HOSTILE["near_shift"] if near_shift is None else near_shift
-    row_shift = HOSTILE["row_shift"] if row_shift is None else row_shift
-    step = Fraction(far_step) if plane == "far" else Fraction(near_step)
-    start = 0 if plane == "far" else Fraction(near_shift)
-    rows = 0 if plane == "far" else row_shift
+
+def hostile_mesh(plane, shape):
+    if plane == "far":
+        step, start, rows, bow, phase = shape.far_step, 0, 0, shape.far_bow, 0
+    else:
+        step, start, rows, bow, phase = (shape.near_step, shape.near_shift, shape.near_rows,
+                                         shape.near_bow, shape.near_phase)
 
     def function(x, y):
-        bow = Fraction(95, 32) if (x // 32) % 2 else 0
-        return start + step * x, y + 1 + rows + bow
+        bowed = bow if (x // 32 + phase) % 2 else 0
+        return start + Fraction(step) * x, y + 1 + rows + Fraction(bowed)
     return wrp_model.Mesh.from_function(plane, function)
 
 
-HOSTILE = {"far_step": Fraction(1, 2), "near_step": Fraction(1), "near_shift": 16, "row_shift": -1}
+def shape_text(shape):
+    return "far step %s, near step %s, near shift %s, near rows %+d, far bow %s, near bow %s, near phase %d" % (
+        shape.far_step, shape.near_step, shape.near_shift, shape.near_rows, shape.far_bow, shape.near_bow,
+        shape.near_phase)
+
+
+# The worst legal mesh that the legal family search found for R=1 under far-first.
+WORST_LEGAL = Shape(Fraction(1, 2), Fraction(1), 32, 0, Fraction(95, 32), Fraction(0), 0)
+
+# The worst of the earlier family, which kept each plane within six rows but
+# spans seven rows across both planes, so it is outside the legal rule.
+PER_PLANE = Shape(Fraction(1, 2), Fraction(1), 16, -1, Fraction(95, 32), Fraction(95, 32), 0)
+
+
+def spans(far_mesh, near_mesh, lines=wrp_model.SOURCE_HEIGHT):
+    """Widest line in rows: across both planes, far alone and near alone."""
+    widest = [0, 0, 0]
+    for line in range(lines):
+        far_low, far_high = wrp_model.line_rows(far_mesh, line)
+        near_low, near_high = wrp_model.line_rows(near_mesh, line)
+        line_spans = (max(far_high, near_high) - min(far_low, near_low) + 1,
+                      far_high - far_low + 1, near_high - near_low + 1)
+        widest = [max(old, new) for old, new in zip(widest, line_spans)]
+    return widest
 
 
 # model
@@ -287,14 +310,6 @@ class Simulation:
         return max(wait for _, wait in self.waits)
 
 
-def check_legal(mesh, lines):
-    worst = 0
-    for y in range(lines):
-        low, high = wrp_model.line_rows(mesh, y)
-        worst = max(worst, high - low + 1)
-    return worst
-
-
 def simulate(rows_per_request, queue_depth, rule, first, count, return_places, far_mesh, near_mesh):
     simulation = Simulation(far_mesh, near_mesh, rows_per_request, queue_depth, rule,
                             return_places, first + count)
@@ -306,11 +321,11 @@ def simulate(rows_per_request, queue_depth, rule, first, count, return_places, f
 def table(args):
     far_mesh = wrp_model.MESH_SHAPES[args.mesh]("far")
     near_mesh = wrp_model.MESH_SHAPES[args.mesh]("near")
-    spans = (check_legal(far_mesh, args.first + args.count), check_legal(near_mesh, args.first + args.count))
-    if args.mesh == "worst":
-        print("hostile mesh: far step %s, near step %s, near shift %s, row shift %s"
-              % (HOSTILE["far_step"], HOSTILE["near_step"], HOSTILE["near_shift"], HOSTILE["row_shift"]))
-    print("mesh %s, widest row span far %d near %d" % (args.mesh, spans[0], spans[1]))
+    both, far, near = spans(far_mesh, near_mesh)
+    if args.mesh in NAMED_SHAPES:
+        print("%s mesh: %s" % (args.mesh, shape_text(NAMED_SHAPES[args.mesh])))
+    print("mesh %s, widest line %d rows across both planes (far %d, near %d)%s" % (
+        args.mesh, both, far, near, "" if both <= 6 else ", outside the legal rule"))
     print("lines %d to %d, return places %d" % (args.first, args.first + args.count - 1, args.places))
     print("%2s %-9s %2s  %6s %6s %6s %6s  %6s  %6s  %5s" % (
         "R", "rule", "Q", "lane0", "lane1", "lane2", "lane3", "worst", "line", "wait"))
@@ -324,56 +339,90 @@ def table(args):
                     min(rates), line, wait))
 
 
+# family search
+
+STEPS = [Fraction(n, 4) for n in range(2, 9)]
+NEAR_SHIFTS = range(0, 64, 8)
+BOWS = [Fraction(0), Fraction(63, 32), Fraction(95, 32)]
+
+
+def vertical_legal(vertical):
+    """Widest whole-line span of one vertical variant, for every line of the frame."""
+    shape = Shape(Fraction(1), Fraction(1), 0, *vertical)
+    return vertical, spans(hostile_mesh("far", shape), hostile_mesh("near", shape))[0]
+
+
+def family(name, pool):
+    """The meshes of a family, each as a Shape."""
+    if name == "per-plane":
+        verticals = [(rows, BOWS[2], BOWS[2], 0) for rows in (-1, 0)]
+    else:
+        candidates = [(rows, far_bow, near_bow, phase) for rows in (-1, 0, 1)
+                      for far_bow in BOWS for near_bow in BOWS for phase in (0, 1)
+                      if near_bow or not phase]
+        verticals = [vertical for vertical, span in pool.map(vertical_legal, candidates) if span <= 6]
+    return [Shape(far_step, near_step, near_shift, *vertical)
+            for vertical in verticals for far_step in STEPS for near_step in STEPS for near_shift in NEAR_SHIFTS]
+
+
 def search_job(job):
-    far_step, near_step, near_shift, row_shift, rows_per_request, queue_depth, rule, places = job
-    far_mesh = hostile_mesh("far", far_step, near_step, near_shift, row_shift)
-    near_mesh = hostile_mesh("near", far_step, near_step, near_shift, row_shift)
-    rates, line, wait = simulate(rows_per_request, queue_depth, rule, 1, 3, places, far_mesh, near_mesh)
+    shape, rows_per_request, queue_depth, rule, places, first, count = job
+    rates, line, wait = simulate(rows_per_request, queue_depth, rule, first, count, places,
+                                 hostile_mesh("far", shape), hostile_mesh("near", shape))
     return min(rates), line, wait, job
 
 
 def search(args):
-    """Worst lane rate, longest line and longest wait over the hostile family, per R, Q and rule."""
+    """Worst lane rate, longest line and longest wait over a hostile family, per R, Q and rule."""
     import multiprocessing
-    steps = [Fraction(n, 4) for n in range(2, 9)]
-    family = [(far_step, near_step, near_shift, row_shift)
-              for far_step in steps for near_step in steps
-              for near_shift in range(0, 64, 8) for row_shift in (-1, 0)]
     settings = [(rows_per_request, queue_depth, rule) for rows_per_request in args.rows
                 for rule in args.rules for queue_depth in args.queue]
-    jobs = [shape + setting + (args.places,) for setting in settings for shape in family]
     with multiprocessing.Pool(args.jobs) as pool:
-        results = pool.map(search_job, jobs, chunksize=8)
-    print("hostile family: steps 0.5 to 2.0 by 0.25, near shift 0 to 56 by 8, row shift -1 and 0, lines 1 to 3, "
-          "return places %d" % args.places)
-    print("%2s %-9s %2s  %6s  %-24s  %6s  %5s" % ("R", "rule", "Q", "worst", "at (far, near, shift, rows)",
-                                                 "line", "wait"))
+        shapes = family(args.family, pool)
+        jobs = [(shape,) + setting + (args.places, args.first, args.count) for setting in settings
+                for shape in shapes]
+        results = pool.map(search_job, jobs, chunksize=4)
+    if args.family == "per-plane":
+        print("per-plane family: each plane within six rows, seven across both, outside the legal rule")
+    else:
+        print("legal family: every output line within six rows across both planes")
+    print("%d meshes: steps 0.5 to 2.0 by 0.25, near shift 0 to 56 by 8, lines %d to %d, return places %d" % (
+        len(shapes), args.first, args.first + args.count - 1, args.places))
+    print("%2s %-9s %2s  %6s  %6s  %5s   %6s  %6s  %5s  %s" % (
+        "R", "rule", "Q", "lowest", "line", "wait", "rate", "line", "wait", "worst meshes"))
     for setting in settings:
-        chosen = [result for result in results if result[3][4:7] == setting]
-        worst = min(chosen, key=lambda result: result[0])
-        shape = ", ".join(str(value) for value in worst[3][:4])
-        print("%2d %-9s %2d  %6.1f  %-24s  %6d  %5d" % (
-            setting[0], setting[2], setting[1], worst[0], shape,
-            max(result[1] for result in chosen), max(result[2] for result in chosen)))
+        chosen = sorted((result for result in results if result[3][1:4] == setting), key=lambda result: result[0])
+        head = "%2d %-9s %2d  %6.1f  %6d  %5d" % (
+            setting[0], setting[2], setting[1], chosen[0][0],
+            max(result[1] for result in chosen), max(result[2] for result in chosen))
+        for rank, result in enumerate(chosen[:args.ranks]):
+            print("%s   %6.1f  %6d  %5d  %s" % (head if rank == 0 else " " * len(head), result[0], result[1],
+                                               result[2], shape_text(result[3][0])))
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rows", type=int, nargs="+", default=[1, 2], help="R values")
-    parser.add_argument("--queue", type=int, nargs="+", default=[4, 5, 6], help="Q values")
+    parser.add_argument("--queue", type=int, nargs="+", default=[4], help="Q values")
     parser.add_argument("--rules", nargs="+", default=["far-first", "aged"], choices=["far-first", "aged"])
     parser.add_argument("--first", type=int, default=4, help="first measured output line")
     parser.add_argument("--count", type=int, default=4, help="measured output lines")
     parser.add_argument("--mesh", default="worst", choices=sorted(wrp_model.MESH_SHAPES),
-                        help="mesh shape of both planes; worst is the hostile legal mesh")
+                        help="mesh shape of both planes; worst is the worst legal mesh")
     parser.add_argument("--places", type=int, default=10, help="return buffer places per lane")
-    parser.add_argument("--search", action="store_true", help="worst case over the hostile mesh family")
-    parser.add_argument("--jobs", type=int, default=os.cpu_count(), help="processes for --search")
+    parser.add_argument("--search", action="store_true", help="worst case over a hostile mesh family")
+    parser.add_argument("--family", default="legal", choices=["legal", "per-plane"],
+                        help="family for --search")
+    parser.add_argument("--ranks", type=int, default=1, help="meshes listed per setting for --search")
+    parser.add_argument("--jobs", type=int, default=min(8, os.cpu_count()), help="processes for --search")
     args = parser.parse_args()
     if args.search:
         search(args)
     else:
         table(args)
+
+
+NAMED_SHAPES = {"worst": WORST_LEGAL, "per_plane": PER_PLANE}
 
 
 if __name__ == "__main__":
