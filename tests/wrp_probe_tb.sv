@@ -40,7 +40,6 @@ module wrp_probe_tb;
   int last_line;
   int wait_limit;
   int rate_limit;
-  bit natural_schedule;
 
   // per-lane state
   int current_line[LANES];
@@ -61,7 +60,6 @@ module wrp_probe_tb;
     last_line = first_line + last_line - 1;
     if (!$value$plusargs("max_gather_wait=%d", wait_limit)) wait_limit = 0;
     rate_limit = 85;
-    natural_schedule = $test$plusargs("hostile");
     edge_count = 0;
     longest_wait = 0;
     longest_wait_lane = -1;
@@ -75,14 +73,6 @@ module wrp_probe_tb;
       cycles[lane] = 0;
     end
   end
-
-  // In the workload run the near lanes' first pixel waits for a row that the source
-  // holds back until mid-line; that wait is for the source, not the gather path.
-  function automatic bit released(int lane);
-    if (lane < 2 || current_line[lane] < 0 || natural_schedule) return 1'b1;
-    return bench.release_cycle[current_line[lane]] != 0
-        && bench.cycle > bench.release_cycle[current_line[lane]];
-  endfunction
 
   always @(posedge bench.clk) begin
     edge_count++;
@@ -99,7 +89,7 @@ module wrp_probe_tb;
         // not take and sends no request either; while it still sends requests it
         // is filling its own pipeline, so that cycle counts.
         if (on_line[lane] && working[lane] && current_line[lane] >= first_line
-            && current_line[lane] <= last_line && released(lane)
+            && current_line[lane] <= last_line
             && !(px_valid[lane] && !ready_seen[lane] && !gq_valid[lane])) begin
           cycles[lane]++;
           if (px_valid[lane] && ready_seen[lane]) pixels[lane]++;
