@@ -12,7 +12,11 @@ set listed 0
 set failed 0
 
 proc check {name ok detail {pending_keys {}}} {
-  if {$ok} {
+  set own_row [pending_row [lsearch -all -inline $pending_keys flow.*]]
+  if {$ok && $own_row ne ""} {
+    puts "FAIL $name: $detail, but the pending list still names it ($own_row)"
+    incr ::failed
+  } elseif {$ok} {
     puts "PASS $name: $detail"
     incr ::passed
   } elseif {[set row [pending_row $pending_keys]] ne ""} {
@@ -27,6 +31,7 @@ proc check {name ok detail {pending_keys {}}} {
 # Pending rows
 # A router violation or negative slack may stand while the pending list names it, under
 # the level's own key (flow.wrp_top.setup) or, for slack, the sign-off check's (wrp_top:slack).
+# A row of its own key under which nothing fails must go, so it fails the check.
 set pending_rows {}
 if {[info exists ::env(CHECK_PENDING)] && [file exists $::env(CHECK_PENDING)]} {
   set file [open $::env(CHECK_PENDING)]
