@@ -120,7 +120,15 @@ while [ $remaining -gt 0 ]; do
 done
 
 # Logs and summary, in the order of the steps
+# A failed equivalence, target or simulation step passes while signoff/pending lists it under
+# test.STEP, and a listed step that passes fails until its row is removed. The sign-off steps
+# read the list themselves, and the flow checks hold their own rows.
+pending_row() {
+  [ -f signoff/pending ] && grep -E "^test\.$1([[:space:]]|$)" signoff/pending | head -1
+}
+
 passed=0
+listed=0
 failed=0
 for name in "${steps[@]}"; do
   echo
@@ -129,14 +137,26 @@ for name in "${steps[@]}"; do
 done
 echo
 for name in "${steps[@]}"; do
-  if [ "${state[$name]}" = pass ]; then
+  row=$(pending_row "$name")
+  case $name in
+    eqcheck-* | targets | sim-*) ;;
+    *) row="" ;;
+  esac
+  if [ "${state[$name]}" = pass ] && [ -z "$row" ]; then
     passed=$((passed + 1))
     printf 'PASS  %-20s %6d s\n' "$name" "${seconds[$name]}"
+  elif [ "${state[$name]}" = pass ]; then
+    failed=$((failed + 1))
+    printf 'FAIL  %-20s %6d s  passes, but signoff/pending still lists it: %s\n' "$name" "${seconds[$name]}" "$row"
+  elif [ -n "$row" ]; then
+    passed=$((passed + 1))
+    listed=$((listed + 1))
+    printf 'LIST  %-20s %6d s  %s (pending: %s)\n' "$name" "${seconds[$name]}" "$OUT/$name.log" "$row"
   else
     failed=$((failed + 1))
     printf 'FAIL  %-20s %6d s  %s\n' "$name" "${seconds[$name]}" "$OUT/$name.log"
   fi
 done
-echo "whole run $((SECONDS - clock_start)) s"
+echo "whole run $((SECONDS - clock_start)) s, $listed failed steps listed in signoff/pending"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
