@@ -749,19 +749,34 @@ near line from its buffer at one per cycle, so a line takes about
 ``600 * 4/R`` cycles of far work plus 400 cycles of near pixels: 2800 cycles at
 R=1 with no contention.
 
-The requirement is met when, on the worst legal mesh (each output line's source
-rows span at most six) with both planes running, every lane sustains at least
-85% of one pixel per 4 cycles, measured over four output lines after the
-source ring fills. A lane's rate is its pixels divided by the cycles in which
-it had work and room for its result. The workload run of the testbench prints
-``FIGURE worst_lane_rate_pct`` (at least 85) and ``FIGURE worst_line_cycles``
-(at most 3387).
+The requirement is met when, on the worst legal mesh with both planes
+running, every lane sustains at least 85% of one pixel per 4 cycles, measured
+over four output lines after the source ring fills. A mesh is legal when, on
+every output line, the footprint rows of all 1600 pixels of the line, far and
+near plane together and after clamping, lie within six consecutive source rows.
+A lane's rate is its pixels divided by the cycles in which it had work and room
+for its result.
 
 At R=2 a lane needs only 43% of its peak to meet this, but at R=1 it needs
 85%, which far-first arbitration may not leave. The gather cycle model
 (model/gather_cycle_model.py) therefore simulates the four gather ports, the
-16 banks, the arbiter, the lanes and the merge cycle by cycle before the
-arbiter RTL is final, and Q is chosen from it.
+16 banks, the arbiter, the lanes and the merge cycle by cycle, and a family
+search over hostile legal meshes finds the worst one.
+
+Measuring it
+------------
+
+The testbench's workload run puts both planes on the worst legal mesh (the
+reference case ``worst`` in tests/cases/, which the model writes), lets the
+source run ahead as in normal use and checks every pixel. At the ports it can
+measure only the far lanes, whose pixels pass through the merge as they come,
+and the line length. It prints ``FIGURE far_lane_rate_pct`` and
+``FIGURE worst_line_cycles`` over output lines 6 to 9, and fails under 85% or
+over 3387 cycles. A near lane finishes its line about 1200 cycles before the
+merge reads it, so its rate never shows at the ports. The gather probe
+(tests/wrp_probe_tb.sv) runs the same workload and measures every lane and
+every gather wait at the lanes' pins, with the model's definitions, and fails
+when a lane is under 85%. The testbench README gives the commands.
 
 Cycle model
 -----------
@@ -784,60 +799,62 @@ to 7. The line figure is the longest time between two ``vout_eol`` among
 them. A gather wait runs from the request's entry into the queue to its last
 grant, and is 1 without contention.
 
-The hostile legal mesh spans six source rows on every output line, with a bow
-of 2.97 rows that rises over one mesh cell and falls over the next, so every
-lane keeps changing its row phase. The far plane steps 0.5 source pixel per
-output pixel from column 0, and the near plane 1.0 from column 16. The near
-mesh sits one row higher, so the near lanes, one line ahead, read the same rows
-as the far lanes at the same time, and their footprints keep drifting across
-the far lanes' banks at other addresses. It is the worst for R=1 under
-far-first of a family searched over steps of 0.5 to 2.0 in both planes, near
-shifts of 0 to 56 pixels and two row alignments. Its meshes and first output
-lines are the reference case ``worst`` in tests/cases/.
+The legal family steps ``far_step`` source pixels per output pixel in the far
+plane from column 0 and ``near_step`` in the near plane from ``near_shift``,
+each from 0.5 to 2.0 by 0.25, with near shifts of 0 to 56 pixels by 8, so that
+the near lanes' footprints drift across the far lanes' banks at other
+addresses. The rows follow the output line, and every other mesh cell bows down
+by 0, 1.97 or 2.97 rows in each plane, on odd or even cells in the near plane,
+which keeps changing the lanes' row phase and so their banks. The near plane may
+also sit one row above or below the far plane. Of the 45 row variants, 34 keep
+every line of the frame within six rows across both planes, which the model
+checks on all 600 lines. That gives 13,328 meshes.
 
-Results on the hostile mesh, from ``python3 model/gather_cycle_model.py``
+The worst legal mesh for R=1 under far-first steps 0.5 source pixel per output
+pixel in the far plane, with a bow of 2.97 rows on every odd mesh cell, so the
+far lanes span six rows and change row phase every 32 pixels. The near plane
+steps 1.0 from source column 32 and does not bow, so the near lanes, one line ahead,
+read four rows inside the far lanes' six and cross the far lanes' banks at
+other addresses. Other meshes of the family give the same 51.6% to the first
+decimal. Results on it, from ``python3 model/gather_cycle_model.py --queue 4 5 6``
 (rates in percent of one pixel per 4 cycles, line and wait in cycles):
 
 = ========= = ===== ===== ===== ===== ===== ==== ====
 R rule      Q lane0 lane1 lane2 lane3 worst line wait
 = ========= = ===== ===== ===== ===== ===== ==== ====
-1 far-first 4  99.5  99.5  58.0  52.8  52.8 2772   10
-1 far-first 5  99.5  99.5  58.0  52.8  52.8 2772   13
-1 far-first 6  99.5  99.5  58.0  52.8  52.8 2772   15
-1 aged      4  99.5  99.5  91.7  91.7  91.7 2772    5
-1 aged      5  99.5  99.4  91.2  91.2  91.2 2777    5
-1 aged      6  99.3  99.2  91.5  91.1  91.1 2782    6
-2 far-first 4 198.2 198.2 101.7 101.1 101.1 1600   10
-2 far-first 5 198.2 198.2 101.7 101.1 101.1 1600   10
-2 far-first 6 198.2 198.2 101.7 101.1 101.1 1600   12
-2 aged      4 191.5 191.2 109.4 108.8 108.8 1649    6
-2 aged      5 186.1 186.2 130.1 129.4 129.4 1695    8
-2 aged      6 183.9 184.0 144.4 143.4 143.4 1715    7
+1 far-first 4  99.5  99.5  51.9  51.6  51.6 2772    6
+1 far-first 5  99.5  99.5  51.9  51.6  51.6 2772    8
+1 far-first 6  99.5  99.5  51.9  51.6  51.6 2772   10
+1 aged      4  99.5  99.5  94.1  93.7  93.7 2772    5
+1 aged      5  99.5  99.5  93.3  93.3  93.3 2775    5
+1 aged      6  99.4  99.3  94.2  93.7  93.7 2779    6
+2 far-first 4 198.2 198.2  97.8  97.3  97.3 1600   13
+2 far-first 5 198.2 198.2  97.8  97.3  97.3 1600   14
+2 far-first 6 198.2 198.2  97.8  97.3  97.3 1600   18
+2 aged      4 196.2 161.6 107.1 106.5 106.5 1956    6
+2 aged      5 189.6 189.7 134.0 133.3 133.3 1663    6
+2 aged      6 186.2 186.3 152.1 151.5 151.5 1694    7
 = ========= = ===== ===== ===== ===== ===== ==== ====
 
-The worst case over the whole family, measured over lines 1 to 3, with the
-mesh that gives it (far step, near step, near shift in pixels, near row
-shift), from ``python3 model/gather_cycle_model.py --search --jobs 14``:
+The worst case over the legal family at Q=4, from
+``python3 model/gather_cycle_model.py --search --ranks 4`` (eight processes,
+about half an hour), is the lowest lane rate with the longest line and the
+longest wait of any mesh. Each rule has its own worst mesh:
 
-= ========= = ===== ====================== ==== ====
-R rule      Q worst far, near, shift, rows line wait
-= ========= = ===== ====================== ==== ====
-1 far-first 4  62.3 0.5, 1, 16, -1         2772   16
-1 far-first 5  62.3 0.5, 1, 16, -1         2772   19
-1 far-first 6  62.3 0.5, 1, 16, -1         2772   24
-1 aged      4  74.9 1.5, 2, 56, -1         2958    6
-1 aged      5  79.1 1.5, 0.75, 24, 0       2958    7
-1 aged      6  83.6 1.25, 1.75, 40, 0      2993    8
-2 far-first 4  72.1 1.5, 1.5, 56, 0        1600   41
-2 far-first 5  72.1 1.5, 1.5, 56, 0        1600   50
-2 far-first 6  72.1 1.5, 1.5, 56, 0        1600   56
-2 aged      4  96.9 0.75, 1.75, 32, 0      2306    8
-2 aged      5 105.8 1.75, 1.75, 40, -1     2248   10
-2 aged      6 119.3 2, 1.25, 56, -1        2052   10
-= ========= = ===== ====================== ==== ====
+= ========= ====== ==== ==== ================================================
+R rule      lowest line wait worst mesh
+= ========= ====== ==== ==== ================================================
+1 far-first   51.6 2772   18 the worst legal mesh above
+1 aged        66.3 3050    6 far 0.5, near 1.0 from 8, far bow 2.97,
+                             near bow 1.97 on even cells
+2 far-first   50.3 1600  440 far 1.75, near 1.25 from 56, far flat,
+                             near bow 2.97 on even cells
+2 aged        94.9 2412    8 far 1.75, near 1.75 from 0, far bow 1.97,
+                             near bow 2.97 on even cells
+= ========= ====== ==== ==== ================================================
 
 For comparison, smooth meshes under far-first with Q=4, from
-``python3 model/gather_cycle_model.py --mesh identity --rows 1 2 --rules far-first --queue 4``
+``python3 model/gather_cycle_model.py --mesh identity --rows 1 2 --rules far-first``
 and the same with ``--mesh warp``:
 
 ======== = ===== ===== ===== ===== ==== ====
@@ -849,30 +866,69 @@ warp     1  99.5  99.5  97.7  97.7 2772    4
 warp     2 198.2 198.2  63.6  59.1 1600   36
 ======== = ===== ===== ===== ===== ==== ====
 
-The model shows the following.
+RTL against the model
+---------------------
 
-* Under far-first the far lanes always run at full rate and the near lanes
-  take what is left. A near lane's head loses every bank that a far head uses
-  at another address, and with head-only arbitration nothing behind it can use
-  the free banks, so a deeper queue changes nothing. At R=1 the near lanes stay
-  above 97% on smooth meshes but fall to 52.8% on the hostile mesh. At R=2 the
-  far lanes issue a request every cycle while the merge reads far pixels, and
-  the near lanes fall to 57% even on the identity mesh. On a deliberately
-  hostile legal mesh, far-first arbitration therefore does not meet the
-  customer's requirements, requirement 6, at either R. The panel is not at
-  risk, because no line exceeds 2772 cycles under far-first, and a near lane
-  needs only a third of a line.
-* The late change's rule lifts the near lanes on the hostile mesh to 91.7% at
-  R=1 and above 100% at R=2. Over the family it still leaves 74.9% to 83.6% at
-  R=1 (Q=4 to 6) for meshes that step 1.25 to 2 source pixels per output
-  pixel, and it lengthens the longest line to 2993 cycles, within 3387.
-* Q=4 is chosen. It is the smallest depth that gives an unblocked lane its
-  full rate (Q=3 gives 75%), the far-first rates do not depend on Q, and Q=4 is
-  the only one of the three that holds every wait to 8 cycles under the later
-  rule at both R (at R=2, Q=5 and Q=6 reach 10).
-* On smooth meshes under far-first, R=1 keeps every lane above 85% and R=2
-  does not, so choosing R=1 for area (see `Floorplan`_) costs no throughput
-  against requirement 6.
+The RTL runs at R=1 with far-first arbitration and Q=4. The probe's figures
+are over output lines 6 to 9, the model's over lines 4 to 7. Both repeat every
+line in these meshes, and the probe gives the same figures over lines 4 to 7.
+
+=========== ===== ===== ===== ===== ==== ==== ================================
+mesh        lane0 lane1 lane2 lane3 line wait from
+=========== ===== ===== ===== ===== ==== ==== ================================
+worst legal  99.5  99.5  51.9  51.6 2772    6 model
+worst legal    99    99    51    51 2863    6 RTL: probe, workload's line
+per-plane    99.5  99.5  58.0  52.8 2772   10 model
+per-plane      99    99    58    53 2863   10 RTL, ``+mesh=per_plane``
+=========== ===== ===== ===== ===== ==== ==== ================================
+
+The workload run prints ``FIGURE far_lane_rate_pct 100`` and
+``FIGURE worst_line_cycles 2863``, and the probe
+``FIGURE probe_worst_lane_rate_pct 51`` and ``FIGURE max_gather_wait 6``. The
+lane rates and waits of RTL and model agree to within a percent. The model's
+lines are 91 cycles shorter than the RTL's, which leaves the lane rates
+unchanged and was not followed further.
+
+Conclusions
+-----------
+
+* The frozen design does not meet the customer's requirements, requirement 6.
+  On the worst legal mesh at R=1 under far-first, the near lanes sustain 51.6%
+  of one pixel per 4 cycles in the model and 51% in the RTL, against 85%. The
+  far lanes run at full rate. A near lane's head loses every bank that a far
+  head uses at another address, and with head-only arbitration nothing behind
+  it can use the free banks, so a deeper queue changes nothing.
+* The panel is not at risk. No line exceeds 2863 cycles in the RTL under
+  far-first, against 3387, because a near lane needs only a third of a line.
+* The late change's rule lifts this mesh to 93.7% at R=1, but over the legal
+  family it still leaves 66.3% at R=1, so the late change alone does not meet
+  requirement 6 either. It keeps every wait within 6 cycles at R=1 and 8 at
+  R=2, and the longest line within 3050 cycles.
+* At R=2 under far-first the near lanes fall to 50.3% over the family, with
+  waits of up to 440 cycles, and to 57% even on the identity mesh. R=2 with the
+  later rule holds 94.9% over the family, but R=2 does not fit 7.0 mm2 (see
+  `Sizes`_).
+* Q=4 is kept. It is the smallest depth that gives an unblocked lane its full
+  rate (Q=3 gives 75%). The far-first rates do not depend on Q, and deeper
+  queues only lengthen the waits.
+
+A mesh that keeps each plane within six rows, but spans seven across both, is
+outside the rule, and nothing in the design detects it. We list it because the
+rule is easily read per plane. The worst such mesh, the reference case
+``per_plane``, moves the near
+plane one row up and bows both planes by 2.97 rows, so that the near lanes, one
+line ahead, read the far lanes' rows at the same time. From
+``python3 model/gather_cycle_model.py --search --family per-plane`` at Q=4
+(each plane within six rows, up to seven across both, outside the legal rule):
+
+= ========= ====== ==== ====
+R rule      lowest line wait
+= ========= ====== ==== ====
+1 far-first   52.8 2772   16
+1 aged        72.1 2958    6
+2 far-first   67.7 1600   41
+2 aged        96.5 2306    8
+= ========= ====== ==== ====
 
 Floorplan
 =========

@@ -383,7 +383,7 @@ def search(args):
                 for shape in shapes]
         results = pool.map(search_job, jobs, chunksize=4)
     if args.family == "per-plane":
-        print("per-plane family: each plane within six rows, seven across both, outside the legal rule")
+        print("per-plane family: each plane within six rows, up to seven across both, outside the legal rule")
     else:
         print("legal family: every output line within six rows across both planes")
     print("%d meshes: steps 0.5 to 2.0 by 0.25, near shift 0 to 56 by 8, lines %d to %d, return places %d" % (
