@@ -7,7 +7,9 @@ began, and reviewed again on the cases below DR-10. Each row gives the case
 that failed, its severity, the fix now in the specification, and the test or
 run that must show it. A cover marked planned does not exist yet, and the row
 stays open until it exists and passes. Testbench runs are named by their
-plusargs.
+plusargs, and every run named here passes at R=1 unless the row says
+otherwise. The gather probe is tests/wrp_probe_tb.sv, which runs the workload
+and measures every lane at its pins.
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +29,9 @@ plusargs.
      - A queue of Q >= 4 requests per lane with Q credits, head-only
        arbitration, and a lane issues only with a credit and a free return
        place.
-     - cycle model table in the specification (run); ``+test=workload``
-       and ``+test=backpressure`` (planned)
+     - cycle model tables in the specification; ``+test=workload`` (far
+       lanes at 100%) and ``+test=backpressure``; the gather probe, whose
+       near lanes reach only 51% on the worst legal mesh (see DR-15)
    * - DR-2
      - Unclamped taps: line 598 asks for row 600, which is never written, so
        the lane waits for ever. Column 1599 reads word 800, which is another
@@ -36,8 +39,9 @@ plusargs.
      - high
      - Clamp rows to 0 to 599 and columns to 0 to 1599 before requesting,
        start word at most 797, and request each distinct row once.
-     - ``+test=edges``, with every gather address checked to be at most 499
-       (planned)
+     - ``+test=edges`` (top, left and right edges) and ``+test=frames_full``
+       (a whole frame reaching all four edges, outside the sign-off list,
+       20 s), every pixel checked
    * - DR-3
      - The near lanes start frame f+1's line 0 while the writer still shows
        row 599 of frame f, pass the row test at once and read frame f's rows.
@@ -45,7 +49,7 @@ plusargs.
      - The writer publishes a frame toggle with its row count, each line
        carries its frame's toggle, and an output frame starts only after its
        ``vin_sof``.
-     - ``+test=frames`` (planned)
+     - ``+test=frames`` and ``+test=frames_full``
    * - DR-4
      - At R=2 two lane rows and five macro rows stack to an outline of about
        7.3 mm2, over the 7.0 mm2 ceiling.
@@ -70,32 +74,33 @@ plusargs.
      - medium
      - The wait counts from queue entry to the last grant, aged requests beat
        all others, oldest first, ties in lane order.
-     - cycle model's longest wait (run); ``+test=workload`` on the ECO
-       database (planned)
+     - cycle model's longest wait under the later rule: 6 cycles at R=1 over
+       the legal family; ``+test=workload`` with the gather probe's
+       ``+max_gather_wait=8`` on the ECO database (planned)
    * - DR-7
      - ``rst_n`` alone during an access left the MCU side with a stale
        acknowledge, and ``mcu_rst_n`` alone let the core write with changing
        address and data.
      - medium
-     - The core takes address and data when it first sees the request, each
-       reset clears the other domain's handshake through a synchronizer, and
-       nothing is acknowledged while the core is in reset.
+     - The core takes address and data when it first sees the request, and
+       each reset clears the other domain's handshake through a synchronizer.
+       After ``rst_n`` falls, only an access that the core had completed can
+       still be acknowledged, within the first two ``mcu_clk`` edges.
      - ``+test=core_reset``, ``+test=mcu_reset``, ``+test=reset_min``
-       (planned)
    * - DR-8
      - A line of more than 1600 pixels writes into the next slot, and a frame
        of more than 600 rows wraps the row count.
      - medium
      - Write at most 800 words a line and 600 rows a frame, pad a short line,
        drop the excess, and set sticky status bits.
-     - ``+test=writer_limits`` (planned)
+     - ``+test=writer_limits``
    * - DR-9
      - With unsigned coordinates a node left of or above the source cannot be
        stored, so an output near the edge lands 8 source pixels off.
      - medium
      - Store coordinates with an offset of 256.0, remove it after
        interpolation, then clamp.
-     - ``+test=edges`` with off-source nodes (planned)
+     - ``+test=edges`` with nodes at -256.0 and 1791.97
    * - DR-10
      - The 79 register port pins do not fit the 40 um channel between the far
        lanes (about 41 slots).
@@ -111,14 +116,14 @@ plusargs.
        ended: all its rows count as available, and rows overwritten or never
        written are read and flagged as OVERRUN.
      - ``+test=frames`` (short frames, delayed second ``vin_sof``),
-       ``+test=writer_limits`` (overrun) (planned)
+       ``+test=writer_limits`` (overrun)
    * - DR-12
      - ``reg_req`` is still high when a core reset ends, after the core may
        already have done the access.
      - low
      - The request is new. It is executed in full and acknowledged, and a
        repeated write is harmless for every register and node.
-     - ``+test=core_reset`` (planned)
+     - ``+test=core_reset``
    * - DR-13
      - ``mcu_rst_n`` alone while the core is writing a mesh node to both lanes
        of a plane.
@@ -126,11 +131,24 @@ plusargs.
      - The reset reaches the core as a synchronized synchronous clear. The
        access that the core has taken finishes in both lanes, and only its
        acknowledge is dropped.
-     - ``+test=mcu_reset``, ``+test=reset_min`` (planned)
+     - ``+test=mcu_reset``, ``+test=reset_min``
    * - DR-14
      - An asynchronous core reset cuts a mesh SRAM access short and may leave
        the mesh corrupted, while the output resumes with it.
      - medium
      - ``rst_n`` clears CTRL.ENABLE, and both meshes must be reloaded before
        ENABLE is set again.
-     - ``+test=core_reset``, ``+test=regs`` (planned)
+     - ``+test=core_reset``, ``+test=regs``
+   * - DR-15
+     - The legal rule was read per plane, so the worst mesh of the first
+       family search spans seven rows across both planes and is not legal. On
+       the whole output line, the worst legal mesh (reference case ``worst``)
+       leaves the near lanes 51.6% of one pixel per 4 cycles at R=1 under
+       far-first, against 85%.
+     - high
+     - None in the frozen design, which misses requirement 6. The late
+       change's rule gives 93.7% on this mesh but 66.3% over the legal
+       family. R=2 with the later rule gives 94.9% but does not fit the
+       area (DR-4).
+     - cycle model's legal family search; ``+test=workload`` with the gather
+       probe, which fails at 51% (run)
