@@ -35,6 +35,20 @@ module wrp_probe_tb;
   assign ln_line[2] = bench.dut.u_lane2.ln_line;
   assign ln_line[3] = bench.dut.u_lane3.ln_line;
 
+  // A lane's filter only runs while its line is active, which keeps its clock gate
+  // open; the surviving mutant of sum_line_end's load condition relies on that.
+  logic [LANES-1:0] filter_running;
+  logic [LANES-1:0] line_active;
+  int filter_outside_line;
+
+  assign filter_running = {bench.dut.u_lane3.u_vertical.product_valid, bench.dut.u_lane2.u_vertical.product_valid,
+                           bench.dut.u_lane1.u_vertical.product_valid, bench.dut.u_lane0.u_vertical.product_valid};
+  assign line_active = {bench.dut.u_lane3.line_active, bench.dut.u_lane2.line_active,
+                        bench.dut.u_lane1.line_active, bench.dut.u_lane0.line_active};
+
+  always @(posedge bench.clk)
+    if (bench.rst_n && (filter_running & ~line_active) != '0) filter_outside_line++;
+
   // measured lines, as in the workload run
   int first_line;
   int last_line;
@@ -64,6 +78,7 @@ module wrp_probe_tb;
     longest_wait = 0;
     longest_wait_lane = -1;
     requests = 0;
+    filter_outside_line = 0;
     ready_seen = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       current_line[lane] = -1;
@@ -142,6 +157,10 @@ module wrp_probe_tb;
         $display("PROBE FAIL lane %0d made no pixel in the measured lines", lane);
         failed = 1'b1;
       end
+    end
+    if (filter_outside_line > 0) begin
+      $display("PROBE FAIL a lane's filter ran outside its line in %0d cycles", filter_outside_line);
+      failed = 1'b1;
     end
     $display("FIGURE probe_worst_lane_rate_pct %0d", worst);
     $display("FIGURE max_gather_wait %0d", longest_wait);
