@@ -5,3 +5,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 001,wrp_top,synthesis R=1,0.00,0.00,,,,314559,18584
 002,wrp_lane,routed and signed off (whole run),0.563,0.00,0.051,0,0,600890,14818
 003,wrp_top,routed and signed off (whole run),0.214,0.00,-0.962,,1,6977000,29236
+004,wrp_lane,routed (pins behind a south-edge band),0.411,0.00,0.068,0,0,600890,14848
+004,wrp_top,routed (port buffers, lane-edge diodes, antenna repair),0.266,0.00,0.065,,0,6977000,31686
