@@ -776,7 +776,11 @@ over 3387 cycles. A near lane finishes its line about 1200 cycles before the
 merge reads it, so its rate never shows at the ports. The gather probe
 (tests/wrp_probe_tb.sv) runs the same workload and measures every lane and
 every gather wait at the lanes' pins, with the model's definitions, and fails
-when a lane is under 85%. The testbench README gives the commands.
+when a lane is under 85%. The testbench README gives the commands. The
+sign-off goal on the lowest lane rate reads ``worst_lane_rate_pct`` from the
+testbench, which cannot measure the near lanes on this mesh and so does not
+print it. That goal fails for want of a figure, and the probe's figure stands
+for it.
 
 Cycle model
 -----------
