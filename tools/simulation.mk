@@ -2,7 +2,7 @@
 #
 #   sim-RUN             the testbench wrp_tb with +test=RUN (sim-frames_full, sim-workload ...)
 #   sim-probe           the gather probe tests/wrp_probe_tb.sv on the workload
-#   sim-probe-hostile   the same on the gather cycle model's hostile mesh (+hostile)
+#   sim-probe-hostile   the same on the gather cycle model's hostile mesh (+mesh=per_plane)
 #
 # Each run compiles and simulates in one call and logs to build/sim/NAME.log. It passes when
 # the simulator exits 0 and the log holds the bench's BENCH PASS (and the probe's PROBE PASS)
@@ -36,7 +36,7 @@ sim-probe:
 	$(call simulate,probe,wrp_probe_tb,tests/wrp_probe_tb.sv,+test=workload,BENCH PROBE)
 
 sim-probe-hostile:
-	$(call simulate,probe_hostile,wrp_probe_tb,tests/wrp_probe_tb.sv,+test=workload +hostile,BENCH PROBE)
+	$(call simulate,probe_hostile,wrp_probe_tb,tests/wrp_probe_tb.sv,+test=workload +mesh=per_plane,BENCH PROBE)
 
 sim-%:
 	$(call simulate,$*,wrp_tb,,+test=$*,BENCH)
