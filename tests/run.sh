@@ -22,18 +22,6 @@ signoff_early() {
 # step NAME NEEDS AFTER COMMAND: a step starts once the steps in NEEDS and AFTER have ended.
 # If one in NEEDS failed, the step is not run and fails. Steps that build the same layout are
 # ordered, so no two make runs build one stage at once.
-# A step that fails while signoff/pending lists it as test.NAME counts as a listed miss
-listed() {
-  local name=$1
-  shift
-  "$@" && return 0
-  if grep -q "^test\.$name[[:space:]]" signoff/pending; then
-    echo "LISTED $name: failed, and signoff/pending lists it"
-    return 0
-  fi
-  return 1
-}
-
 steps=()
 declare -A needs after command
 step() {
@@ -67,8 +55,8 @@ step targets "flow-wrp_lane" "flow-wrp_top" "make check-targets"
 
 # Long simulations
 step sim-frames_full "" "" "make sim-frames_full"
-step sim-probe "" "" "listed sim-probe make sim-probe"
-step sim-probe-hostile "" "" "listed sim-probe-hostile make sim-probe-hostile"
+step sim-probe "" "" "make sim-probe"
+step sim-probe-hostile "" "" "make sim-probe-hostile"
 
 # Scheduler
 declare -A state seconds started
