@@ -47,6 +47,12 @@ module wrp_lane_horizontal
     return (place == POINTER_BITS'(PLACES - 1)) ? '0 : place + 1'b1;
   endfunction
 
+  // Pointer values past the last place never occur, but a read there would be
+  // unknown, so it is steered to place 0 to keep the netlist comparable.
+  function automatic logic [POINTER_BITS-1:0] in_range(input logic [POINTER_BITS-1:0] place);
+    return (int'(place) < PLACES) ? place : '0;
+  endfunction
+
   // 8-bit channel c (0 red, 1 green, 2 blue) of an RGB565 texel
   function automatic logic [7:0] channel(input logic [15:0] texel, input int c);
     if (c == 0) begin
@@ -118,7 +124,7 @@ module wrp_lane_horizontal
 
   // The head is fetched a cycle ahead and refreshed every cycle, so it is
   // right even for a request issued after the previous one returned.
-  assign head_place = gr_last_q ? next_place(read_place) : read_place;
+  assign head_place = in_range(gr_last_q ? next_place(read_place) : read_place);
 
   always_ff @(posedge gated_clk) begin
     head_lead <= queue_lead[head_place];

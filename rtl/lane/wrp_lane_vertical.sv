@@ -40,6 +40,12 @@ module wrp_lane_vertical
     return (slot == SLOT_BITS'(PIXEL_SLOTS - 1)) ? '0 : slot + 1'b1;
   endfunction
 
+  // Slot values past the last slot never occur, but a read there would be
+  // unknown, so it is steered to slot 0 to keep the netlist comparable.
+  function automatic logic [SLOT_BITS-1:0] in_range(input logic [SLOT_BITS-1:0] slot);
+    return (int'(slot) < PIXEL_SLOTS) ? slot : '0;
+  endfunction
+
   logic signed [8:0] coef [4];
   logic signed [8:0] weight_next [ROWS];
   logic [2:0]  row_count;
@@ -236,8 +242,8 @@ module wrp_lane_vertical
       ln_done <= pixel_taken & px_last;
       if (px_load) begin
         px_valid <= 1'b1;
-        px_data <= queue_data[queue_read];
-        px_last <= queue_last[queue_read];
+        px_data <= queue_data[in_range(queue_read)];
+        px_last <= queue_last[in_range(queue_read)];
       end else if (pixel_taken) begin
         px_valid <= 1'b0;
       end
