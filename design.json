@@ -53,6 +53,8 @@
       "+test=edges",
       "+test=frames",
       "+test=writer_limits",
+      "+test=overrun",
+      "+test=bottom",
       "+test=core_reset",
       "+test=mcu_reset",
       "+test=reset_min",
