@@ -10,7 +10,7 @@ OUT=build/test
 mkdir -p "$OUT"
 
 signoff_rtl() {
-  signoff run "signoff/$1.toml" --only lock,design,bench,mutants -j "$THREADS" --out "$OUT/signoff/$1"
+  signoff run "signoff/$1.toml" --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/signoff/$1"
 }
 
 # signoff_early LEVEL PLACE_TARGET PLACED_DEF
