@@ -1134,6 +1134,15 @@ drop adds to the top's. Each level gets 1.5%, which is 16.2 mV per rail at the
 slow corner's 1.08 V. The drop is measured by the sign-off run of each level
 at the workload's power.
 
+RTL freeze
+==========
+
+The RTL of both levels is frozen at commit 27806d1, the change that steers the
+lane's queue reads inside their arrays. The sign-off and layout runs from that
+commit on read this RTL. A later RTL change needs a reason from a sign-off
+report, a review finding or a failing test, and its commit message gives that
+reason. The late change below is the one planned exception, made as an ECO.
+
 The late change (not built now)
 ===============================
 
