@@ -1,0 +1,16 @@
+name,figure,value
+wrp_lane,bench_far_lane_rate_pct,100
+wrp_lane,bench_worst_line_cycles,2863
+wrp_lane,cell_area_um2,237630
+wrp_lane,core_area_um2,579200
+wrp_lane,die_area_um2,600893
+wrp_lane,excepted_endpoints,454
+wrp_lane,exceptions,4
+wrp_lane,hold_slack_ns,0.063562
+wrp_lane,max_delays_ns,7.81
+wrp_lane,period_ns,7.81
+wrp_lane,power_mw,9.76615
+wrp_lane,setup_slack_ns,0.561931
+wrp_lane,synth_cells,13123
+wrp_lane,timed_endpoints,8366
+wrp_lane,wire_length_um,552869
