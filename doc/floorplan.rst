@@ -9,7 +9,7 @@ lane row and the bank field and two more inside the field. Every size below is c
 ``flow/wrp_top/floorplan.tcl`` and ``flow/wrp_top/pdn.tcl`` at run time from the lane's
 abstract view, the SRAM's LEF and the settings named here, so a new lane view moves the
 outline without an edit. The runs that produced the figures are listed in `Runs`_, and each
-figure names its run (F1 to F6).
+figure names its run (F1 to F8).
 
 Outline
 =======
@@ -233,6 +233,14 @@ Keep-outs
 - Rows that touch a macro are cut, so no rail lies on an SRAM's Metal1 obstruction, and the
   row pieces left in the column gaps and between the lanes go with them (``cut_rows
   -row_min_width``).
+- Rows also stop 2.40 um (5 sites) short of a macro's sides and 2.52 um short of its top
+  and bottom, for the wells. The SRAM's NWell fills its outline (and 0.225 um past its south
+  edge), and the kit's decks read it as a well of its own net with a buried layer 1 um
+  inside it. A cell's NWell reaches 0.3 um past its sides and 0.39 um past its row, so the
+  rows leave the 1.8 um of PWell that rule NW.b1 asks between the two wells, and the buried
+  layer keeps its 2.2 um from the cells' NWell (NBL.d). With rows up to 0.48 um from line
+  buffer 0, the writer's cells had stood 0.24 um from it (NW.b1, NBL.c and NBL.d in the
+  first sign-off of the top). The lanes keep their own NWell 4.5 um inside their outline.
 - A hard placement blockage covers the next row in front of every SRAM's and lane's pin
   edge, so cells keep two rows from the pins.
 - Hard blockages keep cells out of the column gaps of the bank rows and the channel between
@@ -340,9 +348,14 @@ synchronizer's first stage ends on the flop before it.
 
 The tree on ``clk`` takes each lane's ``clk`` pin as a sink with the insertion delay of the
 lane's timing view (about 1.1 ns at the slow corner). Each SRAM's ``B_CLK`` must lead the
-registers that capture ``B_DOUT``; where the tree gives less than 0.1 ns it is moved one
-buffer stage up, at most twice. In run F6 all 16 banks and both line buffers were moved
-once, and then led by 0.153 to 0.256 ns.
+registers that capture ``B_DOUT``; where the tree gives less than 0.2 ns it is moved one
+buffer stage up, at most twice. The lead is read without derates, and sign-off's 5% on the
+two branches below their common buffer takes about 0.09 ns of it: with the 0.1 ns of runs
+F6 and F7, the read path of bank 11 kept +0.04 ns at sign-off. A net one stage up already
+drives up to eight leaf buffers, the kit's fanout limit, so where the moved SRAM clocks take
+it past the limit they go on to a copy of its driver on the same input. In run F6 all 16
+banks and both line buffers were moved once, and then led by 0.153 to 0.256 ns, and three
+tree nets drove 9 or 10 loads.
 
 Runs
 ====

@@ -17,9 +17,12 @@ estimate_parasitics -placement
 
 # SRAM clocks
 # A read takes about 7 ns of the 7.81 ns period, so each bank's and line buffer's B_CLK
-# must lead the registers that capture B_DOUT. Where the tree gives it less than a tenth of
-# a nanosecond, it is moved one buffer stage up the tree, at most twice, and never past the
-# clock port's own net.
+# must lead the registers that capture B_DOUT. Where the tree gives it less than 0.2 ns, it
+# is moved one buffer stage up the tree, at most twice, and never past the clock port's own
+# net. The lead is read without derates, and sign-off's 5% on the two branches below their
+# common buffer costs about 0.09 ns of it, so a tenth of a nanosecond was too little (the
+# SRAM read paths came out at +0.04 ns).
+set sram_lead 0.2
 set srams {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
@@ -32,11 +35,69 @@ proc on_root_net {inst pin} {
 }
 
 foreach sram $srams {
-  for {set move 0} {$move < 2 && ![on_root_net $sram B_CLK] && [macro_clock_lead $sram B_CLK B_DOUT*] < 0.1} {incr move} {
+  for {set move 0} {$move < 2 && ![on_root_net $sram B_CLK] && [macro_clock_lead $sram B_CLK B_DOUT*] < $sram_lead} {incr move} {
     advance_macro_clock $sram B_CLK
     estimate_parasitics -placement
   }
 }
+
+# Fanout after the moves
+# A net one stage up already drives up to eight leaf buffers, the kit's fanout limit, so the
+# SRAM clocks moved onto it can take it past the limit. The SRAM clock pins of such a net move
+# to a copy of its driver on the same input, which gives them the same lead.
+set fanout_limit 8
+proc clock_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::antenna_diode} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+proc driver_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  error "clock: [$inst getName] has no input"
+}
+
+set block [ord::get_db_block]
+set crowded {}
+foreach sram $srams {
+  set net [[[$block findInst $sram] findITerm B_CLK] getNet]
+  if {[clock_loads $net] > $fanout_limit} {
+    dict lappend crowded [$net getName] $sram
+  }
+}
+dict for {name members} $crowded {
+  set net [$block findNet $name]
+  set driver [[$net getFirstOutput] getInst]
+  set input [driver_input $driver]
+  if {[clock_loads [$input getNet]] >= $fanout_limit} {
+    error "clock: no room on [[$input getNet] getName] for a copy of [$driver getName]"
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_sram"]
+  set copy_net [odb::dbNet_create $block "${name}_sram"]
+  $copy_net setSigType CLOCK
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $copy_net setNonDefaultRule [$net getNonDefaultRule]
+  }
+  [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+  [$copy findITerm [[[$net getFirstOutput] getMTerm] getName]] connect $copy_net
+  foreach sram $members {
+    [[$block findInst $sram] findITerm B_CLK] connect $copy_net
+  }
+  $copy setLocation {*}[$driver getLocation]
+  $copy setPlacementStatus PLACED
+  puts "clock: [llength $members] SRAM clocks moved from $name to a copy of [$driver getName]"
+}
+global_connect
+estimate_parasitics -placement
+
 report_clock_latency -scenes slow > $stage_dir/latency.rpt
 foreach sram $srams {
   macro_clock_lead $sram B_CLK B_DOUT*

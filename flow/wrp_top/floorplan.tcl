@@ -202,7 +202,15 @@ place_fixed [dict get $lanes 3] $lane_east [dict get $band lane_south] MX
 # pieces left in the column gaps and between the lanes, which carry wires only. Cells keep
 # off one more row in front of each pin edge, so the pins have room to reach Metal3, and
 # off the column gaps and the channel between the lanes, which carry wires only.
-cut_rows -halo_width_x $site_width -halo_width_y [expr {$row_height / 4}] -row_min_width [expr {$column_gap + 1.0}]
+#
+# The SRAM's NWell fills its outline (0.225 um past its south edge), and the decks count it
+# as a well of its own net, with a buried layer 1 um inside it. A cell's NWell reaches 0.3 um
+# past its sides and 0.39 um past its row, so rows stop 5 sites short of a macro's side and
+# 2.52 um short of its top or bottom: 1.8 um of PWell stays between the wells (NW.b1),
+# which also keeps the buried layer 2.2 um from the cells' NWell (NBL.d).
+set well_halo_x [expr {5 * $site_width}]
+set well_halo_y 2.52
+cut_rows -halo_width_x $well_halo_x -halo_width_y $well_halo_y -row_min_width [expr {$column_gap + 1.0}]
 
 set pin_halo [expr {2 * $row_height}]
 proc keep_out {x1 y1 x2 y2} {

@@ -5,61 +5,74 @@ open_stage clock
 set stage_dir [file join $build_dir route]
 file mkdir $stage_dir
 
-# Lane diodes
+# Diodes at block edges
 # The lanes' abstract carries no antenna values that the checks can trust, so a wire across
 # a lane's edge is protected here: a diode beside each lane input and beside each gate that
-# a lane drives. Run again after repair, it adds diodes only for new pins.
-proc add_lane_diodes {} {
-  global antenna_diode lane_master
+# a lane drives. An SRAM input whose driver stands over 50 um away gets one too. Its gate is
+# 0.2 um2, so a few hundred microns of wire break the ratio, and the router's own repair
+# finds no row for a diode in the two-row keep-out before the pin edge. Run again after
+# repair, this adds diodes only for new pins.
+set sram_diode_reach 50.0
+set edge_diodes 0
+
+proc diode_beside {net target} {
+  global antenna_diode
   set block [ord::get_db_block]
   set units [$block getDefUnits]
-  set diode_master [[ord::get_db] findMaster $antenna_diode]
-  set added 0
+  set box [$target getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach other [$net getITerms] {
+    if {[[[$other getInst] getMaster] getName] ne $antenna_diode} continue
+    lassign [[$other getInst] getLocation] dx dy
+    if {abs($dx - $x) + abs($dy - $y) < 20 * $units} {
+      return 0
+    }
+  }
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster $antenna_diode] "edge_diode_[incr ::edge_diodes]"]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  return 1
+}
+
+proc add_edge_diodes {} {
+  global antenna_diode lane_master sram_master sram_diode_reach
+  set block [ord::get_db_block]
+  set units [$block getDefUnits]
+  set lane_diodes 0
+  set sram_diodes 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $lane_master} continue
+    set master [[$inst getMaster] getName]
+    if {$master ni [list $lane_master $sram_master]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      if {[$iterm isInputSignal]} {
-        set targets [list $iterm]
+      if {$master eq $sram_master} {
+        set driver [$net getFirstOutput]
+        if {![$iterm isInputSignal] || $driver eq "NULL"} continue
+        lassign [$iterm getAvgXY] found x y
+        lassign [$driver getAvgXY] found driver_x driver_y
+        if {abs($driver_x - $x) + abs($driver_y - $y) > $sram_diode_reach * $units} {
+          incr sram_diodes [diode_beside $net $iterm]
+        }
+      } elseif {[$iterm isInputSignal]} {
+        incr lane_diodes [diode_beside $net $iterm]
       } elseif {[$iterm isOutputSignal]} {
-        set targets {}
         foreach load [$net getITerms] {
-          set master [[$load getInst] getMaster]
-          if {[$load isInputSignal] && ![$master isBlock] && [$master getName] ne $antenna_diode} {
-            lappend targets $load
+          set load_master [[$load getInst] getMaster]
+          if {[$load isInputSignal] && ![$load_master isBlock] && [$load_master getName] ne $antenna_diode} {
+            incr lane_diodes [diode_beside $net $load]
           }
         }
-      } else {
-        continue
-      }
-      foreach target $targets {
-        set box [$target getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set near 0
-        foreach other [$net getITerms] {
-          if {[[[$other getInst] getMaster] getName] ne $antenna_diode} continue
-          lassign [[$other getInst] getLocation] dx dy
-          if {abs($dx - $x) + abs($dy - $y) < 20 * $units} {
-            set near 1
-            break
-          }
-        }
-        if {$near} continue
-        set diode [odb::dbInst_create $block $diode_master "lane_diode_[$net getId]_$added"]
-        [$diode findITerm A] connect $net
-        $diode setLocation $x $y
-        $diode setPlacementStatus PLACED
-        incr added
       }
     }
   }
   global_connect
-  puts "route: $added diodes beside lane pins and the gates that lanes drive"
+  puts "route: $lane_diodes diodes beside lane pins and the gates that lanes drive, $sram_diodes beside far-driven SRAM inputs"
 }
 
-add_lane_diodes
+add_edge_diodes
 detailed_placement
 check_placement
 
@@ -72,12 +85,13 @@ global_route -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
 estimate_parasitics -global_routing
 
 # Repair on global routes
-# Limits keep a tenth in hand for the detailed routes and the diodes added below.
+# Limits keep a fifth in hand: the slow corner's wires carry 12% more capacitance at
+# sign-off than the nominal rules give, and the detailed routes and diodes add more.
 global_route -start_incremental
-repair_design -cap_margin 10 -slew_margin 10
+repair_design -cap_margin 20 -slew_margin 20
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
-add_lane_diodes
+add_edge_diodes
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -103,6 +117,33 @@ global_connect
 # Detailed route
 set route_options [list -output_drc $stage_dir/drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal2 \
   {*}[tool_options detailed_route]]
+detailed_route {*}$route_options
+
+# Limits at each corner's spread
+# Long nets of the writer's bus and of repair buffers came out over the SRAM pins' slew
+# limit and the buffers' capacitance limit once routed. Repair on nominal wires leaves a net
+# alone that is just under a limit there, though the slow corner's 12% more capacitance
+# takes it over (a buf_1 on a 1.45 mm wire had 307 fF against 300 at sign-off), so slews and
+# loads are judged on extracted wires with each corner's spread. The extraction takes each
+# cut's resistance from the technology LEF.
+remove_fillers
+restore_cut_resistance
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stage_dir/routed.spef
+read_corner_parasitics $stage_dir/routed.spef
+global_route -start_incremental
+repair_design -cap_margin 5 -slew_margin 5
+detailed_placement
+global_route -end_incremental
+detailed_route {*}$route_options
+
+# Repair on detailed routes
+# Hold into the SRAMs fell from 0.10 ns on global routes to 0.01 ns once routed (-0.025 ns
+# at sign-off), and the limit repair above resizes cells on timed paths. Hold and setup are
+# repaired last, on extracted wires, and routed again.
+run_tool_hook routed_repair
+filler_placement $fill_cells
+global_connect
 detailed_route {*}$route_options
 
 # Antennas on detailed routes

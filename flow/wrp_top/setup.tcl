@@ -43,11 +43,71 @@ foreach corner [dict keys $corners] {
 
 set flow_corners [dict keys $corners]
 
+# Parasitics
+# The kit's extraction rules are nominal. The slow corner's wires take 12% more capacitance
+# and the fast corner's 12% less, the max and min RC corners of sign-off.
+set capacitance_spread {slow 1.12 typ 1.0 fast 0.88}
+
+# The platform's RC script overwrites each cut layer's resistance in the database with its
+# estimate's value (0.002 ohm for Via1), which extraction would then take. This puts back
+# the technology LEF's figures (20 ohm for Via1) ahead of each extraction.
+proc restore_cut_resistance {} {
+  set tech [ord::get_db_tech]
+  set file [open $::platform/lef/sg13g2_tech.lef]
+  set layer ""
+  foreach line [split [read $file] \n] {
+    if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+      set layer [$tech findLayer $name]
+      if {$layer eq "NULL"} {
+        set layer ""
+      }
+    } elseif {[regexp {^\S} $line]} {
+      set layer ""
+    } elseif {$layer ne "" && [$layer getType] eq "CUT" && [regexp {^\s+RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      $layer setResistance $ohms
+    }
+  }
+  close $file
+}
+
+# Extracted wires at every corner loaded, from one nominal extraction: each corner reads a
+# copy of the SPEF whose capacitance unit carries that corner's spread.
+proc read_corner_parasitics {spef} {
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  foreach corner $::loaded_corners {
+    set copy [file rootname $spef].$corner.spef
+    set out [open $copy w]
+    puts -nonewline $out [regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $::capacitance_spread $corner] PF"]
+    close $out
+    read_spef -corner $corner $copy
+  }
+}
+
+# The lane's abstract states each input's gate area on the layer where the lane's own wires
+# reach the gate (Metal5). The router's antenna check then leaves that gate out of the top's
+# Metal2 to Metal4, while sign-off's check counts it on every layer, and a 180 um Metal3 wire
+# into a lane pin passed the one and broke the other (ratio 301). The top reads a copy of the
+# abstract without those layer names, so its own check and repair see what sign-off sees.
+proc lane_abstract {} {
+  set file [open $::lane_lef]
+  set text [read $file]
+  close $file
+  regsub -all -line {^(\s*ANTENNAGATEAREA\s+[0-9.eE+-]+)\s+LAYER\s+\S+\s*;} $text {\1 ;} text
+  set copy [file join $::build_dir floorplan [file rootname [file tail $::lane_lef]].antenna.lef]
+  file mkdir [file dirname $copy]
+  set file [open $copy w]
+  puts -nonewline $file $text
+  close $file
+  return $copy
+}
+
 rename read_physical_views read_kit_physical_views
 proc read_physical_views {} {
   read_kit_physical_views
   read_lef $::sram_views/lef/$::sram_master.lef
-  read_lef $::lane_lef
+  read_lef [lane_abstract]
 }
 
 rename read_timing_views read_kit_timing_views
