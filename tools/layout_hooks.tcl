@@ -10,8 +10,18 @@ proc hook_layer_settings {} {
   set_extraction_rules_file $::platform/rcx_patterns.rules
 }
 
-# Wiring faults and a fresh count of the router's violations on the routed lane
+# Wiring faults and a fresh count of the router's violations on the routed layout
 proc hook_final_checks {} {
   check_wiring
   detailed_route -check_only -output_drc [file join $::build_dir final drc.rpt]
+}
+
+# Repair on extracted parasitics of the routed layout, routed again after each round. The
+# margins cover the slow corner's 12% of extra wire capacitance at sign-off (slew and
+# capacitance limits, setup) and the fast corner's 12% less (hold).
+proc hook_routed_repair {} {
+  repair_routed_timing -rounds 3 -setup_margin 0.05 -hold_margin 0.08 \
+    -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
+    -design_args {-slew_margin 20 -cap_margin 20} \
+    -route_args $::route_options
 }
