@@ -354,8 +354,10 @@ two branches below their common buffer takes about 0.09 ns of it: with the 0.1 n
 F6 and F7, the read path of bank 11 kept +0.04 ns at sign-off. A net one stage up already
 drives up to eight leaf buffers, the kit's fanout limit, so where the moved SRAM clocks take
 it past the limit they go on to a copy of its driver on the same input. In run F6 all 16
-banks and both line buffers were moved once, and then led by 0.153 to 0.256 ns, and three
-tree nets drove 9 or 10 loads.
+banks and both line buffers were moved once, and then led by 0.153 to 0.256 ns. In the
+layout that followed it, three tree nets drove 9 or 10 loads that way. In run F8 the SRAM
+clocks took 29 moves and then led by 0.202 to 0.393 ns, and one driver was copied for two
+of them.
 
 Runs
 ====
@@ -363,7 +365,8 @@ Runs
 Runs F1 to F4 used a stand-in for the lane, an outline of 1.08 x 0.54 mm (the plan's R=1
 estimate) with the port list's pins on its south edge, and an R=1 netlist of the top; their
 figures are estimates. Runs F5 and F6 used the lane's own views and the top netlist of
-``make synth-top`` at R=1. The timing figures are at the slow corner (WNS and TNS from the
+``make synth-top`` at R=1, and runs F7 and F8 the same with the routed lane of the lane's
+sign-off. The timing figures are at the slow corner (WNS and TNS from the
 stage reports: global routes after placement, estimates after the tree and the global
 route, extraction at the final stage).
 
@@ -407,6 +410,20 @@ route, extraction at the final stage).
        of), WNS +0.17 ns before extraction and +0.21 ns, hold +0.06 ns after; static drop
        0.48% (VDD) and 0.55% (VSS); all 29 floorplan and scan targets met, and the early
        sign-off run passes on the placed layout
+   * - F7
+     - rows 2.40 um from a macro's sides and 2.52 um from its ends; diodes beside SRAM
+       inputs driven from over 50 um away; slew, load, hold and setup repaired again on
+       the detailed routes; tree nets kept within the fanout limit
+     - placement WNS -1.93 ns before repair; after the tree WNS +0.14 ns, hold +0.10 ns;
+       routed with no violation, WNS +0.05 ns and hold +0.08 ns on extracted wires;
+       sign-off (slack, electrical, antenna, routing) setup +0.04 ns, hold +0.05 ns, no
+       antenna or limit fault; no well spacing fault at any macro
+   * - F8
+     - SRAM clock lead 0.2 ns; limits judged with the corners' capacitance spread before
+       the last repair; the lane's gate areas counted on every layer
+     - after the tree WNS +0.30 ns, hold +0.10 ns; routed with no violation, WNS +0.29 ns
+       and hold +0.08 ns on extracted wires; 32,784 cells; sign-off setup +0.285 ns, hold
+       +0.055 ns, no antenna or limit fault; static drop 0.53% (VDD) and 0.45% (VSS)
 
 The drop analysis of ``flow/wrp_top/final.tcl`` adds each lane's draw when
 ``LANE_POWER_W`` gives the four lanes' power; no run has had that figure yet, so the drop
