@@ -17,8 +17,9 @@ proc hook_final_checks {} {
 }
 
 # Repair on extracted parasitics of the routed layout, routed again after each round. The
-# margins cover the slow corner's 12% of extra wire capacitance at sign-off (slew and
-# capacitance limits, setup) and the fast corner's 12% less (hold).
+# margins cover the slow corner's 12% of extra wire capacitance at sign-off (setup) and the
+# fast corner's 12% less (hold). The slew and load margins count only on nets that break a
+# limit on nominal wires, so the route stage judges the limits with the spread beforehand.
 proc hook_routed_repair {} {
   repair_routed_timing -rounds 3 -setup_margin 0.05 -hold_margin 0.08 \
     -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
