@@ -49,7 +49,7 @@ LAYOUT_VARIABLES := LAYOUT LAYOUT_THREADS PLATFORM_DIR PDK_ROOT
 
 .PHONY: all test signoff lane lane-floorplan lane-pdn lane-place lane-cts lane-route lane-final \
 	lane-views lane-views-early lane-gds lane-picture lane-eco clean-lane \
-	top top-floorplan top-pdn top-place top-cts top-route top-final top-eco top-gds \
+	top top-floorplan top-pdn top-place top-cts top-route top-final top-eco top-gds top-picture \
 	check-flow-lane check-flow-top
 
 all: lane top
@@ -206,6 +206,12 @@ $(FINAL_GDS_top): $(call stamp,gds-top) $(call top_db,final) $(FINAL_GDS_lane)
 top-final: $(call top_db,final)
 top-eco: $(call top_db,eco)
 top-gds: $(FINAL_GDS_top)
+
+# Layout picture of the routed top, kept in the build folder
+top-picture: $(call top_db,final)
+	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/wrp_top/picture.tcl \
+		> $(TOP_BUILD)/final/picture.log 2>&1
+	convert $(TOP_BUILD)/final/wrp_top.png -resize 600x -colors 64 PNG8:$(TOP_BUILD)/final/wrp_top_doc.png
 top: top-final top-gds
 
 # Checks of the layouts: the flow's own results, and the floorplan and scan targets
