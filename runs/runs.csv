@@ -8,3 +8,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 004,wrp_lane,routed (pins behind a south-edge band),0.411,0.00,0.068,0,0,600890,14848
 004,wrp_top,routed (port buffers, lane-edge diodes, antenna repair),0.266,0.00,0.065,,0,6977000,31686
 005,wrp_lane,signed off (whole run PASS),0.562,0.00,0.064,0,0,600893,14916
+006,wrp_top,routed and signed off (whole run OPEN on goals only),0.285,0.00,0.055,0,0,6977300,32784

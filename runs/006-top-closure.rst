@@ -1,0 +1,57 @@
+Run 006: top closure and whole sign-off
+=======================================
+
+The first whole sign-off of the top (run 003) and the check runs after run 004 left misses in
+four checks: well spacing at the west edge of line buffer 0, antenna nets on long wires into SRAM
+and lane inputs, SRAM input slews and repair-buffer loads over their limits, and Metal1 pin shapes
+off the 5 nm grid. The layout of floorplan run F8 (see the floorplan document) closes all of them.
+
+Standard-cell rows stood 0.48 um from the line buffer, whose NWell fills its outline and carries a
+buried layer 1 um inside it, so the cells' wells came 0.24 um from it (NW.b1 wants 1.8 um, NBL.d
+2.2 um). Rows now stop 2.40 um from every macro's sides and 2.52 um from its ends. The SRAM inputs
+had no room for a diode in the keep-out in front of the pin edge, so the flow places one beside
+every SRAM input whose driver is more than 50 um away. The lane's abstract gave its gate areas on
+Metal5 alone, so the router's check missed a 180 um Metal3 wire into a lane pin (ratio 301); the
+top now reads the abstract without those layer names. Slew and load are judged again on the
+extracted routes with the corners' 12% spread, and repaired, and the SRAM read clocks lead by
+0.2 ns, since 0.1 ns left the bank read paths at +0.04 ns once sign-off's derates were taken.
+
+The off-grid Metal1 pins are the kit's own, in the 1P SRAM's cell ``RM_IHPSG13_1P_BLDRV``
+(256 shapes a copy, so 1,024 in the four lanes). Run 003 checked them inside the lane because the
+lane had no passing run of its own then. With run 005's lane sign-off passing on the same GDS,
+the top treats the lane as a checked block, and the deck finds nothing.
+
+The whole run ``signoff run signoff/wrp_top.toml --record`` ended **SIGNOFF OPEN**: 29 checks
+passed, and the only open check is ``goals``, whose figure for requirement 6 the bench cannot
+measure at the ports and which the probe bench shows missed (see the README). The figures are in
+``runs/signoff.csv`` and the report lines in ``runs/reports/signoff_wrp_top_2.txt``.
+
+=========================  ==========================  ============================
+figure                     run 003                     run 006
+=========================  ==========================  ============================
+setup slack, func slow     +0.214 ns                   +0.285 ns
+hold slack, every mode     -0.962 ns (shift)           +0.055 ns
+antenna nets               566                         0
+slew, load, fanout         65 ports, 1 buffer          0
+DRC                        NBL.c, NBL.d, NW.b1, grid   0
+LVS                        not read                    clean
+cells                      29,236                      32,784 (67,047 with the lanes)
+clock skew, latency (top)                              0.248 ns, 2.30 ns
+IR drop VDD / VSS                                      0.174% / 0.144%
+power, workload                                        59.6 mW (lanes 9.77 mW each)
+coverage, lines/branches                               99.1% / 98.2%
+mutants, all / control                                 28 of 30 / 17 of 20
+=========================  ==========================  ============================
+
+The project's own checks ran on this layout with ``make check-all`` and the planted faults with
+``make check-all-bad``, all passing and every fault detected. Flat timing across both levels with
+each level's sign-off parasitics gives setup +0.281 ns and hold +0.048 ns (func, slow and fast),
+the register clock arrivals of both levels span 0.341 ns at the slow corner, every one of the 16
+top and two lane scan chains shifts intact, and no control output is unknown after reset in the
+four-state run.
+
+What the run left out is in its notes: DRC density was not checked, the lanes and the kit's SRAMs
+are checked as blocks, the top is timed on the lanes' Liberty views (the flat check above covers
+that), the reset crossing in shift mode is listed with a reason and not verified, and activity
+comes from a run without cell delays. A clean clone of this commit rebuilds the same routed DEF
+of both levels (compared by checksum) and passes ``make test`` in 901 s.
