@@ -55,3 +55,8 @@ are checked as blocks, the top is timed on the lanes' Liberty views (the flat ch
 that), the reset crossing in shift mode is listed with a reason and not verified, and activity
 comes from a run without cell delays. A clean clone of this commit rebuilds the same routed DEF
 of both levels (compared by checksum) and passes ``make test`` in 901 s.
+
+One weakness stays in the lane's flow: its extraction still takes the platform's via resistances
+(0.002 ohm for Via1, against the technology LEF's 20 ohm), which the top now restores first. The
+lane's own stage reports therefore read the vias too low. Sign-off extracts the lane by itself, so
+the figures of run 005 do not depend on it, but the lane flow has not been run with the fix.
