@@ -17,6 +17,9 @@ LINE_START_CYCLES = 10
 # cycles from the filter's last take of a pixel to the pixel in the top's buffer
 PIXEL_OUT_CYCLES = 5
 AGE_LIMIT = 4
+# requests of one lane that may have words on their way back: the one being
+# delivered and three behind it, whose words wait in the top's return places
+REORDER_PLACES = 4
 
 
 # hostile meshes
@@ -74,7 +77,8 @@ def spans(far_mesh, near_mesh, lines=wrp_model.SOURCE_HEIGHT):
 # model
 
 class Request:
-    __slots__ = ("lane", "pixel", "last_of_pixel", "words", "pending", "entry", "arrival", "last_grant")
+    __slots__ = ("lane", "pixel", "last_of_pixel", "words", "pending", "entry", "arrival", "last_grant",
+                 "sequence")
 
     def __init__(self, lane, pixel, last_of_pixel, words):
         self.lane = lane
@@ -85,6 +89,7 @@ class Request:
         self.entry = None
         self.arrival = -1
         self.last_grant = None
+        self.sequence = None
 
 
 class Lane:
@@ -94,7 +99,8 @@ class Lane:
         self.parity = number & 1
         self.width = wrp_model.PLANE_WIDTH[mesh.plane] // 2
         self.rows_per_request = rows_per_request
-        self.credits = queue_depth
+        # the lane starts without credits, and the top sends Q of them after reset
+        self.credits = 0
         self.places = return_places
         self.places_used = 0
         self.to_issue = collections.deque()
@@ -104,6 +110,7 @@ class Lane:
         self.start_cycle = None
         self.in_transit = collections.deque()
         self.line_log = {}
+        self.issued = 0
 
     def start_line(self, line, cycle):
         self.line = line
@@ -118,14 +125,34 @@ class Lane:
                 self.to_issue.append(Request(self.number, pixel, index == len(requests) - 1, words))
 
 
+class Port:
+    """Gather port of one lane at the top: queue, window registers, credits and return side."""
+
+    def __init__(self, queue_depth):
+        self.buffer = collections.deque()
+        # window registers: the head and its immediate successor; a successor
+        # that completed before its head stays until the head completes
+        self.head = None
+        self.successor = None
+        self.successor_done = False
+        self.credits_owed = queue_depth
+        # return side: requests completed out of order wait for delivery in order
+        self.completed = {}
+        self.next_delivery = 0
+        self.last_delivery = -1
+        self.deliveries = collections.deque()
+        self.delivered_seen = 0
+
+
 class Simulation:
     def __init__(self, far_mesh, near_mesh, rows_per_request, queue_depth, rule,
-                 return_places=10, lines=8):
+                 return_places=10, lines=8, window=2):
         self.rule = rule
         self.lines = lines
+        self.window = window
         self.lanes = [Lane(number, far_mesh if number < 2 else near_mesh, rows_per_request,
                            queue_depth, return_places) for number in range(LANES)]
-        self.queues = [collections.deque() for _ in range(LANES)]
+        self.ports = [Port(queue_depth) for _ in range(LANES)]
         self.entering = collections.deque()
         self.credit_return = collections.defaultdict(list)
         self.place_return = collections.defaultdict(list)
@@ -180,36 +207,81 @@ class Simulation:
 
     # one cycle
 
+    def eligible(self, port, request):
+        """A request takes part only while the return side has a place for its words."""
+        return request.sequence < port.delivered_seen + REORDER_PLACES
+
     def arbitrate(self, cycle):
-        heads = []
-        for number, queue in enumerate(self.queues):
-            if queue and queue[0].entry <= cycle:
-                heads.append(queue[0])
         candidates = collections.defaultdict(list)
-        for request in heads:
-            for index in request.pending:
-                bank, address = request.words[index]
-                candidates[bank].append((request, index, address))
+        for port in self.ports:
+            head = port.head
+            if head is None or not self.eligible(port, head):
+                continue
+            for index in head.pending:
+                bank, address = head.words[index]
+                candidates[bank].append((head, index, address, 0))
+            successor = port.successor
+            if self.window < 2 or successor is None or port.successor_done or not self.eligible(port, successor):
+                continue
+            # one word per word position and lane on the return path, the head first
+            for index in successor.pending - head.pending:
+                bank, address = successor.words[index]
+                candidates[bank].append((successor, index, address, 1))
         for bank, words in candidates.items():
             if self.rule == "aged":
                 aged = [word for word in words if cycle - word[0].entry >= AGE_LIMIT]
                 if aged:
-                    words_for_winner = aged
-                    winner = min(words_for_winner, key=lambda word: (word[0].entry, word[0].lane, word[1]))
+                    winner = min(aged, key=lambda word: (word[0].entry, word[0].lane, word[3], word[1]))
                 else:
-                    winner = min(words, key=lambda word: (word[0].lane, word[1]))
+                    winner = min(words, key=lambda word: (word[0].lane, word[3], word[1]))
             else:
-                winner = min(words, key=lambda word: (word[0].lane, word[1]))
-            for request, index, address in words:
+                winner = min(words, key=lambda word: (word[0].lane, word[3], word[1]))
+            for request, index, address, _ in words:
                 if address == winner[2]:
                     request.pending.discard(index)
                     request.last_grant = cycle + 1
-                    request.arrival = max(request.arrival, cycle + 4)
-        for request in heads:
-            if not request.pending:
-                self.queues[request.lane].popleft()
-                self.credit_return[cycle + 2].append(request.lane)
-                self.waits.append((request.lane, request.last_grant - request.entry))
+        for number, port in enumerate(self.ports):
+            leaves = 0
+            for request in (port.head, port.successor):
+                if request is not None and not request.pending and request.last_grant == cycle + 1:
+                    leaves += 1
+                    self.waits.append((number, request.last_grant - request.entry))
+                    self.complete(port, request, cycle)
+            # credits go back one a cycle, the first in the cycle after the last grant
+            port.credits_owed += leaves
+            if port.credits_owed:
+                port.credits_owed -= 1
+                self.credit_return[cycle + 2].append(number)
+            self.advance(port, cycle)
+
+    def complete(self, port, request, cycle):
+        """Deliver completed requests to the lane in issue order, one a cycle."""
+        port.completed[request.sequence] = (request, cycle + 2)
+        while port.next_delivery in port.completed:
+            done, select = port.completed.pop(port.next_delivery)
+            delivery = max(select, port.last_delivery + 1)
+            done.arrival = delivery + 2
+            port.last_delivery = delivery
+            port.deliveries.append(delivery)
+            port.next_delivery += 1
+
+    def advance(self, port, cycle):
+        """Window registers after this cycle's grants, loaded one request a cycle."""
+        head_done = port.head is not None and not port.head.pending
+        successor_done = port.successor is not None and not port.successor.pending
+        if head_done:
+            if port.successor is not None and not successor_done:
+                port.head, port.successor = port.successor, None
+            else:
+                port.head, port.successor = None, None
+            port.successor_done = False
+        elif successor_done:
+            port.successor_done = True
+        if port.buffer and port.buffer[0].entry <= cycle + 1:
+            if port.head is None:
+                port.head = port.buffer.popleft()
+            elif port.successor is None:
+                port.successor = port.buffer.popleft()
 
     def lane_step(self, lane, cycle):
         # filter takes the oldest request once all its words are in the lane
@@ -237,6 +309,8 @@ class Simulation:
         if lane.to_issue and lane.credits > 0 and lane.places_used < lane.places:
             request = lane.to_issue.popleft()
             request.entry = cycle + 2
+            request.sequence = lane.issued
+            lane.issued += 1
             lane.credits -= 1
             lane.places_used += 1
             lane.outstanding.append(request)
@@ -282,9 +356,13 @@ class Simulation:
                 self.lanes[number].credits += 1
             for number in self.place_return.pop(cycle, []):
                 self.lanes[number].places_used -= 1
-            while self.entering and self.entering[0].entry <= cycle:
+            while self.entering and self.entering[0].entry <= cycle + 1:
                 request = self.entering.popleft()
-                self.queues[request.lane].append(request)
+                self.ports[request.lane].buffer.append(request)
+            for port in self.ports:
+                while port.deliveries and port.deliveries[0] <= cycle - 1:
+                    port.deliveries.popleft()
+                    port.delivered_seen += 1
             self.sequence(cycle)
             self.arbitrate(cycle)
             self.merge(cycle)
@@ -310,9 +388,9 @@ class Simulation:
         return max(wait for _, wait in self.waits)
 
 
-def simulate(rows_per_request, queue_depth, rule, first, count, return_places, far_mesh, near_mesh):
+def simulate(rows_per_request, queue_depth, rule, first, count, return_places, far_mesh, near_mesh, window=2):
     simulation = Simulation(far_mesh, near_mesh, rows_per_request, queue_depth, rule,
-                            return_places, first + count)
+                            return_places, first + count, window)
     simulation.run()
     rates = [simulation.lane_rate(number, first, count) for number in range(LANES)]
     return rates, simulation.line_cycles(first, count), simulation.longest_wait()
@@ -327,16 +405,17 @@ def table(args):
     print("mesh %s, widest line %d rows across both planes (far %d, near %d)%s" % (
         args.mesh, both, far, near, "" if both <= 6 else ", outside the legal rule"))
     print("lines %d to %d, return places %d" % (args.first, args.first + args.count - 1, args.places))
-    print("%2s %-9s %2s  %6s %6s %6s %6s  %6s  %6s  %5s" % (
-        "R", "rule", "Q", "lane0", "lane1", "lane2", "lane3", "worst", "line", "wait"))
+    print("%2s %1s %-9s %2s  %6s %6s %6s %6s  %6s  %6s  %5s" % (
+        "R", "W", "rule", "Q", "lane0", "lane1", "lane2", "lane3", "worst", "line", "wait"))
     for rows_per_request in args.rows:
-        for rule in args.rules:
-            for queue_depth in args.queue:
-                rates, line, wait = simulate(rows_per_request, queue_depth, rule, args.first, args.count,
-                                             args.places, far_mesh, near_mesh)
-                print("%2d %-9s %2d  %s  %6.1f  %6d  %5d" % (
-                    rows_per_request, rule, queue_depth, " ".join("%6.1f" % rate for rate in rates),
-                    min(rates), line, wait))
+        for window in args.window:
+            for rule in args.rules:
+                for queue_depth in args.queue:
+                    rates, line, wait = simulate(rows_per_request, queue_depth, rule, args.first, args.count,
+                                                 args.places, far_mesh, near_mesh, window)
+                    print("%2d %1d %-9s %2d  %s  %6.1f  %6d  %5d" % (
+                        rows_per_request, window, rule, queue_depth, " ".join("%6.1f" % rate for rate in rates),
+                        min(rates), line, wait))
 
 
 # family search
@@ -366,17 +445,17 @@ def family(name, pool):
 
 
 def search_job(job):
-    shape, rows_per_request, queue_depth, rule, places, first, count = job
+    shape, rows_per_request, window, queue_depth, rule, places, first, count = job
     rates, line, wait = simulate(rows_per_request, queue_depth, rule, first, count, places,
-                                 hostile_mesh("far", shape), hostile_mesh("near", shape))
+                                 hostile_mesh("far", shape), hostile_mesh("near", shape), window)
     return min(rates), line, wait, job
 
 
 def search(args):
     """Worst lane rate, longest line and longest wait over a hostile family, per R, Q and rule."""
     import multiprocessing
-    settings = [(rows_per_request, queue_depth, rule) for rows_per_request in args.rows
-                for rule in args.rules for queue_depth in args.queue]
+    settings = [(rows_per_request, window, queue_depth, rule) for rows_per_request in args.rows
+                for window in args.window for rule in args.rules for queue_depth in args.queue]
     with multiprocessing.Pool(args.jobs) as pool:
         shapes = family(args.family, pool)
         jobs = [(shape,) + setting + (args.places, args.first, args.count) for setting in settings
@@ -388,12 +467,12 @@ def search(args):
         print("legal family: every output line within six rows across both planes")
     print("%d meshes: steps 0.5 to 2.0 by 0.25, near shift 0 to 56 by 8, lines %d to %d, return places %d" % (
         len(shapes), args.first, args.first + args.count - 1, args.places))
-    print("%2s %-9s %2s  %6s  %6s  %5s   %6s  %6s  %5s  %s" % (
-        "R", "rule", "Q", "lowest", "line", "wait", "rate", "line", "wait", "worst meshes"))
+    print("%2s %1s %-9s %2s  %6s  %6s  %5s   %6s  %6s  %5s  %s" % (
+        "R", "W", "rule", "Q", "lowest", "line", "wait", "rate", "line", "wait", "worst meshes"))
     for setting in settings:
-        chosen = sorted((result for result in results if result[3][1:4] == setting), key=lambda result: result[0])
-        head = "%2d %-9s %2d  %6.1f  %6d  %5d" % (
-            setting[0], setting[2], setting[1], chosen[0][0],
+        chosen = sorted((result for result in results if result[3][1:5] == setting), key=lambda result: result[0])
+        head = "%2d %1d %-9s %2d  %6.1f  %6d  %5d" % (
+            setting[0], setting[1], setting[3], setting[2], chosen[0][0],
             max(result[1] for result in chosen), max(result[2] for result in chosen))
         for rank, result in enumerate(chosen[:args.ranks]):
             print("%s   %6.1f  %6d  %5d  %s" % (head if rank == 0 else " " * len(head), result[0], result[1],
@@ -410,6 +489,8 @@ def main():
     parser.add_argument("--mesh", default="worst", choices=sorted(wrp_model.MESH_SHAPES),
                         help="mesh shape of both planes; worst is the worst legal mesh")
     parser.add_argument("--places", type=int, default=10, help="return buffer places per lane")
+    parser.add_argument("--window", type=int, nargs="+", default=[2], choices=[1, 2],
+                        help="requests of each lane arbitrated (1: head only, the first pass)")
     parser.add_argument("--search", action="store_true", help="worst case over a hostile mesh family")
     parser.add_argument("--family", default="legal", choices=["legal", "per-plane"],
                         help="family for --search")
