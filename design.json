@@ -27,6 +27,7 @@
     "rtl/top/wrp_line_sequencer.sv",
     "rtl/top/wrp_reg_mcu.sv",
     "rtl/top/wrp_reg_core.sv",
+    "rtl/top/wrp_perf_counters.sv",
     "rtl/top/wrp_reg_block.sv",
     "rtl/top/wrp_top.sv"
   ],

@@ -239,6 +239,12 @@ on ``clk``.
      - 1
      - one-cycle pulse with ``gq_valid``: a row of that request was
        overwritten or never written
+   * - ``ln_hold``
+     - out
+     - 1
+     - 1 in each cycle in which the lane holds its staged gather request
+       only because the writer has not completed the request's rows or frame
+       (not for want of a credit or a return place)
    * - ``ln_wr_frame``
      - in
      - 1
@@ -430,6 +436,34 @@ write to it is ignored. Every access is acknowledged.
      - RO
      - 
      - ``0x5752_5000 | R``: 0x5752_5001 at R=1, 0x5752_5002 at R=2
+   * - 0x010
+     - PERF_CTRL
+     - RW
+     - 0
+     - bits 7:0 LINES (RW): window length in output lines. Bit 8 START (W):
+       writing 1 clears every pixel, cycle and wait counter and opens a new
+       window in every lane, and the bit reads 0. Bits 19:16 COUNTING (RO):
+       bit ``l`` is 1 while lane ``l`` is inside its window. Bits 23:20 DONE
+       (RO): bit ``l`` is 1 once lane ``l`` has counted LINES lines. Other
+       bits read 0.
+   * - 0x014 + l
+     - PERF_PIXELS l
+     - RO
+     - 0
+     - bits 23:0 pixels transferred by lane ``l`` inside its window. Other
+       bits read 0.
+   * - 0x018 + l
+     - PERF_CYCLES l
+     - RO
+     - 0
+     - bits 23:0 counted cycles of lane ``l`` inside its window. Other bits
+       read 0.
+   * - 0x01C + l
+     - PERF_WAIT l
+     - RO
+     - 0
+     - bits 11:0 longest gather wait of lane ``l`` since START or ``rst_n``.
+       Other bits read 0.
    * - 0x400 + n
      - far mesh node n
      - RW
@@ -453,6 +487,65 @@ The reset column applies to ``rst_n``. ``mcu_rst_n`` changes no register. The
 mesh contents are undefined after a core reset and must be reloaded before
 ENABLE is set. A STATUS bit that the hardware sets in the same cycle as a
 write of 1 clears it stays set. WRITER shows the two fields of one core cycle.
+
+Performance counters
+====================
+
+The performance counters measure each lane's pixel rate over a window of
+output lines, and the longest gather wait of each lane. They run on ``clk``
+and look at the lane ports as seen at the lane's pins.
+
+A window is set up by writing LINES and START together to PERF_CTRL. Lane
+``l``'s window opens with the first ``ln_start`` to lane ``l`` after the START
+write, takes the value of LINES at that moment, and closes with the LINES-th
+``ln_done`` of the lane after that. COUNTING then falls and DONE rises. While
+LINES is 0 no window opens, so COUNTING and DONE stay 0. A write of LINES
+without START changes only LINES, and a window that is already open keeps
+its own line count. For example, to measure requirement 6 over four lines
+once the source ring has filled, we write 0x104 to PERF_CTRL, wait until DONE
+reads 0xF and then read PERF_PIXELS and PERF_CYCLES of each lane.
+
+Inside its window the lane's PERF_PIXELS counts every pixel transfer (see
+`Pixels`_), and PERF_CYCLES counts every cycle in which all of the following
+hold:
+
+* the lane is on a line, which here means from the cycle after ``ln_start``
+  up to and including the cycle of ``ln_done``
+* the lane does not hold a finished pixel for want of ``px_ready``, that is,
+  not ``px_valid`` at 1 with ``px_ready`` at 0 in the cycle before
+* ``ln_hold`` is 0
+
+The lane rate in percent is ``400 * PERF_PIXELS / PERF_CYCLES``, the pixels
+over the counted cycles as a percentage of one pixel per 4 cycles. A far lane
+that sends its 2400 pixels of four lines in 10240 counted cycles runs at
+93.75%. Both counters stop at 0xFF_FFFF, which PERF_CYCLES reaches after
+about 131 ms of counted cycles.
+
+The gather wait of a request is the number of cycles from its entry into the
+gather queue to its last grant. It is the edge of the last grant minus the
+edge of the entry, so a request that meets no contention waits 1 cycle.
+PERF_WAIT keeps the longest wait of the lane's requests whose last grant
+came after START or ``rst_n``, whether or not the lane is in its window. Up
+to two requests of a lane can finish in one cycle, and the longer of the two
+counts. The entry is stamped with a 12-bit cycle count, so a wait of 4096
+cycles or more is not measured exactly: it reads as its value modulo 4096.
+
+A read returns the live value of the core cycle in which the access is
+executed, and the counters go on counting. The registers of one lane are
+read in separate accesses, so they come from different cycles. A rate is
+therefore read after DONE, when PERF_PIXELS and PERF_CYCLES have stopped.
+
+START clears PERF_PIXELS, PERF_CYCLES, PERF_WAIT and DONE in every lane,
+closes any open window and arms every lane for its next ``ln_start``. A lane
+that is on a line when START is written starts counting with its next line.
+When START is written in the same cycle as a pixel transfer, a counted cycle
+or a gather wait, START wins and that cycle's count or wait is lost. A
+``ln_start`` in that cycle does not open the window, which then opens with the
+lane's next ``ln_start``.
+
+``rst_n`` clears every counter, LINES, COUNTING and DONE, and no window opens
+until the next START. ``mcu_rst_n`` changes none of them, and a window keeps
+counting through it.
 
 Lane handshakes
 ===============
@@ -583,7 +676,8 @@ length).
        and acknowledged, even if it had been done before the reset
      - ignored during reset. A request high after it is served normally.
    * - registers
-     - CTRL, STATUS and WRITER reset to 0, mesh contents undefined
+     - CTRL, STATUS, WRITER and the performance counter registers reset to
+       0, mesh contents undefined
      - unchanged
    * - an access in progress
      - abandoned. A mesh write may be left in one lane only, and the meshes
@@ -637,6 +731,8 @@ Where requests meet
        read all 400 pixels of it.
    * - STATUS write of 1 and a hardware set of the same bit in one cycle
      - the bit stays set.
+   * - PERF_CTRL.START and a count or a ``ln_start`` in one cycle
+     - START wins (see `Performance counters`_).
    * - register access in the first cycle after a reset ends
      - served once and acknowledged (see `Resets at the ports`_).
    * - ``vin_sof`` in the first cycle after ``rst_n`` ends

@@ -1,6 +1,7 @@
-// Register block and mesh access. Control registers answer in one cycle. A
-// mesh write goes to both lanes of its plane and a mesh read to lane 0 or 2,
-// and each lane's cfg_valid stays up until that lane's own cfg_done.
+// Register block and mesh access. Control and performance counter registers
+// answer in one cycle. A mesh write goes to both lanes of its plane and a mesh
+// read to lane 0 or 2, and each lane's cfg_valid stays up until that lane's own
+// cfg_done.
 module wrp_reg_block
   import wrp_pkg::*;
 (
@@ -11,7 +12,7 @@ module wrp_reg_block
   input  logic             start,
   input  logic             write,
   input  logic [11:0]      addr,
-  input  logic [3:0]       wdata,
+  input  logic [8:0]       wdata,
   output logic             done,
   output logic [31:0]      rdata,
 
@@ -30,7 +31,16 @@ module wrp_reg_block
   output logic [3:0]       cfg_valid,
   input  logic [3:0]       cfg_done,
   input  logic [31:0]      far_rdata,
-  input  logic [31:0]      near_rdata
+  input  logic [31:0]      near_rdata,
+
+  // performance counter sources
+  input  logic [3:0]            lane_start,
+  input  logic [3:0]            lane_done,
+  input  logic [3:0]            lane_px_valid,
+  input  logic [3:0]            lane_px_ready,
+  input  logic [3:0]            lane_hold,
+  input  logic [3:0][1:0]       wait_valid,
+  input  logic [3:0][1:0][11:0] wait_cycles
 );
 
   localparam logic [1:0] REGION_CONTROL = 2'b00;
@@ -41,6 +51,7 @@ module wrp_reg_block
   logic        control;
   logic        far_mesh;
   logic        near_mesh;
+  logic        perf;
   logic [1:0]  index;
   logic [3:0]  status;
   logic [31:0] control_rdata;
@@ -49,11 +60,13 @@ module wrp_reg_block
   logic [3:0]  remaining;
   logic        read_lane_done;
   logic [31:0] read_lane_data;
+  logic [31:0] perf_rdata;
 
   // address decode
   assign control = (addr[11:10] == REGION_CONTROL) & (addr[9:2] == '0);
   assign far_mesh = addr[11:10] == REGION_FAR;
   assign near_mesh = addr[11:10] == REGION_NEAR;
+  assign perf = addr[11:4] == 8'h01;
   assign index = addr[1:0];
 
   // control registers
@@ -84,6 +97,23 @@ module wrp_reg_block
       end
     end
   end
+
+  // performance counters
+  wrp_perf_counters u_perf_counters (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ctrl_write    (start & write & perf & (addr[3:0] == 4'd0)),
+    .ctrl_wdata    (wdata),
+    .read_index    (addr[3:0]),
+    .read_data     (perf_rdata),
+    .lane_start    (lane_start),
+    .lane_done     (lane_done),
+    .lane_px_valid (lane_px_valid),
+    .lane_px_ready (lane_px_ready),
+    .lane_hold     (lane_hold),
+    .wait_valid    (wait_valid),
+    .wait_cycles   (wait_cycles)
+  );
 
   // mesh access
   assign remaining = cfg_valid & ~cfg_done;
@@ -124,7 +154,7 @@ module wrp_reg_block
   // read data, stable from done until the next access ends
   always_ff @(posedge clk) begin
     if (start) begin
-      rdata <= write ? '0 : control_rdata;
+      rdata <= write ? '0 : (control_rdata | (perf ? perf_rdata : '0));
     end else if (mesh_busy & ~mesh_write & read_lane_done) begin
       rdata <= read_lane_data;
     end
