@@ -166,37 +166,62 @@ Gather ports
 ------------
 
 Every lane has its own gather port at the top, beside the lane's pins. The port
-holds a queue of Q requests (``QUEUE_DEPTH``). Only the oldest request of each
-lane, the head, takes part in arbitration, so data returns in request order.
-The head keeps one pending bit per word. It stays at the head until every word
-has been granted, then leaves the queue, and its credit goes back to the lane.
+holds up to Q requests (``QUEUE_DEPTH``, 6): a buffer and a window of two
+registers. The window holds the head, which is the oldest request that still
+waits for a word, and the head's immediate successor in issue order. Both take
+part in arbitration, each with one pending bit per word. A request leaves at
+its last grant, and its credit goes back to the lane.
 
-The lane starts with Q credits. It issues a request only when it holds a
-credit and a free place in its own return buffer, so the top never needs to
-stall a return. The credit crosses two registered boundaries on its way back
-(the top's credit register and the lane's input register), which is why Q must
-be at least 4 for a lane to issue one request per cycle: a request entered at
-edge 1 is granted at edge 2 at the earliest, the credit reaches the lane at
-edge 3, and the lane's next request with it enters at edge 5. Each register
+The successor may complete before the head. It then stays in its register,
+with no pending word, until the head completes, and no later request enters
+the window meanwhile. So at most one request runs ahead of its head, and the
+window never holds a gap. When the head completes, a successor that still
+waits moves up into the head's place. The window loads one request a cycle,
+from the buffer or straight from the lane when the buffer is empty, so after a
+head and its successor complete together the new head arbitrates alone for one
+cycle.
+
+The lane starts with no credits. After a core reset the top sends it Q credits,
+one a cycle, and afterwards one for each request that leaves the port. Two
+requests of a lane can leave in one cycle, and the top then sends the second
+credit a cycle later, because ``gq_credit`` carries one credit a cycle. The
+credit crosses two registered boundaries on its way back (the top's credit
+register and the lane's input register), so a request entered at edge 1 is
+granted at edge 2 at the earliest, the credit reaches the lane at edge 3, and
+the lane's next request with it enters at edge 5. Four credits therefore keep
+an unblocked lane at one request a cycle, and the two more of Q = 6 cover the
+requests that wait in the window while the banks are contended. Each register
 stage later added on the request or credit path adds one to Q. Q is set by the
-cycle model (see `Throughput`_).
+cycle model (see `Throughput`_) and can change at the top alone, since the lane
+counts whatever credits it is sent (up to 15).
 
 Arbiter
 -------
 
 Each of the 16 banks grants one read per cycle on port B. Its candidates are
-the pending head words of all four lanes that name the bank. The winner is the
-lowest lane number, and within a lane the lowest word index. Every pending
-head word, of any lane, that names the same bank and the same address as the
-winner is granted in the same cycle, and the one read serves all of them. So
-equal addresses merge and the far port (lanes 0 and 1) wins over the near port
-(lanes 2 and 3). This far-first order is the frozen design's. The arbitration
-and the address multiplexer fit in one cycle, and the SRAM captures the
-winning address at the end of it.
+the pending words of both window requests of all four lanes that name the
+bank, 24 candidates in all. The winner is the lowest lane number, within a lane
+the head before the successor, and within a request the lowest word index.
+Every candidate word, of any lane or request, that names the same bank and the
+same address as the winner is granted in the same cycle, and the one read
+serves all of them. So equal addresses merge and the far port (lanes 0 and 1)
+wins over the near port (lanes 2 and 3). This far-first order is the frozen
+design's. The arbitration and the address multiplexer fit in one cycle, and
+the SRAM captures the winning address at the end of it.
+
+The successor offers word ``k`` only while the head's word ``k`` is no longer
+pending, so a lane gets at most one word per word position in a cycle, and the
+return path keeps ``3*R`` words a lane. A request also takes part only while
+its words have a place on the return side (see below).
 
 The words of one request always lie in ``3*R`` different banks, because the
 rows of one request are distinct and differ by less than four. Two rows of one
-request therefore never compete, and a merge always joins different lanes.
+request therefore never compete, while a head and its successor, or two lanes,
+can merge on one word.
+
+The arbiter of each bank is its own module, so that the late change replaces
+only the grant order and adds the wait counters it needs (see `The late
+change (not built now)`_).
 
 Round trip and return crossbar
 ------------------------------
@@ -236,7 +261,41 @@ words. Uncontended, a place is held for seven cycles (the decision, the
 five-cycle round trip and the filter's take), so an unblocked lane needs seven
 places and would reach only 6/7 of its rate with six. The lane has ten, which
 keeps its full rate over the seven-cycle round trip that the requirement
-allows.
+allows. These lane places hold only the request's fields, and the words land
+straight in the filter's texel registers, which is why the returns must come in
+order.
+
+Return order
+------------
+
+Words reach the lane in request order, as in the first pass, so the lane's
+return path is unchanged. The window lets the successor's words come back
+before the head's, and the top puts them in order. Each port numbers its
+requests as they enter the window (the sequence, three bits), and the grant
+record carries, for each word position, the bank and the request's sequence
+modulo 4 as a tag. Beside the lane's pins the return side keeps the sequence
+of the request that it delivers next and four return places, one per tag, of
+``3*R`` words each:
+
+* A word of the expected request goes straight into the return register.
+* A word of a later request is kept in its request's place.
+* When the expected request's last word is sent, with ``gr_last``, the next
+  cycle sends the next request's kept words together with any of its words
+  that arrive in that cycle. A next request that completed before its head is
+  therefore sent whole, with ``gr_last``, in the cycle after the head's last
+  words.
+
+A request takes part in arbitration only while its sequence is less than four
+past the one delivered next, as held in the return side's register, so its
+place is free before any of its words can arrive. This limit never binds
+without contention, and the cycle model includes it.
+
+For example, take a near lane whose head H waits for bank 5, which a far lane
+uses at another address, while its successor S gets all three words at edge
+10. S leaves the port and its credit goes back, S's words arrive at edge 12 and
+wait in S's place, and no later request enters the window. H gets bank 5 at
+edge 11, its last word goes to the lane in cycle 13 with ``gr_last``, and S
+follows whole in cycle 14 with ``gr_last``.
 
 Warp lane
 =========

@@ -7,8 +7,15 @@ package wrp_pkg;
   // words per gather request, three per row
   localparam int WORDS = 3 * ROWS;
 
-  // gather port queue places per lane
-  localparam int QUEUE_DEPTH = 4;
+  // gather port queue places per lane, and the credits that the top sends
+  localparam int QUEUE_DEPTH = 6;
+
+  // return places per lane at the top, and request sequence numbers
+  localparam int RETURN_PLACES = 4;
+  localparam int SEQUENCE_BITS = 3;
+
+  // entry stamp and gather wait
+  localparam int STAMP_BITS = 12;
 
   // source buffer
   localparam int BANKS = 16;

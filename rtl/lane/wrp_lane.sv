@@ -35,6 +35,7 @@ module wrp_lane
   input  logic                  ln_frame,
   output logic                  ln_done,
   output logic                  ln_overrun,
+  output logic                  ln_hold,
   input  logic                  ln_wr_frame,
   input  logic [9:0]            ln_wr_rows,
   input  logic [9:0]            ln_wr_last_rows,
@@ -261,7 +262,8 @@ module wrp_lane
     .gq_row_valid     (gq_row_valid),
     .gq_bank          (gq_bank),
     .gq_addr          (gq_addr),
-    .ln_overrun       (ln_overrun)
+    .ln_overrun       (ln_overrun),
+    .ln_hold          (ln_hold)
   );
 
   wrp_lane_horizontal #(

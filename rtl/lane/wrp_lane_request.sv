@@ -53,11 +53,13 @@ module wrp_lane_request
   output logic [ROWS-1:0]       gq_row_valid,
   output logic [WORDS*4-1:0]    gq_bank,
   output logic [WORDS*9-1:0]    gq_addr,
-  output logic                  ln_overrun
+  output logic                  ln_overrun,
+  output logic                  ln_hold
 );
 
   localparam int BANK_BITS = $clog2(BANKS);
-  localparam int CREDIT_BITS = $clog2(QUEUE_DEPTH + 1);
+  // The top sends the lane its credits after reset, so the lane does not fix Q.
+  localparam int CREDIT_BITS = 4;
   localparam int PLACE_BITS = $clog2(PLACES + 1);
   localparam int SLOT_BITS = $clog2(PIXEL_SLOTS + 1);
   localparam logic [1:0] EDGE_NONE = 2'd0;
@@ -204,7 +206,7 @@ module wrp_lane_request
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      credits <= CREDIT_BITS'(QUEUE_DEPTH);
+      credits <= '0;
       places <= PLACE_BITS'(PLACES);
       slots <= SLOT_BITS'(PIXEL_SLOTS);
     end else begin
@@ -230,9 +232,11 @@ module wrp_lane_request
       gq_bank <= '0;
       gq_addr <= '0;
       ln_overrun <= 1'b0;
+      ln_hold <= 1'b0;
     end else begin
       gq_valid <= issue;
       ln_overrun <= issue & overrun;
+      ln_hold <= stage_valid & ~released;
       if (issue) begin
         gq_row_valid <= stage_used;
         for (int j = 0; j < ROWS; j++) begin

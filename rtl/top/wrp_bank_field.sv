@@ -1,8 +1,9 @@
 // Bank field: the four lanes' gather ports, the 16 source banks with their
-// arbiters, and the return crossbar. Each bank grants its lowest pending head
-// word (lowest lane, then lowest word) and every head word naming the same
-// bank and address shares that read. A request that meets no contention
-// returns five cycles after the lane registered it.
+// arbiters, and the return crossbar. Each bank grants the lowest of the
+// pending window words that name it (lane first, head before successor, then
+// word), and every window word naming the same bank and address shares that
+// read. A request that meets no contention returns five cycles after the lane
+// registered it.
 module wrp_bank_field
   import wrp_pkg::*;
 (
@@ -23,45 +24,68 @@ module wrp_bank_field
 
   output logic [3:0][WORDS-1:0]         gr_valid,
   output logic [3:0]                    gr_last,
-  output logic [3:0][WORDS*32-1:0]      gr_data
+  output logic [3:0][WORDS*32-1:0]      gr_data,
+
+  // gather waits of the requests that leave, head and successor
+  output logic [3:0][1:0]               wait_valid,
+  output logic [3:0][1:0][STAMP_BITS-1:0] wait_cycles
 );
 
-  localparam int CANDIDATES = 4 * WORDS;
+  localparam int CANDIDATES = 8 * WORDS;
 
-  // heads of the four queues, lane-major, so the index is the grant order
-  logic [3:0][WORDS-1:0]     head_pending;
-  logic [3:0][WORDS*BANKS-1:0] head_select;
-  logic [3:0][WORDS*4-1:0]   head_bank;
-  logic [3:0][WORDS*9-1:0]   head_addr;
-  logic [3:0]                head_leave;
-  logic [3:0][WORDS-1:0]     granted;
+  // entry stamps count core cycles
+  logic [STAMP_BITS-1:0] now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      now <= '0;
+    end else begin
+      now <= now + 1'b1;
+    end
+  end
+
+  // windows of the four ports, lane-major and head first, so the index is the grant order
+  logic [3:0][1:0][WORDS-1:0]          candidate;
+  logic [3:0][1:0][WORDS*BANKS-1:0]    candidate_select;
+  logic [3:0][1:0][WORDS*4-1:0]        candidate_bank;
+  logic [3:0][1:0][WORDS*9-1:0]        candidate_addr;
+  logic [3:0][1:0][SEQUENCE_BITS-1:0]  candidate_sequence;
+  logic [3:0][1:0][WORDS-1:0]          granted;
+  logic [3:0][1:0]                     leave;
+  logic [3:0][SEQUENCE_BITS-1:0]       delivered;
 
   for (genvar l = 0; l < 4; l++) begin : g_port
     wrp_gather_port u_port (
-      .clk               (clk),
-      .rst_n             (rst_n),
-      .scan_en           (scan_en),
-      .request_valid     (gq_valid[l]),
-      .request_row_valid (gq_row_valid[l]),
-      .request_bank      (gq_bank[l]),
-      .request_addr      (gq_addr[l]),
-      .granted           (granted[l]),
-      .head_pending      (head_pending[l]),
-      .head_select       (head_select[l]),
-      .head_bank         (head_bank[l]),
-      .head_addr         (head_addr[l]),
-      .head_leave        (head_leave[l]),
-      .credit            (gq_credit[l])
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .scan_en            (scan_en),
+      .now                (now),
+      .request_valid      (gq_valid[l]),
+      .request_row_valid  (gq_row_valid[l]),
+      .request_bank       (gq_bank[l]),
+      .request_addr       (gq_addr[l]),
+      .delivered          (delivered[l]),
+      .candidate          (candidate[l]),
+      .candidate_select   (candidate_select[l]),
+      .candidate_bank     (candidate_bank[l]),
+      .candidate_addr     (candidate_addr[l]),
+      .candidate_sequence (candidate_sequence[l]),
+      .granted            (granted[l]),
+      .leave              (leave[l]),
+      .credit             (gq_credit[l]),
+      .wait_valid         (wait_valid[l]),
+      .wait_cycles        (wait_cycles[l])
     );
   end
 
-  // pending head words naming each bank
+  // window words naming each bank
   logic [BANKS-1:0][CANDIDATES-1:0] bank_request;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int c = 0; c < CANDIDATES; c++) begin
-        bank_request[b][c] = head_pending[c / WORDS][c % WORDS] & head_select[c / WORDS][BANKS * (c % WORDS) + b];
+        bank_request[b][c] = candidate[c / (2 * WORDS)][(c / WORDS) % 2][c % WORDS]
+                           & candidate_select[c / (2 * WORDS)][(c / WORDS) % 2][BANKS * (c % WORDS) + b];
       end
     end
   end
@@ -83,13 +107,13 @@ module wrp_bank_field
       .write_addr  (wr_addr),
       .write_data  (wr_data),
       .request     (bank_request[b]),
-      .addr        (head_addr),
+      .addr        (candidate_addr),
       .winner      (bank_winner[b]),
       .read_data   (read_data[b])
     );
   end
 
-  // merged grants back to the heads
+  // merged grants back to the windows
   logic [CANDIDATES-1:0] winner;
 
   always_comb begin
@@ -102,24 +126,26 @@ module wrp_bank_field
   wrp_gather_merge #(
     .CANDIDATES (CANDIDATES)
   ) u_merge (
-    .pending (head_pending),
-    .bank    (head_bank),
-    .addr    (head_addr),
+    .pending (candidate),
+    .bank    (candidate_bank),
+    .addr    (candidate_addr),
     .winner  (winner),
     .granted (granted)
   );
 
   wrp_gather_crossbar u_crossbar (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .granted    (granted),
-    .head_bank  (head_bank),
-    .head_leave (head_leave),
-    .read_data  (read_data),
-    .gr_valid   (gr_valid),
-    .gr_last    (gr_last),
-    .gr_data    (gr_data)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .granted            (granted),
+    .candidate_bank     (candidate_bank),
+    .candidate_sequence (candidate_sequence),
+    .leave              (leave),
+    .read_data          (read_data),
+    .delivered          (delivered),
+    .gr_valid           (gr_valid),
+    .gr_last            (gr_last),
+    .gr_data            (gr_data)
   );
 
 endmodule

@@ -64,6 +64,8 @@ module wrp_top
   logic [3:0][WORDS-1:0]     gr_valid;
   logic [3:0]                gr_last;
   logic [3:0][WORDS*32-1:0]  gr_data;
+  logic [3:0][1:0]           wait_valid;
+  logic [3:0][1:0][STAMP_BITS-1:0] wait_cycles;
 
   logic                      mcu_request;
   logic                      mcu_write;
@@ -87,6 +89,7 @@ module wrp_top
 
   logic [3:0]                ln_done;
   logic [3:0]                ln_overrun;
+  logic [3:0]                ln_hold;
   logic [3:0]                overrun_seen;
   logic                      far_start;
   logic [9:0]                far_line;
@@ -155,7 +158,9 @@ module wrp_top
     .gq_credit    (gq_credit),
     .gr_valid     (gr_valid),
     .gr_last      (gr_last),
-    .gr_data      (gr_data)
+    .gr_data      (gr_data),
+    .wait_valid   (wait_valid),
+    .wait_cycles  (wait_cycles)
   );
 
   // writer state for each plane's lanes
@@ -228,7 +233,7 @@ module wrp_top
     .start      (access_start),
     .write      (access_write),
     .addr       (access_addr),
-    .wdata      (access_wdata[3:0]),
+    .wdata      (access_wdata[8:0]),
     .done       (access_done),
     .rdata      (core_rdata),
     .long_line  (long_line),
@@ -241,7 +246,14 @@ module wrp_top
     .cfg_valid  (cfg_valid),
     .cfg_done   (cfg_done),
     .far_rdata  (cfg_rdata[0]),
-    .near_rdata (cfg_rdata[2])
+    .near_rdata (cfg_rdata[2]),
+    .lane_start    ({near_start, near_start, far_start, far_start}),
+    .lane_done     (ln_done),
+    .lane_px_valid (px_valid),
+    .lane_px_ready (px_ready),
+    .lane_hold     (ln_hold),
+    .wait_valid    (wait_valid),
+    .wait_cycles   (wait_cycles)
   );
 
   // line sequencing and output
@@ -307,6 +319,7 @@ module wrp_top
     .ln_line         (far_line),
     .ln_frame        (far_frame),
     .ln_done         (ln_done[0]),
+    .ln_hold         (ln_hold[0]),
     .ln_overrun      (ln_overrun[0]),
     .ln_wr_frame     (far_wr_frame),
     .ln_wr_rows      (far_wr_rows),
@@ -343,6 +356,7 @@ module wrp_top
     .ln_line         (far_line),
     .ln_frame        (far_frame),
     .ln_done         (ln_done[1]),
+    .ln_hold         (ln_hold[1]),
     .ln_overrun      (ln_overrun[1]),
     .ln_wr_frame     (far_wr_frame),
     .ln_wr_rows      (far_wr_rows),
@@ -379,6 +393,7 @@ module wrp_top
     .ln_line         (near_line),
     .ln_frame        (near_frame),
     .ln_done         (ln_done[2]),
+    .ln_hold         (ln_hold[2]),
     .ln_overrun      (ln_overrun[2]),
     .ln_wr_frame     (near_wr_frame),
     .ln_wr_rows      (near_wr_rows),
@@ -415,6 +430,7 @@ module wrp_top
     .ln_line         (near_line),
     .ln_frame        (near_frame),
     .ln_done         (ln_done[3]),
+    .ln_hold         (ln_hold[3]),
     .ln_overrun      (ln_overrun[3]),
     .ln_wr_frame     (near_wr_frame),
     .ln_wr_rows      (near_wr_rows),
