@@ -146,7 +146,7 @@ class Port:
 
 class Simulation:
     def __init__(self, far_mesh, near_mesh, rows_per_request, queue_depth, rule,
-                 return_places=10, lines=8, window=2):
+                 return_places=10, lines=8, window="near"):
         self.rule = rule
         self.lines = lines
         self.window = window
@@ -207,6 +207,12 @@ class Simulation:
 
     # one cycle
 
+    def window_lanes(self, port):
+        """Requests of this port's lane that arbitrate: window is 1, 2, or 'near' (2 for the near lanes only)."""
+        if self.window == "near":
+            return 2 if self.ports.index(port) >= 2 else 1
+        return self.window
+
     def eligible(self, port, request):
         """A request takes part only while the return side has a place for its words."""
         return request.sequence < port.delivered_seen + REORDER_PLACES
@@ -215,13 +221,14 @@ class Simulation:
         candidates = collections.defaultdict(list)
         for port in self.ports:
             head = port.head
-            if head is None or not self.eligible(port, head):
+            # a head-only lane completes in order and needs no return places
+            if head is None or (self.window_lanes(port) == 2 and not self.eligible(port, head)):
                 continue
             for index in head.pending:
                 bank, address = head.words[index]
                 candidates[bank].append((head, index, address, 0))
             successor = port.successor
-            if self.window < 2 or successor is None or port.successor_done or not self.eligible(port, successor):
+            if self.window_lanes(port) < 2 or successor is None or port.successor_done or not self.eligible(port, successor):
                 continue
             # one word per word position and lane on the return path, the head first
             for index in successor.pending - head.pending:
@@ -388,12 +395,16 @@ class Simulation:
         return max(wait for _, wait in self.waits)
 
 
-def simulate(rows_per_request, queue_depth, rule, first, count, return_places, far_mesh, near_mesh, window=2):
+def simulate(rows_per_request, queue_depth, rule, first, count, return_places, far_mesh, near_mesh, window="near"):
     simulation = Simulation(far_mesh, near_mesh, rows_per_request, queue_depth, rule,
                             return_places, first + count, window)
     simulation.run()
     rates = [simulation.lane_rate(number, first, count) for number in range(LANES)]
     return rates, simulation.line_cycles(first, count), simulation.longest_wait()
+
+
+def window_setting(text):
+    return text if text == "near" else int(text)
 
 
 def table(args):
@@ -405,15 +416,15 @@ def table(args):
     print("mesh %s, widest line %d rows across both planes (far %d, near %d)%s" % (
         args.mesh, both, far, near, "" if both <= 6 else ", outside the legal rule"))
     print("lines %d to %d, return places %d" % (args.first, args.first + args.count - 1, args.places))
-    print("%2s %1s %-9s %2s  %6s %6s %6s %6s  %6s  %6s  %5s" % (
+    print("%2s %-4s %-9s %2s  %6s %6s %6s %6s  %6s  %6s  %5s" % (
         "R", "W", "rule", "Q", "lane0", "lane1", "lane2", "lane3", "worst", "line", "wait"))
     for rows_per_request in args.rows:
-        for window in args.window:
+        for window in [window_setting(text) for text in args.window]:
             for rule in args.rules:
                 for queue_depth in args.queue:
                     rates, line, wait = simulate(rows_per_request, queue_depth, rule, args.first, args.count,
                                                  args.places, far_mesh, near_mesh, window)
-                    print("%2d %1d %-9s %2d  %s  %6.1f  %6d  %5d" % (
+                    print("%2d %-4s %-9s %2d  %s  %6.1f  %6d  %5d" % (
                         rows_per_request, window, rule, queue_depth, " ".join("%6.1f" % rate for rate in rates),
                         min(rates), line, wait))
 
@@ -455,7 +466,8 @@ def search(args):
     """Worst lane rate, longest line and longest wait over a hostile family, per R, Q and rule."""
     import multiprocessing
     settings = [(rows_per_request, window, queue_depth, rule) for rows_per_request in args.rows
-                for window in args.window for rule in args.rules for queue_depth in args.queue]
+                for window in [window_setting(text) for text in args.window]
+                for rule in args.rules for queue_depth in args.queue]
     with multiprocessing.Pool(args.jobs) as pool:
         shapes = family(args.family, pool)
         jobs = [(shape,) + setting + (args.places, args.first, args.count) for setting in settings
@@ -467,11 +479,11 @@ def search(args):
         print("legal family: every output line within six rows across both planes")
     print("%d meshes: steps 0.5 to 2.0 by 0.25, near shift 0 to 56 by 8, lines %d to %d, return places %d" % (
         len(shapes), args.first, args.first + args.count - 1, args.places))
-    print("%2s %1s %-9s %2s  %6s  %6s  %5s   %6s  %6s  %5s  %s" % (
+    print("%2s %-4s %-9s %2s  %6s  %6s  %5s   %6s  %6s  %5s  %s" % (
         "R", "W", "rule", "Q", "lowest", "line", "wait", "rate", "line", "wait", "worst meshes"))
     for setting in settings:
         chosen = sorted((result for result in results if result[3][1:5] == setting), key=lambda result: result[0])
-        head = "%2d %1d %-9s %2d  %6.1f  %6d  %5d" % (
+        head = "%2d %-4s %-9s %2d  %6.1f  %6d  %5d" % (
             setting[0], setting[1], setting[3], setting[2], chosen[0][0],
             max(result[1] for result in chosen), max(result[2] for result in chosen))
         for rank, result in enumerate(chosen[:args.ranks]):
@@ -489,8 +501,9 @@ def main():
     parser.add_argument("--mesh", default="worst", choices=sorted(wrp_model.MESH_SHAPES),
                         help="mesh shape of both planes; worst is the worst legal mesh")
     parser.add_argument("--places", type=int, default=10, help="return buffer places per lane")
-    parser.add_argument("--window", type=int, nargs="+", default=[2], choices=[1, 2],
-                        help="requests of each lane arbitrated (1: head only, the first pass)")
+    parser.add_argument("--window", nargs="+", default=["near"], choices=["1", "2", "near"],
+                        help="requests of each lane arbitrated: 1 (head only, the first pass), 2, "
+                             "or near (2 for the near lanes, 1 for the far lanes)")
     parser.add_argument("--search", action="store_true", help="worst case over a hostile mesh family")
     parser.add_argument("--family", default="legal", choices=["legal", "per-plane"],
                         help="family for --search")

@@ -1,7 +1,7 @@
 // Grant order of one bank: the lowest candidate index wins. Candidates are
 // ordered lane first, then the head before the successor, then word.
 module wrp_bank_arbiter #(
-  parameter int CANDIDATES = 24
+  parameter int CANDIDATES = 18
 ) (
   input  logic [CANDIDATES-1:0] request,
   output logic [CANDIDATES-1:0] grant

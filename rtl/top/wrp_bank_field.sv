@@ -1,8 +1,9 @@
 // Bank field: the four lanes' gather ports, the 16 source banks with their
-// arbiters, and the return crossbar. Each bank grants the lowest of the
-// pending window words that name it (lane first, head before successor, then
-// word), and every window word naming the same bank and address shares that
-// read. A request that meets no contention returns five cycles after the lane
+// arbiters, and the return crossbar. The far lanes offer their heads and the
+// near lanes their heads and successors. Each bank grants the lowest of the
+// pending words that name it (lane first, head before successor, then word),
+// and every candidate word naming the same bank and address shares that read.
+// A request that meets no contention returns five cycles after the lane
 // registered it.
 module wrp_bank_field
   import wrp_pkg::*;
@@ -31,7 +32,16 @@ module wrp_bank_field
   output logic [3:0][1:0][STAMP_BITS-1:0] wait_cycles
 );
 
-  localparam int CANDIDATES = 8 * WORDS;
+  // far lanes 0 and 1 offer their heads, near lanes 2 and 3 head and successor
+  localparam int CANDIDATES = 6 * WORDS;
+
+  // candidate index of word k of window request r of lane l, -1 if none
+  function automatic int candidate_index(input int l, input int r, input int k);
+    if (l < 2) begin
+      return (r == 0) ? WORDS * l + k : -1;
+    end
+    return 2 * WORDS + 2 * WORDS * (l - 2) + WORDS * r + k;
+  endfunction
 
   // entry stamps count core cycles
   logic [STAMP_BITS-1:0] now;
@@ -55,7 +65,9 @@ module wrp_bank_field
   logic [3:0][SEQUENCE_BITS-1:0]       delivered;
 
   for (genvar l = 0; l < 4; l++) begin : g_port
-    wrp_gather_port u_port (
+    wrp_gather_port #(
+      .WINDOW (l < 2 ? 1 : 2)
+    ) u_port (
       .clk                (clk),
       .rst_n              (rst_n),
       .scan_en            (scan_en),
@@ -78,14 +90,37 @@ module wrp_bank_field
     );
   end
 
-  // window words naming each bank
+  // candidates in grant order
+  logic [CANDIDATES-1:0]               flat_candidate;
+  logic [CANDIDATES-1:0][BANKS-1:0]    flat_select;
+  logic [CANDIDATES*4-1:0]             flat_bank;
+  logic [CANDIDATES*9-1:0]             flat_addr;
+  logic [CANDIDATES-1:0]               flat_granted;
+
+  for (genvar l = 0; l < 4; l++) begin : g_lane_candidates
+    for (genvar r = 0; r < 2; r++) begin : g_request
+      for (genvar k = 0; k < WORDS; k++) begin : g_word
+        if (candidate_index(l, r, k) >= 0) begin : g_offered
+          localparam int C = candidate_index(l, r, k);
+          assign flat_candidate[C] = candidate[l][r][k];
+          assign flat_select[C] = candidate_select[l][r][BANKS*k +: BANKS];
+          assign flat_bank[4*C +: 4] = candidate_bank[l][r][4*k +: 4];
+          assign flat_addr[9*C +: 9] = candidate_addr[l][r][9*k +: 9];
+          assign granted[l][r][k] = flat_granted[C];
+        end else begin : g_not_offered
+          assign granted[l][r][k] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // candidate words naming each bank
   logic [BANKS-1:0][CANDIDATES-1:0] bank_request;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int c = 0; c < CANDIDATES; c++) begin
-        bank_request[b][c] = candidate[c / (2 * WORDS)][(c / WORDS) % 2][c % WORDS]
-                           & candidate_select[c / (2 * WORDS)][(c / WORDS) % 2][BANKS * (c % WORDS) + b];
+        bank_request[b][c] = flat_candidate[c] & flat_select[c][b];
       end
     end
   end
@@ -107,7 +142,7 @@ module wrp_bank_field
       .write_addr  (wr_addr),
       .write_data  (wr_data),
       .request     (bank_request[b]),
-      .addr        (candidate_addr),
+      .addr        (flat_addr),
       .winner      (bank_winner[b]),
       .read_data   (read_data[b])
     );
@@ -126,11 +161,11 @@ module wrp_bank_field
   wrp_gather_merge #(
     .CANDIDATES (CANDIDATES)
   ) u_merge (
-    .pending (candidate),
-    .bank    (candidate_bank),
-    .addr    (candidate_addr),
+    .pending (flat_candidate),
+    .bank    (flat_bank),
+    .addr    (flat_addr),
     .winner  (winner),
-    .granted (granted)
+    .granted (flat_granted)
   );
 
   wrp_gather_crossbar u_crossbar (

@@ -1,10 +1,10 @@
 // Return crossbar: the grant record follows the read through the SRAM and the
 // bank read registers, then picks each lane's words from the 16 bank read
 // registers. Words of the request that the lane expects next go straight into
-// the lane's return register. Words of a later request, granted while an older
-// one still waited, are kept in that request's return place and sent in the
-// cycle after the older request's last words, so the lane gets its requests in
-// order. A request's last words carry gr_last.
+// the lane's return register. In the near lanes, words of a later request,
+// granted while an older one still waited, are kept in that request's return
+// place and sent in the cycle after the older request's last words, so the
+// lane gets its requests in order. A request's last words carry gr_last.
 module wrp_gather_crossbar
   import wrp_pkg::*;
 (
@@ -91,12 +91,6 @@ module wrp_gather_crossbar
   for (genvar l = 0; l < 4; l++) begin : g_lane
 
     logic [WORDS*32-1:0]       lane_data;
-    logic [SEQUENCE_BITS-1:0]  expected;
-    logic [TAG_BITS-1:0]       current;
-    logic [WORDS-1:0]          direct;
-    logic [WORDS-1:0]          place_valid [RETURN_PLACES];
-    logic                      place_complete [RETURN_PLACES];
-    logic [WORDS*32-1:0]       place_data [RETURN_PLACES];
     logic [WORDS-1:0]          out_valid;
     logic [WORDS*32-1:0]       out_data;
     logic                      out_last;
@@ -112,74 +106,106 @@ module wrp_gather_crossbar
       end
     end
 
-    assign current = expected[TAG_BITS-1:0];
+    if (l < 2) begin : g_in_order
 
-    // words of the expected request, arriving now or kept in its place
-    always_comb begin
-      for (int k = 0; k < WORDS; k++) begin
-        direct[k] = select_valid[l][k] & (select_tag[l][TAG_BITS*k +: TAG_BITS] == current);
-        out_valid[k] = direct[k] | place_valid[current][k];
-        out_data[32*k +: 32] = direct[k] ? lane_data[32*k +: 32] : place_data[current][32*k +: 32];
+      // a head-only port completes its requests in order
+      assign out_valid = select_valid[l];
+      assign out_data = lane_data;
+      assign out_last = |select_complete[l];
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          gr_valid[l] <= '0;
+          gr_last[l] <= 1'b0;
+        end else begin
+          gr_valid[l] <= out_valid;
+          gr_last[l] <= out_last;
+        end
       end
-      out_last = select_complete[l][current] | place_complete[current];
-    end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        expected <= '0;
-        gr_valid[l] <= '0;
-        gr_last[l] <= 1'b0;
-        for (int p = 0; p < RETURN_PLACES; p++) begin
-          place_valid[p] <= '0;
-          place_complete[p] <= 1'b0;
+      assign delivered[l] = '0;
+
+    end else begin : g_reordered
+
+      logic [SEQUENCE_BITS-1:0]  expected;
+      logic [TAG_BITS-1:0]       current;
+      logic [WORDS-1:0]          direct;
+      logic [WORDS-1:0]          place_valid [RETURN_PLACES];
+      logic                      place_complete [RETURN_PLACES];
+      logic [WORDS*32-1:0]       place_data [RETURN_PLACES];
+
+      assign current = expected[TAG_BITS-1:0];
+
+      // words of the expected request, arriving now or kept in its place
+      always_comb begin
+        for (int k = 0; k < WORDS; k++) begin
+          direct[k] = select_valid[l][k] & (select_tag[l][TAG_BITS*k +: TAG_BITS] == current);
+          out_valid[k] = direct[k] | place_valid[current][k];
+          out_data[32*k +: 32] = direct[k] ? lane_data[32*k +: 32] : place_data[current][32*k +: 32];
         end
-      end else begin
-        gr_valid[l] <= out_valid;
-        gr_last[l] <= out_last;
-        if (out_last) begin
-          expected <= expected + 1'b1;
-        end
-        for (int p = 0; p < RETURN_PLACES; p++) begin
-          if (TAG_BITS'(p) == current) begin
+        out_last = select_complete[l][current] | place_complete[current];
+      end
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          expected <= '0;
+          gr_valid[l] <= '0;
+          gr_last[l] <= 1'b0;
+          for (int p = 0; p < RETURN_PLACES; p++) begin
             place_valid[p] <= '0;
             place_complete[p] <= 1'b0;
-          end else begin
-            for (int k = 0; k < WORDS; k++) begin
-              if (select_valid[l][k] & (select_tag[l][TAG_BITS*k +: TAG_BITS] == TAG_BITS'(p))) begin
-                place_valid[p][k] <= 1'b1;
+          end
+        end else begin
+          gr_valid[l] <= out_valid;
+          gr_last[l] <= out_last;
+          if (out_last) begin
+            expected <= expected + 1'b1;
+          end
+          for (int p = 0; p < RETURN_PLACES; p++) begin
+            if (TAG_BITS'(p) == current) begin
+              place_valid[p] <= '0;
+              place_complete[p] <= 1'b0;
+            end else begin
+              for (int k = 0; k < WORDS; k++) begin
+                if (select_valid[l][k] & (select_tag[l][TAG_BITS*k +: TAG_BITS] == TAG_BITS'(p))) begin
+                  place_valid[p][k] <= 1'b1;
+                end
               end
-            end
-            if (select_complete[l][p]) begin
-              place_complete[p] <= 1'b1;
+              if (select_complete[l][p]) begin
+                place_complete[p] <= 1'b1;
+              end
             end
           end
         end
       end
-    end
 
-    // place data, each word clocked only when a later request's word comes
-    for (genvar p = 0; p < RETURN_PLACES; p++) begin : g_place
-      for (genvar k = 0; k < WORDS; k++) begin : g_word
+      // place data, each word clocked only when a later request's word comes
+      for (genvar p = 0; p < RETURN_PLACES; p++) begin : g_place
+        for (genvar k = 0; k < WORDS; k++) begin : g_word
 
-        logic keep;
-        logic place_clk;
+          logic keep;
+          logic place_clk;
 
-        assign keep = select_valid[l][k] & (select_tag[l][TAG_BITS*k +: TAG_BITS] == TAG_BITS'(p)) & (TAG_BITS'(p) != current);
+          assign keep = select_valid[l][k] & (select_tag[l][TAG_BITS*k +: TAG_BITS] == TAG_BITS'(p)) & (TAG_BITS'(p) != current);
 
-        wrp_clock_gate u_place_gate (
-          .clk         (clk),
-          .enable      (keep),
-          .test_enable (scan_en),
-          .gated_clk   (place_clk)
-        );
+          wrp_clock_gate u_place_gate (
+            .clk         (clk),
+            .enable      (keep),
+            .test_enable (scan_en),
+            .gated_clk   (place_clk)
+          );
 
-        always_ff @(posedge place_clk) begin
-          place_data[p][32*k +: 32] <= lane_data[32*k +: 32];
+          always_ff @(posedge place_clk) begin
+            place_data[p][32*k +: 32] <= lane_data[32*k +: 32];
+          end
+
+          place_free : assert property (@(posedge clk) disable iff (!rst_n) !(keep & place_valid[p][k]));
+
         end
-
-        place_free : assert property (@(posedge clk) disable iff (!rst_n) !(keep & place_valid[p][k]));
-
       end
+
+      assign delivered[l] = expected;
+
     end
 
     wrp_clock_gate u_return_gate (
@@ -192,8 +218,6 @@ module wrp_gather_crossbar
     always_ff @(posedge return_clk) begin
       gr_data[l] <= out_data;
     end
-
-    assign delivered[l] = expected;
 
   end
 

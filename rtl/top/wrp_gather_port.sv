@@ -1,5 +1,5 @@
-// Gather port of one lane: a buffer of queued requests and a window of two
-// registers, the head and its immediate successor, whose pending words are
+// Gather port of one lane: a buffer of queued requests and a window of the
+// head and, with WINDOW = 2, its immediate successor, whose pending words are
 // offered to the banks. A request leaves at its last grant and its credit goes
 // back to the lane. A successor that completes before its head stays in its
 // register until the head completes, so no later request runs ahead of it.
@@ -7,7 +7,9 @@
 // lane when the buffer is empty.
 module wrp_gather_port
   import wrp_pkg::*;
-(
+#(
+  parameter int WINDOW = 2
+) (
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      scan_en,
@@ -150,7 +152,9 @@ module wrp_gather_port
 
   assign head_distance = head_sequence - delivered;
   assign successor_distance = successor_sequence - delivered;
-  assign head_eligible = head_distance < SEQUENCE_BITS'(RETURN_PLACES);
+  // A head-only port completes its requests in order, so its words never wait
+  // and it needs no limit.
+  assign head_eligible = (WINDOW == 1) | (head_distance < SEQUENCE_BITS'(RETURN_PLACES));
   assign successor_eligible = successor_distance < SEQUENCE_BITS'(RETURN_PLACES);
 
   // The successor offers word k only while the head no longer needs word k,
@@ -184,7 +188,7 @@ module wrp_gather_port
   // the successor moves up when the head leaves and it still waits
   assign head_shift = leave[0] & successor_stays;
   assign head_load = (!head_valid | (leave[0] & !successor_stays)) & next_available;
-  assign successor_load = ((head_valid & !leave[0] & !successor_valid) | head_shift) & next_available;
+  assign successor_load = (WINDOW == 2) & ((head_valid & !leave[0] & !successor_valid) | head_shift) & next_available;
   assign window_load = head_load | successor_load;
   assign buffer_write = request_valid & !(window_load & buffer_empty);
 
@@ -197,8 +201,6 @@ module wrp_gather_port
     if (!rst_n) begin
       head_valid <= 1'b0;
       head_pending <= '0;
-      successor_valid <= 1'b0;
-      successor_pending <= '0;
       load_sequence <= '0;
       write_pointer <= BUFFER_DEPTH'(1);
       read_pointer <= BUFFER_DEPTH'(1);
@@ -216,15 +218,6 @@ module wrp_gather_port
         head_pending <= '0;
       end else begin
         head_pending <= head_remaining;
-      end
-      if (successor_load) begin
-        successor_valid <= 1'b1;
-        successor_pending <= next_pending;
-      end else if (leave[0]) begin
-        successor_valid <= 1'b0;
-        successor_pending <= '0;
-      end else begin
-        successor_pending <= successor_remaining;
       end
       if (window_load) begin
         load_sequence <= load_sequence + 1'b1;
@@ -249,7 +242,6 @@ module wrp_gather_port
   // The late grant decisions reach the window's fields only through these
   // gates' enables and the head's shift select.
   logic head_clk;
-  logic successor_clk;
 
   wrp_clock_gate u_head_gate (
     .clk         (clk),
@@ -274,19 +266,52 @@ module wrp_gather_port
     end
   end
 
-  wrp_clock_gate u_successor_gate (
-    .clk         (clk),
-    .enable      (successor_load),
-    .test_enable (scan_en),
-    .gated_clk   (successor_clk)
-  );
+  if (WINDOW == 2) begin : g_successor
 
-  always_ff @(posedge successor_clk) begin
-    successor_select <= next_select;
-    successor_bank <= next_bank;
-    successor_addr <= next_addr;
-    successor_sequence <= load_sequence;
-    successor_stamp <= next_stamp;
+    logic successor_clk;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        successor_valid <= 1'b0;
+        successor_pending <= '0;
+      end else begin
+        if (successor_load) begin
+          successor_valid <= 1'b1;
+          successor_pending <= next_pending;
+        end else if (leave[0]) begin
+          successor_valid <= 1'b0;
+          successor_pending <= '0;
+        end else begin
+          successor_pending <= successor_remaining;
+        end
+      end
+    end
+
+    wrp_clock_gate u_successor_gate (
+      .clk         (clk),
+      .enable      (successor_load),
+      .test_enable (scan_en),
+      .gated_clk   (successor_clk)
+    );
+
+    always_ff @(posedge successor_clk) begin
+      successor_select <= next_select;
+      successor_bank <= next_bank;
+      successor_addr <= next_addr;
+      successor_sequence <= load_sequence;
+      successor_stamp <= next_stamp;
+    end
+
+  end else begin : g_head_only
+
+    assign successor_valid = 1'b0;
+    assign successor_pending = '0;
+    assign successor_select = '0;
+    assign successor_bank = '0;
+    assign successor_addr = '0;
+    assign successor_sequence = '0;
+    assign successor_stamp = '0;
+
   end
 
   // wait of each request that leaves, from its entry to its last grant,
@@ -299,10 +324,23 @@ module wrp_gather_port
     end
   end
 
+  logic [STAMP_BITS-1:0] head_wait;
+  logic [STAMP_BITS-1:0] successor_wait;
+
   always_ff @(posedge clk) begin
-    wait_cycles[0] <= now - head_stamp;
-    wait_cycles[1] <= now - successor_stamp;
+    head_wait <= now - head_stamp;
   end
+
+  if (WINDOW == 2) begin : g_successor_wait
+    always_ff @(posedge clk) begin
+      successor_wait <= now - successor_stamp;
+    end
+  end else begin : g_no_successor_wait
+    assign successor_wait = '0;
+  end
+
+  assign wait_cycles[0] = head_wait;
+  assign wait_cycles[1] = successor_wait;
 
   // checks
   queue_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(buffer_write & buffer_full & !(window_load & !buffer_empty)));
