@@ -3,10 +3,11 @@ Arboga-WRP design review
 =========================
 
 The plan was reviewed against the customer's requirements before design work
-began, and reviewed again on the cases below DR-10. Each row gives the case
-that failed, its severity, the fix now in the specification, and the test or
-run that must show it. A cover marked planned does not exist yet, and the row
-stays open until it exists and passes. Testbench runs are named by their
+began, again on the cases from DR-11 on, and again when the gather window was
+added (DR-16 to DR-18). Each row gives the case that failed, its severity, the
+fix now in the specification, and the test or run that must show it. A cover
+marked planned does not exist yet, and the row stays open until it exists and
+passes. Testbench runs are named by their
 plusargs, and every run named here passes at R=1 unless the row says
 otherwise. The gather probe is tests/wrp_probe_tb.sv, which runs the workload
 and measures every lane at its pins.
@@ -29,9 +30,9 @@ and measures every lane at its pins.
      - A queue of Q >= 4 requests per lane with Q credits, head-only
        arbitration, and a lane issues only with a credit and a free return
        place.
-     - cycle model tables in the specification; ``+test=workload`` (far
-       lanes at 100%) and ``+test=backpressure``; the gather probe, whose
-       near lanes reach only 51% on the worst legal mesh (see DR-15)
+     - cycle model tables in the specification; ``+test=workload``, whose
+       rate counters give every lane's rate, and ``+test=backpressure``; the
+       lane rate itself is covered under DR-15
    * - DR-2
      - Unclamped taps: line 598 asks for row 600, which is never written, so
        the lane waits for ever. Column 1599 reads word 800, which is another
@@ -144,11 +145,55 @@ and measures every lane at its pins.
        family search spans seven rows across both planes and is not legal. On
        the whole output line, the worst legal mesh (reference case ``worst``)
        leaves the near lanes 51.6% of one pixel per 4 cycles at R=1 under
-       far-first, against 85%.
+       far-first, against 85%, because a near head loses its bank to a far
+       head at another address and nothing behind it may use the free banks.
      - high
-     - None in the frozen design, which misses requirement 6. The late
-       change's rule gives 93.7% on this mesh but 66.3% over the legal
-       family. R=2 with the later rule gives 94.9% but does not fit the
-       area (DR-4).
-     - cycle model's legal family search; ``+test=workload`` with the gather
-       probe, which fails at 51% (run)
+     - The gather window: each near port offers its head and the head's
+       immediate successor to the banks, the top returns early words in order
+       from four return places a lane, and Q is 6. The far ports stay
+       head-only.
+     - cycle model tables and legal family search for both rules in the
+       specification; ``+test=workload`` prints the lowest lane rate from the
+       rate counters and fails under 85%; the gather probe
+       (``make sim-probe``) agrees within two points
+   * - DR-16
+     - If an entry stayed in its queue until its words had been returned in
+       order, its credit would reach the lane a cycle or two later, so Q
+       credits would give Q requests per six or seven cycles: 67% at Q = 4,
+       and no spare entry for contention at Q = 6.
+     - high
+     - The entry and its credit are freed at the last grant, as in the first
+       pass. Order is restored by the top's return places, and a request is
+       offered only while its place is free. The top sends the lane its Q
+       credits after reset, so Q is set at the top.
+     - cycle model's unblocked rate at Q = 6 on the identity mesh (98.5%),
+       run with the RTL's credit loop; the testbench's unblocked-lane case
+       (see tb/README.rst), which must read 98% or better from the counters
+   * - DR-17
+     - Window candidates add request wires across both double macro rows:
+       every bank must see each lane's second request, about 42 more wires a
+       lane, which would widen the column gaps beyond the area left under
+       7.0 mm2.
+     - high
+     - The window is given to the near ports only, since far-first leaves the
+       far lanes their full rate under both rules with head-only arbitration.
+       The crossing count, the gaps and the outline are derived again with the
+       near window's wires (doc/floorplan.rst). The first layout with the
+       window on all four lanes overflowed the column gaps.
+     - the floorplan's crossing count; the placed outline against the locked
+       ``die_area_um2`` goal; the global route's crossing figures in the
+       floorplan runs
+   * - DR-18
+     - At the renderer's real line rate a far lane computes its 600 pixels in
+       2,400 cycles and waits for the writer's next row for the rest of a
+       3,387-cycle line. A counter of every cycle with a line in progress and
+       room for the result would read 2,400 / 2,987 = 80% with no contention
+       at all.
+     - medium
+     - The lane reports ``ln_hold`` while its staged request waits for the
+       writer's rows or frame, and the rate counters leave those cycles out,
+       as the cycle model does (all rows available).
+     - the testbench case with the source at the panel's line rate and no
+       contention, whose counters must read 98% or better (see
+       tb/README.rst); the probe's agreement with the counters on the
+       workload

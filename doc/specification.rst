@@ -166,13 +166,17 @@ Gather ports
 ------------
 
 Every lane has its own gather port at the top, beside the lane's pins. The port
-holds up to Q requests (``QUEUE_DEPTH``, 6): a buffer and a window of two
-registers. The window holds the head, which is the oldest request that still
-waits for a word, and the head's immediate successor in issue order. Both take
-part in arbitration, each with one pending bit per word. A request leaves at
-its last grant, and its credit goes back to the lane.
+holds up to Q requests (``QUEUE_DEPTH``, 6): a buffer and a window. In the near
+ports (lanes 2 and 3) the window has two registers, the head, which is the
+oldest request that still waits for a word, and the head's immediate successor
+in issue order, and both take part in arbitration. The far ports (lanes 0 and
+1) offer only their head, as in the first pass, because far-first leaves them
+their full rate under both rules (see `Throughput`_), and a window there would
+double the request wires into the bank rows for nothing (DR-17). A request has
+one pending bit per word, leaves at its last grant, and its credit goes back to
+the lane.
 
-The successor may complete before the head. It then stays in its register,
+A near port's successor may complete before the head. It then stays in its register,
 with no pending word, until the head completes, and no later request enters
 the window meanwhile. So at most one request runs ahead of its head, and the
 window never holds a gap. When the head completes, a successor that still
@@ -199,9 +203,10 @@ Arbiter
 -------
 
 Each of the 16 banks grants one read per cycle on port B. Its candidates are
-the pending words of both window requests of all four lanes that name the
-bank, 24 candidates in all. The winner is the lowest lane number, within a lane
-the head before the successor, and within a request the lowest word index.
+the pending words that name the bank, of the far lanes' heads and of the near
+lanes' heads and successors, 18 candidates in all. The winner is the lowest
+lane number, within a lane the head before the successor, and within a request
+the lowest word index.
 Every candidate word, of any lane or request, that names the same bank and the
 same address as the winner is granted in the same cycle, and the one read
 serves all of them. So equal addresses merge and the far port (lanes 0 and 1)
@@ -269,13 +274,14 @@ Return order
 ------------
 
 Words reach the lane in request order, as in the first pass, so the lane's
-return path is unchanged. The window lets the successor's words come back
-before the head's, and the top puts them in order. Each port numbers its
-requests as they enter the window (the sequence, three bits), and the grant
-record carries, for each word position, the bank and the request's sequence
-modulo 4 as a tag. Beside the lane's pins the return side keeps the sequence
-of the request that it delivers next and four return places, one per tag, of
-``3*R`` words each:
+return path is unchanged. A far port completes its requests in order, so its
+words go straight to the lane. In a near port the window lets the successor's
+words come back before the head's, and the top puts them in order. Each near
+port numbers its requests as they enter the window (the sequence, three bits),
+and the grant record carries, for each word position, the bank and the
+request's sequence modulo 4 as a tag. Beside the lane's pins the return side
+keeps the sequence of the request that it delivers next and four return
+places, one per tag, of ``3*R`` words each:
 
 * A word of the expected request goes straight into the return register.
 * A word of a later request is kept in its request's place.
@@ -285,10 +291,10 @@ of the request that it delivers next and four return places, one per tag, of
   therefore sent whole, with ``gr_last``, in the cycle after the head's last
   words.
 
-A request takes part in arbitration only while its sequence is less than four
-past the one delivered next, as held in the return side's register, so its
-place is free before any of its words can arrive. This limit never binds
-without contention, and the cycle model includes it.
+A near lane's request takes part in arbitration only while its sequence is
+less than four past the one delivered next, as held in the return side's
+register, so its place is free before any of its words can arrive. This limit
+never binds without contention, and the cycle model includes it.
 
 For example, take a near lane whose head H waits for bank 5, which a far lane
 uses at another address, while its successor S gets all three words at edge
