@@ -47,7 +47,7 @@ export PLATFORM_DIR
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 LAYOUT_VARIABLES := LAYOUT LAYOUT_THREADS PLATFORM_DIR PDK_ROOT
 
-.PHONY: all test signoff lane lane-floorplan lane-pdn lane-place lane-cts lane-route lane-final \
+.PHONY: all test signoff worst-paths lane lane-floorplan lane-pdn lane-place lane-cts lane-route lane-final \
 	lane-views lane-views-early lane-gds lane-picture lane-eco clean-lane \
 	top top-floorplan top-pdn top-place top-cts top-route top-final top-eco top-gds top-picture \
 	check-flow-lane check-flow-top
@@ -238,6 +238,13 @@ test:
 
 signoff:
 	bash signoff/run.sh
+
+# Worst setup and hold paths of finished sign-off runs, for the run records
+WORST_PATHS_RUNS ?= build/signoff/wrp_lane build/signoff/wrp_top
+WORST_PATHS_COUNT ?= 5
+
+worst-paths:
+	python3 signoff/worst_paths.py --count $(WORST_PATHS_COUNT) $(WORST_PATHS_RUNS)
 
 # The project's own checks on the final layouts, and their planted faults
 -include flow/checks.mk

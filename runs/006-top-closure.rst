@@ -43,6 +43,30 @@ coverage, lines/branches                               99.1% / 98.2%
 mutants, all / control                                 28 of 30 / 17 of 20
 =========================  ==========================  ============================
 
+The worst path of each mode, corner and check is below, as ``make worst-paths
+WORST_PATHS_COUNT=1`` read it from the run's folder ``/var/cache/arboga-build/signoff/wrp_top``
+(the five worst of each are in ``runs/reports/worst_paths_wrp_top_006.txt``). Setup at the slow
+corner is bound by the bank SRAMs' reads into the bank read registers, and hold at the fast
+corner by the near line buffer's write data into its SRAM, with the writer's writes into the
+banks 2 ps behind. The lanes are timed here on their Liberty views.
+
+=====  ===============  =====  =========  ===========================================================  ====================================================================  ============================
+mode   corner           check  slack, ns  start point                                                  end point                                                             stage
+=====  ===============  =====  =========  ===========================================================  ====================================================================  ============================
+func   slow_1p08V_125C  setup  +0.285     ``u_bank_field.g_bank[11].u_bank.u_sram.u_macro/B_DOUT[4]``  ``u_bank_field.g_bank[11].u_bank.read_data[4]$_DFF_P_/D``             bank SRAM to bank read
+func   slow_1p08V_125C  hold   +0.199     ``u_output_merge.u_line_buffer.write_data[0]$_DFF_P_/Q``     ``u_output_merge.u_line_buffer.g_buffer[1].u_sram.u_macro/A_DIN[0]``  near line buffer
+func   typ_1p20V_25C    setup  +2.296     ``scan_in[4]``                                               ``u_lane2/scan_in[0]``                                                scan to lane 2
+func   typ_1p20V_25C    hold   +0.118     ``u_output_merge.u_line_buffer.write_data[0]$_DFF_P_/Q``     ``u_output_merge.u_line_buffer.g_buffer[1].u_sram.u_macro/A_DIN[0]``  near line buffer
+func   fast_1p32V_m40C  setup  +2.750     ``scan_in[4]``                                               ``u_lane2/scan_in[0]``                                                scan to lane 2
+func   fast_1p32V_m40C  hold   +0.055     ``u_output_merge.u_line_buffer.write_data[3]$_DFF_P_/Q``     ``u_output_merge.u_line_buffer.g_buffer[1].u_sram.u_macro/A_DIN[3]``  near line buffer
+shift  slow_1p08V_125C  setup  +1.618     ``rst_n``                                                    ``u_line_sequencer.done_seen[2]$_DFF_PP0_/RESET_B``                   core reset to line sequencer
+shift  slow_1p08V_125C  hold   +0.199     ``u_output_merge.u_line_buffer.write_data[0]$_DFF_P_/Q``     ``u_output_merge.u_line_buffer.g_buffer[1].u_sram.u_macro/A_DIN[0]``  near line buffer
+shift  typ_1p20V_25C    setup  +3.989     ``rst_n``                                                    ``u_line_sequencer.done_seen[2]$_DFF_PP0_/RESET_B``                   core reset to line sequencer
+shift  typ_1p20V_25C    hold   +0.118     ``u_output_merge.u_line_buffer.write_data[0]$_DFF_P_/Q``     ``u_output_merge.u_line_buffer.g_buffer[1].u_sram.u_macro/A_DIN[0]``  near line buffer
+shift  fast_1p32V_m40C  setup  +5.347     ``rst_n``                                                    ``u_line_sequencer.done_seen[2]$_DFF_PP0_/RESET_B``                   core reset to line sequencer
+shift  fast_1p32V_m40C  hold   +0.055     ``u_output_merge.u_line_buffer.write_data[3]$_DFF_P_/Q``     ``u_output_merge.u_line_buffer.g_buffer[1].u_sram.u_macro/A_DIN[3]``  near line buffer
+=====  ===============  =====  =========  ===========================================================  ====================================================================  ============================
+
 The project's own checks ran on this layout with ``make check-all`` and the planted faults with
 ``make check-all-bad``, all passing and every fault detected. Flat timing across both levels with
 each level's sign-off parasitics gives setup +0.281 ns and hold +0.048 ns (func, slow and fast),
