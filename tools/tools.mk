@@ -12,8 +12,8 @@
 #   LANE_LIB_slow, LANE_LIB_typ, LANE_LIB_fast := build/wrp_lane/views/wrp_lane_{slow,typ,fast}.lib
 #                                         one timing view a corner, each written in its own session
 #   RTL_FILES_top, RTL_FILES_lane         the RTL in dependency order, from design.json and designs/wrp_lane.json
-#   EQ_NETLIST_lane, EQ_NETLIST_top       the netlist that eqcheck-lane and eqcheck-top prove (default: synthesis)
-#   EQ_FINAL_NETLIST_lane, EQ_FINAL_NETLIST_top   the routed netlists of eqcheck-lane-final and eqcheck-top-final
+#   EQ_NETLIST_lane, EQ_NETLIST_top       the netlist that equivalence-lane and equivalence-top prove (default: synthesis)
+#   EQ_FINAL_NETLIST_lane, EQ_FINAL_NETLIST_top   the routed netlists of equivalence-lane-final and equivalence-top-final
 
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
@@ -39,7 +39,7 @@ KIT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slo
 MESH_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 BANK_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: synth synth-lane synth-top eqcheck eqcheck-lane eqcheck-top
+.PHONY: synth synth-lane synth-top equivalence equivalence-lane equivalence-top
 
 synth: synth-lane synth-top
 synth-lane: $(SYNTH_NETLIST_lane)
@@ -70,8 +70,8 @@ $(SYNTH_NETLIST_top): $(call stamp,synth-top) $(LANE_LIB_slow)
 # eqcheck refuses paths through a link and inputs in its own folder, so each job runs in the
 # real folder under build/eq with its inputs copied one folder below. The scan outputs come off
 # both sides, since stitching rewires them after synthesis. A job proves the synthesized
-# netlist (eqcheck-lane, eqcheck-top) or the routed one (eqcheck-lane-final, eqcheck-top-final),
-# with the synthesis stages as hints in both.
+# netlist (equivalence-lane, equivalence-top) or the routed one (equivalence-lane-final,
+# equivalence-top-final), with the synthesis stages as hints in both.
 EQ_NETLIST_lane ?= $(SYNTH_NETLIST_lane)
 EQ_NETLIST_top ?= $(SYNTH_NETLIST_top)
 EQ_STAGES_lane ?= build/wrp_lane/synth/stages
@@ -91,18 +91,18 @@ eqcheck_job = rm -rf $(3) && mkdir -p $(3)/in && cp $(EQ_LIBS_$(1)) $(3)/in/ && 
 	cp tools/eqcheck/wrp_$(1).yaml $(3)/job.yaml && \
 	cd $$(realpath $(3)) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 
-.PHONY: eqcheck-lane-final eqcheck-top-final
+.PHONY: equivalence-lane-final equivalence-top-final
 
-eqcheck: eqcheck-lane eqcheck-top
+equivalence: equivalence-lane equivalence-top
 
-eqcheck-lane: $(EQ_NETLIST_lane) tools/eqcheck/wrp_lane.yaml tools/eqcheck/drop_port.pl
+equivalence-lane: $(EQ_NETLIST_lane) tools/eqcheck/wrp_lane.yaml tools/eqcheck/drop_port.pl
 	$(call eqcheck_job,lane,$(EQ_NETLIST_lane),build/eq/wrp_lane)
 
-eqcheck-top: $(EQ_NETLIST_top) tools/eqcheck/wrp_top.yaml tools/eqcheck/drop_port.pl
+equivalence-top: $(EQ_NETLIST_top) tools/eqcheck/wrp_top.yaml tools/eqcheck/drop_port.pl
 	$(call eqcheck_job,top,$(EQ_NETLIST_top),build/eq/wrp_top)
 
-eqcheck-lane-final: $(EQ_FINAL_NETLIST_lane) tools/eqcheck/wrp_lane.yaml tools/eqcheck/drop_port.pl
+equivalence-lane-final: $(EQ_FINAL_NETLIST_lane) tools/eqcheck/wrp_lane.yaml tools/eqcheck/drop_port.pl
 	$(call eqcheck_job,lane,$(EQ_FINAL_NETLIST_lane),build/eq/wrp_lane_final)
 
-eqcheck-top-final: $(EQ_FINAL_NETLIST_top) tools/eqcheck/wrp_top.yaml tools/eqcheck/drop_port.pl
+equivalence-top-final: $(EQ_FINAL_NETLIST_top) tools/eqcheck/wrp_top.yaml tools/eqcheck/drop_port.pl
 	$(call eqcheck_job,top,$(EQ_FINAL_NETLIST_top),build/eq/wrp_top_final)
