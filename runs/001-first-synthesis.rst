@@ -92,9 +92,9 @@ Notes
 Equivalence
 -----------
 
-Each netlist was proved against the RTL with the level's equivalence job (``make eqcheck-lane``,
-``make eqcheck-top``): ``scan_en`` held at 0, the scan outputs taken off both sides, and the
-lanes compared at their pins at the top.
+Each netlist was proved against the RTL with the level's equivalence job (``make
+equivalence-lane``, ``make equivalence-top``): ``scan_en`` held at 0, the scan outputs taken off
+both sides, and the lanes compared at their pins at the top.
 
 The first jobs, which held every unknown of the RTL to the netlist's value, ended without an answer
 after 34 minutes on the R=2 lane: the differing points sat behind the filter queues' reads past the

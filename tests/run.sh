@@ -47,8 +47,8 @@ step early-wrp_lane "" "flow-wrp_lane" "signoff_early wrp_lane lane-place build/
 step early-wrp_top "flow-wrp_lane" "flow-wrp_top" "signoff_early wrp_top top-place build/wrp_top/place/wrp_top.def"
 
 # The routed netlists against the RTL
-step eqcheck-wrp_lane "flow-wrp_lane" "" "make eqcheck-lane-final"
-step eqcheck-wrp_top "flow-wrp_top" "" "make eqcheck-top-final"
+step equivalence-wrp_lane "flow-wrp_lane" "" "make equivalence-lane-final"
+step equivalence-wrp_top "flow-wrp_top" "" "make equivalence-top-final"
 
 # Floorplan and scan targets of both placed levels
 step targets "flow-wrp_lane" "flow-wrp_top" "make check-targets"
@@ -139,7 +139,7 @@ echo
 for name in "${steps[@]}"; do
   row=$(pending_row "$name")
   case $name in
-    eqcheck-* | targets | sim-*) ;;
+    equivalence-* | targets | sim-*) ;;
     *) row="" ;;
   esac
   if [ "${state[$name]}" = pass ] && [ -z "$row" ]; then
