@@ -80,7 +80,22 @@ that), the reset crossing in shift mode is listed with a reason and not verified
 comes from a run without cell delays. A clean clone of this commit rebuilds the same routed DEF
 of both levels (compared by checksum) and passes ``make test`` in 901 s.
 
-One weakness stays in the lane's flow: its extraction still takes the platform's via resistances
-(0.002 ohm for Via1, against the technology LEF's 20 ohm), which the top now restores first. The
-lane's own stage reports therefore read the vias too low. Sign-off extracts the lane by itself, so
-the figures of run 005 do not depend on it, but the lane flow has not been run with the fix.
+The lane's flow now also restores the cut resistances from the technology LEF ahead of its own
+extraction (0.002 ohm for Via1 before, against 20 ohm). Its final stage and views were run again
+from the routed lane of run 005 (same routed DEF), and the figures below are the flow's own, read
+at the smallest load and input slew of each view. Sign-off extracts the lane by itself, so the
+figures of run 005 do not depend on the flow's extraction.
+
+===================================  ===================  ==================
+figure                               platform via values  restored
+===================================  ===================  ==================
+final stage setup / hold             +0.568 / +0.082 ns   +0.563 / +0.085 ns
+clock to ``px_valid``, fast view     0.649 ns             0.676 ns
+clock to ``px_valid``, slow view     1.521 ns             1.548 ns
+clock to ``scan_out[0]``, fast view  0.773 ns             0.801 ns
+===================================  ===================  ==================
+
+Run 006 timed the top on the earlier views. None of its five worst setup or hold paths at the
+slow corner, nor its five worst hold paths at any corner, starts or ends at a lane pin, and the
+flat check above reads each level's sign-off parasitics rather than the views. The top has not
+been laid out or signed off again on the new views.

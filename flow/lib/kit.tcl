@@ -37,6 +37,28 @@ proc set_layer_settings {} {
   run_tool_hook layer_settings
 }
 
+# The platform's RC script overwrites each cut layer's resistance in the database with its
+# estimate's value (0.002 ohm for Via1), which extraction would then take. This puts back
+# the technology LEF's figures (20 ohm for Via1) ahead of each extraction.
+proc restore_cut_resistance {} {
+  set tech [ord::get_db_tech]
+  set file [open $::platform/lef/sg13g2_tech.lef]
+  set layer ""
+  foreach line [split [read $file] \n] {
+    if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+      set layer [$tech findLayer $name]
+      if {$layer eq "NULL"} {
+        set layer ""
+      }
+    } elseif {[regexp {^\S} $line]} {
+      set layer ""
+    } elseif {$layer ne "" && [$layer getType] eq "CUT" && [regexp {^\s+RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      $layer setResistance $ohms
+    }
+  }
+  close $file
+}
+
 # Tracks on the cells' own grid: 0.48 um across and 0.42 um up, so pins sit on tracks.
 proc make_cell_tracks {} {
   foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

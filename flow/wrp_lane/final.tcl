@@ -11,6 +11,7 @@ check_antennas
 run_tool_hook final_checks
 
 # Parasitics
+restore_cut_resistance
 define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/$design.spef

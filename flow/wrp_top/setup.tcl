@@ -48,28 +48,6 @@ set flow_corners [dict keys $corners]
 # and the fast corner's 12% less, the max and min RC corners of sign-off.
 set capacitance_spread {slow 1.12 typ 1.0 fast 0.88}
 
-# The platform's RC script overwrites each cut layer's resistance in the database with its
-# estimate's value (0.002 ohm for Via1), which extraction would then take. This puts back
-# the technology LEF's figures (20 ohm for Via1) ahead of each extraction.
-proc restore_cut_resistance {} {
-  set tech [ord::get_db_tech]
-  set file [open $::platform/lef/sg13g2_tech.lef]
-  set layer ""
-  foreach line [split [read $file] \n] {
-    if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
-      set layer [$tech findLayer $name]
-      if {$layer eq "NULL"} {
-        set layer ""
-      }
-    } elseif {[regexp {^\S} $line]} {
-      set layer ""
-    } elseif {$layer ne "" && [$layer getType] eq "CUT" && [regexp {^\s+RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-      $layer setResistance $ohms
-    }
-  }
-  close $file
-}
-
 # Extracted wires at every corner loaded, from one nominal extraction: each corner reads a
 # copy of the SPEF whose capacitance unit carries that corner's spread.
 proc read_corner_parasitics {spef} {
