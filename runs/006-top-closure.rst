@@ -80,6 +80,31 @@ that), the reset crossing in shift mode is listed with a reason and not verified
 comes from a run without cell delays. A clean clone of this commit rebuilds the same routed DEF
 of both levels (compared by checksum) and passes ``make test`` in 901 s.
 
+Density was left out because the sign-off command runs the kit's density rules only when its
+configuration asks for them, and they are meant for a layout with fill. The block is handed over
+without metal and active fill, and fill with its density rules is the chip integrator's step. To
+show what that step starts from, the kit's density rules were run once on the top GDS that this
+run signed off (``/var/cache/arboga-build/wrp_top/final/wrp_top.gds``, sha256 ``d53b24c4...``,
+lanes and SRAMs included), with the kit's runner in density-only mode on three threads: 1,004 s.
+Every miss is coverage below a minimum, over the whole die (the ``.j`` and ``.c`` rules and
+``AFil.g``) or in 800 um windows (``MFil.h``), 105 markers in 12 rules. No maximum is broken, so
+the integrator's fill can mend all of them. The figures are in
+``runs/reports/density_wrp_top_006.txt``.
+
+=========  =======  ============  ==========================
+layer      density  kit's range   rules missed
+=========  =======  ============  ==========================
+Activ      34.34%   35% to 55%    AFil.g
+GatPoly    20.92%   at least 15%
+Metal1     29.96%   35% to 60%    M1.j
+Metal2     22.79%   35% to 60%    M2.j, M2Fil.h (21 windows)
+Metal3     26.69%   35% to 60%    M3.j, M3Fil.h (15 windows)
+Metal4     26.57%   35% to 60%    M4.j, M4Fil.h (19 windows)
+Metal5     14.52%   35% to 60%    M5.j, M5Fil.h (42 windows)
+TopMetal1  19.19%   25% to 70%    TM1.c
+TopMetal2  23.23%   25% to 70%    TM2.c
+=========  =======  ============  ==========================
+
 The lane's flow now also restores the cut resistances from the technology LEF ahead of its own
 extraction (0.002 ohm for Via1 before, against 20 ohm). Its final stage and views were run again
 from the routed lane of run 005 (same routed DEF), and the figures below are the flow's own, read
