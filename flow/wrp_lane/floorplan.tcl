@@ -43,20 +43,13 @@ set cell_area [scan_cell_area]
 set core_area [expr {($cell_area + $mesh_width * $mesh_height) / $utilization}]
 
 # The die is twice as wide as it is high: core_width + 2 margin_x = 2 (core_height + 2 margin_y).
-# Of the whole row counts around that height, the one nearest 66% is taken.
+# The row count is rounded down, so utilization is 66% or a little above and the
+# lane grows by a row only when its cells need it, since each row adds two rows
+# to the top's height.
 set offset [expr {4 * $margin_y - 2 * $margin_x}]
 set exact_height [expr {(sqrt($offset * $offset + 8 * $core_area) - $offset) / 4}]
-set best_error {}
-foreach candidate [list [expr {int(floor($exact_height / $row_height))}] [expr {int(ceil($exact_height / $row_height))}]] {
-  set height [expr {$candidate * $row_height}]
-  set candidate_sites [expr {int(round((2 * ($height + 2 * $margin_y) - 2 * $margin_x) / $site_width))}]
-  set error [expr {abs($height * $candidate_sites * $site_width - $core_area)}]
-  if {$best_error eq {} || $error < $best_error} {
-    set best_error $error
-    set rows $candidate
-    set sites $candidate_sites
-  }
-}
+set rows [expr {int(floor($exact_height / $row_height))}]
+set sites [expr {int(round((2 * ($rows * $row_height + 2 * $margin_y) - 2 * $margin_x) / $site_width))}]
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
