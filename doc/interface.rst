@@ -440,7 +440,7 @@ write to it is ignored. Every access is acknowledged.
      - PERF_CTRL
      - RW
      - 0
-     - bits 7:0 LINES (RW): window length in output lines. Bit 8 START (W):
+     - bits 3:0 LINES (RW): window length in output lines. Bit 8 START (W):
        writing 1 clears every pixel, cycle and wait counter and opens a new
        window in every lane, and the bit reads 0. Bits 19:16 COUNTING (RO):
        bit ``l`` is 1 while lane ``l`` is inside its window. Bits 23:20 DONE
@@ -450,13 +450,13 @@ write to it is ignored. Every access is acknowledged.
      - PERF_PIXELS l
      - RO
      - 0
-     - bits 23:0 pixels transferred by lane ``l`` inside its window. Other
+     - bits 15:0 pixels transferred by lane ``l`` inside its window. Other
        bits read 0.
    * - 0x018 + l
      - PERF_CYCLES l
      - RO
      - 0
-     - bits 23:0 counted cycles of lane ``l`` inside its window. Other bits
+     - bits 15:0 counted cycles of lane ``l`` inside its window. Other bits
        read 0.
    * - 0x01C + l
      - PERF_WAIT l
@@ -518,8 +518,9 @@ hold:
 The lane rate in percent is ``400 * PERF_PIXELS / PERF_CYCLES``, the pixels
 over the counted cycles as a percentage of one pixel per 4 cycles. A far lane
 that sends its 2400 pixels of four lines in 10240 counted cycles runs at
-93.75%. Both counters stop at 0xFF_FFFF, which PERF_CYCLES reaches after
-about 131 ms of counted cycles.
+93.75%. Both counters stop at 0xFFFF. A window of the longest 15 lines holds
+at most 9,000 pixels and 50,805 counted cycles of a line each 3,387 cycles, so
+the stop is reached only when a line runs far longer than the panel allows.
 
 The gather wait of a request is the number of cycles from its entry into the
 gather queue to its last grant. It is the edge of the last grant minus the

@@ -56,7 +56,6 @@ module wrp_bank_field
 
   // windows of the four ports, lane-major and head first, so the index is the grant order
   logic [3:0][1:0][WORDS-1:0]          candidate;
-  logic [3:0][1:0][WORDS*BANKS-1:0]    candidate_select;
   logic [3:0][1:0][WORDS*4-1:0]        candidate_bank;
   logic [3:0][1:0][WORDS*9-1:0]        candidate_addr;
   logic [3:0][1:0][SEQUENCE_BITS-1:0]  candidate_sequence;
@@ -78,7 +77,6 @@ module wrp_bank_field
       .request_addr       (gq_addr[l]),
       .delivered          (delivered[l]),
       .candidate          (candidate[l]),
-      .candidate_select   (candidate_select[l]),
       .candidate_bank     (candidate_bank[l]),
       .candidate_addr     (candidate_addr[l]),
       .candidate_sequence (candidate_sequence[l]),
@@ -92,7 +90,6 @@ module wrp_bank_field
 
   // candidates in grant order
   logic [CANDIDATES-1:0]               flat_candidate;
-  logic [CANDIDATES-1:0][BANKS-1:0]    flat_select;
   logic [CANDIDATES*4-1:0]             flat_bank;
   logic [CANDIDATES*9-1:0]             flat_addr;
   logic [CANDIDATES-1:0]               flat_granted;
@@ -103,7 +100,6 @@ module wrp_bank_field
         if (candidate_index(l, r, k) >= 0) begin : g_offered
           localparam int C = candidate_index(l, r, k);
           assign flat_candidate[C] = candidate[l][r][k];
-          assign flat_select[C] = candidate_select[l][r][BANKS*k +: BANKS];
           assign flat_bank[4*C +: 4] = candidate_bank[l][r][4*k +: 4];
           assign flat_addr[9*C +: 9] = candidate_addr[l][r][9*k +: 9];
           assign granted[l][r][k] = flat_granted[C];
@@ -114,13 +110,15 @@ module wrp_bank_field
     end
   end
 
-  // candidate words naming each bank
+  // Candidate words naming each bank. Each bank decodes the 4-bit bank
+  // numbers itself, so only those cross the macro rows, not a select line
+  // per bank.
   logic [BANKS-1:0][CANDIDATES-1:0] bank_request;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int c = 0; c < CANDIDATES; c++) begin
-        bank_request[b][c] = flat_candidate[c] & flat_select[c][b];
+        bank_request[b][c] = flat_candidate[c] & (flat_bank[4*c +: 4] == 4'(b));
       end
     end
   end

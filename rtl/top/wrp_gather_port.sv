@@ -25,7 +25,6 @@ module wrp_gather_port
 
   // window candidates, head first
   output logic [1:0][WORDS-1:0]     candidate,
-  output logic [1:0][WORDS*BANKS-1:0] candidate_select,
   output logic [1:0][WORDS*4-1:0]   candidate_bank,
   output logic [1:0][WORDS*9-1:0]   candidate_addr,
   output logic [1:0][SEQUENCE_BITS-1:0] candidate_sequence,
@@ -91,7 +90,6 @@ module wrp_gather_port
   logic [WORDS*9-1:0]       next_addr;
   logic [STAMP_BITS-1:0]    next_stamp;
   logic [WORDS-1:0]         next_pending;
-  logic [WORDS*BANKS-1:0]   next_select;
   logic                     next_available;
 
   assign next_available = request_valid | !buffer_empty;
@@ -116,27 +114,22 @@ module wrp_gather_port
     end
   end
 
-  // only words of valid rows wait for a grant; banks decoded ahead of the arbiters
+  // only words of valid rows wait for a grant
   always_comb begin
     for (int k = 0; k < WORDS; k++) begin
       next_pending[k] = next_row_valid[k / 3];
-      for (int b = 0; b < BANKS; b++) begin
-        next_select[BANKS*k + b] = next_bank[4*k +: 4] == 4'(b);
-      end
     end
   end
 
   // window registers
   logic                      head_valid;
   logic [WORDS-1:0]          head_pending;
-  logic [WORDS*BANKS-1:0]    head_select;
   logic [WORDS*4-1:0]        head_bank;
   logic [WORDS*9-1:0]        head_addr;
   logic [SEQUENCE_BITS-1:0]  head_sequence;
   logic [STAMP_BITS-1:0]     head_stamp;
   logic                      successor_valid;
   logic [WORDS-1:0]          successor_pending;
-  logic [WORDS*BANKS-1:0]    successor_select;
   logic [WORDS*4-1:0]        successor_bank;
   logic [WORDS*9-1:0]        successor_addr;
   logic [SEQUENCE_BITS-1:0]  successor_sequence;
@@ -161,8 +154,6 @@ module wrp_gather_port
   // so a lane's return gets at most one word per word position a cycle.
   assign candidate[0] = head_pending & {WORDS{head_eligible}};
   assign candidate[1] = successor_pending & ~head_pending & {WORDS{successor_eligible}};
-  assign candidate_select[0] = head_select;
-  assign candidate_select[1] = successor_select;
   assign candidate_bank[0] = head_bank;
   assign candidate_bank[1] = successor_bank;
   assign candidate_addr[0] = head_addr;
@@ -252,13 +243,11 @@ module wrp_gather_port
 
   always_ff @(posedge head_clk) begin
     if (head_shift) begin
-      head_select <= successor_select;
       head_bank <= successor_bank;
       head_addr <= successor_addr;
       head_sequence <= successor_sequence;
       head_stamp <= successor_stamp;
     end else begin
-      head_select <= next_select;
       head_bank <= next_bank;
       head_addr <= next_addr;
       head_sequence <= load_sequence;
@@ -295,7 +284,6 @@ module wrp_gather_port
     );
 
     always_ff @(posedge successor_clk) begin
-      successor_select <= next_select;
       successor_bank <= next_bank;
       successor_addr <= next_addr;
       successor_sequence <= load_sequence;
@@ -306,7 +294,6 @@ module wrp_gather_port
 
     assign successor_valid = 1'b0;
     assign successor_pending = '0;
-    assign successor_select = '0;
     assign successor_bank = '0;
     assign successor_addr = '0;
     assign successor_sequence = '0;

@@ -25,14 +25,14 @@ module wrp_perf_counters (
   input  logic [3:0][1:0][11:0] wait_cycles
 );
 
-  logic [7:0]        lines;
+  logic [3:0]        lines;
   logic              restart;
   logic [3:0]        counting;
   logic [3:0]        finished;
   logic [3:0]        on_line;
   logic [3:0]        ready_seen;
-  logic [3:0][23:0]  pixels;
-  logic [3:0][23:0]  cycles;
+  logic [3:0][15:0]  pixels;
+  logic [3:0][15:0]  cycles;
   logic [3:0][11:0]  longest;
 
   // control
@@ -40,9 +40,9 @@ module wrp_perf_counters (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lines <= 8'd0;
+      lines <= 4'd0;
     end else if (ctrl_write) begin
-      lines <= ctrl_wdata[7:0];
+      lines <= ctrl_wdata[3:0];
     end
   end
 
@@ -61,28 +61,28 @@ module wrp_perf_counters (
     logic        lane_armed;
     logic        lane_counting;
     logic        lane_finished;
-    logic [7:0]  remaining;
+    logic [3:0]  remaining;
     logic        open;
     logic        last_line;
     logic        transfer;
     logic        stalled;
-    logic [23:0] lane_pixels;
-    logic [23:0] lane_cycles;
+    logic [15:0] lane_pixels;
+    logic [15:0] lane_cycles;
     logic [11:0] first_wait;
     logic [11:0] second_wait;
     logic [11:0] cycle_wait;
     logic [11:0] lane_longest;
 
     // window
-    assign open = lane_armed & lane_start[l] & (lines != 8'd0);
-    assign last_line = lane_counting & lane_done[l] & (remaining == 8'd1);
+    assign open = lane_armed & lane_start[l] & (lines != 4'd0);
+    assign last_line = lane_counting & lane_done[l] & (remaining == 4'd1);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         lane_armed <= 1'b0;
         lane_counting <= 1'b0;
         lane_finished <= 1'b0;
-        remaining <= 8'd0;
+        remaining <= 4'd0;
       end else if (restart) begin
         lane_armed <= 1'b1;
         lane_counting <= 1'b0;
@@ -92,7 +92,7 @@ module wrp_perf_counters (
         lane_counting <= 1'b1;
         remaining <= lines;
       end else if (lane_counting & lane_done[l]) begin
-        remaining <= remaining - 8'd1;
+        remaining <= remaining - 4'd1;
         if (last_line) begin
           lane_counting <= 1'b0;
           lane_finished <= 1'b1;
@@ -116,10 +116,10 @@ module wrp_perf_counters (
         lane_cycles <= '0;
       end else if (lane_counting) begin
         if (transfer & (lane_pixels != '1)) begin
-          lane_pixels <= lane_pixels + 24'd1;
+          lane_pixels <= lane_pixels + 16'd1;
         end
         if (on_line[l] & ~stalled & (lane_cycles != '1)) begin
-          lane_cycles <= lane_cycles + 24'd1;
+          lane_cycles <= lane_cycles + 16'd1;
         end
       end
     end
@@ -151,11 +151,11 @@ module wrp_perf_counters (
     case (read_index[3:2])
       2'd0: begin
         if (read_index[1:0] == 2'd0) begin
-          read_data = {8'd0, finished, counting, 8'd0, lines};
+          read_data = {8'd0, finished, counting, 12'd0, lines};
         end
       end
-      2'd1: read_data = {8'd0, pixels[read_index[1:0]]};
-      2'd2: read_data = {8'd0, cycles[read_index[1:0]]};
+      2'd1: read_data = {16'd0, pixels[read_index[1:0]]};
+      2'd2: read_data = {16'd0, cycles[read_index[1:0]]};
       default: read_data = {20'd0, longest[read_index[1:0]]};
     endcase
   end
