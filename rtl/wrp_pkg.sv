@@ -10,7 +10,10 @@ package wrp_pkg;
   // gather port queue places per lane, and the credits that the top sends
   localparam int QUEUE_DEPTH = 6;
 
-  // return places per lane at the top, and request sequence numbers
+  // requests of a near lane's window that arbitrate (the far lanes offer their head)
+  localparam int NEAR_WINDOW = 2;
+
+  // return places per near lane at the top, and request sequence numbers
   localparam int RETURN_PLACES = 4;
   localparam int SEQUENCE_BITS = 3;
 

@@ -32,15 +32,15 @@ module wrp_bank_field
   output logic [3:0][1:0][STAMP_BITS-1:0] wait_cycles
 );
 
-  // far lanes 0 and 1 offer their heads, near lanes 2 and 3 head and successor
-  localparam int CANDIDATES = 6 * WORDS;
+  // far lanes 0 and 1 offer their heads, near lanes 2 and 3 NEAR_WINDOW requests
+  localparam int CANDIDATES = (2 + 2 * NEAR_WINDOW) * WORDS;
 
   // candidate index of word k of window request r of lane l, -1 if none
   function automatic int candidate_index(input int l, input int r, input int k);
     if (l < 2) begin
       return (r == 0) ? WORDS * l + k : -1;
     end
-    return 2 * WORDS + 2 * WORDS * (l - 2) + WORDS * r + k;
+    return (r < NEAR_WINDOW) ? 2 * WORDS + NEAR_WINDOW * WORDS * (l - 2) + WORDS * r + k : -1;
   endfunction
 
   // entry stamps count core cycles
@@ -61,11 +61,11 @@ module wrp_bank_field
   logic [3:0][1:0][SEQUENCE_BITS-1:0]  candidate_sequence;
   logic [3:0][1:0][WORDS-1:0]          granted;
   logic [3:0][1:0]                     leave;
-  logic [3:0][SEQUENCE_BITS-1:0]       delivered;
+  logic [3:0][SEQUENCE_BITS-1:0]       delivered_next;
 
   for (genvar l = 0; l < 4; l++) begin : g_port
     wrp_gather_port #(
-      .WINDOW (l < 2 ? 1 : 2)
+      .WINDOW (l < 2 ? 1 : NEAR_WINDOW)
     ) u_port (
       .clk                (clk),
       .rst_n              (rst_n),
@@ -75,7 +75,7 @@ module wrp_bank_field
       .request_row_valid  (gq_row_valid[l]),
       .request_bank       (gq_bank[l]),
       .request_addr       (gq_addr[l]),
-      .delivered          (delivered[l]),
+      .delivered_next     (delivered_next[l]),
       .candidate          (candidate[l]),
       .candidate_bank     (candidate_bank[l]),
       .candidate_addr     (candidate_addr[l]),
@@ -175,7 +175,7 @@ module wrp_bank_field
     .candidate_sequence (candidate_sequence),
     .leave              (leave),
     .read_data          (read_data),
-    .delivered          (delivered),
+    .delivered_next     (delivered_next),
     .gr_valid           (gr_valid),
     .gr_last            (gr_last),
     .gr_data            (gr_data)

@@ -3,7 +3,7 @@ module wrp_bank_unit
   import wrp_pkg::*;
 #(
   parameter int BANK = 0,
-  parameter int CANDIDATES = 6 * WORDS
+  parameter int CANDIDATES = (2 + 2 * NEAR_WINDOW) * WORDS
 ) (
   input  logic                      clk,
   input  logic                      rst_n,

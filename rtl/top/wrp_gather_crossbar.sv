@@ -20,7 +20,7 @@ module wrp_gather_crossbar
 
   input  logic [BANKS-1:0][31:0]              read_data,
 
-  output logic [3:0][SEQUENCE_BITS-1:0]       delivered,
+  output logic [3:0][SEQUENCE_BITS-1:0]       delivered_next,
 
   output logic [3:0][WORDS-1:0]               gr_valid,
   output logic [3:0]                          gr_last,
@@ -106,7 +106,7 @@ module wrp_gather_crossbar
       end
     end
 
-    if (l < 2) begin : g_in_order
+    if (l < 2 || NEAR_WINDOW == 1) begin : g_in_order
 
       // a head-only port completes its requests in order
       assign out_valid = select_valid[l];
@@ -123,7 +123,7 @@ module wrp_gather_crossbar
         end
       end
 
-      assign delivered[l] = '0;
+      assign delivered_next[l] = '0;
 
     end else begin : g_reordered
 
@@ -204,7 +204,7 @@ module wrp_gather_crossbar
         end
       end
 
-      assign delivered[l] = expected;
+      assign delivered_next[l] = expected + SEQUENCE_BITS'(out_last);
 
     end
 

@@ -2,7 +2,7 @@
 module wrp_gather_merge
   import wrp_pkg::*;
 #(
-  parameter int CANDIDATES = 6 * WORDS
+  parameter int CANDIDATES = (2 + 2 * NEAR_WINDOW) * WORDS
 ) (
   input  logic [CANDIDATES-1:0]   pending,
   input  logic [CANDIDATES*4-1:0] bank,

@@ -20,8 +20,9 @@ module wrp_gather_port
   input  logic [WORDS*4-1:0]        request_bank,
   input  logic [WORDS*9-1:0]        request_addr,
 
-  // sequence of the request that the return side delivers next
-  input  logic [SEQUENCE_BITS-1:0]  delivered,
+  // sequence of the request that the return side delivers next, as it will be
+  // in the next cycle
+  input  logic [SEQUENCE_BITS-1:0]  delivered_next,
 
   // window candidates, head first
   output logic [1:0][WORDS-1:0]     candidate,
@@ -138,17 +139,17 @@ module wrp_gather_port
 
   // A request takes part only while the return side has a place for its
   // words: its sequence lies less than RETURN_PLACES past the delivered one.
-  logic [SEQUENCE_BITS-1:0]  head_distance;
-  logic [SEQUENCE_BITS-1:0]  successor_distance;
+  // Both flags are registered from the next cycle's sequences and delivered
+  // count, so the comparison stays out of the arbitration path.
   logic                      head_eligible;
   logic                      successor_eligible;
 
-  assign head_distance = head_sequence - delivered;
-  assign successor_distance = successor_sequence - delivered;
-  // A head-only port completes its requests in order, so its words never wait
-  // and it needs no limit.
-  assign head_eligible = (WINDOW == 1) | (head_distance < SEQUENCE_BITS'(RETURN_PLACES));
-  assign successor_eligible = successor_distance < SEQUENCE_BITS'(RETURN_PLACES);
+  function automatic logic has_place(input logic [SEQUENCE_BITS-1:0] number,
+                                     input logic [SEQUENCE_BITS-1:0] next_delivered);
+    logic [SEQUENCE_BITS-1:0] distance;
+    distance = number - next_delivered;
+    return distance < SEQUENCE_BITS'(RETURN_PLACES);
+  endfunction
 
   // The successor offers word k only while the head no longer needs word k,
   // so a lane's return gets at most one word per word position a cycle.
@@ -186,7 +187,10 @@ module wrp_gather_port
   logic [OWED_BITS-1:0] credits_owed;
   logic [OWED_BITS-1:0] credits_due;
 
+  logic                 credit_now;
+
   assign credits_due = credits_owed + OWED_BITS'(leave[0]) + OWED_BITS'(leave[1]);
+  assign credit_now = (credits_owed != '0) | leave[0] | leave[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -225,9 +229,48 @@ module wrp_gather_port
         occupancy <= {1'b0, occupancy[BUFFER_DEPTH-1:1]};
       end
       // credits go back one a cycle, the first in the cycle after the last grant
-      credit <= credits_due != '0;
-      credits_owed <= credits_due - OWED_BITS'(credits_due != '0);
+      credit <= credit_now;
+      credits_owed <= credits_due - OWED_BITS'(credit_now);
     end
+  end
+
+  // A head-only port completes its requests in order, so its words never wait
+  // and it needs no limit.
+  if (WINDOW == 2) begin : g_places
+
+    logic [SEQUENCE_BITS-1:0] head_next_sequence;
+    logic [SEQUENCE_BITS-1:0] successor_next_sequence;
+
+    always_comb begin
+      if (head_load) begin
+        head_next_sequence = load_sequence;
+      end else if (head_shift) begin
+        head_next_sequence = successor_sequence;
+      end else begin
+        head_next_sequence = head_sequence;
+      end
+      if (successor_load) begin
+        successor_next_sequence = load_sequence;
+      end else begin
+        successor_next_sequence = successor_sequence;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_eligible <= 1'b1;
+        successor_eligible <= 1'b1;
+      end else begin
+        head_eligible <= has_place(head_next_sequence, delivered_next);
+        successor_eligible <= has_place(successor_next_sequence, delivered_next);
+      end
+    end
+
+  end else begin : g_in_order
+
+    assign head_eligible = 1'b1;
+    assign successor_eligible = 1'b0;
+
   end
 
   // The late grant decisions reach the window's fields only through these
