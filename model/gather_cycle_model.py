@@ -20,6 +20,8 @@ AGE_LIMIT = 4
 # requests of one lane that may have words on their way back: the one being
 # delivered and three behind it, whose words wait in the top's return places
 REORDER_PLACES = 4
+# with the lanes of a port in turn, 1 lets lanes 1 and 3 go first in even cycles
+PHASE = 0
 
 
 # hostile meshes
@@ -146,8 +148,10 @@ class Port:
 
 class Simulation:
     def __init__(self, far_mesh, near_mesh, rows_per_request, queue_depth, rule,
-                 return_places=10, lines=8, window="near"):
+                 return_places=10, lines=8, window=1, alternate=False):
         self.rule = rule
+        self.alternate = alternate
+        self.phase = PHASE
         self.lines = lines
         self.window = window
         self.lanes = [Lane(number, far_mesh if number < 2 else near_mesh, rows_per_request,
@@ -213,11 +217,21 @@ class Simulation:
             return 2 if self.ports.index(port) >= 2 else 1
         return self.window
 
+    def order(self, word):
+        """Grant order without the aged rule: the far port first, within a port the two
+        lanes in turn (lane 0 and lane 2 first in even cycles) or in lane order, then the
+        head before the successor, then the word."""
+        lane = word[0].lane
+        if self.alternate:
+            return (lane // 2, (lane + self.cycle + self.phase) % 2, word[3], word[1])
+        return (lane, word[3], word[1])
+
     def eligible(self, port, request):
         """A request takes part only while the return side has a place for its words."""
         return request.sequence < port.delivered_seen + REORDER_PLACES
 
     def arbitrate(self, cycle):
+        self.cycle = cycle
         candidates = collections.defaultdict(list)
         for port in self.ports:
             head = port.head
@@ -240,9 +254,9 @@ class Simulation:
                 if aged:
                     winner = min(aged, key=lambda word: (word[0].entry, word[0].lane, word[3], word[1]))
                 else:
-                    winner = min(words, key=lambda word: (word[0].lane, word[3], word[1]))
+                    winner = min(words, key=self.order)
             else:
-                winner = min(words, key=lambda word: (word[0].lane, word[3], word[1]))
+                winner = min(words, key=self.order)
             for request, index, address, _ in words:
                 if address == winner[2]:
                     request.pending.discard(index)
@@ -395,9 +409,10 @@ class Simulation:
         return max(wait for _, wait in self.waits)
 
 
-def simulate(rows_per_request, queue_depth, rule, first, count, return_places, far_mesh, near_mesh, window="near"):
+def simulate(rows_per_request, queue_depth, rule, first, count, return_places, far_mesh, near_mesh, window=1,
+             alternate=False):
     simulation = Simulation(far_mesh, near_mesh, rows_per_request, queue_depth, rule,
-                            return_places, first + count, window)
+                            return_places, first + count, window, alternate)
     simulation.run()
     rates = [simulation.lane_rate(number, first, count) for number in range(LANES)]
     return rates, simulation.line_cycles(first, count), simulation.longest_wait()
@@ -416,17 +431,18 @@ def table(args):
     print("mesh %s, widest line %d rows across both planes (far %d, near %d)%s" % (
         args.mesh, both, far, near, "" if both <= 6 else ", outside the legal rule"))
     print("lines %d to %d, return places %d" % (args.first, args.first + args.count - 1, args.places))
-    print("%2s %-4s %-9s %2s  %6s %6s %6s %6s  %6s  %6s  %5s" % (
-        "R", "W", "rule", "Q", "lane0", "lane1", "lane2", "lane3", "worst", "line", "wait"))
+    print("%2s %-4s %-9s %-9s %2s  %6s %6s %6s %6s  %6s  %6s  %5s" % (
+        "R", "W", "order", "rule", "Q", "lane0", "lane1", "lane2", "lane3", "worst", "line", "wait"))
     for rows_per_request in args.rows:
         for window in [window_setting(text) for text in args.window]:
-            for rule in args.rules:
-                for queue_depth in args.queue:
-                    rates, line, wait = simulate(rows_per_request, queue_depth, rule, args.first, args.count,
-                                                 args.places, far_mesh, near_mesh, window)
-                    print("%2d %-4s %-9s %2d  %s  %6.1f  %6d  %5d" % (
-                        rows_per_request, window, rule, queue_depth, " ".join("%6.1f" % rate for rate in rates),
-                        min(rates), line, wait))
+            for order in args.order:
+                for rule in args.rules:
+                    for queue_depth in args.queue:
+                        rates, line, wait = simulate(rows_per_request, queue_depth, rule, args.first, args.count,
+                                                     args.places, far_mesh, near_mesh, window, order == "alternate")
+                        print("%2d %-4s %-9s %-9s %2d  %s  %6.1f  %6d  %5d" % (
+                            rows_per_request, window, order, rule, queue_depth,
+                            " ".join("%6.1f" % rate for rate in rates), min(rates), line, wait))
 
 
 # family search
@@ -456,17 +472,18 @@ def family(name, pool):
 
 
 def search_job(job):
-    shape, rows_per_request, window, queue_depth, rule, places, first, count = job
+    shape, rows_per_request, window, order, queue_depth, rule, places, first, count = job
     rates, line, wait = simulate(rows_per_request, queue_depth, rule, first, count, places,
-                                 hostile_mesh("far", shape), hostile_mesh("near", shape), window)
+                                 hostile_mesh("far", shape), hostile_mesh("near", shape), window,
+                                 order == "alternate")
     return min(rates), line, wait, job
 
 
 def search(args):
     """Worst lane rate, longest line and longest wait over a hostile family, per R, Q and rule."""
     import multiprocessing
-    settings = [(rows_per_request, window, queue_depth, rule) for rows_per_request in args.rows
-                for window in [window_setting(text) for text in args.window]
+    settings = [(rows_per_request, window, order, queue_depth, rule) for rows_per_request in args.rows
+                for window in [window_setting(text) for text in args.window] for order in args.order
                 for rule in args.rules for queue_depth in args.queue]
     with multiprocessing.Pool(args.jobs) as pool:
         shapes = family(args.family, pool)
@@ -479,12 +496,12 @@ def search(args):
         print("legal family: every output line within six rows across both planes")
     print("%d meshes: steps 0.5 to 2.0 by 0.25, near shift 0 to 56 by 8, lines %d to %d, return places %d" % (
         len(shapes), args.first, args.first + args.count - 1, args.places))
-    print("%2s %-4s %-9s %2s  %6s  %6s  %5s   %6s  %6s  %5s  %s" % (
-        "R", "W", "rule", "Q", "lowest", "line", "wait", "rate", "line", "wait", "worst meshes"))
+    print("%2s %-4s %-9s %-9s %2s  %6s  %6s  %5s   %6s  %6s  %5s  %s" % (
+        "R", "W", "order", "rule", "Q", "lowest", "line", "wait", "rate", "line", "wait", "worst meshes"))
     for setting in settings:
-        chosen = sorted((result for result in results if result[3][1:5] == setting), key=lambda result: result[0])
-        head = "%2d %-4s %-9s %2d  %6.1f  %6d  %5d" % (
-            setting[0], setting[1], setting[3], setting[2], chosen[0][0],
+        chosen = sorted((result for result in results if result[3][1:6] == setting), key=lambda result: result[0])
+        head = "%2d %-4s %-9s %-9s %2d  %6.1f  %6d  %5d" % (
+            setting[0], setting[1], setting[2], setting[4], setting[3], chosen[0][0],
             max(result[1] for result in chosen), max(result[2] for result in chosen))
         for rank, result in enumerate(chosen[:args.ranks]):
             print("%s   %6.1f  %6d  %5d  %s" % (head if rank == 0 else " " * len(head), result[0], result[1],
@@ -495,13 +512,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rows", type=int, nargs="+", default=[1, 2], help="R values")
     parser.add_argument("--queue", type=int, nargs="+", default=[4], help="Q values")
+    parser.add_argument("--phase", type=int, default=0, choices=[0, 1],
+                        help="with --order alternate, which lane of each port goes first in even cycles")
     parser.add_argument("--rules", nargs="+", default=["far-first", "aged"], choices=["far-first", "aged"])
     parser.add_argument("--first", type=int, default=4, help="first measured output line")
     parser.add_argument("--count", type=int, default=4, help="measured output lines")
     parser.add_argument("--mesh", default="worst", choices=sorted(wrp_model.MESH_SHAPES),
                         help="mesh shape of both planes; worst is the worst legal mesh")
     parser.add_argument("--places", type=int, default=10, help="return buffer places per lane")
-    parser.add_argument("--window", nargs="+", default=["near"], choices=["1", "2", "near"],
+    parser.add_argument("--order", nargs="+", default=["fixed"], choices=["fixed", "alternate"],
+                        help="order of the two lanes of a port: in turn each cycle, or lane order")
+    parser.add_argument("--window", nargs="+", default=["1"], choices=["1", "2", "near"],
                         help="requests of each lane arbitrated: 1 (head only, the first pass), 2, "
                              "or near (2 for the near lanes, 1 for the far lanes)")
     parser.add_argument("--search", action="store_true", help="worst case over a hostile mesh family")
@@ -510,6 +531,8 @@ def main():
     parser.add_argument("--ranks", type=int, default=1, help="meshes listed per setting for --search")
     parser.add_argument("--jobs", type=int, default=min(8, os.cpu_count()), help="processes for --search")
     args = parser.parse_args()
+    global PHASE
+    PHASE = args.phase
     if args.search:
         search(args)
     else:

@@ -8,14 +8,7 @@ package wrp_pkg;
   localparam int WORDS = 3 * ROWS;
 
   // gather port queue places per lane, and the credits that the top sends
-  localparam int QUEUE_DEPTH = 6;
-
-  // requests of a near lane's window that arbitrate (the far lanes offer their head)
-  localparam int NEAR_WINDOW = 2;
-
-  // return places per near lane at the top, and request sequence numbers
-  localparam int RETURN_PLACES = 4;
-  localparam int SEQUENCE_BITS = 3;
+  localparam int QUEUE_DEPTH = 4;
 
   // entry stamp and gather wait
   localparam int STAMP_BITS = 12;

@@ -1,10 +1,8 @@
 // Bank field: the four lanes' gather ports, the 16 source banks with their
-// arbiters, and the return crossbar. The far lanes offer their heads and the
-// near lanes their heads and successors. Each bank grants the lowest of the
-// pending words that name it (lane first, head before successor, then word),
-// and every candidate word naming the same bank and address shares that read.
-// A request that meets no contention returns five cycles after the lane
-// registered it.
+// arbiters, and the return crossbar. Each bank grants its lowest pending head
+// word (lowest lane, then lowest word) and every head word naming the same
+// bank and address shares that read. A request that meets no contention
+// returns five cycles after the lane registered it.
 module wrp_bank_field
   import wrp_pkg::*;
 (
@@ -27,21 +25,12 @@ module wrp_bank_field
   output logic [3:0]                    gr_last,
   output logic [3:0][WORDS*32-1:0]      gr_data,
 
-  // gather waits of the requests that leave, head and successor
-  output logic [3:0][1:0]               wait_valid,
-  output logic [3:0][1:0][STAMP_BITS-1:0] wait_cycles
+  // gather waits of the heads that leave
+  output logic [3:0]                    wait_valid,
+  output logic [3:0][STAMP_BITS-1:0]    wait_cycles
 );
 
-  // far lanes 0 and 1 offer their heads, near lanes 2 and 3 NEAR_WINDOW requests
-  localparam int CANDIDATES = (2 + 2 * NEAR_WINDOW) * WORDS;
-
-  // candidate index of word k of window request r of lane l, -1 if none
-  function automatic int candidate_index(input int l, input int r, input int k);
-    if (l < 2) begin
-      return (r == 0) ? WORDS * l + k : -1;
-    end
-    return (r < NEAR_WINDOW) ? 2 * WORDS + NEAR_WINDOW * WORDS * (l - 2) + WORDS * r + k : -1;
-  endfunction
+  localparam int CANDIDATES = 4 * WORDS;
 
   // entry stamps count core cycles
   logic [STAMP_BITS-1:0] now;
@@ -54,71 +43,43 @@ module wrp_bank_field
     end
   end
 
-  // windows of the four ports, lane-major and head first, so the index is the grant order
-  logic [3:0][1:0][WORDS-1:0]          candidate;
-  logic [3:0][1:0][WORDS*4-1:0]        candidate_bank;
-  logic [3:0][1:0][WORDS*9-1:0]        candidate_addr;
-  logic [3:0][1:0][SEQUENCE_BITS-1:0]  candidate_sequence;
-  logic [3:0][1:0][WORDS-1:0]          granted;
-  logic [3:0][1:0]                     leave;
-  logic [3:0][SEQUENCE_BITS-1:0]       delivered_next;
+  // heads of the four queues, lane-major, so the index is the grant order
+  logic [3:0][WORDS-1:0]     head_pending;
+  logic [3:0][WORDS*BANKS-1:0] head_select;
+  logic [3:0][WORDS*4-1:0]   head_bank;
+  logic [3:0][WORDS*9-1:0]   head_addr;
+  logic [3:0]                head_leave;
+  logic [3:0][WORDS-1:0]     granted;
 
   for (genvar l = 0; l < 4; l++) begin : g_port
-    wrp_gather_port #(
-      .WINDOW (l < 2 ? 1 : NEAR_WINDOW)
-    ) u_port (
-      .clk                (clk),
-      .rst_n              (rst_n),
-      .scan_en            (scan_en),
-      .now                (now),
-      .request_valid      (gq_valid[l]),
-      .request_row_valid  (gq_row_valid[l]),
-      .request_bank       (gq_bank[l]),
-      .request_addr       (gq_addr[l]),
-      .delivered_next     (delivered_next[l]),
-      .candidate          (candidate[l]),
-      .candidate_bank     (candidate_bank[l]),
-      .candidate_addr     (candidate_addr[l]),
-      .candidate_sequence (candidate_sequence[l]),
-      .granted            (granted[l]),
-      .leave              (leave[l]),
-      .credit             (gq_credit[l]),
-      .wait_valid         (wait_valid[l]),
-      .wait_cycles        (wait_cycles[l])
+    wrp_gather_port u_port (
+      .clk               (clk),
+      .rst_n             (rst_n),
+      .scan_en           (scan_en),
+      .now               (now),
+      .request_valid     (gq_valid[l]),
+      .request_row_valid (gq_row_valid[l]),
+      .request_bank      (gq_bank[l]),
+      .request_addr      (gq_addr[l]),
+      .granted           (granted[l]),
+      .head_pending      (head_pending[l]),
+      .head_select       (head_select[l]),
+      .head_bank         (head_bank[l]),
+      .head_addr         (head_addr[l]),
+      .head_leave        (head_leave[l]),
+      .credit            (gq_credit[l]),
+      .wait_valid        (wait_valid[l]),
+      .wait_cycles       (wait_cycles[l])
     );
   end
 
-  // candidates in grant order
-  logic [CANDIDATES-1:0]               flat_candidate;
-  logic [CANDIDATES*4-1:0]             flat_bank;
-  logic [CANDIDATES*9-1:0]             flat_addr;
-  logic [CANDIDATES-1:0]               flat_granted;
-
-  for (genvar l = 0; l < 4; l++) begin : g_lane_candidates
-    for (genvar r = 0; r < 2; r++) begin : g_request
-      for (genvar k = 0; k < WORDS; k++) begin : g_word
-        if (candidate_index(l, r, k) >= 0) begin : g_offered
-          localparam int C = candidate_index(l, r, k);
-          assign flat_candidate[C] = candidate[l][r][k];
-          assign flat_bank[4*C +: 4] = candidate_bank[l][r][4*k +: 4];
-          assign flat_addr[9*C +: 9] = candidate_addr[l][r][9*k +: 9];
-          assign granted[l][r][k] = flat_granted[C];
-        end else begin : g_not_offered
-          assign granted[l][r][k] = 1'b0;
-        end
-      end
-    end
-  end
-
-  // Candidate words naming each bank. Each bank decodes the 4-bit bank
-  // numbers itself, so only those cross the macro rows, not a select line
-  // per bank.
+  // pending head words naming each bank
   logic [BANKS-1:0][CANDIDATES-1:0] bank_request;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int c = 0; c < CANDIDATES; c++) begin
-        bank_request[b][c] = flat_candidate[c] & (flat_bank[4*c +: 4] == 4'(b));
+        bank_request[b][c] = head_pending[c / WORDS][c % WORDS] & head_select[c / WORDS][BANKS * (c % WORDS) + b];
       end
     end
   end
@@ -140,13 +101,13 @@ module wrp_bank_field
       .write_addr  (wr_addr),
       .write_data  (wr_data),
       .request     (bank_request[b]),
-      .addr        (flat_addr),
+      .addr        (head_addr),
       .winner      (bank_winner[b]),
       .read_data   (read_data[b])
     );
   end
 
-  // merged grants back to the windows
+  // merged grants back to the heads
   logic [CANDIDATES-1:0] winner;
 
   always_comb begin
@@ -159,26 +120,24 @@ module wrp_bank_field
   wrp_gather_merge #(
     .CANDIDATES (CANDIDATES)
   ) u_merge (
-    .pending (flat_candidate),
-    .bank    (flat_bank),
-    .addr    (flat_addr),
+    .pending (head_pending),
+    .bank    (head_bank),
+    .addr    (head_addr),
     .winner  (winner),
-    .granted (flat_granted)
+    .granted (granted)
   );
 
   wrp_gather_crossbar u_crossbar (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .scan_en            (scan_en),
-    .granted            (granted),
-    .candidate_bank     (candidate_bank),
-    .candidate_sequence (candidate_sequence),
-    .leave              (leave),
-    .read_data          (read_data),
-    .delivered_next     (delivered_next),
-    .gr_valid           (gr_valid),
-    .gr_last            (gr_last),
-    .gr_data            (gr_data)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .granted    (granted),
+    .head_bank  (head_bank),
+    .head_leave (head_leave),
+    .read_data  (read_data),
+    .gr_valid   (gr_valid),
+    .gr_last    (gr_last),
+    .gr_data    (gr_data)
   );
 
 endmodule

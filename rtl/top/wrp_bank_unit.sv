@@ -3,7 +3,7 @@ module wrp_bank_unit
   import wrp_pkg::*;
 #(
   parameter int BANK = 0,
-  parameter int CANDIDATES = (2 + 2 * NEAR_WINDOW) * WORDS
+  parameter int CANDIDATES = 4 * WORDS
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -21,9 +21,7 @@ module wrp_bank_unit
   output logic [31:0]               read_data
 );
 
-  wrp_bank_arbiter #(
-    .CANDIDATES (CANDIDATES)
-  ) u_arbiter (
+  wrp_bank_arbiter u_arbiter (
     .request (request),
     .grant   (winner)
   );

@@ -1,8 +1,8 @@
-// Merged grant: a candidate word is granted with its bank's winner when it names the same address
+// Merged grant: a pending head word is granted with its bank's winner when it names the same address
 module wrp_gather_merge
   import wrp_pkg::*;
 #(
-  parameter int CANDIDATES = (2 + 2 * NEAR_WINDOW) * WORDS
+  parameter int CANDIDATES = 4 * WORDS
 ) (
   input  logic [CANDIDATES-1:0]   pending,
   input  logic [CANDIDATES*4-1:0] bank,

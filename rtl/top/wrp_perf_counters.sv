@@ -21,8 +21,8 @@ module wrp_perf_counters (
   input  logic [3:0]            lane_hold,
 
   // gather ports
-  input  logic [3:0][1:0]       wait_valid,
-  input  logic [3:0][1:0][11:0] wait_cycles
+  input  logic [3:0]            wait_valid,
+  input  logic [3:0][11:0]      wait_cycles
 );
 
   logic [3:0]        lines;
@@ -68,8 +68,6 @@ module wrp_perf_counters (
     logic        stalled;
     logic [15:0] lane_pixels;
     logic [15:0] lane_cycles;
-    logic [11:0] first_wait;
-    logic [11:0] second_wait;
     logic [11:0] cycle_wait;
     logic [11:0] lane_longest;
 
@@ -127,10 +125,8 @@ module wrp_perf_counters (
     assign pixels[l] = lane_pixels;
     assign cycles[l] = lane_cycles;
 
-    // longest gather wait, up to two reports a cycle
-    assign first_wait = wait_valid[l][0] ? wait_cycles[l][0] : 12'd0;
-    assign second_wait = wait_valid[l][1] ? wait_cycles[l][1] : 12'd0;
-    assign cycle_wait = (second_wait > first_wait) ? second_wait : first_wait;
+    // longest gather wait
+    assign cycle_wait = wait_valid[l] ? wait_cycles[l] : 12'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

@@ -39,8 +39,8 @@ module wrp_reg_block
   input  logic [3:0]            lane_px_valid,
   input  logic [3:0]            lane_px_ready,
   input  logic [3:0]            lane_hold,
-  input  logic [3:0][1:0]       wait_valid,
-  input  logic [3:0][1:0][11:0] wait_cycles
+  input  logic [3:0]            wait_valid,
+  input  logic [3:0][11:0]      wait_cycles
 );
 
   localparam logic [1:0] REGION_CONTROL = 2'b00;

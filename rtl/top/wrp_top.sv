@@ -64,8 +64,8 @@ module wrp_top
   logic [3:0][WORDS-1:0]     gr_valid;
   logic [3:0]                gr_last;
   logic [3:0][WORDS*32-1:0]  gr_data;
-  logic [3:0][1:0]           wait_valid;
-  logic [3:0][1:0][STAMP_BITS-1:0] wait_cycles;
+  logic [3:0]                wait_valid;
+  logic [3:0][STAMP_BITS-1:0] wait_cycles;
 
   logic                      mcu_request;
   logic                      mcu_write;
