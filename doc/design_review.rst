@@ -4,7 +4,7 @@ Arboga-WRP design review
 
 The plan was reviewed against the customer's requirements before design work
 began, again on the cases from DR-11 on, and again when the gather window was
-added (DR-16 to DR-18). Each row gives the case that failed, its severity, the
+tried (DR-16 to DR-18). Each row gives the case that failed, its severity, the
 fix now in the specification, and the test or run that must show it. A cover
 marked planned does not exist yet, and the row stays open until it exists and
 passes. Testbench runs are named by their
@@ -148,41 +148,38 @@ and measures every lane at its pins.
        far-first, against 85%, because a near head loses its bank to a far
        head at another address and nothing behind it may use the free banks.
      - high
-     - The gather window: each near port offers its head and the head's
-       immediate successor to the banks, the top returns early words in order
-       from four return places a lane, and Q is 6. The far ports stay
-       head-only.
-     - cycle model tables and legal family search for both rules in the
-       specification; ``+test=workload`` prints the lowest lane rate from the
-       rate counters and fails under 85%; the gather probe
-       (``make sim-probe``) agrees within two points
+     - None in the frozen design, which misses requirement 6. A gather window
+       of two requests a port gives 90.1% on this mesh but 68.3% over the
+       legal family and does not fit the outline; ranking all heads before
+       all successors gives 72.9%; letting the two lanes of a port take turns
+       depends on the phase of the turn (95.2% or 51.6%). The specification
+       gives each attempt with its figures.
+     - cycle model's legal family search; ``+test=workload``, which reads the
+       lowest lane rate from the rate counters and fails at 51% (listed miss);
+       the gather probe (``make sim-probe``); run 007
    * - DR-16
      - If an entry stayed in its queue until its words had been returned in
        order, its credit would reach the lane a cycle or two later, so Q
-       credits would give Q requests per six or seven cycles: 67% at Q = 4,
-       and no spare entry for contention at Q = 6.
+       credits would give Q requests per six or seven cycles: 67% at Q = 4.
      - high
      - The entry and its credit are freed at the last grant, as in the first
-       pass. Order is restored by the top's return places, and a request is
-       offered only while its place is free. The top sends the lane its Q
-       credits after reset, so Q is set at the top.
-     - cycle model's unblocked rate at Q = 6 on the identity mesh (98.5%),
-       run with the RTL's credit loop; the testbench's unblocked-lane case
-       (see tb/README.rst), which must read 98% or better from the counters
+       pass, and no return waits for order at the top. The top sends the lane
+       its Q credits after reset, so Q is set at the top.
+     - cycle model's unblocked rate on the identity mesh (98.5% at Q = 4),
+       with the RTL's credit loop; the testbench's unblocked-lane case (see
+       tb/README.rst)
    * - DR-17
-     - Window candidates add request wires across both double macro rows:
+     - A gather window adds request wires across both double macro rows:
        every bank must see each lane's second request, about 42 more wires a
        lane, which would widen the column gaps beyond the area left under
        7.0 mm2.
      - high
-     - The window is given to the near ports only, since far-first leaves the
-       far lanes their full rate under both rules with head-only arbitration.
-       The crossing count, the gaps and the outline are derived again with the
-       near window's wires (doc/floorplan.rst). The first layout with the
-       window on all four lanes overflowed the column gaps.
+     - The window is not built (see DR-15). Laid out on all four ports it
+       overflowed the column gaps, and on the near ports alone it did not
+       route within the outline (run 007). The crossing count and the gaps
+       stay those of the first pass.
      - the floorplan's crossing count; the placed outline against the locked
-       ``die_area_um2`` goal; the global route's crossing figures in the
-       floorplan runs
+       ``die_area_um2`` goal; run 007
    * - DR-18
      - At the renderer's real line rate a far lane computes its 600 pixels in
        2,400 cycles and waits for the writer's next row for the rest of a

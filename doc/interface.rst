@@ -526,9 +526,8 @@ The gather wait of a request is the number of cycles from its entry into the
 gather queue to its last grant. It is the edge of the last grant minus the
 edge of the entry, so a request that meets no contention waits 1 cycle.
 PERF_WAIT keeps the longest wait of the lane's requests whose last grant
-came after START or ``rst_n``, whether or not the lane is in its window. Up
-to two requests of a lane can finish in one cycle, and the longer of the two
-counts. The entry is stamped with a 12-bit cycle count, so a wait of 4096
+came after START or ``rst_n``, whether or not the lane is in its window. The
+entry is stamped with a 12-bit cycle count, so a wait of 4096
 cycles or more is not measured exactly: it reads as its value modulo 4096.
 
 A read returns the live value of the core cycle in which the access is
@@ -563,11 +562,10 @@ banks differ. The words of an unused row are ignored and never return.
 The lane holds no credits after reset. Each request spends one, and each
 ``gq_credit`` pulse returns one. The lane sends a request only while it holds a
 credit and has a free place in its return buffer for all the request's words.
-After a core reset the top pulses ``gq_credit`` Q times (``QUEUE_DEPTH``, 6),
+After a core reset the top pulses ``gq_credit`` Q times (``QUEUE_DEPTH``, 4),
 once a cycle from the first cycle after the reset ends, and then once for each
-request that leaves the lane's gather queue. It pulses at most once per cycle,
-so when two of a lane's requests leave in one cycle, the second credit follows
-a cycle later. The lane counts up to 15 credits.
+request that leaves the lane's gather queue, at most once per cycle. The lane
+counts up to 15 credits.
 
 Without contention, with ``gq_valid`` high in cycle 0, the request enters the
 gather queue at edge 1, all its words are granted at edge 2, ``gq_credit`` is
@@ -579,18 +577,12 @@ Gather return
 -------------
 
 ``gr_valid[3j+k]`` is 1 in the cycle in which word ``3j+k`` of the lane's
-oldest outstanding request is on ``gr_data[32*(3j+k) +: 32]``. Words of one
-request can arrive over several cycles, each exactly once. ``gr_last`` is 1 in
-the cycle in which the last words of a request arrive, those words included. A
-cycle never holds words of more than one request, and requests return in the
-order they were sent. There is no backpressure on the return.
-
-A word granted at edge ``G`` to the request that the lane expects next is on
-the port in cycle ``G+2``. A word granted earlier to a later request waits at
-the top, and comes in the cycle after the last words of the request before it.
-For example, a successor whose words were all granted while its head still
-waited arrives whole, with ``gr_last``, in the cycle after the head's
-``gr_last``.
+oldest outstanding request is on ``gr_data[32*(3j+k) +: 32]``. A word granted
+at edge ``G`` is on the port in cycle ``G+2``. Words of one request can arrive
+over several cycles, each exactly once. ``gr_last`` is 1 in the cycle in which
+the last words of a request arrive, those words included. A cycle never holds
+words of more than one request, and requests return in the order they were
+sent. There is no backpressure on the return.
 
 Mesh access
 -----------

@@ -166,67 +166,44 @@ Gather ports
 ------------
 
 Every lane has its own gather port at the top, beside the lane's pins. The port
-holds up to Q requests (``QUEUE_DEPTH``, 6): a buffer and a window. In the near
-ports (lanes 2 and 3) the window has two registers, the head, which is the
-oldest request that still waits for a word, and the head's immediate successor
-in issue order, and both take part in arbitration. The far ports (lanes 0 and
-1) offer only their head, as in the first pass, because far-first leaves them
-their full rate under both rules (see `Throughput`_), and a window there would
-double the request wires into the bank rows for nothing (DR-17). A request has
-one pending bit per word, leaves at its last grant, and its credit goes back to
-the lane.
+holds a queue of Q requests (``QUEUE_DEPTH``). Only the oldest request of each
+lane, the head, takes part in arbitration, so data returns in request order.
+The head keeps one pending bit per word. It stays at the head until every word
+has been granted, then leaves the queue, and its credit goes back to the lane.
 
-A near port's successor may complete before the head. It then stays in its register,
-with no pending word, until the head completes, and no later request enters
-the window meanwhile. So at most one request runs ahead of its head, and the
-window never holds a gap. When the head completes, a successor that still
-waits moves up into the head's place. The window loads one request a cycle,
-from the buffer or straight from the lane when the buffer is empty, so after a
-head and its successor complete together the new head arbitrates alone for one
-cycle.
-
-The lane starts with no credits. After a core reset the top sends it Q credits,
-one a cycle, and afterwards one for each request that leaves the port. Two
-requests of a lane can leave in one cycle, and the top then sends the second
-credit a cycle later, because ``gq_credit`` carries one credit a cycle. The
-credit crosses two registered boundaries on its way back (the top's credit
-register and the lane's input register), so a request entered at edge 1 is
-granted at edge 2 at the earliest, the credit reaches the lane at edge 3, and
-the lane's next request with it enters at edge 5. Four credits therefore keep
-an unblocked lane at one request a cycle, and the two more of Q = 6 cover the
-requests that wait in the window while the banks are contended. Each register
+The lane starts with no credits, and after a core reset the port sends it Q
+credits, one a cycle, so Q is set at the top alone (the lane counts up to 15).
+It issues a request only when it holds a credit and a free place in its own
+return buffer, so the top never needs to stall a return. The credit crosses two registered boundaries on its way back
+(the top's credit register and the lane's input register), which is why Q must
+be at least 4 for a lane to issue one request per cycle: a request entered at
+edge 1 is granted at edge 2 at the earliest, the credit reaches the lane at
+edge 3, and the lane's next request with it enters at edge 5. Each register
 stage later added on the request or credit path adds one to Q. Q is set by the
-cycle model (see `Throughput`_) and can change at the top alone, since the lane
-counts whatever credits it is sent (up to 15).
+cycle model (see `Throughput`_).
+
+Each port stamps a request with a 12-bit count of core cycles when it enters
+the queue. When the request leaves, the port reports its gather wait, the
+cycles from that entry to its last grant, to the rate counters (see
+doc/interface.rst, Performance counters). The late change uses the same
+stamps.
 
 Arbiter
 -------
 
 Each of the 16 banks grants one read per cycle on port B. Its candidates are
-the pending words that name the bank, of the far lanes' heads and of the near
-lanes' heads and successors, 18 candidates in all. The winner is the lowest
-lane number, within a lane the head before the successor, and within a request
-the lowest word index.
-Every candidate word, of any lane or request, that names the same bank and the
-same address as the winner is granted in the same cycle, and the one read
-serves all of them. So equal addresses merge and the far port (lanes 0 and 1)
-wins over the near port (lanes 2 and 3). This far-first order is the frozen
-design's. The arbitration and the address multiplexer fit in one cycle, and
-the SRAM captures the winning address at the end of it.
-
-The successor offers word ``k`` only while the head's word ``k`` is no longer
-pending, so a lane gets at most one word per word position in a cycle, and the
-return path keeps ``3*R`` words a lane. A request also takes part only while
-its words have a place on the return side (see below).
+the pending head words of all four lanes that name the bank. The winner is the
+lowest lane number, and within a lane the lowest word index. Every pending
+head word, of any lane, that names the same bank and the same address as the
+winner is granted in the same cycle, and the one read serves all of them. So
+equal addresses merge and the far port (lanes 0 and 1) wins over the near port
+(lanes 2 and 3). This far-first order is the frozen design's. The arbitration
+and the address multiplexer fit in one cycle, and the SRAM captures the
+winning address at the end of it.
 
 The words of one request always lie in ``3*R`` different banks, because the
 rows of one request are distinct and differ by less than four. Two rows of one
-request therefore never compete, while a head and its successor, or two lanes,
-can merge on one word.
-
-The arbiter of each bank is its own module, so that the late change replaces
-only the grant order and adds the wait counters it needs (see `The late
-change (not built now)`_).
+request therefore never compete, and a merge always joins different lanes.
 
 Round trip and return crossbar
 ------------------------------
@@ -266,42 +243,7 @@ words. Uncontended, a place is held for seven cycles (the decision, the
 five-cycle round trip and the filter's take), so an unblocked lane needs seven
 places and would reach only 6/7 of its rate with six. The lane has ten, which
 keeps its full rate over the seven-cycle round trip that the requirement
-allows. These lane places hold only the request's fields, and the words land
-straight in the filter's texel registers, which is why the returns must come in
-order.
-
-Return order
-------------
-
-Words reach the lane in request order, as in the first pass, so the lane's
-return path is unchanged. A far port completes its requests in order, so its
-words go straight to the lane. In a near port the window lets the successor's
-words come back before the head's, and the top puts them in order. Each near
-port numbers its requests as they enter the window (the sequence, three bits),
-and the grant record carries, for each word position, the bank and the
-request's sequence modulo 4 as a tag. Beside the lane's pins the return side
-keeps the sequence of the request that it delivers next and four return
-places, one per tag, of ``3*R`` words each:
-
-* A word of the expected request goes straight into the return register.
-* A word of a later request is kept in its request's place.
-* When the expected request's last word is sent, with ``gr_last``, the next
-  cycle sends the next request's kept words together with any of its words
-  that arrive in that cycle. A next request that completed before its head is
-  therefore sent whole, with ``gr_last``, in the cycle after the head's last
-  words.
-
-A near lane's request takes part in arbitration only while its sequence is
-less than four past the one delivered next, as held in the return side's
-register, so its place is free before any of its words can arrive. This limit
-never binds without contention, and the cycle model includes it.
-
-For example, take a near lane whose head H waits for bank 5, which a far lane
-uses at another address, while its successor S gets all three words at edge
-10. S leaves the port and its credit goes back, S's words arrive at edge 12 and
-wait in S's place, and no later request enters the window. H gets bank 5 at
-edge 11, its last word goes to the lane in cycle 13 with ``gr_last``, and S
-follows whole in cycle 14 with ``gr_last``.
+allows.
 
 Warp lane
 =========
@@ -833,26 +775,28 @@ Measuring it
 
 The testbench's workload run puts both planes on the worst legal mesh (the
 reference case ``worst`` in tests/cases/, which the model writes), lets the
-source run ahead as in normal use and checks every pixel. At the ports it can
-measure only the far lanes, whose pixels pass through the merge as they come,
-and the line length. It prints ``FIGURE far_lane_rate_pct`` and
-``FIGURE worst_line_cycles`` over output lines 6 to 9, and fails under 85% or
-over 3387 cycles. A near lane finishes its line about 1200 cycles before the
-merge reads it, so its rate never shows at the ports. The gather probe
+source run ahead as in normal use and checks every pixel. A near lane finishes
+its line about 1200 cycles before the merge reads it, so its rate never shows
+at the pixel ports. The top therefore counts each lane's rate at its pins
+(doc/interface.rst, Performance counters): the pixels it sends and the cycles
+in which it is on a line, not holding a finished pixel for want of room, and
+not holding a request for the writer's rows (``ln_hold``). This is the model's
+definition, which takes all source rows as available, so a source that runs at
+the panel's own line rate does not lower the figure (DR-18). The workload run
+reads the counters over the register port after output lines 6 to 9 and prints
+``FIGURE worst_lane_rate_pct`` (the lowest lane) and ``FIGURE max_gather_wait``
+(the longest gather wait of any port), with ``FIGURE worst_line_cycles``, and
+it fails under 85% or over 3387 cycles. The gather probe
 (tests/wrp_probe_tb.sv) runs the same workload and measures every lane and
-every gather wait at the lanes' pins, with the model's definitions, and fails
-when a lane is under 85%. The testbench README gives the commands. The
-sign-off goal on the lowest lane rate reads ``worst_lane_rate_pct`` from the
-testbench, which cannot measure the near lanes on this mesh and so does not
-print it. That goal fails for want of a figure, and the probe's figure stands
-for it.
+every wait at the lanes' pins, and must agree with the counters and the model
+within two points. The testbench README gives the commands.
 
 Cycle model
 -----------
 
 The model follows the gather path of this specification: Q queue places and Q
-credits per lane, credits back over two registered boundaries, head-only
-arbitration with per-word pending bits, merging of equal addresses, one grant
+credits per lane, sent by the top one a cycle after reset and back over two
+registered boundaries, head-only arbitration with per-word pending bits, merging of equal addresses, one grant
 per bank and cycle, and the five-cycle round trip. Each lane requests its
 pixels' distinct footprint rows, R per request, from the reference model's
 footprint, issues at most one request per cycle, and has ten return places.
@@ -958,6 +902,57 @@ lane rates and waits of RTL and model agree to within a percent. The model's
 lines are 91 cycles shorter than the RTL's, which leaves the lane rates
 unchanged and was not followed further.
 
+Attempts to meet requirement 6
+------------------------------
+
+Three changes of the gather path were tried against the acceptance: every lane
+at 85% or better over the whole legal family, under far-first and under the
+late change's aged rule, with the aged rule's longest wait at most 8 cycles.
+Each was run in the cycle model first, and the first also in RTL and layout.
+The figures below come from ``python3 model/gather_cycle_model.py`` with the
+options named, R=1.
+
+*Gather window (W = 2).* Each port offered its head and the head's immediate
+successor, with the top restoring the return order in four return places a
+lane and Q = 6. On the worst legal mesh the near lanes rose to 90.1% under
+far-first and 91.8% aged (``--window 2 --queue 6``), and the RTL probe measured
+90%. Given to the near ports alone (``--window near``) it gave 90.1% and 94.7%.
+Over the legal family, though (``--search --window near --queue 6``), the
+lowest lane is 68.3% under far-first and 83.7% under the aged rule, the
+longest aged wait 7 cycles. The worst family mesh steps 2.0 in the far plane
+and 1.75 in the near plane with bows of 2.97 rows, and there lane 3 gets
+68.3% while lane 2 gets 84.7%: with lane 2 always ahead of lane 3, lane 2's
+successor takes the banks that lane 3's head waits for. The window on all
+four ports gives the same 68.3% on that mesh. The window also does not fit the
+outline. On all four ports it raised the top's placed cells from 436,000 to
+845,000 um2, and global routing left 68,504 gcell edges short and missed setup
+by 1.80 ns. On the near ports only, the global route missed setup by only
+0.06 ns, but the detailed router still had 83,743 violations after three of
+its passes, against 8,690 for the first pass's layout at that point, and with
+the bank numbers decoded at the banks to save wires (677,000 um2) the global
+route missed setup by 2.20 ns. These runs are recorded in
+runs/007-gather-window.rst.
+
+*Heads of every lane before any successor.* With the window, all heads were
+ranked ahead of all successors, still far-first. On the family's worst mesh
+lane 3 rises only to 72.9% (79.5% on the next worst, from 77.1%).
+
+*The two lanes of a port in turn.* Without a window, the two lanes of each
+port took turns at first place each cycle, the far port still first
+(``--order alternate``). On the worst legal mesh this gives 95.2%, but the same
+rule with the other phase of the turn (``--phase 1``) gives 51.6%, the first
+pass's figure, and the RTL measured 66%. The gain comes from which lane's
+requests happen to fall in the favoured cycles, not from the order itself, so
+the change was not taken.
+
+What limits all three is fixed priority between two lanes that want the same
+banks at different addresses in most cycles. Under far-first a near lane can
+only use the banks that no far head holds in that cycle, and a window or a
+deeper queue only helps while the banks left free are different ones. The
+best family figure found under far-first is 72.9%, with a window that does not
+fit 7.0 mm2. The frozen design therefore keeps head-only far-first arbitration
+with Q = 4 and misses requirement 6, as listed in the Conclusions.
+
 Conclusions
 -----------
 
@@ -980,6 +975,9 @@ Conclusions
 * Q=4 is kept. It is the smallest depth that gives an unblocked lane its full
   rate (Q=3 gives 75%). The far-first rates do not depend on Q, and deeper
   queues only lengthen the waits.
+* Three changes of the gather path were tried (see `Attempts to meet
+  requirement 6`_). None meets 85% over the legal family under far-first, and
+  the gather window, the best of them, does not fit the outline.
 
 A mesh that keeps each plane within six rows, but spans seven across both, is
 outside the rule, and nothing in the design detects it. We list it because the

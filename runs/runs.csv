@@ -9,3 +9,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 004,wrp_top,routed (port buffers, lane-edge diodes, antenna repair),0.266,0.00,0.065,,0,6977000,31686
 005,wrp_lane,signed off (whole run PASS),0.562,0.00,0.064,0,0,600893,14916
 006,wrp_top,routed and signed off (whole run OPEN on goals only),0.285,0.00,0.055,0,0,6977300,32784
+007,wrp_top,global route (gather window on all four ports),-1.797,,,68504,,6977300,53131
+007,wrp_top,detailed route stopped (gather window on the near ports),-0.062,,,1032,83743,6977300,
+007,wrp_top,global route (near window with bank numbers decoded at the banks),-2.198,-379.35,0.081,1261,,6977300,42157
