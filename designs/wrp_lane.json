@@ -56,7 +56,8 @@
       "+test=core_reset",
       "+test=mcu_reset",
       "+test=reset_min",
-      "+test=regs"
+      "+test=regs",
+      "+test=gather"
     ]
   },
   "spec": "doc/specification.rst",
