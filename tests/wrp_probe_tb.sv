@@ -16,6 +16,7 @@ module wrp_probe_tb;
   logic [LANES-1:0] px_ready;
   logic [LANES-1:0] ln_start;
   logic [LANES-1:0] ln_done;
+  logic [LANES-1:0] ln_hold;
   logic [9:0] ln_line[LANES];
 
   assign gq_valid = {bench.dut.u_lane3.gq_valid, bench.dut.u_lane2.gq_valid,
@@ -30,6 +31,8 @@ module wrp_probe_tb;
                      bench.dut.u_lane1.ln_start, bench.dut.u_lane0.ln_start};
   assign ln_done = {bench.dut.u_lane3.ln_done, bench.dut.u_lane2.ln_done,
                     bench.dut.u_lane1.ln_done, bench.dut.u_lane0.ln_done};
+  assign ln_hold = {bench.dut.u_lane3.ln_hold, bench.dut.u_lane2.ln_hold,
+                    bench.dut.u_lane1.ln_hold, bench.dut.u_lane0.ln_hold};
   assign ln_line[0] = bench.dut.u_lane0.ln_line;
   assign ln_line[1] = bench.dut.u_lane1.ln_line;
   assign ln_line[2] = bench.dut.u_lane2.ln_line;
@@ -63,6 +66,12 @@ module wrp_probe_tb;
   longint pixels[LANES];
   longint cycles[LANES];
   longint entry_edge[LANES][$];
+
+  // the same lines under the performance counters' rule: every cycle from the
+  // one after ln_start to ln_done, less those held for px_ready or by ln_hold
+  bit counted_line[LANES];
+  longint rule_pixels[LANES];
+  longint rule_cycles[LANES];
   int longest_wait;
   int longest_wait_lane;
   longint edge_count;
@@ -86,6 +95,9 @@ module wrp_probe_tb;
       working[lane] = 1'b0;
       pixels[lane] = 0;
       cycles[lane] = 0;
+      counted_line[lane] = 1'b0;
+      rule_pixels[lane] = 0;
+      rule_cycles[lane] = 0;
     end
   end
 
@@ -110,6 +122,11 @@ module wrp_probe_tb;
           if (px_valid[lane] && ready_seen[lane]) pixels[lane]++;
         end
 
+        if (counted_line[lane]) begin
+          if (!(px_valid[lane] && !ready_seen[lane]) && !ln_hold[lane]) rule_cycles[lane]++;
+          if (px_valid[lane] && ready_seen[lane]) rule_pixels[lane]++;
+        end
+
         if (gq_valid[lane]) begin
           entry_edge[lane].push_back(edge_count + 1);
           working[lane] = on_line[lane];
@@ -131,11 +148,13 @@ module wrp_probe_tb;
         if (ln_done[lane]) begin
           on_line[lane] = 1'b0;
           working[lane] = 1'b0;
+          counted_line[lane] = 1'b0;
         end
         if (ln_start[lane]) begin
           on_line[lane] = 1'b1;
           working[lane] = 1'b0;
           current_line[lane] = ln_line[lane];
+          counted_line[lane] = ln_line[lane] >= first_line && ln_line[lane] <= last_line;
         end
       end
     end
@@ -163,7 +182,33 @@ module wrp_probe_tb;
       failed = 1'b1;
     end
     $display("FIGURE probe_worst_lane_rate_pct %0d", worst);
-    $display("FIGURE max_gather_wait %0d", longest_wait);
+    $display("FIGURE probe_max_gather_wait %0d", longest_wait);
+
+    // The bench reads the counters over the same lines. Their rule starts each
+    // line at ln_start rather than at its first request, so the near lanes read
+    // lower; at the pins that rule must give the counters' exact counts.
+    if (bench.test_name != "workload" || first_line != 6 || last_line != 9) begin
+      $display("counters not compared: they count output lines 6 to 9 of the workload");
+    end else if (bench.perf_read_done) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        rate = (cycles[lane] > 0) ? int'(100 * 4 * pixels[lane] / cycles[lane]) : 0;
+        $display("lane %0d: counters %0d pixels in %0d cycles, %0d%%; pins under the counters' rule %0d in %0d",
+                 lane, bench.perf_pixels[lane], bench.perf_cycles[lane], bench.perf_rate[lane],
+                 rule_pixels[lane], rule_cycles[lane]);
+        if (rule_pixels[lane] != bench.perf_pixels[lane] || rule_cycles[lane] != bench.perf_cycles[lane]) begin
+          $display("PROBE FAIL lane %0d: the counters differ from the lane's pins", lane);
+          failed = 1'b1;
+        end
+        if (rate - bench.perf_rate[lane] > 2 || bench.perf_rate[lane] - rate > 2) begin
+          $display("PROBE FAIL lane %0d: probe %0d%% and counters %0d%% differ by more than two points",
+                   lane, rate, bench.perf_rate[lane]);
+          failed = 1'b1;
+        end
+      end
+    end else begin
+      $display("PROBE FAIL the bench read no counters in the workload");
+      failed = 1'b1;
+    end
     $display("%0d gather requests, longest wait in lane %0d", requests, longest_wait_lane);
     if (worst < rate_limit) begin
       $display("PROBE FAIL lowest lane rate %0d%% is under %0d%%", worst, rate_limit);
