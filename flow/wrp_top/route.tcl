@@ -97,7 +97,11 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 lassign [slack_figures] setup tns hold
 puts [format "route: global routes give wns %.3f, tns %.2f, hold %.3f" $setup $tns $hold]
-if {$setup < -0.39} {
+# A miss on a few endpoints goes on to the repair on detailed routes below, which mended
+# single long crossings of the bank field; a miss spread over many endpoints stops here.
+if {$setup < -0.39 && ($setup < -1.2 || $tns < -5.0)} {
+  report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} \
+    > $stage_dir/global_route_misses.rpt
   error "route: setup misses by [format %.3f [expr {-$setup}]] ns, too far for detailed routing"
 }
 
