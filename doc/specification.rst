@@ -1200,11 +1200,14 @@ at the workload's power.
 RTL freeze
 ==========
 
-The RTL of both levels is frozen at commit 27806d1, the change that steers the
-lane's queue reads inside their arrays. The sign-off and layout runs from that
-commit on read this RTL. A later RTL change needs a reason from a sign-off
-report, a review finding or a failing test, and its commit message gives that
-reason. The late change below is the one planned exception, made as an ECO.
+The RTL of both levels was first frozen at commit 27806d1. The freeze was
+lifted once, for the gather path's attempts to meet requirement 6 (see
+`Attempts to meet requirement 6`_), and the RTL is frozen again at commit
+dae1240, which keeps head-only arbitration and adds the credits sent by the
+top, ``ln_hold``, the entry stamps and the rate counters. The sign-off and layout runs from that commit on
+read this RTL. A later RTL change needs a reason from a sign-off report, a
+review finding or a failing test, and its commit message gives that reason.
+The late change below is the one planned exception, made as an ECO.
 
 The late change (not built now)
 ===============================
