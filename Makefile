@@ -248,3 +248,22 @@ worst-paths:
 
 # The project's own checks on the final layouts, and their planted faults
 -include flow/checks.mk
+
+# Hand-off views of the frozen database, after make signoff: the layouts, the lane's
+# abstract and timing views, the routed netlists, each corner's parasitics from the sign-off
+# extraction and each mode's constraints. A missing file stops the copy.
+HANDOFF := build/handoff
+HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+.PHONY: handoff
+handoff:
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(FINAL_GDS_top) $(FINAL_GDS_lane) $(LANE_LEF) $(LANE_LIB_slow) $(LANE_LIB_typ) $(LANE_LIB_fast) \
+		$(TOP_BUILD)/final/wrp_top.v $(LANE_BUILD)/final/wrp_lane.v $(HANDOFF)/
+	for level in wrp_top wrp_lane; do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    cp build/signoff/$$level/parasitics/$${corner##*:}.spef $(HANDOFF)/$${level}_$${corner%%:*}.spef || exit 1; \
+	  done; \
+	  for mode in func shift; do cp constraints/$$level.$$mode.sdc $(HANDOFF)/ || exit 1; done; \
+	done
+	ls $(HANDOFF)
