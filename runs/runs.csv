@@ -12,3 +12,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 007,wrp_top,global route (gather window on all four ports),-1.797,,,68504,,6977300,53131
 007,wrp_top,detailed route stopped (gather window on the near ports),-0.062,,,1032,83743,6977300,
 007,wrp_top,global route (near window with bank numbers decoded at the banks),-2.198,-379.35,0.081,1261,,6977300,42157
+008,wrp_lane,routed (head-only frozen design),0.444,0.00,0.075,0,0,600893,14996
+008,wrp_top,routed (head-only frozen design),0.166,0.00,0.038,,0,6977300,36416
