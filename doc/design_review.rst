@@ -155,8 +155,9 @@ and measures every lane at its pins.
        depends on the phase of the turn (95.2% or 51.6%). The specification
        gives each attempt with its figures.
      - cycle model's legal family search; ``+test=workload``, which reads the
-       lowest lane rate from the rate counters and fails at 51% (listed miss);
-       the gather probe (``make sim-probe``); run 007
+       lowest lane rate from the rate counters (50%), judged by the sign-off
+       goal (listed miss); the gather probe (``make sim-probe``), which fails
+       at 51% (listed miss); run 007
    * - DR-16
      - If an entry stayed in its queue until its words had been returned in
        order, its credit would reach the lane a cycle or two later, so Q
