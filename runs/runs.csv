@@ -14,3 +14,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 007,wrp_top,global route (near window with bank numbers decoded at the banks),-2.198,-379.35,0.081,1261,,6977300,42157
 008,wrp_lane,routed (head-only frozen design),0.444,0.00,0.075,0,0,600893,14996
 008,wrp_top,routed (head-only frozen design),0.166,0.00,0.038,,0,6977300,36416
+010,wrp_lane,signed off (whole run PASS),0.437,0.00,0.062,0,0,600893,14996
+011,wrp_top,signed off (whole run OPEN on goals only),0.009,0.00,0.051,0,0,6977279,36416
