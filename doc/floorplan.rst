@@ -9,7 +9,7 @@ lane row and the bank field and two more inside the field. Every size below is c
 ``flow/wrp_top/floorplan.tcl`` and ``flow/wrp_top/pdn.tcl`` at run time from the lane's
 abstract view, the SRAM's LEF and the settings named here, so a new lane view moves the
 outline without an edit. The runs that produced the figures are listed in `Runs`_, and each
-figure names its run (F1 to F8).
+figure names its run (F1 to F9).
 
 Outline
 =======
@@ -424,6 +424,17 @@ route, extraction at the final stage).
      - after the tree WNS +0.30 ns, hold +0.10 ns; routed with no violation, WNS +0.29 ns
        and hold +0.08 ns on extracted wires; 32,784 cells; sign-off setup +0.285 ns, hold
        +0.055 ns, no antenna or limit fault; static drop 0.53% (VDD) and 0.45% (VSS)
+   * - F9
+     - the same floorplan, design after the gather attempts (run 008): entry stamps,
+       credits sent by the top and the rate counters; a setup miss of a few endpoints on
+       global routes goes on to the repair on detailed routes
+     - 36,416 cells; global routes WNS -1.07 ns on two endpoints; routed with no
+       violation, WNS +0.17 ns and hold +0.04 ns on extracted wires; sign-off setup
+       +0.009 ns, hold +0.051 ns (run 011)
+
+The gather window's layouts on this floorplan (run 007) did not route: with the window on
+all four ports the column gaps overflowed, and on the near ports alone the detailed router
+did not converge.
 
 The drop analysis of ``flow/wrp_top/final.tcl`` adds each lane's draw when
 ``LANE_POWER_W`` gives the four lanes' power; no run has had that figure yet, so the drop
