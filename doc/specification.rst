@@ -1099,7 +1099,20 @@ macros and the lanes, so the top logic does not set the outline. Where a
 measured count is off the plan, this section's size follows the measurement,
 and the design is neither padded nor cut. If the placed outline still exceeds
 7.0 mm2, the floorplan is redone three well-founded ways before the area is
-listed as a miss. The placed outline is still to be measured.
+listed as a miss.
+
+The placed outline of run 008 is 2888.64 x 2415.42 um, 6.977 mm2 at 1.196:1,
+within the 7.0 mm2 that the locked outline goal allows, with three column gaps
+of 45.12 um and channel heights of 52.92, 37.8, 45.36 and 60.48 um (U, M1, M2,
+L). As placed, a lane holds 14,996 cells at 67.1% utilization
+(1096.32 x 548.10 um) and the top 36,416 cells beside its lanes and SRAMs. The
+requirement's estimates were 26,000 cells a partition and 27,000 for the top.
+The lane is smaller because R = 1 was chosen for area: it gathers one row a
+cycle, so its request and horizontal filter paths are a single row wide. The
+top is larger than its estimate by its scan flops, repair and clock buffers,
+the diodes at the lanes' edges and the spare cells beside the arbiters; its
+synthesized netlist has 20,607 cells. These are the corrected planned sizes,
+and the design is neither padded nor cut to meet the estimates.
 
 Crossing the bank field
 -----------------------
