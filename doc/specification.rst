@@ -893,14 +893,17 @@ mesh        lane0 lane1 lane2 lane3 line wait from
 =========== ===== ===== ===== ===== ==== ==== ================================
 worst legal  99.5  99.5  51.9  51.6 2772    6 model
 worst legal    99    99    51    51 2863    6 RTL: probe, workload's line
+worst legal    99    99    50    50 2863    6 RTL: rate counters, workload
 per-plane    99.5  99.5  58.0  52.8 2772   10 model
 per-plane      99    99    58    53 2863   10 RTL, ``+mesh=per_plane``
 =========== ===== ===== ===== ===== ==== ==== ================================
 
-The workload run prints ``FIGURE far_lane_rate_pct 100`` and
-``FIGURE worst_line_cycles 2863``, and the probe
-``FIGURE probe_worst_lane_rate_pct 51`` and ``FIGURE max_gather_wait 6``. The
-lane rates and waits of RTL and model agree to within a percent. The model's
+The workload run prints ``FIGURE worst_lane_rate_pct 50``,
+``FIGURE max_gather_wait 6`` and ``FIGURE worst_line_cycles 2863`` (run 011),
+and the probe ``FIGURE probe_worst_lane_rate_pct 51``. The counters count from
+each ``ln_start``, about 23 cycles before a lane's first request, so they read a
+point below the probe, which counts at the lanes' pins with the model's rule.
+The lane rates and waits of RTL and model agree to within a percent. The model's
 lines are 91 cycles shorter than the RTL's, which leaves the lane rates
 unchanged and was not followed further.
 
