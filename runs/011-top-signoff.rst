@@ -47,3 +47,8 @@ enable of lane 2's head clock gate. Run 006 had 0.28 ns on the same loop. The en
 the credits sent by the top and the counters' inputs added load and wire to the gather ports
 beside the lane pins, and no check missed. The hold margin is the writer's data into bank 12's
 port A at the fast corner.
+
+make signoff from a clean clone of commit 9eb2dfd rebuilt both levels to GDS and repeated both
+whole runs and the project's checks: the lane SIGNOFF PASS (29 checks, the record check
+included), the top SIGNOFF OPEN with only goals open (30 checks passed, the record check
+included), and every check target passed.
