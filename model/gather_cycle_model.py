@@ -11,9 +11,19 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import wrp_model  # noqa: E402
 
 LANES = 4
-FAR_FIFO_PIXELS = 8
-# cycles from the last ln_done of a line to the lane's first request decision of the next
-LINE_START_CYCLES = 10
+# pixels a far lane can have made ahead of the merge: the FIFO's eight entries, its input
+# register and the lane's own output register
+FAR_FIFO_PIXELS = 10
+# Line sequencing, as the RTL's line sequencer and lanes do it: a plane's lanes get ln_start
+# three cycles after the last ln_done of their line (done seen, busy cleared, start
+# registered), the near lanes two cycles after the read of their buffer's last word too, and
+# a lane's first request comes a fixed set-up time after ln_start.
+DONE_TO_START_CYCLES = 3
+FREE_TO_START_CYCLES = 2
+START_TO_REQUEST_CYCLES = 23
+# near line buffer read: words in flight, and cycles from a read's issue to its word at the merge
+NEAR_PREFETCH = 4
+NEAR_READ_CYCLES = 4
 # cycles from the filter's last take of a pixel to the pixel in the top's buffer
 PIXEL_OUT_CYCLES = 5
 AGE_LIMIT = 4
@@ -78,6 +88,23 @@ def spans(far_mesh, near_mesh, lines=wrp_model.SOURCE_HEIGHT):
 
 # model
 
+# request words of each lane's line; a search runs many settings on one mesh
+REQUEST_CACHE = {}
+
+
+def line_requests(mesh, parity, line, rows_per_request):
+    key = (id(mesh), parity, line, rows_per_request)
+    if key not in REQUEST_CACHE:
+        requests = []
+        for pixel in range(wrp_model.PLANE_WIDTH[mesh.plane] // 2):
+            pieces = wrp_model.gather_requests(mesh, 2 * pixel + parity, line, rows_per_request)
+            for index, piece in enumerate(pieces):
+                words = [word for _, row_words in piece for word in row_words]
+                requests.append((pixel, index == len(pieces) - 1, words))
+        REQUEST_CACHE[key] = (mesh, requests)
+    return REQUEST_CACHE[key][1]
+
+
 class Request:
     __slots__ = ("lane", "pixel", "last_of_pixel", "words", "pending", "entry", "arrival", "last_grant",
                  "sequence")
@@ -110,21 +137,19 @@ class Lane:
         self.line = None
         self.pixels_done = 0
         self.start_cycle = None
+        self.issue_from = None
         self.in_transit = collections.deque()
         self.line_log = {}
         self.issued = 0
 
-    def start_line(self, line, cycle):
+    def start_line(self, line, cycle, start_delay):
         self.line = line
         self.pixels_done = 0
         self.start_cycle = cycle
+        self.issue_from = cycle + start_delay
         self.to_issue.clear()
-        for pixel in range(self.width):
-            x = 2 * pixel + self.parity
-            requests = wrp_model.gather_requests(self.mesh, x, line, self.rows_per_request)
-            for index, request in enumerate(requests):
-                words = [word for _, row_words in request for word in row_words]
-                self.to_issue.append(Request(self.number, pixel, index == len(requests) - 1, words))
+        for pixel, last_of_pixel, words in line_requests(self.mesh, self.parity, line, self.rows_per_request):
+            self.to_issue.append(Request(self.number, pixel, last_of_pixel, words))
 
 
 class Port:
@@ -148,8 +173,12 @@ class Port:
 
 class Simulation:
     def __init__(self, far_mesh, near_mesh, rows_per_request, queue_depth, rule,
-                 return_places=10, lines=8, window=1, alternate=False):
+                 return_places=10, lines=8, window=1, alternate=False, start_delay=START_TO_REQUEST_CYCLES,
+                 aged_order="fixed", trace=None):
         self.rule = rule
+        self.start_delay = start_delay
+        self.aged_order = aged_order
+        self.trace = trace
         self.alternate = alternate
         self.phase = PHASE
         self.lines = lines
@@ -162,28 +191,38 @@ class Simulation:
         self.place_return = collections.defaultdict(list)
         self.far_fifo = [collections.deque(), collections.deque()]
         self.near_done = {}
-        self.near_buffer_free_line = {0: -1, 1: -1}
+        self.near_started = 0
         self.merge_line = 0
         self.merge_column = 0
         self.eol_cycles = {}
-        self.far_next_start = (0, LINE_START_CYCLES)
-        self.near_next_start = (0, LINE_START_CYCLES)
+        # the near plane starts a frame one cycle ahead of the far plane
+        self.far_next_start = (0, 1)
+        self.near_next_start = (0, 0)
+        # near buffer read side
+        self.read_line = 0
+        self.read_issued = 0
+        self.read_reserved = 0
+        self.read_flight = collections.deque()
+        self.read_done = {}
         self.waits = []
         self.active = [collections.Counter() for _ in range(LANES)]
 
     # line sequencing
 
     def sequence(self, cycle):
-        line, when = self.far_next_start
-        if line < self.lines and when is not None and cycle >= when:
-            for lane in self.lanes[:2]:
-                lane.start_line(line, cycle)
-            self.far_next_start = (line + 1, None)
         line, when = self.near_next_start
         if line < self.lines and when is not None and cycle >= when:
             for lane in self.lanes[2:]:
-                lane.start_line(line, cycle)
+                lane.start_line(line, cycle, self.start_delay)
             self.near_next_start = (line + 1, None)
+            self.near_started = line + 1
+            self.try_near_start(cycle)
+        # the far plane follows: its line starts only once the near plane has started it
+        line, when = self.far_next_start
+        if line < self.lines and when is not None and cycle >= when and line < self.near_started:
+            for lane in self.lanes[:2]:
+                lane.start_line(line, cycle, self.start_delay)
+            self.far_next_start = (line + 1, None)
 
     def line_done(self, lane, cycle):
         lane.line_log[lane.line] = (lane.start_cycle, cycle)
@@ -193,21 +232,25 @@ class Simulation:
         if any(other.line == line for other in group):
             return
         if lane.number < 2:
-            self.far_next_start = (line + 1, cycle + LINE_START_CYCLES)
+            self.far_next_start = (line + 1, cycle + DONE_TO_START_CYCLES)
         else:
             self.near_done[line] = cycle
             self.try_near_start(cycle)
 
     def try_near_start(self, cycle):
+        """The near plane's next line starts once its lanes are done with the line before and
+        the buffer of its parity has been read out."""
         line, when = self.near_next_start
-        if when is not None or line >= self.lines:
+        if when is not None or line >= self.lines or line == 0:
             return
-        if line > 0 and line - 1 not in self.near_done:
+        if line - 1 not in self.near_done:
             return
-        buffer_line = self.near_buffer_free_line[line % 2]
-        if line >= 2 and buffer_line < line - 2:
-            return
-        self.near_next_start = (line, cycle + LINE_START_CYCLES)
+        start = self.near_done[line - 1] + DONE_TO_START_CYCLES
+        if line >= 2:
+            if line - 2 not in self.read_done:
+                return
+            start = max(start, self.read_done[line - 2] + FREE_TO_START_CYCLES)
+        self.near_next_start = (line, max(start, cycle + 1))
 
     # one cycle
 
@@ -251,8 +294,10 @@ class Simulation:
         for bank, words in candidates.items():
             if self.rule == "aged":
                 aged = [word for word in words if cycle - word[0].entry >= AGE_LIMIT]
-                if aged:
+                if aged and self.aged_order == "oldest":
                     winner = min(aged, key=lambda word: (word[0].entry, word[0].lane, word[3], word[1]))
+                elif aged:
+                    winner = min(aged, key=self.order)
                 else:
                     winner = min(words, key=self.order)
             else:
@@ -261,12 +306,18 @@ class Simulation:
                 if address == winner[2]:
                     request.pending.discard(index)
                     request.last_grant = cycle + 1
+                    if self.trace is not None:
+                        self.trace.append("%d %d %d %d %d %d" % (
+                            cycle, bank, request.lane, index, address,
+                            int(self.rule == "aged" and cycle - request.entry >= AGE_LIMIT)))
         for number, port in enumerate(self.ports):
             leaves = 0
             for request in (port.head, port.successor):
                 if request is not None and not request.pending and request.last_grant == cycle + 1:
                     leaves += 1
                     self.waits.append((number, request.last_grant - request.entry))
+                    if self.trace is not None:
+                        self.trace.append("leave %d %d %d" % (cycle, number, request.last_grant - request.entry))
                     self.complete(port, request, cycle)
             # credits go back one a cycle, the first in the cycle after the last grant
             port.credits_owed += leaves
@@ -327,7 +378,7 @@ class Simulation:
                 lane.pixels_done += 1
 
         # issue one request a cycle with a credit and a return place
-        if lane.to_issue and lane.credits > 0 and lane.places_used < lane.places:
+        if lane.to_issue and lane.credits > 0 and lane.places_used < lane.places and cycle >= lane.issue_from:
             request = lane.to_issue.popleft()
             request.entry = cycle + 2
             request.sequence = lane.issued
@@ -349,23 +400,38 @@ class Simulation:
             self.line_done(lane, cycle)
 
     def merge(self, cycle):
+        """Output merge: far columns from the far FIFOs in turn, then the near line from the
+        buffer's read side, which keeps four words in flight once the line is complete."""
         line = self.merge_line
         if line >= self.lines:
             return
+        drain = False
         column = self.merge_column
         if column < wrp_model.FAR_WIDTH:
             fifo = self.far_fifo[column & 1]
             if fifo:
                 fifo.popleft()
                 self.merge_column += 1
-        elif self.near_count.get(line, 0) == 2 * self.lanes[2].width:
+        elif self.read_flight and self.read_flight[0] <= cycle:
+            self.read_flight.popleft()
+            drain = True
             self.merge_column += 1
+        line_words = 2 * self.lanes[2].width
+        issue = (self.read_line < self.lines and self.near_count.get(self.read_line, 0) == line_words
+                 and self.read_reserved != NEAR_PREFETCH)
+        self.read_reserved += int(issue) - int(drain)
+        if issue:
+            self.read_flight.append(cycle + NEAR_READ_CYCLES)
+            self.read_issued += 1
+            if self.read_issued == line_words:
+                self.read_done[self.read_line] = cycle
+                self.read_line += 1
+                self.read_issued = 0
+                self.try_near_start(cycle)
         if self.merge_column == wrp_model.SOURCE_WIDTH:
             self.eol_cycles[line] = cycle
-            self.near_buffer_free_line[line % 2] = line
             self.merge_line += 1
             self.merge_column = 0
-            self.try_near_start(cycle)
 
     def run(self, limit=200000):
         self.near_count = {}
@@ -410,9 +476,9 @@ class Simulation:
 
 
 def simulate(rows_per_request, queue_depth, rule, first, count, return_places, far_mesh, near_mesh, window=1,
-             alternate=False):
+             alternate=False, start_delay=START_TO_REQUEST_CYCLES, aged_order="fixed"):
     simulation = Simulation(far_mesh, near_mesh, rows_per_request, queue_depth, rule,
-                            return_places, first + count, window, alternate)
+                            return_places, first + count, window, alternate, start_delay, aged_order)
     simulation.run()
     rates = [simulation.lane_rate(number, first, count) for number in range(LANES)]
     return rates, simulation.line_cycles(first, count), simulation.longest_wait()
@@ -431,18 +497,30 @@ def table(args):
     print("mesh %s, widest line %d rows across both planes (far %d, near %d)%s" % (
         args.mesh, both, far, near, "" if both <= 6 else ", outside the legal rule"))
     print("lines %d to %d, return places %d" % (args.first, args.first + args.count - 1, args.places))
-    print("%2s %-4s %-9s %-9s %2s  %6s %6s %6s %6s  %6s  %6s  %5s" % (
-        "R", "W", "order", "rule", "Q", "lane0", "lane1", "lane2", "lane3", "worst", "line", "wait"))
+    print("%2s %-4s %-9s %-9s %-6s %2s %5s  %6s %6s %6s %6s  %6s  %6s  %5s" % (
+        "R", "W", "order", "rule", "aged", "Q", "delay", "lane0", "lane1", "lane2", "lane3", "worst", "line",
+        "wait"))
     for rows_per_request in args.rows:
         for window in [window_setting(text) for text in args.window]:
             for order in args.order:
                 for rule in args.rules:
-                    for queue_depth in args.queue:
-                        rates, line, wait = simulate(rows_per_request, queue_depth, rule, args.first, args.count,
-                                                     args.places, far_mesh, near_mesh, window, order == "alternate")
-                        print("%2d %-4s %-9s %-9s %2d  %s  %6.1f  %6d  %5d" % (
-                            rows_per_request, window, order, rule, queue_depth,
-                            " ".join("%6.1f" % rate for rate in rates), min(rates), line, wait))
+                    for aged_order in (args.aged_order if rule == "aged" else ["fixed"]):
+                        for queue_depth in args.queue:
+                            for delay in args.delays:
+                                simulation = Simulation(far_mesh, near_mesh, rows_per_request, queue_depth, rule,
+                                                        args.places, args.first + args.count, window,
+                                                        order == "alternate", delay, aged_order,
+                                                        [] if args.trace else None)
+                                simulation.run()
+                                rates = [simulation.lane_rate(number, args.first, args.count)
+                                         for number in range(LANES)]
+                                print("%2d %-4s %-9s %-9s %-6s %2d %5d  %s  %6.1f  %6d  %5d" % (
+                                    rows_per_request, window, order, rule, aged_order if rule == "aged" else "-",
+                                    queue_depth, delay, " ".join("%6.1f" % rate for rate in rates), min(rates),
+                                    simulation.line_cycles(args.first, args.count), simulation.longest_wait()))
+                                if args.trace:
+                                    with open(args.trace, "w") as trace:
+                                        trace.write("\n".join(simulation.trace) + "\n")
 
 
 # family search
@@ -472,40 +550,103 @@ def family(name, pool):
 
 
 def search_job(job):
-    shape, rows_per_request, window, order, queue_depth, rule, places, first, count = job
-    rates, line, wait = simulate(rows_per_request, queue_depth, rule, first, count, places,
-                                 hostile_mesh("far", shape), hostile_mesh("near", shape), window,
-                                 order == "alternate")
-    return min(rates), line, wait, job
+    """Every setting on one mesh, whose request lists are built once."""
+    shape, settings, places, first, count = job
+    far_mesh, near_mesh = hostile_mesh("far", shape), hostile_mesh("near", shape)
+    results = []
+    for setting in settings:
+        rows_per_request, window, order, queue_depth, rule, delay, aged_order = setting
+        rates, line, wait = simulate(rows_per_request, queue_depth, rule, first, count, places, far_mesh, near_mesh,
+                                     window, order == "alternate", delay, aged_order)
+        results.append((min(rates), line, wait, shape, setting))
+    REQUEST_CACHE.clear()
+    return results
+
+
+def shape_fields(shape):
+    return "\t".join(str(value) for value in shape)
+
+
+def read_shapes(path, worst):
+    """The meshes of a results file: the worst of each queue depth, or all of them."""
+    by_depth = collections.defaultdict(list)
+    with open(path) as results:
+        for row in results:
+            if row.startswith("#"):
+                continue
+            fields = row.rstrip("\n").split("\t")
+            rate, wait, depth = float(fields[0]), int(fields[2]), int(fields[6])
+            by_depth[depth].append((rate, -wait, Shape(*(Fraction(field) for field in fields[-7:]))))
+    shapes = []
+    for depth in sorted(by_depth):
+        ranked = sorted(set(by_depth[depth]))
+        for rate, _, shape in (ranked[:worst] if worst else ranked):
+            if shape not in shapes:
+                shapes.append(shape)
+    # the meshes with the longest waits are worst too
+    for depth in sorted(by_depth):
+        ranked = sorted(set(by_depth[depth]), key=lambda entry: (entry[1], entry[0]))
+        for rate, _, shape in (ranked[:worst // 4] if worst else []):
+            if shape not in shapes:
+                shapes.append(shape)
+    return shapes
 
 
 def search(args):
-    """Worst lane rate, longest line and longest wait over a hostile family, per R, Q and rule."""
+    """Worst lane rate, longest line and longest wait over a hostile family, per setting."""
     import multiprocessing
-    settings = [(rows_per_request, window, order, queue_depth, rule) for rows_per_request in args.rows
+    settings = [(rows_per_request, window, order, queue_depth, rule, delay, aged_order)
+                for rows_per_request in args.rows
                 for window in [window_setting(text) for text in args.window] for order in args.order
-                for rule in args.rules for queue_depth in args.queue]
+                for rule in args.rules for queue_depth in args.queue for delay in args.delays
+                for aged_order in (args.aged_order if rule == "aged" else ["fixed"])]
     with multiprocessing.Pool(args.jobs) as pool:
-        shapes = family(args.family, pool)
-        jobs = [(shape,) + setting + (args.places, args.first, args.count) for setting in settings
-                for shape in shapes]
-        results = pool.map(search_job, jobs, chunksize=4)
+        if args.shapes:
+            shapes = read_shapes(args.shapes, args.worst)
+            source = "%d meshes from %s (the %d worst of each Q by rate, and a quarter as many by wait)" % (
+                len(shapes), os.path.basename(args.shapes), args.worst)
+        else:
+            shapes = family(args.family, pool)
+            source = "%d meshes: steps 0.5 to 2.0 by 0.25, near shift 0 to 56 by 8" % len(shapes)
+        jobs = [(shape, settings, args.places, args.first, args.count) for shape in shapes]
+        results = [result for chunk in pool.imap_unordered(search_job, jobs, chunksize=2) for result in chunk]
+    if args.results:
+        with open(args.results, "w") as output:
+            output.write("# generated by model/gather_cycle_model.py --search; rate line wait R W order Q rule "
+                         "delay aged_order and the mesh's far_step near_step near_shift near_rows far_bow "
+                         "near_bow near_phase\n")
+            for rate, line, wait, shape, setting in sorted(results, key=lambda result: (result[4][3], result[0])):
+                rows_per_request, window, order, queue_depth, rule, delay, aged_order = setting
+                output.write("%.1f\t%d\t%d\t%d\t%s\t%s\t%d\t%s\t%d\t%s\t%s\n" % (
+                    rate, line, wait, rows_per_request, window, order, queue_depth, rule, delay, aged_order,
+                    shape_fields(shape)))
     if args.family == "per-plane":
         print("per-plane family: each plane within six rows, up to seven across both, outside the legal rule")
     else:
         print("legal family: every output line within six rows across both planes")
-    print("%d meshes: steps 0.5 to 2.0 by 0.25, near shift 0 to 56 by 8, lines %d to %d, return places %d" % (
-        len(shapes), args.first, args.first + args.count - 1, args.places))
-    print("%2s %-4s %-9s %-9s %2s  %6s  %6s  %5s   %6s  %6s  %5s  %s" % (
-        "R", "W", "order", "rule", "Q", "lowest", "line", "wait", "rate", "line", "wait", "worst meshes"))
+    print("%s, lines %d to %d, return places %d" % (source, args.first, args.first + args.count - 1, args.places))
+    # one row per rule, Q and aged order, over every delay; then each delay alone
+    groups = collections.OrderedDict()
     for setting in settings:
-        chosen = sorted((result for result in results if result[3][1:6] == setting), key=lambda result: result[0])
-        head = "%2d %-4s %-9s %-9s %2d  %6.1f  %6d  %5d" % (
-            setting[0], setting[1], setting[2], setting[4], setting[3], chosen[0][0],
-            max(result[1] for result in chosen), max(result[2] for result in chosen))
-        for rank, result in enumerate(chosen[:args.ranks]):
-            print("%s   %6.1f  %6d  %5d  %s" % (head if rank == 0 else " " * len(head), result[0], result[1],
-                                               result[2], shape_text(result[3][0])))
+        key = setting[:5] + (setting[6],)
+        groups.setdefault(key, []).append(setting)
+    print("%2s %-4s %-9s %-9s %-6s %2s %-9s  %6s  %6s  %5s   %s" % (
+        "R", "W", "order", "rule", "aged", "Q", "delay", "lowest", "line", "wait", "worst meshes (rate, wait, delay)"))
+    for key, members in groups.items():
+        rows_per_request, window, order, queue_depth, rule, aged_order = key
+        for label, chosen_settings in [("all", members)] + [(str(member[5]), [member]) for member in members]:
+            chosen = [result for result in results if result[4] in chosen_settings]
+            by_rate = sorted(chosen, key=lambda result: (result[0], -result[2]))
+            longest = max(chosen, key=lambda result: (result[2], -result[0]))
+            head = "%2d %-4s %-9s %-9s %-6s %2d %-9s  %6.1f  %6d  %5d" % (
+                rows_per_request, window, order, rule, aged_order if rule == "aged" else "-", queue_depth, label,
+                by_rate[0][0], max(result[1] for result in chosen), longest[2])
+            listed = by_rate[:args.ranks] if label == "all" else by_rate[:1]
+            if label == "all" and longest not in listed:
+                listed.append(longest)
+            for rank, result in enumerate(listed):
+                print("%s   %5.1f %2d %2d  %s" % (head if rank == 0 else " " * len(head), result[0], result[2],
+                                                 result[4][5], shape_text(result[3])))
 
 
 def main():
@@ -530,6 +671,15 @@ def main():
                         help="family for --search")
     parser.add_argument("--ranks", type=int, default=1, help="meshes listed per setting for --search")
     parser.add_argument("--jobs", type=int, default=min(8, os.cpu_count()), help="processes for --search")
+    parser.add_argument("--delays", type=int, nargs="+", default=[START_TO_REQUEST_CYCLES],
+                        help="cycles from ln_start to a lane's first request; the RTL's is %d" %
+                        START_TO_REQUEST_CYCLES)
+    parser.add_argument("--aged-order", nargs="+", default=["fixed"], choices=["fixed", "oldest"],
+                        help="order among aged heads: lane order, or the oldest first")
+    parser.add_argument("--trace", help="writes the grants and leaving heads of the last setting to this file")
+    parser.add_argument("--results", help="--search writes every mesh's figures to this file")
+    parser.add_argument("--shapes", help="--search runs the meshes of this results file instead of the family")
+    parser.add_argument("--worst", type=int, default=0, help="with --shapes: the worst N meshes of each Q")
     args = parser.parse_args()
     global PHASE
     PHASE = args.phase

@@ -54,6 +54,8 @@ module wrp_probe_tb;
 
   // measured lines, as in the workload run
   int first_line;
+  bit line_trace;
+  bit pixel_seen[LANES];
   int last_line;
   int wait_limit;
   int rate_limit;
@@ -83,6 +85,7 @@ module wrp_probe_tb;
     last_line = first_line + last_line - 1;
     if (!$value$plusargs("max_gather_wait=%d", wait_limit)) wait_limit = 0;
     rate_limit = 85;
+    line_trace = $test$plusargs("line_trace");
     edge_count = 0;
     longest_wait = 0;
     longest_wait_lane = -1;
@@ -128,6 +131,8 @@ module wrp_probe_tb;
         end
 
         if (gq_valid[lane]) begin
+          if (line_trace && !working[lane] && on_line[lane])
+            $display("LINE lane %0d line %0d first_request %0d", lane, current_line[lane], edge_count);
           entry_edge[lane].push_back(edge_count + 1);
           working[lane] = on_line[lane];
           requests++;
@@ -145,12 +150,21 @@ module wrp_probe_tb;
           end
         end
 
+        if (line_trace && px_valid[lane] && ready_seen[lane] && !pixel_seen[lane]) begin
+          $display("LINE lane %0d line %0d first_pixel %0d", lane, current_line[lane], edge_count);
+          pixel_seen[lane] = 1'b1;
+        end
+        if (line_trace && ln_done[lane])
+          $display("LINE lane %0d line %0d done %0d", lane, current_line[lane], edge_count);
+        if (line_trace && ln_start[lane])
+          $display("LINE lane %0d line %0d start %0d", lane, ln_line[lane], edge_count);
         if (ln_done[lane]) begin
           on_line[lane] = 1'b0;
           working[lane] = 1'b0;
           counted_line[lane] = 1'b0;
         end
         if (ln_start[lane]) begin
+          pixel_seen[lane] = 1'b0;
           on_line[lane] = 1'b1;
           working[lane] = 1'b0;
           current_line[lane] = ln_line[lane];
@@ -159,6 +173,8 @@ module wrp_probe_tb;
       end
     end
     ready_seen = px_ready;
+    if (line_trace && bench.rst_n && bench.dut.vout_valid && bench.dut.vout_ready && bench.dut.vout_eol)
+      $display("LINE eol %0d", edge_count);
   end
 
   final begin
