@@ -142,7 +142,7 @@ class Lane:
         self.line_log = {}
         self.issued = 0
 
-    def start_line(self, line, cycle, start_delay):
+    def start_line(self, line, cycle, start_delay, trace=None):
         self.line = line
         self.pixels_done = 0
         self.start_cycle = cycle
@@ -150,6 +150,8 @@ class Lane:
         self.to_issue.clear()
         for pixel, last_of_pixel, words in line_requests(self.mesh, self.parity, line, self.rows_per_request):
             self.to_issue.append(Request(self.number, pixel, last_of_pixel, words))
+        if trace is not None:
+            trace.append("line %d %d %d %d" % (cycle, self.number, line, len(self.to_issue)))
 
 
 class Port:
@@ -213,7 +215,7 @@ class Simulation:
         line, when = self.near_next_start
         if line < self.lines and when is not None and cycle >= when:
             for lane in self.lanes[2:]:
-                lane.start_line(line, cycle, self.start_delay)
+                lane.start_line(line, cycle, self.start_delay, self.trace)
             self.near_next_start = (line + 1, None)
             self.near_started = line + 1
             self.try_near_start(cycle)
@@ -221,7 +223,7 @@ class Simulation:
         line, when = self.far_next_start
         if line < self.lines and when is not None and cycle >= when and line < self.near_started:
             for lane in self.lanes[:2]:
-                lane.start_line(line, cycle, self.start_delay)
+                lane.start_line(line, cycle, self.start_delay, self.trace)
             self.far_next_start = (line + 1, None)
 
     def line_done(self, lane, cycle):
