@@ -231,6 +231,32 @@ check-flow-top: $(call top_db,final) flow/check_flow.tcl
 
 include flow/check_targets.mk
 
+# The late change
+# eco/aged_grant.patch is applied to a copy of the frozen RTL, testbench and tests under
+# build/eco/src, which keeps the frozen layout of folders. A hunk that does not apply exactly
+# (fuzz or reject) stops the copy, and so does a patch that names a lane file. The copy's own
+# design file, build/eco/design.json, names the patched files from the project's root.
+ECO_PATCH := eco/aged_grant.patch
+ECO_SRC := build/eco/src
+ECO_COPY := rtl tb tests design.json
+ECO_DESIGN := build/eco/design.json
+
+.PHONY: eco-rtl
+
+eco-rtl: $(ECO_DESIGN)
+
+$(ECO_DESIGN): $(ECO_PATCH) design.json $(shell find $(ECO_COPY) -type f)
+	@if grep -Eq '^(\+\+\+|---) [^/]+/rtl/lane/' $(ECO_PATCH); then echo "$(ECO_PATCH) changes a lane file"; exit 1; fi
+	rm -rf $(ECO_SRC) $@ && mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPY) $(ECO_SRC)/
+	cd $(ECO_SRC) && patch -p1 --batch --fuzz=0 --no-backup-if-mismatch < $(abspath $(ECO_PATCH)) > ../patch.log 2>&1 \
+	  || { cat ../patch.log; rm -rf $(abspath $(ECO_SRC)); exit 1; }
+	@if find $(ECO_SRC) -name '*.rej' | grep -q .; then cat build/eco/patch.log; exit 1; fi
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
+	  d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(ECO_SRC)/design.json $(ECO_SRC) $@
+	cat build/eco/patch.log
+
 # Checks: the project's tests, and the sign-off run of every level with its own scripts
 
 test:
