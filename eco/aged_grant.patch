@@ -172,7 +172,7 @@
 +
 +  assign staying_age = now - head_stamp;
 +  assign queued_age = now - next_stamp;
-+  assign staying_aged = staying_age >= STAMP_BITS'(AGED_EDGES);
++  assign staying_aged = head_valid & (staying_age >= STAMP_BITS'(AGED_EDGES));
 +
 +  // a head loaded straight from the lane is never aged in its first cycle
 +  assign queued_aged = !buffer_empty & (queued_age >= STAMP_BITS'(AGED_EDGES));
@@ -200,3 +200,257 @@
    for (genvar k = 0; k < WORDS; k++) begin : g_address_check
      address_in_slot_range : assert property (@(posedge clk) disable iff (!rst_n) !(request_valid & request_row_valid[k / 3]) | (request_addr[9*k +: 9] < 9'(RING_SLOTS * SLOT_WORDS)));
    end
+--- a/tb/wrp_tb.sv
++++ b/tb/wrp_tb.sv
+@@ -648,31 +648,33 @@
+   // The far lanes alternate over columns 0 to 1199, so each made 600 pixels of the
+   // far segment, less what its FIFO already held. The near line is finished long
+   // before the merge reads it, so the near lanes are not seen here.
++  int far_rate;
++  int longest_line;
++
+   task automatic report_workload(int first_line, int count);
+-    int worst_rate;
+-    int worst_line;
+     int rate;
+     longint far_cycles;
+     longint line_cycles;
+-    worst_rate = 1000000;
+-    worst_line = 0;
+     for (int y = first_line; y < first_line + count; y++) begin
+       far_cycles = far_last_cycle[y] - line_first_cycle[y] + 1;
+       rate = int'(100 * 4 * (600 - FAR_FIFO_DEPTH) / far_cycles);
+-      if (rate < worst_rate) worst_rate = rate;
++      if (rate < far_rate) far_rate = rate;
+       line_cycles = line_end_cycle[y] - line_end_cycle[y - 1];
+-      if (line_cycles > worst_line) worst_line = int'(line_cycles);
++      if (line_cycles > longest_line) longest_line = int'(line_cycles);
+       $display("line %0d: far segment %0d cycles, near segment from %0d cycles after it, line %0d cycles",
+                y, far_cycles, near_first_cycle[y] - far_last_cycle[y], line_cycles);
+       if (near_first_cycle[y] != far_last_cycle[y] + 1)
+         fail($sformatf("line %0d: the near segment waited for its lanes", y));
+     end
+-    $display("FIGURE far_lane_rate_pct %0d", worst_rate);
+-    $display("FIGURE worst_line_cycles %0d", worst_line);
+-    if (worst_rate < 85)
+-      fail($sformatf("far lanes at %0d%% of one pixel per 4 cycles, under 85%%", worst_rate));
+-    if (worst_line > 3387)
+-      fail($sformatf("longest line %0d cycles, over 3387", worst_line));
++  endtask
++
++  task automatic report_lines();
++    $display("FIGURE far_lane_rate_pct %0d", far_rate);
++    $display("FIGURE worst_line_cycles %0d", longest_line);
++    if (far_rate < 85)
++      fail($sformatf("far lanes at %0d%% of one pixel per 4 cycles, under 85%%", far_rate));
++    if (longest_line > 3387)
++      fail($sformatf("longest line %0d cycles, over 3387", longest_line));
+   endtask
+ 
+   // ---------------------------------------------------------------------------
+@@ -739,6 +741,22 @@
+   // ---------------------------------------------------------------------------
+   // meshes of the runs
+ 
++  // A run stops at once on a reference case whose mesh files are missing, rather
++  // than run on with the mesh before.
++  task automatic require_case(string name);
++    string path;
++    int file;
++    for (int plane = 0; plane < 2; plane++) begin
++      path = {case_folder, "/", name, "_", plane == PLANE_FAR ? "far" : "near", "_mesh.hex"};
++      file = $fopen(path, "r");
++      if (file == 0) begin
++        fail($sformatf("reference case %s: %s is missing", name, path));
++        finish_run();
++      end
++      $fclose(file);
++    end
++  endtask
++
+   // both meshes of a reference case, as the model wrote them
+   task automatic load_case_meshes(string name);
+     logic [31:0] words[1024];
+@@ -806,39 +824,65 @@
+   // ---------------------------------------------------------------------------
+   // workload: requirement 6
+ 
+-  // Both planes on the worst legal mesh of the gather cycle model, with the source
+-  // running ahead as in normal use. +mesh=NAME takes another reference case, which is
+-  // held to six rows per plane only.
+-  task automatic test_workload();
+-    string mesh_name;
+-    watchdog_cycles = 90000;
+-    if (!$value$plusargs("mesh=%s", mesh_name)) mesh_name = "worst";
++  // Both planes on each worst legal mesh of the gather cycle model in turn, the
++  // far-first rule's (worst) and the aged rule's (aged_worst), with the source
++  // running ahead as in normal use. A core reset separates the two. +mesh=NAME
++  // takes one other reference case alone, which is held to six rows per plane only.
++  task automatic workload_mesh(string mesh_name, int frame);
+     load_case_meshes(mesh_name);
+     prepare_lines(16);
+-    if (mesh_name == "worst") check_legal(16);
++    if (mesh_name == "worst" || mesh_name == "aged_worst") check_legal(16);
+     else check_legal_per_plane(16);
+-    bring_up(2 * reset_min_ns);
+-    expected_frames.push_back(0);
++    if (frame == 0) begin
++      bring_up(2 * reset_min_ns);
++    end else begin
++      core_reset(reset_min_ns);
++      load_meshes();
++      enable(1'b1);
++    end
++    $display("workload on mesh %s", mesh_name);
++    expected_frames.push_back(frame);
+     fork
+-      run_frame(0, 16, 0);
++      run_frame(frame, 16, 0);
+     join_none
+ 
+     // Arm the counters once every lane is on line 5. The far lanes start it
+     // after column 1199 of output line 4, and the near lanes start line 6 only
+     // after column 1599, so each lane's window is exactly lines 6 to 9.
+-    wait (out_frame == 0 && out_line == 4 && out_column >= 1260);
++    wait (out_frame == frame && out_line == 4 && out_column >= 1260);
+     perf_start(4);
+     register_expect(ADDRESS_PERF_CTRL, 32'h0000_0004, "PERF_CTRL armed before line 6");
+     if (out_line != 4)
+       fail("bench timing: the counters were armed after output line 4");
+ 
+-    wait_output(0, 10);
++    wait_output(frame, 10);
+     report_workload(6, 4);
+     perf_wait_done(4'hf, 20);
+     report_counters();
+     expect_status(32'h0, "after the workload");
+   endtask
+ 
++  task automatic test_workload();
++    string mesh_name;
++    far_rate = 1000000;
++    longest_line = 0;
++    lowest_rate = 1000000;
++    longest_wait = 0;
++    if ($value$plusargs("mesh=%s", mesh_name)) begin
++      watchdog_cycles = 90000;
++      require_case(mesh_name);
++      workload_mesh(mesh_name, 0);
++    end else begin
++      watchdog_cycles = 200000;
++      require_case("worst");
++      require_case("aged_worst");
++      workload_mesh("worst", 0);
++      workload_mesh("aged_worst", 1);
++    end
++    report_lines();
++    report_rates();
++  endtask
++
+   // A lane returns at most one pixel per 4/R cycles, so a higher rate means
+   // that the counters left out cycles in which the lane was working.
+   task automatic check_rate_possible(int lane);
+@@ -847,22 +891,26 @@
+   endtask
+ 
+   // lane rates over the window from the counters, 400 * pixels / cycles
++  int lowest_rate;
++  int longest_wait;
++
+   task automatic report_counters();
+-    int worst_rate;
+-    int longest_wait;
+     perf_read_all(4);
+-    worst_rate = 1000000;
+-    longest_wait = 0;
+     for (int lane = 0; lane < 4; lane++) begin
+-      if (perf_rate[lane] < worst_rate) worst_rate = perf_rate[lane];
++      if (perf_rate[lane] < lowest_rate) lowest_rate = perf_rate[lane];
+       if (perf_wait[lane] > longest_wait) longest_wait = perf_wait[lane];
+       check_rate_possible(lane);
+     end
+-    $display("FIGURE worst_lane_rate_pct %0d", worst_rate);
++  endtask
++
++  // The sign-off goals judge these figures, so a miss is printed and the run goes on.
++  task automatic report_rates();
++    $display("FIGURE worst_lane_rate_pct %0d", lowest_rate);
+     $display("FIGURE max_gather_wait %0d", longest_wait);
+-    // The sign-off goal judges this figure, so a miss is printed and the run goes on.
+-    if (worst_rate < 85)
+-      $display("lowest lane rate %0d%% of one pixel per 4 cycles is under requirement 6's 85%%", worst_rate);
++    if (lowest_rate < 85)
++      $display("lowest lane rate %0d%% of one pixel per 4 cycles is under requirement 6's 85%%", lowest_rate);
++    if (longest_wait > 8)
++      $display("longest gather wait %0d cycles is over the late change's 8", longest_wait);
+   endtask
+ 
+   // ---------------------------------------------------------------------------
+@@ -1755,6 +1803,34 @@
+     wait (out_line == line + 1 && out_column >= column);
+   endtask
+ 
++  // Layout C, for the aged rule. Both planes step 3 source pixels a column and read
++  // rows y+1 to y+4 on line y, the near plane 32 pixels right of the far one, so that
++  // lanes 2 and 3 name the banks of lanes 0 and 1 at the next address. Row 4 again
++  // releases every lane in one cycle, and the lanes then run on through line 0. Lane 0
++  // wins every bank until cycle 7, so each of its heads comes straight from the lane
++  // into an empty queue. In cycle 7 lane 3's head is aged and takes bank 5 from lane
++  // 0's new head, which is not, and lane 0 leaves a cycle late with wait 2. Had the
++  // new head been taken as aged, lane 0 would have won in lane order and read 1.
++  task automatic aged_burst(int frame);
++    logic [31:0] value;
++    start_source_frame(frame);
++    for (int row = 0; row < 4; row++)
++      send_row(frame, row, SOURCE_WIDTH);
++    blank(600);
++    perf_start(1);
++    send_row(frame, 4, SOURCE_WIDTH);
++    blank(40);
++    register_expect(ADDRESS_PERF_WAIT, 32'd2, "PERF_WAIT 0 after lane 0 lost bank 5 to an aged head in layout C");
++    register_expect(ADDRESS_PERF_WAIT + 12'd1, 32'd1, "PERF_WAIT 1 in layout C");
++    register_read(ADDRESS_PERF_WAIT + 12'd2, value);
++    if (value < 2 || value > 3)
++      fail($sformatf("PERF_WAIT 2 in layout C: 0x%08h, not 2 or 3", value));
++    register_expect(ADDRESS_PERF_WAIT + 12'd3, 32'd5, "PERF_WAIT 3 after its aged head won at once in layout C");
++    fork
++      feed_paced(frame, 5, 40, 8);
++    join_none
++  endtask
++
+   task automatic test_gather();
+     logic [31:0] value;
+     logic [31:0] first;
+@@ -1831,6 +1907,19 @@
+     expected_frames.push_back(1);
+     gather_burst(1, 1);
+     wait_output(1, 2);
++    expect_status(32'h0, "after layout B");
++
++    // an aged head against a head that came straight from the lane: layout C
++    core_reset(reset_min_ns);
++    mesh_affine(PLANE_FAR, 400.0, 3.0, 0.0, 2.96875, 0.0, 1.0);
++    mesh_affine(PLANE_NEAR, 432.0, 3.0, 0.0, 2.96875, 0.0, 1.0);
++    prepare_lines(40);
++    check_legal(40);
++    load_meshes();
++    enable(1'b1);
++    expected_frames.push_back(2);
++    aged_burst(2);
++    wait_output(2, 2);
+     expect_status(32'h0, "at the end");
+   endtask
+ 
+--- a/tests/wrp_trace_tb.sv
++++ b/tests/wrp_trace_tb.sv
+@@ -30,8 +30,8 @@
+   assign head_stamp[2] = bench.dut.u_bank_field.g_port[2].u_port.head_stamp;
+   assign head_stamp[3] = bench.dut.u_bank_field.g_port[3].u_port.head_stamp;
+ 
+-  // the frozen grant order has no aged flag
+-  assign head_aged = '0;
++  // each head's aged flag, as the banks see it
++  assign head_aged = bench.dut.u_bank_field.head_aged;
+ 
+   // Cycle c is the c-th core cycle after the reset, the count that the ports stamp
+   // requests with. A request that enters its queue at the edge starting cycle c and
