@@ -3,6 +3,14 @@
 #   sim-RUN             the testbench wrp_tb with +test=RUN (sim-frames_full, sim-workload ...)
 #   sim-probe           the gather probe tests/wrp_probe_tb.sv on the workload
 #   sim-probe-hostile   the same on the gather cycle model's hostile mesh (+mesh=per_plane)
+#   sim-trace-RUN       run RUN under tests/wrp_trace_tb.sv, grant trace in build/sim/RUN.trace
+#
+# The same on the late change's patched copy (make eco-rtl), logged to build/eco/sim:
+#
+#   eco-sim-RUN         the patched testbench with +test=RUN
+#   eco-probe           the gather probe on each worst legal mesh, every wait at most 8
+#   eco-trace-RUN       the grant trace of run RUN, with each head's aged flag
+#   eco-test            every run of the sign-off list, frames_full and both probes
 #
 # Each run compiles and simulates in one call and logs to build/sim/NAME.log. It passes when
 # the simulator exits 0 and the log holds the bench's BENCH PASS (and the probe's PROBE PASS)
@@ -21,7 +29,7 @@ SIM_MODELS := \
 bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
 SIM_FILES := $(RTL_FILES_top) $(call bench_files,design.json)
 
-# $(call simulate,NAME,TOP,EXTRA FILES,PLUSARGS,WORDS THAT MUST BE PRINTED)
+# $(call simulate,NAME,TOP,EXTRA FILES,PLUSARGS,WORDS THAT MUST BE PRINTED), with the files of SIM_FILES
 simulate = @echo "simulating $(1)"; mkdir -p $(SIM_BUILD) && \
 	$(POPPY) sim +define+FUNCTIONAL -nospecify $(SIM_MODELS) $(SIM_FILES) $(3) --top $(2) \
 	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(4) > $(SIM_BUILD)/$(1).log 2>&1; \
@@ -40,3 +48,34 @@ sim-probe-hostile:
 
 sim-%:
 	$(call simulate,$*,wrp_tb,,+test=$*,BENCH)
+
+sim-trace-%:
+	$(call simulate,trace_$*,wrp_trace_tb,tests/wrp_trace_tb.sv,+test=$* +grant_trace=$(SIM_BUILD)/$*.trace,BENCH)
+
+# late change, on the copy that make eco-rtl patched
+ECO_SIM_SRC := build/eco/src
+ECO_SIM_CASES := +cases=$(ECO_SIM_SRC)/tests/cases
+ECO_RUNS := $(patsubst +test=%,%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')) frames_full
+ECO_TARGETS := $(addprefix eco-sim-,$(ECO_RUNS)) eco-probe eco-trace-gather eco-trace-workload
+
+$(ECO_TARGETS) eco-test: SIM_BUILD := build/eco/sim
+$(ECO_TARGETS) eco-test: SIM_FILES = $(addprefix $(ECO_SIM_SRC)/,$(RTL_FILES_top) $(call bench_files,design.json))
+
+.PHONY: eco-test eco-probe
+
+eco-sim-%: eco-rtl
+	$(call simulate,$*,wrp_tb,,+test=$* $(ECO_SIM_CASES),BENCH)
+
+eco-probe: eco-rtl
+	$(call simulate,probe_worst,wrp_probe_tb,$(ECO_SIM_SRC)/tests/wrp_probe_tb.sv,+test=workload +mesh=worst +max_gather_wait=8 $(ECO_SIM_CASES),BENCH PROBE)
+	$(call simulate,probe_aged_worst,wrp_probe_tb,$(ECO_SIM_SRC)/tests/wrp_probe_tb.sv,+test=workload +mesh=aged_worst +max_gather_wait=8 $(ECO_SIM_CASES),BENCH PROBE)
+
+eco-trace-%: eco-rtl
+	$(call simulate,trace_$*,wrp_trace_tb,$(ECO_SIM_SRC)/tests/wrp_trace_tb.sv,+test=$* $(ECO_SIM_CASES) +grant_trace=$(SIM_BUILD)/$*.trace,BENCH)
+
+# Every run is tried, and the summary names the ones that failed.
+eco-test: eco-rtl
+	@failed=""; for target in $(addprefix eco-sim-,$(ECO_RUNS)) eco-probe; do \
+	  start=$$(date +%s); $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	  echo "$$target: $$(( $$(date +%s) - start )) s"; done; \
+	if [ -n "$$failed" ]; then echo "eco-test failed:$$failed"; exit 1; fi; echo "eco-test: every run passed"
