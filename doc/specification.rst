@@ -1227,21 +1227,82 @@ read this RTL. A later RTL change needs a reason from a sign-off report, a
 review finding or a failing test, and its commit message gives that reason.
 The late change below is the one planned exception, made as an ECO.
 
-The late change (not built now)
-===============================
+The late change
+===============
 
-After sign-off the arbiter is to change so that any gather request that has
-waited four cycles wins its bank, with every gather wait held to 8 cycles on
-the worst legal mesh. A request's wait counts from the cycle in which it enters
-its gather port queue to the cycle of its last grant, so time spent behind the
-head counts too. Requests that have waited four cycles or more win over all
-others, the oldest first, with ties in lane order. Equal addresses still
-merge.
+After sign-off the arbiter changes so that any gather request that has waited
+four cycles wins its bank, with every gather wait held to 8 cycles on the
+worst legal mesh. It is made as an ECO. The frozen RTL stays as it is, and
+eco/aged_grant.patch holds the change of the RTL and of the testbench, which
+``make eco-rtl`` applies to a copy of rtl/, tb/ and tests/ in build/eco/src.
+The patch changes no lane file and is written for any Q, so it applies
+unchanged whatever ``QUEUE_DEPTH`` the frozen design takes. The partitions,
+the outline, the pins and the macros stay as frozen.
 
-The frozen arbiter is written so that this change touches only the per-bank
-grant order and adds a wait counter to each gather port entry. Spare gates and
-flip-flops are placed beside each bank's arbiter from the first placement, and
-the channels around the arbiters keep room for the new cells. The partitions,
-the outline, the pins and the macros stay as frozen. The cycle model reports
-the longest wait under this rule for each Q, so that a Q which cannot hold
-8 cycles is found before the freeze.
+Grant order
+-----------
+
+A request's wait counts from the edge at which it enters its gather port
+queue to its last grant, so time spent behind the head counts too, and a
+request that meets no contention waits 1 cycle. A head is aged in every
+arbitration cycle that starts four or more edges after its entry edge. A
+request that enters at edge 10 and loses every bank can therefore be granted
+with a wait of 1 to 4 while it is not aged, and from the cycle that starts at
+edge 14 it is aged and wins at once with a wait of 5.
+
+At each bank an aged head word beats every head word that is not aged. Among
+the aged words, and among the others, the frozen order holds: the lowest lane
+first, then the lowest word. Every pending head word that names the winner's
+bank and address is granted with it, aged or not, as before.
+
+Aged flag
+---------
+
+The stamp arithmetic is kept out of the one-cycle arbitration loop. Each
+port holds its head's flag in a flip-flop of its own (``head_aged``), which
+loads at every edge the flag of the head for the cycle that follows. It is
+taken from the cycle count ``now`` and the stamp of the request that will be
+the head then, as 12-bit differences, which stay exact because every wait is
+far below 4096 cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - head at the edge
+     - ``head_aged`` loads
+   * - stays (no ``head_load``)
+     - ``now - head_stamp >= 4`` while the head is valid, else 0
+   * - loaded from the queue
+     - ``now - next_stamp >= 4``, with the oldest entry's stamp
+   * - loaded straight from the lane (queue empty)
+     - 0, because a request is never aged in its first cycle
+   * - during ``rst_n``
+     - 0
+
+Only the final select on ``head_load`` is in the loop. The flag travels to
+the banks beside the head's bank select and address, every word of a head
+with its lane's flag. Each bank arbiter forms the frozen order over all its
+requests and over the aged ones side by side, and takes the aged result when
+any aged word names the bank, so the grant order gains one level. The frozen
+registers, pins and clock gates of the port keep their names (``head_*``,
+the entry stamps, the pointers, ``occupancy``, ``head_pending``,
+``u_head_gate`` and ``u_entry_gate``), so that the ECO finds the cone by name.
+The new names are ``head_aged`` in each port and in the bank field, and the
+``aged`` inputs of ``wrp_bank_unit`` and ``wrp_bank_arbiter``. Two assertions
+in the port check the flag: it equals ``now - head_stamp > 4`` whenever the
+head is valid, and a head loaded from an empty queue is not aged in its first
+cycle. The change adds four flip-flops, one a port.
+
+Tests of the change
+-------------------
+
+The patched testbench runs the same twelve runs. Its workload runs the
+far-first rule's worst legal mesh (``worst``) and, after a core reset, the aged
+rule's own worst mesh (``aged_worst``), and prints the lowest lane rate and the
+longest wait over both. Its gather run adds a case in which a head loaded
+straight from the lane meets an aged head. The testbench README gives the
+cases and the grant trace for the comparison with the cycle model, and
+tools/ the commands. Note that the cycle model's aged rule grants the oldest
+aged head first, so a decision-by-decision comparison needs the model in lane
+order among aged heads.

@@ -200,6 +200,145 @@
    for (genvar k = 0; k < WORDS; k++) begin : g_address_check
      address_in_slot_range : assert property (@(posedge clk) disable iff (!rst_n) !(request_valid & request_row_valid[k / 3]) | (request_addr[9*k +: 9] < 9'(RING_SLOTS * SLOT_WORDS)));
    end
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -22,10 +22,11 @@
+    * - run
+      - what it does
+    * - workload
+-     - both planes on the worst legal mesh, read from the reference case
+-       ``worst``, with the source running ahead and ``vout_ready`` at 1;
+-       reads the performance counters over output lines 6 to 9 and prints
+-       the figures below (requirement 6)
++     - both planes on each worst legal mesh in turn, the reference cases
++       ``worst`` (far-first rule) and ``aged_worst`` (aged rule), with a core
++       reset between them, the source running ahead and ``vout_ready`` at 1;
++       reads the performance counters over output lines 6 to 9 of each and
++       prints the figures below over both (requirements 6 and 12)
+    * - backpressure
+      - random ``vout_ready`` with long low stretches, random input gaps (DR-1)
+    * - edges
+@@ -65,8 +66,8 @@
+        with the source ahead (DR-16) and at the panel's line rate (DR-18)
+    * - gather
+      - the head-only arbiter's grant order and merging, the counters'
+-       windows, and each reset alone in mid-count under contention (see
+-       below)
++       windows, each reset alone in mid-count under contention, and an aged
++       head against a head from an empty queue (see below)
+    * - frames_full
+      - not in the sign-off list: a whole 600-line frame reaching all four
+        edges, ten rows past the 600th (LONG_FRAME), then a late ``vin_sof``;
+@@ -122,6 +123,10 @@
+      - regs
+      - the values of the register map: all ones written to PERF_CTRL read
+        0x0000000F, and 0x00000A5C reads 0x0000000C
++   * - an aged head of lane 3 and a head of lane 0 that came straight
++       from the lane on one bank at two addresses (layout C, DR-20)
++     - gather
++     - PERF_WAIT 2, 1, 2 or 3, and 5 for lanes 0 to 3, every pixel exact
+    * - DR-16, an unblocked lane at full rate with Q = 4
+      - regs
+      - both far lanes at PERF_WAIT 1 and at least 98% with the source ahead
+@@ -233,6 +238,47 @@
+ after each last grant). The run starts with layout A and takes layout B
+ after the core reset.
+ 
++Layout C follows layout B after a core reset. Both planes step 3 source
++pixels a column and read rows ``y+1`` to ``y+4`` on line ``y``, the near plane
++32 pixels right of the far plane, so that lanes 2 and 3 name the banks of
++lanes 0 and 1 one address higher. Rows 0 to 3 are sent, row 4 releases all
++four lanes in one cycle (cycle 0), and the lanes run on through line 0 with a
++request a cycle. Lane 0 wins every bank up to cycle 6, so each of its heads
++leaves in its first cycle and the next comes straight from the lane into an
++empty queue:
++
++.. list-table::
++   :header-rows: 1
++   :widths: 8 92
++
++   * - cycle
++     - grants
++   * - 1 to 5
++     - lanes 0 and 1 take their banks at once. Lane 3's second request
++       (banks 0 to 2 @63) loses bank 2 in cycles 3 and 4 and is done in cycle
++       5 (wait 4)
++   * - 6
++     - lane 3's third request (banks 4 to 6 @113, sent in cycle 2) comes up
++       from the queue, not aged, takes bank 6 and loses banks 4 and 5 to
++       lane 1 @63
++   * - 7
++     - lane 3's head is now aged and takes banks 4 and 5 (done, 5). Lane 0's
++       new head (banks 5 to 7 @112) is not aged, takes banks 6 and 7 and
++       loses bank 5
++   * - 8
++     - lane 0 takes bank 5 (done, 2), and lane 3's next head, aged as it
++       comes up from the queue, takes banks 8 to 10 (done, 5)
++
++PERF_WAIT then reads 2 for lane 0 and 1 for lane 1, whose words merge with
++lane 0's or lie on banks that no aged head holds. Lane 3 reads 5, because an
++aged head wins at once, and lane 2 reads 2 at Q = 4 and 3 at Q = 5 to 7,
++where the deeper queue changes the lanes' later issue. Had lane 0's new head
++in cycle 7 been taken as aged, lane 0 would have won bank 5 in lane order and
++read 1. Two faults planted in the port's flag were caught this way at Q = 4
++and Q = 6: the flag taken from the stamp of the slot that the read pointer
++names, which holds a stale stamp when the queue is empty, and the flag kept
++from the old head when a new one is loaded.
++
+ The 98% of DR-16 and DR-18 comes from the line start. A far lane's line of 600
+ pixels at 4 cycles each is 2400 cycles, and the counters also count the
+ cycles from ``ln_start`` to the first pixel (about 23), so an unblocked lane
+@@ -242,7 +288,10 @@
+ Throughput figures
+ ==================
+ 
+-The workload measures requirement 6 with the performance counters. Once every
++The workload measures requirement 6 with the performance counters, on the
++mesh ``worst`` and then, after a core reset, on ``aged_worst``, with the same
++steps on each. It stops at once with a plain failure when a mesh file of
++either case is missing. Once every
+ lane is on output line 5 (the far segment of output line 4 is sent, and the
+ near lanes start line 6 only after that line's near segment), it writes
+ PERF_CTRL with START and LINES = 4, so that each lane's window is exactly
+@@ -251,14 +300,16 @@
+ PERF_CYCLES and PERF_WAIT of all four lanes. Each lane must have counted
+ exactly its pixels of four lines (2400 in a far lane, 800 in a near lane). A
+ lane's rate is ``400 * PERF_PIXELS / PERF_CYCLES`` in integer arithmetic.
+-``FIGURE worst_lane_rate_pct`` is the lowest of the four and
+-``FIGURE max_gather_wait`` the largest PERF_WAIT, which counts from START on.
+-``FIGURE worst_line_cycles`` is the longest time between two ``vout_eol`` over
+-the same lines. The run fails over 3387 cycles, if a lane reads more than
++``FIGURE worst_lane_rate_pct`` is the lowest of the eight, four lanes on
++each mesh, and ``FIGURE max_gather_wait`` the largest PERF_WAIT, which counts
++from START on. ``FIGURE worst_line_cycles`` is the longest time between two
++``vout_eol`` over the same lines of both meshes. ``+mesh=NAME`` runs one
++reference case alone. The run fails over 3387 cycles, if a lane reads more than
+ 100%, or if a near segment does not follow its far segment at once.
+ 
+-The workload does not fail on the lowest lane rate. When it is under
+-requirement 6's 85%, the run prints a plain line that says so and goes on.
++The workload does not fail on the lowest lane rate or the longest wait. When
++the rate is under requirement 6's 85%, or the wait over the late change's 8
++cycles, the run prints a plain line that says so and goes on.
+ The sign-off's goal for ``bench_worst_lane_rate_pct`` judges the figure, and
+ the miss stands in the pending list. A failing workload run would stop every
+ check that needs a passing bench (coverage, mutants and gate simulation) at
+@@ -375,11 +426,13 @@
+    leave cycle lane wait
+ 
+ ``word`` is the word's index in its request (0 to ``3R-1``) and ``aged`` the
+-head's aged flag in that cycle, which is always 0 on the frozen RTL. A
++head's aged flag in that cycle, ``head_aged`` of its port, which is always 0
++on the frozen RTL. A
+ ``leave`` line follows for each head whose last word was granted in that
+ cycle, with its wait as the port reports it to the counters. A core reset
+ starts the count again at 0. ``make sim-trace-RUN`` writes
+-build/sim/RUN.trace.
++build/sim/RUN.trace, and ``make eco-trace-RUN`` build/eco/sim/RUN.trace from
++the patched copy.
+ 
+ Known survivors
+ ===============
 --- a/tb/wrp_tb.sv
 +++ b/tb/wrp_tb.sv
 @@ -648,31 +648,33 @@
