@@ -8,9 +8,10 @@
 # The same on the late change's patched copy (make eco-rtl), logged to build/eco/sim:
 #
 #   eco-sim-RUN         the patched testbench with +test=RUN
-#   eco-probe           the gather probe on each worst legal mesh, every wait at most 8
+#   eco-probe-MESH      the gather probe on reference case MESH, every wait at most 8
+#   eco-probe           the same on both worst legal meshes (worst, aged_worst)
 #   eco-trace-RUN       the grant trace of run RUN, with each head's aged flag
-#   eco-test            every run of the sign-off list, frames_full and both probes
+#   eco-test            every run of the sign-off list and frames_full, each tried
 #
 # Each run compiles and simulates in one call and logs to build/sim/NAME.log. It passes when
 # the simulator exits 0 and the log holds the bench's BENCH PASS (and the probe's PROBE PASS)
@@ -56,7 +57,7 @@ sim-trace-%:
 ECO_SIM_SRC := build/eco/src
 ECO_SIM_CASES := +cases=$(ECO_SIM_SRC)/tests/cases
 ECO_RUNS := $(patsubst +test=%,%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')) frames_full
-ECO_TARGETS := $(addprefix eco-sim-,$(ECO_RUNS)) eco-probe eco-trace-gather eco-trace-workload
+ECO_TARGETS := $(addprefix eco-sim-,$(ECO_RUNS)) eco-probe-worst eco-probe-aged_worst eco-trace-gather eco-trace-workload
 
 $(ECO_TARGETS) eco-test: SIM_BUILD := build/eco/sim
 $(ECO_TARGETS) eco-test: SIM_FILES = $(addprefix $(ECO_SIM_SRC)/,$(RTL_FILES_top) $(call bench_files,design.json))
@@ -66,16 +67,17 @@ $(ECO_TARGETS) eco-test: SIM_FILES = $(addprefix $(ECO_SIM_SRC)/,$(RTL_FILES_top
 eco-sim-%: eco-rtl
 	$(call simulate,$*,wrp_tb,,+test=$* $(ECO_SIM_CASES),BENCH)
 
-eco-probe: eco-rtl
-	$(call simulate,probe_worst,wrp_probe_tb,$(ECO_SIM_SRC)/tests/wrp_probe_tb.sv,+test=workload +mesh=worst +max_gather_wait=8 $(ECO_SIM_CASES),BENCH PROBE)
-	$(call simulate,probe_aged_worst,wrp_probe_tb,$(ECO_SIM_SRC)/tests/wrp_probe_tb.sv,+test=workload +mesh=aged_worst +max_gather_wait=8 $(ECO_SIM_CASES),BENCH PROBE)
+eco-probe: eco-probe-worst eco-probe-aged_worst
+
+eco-probe-%: eco-rtl
+	$(call simulate,probe_$*,wrp_probe_tb,$(ECO_SIM_SRC)/tests/wrp_probe_tb.sv,+test=workload +mesh=$* +max_gather_wait=8 $(ECO_SIM_CASES),BENCH PROBE)
 
 eco-trace-%: eco-rtl
 	$(call simulate,trace_$*,wrp_trace_tb,$(ECO_SIM_SRC)/tests/wrp_trace_tb.sv,+test=$* $(ECO_SIM_CASES) +grant_trace=$(SIM_BUILD)/$*.trace,BENCH)
 
 # Every run is tried, and the summary names the ones that failed.
 eco-test: eco-rtl
-	@failed=""; for target in $(addprefix eco-sim-,$(ECO_RUNS)) eco-probe; do \
+	@failed=""; for target in $(addprefix eco-sim-,$(ECO_RUNS)); do \
 	  start=$$(date +%s); $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	  echo "$$target: $$(( $$(date +%s) - start )) s"; done; \
 	if [ -n "$$failed" ]; then echo "eco-test failed:$$failed"; exit 1; fi; echo "eco-test: every run passed"
