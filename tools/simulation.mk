@@ -12,6 +12,8 @@
 #   eco-probe           the same on both worst legal meshes (worst, aged_worst)
 #   eco-trace-RUN       the grant trace of run RUN, with each head's aged flag
 #   eco-test            every run of the sign-off list and frames_full, each tried
+#   sim-credits         the gather credit check tests/wrp_credit_tb.sv on every run of the sign-off list
+#   sim-credits-RUN     the same on one run
 #
 # Each run compiles and simulates in one call and logs to build/sim/NAME.log. It passes when
 # the simulator exits 0 and the log holds the bench's BENCH PASS (and the probe's PROBE PASS)
@@ -39,13 +41,20 @@ simulate = @echo "simulating $(1)"; mkdir -p $(SIM_BUILD) && \
 	if grep -Eq '^(BENCH|PROBE) FAIL' $(SIM_BUILD)/$(1).log; then exit 1; fi; \
 	for word in $(5); do grep -q "^$$word PASS" $(SIM_BUILD)/$(1).log || { echo "$(1): no $$word PASS"; exit 1; }; done
 
-.PHONY: sim-probe sim-probe-hostile
+bench_runs = $(shell python3 -c 'import json, sys; print(" ".join(a.removeprefix("+test=") for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1))
+
+.PHONY: sim-probe sim-probe-hostile sim-credits
 
 sim-probe:
 	$(call simulate,probe,wrp_probe_tb,tests/wrp_probe_tb.sv,+test=workload,BENCH PROBE)
 
 sim-probe-hostile:
 	$(call simulate,probe_hostile,wrp_probe_tb,tests/wrp_probe_tb.sv,+test=workload +mesh=per_plane,BENCH PROBE)
+
+sim-credits: $(addprefix sim-credits-,$(call bench_runs,design.json))
+
+sim-credits-%:
+	$(call simulate,credits_$*,wrp_credit_tb,tests/wrp_credit_tb.sv,+test=$*,BENCH)
 
 sim-%:
 	$(call simulate,$*,wrp_tb,,+test=$*,BENCH)
