@@ -57,6 +57,7 @@ step targets "flow-wrp_lane" "flow-wrp_top" "make check-targets"
 step sim-frames_full "" "" "make sim-frames_full"
 step sim-probe "" "" "make sim-probe"
 step sim-probe-hostile "" "" "make sim-probe-hostile"
+step sim-credits "" "" "make sim-credits"
 
 # Scheduler
 declare -A state seconds started
