@@ -4,6 +4,8 @@
 #   sim-probe           the gather probe tests/wrp_probe_tb.sv on the workload
 #   sim-probe-hostile   the same on the gather cycle model's hostile mesh (+mesh=per_plane)
 #   sim-trace-RUN       run RUN under tests/wrp_trace_tb.sv, grant trace in build/sim/RUN.trace
+#   sim-credits         the gather credit check tests/wrp_credit_tb.sv on every run of the sign-off list
+#   sim-credits-RUN     the same on one run
 #
 # The same on the late change's patched copy (make eco-rtl), logged to build/eco/sim:
 #
@@ -12,8 +14,6 @@
 #   eco-probe           the same on both worst legal meshes (worst, aged_worst)
 #   eco-trace-RUN       the grant trace of run RUN, with each head's aged flag
 #   eco-test            every run of the sign-off list and frames_full, each tried
-#   sim-credits         the gather credit check tests/wrp_credit_tb.sv on every run of the sign-off list
-#   sim-credits-RUN     the same on one run
 #
 # Each run compiles and simulates in one call and logs to build/sim/NAME.log. It passes when
 # the simulator exits 0 and the log holds the bench's BENCH PASS (and the probe's PROBE PASS)
