@@ -8,7 +8,7 @@ package wrp_pkg;
   localparam int WORDS = 3 * ROWS;
 
   // gather port queue places per lane, and the credits that the top sends
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 6;
 
   // entry stamp and gather wait
   localparam int STAMP_BITS = 12;
