@@ -69,6 +69,10 @@ def shape_text(shape):
 # The worst legal mesh that the legal family search found for R=1 under far-first.
 WORST_LEGAL = Shape(Fraction(1, 2), Fraction(1), 32, 0, Fraction(95, 32), Fraction(0), 0)
 
+# The worst legal mesh of the late change's rule at Q = 6 (oldest first among aged heads) at the
+# RTL's own line start, from the family search over the line phase.
+AGED_WORST = Shape(Fraction(7, 4), Fraction(2), 24, 1, Fraction(95, 32), Fraction(63, 32), 0)
+
 # The worst of the earlier family, which kept each plane within six rows but
 # spans seven rows across both planes, so it is outside the legal rule.
 PER_PLANE = Shape(Fraction(1, 2), Fraction(1), 16, -1, Fraction(95, 32), Fraction(95, 32), 0)
@@ -691,7 +695,7 @@ def main():
         table(args)
 
 
-NAMED_SHAPES = {"worst": WORST_LEGAL, "per_plane": PER_PLANE}
+NAMED_SHAPES = {"worst": WORST_LEGAL, "aged_worst": AGED_WORST, "per_plane": PER_PLANE}
 
 
 if __name__ == "__main__":
