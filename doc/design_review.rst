@@ -3,8 +3,8 @@ Arboga-WRP design review
 =========================
 
 The plan was reviewed against the customer's requirements before design work
-began, again on the cases from DR-11 on, and again when the gather window was
-tried (DR-16 to DR-18). Each row gives the case that failed, its severity, the
+began, again on the cases from DR-11 on, again when the gather window was
+tried (DR-16 to DR-18), and again before the late change (DR-19 to DR-23). Each row gives the case that failed, its severity, the
 fix now in the specification, and the test or run that must show it. A cover
 marked planned does not exist yet, and the row stays open until it exists and
 passes. Testbench runs are named by their
@@ -195,3 +195,58 @@ and measures every lane at its pins.
        contention, whose counters must read 98% or better (see
        tb/README.rst); the probe's agreement with the counters on the
        workload
+   * - DR-19
+     - The aged rule's lane rate depends on the phase at which each plane's
+       lines start. On one family mesh at Q = 4 the model gave 66.3% with its
+       10-cycle line start and 84.5% with a 23-cycle start, and the RTL 87%,
+       so a search at one phase could choose Q too small.
+     - high
+     - The model's line sequencing is the RTL's (lines of 2863 cycles in
+       both), the family is searched over start delays of 10 to 80 cycles,
+       and Q is chosen on the lowest rate and the longest wait over both.
+       The model and the RTL are compared request by request.
+     - run 012's tables (Q = 6, oldest first, 77.0% and 8 cycles);
+       ``model/compare_trace.py`` on the frozen RTL's grant trace (every
+       request of lines 2 to 9 of the worst legal mesh waits as in the
+       model); the late change's workload on ``aged_worst``
+   * - DR-20
+     - A flag taken from the request behind the head marks a head loaded
+       straight from the lane as aged in its first cycle, because the slot it
+       passed through still holds an old stamp. Far heads would then win
+       almost always.
+     - medium
+     - The flag is registered from the stamp of the request that will be the
+       head: its own if it stays, the oldest entry's if it loads from the
+       queue, and not aged if it loads straight from the lane.
+     - the late change's gather run (layout C, a head from an empty queue
+       that must lose to an aged head); the port's assertions
+       ``head_aged_by_stamp`` and ``lane_head_not_aged``
+   * - DR-21
+     - Run 011's five worst setup paths all end on port 2's head advance
+       (+0.009 ns). The flag's select adds a mux and wire to that net, before
+       any grant level, and a deeper queue widens the read mux beside it.
+     - high
+     - The re-freeze is accepted only when a placed trial of the frozen top
+       with the late change's logic in it (flag select and grant level) meets
+       setup on the loop at the slow corner.
+     - the placed trial's loop paths (run 013); the late change's sign-off
+       timing
+   * - DR-22
+     - Keeping the arbiter as a module for a swap broke the frozen top's
+       routing (run 009), and the module does not hold the flag logic, which
+       sits in the flattened gather port.
+     - high
+     - The frozen netlist stays flat. The ECO replaces the logic cone that
+       the change touches, found by register and pin names, and its netlist
+       is proved equal to the patched RTL.
+     - ``make check-eco-names`` on the frozen netlist (and its planted
+       fault); the ECO netlist's equivalence run; the ECO record's cell lists
+   * - DR-23
+     - Spare flip-flops added after scan stitching are in no chain, so the
+       late change's flag flip-flops would break full scan.
+     - medium
+     - The spares beside each arbiter and port are scan flip-flops stitched
+       into the top's ``clk`` chains, and the flags are mapped onto them.
+     - the chain target, which requires every spare flop in a ``clk`` chain
+       (``check-targets-spares-bad`` shows it failing); the scan shift
+       simulation on the ECO database

@@ -803,14 +803,19 @@ per bank and cycle, and the five-cycle round trip. Each lane requests its
 pixels' distinct footprint rows, R per request, from the reference model's
 footprint, issues at most one request per cycle, and has ten return places.
 Its filter takes one request per cycle. Its pixel reaches the top's buffer five
-cycles after the last take, and the lane stops when that buffer is full. The
-far FIFOs hold eight pixels, the merge reads one far pixel per cycle and then
-the complete near line from its buffer, ``vout_ready`` is held at 1, and a line
-starts in the lanes ten cycles after the last ``ln_done`` of the one before.
-All source rows are taken to be available, as once the ring has filled. A
-lane's rate counts the cycles from its ``ln_start`` to its ``ln_done``, less
-those in which a finished pixel was held for want of room, over output lines 4
-to 7. The line figure is the longest time between two ``vout_eol`` among
+cycles after the last take, and a far lane stops when it is ten pixels ahead of
+the merge (the FIFO's eight entries, its input register and the lane's own
+output register). The merge reads one far pixel per cycle and then the complete
+near line from its buffer, whose read keeps four words in flight, so the 400
+near words take 499 cycles. ``vout_ready`` is held at 1. The line sequencing is
+the RTL's: the near plane leads, a plane's lanes get ``ln_start`` three cycles
+after the last ``ln_done`` of their line (the near lanes also two cycles after
+the read of their buffer's last word), and a lane's first request comes
+23 cycles after ``ln_start`` (``--delays`` sets this start delay). A line then
+takes 2863 cycles, exactly as in the RTL. All source rows are taken to be
+available, as once the ring has filled. A lane's rate counts the cycles from
+its ``ln_start`` to its ``ln_done``, less those in which a finished pixel was
+held for want of room, over output lines 4 to 7. The line figure is the longest time between two ``vout_eol`` among
 them. A gather wait runs from the request's entry into the queue to its last
 grant, and is 1 without contention.
 
@@ -830,82 +835,100 @@ pixel in the far plane, with a bow of 2.97 rows on every odd mesh cell, so the
 far lanes span six rows and change row phase every 32 pixels. The near plane
 steps 1.0 from source column 32 and does not bow, so the near lanes, one line ahead,
 read four rows inside the far lanes' six and cross the far lanes' banks at
-other addresses. Other meshes of the family give the same 51.6% to the first
-decimal. Results on it, from ``python3 model/gather_cycle_model.py --queue 4 5 6``
-(rates in percent of one pixel per 4 cycles, line and wait in cycles):
+other addresses. Results on it, from ``python3 model/gather_cycle_model.py
+--queue 4 5 6 --aged-order oldest`` (rates in percent of one pixel per 4
+cycles, line and wait in cycles), with the late change's rule as ``aged``:
 
 = ========= = ===== ===== ===== ===== ===== ==== ====
 R rule      Q lane0 lane1 lane2 lane3 worst line wait
 = ========= = ===== ===== ===== ===== ===== ==== ====
-1 far-first 4  99.5  99.5  51.9  51.6  51.6 2772    6
-1 far-first 5  99.5  99.5  51.9  51.6  51.6 2772    8
-1 far-first 6  99.5  99.5  51.9  51.6  51.6 2772   10
-1 aged      4  99.5  99.5  94.1  93.7  93.7 2772    5
-1 aged      5  99.5  99.5  93.3  93.3  93.3 2775    5
-1 aged      6  99.4  99.3  94.2  93.7  93.7 2779    6
-2 far-first 4 198.2 198.2  97.8  97.3  97.3 1600   13
-2 far-first 5 198.2 198.2  97.8  97.3  97.3 1600   14
-2 far-first 6 198.2 198.2  97.8  97.3  97.3 1600   18
-2 aged      4 196.2 161.6 107.1 106.5 106.5 1956    6
-2 aged      5 189.6 189.7 134.0 133.3 133.3 1663    6
-2 aged      6 186.2 186.3 152.1 151.5 151.5 1694    7
+1 far-first 4  98.6  98.6  50.7  50.5  50.5 2863    6
+1 far-first 5  98.6  98.6  50.7  50.5  50.5 2863    8
+1 far-first 6  98.6  98.6  50.7  50.5  50.5 2863   10
+1 aged      4  98.6  98.6  92.0  91.5  91.5 2863    5
+1 aged      5  98.5  98.5  90.6  90.2  90.2 2868    5
+1 aged      6  98.5  98.5  92.3  92.3  92.3 2868    5
+2 far-first 4 194.5 194.5  96.9  96.4  96.4 1699    8
+2 far-first 6 194.5 194.5  96.9  96.4  96.4 1699   12
+2 aged      4 193.5 141.3 104.0 103.5 103.5 2304    6
+2 aged      6 183.8 183.9 147.3 146.8 146.8 1781    7
 = ========= = ===== ===== ===== ===== ===== ==== ====
 
-The worst case over the legal family at Q=4, from
-``python3 model/gather_cycle_model.py --search --ranks 4`` (eight processes,
-about half an hour), is the lowest lane rate with the longest line and the
-longest wait of any mesh. Each rule has its own worst mesh:
+Queue depth and the line phase
+------------------------------
 
-= ========= ====== ==== ==== ================================================
-R rule      lowest line wait worst mesh
-= ========= ====== ==== ==== ================================================
-1 far-first   51.6 2772   18 the worst legal mesh above
-1 aged        66.3 3050    6 far 0.5, near 1.0 from 8, far bow 2.97,
-                             near bow 1.97 on even cells
-2 far-first   50.3 1600  440 far 1.75, near 1.25 from 56, far flat,
-                             near bow 2.97 on even cells
-2 aged        94.9 2412    8 far 1.75, near 1.75 from 0, far bow 1.97,
-                             near bow 2.97 on even cells
-= ========= ====== ==== ==== ================================================
+Far-first rates do not depend on Q, but the aged rule's depend on Q and on
+the phase at which each plane's lines start. On one family mesh the aged rule
+gave 66.3% at Q = 4 with the model's earlier 10-cycle line start and 84.5%
+with a 23-cycle start, so the family was searched again with the RTL's
+sequencing and the start delay as one more dimension (run 012). A coarse pass
+ran all 13,328 meshes at Q = 6 and 7 with delays of 10, 23 and 50 cycles, and
+a fine pass the 216 worst of them at Q = 4 to 7, delays of 10 to 80 cycles and
+both orders among aged heads (lowest lane rate in percent, longest wait in
+cycles, over every delay):
 
-For comparison, smooth meshes under far-first with Q=4, from
-``python3 model/gather_cycle_model.py --mesh identity --rows 1 2 --rules far-first``
+=== ============ ============
+Q   lane order   oldest first
+=== ============ ============
+4   66.1, 6      66.1, 6
+5   70.5, 8      71.7, 6
+6   74.6, 12     77.0, 8
+7   70.2, 21     76.2, 10
+=== ============ ============
+
+Q = 4 and 5 ran on the fine pass's meshes only, where they already miss. The
+two orders differ, so the oldest aged head wins, with ties in lane order. No
+depth up to 7 holds every lane at 85%. Q = 6 is the best: the highest lowest
+rate, 77.0% (far step 2, near step 1.25 from column 48, the near plane a row
+down, bows of 2.97 and 1.97 rows, at a 50-cycle start), with every wait within
+8 cycles, and the frozen design takes it. A deeper queue lets more heads age
+together, and the rate falls again at Q = 7. At the RTL's own 23-cycle start
+the lowest rate is 79.5%, on the mesh that the reference case ``aged_worst``
+holds (far step 1.75, near step 2.0 from column 24, the near plane a row down,
+the same bows), since the testbench cannot move the line start. Under
+far-first at Q = 6 (start delay 23) the lowest rate over the family is
+50.4%, on meshes like the worst legal one, and the longest wait 24 cycles.
+
+For comparison, smooth meshes under far-first with Q = 6, from
+``python3 model/gather_cycle_model.py --mesh identity --rows 1 2 --rules far-first --queue 6``
 and the same with ``--mesh warp``:
 
 ======== = ===== ===== ===== ===== ==== ====
 mesh     R lane0 lane1 lane2 lane3 line wait
 ======== = ===== ===== ===== ===== ==== ====
-identity 1  99.5  99.5  98.5  98.5 2772    3
-identity 2 198.2 198.2  56.9  56.9 1600   24
-warp     1  99.5  99.5  97.7  97.7 2772    4
-warp     2 198.2 198.2  63.6  59.1 1600   36
+identity 1  98.6  98.6  95.8  95.8 2863    7
+identity 2 194.5 194.5  56.5  56.5 1699   35
+warp     1  98.6  98.6  95.0  93.5 2863   11
+warp     2 194.5 194.5  62.7  58.7 1699   68
 ======== = ===== ===== ===== ===== ==== ====
 
 RTL against the model
 ---------------------
 
-The RTL runs at R=1 with far-first arbitration and Q=4. The probe's figures
-are over output lines 6 to 9, the model's over lines 4 to 7. Both repeat every
-line in these meshes, and the probe gives the same figures over lines 4 to 7.
+The RTL runs at R=1 with far-first arbitration and Q = 6. All figures are over
+output lines 6 to 9 (model: ``--first 6 --count 4``).
 
 =========== ===== ===== ===== ===== ==== ==== ================================
 mesh        lane0 lane1 lane2 lane3 line wait from
 =========== ===== ===== ===== ===== ==== ==== ================================
-worst legal  99.5  99.5  51.9  51.6 2772    6 model
-worst legal    99    99    51    51 2863    6 RTL: probe, workload's line
-worst legal    99    99    50    50 2863    6 RTL: rate counters, workload
-per-plane    99.5  99.5  58.0  52.8 2772   10 model
-per-plane      99    99    58    53 2863   10 RTL, ``+mesh=per_plane``
+worst legal  98.6  98.6  50.7  50.5 2863   10 model
+worst legal    99    99    51    51 2863   10 RTL: probe, workload's line
+worst legal    99    99    50    50 2863   10 RTL: rate counters, workload
+per-plane    98.6  98.6  57.5  52.7 2863   15 model
+per-plane      99    99    58    53 2863   15 RTL, ``+mesh=per_plane``
 =========== ===== ===== ===== ===== ==== ==== ================================
 
 The workload run prints ``FIGURE worst_lane_rate_pct 50``,
-``FIGURE max_gather_wait 6`` and ``FIGURE worst_line_cycles 2863`` (run 011),
-and the probe ``FIGURE probe_worst_lane_rate_pct 51``. The counters count from
-each ``ln_start``, about 23 cycles before a lane's first request, so they read a
-point below the probe, which counts at the lanes' pins with the model's rule.
-The lane rates and waits of RTL and model agree to within a percent. The model's
-lines are 91 cycles shorter than the RTL's, which leaves the lane rates
-unchanged and was not followed further.
+``FIGURE max_gather_wait 10`` and ``FIGURE worst_line_cycles 2863``, and the
+probe ``FIGURE probe_worst_lane_rate_pct 51``. The counters count from each
+``ln_start``, 23 cycles before a lane's first request, so they read a point
+below the probe, which counts at the lanes' pins with the model's rule. With the
+RTL's line sequencing in the model, the two agree request by request:
+``model/compare_trace.py`` compares the RTL's grant trace
+(``make sim-trace-workload``) with the model's (``--trace``), and under
+far-first on the worst legal mesh every request of lines 2 to 9 waits exactly
+as long in both (run 012). The frame's first two lines differ, because the
+RTL's first line waits for its mesh.
 
 Attempts to meet requirement 6
 ------------------------------
@@ -915,7 +938,9 @@ at 85% or better over the whole legal family, under far-first and under the
 late change's aged rule, with the aged rule's longest wait at most 8 cycles.
 Each was run in the cycle model first, and the first also in RTL and layout.
 The figures below come from ``python3 model/gather_cycle_model.py`` with the
-options named, R=1.
+options named, R=1, with the model's earlier line sequencing (lines of 2772
+cycles, a 10-cycle line start) and the aged rule oldest first, as run 007
+recorded them.
 
 *Gather window (W = 2).* Each port offered its head and the head's immediate
 successor, with the top restoring the return order in four return places a
@@ -962,24 +987,26 @@ Conclusions
 -----------
 
 * The frozen design does not meet the customer's requirements, requirement 6.
-  On the worst legal mesh at R=1 under far-first, the near lanes sustain 51.6%
+  On the worst legal mesh at R=1 under far-first, the near lanes sustain 50.5%
   of one pixel per 4 cycles in the model and 51% in the RTL, against 85%. The
   far lanes run at full rate. A near lane's head loses every bank that a far
   head uses at another address, and with head-only arbitration nothing behind
   it can use the free banks, so a deeper queue changes nothing.
 * The panel is not at risk. No line exceeds 2863 cycles in the RTL under
   far-first, against 3387, because a near lane needs only a third of a line.
-* The late change's rule lifts this mesh to 93.7% at R=1, but over the legal
-  family it still leaves 66.3% at R=1, so the late change alone does not meet
-  requirement 6 either. It keeps every wait within 6 cycles at R=1 and 8 at
-  R=2, and the longest line within 3050 cycles.
+* The late change's rule lifts this mesh to 92.3% at R=1 and Q = 6, but over
+  the legal family and the line phase it leaves 77.0% (79.5% at the RTL's own
+  line start), so the late change does not meet requirement 6 either. Its
+  waits stay within 8 cycles at Q = 6. The earlier reading of 66.3% as the
+  rule's limit came from a model that started its lines too early (see
+  `Queue depth and the line phase`_).
+* Q = 6. Under far-first it changes no rate, and it is the depth at which the
+  late change's rule, oldest first among aged heads, gives the best family
+  figure with every wait within 8 cycles. Q = 4 is the smallest depth that
+  gives an unblocked lane its full rate (Q = 3 gives 75%).
 * At R=2 under far-first the near lanes fall to 50.3% over the family, with
-  waits of up to 440 cycles, and to 57% even on the identity mesh. R=2 with the
-  later rule holds 94.9% over the family, but R=2 does not fit 7.0 mm2 (see
-  `Sizes`_).
-* Q=4 is kept. It is the smallest depth that gives an unblocked lane its full
-  rate (Q=3 gives 75%). The far-first rates do not depend on Q, and deeper
-  queues only lengthen the waits.
+  waits of up to 440 cycles, and to 57% even on the identity mesh (figures of
+  the earlier sequencing, run 007). R=2 does not fit 7.0 mm2 (see `Sizes`_).
 * Three changes of the gather path were tried (see `Attempts to meet
   requirement 6`_). None meets 85% over the legal family under far-first, and
   the gather window, the best of them, does not fit the outline.
@@ -990,8 +1017,10 @@ rule is easily read per plane. The worst such mesh, the reference case
 ``per_plane``, moves the near
 plane one row up and bows both planes by 2.97 rows, so that the near lanes, one
 line ahead, read the far lanes' rows at the same time. From
-``python3 model/gather_cycle_model.py --search --family per-plane`` at Q=4
-(each plane within six rows, up to seven across both, outside the legal rule):
+``python3 model/gather_cycle_model.py --search --family per-plane`` at Q=4,
+with the model's earlier line sequencing (each plane within six rows, up to
+seven across both, outside the legal rule). At Q = 6 with the RTL's sequencing
+the reference case gives 52.7% under far-first and 93.7% aged, oldest first:
 
 = ========= ====== ==== ====
 R rule      lowest line wait
