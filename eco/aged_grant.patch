@@ -1,28 +1,32 @@
 --- a/rtl/top/wrp_bank_arbiter.sv
 +++ b/rtl/top/wrp_bank_arbiter.sv
-@@ -1,35 +1,47 @@
+@@ -1,35 +1,58 @@
 -// Grant order of one bank: the lowest lane wins, then its lowest word
-+// Grant order of one bank: aged head words first, then the lowest lane, then its lowest word
++// Grant order of one bank: aged head words first, the oldest aged head ahead of
++// the others, then the lowest lane, then its lowest word
  module wrp_bank_arbiter
    import wrp_pkg::*;
  (
    input  logic [4*WORDS-1:0] request,
 +  input  logic [4*WORDS-1:0] aged,
++  input  logic [3:0][3:0]    aged_ahead,
    output logic [4*WORDS-1:0] grant
  );
  
 -  // requests per lane and from the lanes before it
 -  logic [3:0] lane_request;
 -  logic [3:0] earlier_lane;
-+  // The fixed order is formed for all requests and for the aged ones side by side,
-+  // and only the last select waits for the aged requests' OR.
++  // The order is formed for all requests and for the aged ones side by side,
++  // and only the last select waits for the aged requests' OR. Both take the same
++  // shape, with a lane's earlier lanes given as a mask: the lower lanes for all
++  // requests, and the lanes whose heads go before it (aged_ahead) for the aged.
 +  logic [4*WORDS-1:0] aged_request;
 +  logic               any_aged;
 +
 +  assign aged_request = request & aged;
 +  assign any_aged = |aged_request;
 +
-+  function automatic logic [4*WORDS-1:0] lowest_first(logic [4*WORDS-1:0] candidates);
++  function automatic logic [4*WORDS-1:0] first_in_order(logic [4*WORDS-1:0] candidates, logic [3:0][3:0] ahead);
 +    logic [3:0]         lane_request;
 +    logic [3:0]         earlier_lane;
 +    logic [4*WORDS-1:0] lower_request;
@@ -34,13 +38,14 @@
 +      lane_request[l] = |candidates[WORDS*l +: WORDS];
      end
      for (int l = 0; l < 4; l++) begin
-       earlier_lane[l] = |(lane_request & ((4'(1) << l) - 4'(1)));
+-      earlier_lane[l] = |(lane_request & ((4'(1) << l) - 4'(1)));
++      earlier_lane[l] = |(lane_request & ahead[l]);
      end
 -  end
- 
+-
 -  // each word loses to an earlier lane or to a lower word of its own lane
 -  logic [4*WORDS-1:0] lower_request;
--
+ 
 -  always_comb begin
 +    // each word loses to an earlier lane or to a lower word of its own lane
      for (int l = 0; l < 4; l++) begin
@@ -49,51 +54,66 @@
 +        lower_request[WORDS*l + k] = earlier_lane[l] | (|(candidates[WORDS*l +: WORDS] & ((WORDS'(1) << k) - WORDS'(1))));
        end
      end
--  end
 +    return candidates & ~lower_request;
 +  endfunction
 +
++  logic [3:0][3:0]    lower_lanes;
 +  logic [4*WORDS-1:0] plain_grant;
 +  logic [4*WORDS-1:0] aged_grant;
++
++  always_comb begin
++    for (int l = 0; l < 4; l++) begin
++      lower_lanes[l] = (4'(1) << l) - 4'(1);
++    end
+   end
  
 -  assign grant = request & ~lower_request;
-+  assign plain_grant = lowest_first(request);
-+  assign aged_grant = lowest_first(aged_request);
++  assign plain_grant = first_in_order(request, lower_lanes);
++  assign aged_grant = first_in_order(aged_request, aged_ahead);
 +  assign grant = any_aged ? aged_grant : plain_grant;
  
  endmodule
 --- a/rtl/top/wrp_bank_field.sv
 +++ b/rtl/top/wrp_bank_field.sv
-@@ -1,8 +1,9 @@
+@@ -1,7 +1,8 @@
  // Bank field: the four lanes' gather ports, the 16 source banks with their
- // arbiters, and the return crossbar. Each bank grants its lowest pending head
+-// arbiters, and the return crossbar. Each bank grants its lowest pending head
 -// word (lowest lane, then lowest word) and every head word naming the same
 -// bank and address shares that read. A request that meets no contention
--// returns five cycles after the lane registered it.
-+// word (lowest lane, then lowest word), taken from the aged heads if any of
-+// them names the bank, and every head word naming the same bank and address
-+// shares that read. A request that meets no contention returns five cycles
-+// after the lane registered it.
++// arbiters, and the return crossbar. Each bank grants an aged head word if any
++// names the bank, the oldest aged head's first, and otherwise its lowest
++// pending head word (lowest lane, then lowest word). Every head word naming the
++// same bank and address shares that read. A request that meets no contention
+ // returns five cycles after the lane registered it.
  module wrp_bank_field
    import wrp_pkg::*;
- (
-@@ -48,6 +49,7 @@
+@@ -48,6 +49,12 @@
    logic [3:0][WORDS*BANKS-1:0] head_select;
    logic [3:0][WORDS*4-1:0]   head_bank;
    logic [3:0][WORDS*9-1:0]   head_addr;
 +  logic [3:0]                head_aged;
++  logic [3:0]                head_valid;
++  logic [3:0]                head_load;
++  logic [3:0][STAMP_BITS-1:0] head_stamp;
++  logic [3:0][STAMP_BITS-1:0] next_stamp;
++  logic [3:0]                buffer_empty;
    logic [3:0]                head_leave;
    logic [3:0][WORDS-1:0]     granted;
  
-@@ -66,6 +68,7 @@
+@@ -66,6 +73,12 @@
        .head_select       (head_select[l]),
        .head_bank         (head_bank[l]),
        .head_addr         (head_addr[l]),
 +      .head_aged         (head_aged[l]),
++      .head_valid        (head_valid[l]),
++      .head_load         (head_load[l]),
++      .head_stamp        (head_stamp[l]),
++      .next_stamp        (next_stamp[l]),
++      .buffer_empty      (buffer_empty[l]),
        .head_leave        (head_leave[l]),
        .credit            (gq_credit[l]),
        .wait_valid        (wait_valid[l]),
-@@ -84,6 +87,15 @@
+@@ -84,6 +97,83 @@
      end
    end
  
@@ -106,55 +126,201 @@
 +    end
 +  end
 +
++  // Order among the aged heads. For each lane pair i < j, aged_before holds when
++  // head i entered before head j or at the same edge. Like head_aged it is loaded
++  // at every edge for the heads of the next cycle: the pair's four cases of heads
++  // staying or loading from the queue are compared from registers, and only the
++  // select on the two ports' head_load is in the arbitration loop. A head loaded
++  // straight from the lane entered at this edge, after every other head.
++  //
++  // Stamps are compared by the sign of their difference in ORDER_BITS bits. That
++  // is exact for two aged heads, because no wait exceeds LONGEST_WAIT cycles, so
++  // their entries lie at most 4Q - 1 edges apart.
++  localparam int PAIRS = 6;
++  localparam int ORDER_BITS = $clog2(4 * QUEUE_DEPTH) + 1;
++  localparam int LONGEST_WAIT = 4 * QUEUE_DEPTH + 4;
++
++  // pairs 0-1, 0-2, 0-3, 1-2, 1-3, 2-3
++  function automatic int pair_index(int first, int second);
++    return first * (7 - first) / 2 + second - first - 1;
++  endfunction
++
++  function automatic logic entered_first(logic [STAMP_BITS-1:0] first, logic [STAMP_BITS-1:0] second);
++    logic [ORDER_BITS-1:0] difference;
++    difference = second[ORDER_BITS-1:0] - first[ORDER_BITS-1:0];
++    return !difference[ORDER_BITS-1];
++  endfunction
++
++  logic [PAIRS-1:0] stay_stay;
++  logic [PAIRS-1:0] stay_load;
++  logic [PAIRS-1:0] load_stay;
++  logic [PAIRS-1:0] load_load;
++  logic [PAIRS-1:0] aged_before;
++
++  for (genvar i = 0; i < 4; i++) begin : g_order_first
++    for (genvar j = i + 1; j < 4; j++) begin : g_order_second
++      localparam int P = pair_index(i, j);
++
++      assign stay_stay[P] = entered_first(head_stamp[i], head_stamp[j]);
++      assign stay_load[P] = buffer_empty[j] | entered_first(head_stamp[i], next_stamp[j]);
++      assign load_stay[P] = !buffer_empty[i] & entered_first(next_stamp[i], head_stamp[j]);
++      assign load_load[P] = buffer_empty[j] | (!buffer_empty[i] & entered_first(next_stamp[i], next_stamp[j]));
++
++      always_ff @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++          aged_before[P] <= 1'b1;
++        end else begin
++          case ({head_load[i], head_load[j]})
++            2'b00: aged_before[P] <= stay_stay[P];
++            2'b01: aged_before[P] <= stay_load[P];
++            2'b10: aged_before[P] <= load_stay[P];
++            default: aged_before[P] <= load_load[P];
++          endcase
++        end
++      end
++    end
++  end
++
++  // lanes whose aged heads go before each lane's, the same at every bank
++  logic [3:0][3:0] aged_ahead;
++
++  always_comb begin
++    aged_ahead = '0;
++    for (int i = 0; i < 4; i++) begin
++      for (int j = i + 1; j < 4; j++) begin
++        aged_ahead[j][i] = aged_before[pair_index(i, j)];
++        aged_ahead[i][j] = !aged_before[pair_index(i, j)];
++      end
++    end
++  end
++
    // banks
    logic [BANKS-1:0][CANDIDATES-1:0] bank_winner;
    logic [BANKS-1:0][31:0]           read_data;
-@@ -101,6 +113,7 @@
+@@ -101,6 +191,8 @@
        .write_addr  (wr_addr),
        .write_data  (wr_data),
        .request     (bank_request[b]),
 +      .aged        (candidate_aged),
++      .aged_ahead  (aged_ahead),
        .addr        (head_addr),
        .winner      (bank_winner[b]),
        .read_data   (read_data[b])
+@@ -127,6 +219,29 @@
+     .granted (granted)
+   );
+ 
++  // checks of the order against the full stamps
++  logic [3:0][STAMP_BITS-1:0] head_age;
++
++  always_comb begin
++    for (int l = 0; l < 4; l++) begin
++      head_age[l] = now - head_stamp[l];
++    end
++  end
++
++  for (genvar i = 0; i < 4; i++) begin : g_order_check
++    head_wait_in_range : assert property (@(posedge clk) disable iff (!rst_n) head_valid[i] |-> (head_age[i] <= STAMP_BITS'(LONGEST_WAIT)));
++
++    for (genvar j = 0; j < 4; j++) begin : g_pair
++      if (i < j) begin : g_aged
++        aged_order_by_stamp : assert property (@(posedge clk) disable iff (!rst_n) (head_valid[i] & head_aged[i] & head_valid[j] & head_aged[j]) |-> (aged_before[pair_index(i, j)] == (head_age[i] >= head_age[j])));
++      end
++
++      if (i != j) begin : g_lane_head
++        lane_head_behind_aged : assert property (@(posedge clk) disable iff (!rst_n) (head_load[j] & buffer_empty[j]) |=> (!(head_valid[i] & head_aged[i]) | aged_ahead[j][i]));
++      end
++    end
++  end
++
+   wrp_gather_crossbar u_crossbar (
+     .clk        (clk),
+     .rst_n      (rst_n),
 --- a/rtl/top/wrp_bank_unit.sv
 +++ b/rtl/top/wrp_bank_unit.sv
-@@ -15,6 +15,7 @@
+@@ -15,6 +15,8 @@
    input  logic [31:0]               write_data,
  
    input  logic [CANDIDATES-1:0]     request,
 +  input  logic [CANDIDATES-1:0]     aged,
++  input  logic [3:0][3:0]           aged_ahead,
    input  logic [CANDIDATES*9-1:0]   addr,
    output logic [CANDIDATES-1:0]     winner,
  
-@@ -23,6 +24,7 @@
+@@ -22,8 +24,10 @@
+ );
  
    wrp_bank_arbiter u_arbiter (
-     .request (request),
-+    .aged    (aged),
-     .grant   (winner)
+-    .request (request),
+-    .grant   (winner)
++    .request    (request),
++    .aged       (aged),
++    .aged_ahead (aged_ahead),
++    .grant      (winner)
    );
  
+   // winner's address onto port B
 --- a/rtl/top/wrp_gather_port.sv
 +++ b/rtl/top/wrp_gather_port.sv
-@@ -5,6 +5,8 @@
+@@ -5,6 +5,10 @@
  // and the head free or leaving is registered straight into the head, so it is
  // arbitrated in the very next cycle. After reset the port sends the lane its
  // Q credits, one a cycle, and it reports the wait of each request that leaves.
 +// The head also carries an aged flag, registered one cycle ahead from the
 +// entry stamp of the request that will be the head, which wins it the banks.
++// The stamps of the head and of the next head go out to the order among the
++// aged heads, which the bank field keeps.
  module wrp_gather_port
    import wrp_pkg::*;
  (
-@@ -23,6 +25,7 @@
+@@ -23,6 +27,12 @@
    output logic [WORDS*BANKS-1:0]   head_select,
    output logic [WORDS*4-1:0]       head_bank,
    output logic [WORDS*9-1:0]       head_addr,
 +  output logic                     head_aged,
++  output logic                     head_valid,
++  output logic                     head_load,
++  output logic [STAMP_BITS-1:0]    head_stamp,
++  output logic [STAMP_BITS-1:0]    next_stamp,
++  output logic                     buffer_empty,
    output logic                     head_leave,
    output logic                     credit,
    output logic                     wait_valid,
-@@ -185,11 +188,45 @@
+@@ -39,7 +49,6 @@
+   logic [BUFFER_DEPTH-1:0]              write_pointer;
+   logic [BUFFER_DEPTH-1:0]              read_pointer;
+   logic [BUFFER_DEPTH-1:0]              occupancy;
+-  logic                                 buffer_empty;
+   logic                                 buffer_full;
+ 
+   // occupancy is a thermometer code: bit i set when more than i entries wait
+@@ -79,7 +88,6 @@
+   logic [ROWS-1:0]      next_row_valid;
+   logic [WORDS*4-1:0]   next_bank;
+   logic [WORDS*9-1:0]   next_addr;
+-  logic [STAMP_BITS-1:0] next_stamp;
+   logic [WORDS-1:0]     next_pending;
+   logic [WORDS*BANKS-1:0] next_select;
+ 
+@@ -114,8 +122,6 @@
+   end
+ 
+   // head
+-  logic head_valid;
+-  logic head_load;
+   logic head_clk;
+ 
+   assign head_leave = head_valid & ((head_pending & ~granted) == '0);
+@@ -171,8 +177,6 @@
+     .gated_clk   (head_clk)
+   );
+ 
+-  logic [STAMP_BITS-1:0] head_stamp;
+-
+   always_ff @(posedge head_clk) begin
+     head_select <= next_select;
+     head_bank <= next_bank;
+@@ -185,11 +189,45 @@
      wait_cycles <= now - head_stamp;
    end
  
@@ -237,12 +403,12 @@
 +       from the lane on one bank at two addresses (layout C, DR-20)
 +     - gather
 +     - PERF_WAIT 2, 1, 2 or 3, and 5 for lanes 0 to 3, every pixel exact
-    * - DR-16, an unblocked lane at full rate with Q = 4
+    * - DR-16, an unblocked lane at full rate
       - regs
       - both far lanes at PERF_WAIT 1 and at least 98% with the source ahead
-@@ -233,6 +238,47 @@
- after each last grant). The run starts with layout A and takes layout B
- after the core reset.
+@@ -242,6 +247,47 @@
+ under 4 a lane would stall inside the burst, so the run fails at once for such
+ a Q.
  
 +Layout C follows layout B after a core reset. Both planes step 3 source
 +pixels a column and read rows ``y+1`` to ``y+4`` on line ``y``, the near plane
@@ -286,9 +452,9 @@
 +from the old head when a new one is loaded.
 +
  The 98% of DR-16 and DR-18 comes from the line start. A far lane's line of 600
- pixels at 4 cycles each is 2400 cycles, and the counters also count the
- cycles from ``ln_start`` to the first pixel (about 23), so an unblocked lane
-@@ -242,7 +288,10 @@
+ pixels at 4 cycles each is 2400 cycles, and the counters also count the 23
+ cycles from ``ln_start`` to the lane's first request, so an unblocked lane
+@@ -315,7 +361,10 @@
  Throughput figures
  ==================
  
@@ -300,7 +466,7 @@
  lane is on output line 5 (the far segment of output line 4 is sent, and the
  near lanes start line 6 only after that line's near segment), it writes
  PERF_CTRL with START and LINES = 4, so that each lane's window is exactly
-@@ -251,14 +300,16 @@
+@@ -324,14 +373,16 @@
  PERF_CYCLES and PERF_WAIT of all four lanes. Each lane must have counted
  exactly its pixels of four lines (2400 in a far lane, 800 in a near lane). A
  lane's rate is ``400 * PERF_PIXELS / PERF_CYCLES`` in integer arithmetic.
@@ -323,7 +489,7 @@
  The sign-off's goal for ``bench_worst_lane_rate_pct`` judges the figure, and
  the miss stands in the pending list. A failing workload run would stop every
  check that needs a passing bench (coverage, mutants and gate simulation) at
-@@ -375,11 +426,13 @@
+@@ -470,11 +521,13 @@
     leave cycle lane wait
  
  ``word`` is the word's index in its request (0 to ``3R-1``) and ``aged`` the
@@ -341,7 +507,7 @@
  ===============
 --- a/tb/wrp_tb.sv
 +++ b/tb/wrp_tb.sv
-@@ -648,31 +648,33 @@
+@@ -649,31 +649,33 @@
    // The far lanes alternate over columns 0 to 1199, so each made 600 pixels of the
    // far segment, less what its FIFO already held. The near line is finished long
    // before the merge reads it, so the near lanes are not seen here.
@@ -387,7 +553,7 @@
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -739,6 +741,22 @@
+@@ -740,6 +742,22 @@
    // ---------------------------------------------------------------------------
    // meshes of the runs
  
@@ -410,7 +576,7 @@
    // both meshes of a reference case, as the model wrote them
    task automatic load_case_meshes(string name);
      logic [31:0] words[1024];
-@@ -806,39 +824,65 @@
+@@ -807,39 +825,65 @@
    // ---------------------------------------------------------------------------
    // workload: requirement 6
  
@@ -489,7 +655,7 @@
    // A lane returns at most one pixel per 4/R cycles, so a higher rate means
    // that the counters left out cycles in which the lane was working.
    task automatic check_rate_possible(int lane);
-@@ -847,22 +891,26 @@
+@@ -848,22 +892,26 @@
    endtask
  
    // lane rates over the window from the counters, 400 * pixels / cycles
@@ -525,7 +691,7 @@
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -1755,6 +1803,34 @@
+@@ -1764,6 +1812,34 @@
      wait (out_line == line + 1 && out_column >= column);
    endtask
  
@@ -560,7 +726,7 @@
    task automatic test_gather();
      logic [31:0] value;
      logic [31:0] first;
-@@ -1831,6 +1907,19 @@
+@@ -1842,6 +1918,19 @@
      expected_frames.push_back(1);
      gather_burst(1, 1);
      wait_output(1, 2);
