@@ -1251,9 +1251,28 @@ with a wait of 1 to 4 while it is not aged, and from the cycle that starts at
 edge 14 it is aged and wins at once with a wait of 5.
 
 At each bank an aged head word beats every head word that is not aged. Among
-the aged words, and among the others, the frozen order holds: the lowest lane
-first, then the lowest word. Every pending head word that names the winner's
-bank and address is granted with it, aged or not, as before.
+the aged words the oldest head wins, that is the one with the smallest entry
+stamp, and heads that entered at the same edge go in lane order (0 to 3).
+Within the winning head the lowest word goes first. Among the words that are
+not aged the frozen order holds: the lowest lane first, then the lowest word.
+Every pending head word that names the winner's bank and address is granted
+with it, aged or not, as before.
+
+For example, lane 3's head entered at edge 20 and lane 1's at edge 22, and
+both name bank 7 at different addresses in the cycle that starts at edge 27.
+Both are aged, so lane 3 takes bank 7 (wait 8) and lane 1 is granted in the
+next cycle at the earliest (wait 7). In fixed lane order lane 1 would have
+won. The cycle model's family search found that this order matters on the
+worst meshes at Q = 6: the lowest lane rate is 77.0% with the oldest first
+against 74.6% in lane order, and the longest wait 8 cycles against 12.
+
+Oldest first also bounds every wait. From the cycle in which a request is
+aged, the oldest aged head wins every bank that it names, so it leaves in that
+cycle. Each cycle therefore retires either the request itself or one of the
+requests that entered before it (or at the same edge in a lower lane). There
+are at most ``4Q - 1`` of those, because each port holds at most Q requests,
+so no wait exceeds ``4Q + 4`` cycles (28 at Q = 6). On the mesh ``worst`` the
+patched workload's longest wait is 5 at both Q = 4 and Q = 6.
 
 Aged flag
 ---------
@@ -1282,17 +1301,100 @@ far below 4096 cycles:
 
 Only the final select on ``head_load`` is in the loop. The flag travels to
 the banks beside the head's bank select and address, every word of a head
-with its lane's flag. Each bank arbiter forms the frozen order over all its
-requests and over the aged ones side by side, and takes the aged result when
-any aged word names the bank, so the grant order gains one level. The frozen
-registers, pins and clock gates of the port keep their names (``head_*``,
-the entry stamps, the pointers, ``occupancy``, ``head_pending``,
+with its lane's flag.
+
+Order among aged heads
+----------------------
+
+The order among the four heads is the same at every bank, so the bank field
+keeps it once, in six flip-flops ``aged_before``, one for each lane pair
+``i < j``. A pair's bit is 1 when head ``i`` entered before head ``j`` or at
+the same edge. Like the flag, it loads at every edge the order of the heads
+of the next cycle. Each port's next head is the present head, the oldest queue
+entry, or a request straight from the lane, so the four cases of a pair are
+compared from registers ahead of the edge, and only the select on the two
+ports' ``head_load`` is in the loop:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - port ``i``
+     - port ``j``
+     - ``aged_before`` loads
+   * - stays
+     - stays
+     - ``head_stamp`` of ``i`` no later than ``head_stamp`` of ``j``
+   * - stays
+     - loads
+     - 1 if ``j``'s queue is empty, else ``head_stamp`` of ``i`` no later
+       than ``next_stamp`` of ``j``
+   * - loads
+     - stays
+     - 0 if ``i``'s queue is empty, else ``next_stamp`` of ``i`` no later
+       than ``head_stamp`` of ``j``
+   * - loads
+     - loads
+     - 1 if ``j``'s queue is empty, 0 if only ``i``'s is, else
+       ``next_stamp`` of ``i`` no later than ``next_stamp`` of ``j``
+   * - during ``rst_n``
+     -
+     - 1
+
+A head loaded straight from the lane entered at that edge, after every other
+head, so its cases need no stamp. Stamps are compared by the sign of their
+difference in ``ORDER_BITS = clog2(4Q) + 1`` bits (5 at Q = 4, 6 at Q = 6).
+That is exact for two aged heads, because both have waited at least 5 and at
+most ``4Q + 4`` cycles, so their stamps lie at most ``4Q - 1`` apart. For a
+head that is not aged the bit may be wrong, but no bank reads it then.
+
+Each bank arbiter forms the frozen order over all its requests and, with the
+same logic, an order over the aged ones, and takes the aged result when any
+aged word names the bank. In the frozen order a lane's word loses to any
+request of a lower lane. In the aged order it loses to any aged request of a
+lane that precedes it by ``aged_before`` (``aged_ahead`` at the arbiter's
+pins), so the relation replaces a constant mask and adds no depth. Within a
+lane the lowest word wins in both.
+
+The frozen registers, pins and clock gates of the port keep their names
+(``head_*``, the entry stamps, the pointers, ``occupancy``, ``head_pending``,
 ``u_head_gate`` and ``u_entry_gate``), so that the ECO finds the cone by name.
-The new names are ``head_aged`` in each port and in the bank field, and the
-``aged`` inputs of ``wrp_bank_unit`` and ``wrp_bank_arbiter``. Two assertions
-in the port check the flag: it equals ``now - head_stamp > 4`` whenever the
-head is valid, and a head loaded from an empty queue is not aged in its first
-cycle. The change adds four flip-flops, one a port.
+The new names are listed below:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - name
+     - where and what
+   * - ``head_aged``
+     - flip-flop of each port, and the ports' flags in the bank field
+   * - ``aged_before[0:5]``
+     - flip-flops of the bank field, lane pairs 0-1, 0-2, 0-3, 1-2, 1-3, 2-3
+   * - ``aged_ahead``
+     - input of ``wrp_bank_unit`` and ``wrp_bank_arbiter``, the lanes whose
+       aged heads go before each lane's
+   * - ``aged``
+     - input of ``wrp_bank_unit`` and ``wrp_bank_arbiter``, each head
+       word's flag
+   * - ``head_valid``, ``head_load``, ``head_stamp``, ``next_stamp``,
+       ``buffer_empty``
+     - port outputs of existing signals, for the order
+
+The change adds ten flip-flops, one a port and six in the bank field.
+Assertions check both registers against the full 12-bit stamps:
+
+* ``head_aged`` equals ``now - head_stamp > 4`` whenever the head is valid,
+  and a head loaded from an empty queue is not aged in its first cycle.
+* ``aged_before`` equals the stamp order of the present heads whenever both
+  are valid and aged.
+* A head loaded from an empty queue comes after every valid aged head by the
+  relation in its first cycle.
+* No valid head is older than ``4Q + 4`` cycles, the range that the
+  narrow comparison needs.
+
+In scratch copies, a relation inverted on held heads and a head from an empty
+queue placed first were each caught by these assertions.
 
 Tests of the change
 -------------------
@@ -1303,6 +1405,15 @@ rule's own worst mesh (``aged_worst``), and prints the lowest lane rate and the
 longest wait over both. Its gather run adds a case in which a head loaded
 straight from the lane meets an aged head. The testbench README gives the
 cases and the grant trace for the comparison with the cycle model, and
-tools/ the commands. Note that the cycle model's aged rule grants the oldest
-aged head first, so a decision-by-decision comparison needs the model in lane
-order among aged heads.
+tools/ the commands. The RTL follows the cycle model's rule with
+``--aged-order oldest``.
+
+On the mesh ``worst`` at Q = 6, the grant trace of the patched RTL's workload
+up to its core reset and the model's trace (``--rules aged --aged-order
+oldest --first 6 --count 5``) give every one of the 51,200 requests of lines
+2 to 9 the same wait. With ``--count 4`` the model ends its run after line 9,
+so its near lanes start no line 10 and the far lanes' requests late in line 9
+meet less contention than in the RTL (2,271 and 2,270 waits differ in lanes 0
+and 1). That mesh never puts two aged heads of different ages on one bank, so
+the model in lane order gives the same trace, and the comparison does not
+separate the two orders.

@@ -406,7 +406,7 @@
     * - DR-16, an unblocked lane at full rate
       - regs
       - both far lanes at PERF_WAIT 1 and at least 98% with the source ahead
-@@ -242,6 +247,47 @@
+@@ -242,6 +247,55 @@
  under 4 a lane would stall inside the burst, so the run fails at once for such
  a Q.
  
@@ -451,10 +451,18 @@
 +names, which holds a stale stamp when the queue is empty, and the flag kept
 +from the old head when a new one is loaded.
 +
++The order among aged heads (oldest first) does not change the checked waits of
++layout C, where no two aged heads of different ages meet on one bank. At Q = 4
++they never do in the whole gather run, and at Q = 6 they do 14 times, all in
++the windows after layout A's burst, which the run prints but does not check.
++There lane 3's aged head takes a bank from a younger aged head of lane 1 or 2,
++and the order assertions of the bank field hold. The workload on ``worst``
++meets aged heads only with equal stamps at Q = 4 and 6.
++
  The 98% of DR-16 and DR-18 comes from the line start. A far lane's line of 600
  pixels at 4 cycles each is 2400 cycles, and the counters also count the 23
  cycles from ``ln_start`` to the lane's first request, so an unblocked lane
-@@ -315,7 +361,10 @@
+@@ -315,7 +369,10 @@
  Throughput figures
  ==================
  
@@ -466,7 +474,7 @@
  lane is on output line 5 (the far segment of output line 4 is sent, and the
  near lanes start line 6 only after that line's near segment), it writes
  PERF_CTRL with START and LINES = 4, so that each lane's window is exactly
-@@ -324,14 +373,16 @@
+@@ -324,14 +381,16 @@
  PERF_CYCLES and PERF_WAIT of all four lanes. Each lane must have counted
  exactly its pixels of four lines (2400 in a far lane, 800 in a near lane). A
  lane's rate is ``400 * PERF_PIXELS / PERF_CYCLES`` in integer arithmetic.
@@ -489,7 +497,7 @@
  The sign-off's goal for ``bench_worst_lane_rate_pct`` judges the figure, and
  the miss stands in the pending list. A failing workload run would stop every
  check that needs a passing bench (coverage, mutants and gate simulation) at
-@@ -470,11 +521,13 @@
+@@ -470,11 +529,13 @@
     leave cycle lane wait
  
  ``word`` is the word's index in its request (0 to ``3R-1``) and ``aged`` the
