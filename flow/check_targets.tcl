@@ -2,7 +2,8 @@
 #
 # openroad -exit flow/check_targets.tcl, with CHECK_LEVEL (wrp_top or wrp_lane), CHECK_DEF
 # (the placed DEF), CHECK_LEFS (the views the DEF needs, kit LEFs first) and, for the flow
-# settings, CHECK_SETUP (the level's setup.tcl). Exits 1 if any target is missed.
+# settings, CHECK_SETUP (the level's setup.tcl). CHECK_PLANT names a script that plants a fault
+# after the DEF is read. Exits 1 if any target is missed.
 
 set level $::env(CHECK_LEVEL)
 set flow_dir [file dirname [file normalize [info script]]]
@@ -15,6 +16,10 @@ foreach lef $::env(CHECK_LEFS) {
   read_lef $lef
 }
 read_def $::env(CHECK_DEF)
+if {[info exists ::env(CHECK_PLANT)] && $::env(CHECK_PLANT) ne ""} {
+  puts "planted fault: $::env(CHECK_PLANT)"
+  source $::env(CHECK_PLANT)
+}
 
 set block [ord::get_db_block]
 set units [$block getDefUnits]
@@ -203,8 +208,11 @@ proc follow_chain {chain} {
   return [list broken {*}$flops]
 }
 
-proc check_chains {chains spare_pattern} {
+# Every scan flop is in exactly one chain, spares included. Spare flops (named spare_) are
+# meant for new registers of a later change on spare_clock, so they must sit in its chains.
+proc check_chains {chains {spare_clock ""}} {
   set seen {}
+  set chain_clock {}
   foreach {clock numbers} $chains {
     foreach chain $numbers {
       set flops [follow_chain $chain]
@@ -219,6 +227,7 @@ proc check_chains {chains spare_pattern} {
         "[llength $flops] flops on [join $clocks {, }], want $clock; last [expr {$last eq "" ? "none" : [$last getName]}]"
       foreach inst $flops {
         dict incr seen [$inst getName]
+        dict set chain_clock [$inst getName] $clock
       }
     }
   }
@@ -226,7 +235,6 @@ proc check_chains {chains spare_pattern} {
   set twice {}
   foreach inst [scan_flops] {
     set name [$inst getName]
-    if {[regexp $spare_pattern $name]} continue
     if {![dict exists $seen $name]} {
       lappend missing $name
     } elseif {[dict get $seen $name] > 1} {
@@ -235,6 +243,105 @@ proc check_chains {chains spare_pattern} {
   }
   check "chains cover the flops" [expr {[llength $missing] == 0 && [llength $twice] == 0}] \
     "[dict size $seen] flops in chains, [llength $missing] left out [lrange $missing 0 2], [llength $twice] in two"
+  if {$spare_clock eq ""} return
+
+  set spares {}
+  set outside {}
+  set groups {}
+  foreach inst [scan_flops] {
+    set name [$inst getName]
+    if {![regexp {^spare_([a-z]+\d+)_} $name -> group]} continue
+    lappend spares $name
+    dict incr groups $group
+    if {![dict exists $chain_clock $name] || [dict get $chain_clock $name] ne $spare_clock
+        || [flop_clock $inst] ne $spare_clock} {
+      lappend outside $name
+    }
+  }
+  set banks [llength [lsearch -all -regexp [dict keys $groups] {^bank}]]
+  set ports [llength [lsearch -all -regexp [dict keys $groups] {^port}]]
+  check "spare flops in $spare_clock chains" [expr {$banks == 16 && $ports == 4 && [llength $outside] == 0}] \
+    "[llength $spares] spare scan flops beside $banks arbiters (want 16) and $ports gather ports (want 4),\
+    [llength $outside] outside the $spare_clock chains [lrange $outside 0 2]"
+}
+
+# Room for the late change
+# The free row area in a window around each group of spares, less cells and hard blockages,
+# must hold the cells that the late change adds there: window width and height (um) and the
+# area added per bank and per gather port (um2), from synthesis of the patched units.
+set late_change_room {
+  bank {width 120 height 40 added 602}
+  port {width 200 height 100 added 914}
+}
+
+proc overlap {a1 a2 b1 b2} {
+  return [expr {max(0.0, min($a2, $b2) - max($a1, $b1))}]
+}
+
+proc box_overlap {box x1 y1 x2 y2} {
+  lassign $box a b c d
+  return [expr {[overlap $a $c $x1 $x2] * [overlap $b $d $y1 $y2]}]
+}
+
+proc check_late_change_room {} {
+  set groups {}
+  foreach inst [$::block getInsts] {
+    if {[regexp {^spare_((bank|port)\d+)_} [$inst getName] -> group]} {
+      dict lappend groups $group $inst
+    }
+  }
+  set rows [lmap row [$::block getRows] {
+    set box [$row getBBox]
+    list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+  }]
+  set blocked {}
+  foreach blockage [$::block getBlockages] {
+    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
+    set box [$blockage getBBox]
+    lappend blocked [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+  set cells [lmap inst [standard_cells] { box_of $inst }]
+  set short {}
+  set least {}
+  dict for {group members} $groups {
+    regexp {^[a-z]+} $group kind
+    set window [dict get $::late_change_room $kind]
+    set xs [lmap inst $members { lindex [inst_center $inst] 0 }]
+    set ys [lmap inst $members { lindex [inst_center $inst] 1 }]
+    set x [um [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+    set y [um [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set x1 [expr {$x - [dict get $window width] / 2.0}]
+    set x2 [expr {$x + [dict get $window width] / 2.0}]
+    set y1 [expr {$y - [dict get $window height] / 2.0}]
+    set y2 [expr {$y + [dict get $window height] / 2.0}]
+    set free 0.0
+    foreach row $rows {
+      set free [expr {$free + [box_overlap $row $x1 $y1 $x2 $y2]}]
+      foreach box $blocked {
+        lassign $row a b c d
+        set free [expr {$free - [box_overlap $box [expr {max($a, $x1)}] [expr {max($b, $y1)}] [expr {min($c, $x2)}] [expr {min($d, $y2)}]]}]
+      }
+    }
+    foreach box $cells {
+      set free [expr {$free - [box_overlap $box $x1 $y1 $x2 $y2]}]
+    }
+    if {![dict exists $least $kind] || $free < [lindex [dict get $least $kind] 1]} {
+      dict set least $kind [list $group $free]
+    }
+    if {$free < [dict get $window added]} {
+      lappend short [format "%s %.0f" $group $free]
+    }
+  }
+  set detail {}
+  dict for {kind entry} $least {
+    lappend detail [format "least %s room %.0f um2 at %s (needs %d)" $kind [lindex $entry 1] [lindex $entry 0] \
+      [dict get $::late_change_room $kind added]]
+  }
+  if {$detail eq {}} {
+    set detail {no room measured}
+  }
+  check "room for the late change" [expr {[dict size $groups] == 20 && [llength $short] == 0}] \
+    "[dict size $groups] spare groups (want 20); [join $detail {, }]; short: [lrange $short 0 3]"
 }
 
 # TopMetal2 lines wider than 5 um keep 5 um from any line beside them over more than 50 um
@@ -474,7 +581,8 @@ proc check_top {} {
   check_port_side "core clock" clk west
 
   # chains and layers
-  check_chains {clk {8 9 10 11 12 13 14} mcu_clk {15}} {^spare_}
+  check_chains {clk {8 9 10 11 12 13 14} mcu_clk {15}} clk
+  check_late_change_room
   check_tm2_spacing
 }
 
@@ -499,7 +607,7 @@ proc check_lane {} {
     }
   }
   check "pins" [expr {[llength $off_edge] == 0}] "every signal pin on the south edge, which faces the banks; elsewhere: [lrange $off_edge 0 4]"
-  check_chains {clk {0 1}} {^spare_}
+  check_chains {clk {0 1}}
 }
 
 switch $level {

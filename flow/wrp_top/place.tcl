@@ -1,4 +1,4 @@
-# Top placement: room at the arbiters, global placement, scan chains, spares, repair
+# Top placement: room at the arbiters, global placement, spares, scan chains, repair
 source [file join [file dirname [info script]] setup.tcl]
 
 open_stage pdn
@@ -93,9 +93,137 @@ dict for {channel gaps} $crowded_mouths {
 # Global placement
 global_placement -timing_driven -density 0.6 {*}[tool_options global_placement]
 
+# Spare cells
+# Each bank gets gates and scan flops beside its arbiter, and each gather port beside its
+# head registers, for the late change and for metal changes there. The late change adds one
+# flop to a port and none to a bank, so each has that and one more; the gates are about a
+# fifth of the cells that it adds to each, in the kinds it uses most. Inputs are tied, one
+# tie cell for each spare so no tie net spreads, and the gates are kept by dont_touch. The
+# flops stay free, or the tree builder stops on them. They take the core clock, the reset of
+# the registers beside them and the scan enable, and are stitched below like every other
+# flop, so new flops can be mapped onto them.
+set spare_cells {
+  bank {sg13g2_a22oi_1 3 sg13g2_a21oi_1 3 sg13g2_o21ai_1 2 sg13g2_nand3_1 2 sg13g2_nand2b_1 1 sg13g2_inv_1 2
+        sg13g2_sdfrbpq_1 2}
+  port {sg13g2_o21ai_1 4 sg13g2_nand2_1 3 sg13g2_a22oi_1 2 sg13g2_nand4_1 2 sg13g2_xor2_1 2 sg13g2_nor2_1 2
+        sg13g2_inv_1 2 sg13g2_sdfrbpq_1 2}
+}
+set spare_flop_master sg13g2_sdfrbpq_1
+set clock_net [[$block findBTerm clk] getNet]
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+
+proc tie_inputs {inst pins master port} {
+  set block [ord::get_db_block]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] "[$inst getName]_tie"]
+  set net [odb::dbNet_create $block "[$inst getName]_tied"]
+  [$tie findITerm $port] connect $net
+  foreach pin $pins {
+    [$inst findITerm $pin] connect $net
+  }
+  $tie setLocation {*}[$inst getLocation]
+  $tie setPlacementStatus PLACED
+}
+
+proc centroid {insts} {
+  set xs [lmap inst $insts { lindex [inst_center $inst] 0 }]
+  set ys [lmap inst $insts { lindex [inst_center $inst] 1 }]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+proc arbiter_center {sram} {
+  set drivers {}
+  foreach iterm [read_port_pins $sram] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        lappend drivers [$driver getInst]
+      }
+    }
+  }
+  return [centroid $drivers]
+}
+
+# A spare flop resets with the first register under prefix whose reset pin is driven; a tied
+# pin would hold it in reset, where it cannot shift. The database escapes the brackets of
+# instance names, and the names are compared without the escapes.
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+proc register_reset {prefix} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first $prefix [plain_name $inst]] != 0} continue
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+    return [$pin getNet]
+  }
+  error "place: no register under $prefix has a driven reset"
+}
+
+proc add_spares {name kind location reset} {
+  set block [ord::get_db_block]
+  set members {}
+  dict for {master count} [dict get $::spare_cells $kind] {
+    for {set index 0} {$index < $count} {incr index} {
+      if {$master eq $::spare_flop_master} {
+        set inst_name "${name}_flop_$index"
+      } else {
+        set inst_name "${name}_${master}_$index"
+      }
+      lappend members [odb::dbInst_create $block [[ord::get_db] findMaster $master] $inst_name]
+    }
+  }
+  foreach inst $members {
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    set tied {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} || [$iterm isOutputSignal]} continue
+      switch [[$iterm getMTerm] getName] {
+        CLK     { $iterm connect $::clock_net }
+        RESET_B { $iterm connect $reset }
+        SCE     { $iterm connect $::scan_enable_net }
+        SCD     {}
+        default { lappend tied [[$iterm getMTerm] getName] }
+      }
+    }
+    tie_inputs $inst $tied {*}$::tie_low
+    if {[[$inst getMaster] getName] ne $::spare_flop_master} {
+      $inst setDoNotTouch 1
+    }
+  }
+  return [llength $members]
+}
+
+set spares 0
+foreach sram [bank_srams] {
+  regexp {(\d+)\D*$} [$sram getName] -> bank
+  incr spares [add_spares "spare_bank$bank" bank [arbiter_center $sram] \
+    [register_reset "u_bank_field.g_bank\[$bank\].u_bank.read_done"]]
+}
+
+set port_heads {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_bank_field\.g_port\[(\d+)\]\.u_port\.head_} [plain_name $inst] -> port]} {
+    dict lappend port_heads $port $inst
+  }
+}
+if {[lsort -integer [dict keys $port_heads]] ne {0 1 2 3}} {
+  error "place: head registers found for gather ports [dict keys $port_heads], expected 0 to 3"
+}
+dict for {port heads} $port_heads {
+  incr spares [add_spares "spare_port$port" port [centroid $heads] \
+    [register_reset "u_bank_field.g_port\[$port\].u_port.head_valid"]]
+}
+global_connect
+puts "place: $spares spare cells beside [llength [bank_srams]] arbiters and [dict size $port_heads] gather ports"
+
 # Scan chains
-# Stitched by location now that the flops have places. The open areas split at the middle
-# of each pair of bank rows.
+# Stitched by location now that the flops, spares included, have places. The open areas
+# split at the middle of each pair of bank rows.
 set rows {}
 foreach sram [bank_srams] {
   set box [$sram getBBox]
@@ -111,79 +239,6 @@ dict for {clock groups} $scan_chains {
   dict set regions $clock [lmap {name numbers} $groups { list {*}[dict get $split $name] $numbers }]
 }
 stitch_clock_chains $regions $port_buffer $stage_dir/scan_chains.txt
-
-# Spare cells
-# Each bank gets a few gates and two flops beside its arbiter, for a metal change there.
-# Inputs are tied, one tie cell for each spare so no tie net spreads, and the gates are
-# kept by dont_touch. The flops stay free, or the tree builder stops on them; they hang
-# on the core clock and are held in reset.
-set spare_gates {sg13g2_nand2_1 3 sg13g2_nor2_1 3 sg13g2_inv_1 2}
-set spare_flops 2
-set spare_flop_master sg13g2_dfrbpq_1
-set clock_net [[$block findBTerm clk] getNet]
-
-proc tie_input {inst pin master port} {
-  set block [ord::get_db_block]
-  set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] "[$inst getName]_tie_$pin"]
-  set net [odb::dbNet_create $block "[$inst getName]_$pin"]
-  [$tie findITerm $port] connect $net
-  [$inst findITerm $pin] connect $net
-  $tie setLocation {*}[$inst getLocation]
-  $tie setPlacementStatus PLACED
-}
-
-proc arbiter_center {sram} {
-  set xs {}
-  set ys {}
-  foreach iterm [read_port_pins $sram] {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal]} {
-        lassign [inst_center [$driver getInst]] x y
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-  }
-  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-}
-
-set spares 0
-foreach sram [bank_srams] {
-  regexp {(\d+)\D*$} [$sram getName] -> bank
-  lassign [arbiter_center $sram] x y
-  set members {}
-  dict for {master count} $spare_gates {
-    for {set index 0} {$index < $count} {incr index} {
-      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "spare_bank${bank}_${master}_$index"]
-      lappend members $inst
-    }
-  }
-  for {set index 0} {$index < $spare_flops} {incr index} {
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $spare_flop_master] "spare_bank${bank}_flop_$index"]
-    lappend members $inst
-  }
-  foreach inst $members {
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] in {POWER GROUND} || [$iterm isOutputSignal]} continue
-      set pin [[$iterm getMTerm] getName]
-      if {$pin eq "CLK"} {
-        $iterm connect $clock_net
-      } else {
-        tie_input $inst $pin {*}$tie_low
-      }
-    }
-    if {[$inst getMaster] ne [[ord::get_db] findMaster $spare_flop_master]} {
-      $inst setDoNotTouch 1
-    }
-    incr spares
-  }
-}
-global_connect
-puts "place: $spares spare cells beside [llength [bank_srams]] arbiters"
 
 # Port buffers
 # Every switching port gets a buffer of its own; clocks get theirs after the tree.
