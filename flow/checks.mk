@@ -21,10 +21,11 @@ CELL_MODELS := $(CHECK_DIR)/cells/cells.v
 
 .PHONY: check-all check-all-bad check-flat-timing check-flat-timing-bad check-clock-tree check-clock-tree-bad \
 	check-scan-shift check-scan-shift-bad check-four-state check-four-state-bad \
-	check-layout-targets check-layout-targets-bad check-tools
+	check-layout-targets check-layout-targets-bad check-eco-names check-eco-names-bad check-tools
 
-check-all: check-flat-timing check-clock-tree check-scan-shift check-four-state check-layout-targets
-check-all-bad: check-flat-timing-bad check-clock-tree-bad check-scan-shift-bad check-four-state-bad check-layout-targets-bad
+check-all: check-flat-timing check-clock-tree check-scan-shift check-four-state check-layout-targets check-eco-names
+check-all-bad: check-flat-timing-bad check-clock-tree-bad check-scan-shift-bad check-four-state-bad check-layout-targets-bad \
+	check-eco-names-bad
 
 check-tools:
 	@[ -n "$(CHECK_TIMER)" ] && [ -n "$(CHECK_SIM)" ] || { echo "checks: no timer or simulator command (tools/checks.mk)"; exit 1; }
@@ -171,3 +172,22 @@ check-layout-targets-bad: scripts/layout_targets.tcl scripts/tm2_spacing.py
 	$(call detected,$(CHECK_DIR)/bad/channel.log,^FAIL channel north)
 	@$(call tm2_spacing,$(LAYOUT_BAD)/wrp_top.def,$(CHECK_DIR)/bad/tm2_spacing.log); \
 	$(call detected,$(CHECK_DIR)/bad/tm2_spacing.log,^FAIL TopMetal2 spacing)
+
+# Names by which the late change's ECO finds its cone in the top's routed netlist: each gather
+# port's head registers, entry stamps, pointers, occupancy and clock gates, and each bank
+# SRAM's read address pins, at the package's queue depth
+
+ECO_NAMES := python3 scripts/eco_names.py $(CHECK_TOP_NETLIST) --package rtl/wrp_pkg.sv
+
+check-eco-names: scripts/eco_names.py rtl/wrp_pkg.sv $(CHECK_TOP_NETLIST)
+	@mkdir -p $(CHECK_DIR)/eco_names
+	@$(ECO_NAMES) > $(CHECK_DIR)/eco_names/wrp_top.log 2>&1; status=$$?; \
+	cat $(CHECK_DIR)/eco_names/wrp_top.log; exit $$status
+
+# A head stamp flop of port 2 under a generic name, and an address pin of bank 7 tied low
+check-eco-names-bad: scripts/eco_names.py tests/cases/eco_names_rename.py rtl/wrp_pkg.sv $(CHECK_TOP_NETLIST)
+	@mkdir -p $(CHECK_DIR)/bad
+	@python3 tests/cases/eco_names_rename.py $(CHECK_TOP_NETLIST) $(CHECK_DIR)/bad/wrp_top_renamed.v
+	@python3 scripts/eco_names.py $(CHECK_DIR)/bad/wrp_top_renamed.v --package rtl/wrp_pkg.sv \
+	  > $(CHECK_DIR)/bad/eco_names.log 2>&1; \
+	$(call detected,$(CHECK_DIR)/bad/eco_names.log,^FAIL registers of port 2: 1 of)
