@@ -3,7 +3,8 @@
 # $(call run_layout,SCRIPT,LOG[,VARIABLES]) runs one stage script in a fresh session, with
 # the shell variables given (NAME=value ...). The thread count is pinned, so a stage run
 # twice gives the same database. laypnr's own options stand in tools/layout_hooks.tcl,
-# which the stage scripts read through LAYOUT_HOOKS; they run without it on OpenROAD. A
+# which the stage scripts read through LAYOUT_HOOKS, and those of the top alone in
+# tools/layout_hooks_top.tcl (TOP_LAYOUT_HOOKS); they run without them on OpenROAD. A
 # failed stage shows the end of its log.
 #
 # Views of the warp lane for the top level are written to build/wrp_lane/views/:
@@ -15,6 +16,7 @@
 LAYOUT := laypnr
 LAYOUT_THREADS := 8
 LAYOUT_HOOKS := $(CURDIR)/tools/layout_hooks.tcl
+TOP_LAYOUT_HOOKS := $(CURDIR)/tools/layout_hooks_top.tcl
 
-run_layout = mkdir -p $(dir $(2)) && { $(3) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+run_layout = mkdir -p $(dir $(2)) && { $(3) LAYOUT_HOOKS=$(LAYOUT_HOOKS) TOP_LAYOUT_HOOKS=$(TOP_LAYOUT_HOOKS) \
 	$(LAYOUT) -exit -no_splash -threads $(LAYOUT_THREADS) -log $(2) $(1) > /dev/null || { tail -5 $(2); exit 1; }; }

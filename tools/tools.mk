@@ -12,6 +12,8 @@
 #   LANE_LIB_slow, LANE_LIB_typ, LANE_LIB_fast := build/wrp_lane/views/wrp_lane_{slow,typ,fast}.lib
 #                                         one timing view a corner, each written in its own session
 #   RTL_FILES_top, RTL_FILES_lane         the RTL in dependency order, from design.json and designs/wrp_lane.json
+#   TRIAL_RTL          := build/wrp_top_trial/src    the late change's patched copy of the RTL (Makefile)
+#   SYNTH_NETLIST_trial := build/wrp_top_trial/synth/synth.v   the top synthesized from that copy
 #   EQ_NETLIST_lane, EQ_NETLIST_top       the netlist that equivalence-lane and equivalence-top prove (default: synthesis)
 #   EQ_FINAL_NETLIST_lane, EQ_FINAL_NETLIST_top   the routed netlists of equivalence-lane-final and equivalence-top-final
 
@@ -39,7 +41,7 @@ KIT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slo
 MESH_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 BANK_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: synth synth-lane synth-top equivalence equivalence-lane equivalence-top
+.PHONY: synth synth-lane synth-top synth-trial equivalence equivalence-lane equivalence-top
 
 synth: synth-lane synth-top
 synth-lane: $(SYNTH_NETLIST_lane)
@@ -63,6 +65,23 @@ $(SYNTH_NETLIST_top): $(call stamp,synth-top) $(LANE_LIB_slow)
 	mkdir -p $(@D)
 	rm -rf $(@D)/stages
 	WRP_LANE_LIB=$(LANE_LIB_slow) $(GATESYN) tools/synth_top.tcl $(@D) $(RTL_FILES_top) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	awk -f tools/cell_counts.awk $(@D)/cells.txt > $(@D)/counts.txt
+	cat $(@D)/counts.txt
+
+# synthesis of the placed trial
+# The late change's patched copy of the RTL, with the frozen top's script and settings. The
+# file list is the copy's own, since the patch may add a file.
+TRIAL_RTL := build/wrp_top_trial/src
+SYNTH_NETLIST_trial := build/wrp_top_trial/synth/synth.v
+
+synth-trial: $(SYNTH_NETLIST_trial)
+
+$(SYNTH_NETLIST_trial): $(TRIAL_RTL)/design.json tools/synth_top.tcl tools/cell_counts.awk constraints/wrp_top.func.sdc $(LANE_LIB_slow)
+	mkdir -p $(@D)
+	rm -rf $(@D)/stages
+	files=$$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["files"]))' \
+	  $(TRIAL_RTL)/design.json $(TRIAL_RTL)) && \
+	WRP_LANE_LIB=$(LANE_LIB_slow) $(GATESYN) tools/synth_top.tcl $(@D) $$files > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	awk -f tools/cell_counts.awk $(@D)/cells.txt > $(@D)/counts.txt
 	cat $(@D)/counts.txt
 
