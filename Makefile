@@ -32,6 +32,8 @@ include tools/layout.mk
 # The names that tools/tools.mk shares with the layout flow, should it be missing
 SYNTH_NETLIST_lane ?= build/wrp_lane/synth/synth.v
 SYNTH_NETLIST_top ?= build/wrp_top/synth/synth.v
+SYNTH_NETLIST_trial ?= build/wrp_top_trial/synth/synth.v
+TRIAL_RTL ?= build/wrp_top_trial/src
 FINAL_DEF_lane ?= build/wrp_lane/final/wrp_lane.def
 FINAL_GDS_lane ?= build/wrp_lane/final/wrp_lane.gds
 FINAL_DEF_top ?= build/wrp_top/final/wrp_top.def
@@ -160,7 +162,7 @@ TOP_SDC ?= constraints/wrp_top.func.sdc
 export TOP_BUILD TOP_NETLIST TOP_SDC LANE_LEF LANE_LIB_slow LANE_LIB_typ LANE_LIB_fast
 
 top_db = $(TOP_BUILD)/$(1)/wrp_top.odb
-STAMP_FILES_top := $(wildcard $(TOP_FLOW)/setup.tcl) $(FLOW_LIB) tools/layout_hooks.tcl
+STAMP_FILES_top := $(wildcard $(TOP_FLOW)/setup.tcl) $(FLOW_LIB) tools/layout_hooks.tcl tools/layout_hooks_top.tcl
 STAMP_VARIABLES_top := $(LAYOUT_VARIABLES) TOP_NETLIST TOP_SDC LANE_LEF LANE_LIB_slow LANE_LIB_typ LANE_LIB_fast
 
 STAMP_FILES_top-floorplan := $(TOP_FLOW)/floorplan.tcl $(TOP_SDC)
@@ -213,6 +215,54 @@ top-picture: $(call top_db,final)
 		> $(TOP_BUILD)/final/picture.log 2>&1
 	convert $(TOP_BUILD)/final/wrp_top.png -resize 600x -colors 64 PNG8:$(TOP_BUILD)/final/wrp_top_doc.png
 top: top-final top-gds
+
+# Placed trial of the late change
+# The late change's patch goes onto a copy of the RTL, which is synthesized as the frozen top is
+# and laid out with the frozen top's scripts up to the clock tree in a build folder of its own.
+# Its arbitration loop is then reported beside the frozen top's at the same stage.
+TRIAL_BUILD := build/wrp_top_trial
+ECO_PATCH ?= eco/aged_grant.patch
+LOOP_STAGE ?= clock
+
+trial_db = $(TRIAL_BUILD)/$(1)/wrp_top.odb
+trial_layout = $(call run_layout,$(TOP_FLOW)/$(1).tcl,$(TRIAL_BUILD)/$(1)/$(1).log,TOP_BUILD=$(TRIAL_BUILD) TOP_NETLIST=$(SYNTH_NETLIST_trial))
+
+# $(call loop_paths,BUILD FOLDER,NETLIST)
+loop_paths = $(call run_layout,$(TOP_FLOW)/loop_paths.tcl,$(1)/$(LOOP_STAGE)/loop_paths.log,TOP_BUILD=$(1) TOP_NETLIST=$(2) LOOP_STAGE=$(LOOP_STAGE))
+
+.PHONY: top-trial top-loop trial-rtl
+
+trial-rtl: $(TRIAL_RTL)/design.json
+
+$(TRIAL_RTL)/design.json: $(ECO_PATCH) design.json $(RTL_FILES_top)
+	rm -rf $(TRIAL_RTL) && mkdir -p $(TRIAL_RTL)
+	cp -r rtl tb tests designs design.json $(TRIAL_RTL)/
+	patch -d $(TRIAL_RTL) -p1 --batch --forward < $(ECO_PATCH) > $(TRIAL_BUILD)/patch.log 2>&1 \
+	  || { cat $(TRIAL_BUILD)/patch.log; echo "$(ECO_PATCH) does not apply to this RTL"; rm -f $@; exit 1; }
+	touch $@
+
+$(call trial_db,floorplan): $(call stamp,top-floorplan) $(SYNTH_NETLIST_trial) $(LANE_LEF) $(LANE_LIB_slow)
+	$(call trial_layout,floorplan)
+
+$(call trial_db,pdn): $(call stamp,top-pdn) $(call trial_db,floorplan)
+	$(call trial_layout,pdn)
+
+$(call trial_db,place): $(call stamp,top-place) $(call trial_db,pdn)
+	$(call trial_layout,place)
+
+$(call trial_db,clock): $(call stamp,top-clock) $(call trial_db,place)
+	$(call trial_layout,clock)
+
+top-trial: $(call trial_db,$(LOOP_STAGE)) $(call top_db,$(LOOP_STAGE)) $(TOP_FLOW)/loop_paths.tcl
+	$(call loop_paths,$(TRIAL_BUILD),$(SYNTH_NETLIST_trial))
+	$(call loop_paths,$(TOP_BUILD),$(TOP_NETLIST))
+	for build in $(TRIAL_BUILD) $(TOP_BUILD); do head -6 $$build/$(LOOP_STAGE)/loop_paths.rpt; \
+	  grep '^bank ' $$build/$(LOOP_STAGE)/loop_paths.rpt | head -1; done | tee $(TRIAL_BUILD)/loop_paths.txt
+
+# The frozen top's loop at any stage, such as LOOP_STAGE=final
+top-loop: $(call top_db,$(LOOP_STAGE)) $(TOP_FLOW)/loop_paths.tcl
+	$(call loop_paths,$(TOP_BUILD),$(TOP_NETLIST))
+	head -6 $(TOP_BUILD)/$(LOOP_STAGE)/loop_paths.rpt; grep '^bank ' $(TOP_BUILD)/$(LOOP_STAGE)/loop_paths.rpt | head -1
 
 # Checks of the layouts: the flow's own results, and the floorplan and scan targets
 

@@ -128,6 +128,8 @@ set grid_tm2 {width 4.8 pitch 50.4 offset 12.6}
 set grid_m5 {width 2.0 pitch 20.16 offset 5.04}
 set grid_m4 {width 1.0 pitch 50.4 offset 12.6}
 
-if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
-  source $::env(LAYOUT_HOOKS)
+foreach hooks {LAYOUT_HOOKS TOP_LAYOUT_HOOKS} {
+  if {[info exists ::env($hooks)] && $::env($hooks) ne ""} {
+    source $::env($hooks)
+  }
 }
