@@ -131,5 +131,22 @@ repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
+report_stage clock
 
-save_stage clock
+# Reset tree in shift mode
+# With scan_mode at 1 the reset ports reach every register's reset pin through the
+# synchronizers' bypass within one core period, and only the shift constraints time that
+# path. The tree is repaired against them last, with a margin for the wires that routing adds
+# (0.65 ns on the first layout at Q = 6). Only buffers and larger cells are allowed: every
+# other shift path has most of its 50 ns to spare, and a free repair gave that slack away on
+# the functional paths (the arbitration loop fell to -2.7 ns). The session's first mode is
+# replaced, so the functional constraints go; the next stage reads them again. The stage's
+# report above is functional.
+set_mode shift
+read_constraints [file join $root_dir constraints wrp_top.shift.sdc]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.8 -sequence {size buffer} -skip_size_down -skip_buffer_removal -skip_gate_cloning
+detailed_placement
+check_placement
+
+write_stage clock
