@@ -97,6 +97,21 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 lassign [slack_figures] setup tns hold
 puts [format "route: global routes give wns %.3f, tns %.2f, hold %.3f" $setup $tns $hold]
+
+# The diodes and legal places move cells, and the incremental route that follows can take a
+# net the long way round a crowded channel (one at Q = 6 grew to 0.76 pF and missed by
+# 1.87 ns). A miss then gets one more repair on the new routes.
+if {$setup < 0} {
+  global_route -start_incremental
+  repair_design -cap_margin 20 -slew_margin 20
+  repair_timing -setup
+  repair_timing -hold -hold_margin 0.1
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  lassign [slack_figures] setup tns hold
+  puts [format "route: global routes after a second repair give wns %.3f, tns %.2f, hold %.3f" $setup $tns $hold]
+}
 # A miss on a few endpoints goes on to the repair on detailed routes below, which mended
 # single long crossings of the bank field; a miss spread over many endpoints stops here.
 if {$setup < -0.39 && ($setup < -1.2 || $tns < -5.0)} {
