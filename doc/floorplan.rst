@@ -9,7 +9,7 @@ lane row and the bank field and two more inside the field. Every size below is c
 ``flow/wrp_top/floorplan.tcl`` and ``flow/wrp_top/pdn.tcl`` at run time from the lane's
 abstract view, the SRAM's LEF and the settings named here, so a new lane view moves the
 outline without an edit. The runs that produced the figures are listed in `Runs`_, and each
-figure names its run (F1 to F9).
+figure names its run (F1 to F10).
 
 Outline
 =======
@@ -246,7 +246,8 @@ Keep-outs
 - Hard blockages keep cells out of the column gaps of the bank rows and the channel between
   the lanes of a row, which carry wires only.
 - Before global placement, 80 x 24 um of channel in front of each bank's read port is held
-  at 50% density, for the spare cells and for the cells of a later change of the arbiter.
+  at 50% density, for the spare cells and for the cells of the late change (see `Spare
+  cells`_).
 
 Pins
 ====
@@ -359,6 +360,70 @@ layout that followed it, three tree nets drove 9 or 10 loads that way. In run F8
 clocks took 29 moves and then led by 0.202 to 0.393 ns, and one driver was copied for two
 of them.
 
+Spare cells
+===========
+
+The late change (a registered aged flag in each gather port and one more grant level in each
+bank's arbiter) is made as an ECO on the routed top, so its cells must find room beside the
+logic that they join. Spare cells are placed after global placement, beside each bank's
+arbiter (at the middle of the cells that drive the bank's ``B_ADDR`` and ``B_MEN`` pins) and
+beside each gather port (at the middle of its ``head_*`` registers). Their numbers come from
+the change itself: the gather port and the bank unit were synthesized alone with the top's
+settings, frozen and with the late change's patch, and the cells that the patch adds were
+counted (run 013).
+
+.. list-table:: Cells of the late change per unit, and the spares beside each
+   :header-rows: 1
+
+   * - unit
+     - cells added
+     - area added (um2)
+     - cells removed
+     - new flops
+     - spare flops
+     - spare gates
+   * - gather port
+     - 86
+     - 914
+     - 35
+     - 1 (``head_aged``)
+     - 2
+     - 17
+   * - bank unit
+     - 63
+     - 602
+     - 35
+     - 0
+     - 2
+     - 13
+
+Each unit gets its new flops and one more as spare scan flops, and about a fifth of its added
+cells as gates, in the kinds that the patch adds most: at a port four ``o21ai``, three
+``nand2``, two each of ``a22oi``, ``nand4``, ``xor2``, ``nor2`` and ``inv``, and at a bank
+three each of ``a22oi`` and ``a21oi``, two each of ``o21ai``, ``nand3`` and ``inv`` and one
+``nand2b``. That is 316 spare cells in all, 40 of them flops, and each has a tie cell of
+its own. The gates are kept by dont_touch.
+
+The spare flops are the kit's scan flop (``sg13g2_sdfrbpq_1``), so a flag flop mapped onto
+one is already a scan cell in a chain. Each takes ``clk``, ``scan_en`` and the reset of the
+registers beside it (a bank's ``read_done``, a port's ``head_valid``), its D input is tied low,
+and it is stitched by location into the ``clk`` chain of its area with every other flop. A
+spare that a reset held would not shift, which is why a tied reset is never taken. The chain
+target fails if any spare flop is outside the ``clk`` chains, and the scan shift simulation
+counts them with the rest.
+
+The room is checked on the placed layout. In a window of 120 x 40 um around each bank's
+spares and 200 x 100 um around each port's, the row area left by cells and hard blockages
+must hold the area that the change adds there (602 and 914 um2). The placer puts the four
+ports' head registers in the west half of the middle of the die (channel M1, the writer's
+half of row 3 and channel M2), where the bank field's wires meet, and not in channels U and
+L beside the lanes. Run 013 placed the frozen top at Q = 6 with at least 930 um2 free at a
+bank (bank 7) and 3,899 um2 at a port (port 1). The tree, the repairs and the diodes fill
+part of that room later: on the routed layout every group but one still holds the added
+area. Bank 4's arbiter stands among port 1's entry registers and has 266 um2, which holds
+the change's net growth at a bank (602 um2 added, 348 um2 removed), and port 1's window
+around the same place has 3,209 um2 free.
+
 Runs
 ====
 
@@ -431,6 +496,14 @@ route, extraction at the final stage).
      - 36,416 cells; global routes WNS -1.07 ns on two endpoints; routed with no
        violation, WNS +0.17 ns and hold +0.04 ns on extracted wires; sign-off setup
        +0.009 ns, hold +0.051 ns (run 011)
+   * - F10
+     - the same floorplan at Q = 6 (run 013): spare scan flops beside the arbiters and the
+       gather ports, the top's repair trading more area for period, the reset tree repaired
+       against the shift constraints, a second repair on global routes after a miss
+     - 36,981 cells; the loop +0.178 ns after the tree; global routes -1.872 ns and
+       -0.113 ns after the second repair; routed with no violation, WNS +0.12 ns and hold
+       +0.08 ns on extracted wires; sign-off slack setup +0.147 ns (the loop at least
+       +0.152 ns), hold +0.021 ns
 
 The gather window's layouts on this floorplan (run 007) did not route: with the window on
 all four ports the column gaps overflowed, and on the near ports alone the detailed router

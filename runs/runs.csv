@@ -17,3 +17,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 010,wrp_lane,signed off (whole run PASS),0.437,0.00,0.062,0,0,600893,14996
 011,wrp_top,signed off (whole run OPEN on goals only),0.009,0.00,0.051,0,0,6977279,36416
 012,wrp_top,cycle model: queue depth search (aged oldest-first Q=6 77.0% wait 8; far-first 50.4%),,,,,,,
+013,wrp_top,clock tree (frozen at Q=6),0.341,0.00,0.100,,,6977280,32645
+013,wrp_top,routed (frozen at Q=6),0.119,0.00,0.081,,0,6977280,36981
+013,wrp_top_trial,clock tree (late change trial at Q=6),0.389,0.00,0.100,,,6977280,33419
