@@ -6,9 +6,8 @@ advance, and one more grant level at each bank. Both sit on the one-cycle arbitr
 (head registers, bank selects and pending bits, the arbiters, the merged grants, the head's
 leave and load, and the head clock gate's enable, the occupancy and the pointers), which had
 +0.009 ns at the slow corner in run 011. This run lays out the frozen top again at Q = 6, the
-queue depth that the late change is expected to need, with spare scan flops for it, and a
-placed trial of the top with the late change's patch in it. Q = 6 is a provisional setting of
-the package for these layouts.
+queue depth that the late change's search chose (run 012), with spare scan flops for it, and a
+placed trial of the top with the late change's patch in it.
 
 The trial (``make top-trial``) applies the late change's patch to a copy of the RTL,
 synthesizes it with the frozen top's script and runs the frozen top's floorplan, grid,
