@@ -14,7 +14,7 @@
 # `make lane-views-early` from the placed one.
 
 LAYOUT := laypnr
-LAYOUT_THREADS := 8
+LAYOUT_THREADS := 4
 LAYOUT_HOOKS := $(CURDIR)/tools/layout_hooks.tcl
 TOP_LAYOUT_HOOKS := $(CURDIR)/tools/layout_hooks_top.tcl
 
