@@ -67,6 +67,11 @@ full, so the area is there.
      - +0.234
      - port 2 ``head_addr[24]``
      - port 2 ``u_head_gate`` enable
+   * - trial, Q = 6, oldest first
+     - clock tree
+     - +0.307
+     - port 2 ``head_addr[4]``
+     - port 1 ``u_head_gate`` enable
    * - frozen, Q = 6
      - final
      - +0.176
@@ -85,6 +90,13 @@ final Q = 6 layout lists the five worst functional paths at the slow corner, all
 of bank 10 (+0.147 to +0.152 ns), so every loop path has at least +0.152 ns there. The
 paths into the bank SRAMs' read addresses close the same cycle with more to spare (trial
 +0.633 ns, frozen +0.540 ns after the tree).
+
+The trial rows before the last were made with the late change's first patch, which ranked
+aged heads in lane order. The family search then chose oldest first (run 012), and the patch
+gained the registered precedence relation of the four heads, whose 4:1 select on the two
+ports' ``head_load`` sits in the loop. The last trial row is that patch, laid out by
+``make top-trial`` on the main line's frozen flow (``runs/reports/loop_paths_trial_013.txt``):
++0.307 ns after the tree, against +0.178 ns for the frozen top at the same stage.
 
 At the clock tree the trial's loop is not worse than the frozen top's. The flag's select adds
 one mux level on ``head_load`` and the aged OR one level before each bank's grant, and the
