@@ -234,10 +234,14 @@ loop_paths = $(call run_layout,$(TOP_FLOW)/loop_paths.tcl,$(1)/$(LOOP_STAGE)/loo
 
 trial-rtl: $(TRIAL_RTL)/design.json
 
+# Only the patch's RTL and file list go onto the copy; its testbench parts do not bear on the
+# layout.
 $(TRIAL_RTL)/design.json: $(ECO_PATCH) design.json $(RTL_FILES_top)
 	rm -rf $(TRIAL_RTL) && mkdir -p $(TRIAL_RTL)
-	cp -r rtl tb tests designs design.json $(TRIAL_RTL)/
-	patch -d $(TRIAL_RTL) -p1 --batch --forward < $(ECO_PATCH) > $(TRIAL_BUILD)/patch.log 2>&1 \
+	cp -r rtl designs design.json $(TRIAL_RTL)/
+	awk '/^--- /{keep = 0} /^--- a\/(rtl\/|design\.json)/{keep = 1} keep' $(ECO_PATCH) > $(TRIAL_BUILD)/rtl.patch
+	@grep -q '^+++ ' $(TRIAL_BUILD)/rtl.patch || { echo "$(ECO_PATCH) changes no RTL"; exit 1; }
+	patch -d $(TRIAL_RTL) -p1 --batch --forward --fuzz=0 < $(TRIAL_BUILD)/rtl.patch > $(TRIAL_BUILD)/patch.log 2>&1 \
 	  || { cat $(TRIAL_BUILD)/patch.log; echo "$(ECO_PATCH) does not apply to this RTL"; rm -f $@; exit 1; }
 	touch $@
 

@@ -383,9 +383,9 @@ counted (run 013).
      - spare flops
      - spare gates
    * - gather port
-     - 86
-     - 914
-     - 35
+     - 84
+     - 874
+     - 28
      - 1 (``head_aged``)
      - 2
      - 17
@@ -414,7 +414,7 @@ counts them with the rest.
 
 The room is checked on the placed layout. In a window of 120 x 40 um around each bank's
 spares and 200 x 100 um around each port's, the row area left by cells and hard blockages
-must hold the area that the change adds there (602 and 914 um2). The placer puts the four
+must hold the area that the change adds there (602 and 874 um2). The placer puts the four
 ports' head registers in the west half of the middle of the die (channel M1, the writer's
 half of row 3 and channel M2), where the bank field's wires meet, and not in channels U and
 L beside the lanes. Run 013 placed the frozen top at Q = 6 with at least 930 um2 free at a

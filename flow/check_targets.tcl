@@ -271,7 +271,7 @@ proc check_chains {chains {spare_clock ""}} {
 # area added per bank and per gather port (um2), from synthesis of the patched units.
 set late_change_room {
   bank {width 120 height 40 added 602}
-  port {width 200 height 100 added 914}
+  port {width 200 height 100 added 874}
 }
 
 proc overlap {a1 a2 b1 b2} {

@@ -89,7 +89,7 @@ run 008's loop at -0.094 ns where sign-off read +0.009 ns. Sign-off's slack chec
 final Q = 6 layout lists the five worst functional paths at the slow corner, all SRAM reads
 of bank 10 (+0.147 to +0.152 ns), so every loop path has at least +0.152 ns there. The
 paths into the bank SRAMs' read addresses close the same cycle with more to spare (trial
-+0.633 ns, frozen +0.540 ns after the tree).
++0.852 ns, frozen +0.540 ns after the tree).
 
 The trial rows before the last were made with the late change's first patch, which ranked
 aged heads in lane order. The family search then chose oldest first (run 012), and the patch
@@ -129,7 +129,7 @@ Spares and names
 The spares beside each arbiter and gather port are now scan flops stitched into the ``clk``
 chains, with gates sized from the cells that the late change adds. The gather port and the
 bank unit were synthesized alone with the top's settings, frozen and patched: a port gains
-86 cells (914 um2) and loses 35, with one new flop (``head_aged``), and a bank unit gains 63
+84 cells (874 um2) and loses 28, with one new flop (``head_aged``), and a bank unit gains 63
 (602 um2) and loses 35, with none. Each port has 2 spare flops and 17 gates, each bank 2 and
 13, 316 spare cells in all with a tie cell each. ``make check-targets`` requires every spare
 flop in a ``clk`` chain and the room around each group to hold the area added there, and the
@@ -140,9 +140,9 @@ the trial's synthesized netlist.
 =============================  ===========  ============  =============
 figure                         run 008      frozen, Q=6   trial, Q=6
 =============================  ===========  ============  =============
-cells after synthesis          20,607       21,586        22,367
+cells after synthesis          20,607       21,586        22,223
 registers after synthesis      3,984        4,424         4,428
-cells after the clock tree     31,979       32,645        33,419
+cells after the clock tree     31,979       32,645        33,187
 cells routed                   36,416       36,981        not routed
 spare cells (flops)            160 (32)     316 (40)      316 (40)
 =============================  ===========  ============  =============

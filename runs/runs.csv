@@ -20,3 +20,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 013,wrp_top,clock tree (frozen at Q=6),0.341,0.00,0.100,,,6977280,32645
 013,wrp_top,routed (frozen at Q=6),0.119,0.00,0.081,,0,6977280,36981
 013,wrp_top_trial,clock tree (late change trial at Q=6),0.389,0.00,0.100,,,6977280,33419
+013,wrp_top_trial,clock tree (late change trial at Q=6 oldest first),0.417,0.00,0.100,,,6977280,33187
