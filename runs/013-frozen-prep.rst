@@ -154,7 +154,7 @@ What was run
 the same DEF, ``8ac9c4c9``, from two build folders, then with the shift repair and the second
 repair on global routes), ``make top-trial`` with the late change's patch, ``make check-targets-top``,
 ``check-targets-spares-bad``, ``check-eco-names``, ``check-eco-names-bad``,
-``check-scan-shift`` and ``check-flow-top``, and ``signoff run signoff/wrp_top.toml --only
+``check-scan-shift``, ``check-flow-top`` and ``check-flat-timing``, and ``signoff run signoff/wrp_top.toml --only
 slack``, all with 4 layout threads.
 
 ``signoff run signoff/wrp_top.toml --only slack`` failed the first routed layout at Q = 6
@@ -173,9 +173,24 @@ down from +0.051 ns in run 011. The project's layout checks (``check-flow-top``,
 ``check-targets-top``, ``check-eco-names``, ``check-scan-shift`` and their planted faults) pass
 on it.
 
+The project's flat timing check (``make check-flat-timing``) fails this layout in shift mode
+at the slow corner: ``rst_n`` to ``u_lane2/u_request.gq_addr[8]`` misses its 7.81 ns by
+0.097 ns (1.111 ns over all ends), while the other five mode and corner runs pass (func slow
+setup +0.119 ns, worst hold +0.081 ns). Timed against the lane's view, the top's part of that
+path reaches ``u_lane2/rst_n`` at 6.917 ns with 0.740 ns in hand, so the view asks less of the
+pin than the lane's own reset tree needs. Most of the top's part was added after the clock
+tree: the route stage's repair buffered the port net ahead of the bypass mux (0.87 ns there,
+1.70 ns after routing) and took a ``buf_16`` of the tree down to a ``buf_1``. A route stage
+that made no cell smaller (``repair_timing -skip_size_down`` on global routes) routed clean
+but left bank 10's SRAM reads at -0.022 ns, so it was not kept. This miss is open and stands in the pending list.
+
+The trial's own route was tried once, outside the make targets: the detailed router stopped
+with 6,881 violations and extraction refused the layout (RCX-0577), so the trial's loop is
+judged after the clock tree only.
+
 Not run here: the whole sign-off of the Q = 6 top (its testbench, coverage and mutants at
-Q = 6 belong to the change of the package), the flat timing, four-state and equivalence
-checks of the Q = 6 netlists, and the trial beyond the clock tree. The room target holds on
+Q = 6 belong to the change of the package), and the four-state and equivalence checks of the
+Q = 6 netlists. The room target holds on
 the placed layout. On the routed one, bank 4's group has 266 um2 left against the 602 um2
 that the change adds there, because bank 4's arbiter stands among port 1's entry registers
 (2,191 um2 of them in its window). The change also removes 348 um2 of cells at a bank, so

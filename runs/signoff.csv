@@ -1,6 +1,6 @@
 name,figure,value
 wrp_lane,bench_far_lane_rate_pct,100
-wrp_lane,bench_max_gather_wait,6
+wrp_lane,bench_max_gather_wait,10
 wrp_lane,bench_worst_lane_rate_pct,50
 wrp_lane,bench_worst_line_cycles,2863
 wrp_lane,cell_area_um2,238436
@@ -11,7 +11,7 @@ wrp_lane,exceptions,4
 wrp_lane,hold_slack_ns,0.061675
 wrp_lane,max_delays_ns,7.81
 wrp_lane,period_ns,7.81
-wrp_lane,power_mw,9.8795
+wrp_lane,power_mw,9.87958
 wrp_lane,setup_slack_ns,0.437238
 wrp_lane,synth_cells,13209
 wrp_lane,timed_endpoints,8380
