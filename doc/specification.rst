@@ -1251,8 +1251,12 @@ The RTL of both levels was first frozen at commit 27806d1. The freeze was
 lifted once, for the gather path's attempts to meet requirement 6 (see
 `Attempts to meet requirement 6`_), and the RTL is frozen again at commit
 dae1240, which keeps head-only arbitration and adds the credits sent by the
-top, ``ln_hold``, the entry stamps and the rate counters. The sign-off and layout runs from that commit on
-read this RTL. A later RTL change needs a reason from a sign-off report, a
+top, ``ln_hold``, the entry stamps and the rate counters. The freeze was lifted
+once more for the queue depth: the family search under the late change's rule
+over the line phase chose Q = 6 (run 012), and the RTL is frozen again at
+commit 04c55ce, which changes only ``QUEUE_DEPTH``. The placed trial with the
+late change's logic met the arbitration loop before that freeze was accepted
+(run 013). The sign-off and layout runs from that commit on read this RTL. A later RTL change needs a reason from a sign-off report, a
 review finding or a failing test, and its commit message gives that reason.
 The late change below is the one planned exception, made as an ECO.
 
