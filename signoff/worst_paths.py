@@ -40,6 +40,7 @@ STAGES = {
         ("scan_", "scan"),
         ("rst_n", "core reset"),
         ("mcu_rst_n", "MCU reset"),
+        ("_", "unnamed synthesized cell"),
     ],
     "wrp_lane": [
         ("u_mesh.u_sram", "mesh SRAM"),
@@ -128,6 +129,11 @@ def point_pin(point, rows, last, where):
     """The pin of a start or end point, taken from the path's rows; a port stays as named."""
     name, description = point
     if "port" in description:
+        return name
+    # an internal endpoint of a max_delay is named by its pin already
+    if "internal path endpoint" in description:
+        if name not in rows:
+            raise ReportError(f"{where}: internal endpoint {name} not in the rows of its path")
         return name
     pins = [row for row in rows if row.startswith(name + "/")]
     if not pins:
