@@ -106,3 +106,23 @@ equivalence-lane-final: $(EQ_FINAL_NETLIST_lane) tools/eqcheck/wrp_lane.yaml too
 
 equivalence-top-final: $(EQ_FINAL_NETLIST_top) tools/eqcheck/wrp_top.yaml tools/eqcheck/drop_port.pl
 	$(call eqcheck_job,top,$(EQ_FINAL_NETLIST_top),build/eq/wrp_top_final)
+
+# synthesis of the late change
+# The patched copy of the RTL (make eco-rtl) goes through the frozen top's own script. Its
+# file list comes from the copy's design.json when the rule runs, since the copy is built.
+ECO_SRC ?= build/eco/src
+SYNTH_NETLIST_eco := build/wrp_top_eco/synth/synth.v
+eco_rtl_files = $(addprefix $(ECO_SRC)/,$(call design_files,$(ECO_SRC)/design.json))
+STAMP_FILES_synth-eco := tools/synth_top.tcl tools/cell_counts.awk constraints/wrp_top.func.sdc
+STAMP_VARIABLES_synth-eco := ECO_SRC
+
+.PHONY: synth-eco
+
+synth-eco: $(SYNTH_NETLIST_eco)
+
+$(SYNTH_NETLIST_eco): $(call stamp,synth-eco) $(ECO_SRC)/design.json $(LANE_LIB_slow)
+	mkdir -p $(@D)
+	rm -rf $(@D)/stages
+	WRP_LANE_LIB=$(LANE_LIB_slow) $(GATESYN) tools/synth_top.tcl $(@D) $(eco_rtl_files) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	awk -f tools/cell_counts.awk $(@D)/cells.txt > $(@D)/counts.txt
+	cat $(@D)/counts.txt
