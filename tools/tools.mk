@@ -81,14 +81,18 @@ EQ_FINAL_NETLIST_top := build/wrp_top/final/wrp_top.v
 EQ_LIBS_lane := $(KIT_LIB) $(MESH_SRAM_LIB)
 EQ_LIBS_top := $(KIT_LIB) $(BANK_SRAM_LIB)
 EQ_BOXES_top := --blackbox wrp_lane
+EQ_TOP_lane := wrp_lane
+EQ_TOP_top := wrp_top
+EQ_JOB_lane := tools/eqcheck/wrp_lane.yaml
+EQ_JOB_top := tools/eqcheck/wrp_top.yaml
 
-# $(call eqcheck_job,LEVEL,NETLIST,FOLDER) for LEVEL lane or top
+# $(call eqcheck_job,LEVEL,NETLIST,FOLDER) for LEVEL lane, top or eco, the top after the late change
 eqcheck_job = rm -rf $(3) && mkdir -p $(3)/in && cp $(EQ_LIBS_$(1)) $(3)/in/ && \
-	{ $(GATESYN) ref --top wrp_$(1) $(foreach lib,$(EQ_LIBS_$(1)),--lib $(lib)) $(EQ_BOXES_$(1)) --remove-port scan_out \
+	{ $(GATESYN) ref --top $(EQ_TOP_$(1)) $(foreach lib,$(EQ_LIBS_$(1)),--lib $(lib)) $(EQ_BOXES_$(1)) --remove-port scan_out \
 	  --findings $(3)/in/findings.txt -o $(3)/in/ref.v $(RTL_FILES_$(1)) > $(3)/ref.log 2>&1 || { tail -5 $(3)/ref.log; exit 1; }; } && \
 	perl tools/eqcheck/drop_port.pl scan_out < $(2) > $(3)/in/net.v && \
 	cp -r $(EQ_STAGES_$(1)) $(3)/in/st && \
-	cp tools/eqcheck/wrp_$(1).yaml $(3)/job.yaml && \
+	cp $(EQ_JOB_$(1)) $(3)/job.yaml && \
 	cd $$(realpath $(3)) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
 
 .PHONY: equivalence-lane-final equivalence-top-final
@@ -109,20 +113,36 @@ equivalence-top-final: $(EQ_FINAL_NETLIST_top) tools/eqcheck/wrp_top.yaml tools/
 
 # synthesis of the late change
 # The patched copy of the RTL (make eco-rtl) goes through the frozen top's own script. Its
-# file list comes from the copy's design.json when the rule runs, since the copy is built.
-ECO_SRC ?= build/eco/src
+# file list comes from the copy's design file when the rule runs, since the copy is built.
+ECO_DESIGN ?= build/eco/design.json
 SYNTH_NETLIST_eco := build/wrp_top_eco/synth/synth.v
-eco_rtl_files = $(addprefix $(ECO_SRC)/,$(call design_files,$(ECO_SRC)/design.json))
+eco_rtl_files = $(call design_files,$(ECO_DESIGN))
 STAMP_FILES_synth-eco := tools/synth_top.tcl tools/cell_counts.awk constraints/wrp_top.func.sdc
-STAMP_VARIABLES_synth-eco := ECO_SRC
+STAMP_VARIABLES_synth-eco := ECO_DESIGN
 
 .PHONY: synth-eco
 
 synth-eco: $(SYNTH_NETLIST_eco)
 
-$(SYNTH_NETLIST_eco): $(call stamp,synth-eco) $(ECO_SRC)/design.json $(LANE_LIB_slow)
+$(SYNTH_NETLIST_eco): $(call stamp,synth-eco) $(ECO_DESIGN) $(LANE_LIB_slow)
 	mkdir -p $(@D)
 	rm -rf $(@D)/stages
 	WRP_LANE_LIB=$(LANE_LIB_slow) $(GATESYN) tools/synth_top.tcl $(@D) $(eco_rtl_files) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	awk -f tools/cell_counts.awk $(@D)/cells.txt > $(@D)/counts.txt
 	cat $(@D)/counts.txt
+
+# equivalence of the late change
+# The ECO's routed netlist, the frozen one with the changed cone replaced, against the patched
+# RTL, with the ECO synthesis stages as hints.
+RTL_FILES_eco = $(eco_rtl_files)
+EQ_TOP_eco := wrp_top
+EQ_JOB_eco := tools/eqcheck/wrp_top.yaml
+EQ_LIBS_eco := $(EQ_LIBS_top)
+EQ_BOXES_eco := $(EQ_BOXES_top)
+EQ_STAGES_eco := build/wrp_top_eco/synth/stages
+EQ_FINAL_NETLIST_eco := build/wrp_top_eco/final/wrp_top.v
+
+.PHONY: equivalence-eco-final
+
+equivalence-eco-final: $(EQ_FINAL_NETLIST_eco) $(SYNTH_NETLIST_eco) tools/eqcheck/wrp_top.yaml tools/eqcheck/drop_port.pl
+	$(call eqcheck_job,eco,$(EQ_FINAL_NETLIST_eco),build/eq/wrp_top_eco_final)
