@@ -49,7 +49,7 @@ LAYOUT_VARIABLES := LAYOUT LAYOUT_THREADS PLATFORM_DIR PDK_ROOT
 
 .PHONY: all test signoff worst-paths lane lane-floorplan lane-pdn lane-place lane-cts lane-route lane-final \
 	lane-views lane-views-early lane-gds lane-picture lane-eco clean-lane \
-	top top-floorplan top-pdn top-place top-cts top-route top-final top-eco top-gds top-picture \
+	top top-floorplan top-pdn top-place top-cts top-route top-final top-gds top-picture \
 	check-flow-lane check-flow-top
 
 all: lane top
@@ -169,7 +169,6 @@ STAMP_FILES_top-place := $(TOP_FLOW)/place.tcl
 STAMP_FILES_top-clock := $(TOP_FLOW)/clock.tcl
 STAMP_FILES_top-route := $(TOP_FLOW)/route.tcl
 STAMP_FILES_top-final := $(TOP_FLOW)/final.tcl
-STAMP_FILES_top-eco := $(TOP_FLOW)/eco.tcl
 
 $(call top_db,floorplan): $(call stamp,top-floorplan) $(TOP_NETLIST) $(LANE_LEF) $(LANE_LIB_slow)
 	$(call run_layout,$(TOP_FLOW)/floorplan.tcl,$(TOP_BUILD)/floorplan/floorplan.log)
@@ -189,9 +188,6 @@ $(call top_db,route): $(call stamp,top-route) $(call top_db,clock)
 $(call top_db,final): $(call stamp,top-final) $(call top_db,route)
 	$(call run_layout,$(TOP_FLOW)/final.tcl,$(TOP_BUILD)/final/final.log)
 
-$(call top_db,eco): $(call stamp,top-eco) $(call top_db,route)
-	$(call run_layout,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/eco/eco.log)
-
 top-floorplan: $(call top_db,floorplan)
 top-pdn: $(call top_db,pdn)
 top-place: $(call top_db,place)
@@ -204,7 +200,6 @@ $(FINAL_GDS_top): $(call stamp,gds-top) $(call top_db,final) $(FINAL_GDS_lane)
 	$(call merge_gds,$(FINAL_DEF_top),$@,wrp_top,$(BANK_SRAM_VIEWS)/lef/$(BANK_SRAM).lef $(LANE_LEF),$(BANK_SRAM_VIEWS)/gds/$(BANK_SRAM).gds $(FINAL_GDS_lane))
 
 top-final: $(call top_db,final)
-top-eco: $(call top_db,eco)
 top-gds: $(FINAL_GDS_top)
 
 # Layout picture of the routed top, kept in the build folder
@@ -213,6 +208,59 @@ top-picture: $(call top_db,final)
 		> $(TOP_BUILD)/final/picture.log 2>&1
 	convert $(TOP_BUILD)/final/wrp_top.png -resize 600x -colors 64 PNG8:$(TOP_BUILD)/final/wrp_top_doc.png
 top: top-final top-gds
+
+# Late change, as an ECO on the frozen routed top
+
+# The patched RTL is synthesized by the frozen top's own script (synth-eco). Its logic cone
+# goes into the frozen database in place of the frozen one, and the final stage then runs
+# unchanged on the result in build/wrp_top_eco. The endpoints name what the change is meant
+# to reach, and every name must match; the cone also takes any other endpoint whose logic
+# differs between the two netlists.
+ECO_BUILD := build/wrp_top_eco
+ECO_THREADS := 4
+ECO_NETLIST ?= $(SYNTH_NETLIST_eco)
+ECO_CONE := $(ECO_BUILD)/cone/edits.tcl
+ECO_PORT := u_bank_field.g_port[*].u_port
+ECO_ENDPOINTS := $(foreach register,head_* occupancy* read_pointer* write_pointer* credit*,$(ECO_PORT).$(register)/D) \
+	$(ECO_PORT).u_head_gate.*/GATE $(ECO_PORT).g_entry[*].u_entry_gate.*/GATE \
+	$(foreach pin,B_ADDR* B_MEN B_REN,u_bank_field.g_bank[*].u_bank.u_sram.*/$(pin))
+ECO_SCOPE := u_bank_field.*
+ECO_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(BANK_SRAM_VIEWS)/lef/$(BANK_SRAM).lef $(LANE_LEF)
+ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export ECO_BUILD
+
+eco_db = $(ECO_BUILD)/$(1)/wrp_top.odb
+STAMP_FILES_cone := flow/lib/eco_cone.py
+STAMP_VARIABLES_cone := ECO_ENDPOINTS ECO_SCOPE ECO_LEFS ECO_LIBERTY
+STAMP_FILES_eco := $(STAMP_FILES_top)
+STAMP_VARIABLES_eco := $(STAMP_VARIABLES_top) ECO_THREADS
+STAMP_FILES_eco-layout := $(TOP_FLOW)/eco.tcl
+STAMP_FILES_eco-final := $(TOP_FLOW)/final.tcl
+
+$(ECO_CONE): $(call stamp,cone) $(ECO_NETLIST) $(TOP_BUILD)/final/wrp_top.v
+	mkdir -p $(@D)
+	python3 flow/lib/eco_cone.py --frozen $(TOP_BUILD)/final/wrp_top.v --eco $(ECO_NETLIST) \
+	  --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --endpoints $(foreach pattern,$(ECO_ENDPOINTS),'$(pattern)') \
+	  --scope '$(ECO_SCOPE)' --ignore-ports 'scan_out*' --ignore-cells 'spare_*' \
+	  --out $@ --summary $(@D)/summary.txt
+
+$(call eco_db,route) $(call eco_db,final): private LAYOUT_THREADS = $(ECO_THREADS)
+
+$(call eco_db,route): $(call stamp,eco-layout) $(ECO_CONE) $(call top_db,final)
+	rm -f $(ECO_BUILD)/stages.txt
+	$(call run_layout,$(TOP_FLOW)/eco.tcl,$(ECO_BUILD)/eco/eco.log,TOP_BUILD=$(ECO_BUILD) FROZEN_DB=$(call top_db,final) ECO_EDITS=$(ECO_CONE))
+
+$(call eco_db,final): $(call stamp,eco-final) $(call eco_db,route)
+	$(call run_layout,$(TOP_FLOW)/final.tcl,$(ECO_BUILD)/final/final.log,TOP_BUILD=$(ECO_BUILD))
+
+$(ECO_BUILD)/final/wrp_top.def $(ECO_BUILD)/final/wrp_top.v $(ECO_BUILD)/final/wrp_top.spef: $(call eco_db,final)
+
+$(ECO_BUILD)/final/wrp_top.gds: $(call stamp,gds-top) $(call eco_db,final) $(FINAL_GDS_lane)
+	$(call merge_gds,$(ECO_BUILD)/final/wrp_top.def,$@,wrp_top,$(BANK_SRAM_VIEWS)/lef/$(BANK_SRAM).lef $(LANE_LEF),$(BANK_SRAM_VIEWS)/gds/$(BANK_SRAM).gds $(FINAL_GDS_lane))
+
+.PHONY: eco-cone top-eco
+eco-cone: $(ECO_CONE)
+top-eco: $(call eco_db,final) $(ECO_BUILD)/final/wrp_top.gds
 
 # Checks of the layouts: the flow's own results, and the floorplan and scan targets
 
