@@ -1,0 +1,595 @@
+--- a/rtl/top/wrp_bank_arbiter.sv
++++ b/rtl/top/wrp_bank_arbiter.sv
+@@ -1,35 +1,47 @@
+-// Grant order of one bank: the lowest lane wins, then its lowest word
++// Grant order of one bank: aged head words first, then the lowest lane, then its lowest word
+ module wrp_bank_arbiter
+   import wrp_pkg::*;
+ (
+   input  logic [4*WORDS-1:0] request,
++  input  logic [4*WORDS-1:0] aged,
+   output logic [4*WORDS-1:0] grant
+ );
+ 
+-  // requests per lane and from the lanes before it
+-  logic [3:0] lane_request;
+-  logic [3:0] earlier_lane;
++  // The fixed order is formed for all requests and for the aged ones side by side,
++  // and only the last select waits for the aged requests' OR.
++  logic [4*WORDS-1:0] aged_request;
++  logic               any_aged;
++
++  assign aged_request = request & aged;
++  assign any_aged = |aged_request;
++
++  function automatic logic [4*WORDS-1:0] lowest_first(logic [4*WORDS-1:0] candidates);
++    logic [3:0]         lane_request;
++    logic [3:0]         earlier_lane;
++    logic [4*WORDS-1:0] lower_request;
+ 
+-  always_comb begin
++    // requests per lane and from the lanes before it
+     for (int l = 0; l < 4; l++) begin
+-      lane_request[l] = |request[WORDS*l +: WORDS];
++      lane_request[l] = |candidates[WORDS*l +: WORDS];
+     end
+     for (int l = 0; l < 4; l++) begin
+       earlier_lane[l] = |(lane_request & ((4'(1) << l) - 4'(1)));
+     end
+-  end
+ 
+-  // each word loses to an earlier lane or to a lower word of its own lane
+-  logic [4*WORDS-1:0] lower_request;
+-
+-  always_comb begin
++    // each word loses to an earlier lane or to a lower word of its own lane
+     for (int l = 0; l < 4; l++) begin
+       for (int k = 0; k < WORDS; k++) begin
+-        lower_request[WORDS*l + k] = earlier_lane[l] | (|(request[WORDS*l +: WORDS] & ((WORDS'(1) << k) - WORDS'(1))));
++        lower_request[WORDS*l + k] = earlier_lane[l] | (|(candidates[WORDS*l +: WORDS] & ((WORDS'(1) << k) - WORDS'(1))));
+       end
+     end
+-  end
++    return candidates & ~lower_request;
++  endfunction
++
++  logic [4*WORDS-1:0] plain_grant;
++  logic [4*WORDS-1:0] aged_grant;
+ 
+-  assign grant = request & ~lower_request;
++  assign plain_grant = lowest_first(request);
++  assign aged_grant = lowest_first(aged_request);
++  assign grant = any_aged ? aged_grant : plain_grant;
+ 
+ endmodule
+--- a/rtl/top/wrp_bank_field.sv
++++ b/rtl/top/wrp_bank_field.sv
+@@ -1,8 +1,9 @@
+ // Bank field: the four lanes' gather ports, the 16 source banks with their
+ // arbiters, and the return crossbar. Each bank grants its lowest pending head
+-// word (lowest lane, then lowest word) and every head word naming the same
+-// bank and address shares that read. A request that meets no contention
+-// returns five cycles after the lane registered it.
++// word (lowest lane, then lowest word), taken from the aged heads if any of
++// them names the bank, and every head word naming the same bank and address
++// shares that read. A request that meets no contention returns five cycles
++// after the lane registered it.
+ module wrp_bank_field
+   import wrp_pkg::*;
+ (
+@@ -48,6 +49,7 @@
+   logic [3:0][WORDS*BANKS-1:0] head_select;
+   logic [3:0][WORDS*4-1:0]   head_bank;
+   logic [3:0][WORDS*9-1:0]   head_addr;
++  logic [3:0]                head_aged;
+   logic [3:0]                head_leave;
+   logic [3:0][WORDS-1:0]     granted;
+ 
+@@ -66,6 +68,7 @@
+       .head_select       (head_select[l]),
+       .head_bank         (head_bank[l]),
+       .head_addr         (head_addr[l]),
++      .head_aged         (head_aged[l]),
+       .head_leave        (head_leave[l]),
+       .credit            (gq_credit[l]),
+       .wait_valid        (wait_valid[l]),
+@@ -84,6 +87,15 @@
+     end
+   end
+ 
++  // each head word carries its lane's aged flag
++  logic [CANDIDATES-1:0] candidate_aged;
++
++  always_comb begin
++    for (int c = 0; c < CANDIDATES; c++) begin
++      candidate_aged[c] = head_aged[c / WORDS];
++    end
++  end
++
+   // banks
+   logic [BANKS-1:0][CANDIDATES-1:0] bank_winner;
+   logic [BANKS-1:0][31:0]           read_data;
+@@ -101,6 +113,7 @@
+       .write_addr  (wr_addr),
+       .write_data  (wr_data),
+       .request     (bank_request[b]),
++      .aged        (candidate_aged),
+       .addr        (head_addr),
+       .winner      (bank_winner[b]),
+       .read_data   (read_data[b])
+--- a/rtl/top/wrp_bank_unit.sv
++++ b/rtl/top/wrp_bank_unit.sv
+@@ -15,6 +15,7 @@
+   input  logic [31:0]               write_data,
+ 
+   input  logic [CANDIDATES-1:0]     request,
++  input  logic [CANDIDATES-1:0]     aged,
+   input  logic [CANDIDATES*9-1:0]   addr,
+   output logic [CANDIDATES-1:0]     winner,
+ 
+@@ -23,6 +24,7 @@
+ 
+   wrp_bank_arbiter u_arbiter (
+     .request (request),
++    .aged    (aged),
+     .grant   (winner)
+   );
+ 
+--- a/rtl/top/wrp_gather_port.sv
++++ b/rtl/top/wrp_gather_port.sv
+@@ -5,6 +5,8 @@
+ // and the head free or leaving is registered straight into the head, so it is
+ // arbitrated in the very next cycle. After reset the port sends the lane its
+ // Q credits, one a cycle, and it reports the wait of each request that leaves.
++// The head also carries an aged flag, registered one cycle ahead from the
++// entry stamp of the request that will be the head, which wins it the banks.
+ module wrp_gather_port
+   import wrp_pkg::*;
+ (
+@@ -23,6 +25,7 @@
+   output logic [WORDS*BANKS-1:0]   head_select,
+   output logic [WORDS*4-1:0]       head_bank,
+   output logic [WORDS*9-1:0]       head_addr,
++  output logic                     head_aged,
+   output logic                     head_leave,
+   output logic                     credit,
+   output logic                     wait_valid,
+@@ -185,11 +188,45 @@
+     wait_cycles <= now - head_stamp;
+   end
+ 
++  // Aged flag. A request is aged in every arbitration cycle that starts AGED_EDGES
++  // or more edges after its entry edge, so an aged head that wins at once has
++  // waited AGED_EDGES + 1. The flag is registered one cycle ahead, so the ages
++  // count to the coming edge and both are taken from registers. Only the last
++  // select, on the head's advance, sits in the arbitration loop.
++  localparam int AGED_EDGES = 4;
++
++  logic [STAMP_BITS-1:0] staying_age;
++  logic [STAMP_BITS-1:0] queued_age;
++  logic                  staying_aged;
++  logic                  queued_aged;
++
++  assign staying_age = now - head_stamp;
++  assign queued_age = now - next_stamp;
++  assign staying_aged = head_valid & (staying_age >= STAMP_BITS'(AGED_EDGES));
++
++  // a head loaded straight from the lane is never aged in its first cycle
++  assign queued_aged = !buffer_empty & (queued_age >= STAMP_BITS'(AGED_EDGES));
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      head_aged <= 1'b0;
++    end else if (head_load) begin
++      head_aged <= queued_aged;
++    end else begin
++      head_aged <= staying_aged;
++    end
++  end
++
+   // checks
+   queue_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(request_valid & buffer_full));
+ 
+   grant_not_pending : assert property (@(posedge clk) disable iff (!rst_n) (granted & ~head_pending) == '0);
+ 
++  // the flag against the head's own age in this cycle
++  head_aged_by_stamp : assert property (@(posedge clk) disable iff (!rst_n) head_valid |-> (head_aged == (staying_age > STAMP_BITS'(AGED_EDGES))));
++
++  lane_head_not_aged : assert property (@(posedge clk) disable iff (!rst_n) (head_load & buffer_empty) |=> !head_aged);
++
+   for (genvar k = 0; k < WORDS; k++) begin : g_address_check
+     address_in_slot_range : assert property (@(posedge clk) disable iff (!rst_n) !(request_valid & request_row_valid[k / 3]) | (request_addr[9*k +: 9] < 9'(RING_SLOTS * SLOT_WORDS)));
+   end
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -22,10 +22,11 @@
+    * - run
+      - what it does
+    * - workload
+-     - both planes on the worst legal mesh, read from the reference case
+-       ``worst``, with the source running ahead and ``vout_ready`` at 1;
+-       reads the performance counters over output lines 6 to 9 and prints
+-       the figures below (requirement 6)
++     - both planes on each worst legal mesh in turn, the reference cases
++       ``worst`` (far-first rule) and ``aged_worst`` (aged rule), with a core
++       reset between them, the source running ahead and ``vout_ready`` at 1;
++       reads the performance counters over output lines 6 to 9 of each and
++       prints the figures below over both (requirements 6 and 12)
+    * - backpressure
+      - random ``vout_ready`` with long low stretches, random input gaps (DR-1)
+    * - edges
+@@ -65,8 +66,8 @@
+        with the source ahead (DR-16) and at the panel's line rate (DR-18)
+    * - gather
+      - the head-only arbiter's grant order and merging, the counters'
+-       windows, and each reset alone in mid-count under contention (see
+-       below)
++       windows, each reset alone in mid-count under contention, and an aged
++       head against a head from an empty queue (see below)
+    * - frames_full
+      - not in the sign-off list: a whole 600-line frame reaching all four
+        edges, ten rows past the 600th (LONG_FRAME), then a late ``vin_sof``;
+@@ -122,6 +123,10 @@
+      - regs
+      - the values of the register map: all ones written to PERF_CTRL read
+        0x0000000F, and 0x00000A5C reads 0x0000000C
++   * - an aged head of lane 3 and a head of lane 0 that came straight
++       from the lane on one bank at two addresses (layout C, DR-20)
++     - gather
++     - PERF_WAIT 2, 1, 2 or 3, and 5 for lanes 0 to 3, every pixel exact
+    * - DR-16, an unblocked lane at full rate with Q = 4
+      - regs
+      - both far lanes at PERF_WAIT 1 and at least 98% with the source ahead
+@@ -233,6 +238,47 @@
+ after each last grant). The run starts with layout A and takes layout B
+ after the core reset.
+ 
++Layout C follows layout B after a core reset. Both planes step 3 source
++pixels a column and read rows ``y+1`` to ``y+4`` on line ``y``, the near plane
++32 pixels right of the far plane, so that lanes 2 and 3 name the banks of
++lanes 0 and 1 one address higher. Rows 0 to 3 are sent, row 4 releases all
++four lanes in one cycle (cycle 0), and the lanes run on through line 0 with a
++request a cycle. Lane 0 wins every bank up to cycle 6, so each of its heads
++leaves in its first cycle and the next comes straight from the lane into an
++empty queue:
++
++.. list-table::
++   :header-rows: 1
++   :widths: 8 92
++
++   * - cycle
++     - grants
++   * - 1 to 5
++     - lanes 0 and 1 take their banks at once. Lane 3's second request
++       (banks 0 to 2 @63) loses bank 2 in cycles 3 and 4 and is done in cycle
++       5 (wait 4)
++   * - 6
++     - lane 3's third request (banks 4 to 6 @113, sent in cycle 2) comes up
++       from the queue, not aged, takes bank 6 and loses banks 4 and 5 to
++       lane 1 @63
++   * - 7
++     - lane 3's head is now aged and takes banks 4 and 5 (done, 5). Lane 0's
++       new head (banks 5 to 7 @112) is not aged, takes banks 6 and 7 and
++       loses bank 5
++   * - 8
++     - lane 0 takes bank 5 (done, 2), and lane 3's next head, aged as it
++       comes up from the queue, takes banks 8 to 10 (done, 5)
++
++PERF_WAIT then reads 2 for lane 0 and 1 for lane 1, whose words merge with
++lane 0's or lie on banks that no aged head holds. Lane 3 reads 5, because an
++aged head wins at once, and lane 2 reads 2 at Q = 4 and 3 at Q = 5 to 7,
++where the deeper queue changes the lanes' later issue. Had lane 0's new head
++in cycle 7 been taken as aged, lane 0 would have won bank 5 in lane order and
++read 1. Two faults planted in the port's flag were caught this way at Q = 4
++and Q = 6: the flag taken from the stamp of the slot that the read pointer
++names, which holds a stale stamp when the queue is empty, and the flag kept
++from the old head when a new one is loaded.
++
+ The 98% of DR-16 and DR-18 comes from the line start. A far lane's line of 600
+ pixels at 4 cycles each is 2400 cycles, and the counters also count the
+ cycles from ``ln_start`` to the first pixel (about 23), so an unblocked lane
+@@ -242,7 +288,10 @@
+ Throughput figures
+ ==================
+ 
+-The workload measures requirement 6 with the performance counters. Once every
++The workload measures requirement 6 with the performance counters, on the
++mesh ``worst`` and then, after a core reset, on ``aged_worst``, with the same
++steps on each. It stops at once with a plain failure when a mesh file of
++either case is missing. Once every
+ lane is on output line 5 (the far segment of output line 4 is sent, and the
+ near lanes start line 6 only after that line's near segment), it writes
+ PERF_CTRL with START and LINES = 4, so that each lane's window is exactly
+@@ -251,14 +300,16 @@
+ PERF_CYCLES and PERF_WAIT of all four lanes. Each lane must have counted
+ exactly its pixels of four lines (2400 in a far lane, 800 in a near lane). A
+ lane's rate is ``400 * PERF_PIXELS / PERF_CYCLES`` in integer arithmetic.
+-``FIGURE worst_lane_rate_pct`` is the lowest of the four and
+-``FIGURE max_gather_wait`` the largest PERF_WAIT, which counts from START on.
+-``FIGURE worst_line_cycles`` is the longest time between two ``vout_eol`` over
+-the same lines. The run fails over 3387 cycles, if a lane reads more than
++``FIGURE worst_lane_rate_pct`` is the lowest of the eight, four lanes on
++each mesh, and ``FIGURE max_gather_wait`` the largest PERF_WAIT, which counts
++from START on. ``FIGURE worst_line_cycles`` is the longest time between two
++``vout_eol`` over the same lines of both meshes. ``+mesh=NAME`` runs one
++reference case alone. The run fails over 3387 cycles, if a lane reads more than
+ 100%, or if a near segment does not follow its far segment at once.
+ 
+-The workload does not fail on the lowest lane rate. When it is under
+-requirement 6's 85%, the run prints a plain line that says so and goes on.
++The workload does not fail on the lowest lane rate or the longest wait. When
++the rate is under requirement 6's 85%, or the wait over the late change's 8
++cycles, the run prints a plain line that says so and goes on.
+ The sign-off's goal for ``bench_worst_lane_rate_pct`` judges the figure, and
+ the miss stands in the pending list. A failing workload run would stop every
+ check that needs a passing bench (coverage, mutants and gate simulation) at
+@@ -375,11 +426,13 @@
+    leave cycle lane wait
+ 
+ ``word`` is the word's index in its request (0 to ``3R-1``) and ``aged`` the
+-head's aged flag in that cycle, which is always 0 on the frozen RTL. A
++head's aged flag in that cycle, ``head_aged`` of its port, which is always 0
++on the frozen RTL. A
+ ``leave`` line follows for each head whose last word was granted in that
+ cycle, with its wait as the port reports it to the counters. A core reset
+ starts the count again at 0. ``make sim-trace-RUN`` writes
+-build/sim/RUN.trace.
++build/sim/RUN.trace, and ``make eco-trace-RUN`` build/eco/sim/RUN.trace from
++the patched copy.
+ 
+ Known survivors
+ ===============
+--- a/tb/wrp_tb.sv
++++ b/tb/wrp_tb.sv
+@@ -648,31 +648,33 @@
+   // The far lanes alternate over columns 0 to 1199, so each made 600 pixels of the
+   // far segment, less what its FIFO already held. The near line is finished long
+   // before the merge reads it, so the near lanes are not seen here.
++  int far_rate;
++  int longest_line;
++
+   task automatic report_workload(int first_line, int count);
+-    int worst_rate;
+-    int worst_line;
+     int rate;
+     longint far_cycles;
+     longint line_cycles;
+-    worst_rate = 1000000;
+-    worst_line = 0;
+     for (int y = first_line; y < first_line + count; y++) begin
+       far_cycles = far_last_cycle[y] - line_first_cycle[y] + 1;
+       rate = int'(100 * 4 * (600 - FAR_FIFO_DEPTH) / far_cycles);
+-      if (rate < worst_rate) worst_rate = rate;
++      if (rate < far_rate) far_rate = rate;
+       line_cycles = line_end_cycle[y] - line_end_cycle[y - 1];
+-      if (line_cycles > worst_line) worst_line = int'(line_cycles);
++      if (line_cycles > longest_line) longest_line = int'(line_cycles);
+       $display("line %0d: far segment %0d cycles, near segment from %0d cycles after it, line %0d cycles",
+                y, far_cycles, near_first_cycle[y] - far_last_cycle[y], line_cycles);
+       if (near_first_cycle[y] != far_last_cycle[y] + 1)
+         fail($sformatf("line %0d: the near segment waited for its lanes", y));
+     end
+-    $display("FIGURE far_lane_rate_pct %0d", worst_rate);
+-    $display("FIGURE worst_line_cycles %0d", worst_line);
+-    if (worst_rate < 85)
+-      fail($sformatf("far lanes at %0d%% of one pixel per 4 cycles, under 85%%", worst_rate));
+-    if (worst_line > 3387)
+-      fail($sformatf("longest line %0d cycles, over 3387", worst_line));
++  endtask
++
++  task automatic report_lines();
++    $display("FIGURE far_lane_rate_pct %0d", far_rate);
++    $display("FIGURE worst_line_cycles %0d", longest_line);
++    if (far_rate < 85)
++      fail($sformatf("far lanes at %0d%% of one pixel per 4 cycles, under 85%%", far_rate));
++    if (longest_line > 3387)
++      fail($sformatf("longest line %0d cycles, over 3387", longest_line));
+   endtask
+ 
+   // ---------------------------------------------------------------------------
+@@ -739,6 +741,22 @@
+   // ---------------------------------------------------------------------------
+   // meshes of the runs
+ 
++  // A run stops at once on a reference case whose mesh files are missing, rather
++  // than run on with the mesh before.
++  task automatic require_case(string name);
++    string path;
++    int file;
++    for (int plane = 0; plane < 2; plane++) begin
++      path = {case_folder, "/", name, "_", plane == PLANE_FAR ? "far" : "near", "_mesh.hex"};
++      file = $fopen(path, "r");
++      if (file == 0) begin
++        fail($sformatf("reference case %s: %s is missing", name, path));
++        finish_run();
++      end
++      $fclose(file);
++    end
++  endtask
++
+   // both meshes of a reference case, as the model wrote them
+   task automatic load_case_meshes(string name);
+     logic [31:0] words[1024];
+@@ -806,39 +824,65 @@
+   // ---------------------------------------------------------------------------
+   // workload: requirement 6
+ 
+-  // Both planes on the worst legal mesh of the gather cycle model, with the source
+-  // running ahead as in normal use. +mesh=NAME takes another reference case, which is
+-  // held to six rows per plane only.
+-  task automatic test_workload();
+-    string mesh_name;
+-    watchdog_cycles = 90000;
+-    if (!$value$plusargs("mesh=%s", mesh_name)) mesh_name = "worst";
++  // Both planes on each worst legal mesh of the gather cycle model in turn, the
++  // far-first rule's (worst) and the aged rule's (aged_worst), with the source
++  // running ahead as in normal use. A core reset separates the two. +mesh=NAME
++  // takes one other reference case alone, which is held to six rows per plane only.
++  task automatic workload_mesh(string mesh_name, int frame);
+     load_case_meshes(mesh_name);
+     prepare_lines(16);
+-    if (mesh_name == "worst") check_legal(16);
++    if (mesh_name == "worst" || mesh_name == "aged_worst") check_legal(16);
+     else check_legal_per_plane(16);
+-    bring_up(2 * reset_min_ns);
+-    expected_frames.push_back(0);
++    if (frame == 0) begin
++      bring_up(2 * reset_min_ns);
++    end else begin
++      core_reset(reset_min_ns);
++      load_meshes();
++      enable(1'b1);
++    end
++    $display("workload on mesh %s", mesh_name);
++    expected_frames.push_back(frame);
+     fork
+-      run_frame(0, 16, 0);
++      run_frame(frame, 16, 0);
+     join_none
+ 
+     // Arm the counters once every lane is on line 5. The far lanes start it
+     // after column 1199 of output line 4, and the near lanes start line 6 only
+     // after column 1599, so each lane's window is exactly lines 6 to 9.
+-    wait (out_frame == 0 && out_line == 4 && out_column >= 1260);
++    wait (out_frame == frame && out_line == 4 && out_column >= 1260);
+     perf_start(4);
+     register_expect(ADDRESS_PERF_CTRL, 32'h0000_0004, "PERF_CTRL armed before line 6");
+     if (out_line != 4)
+       fail("bench timing: the counters were armed after output line 4");
+ 
+-    wait_output(0, 10);
++    wait_output(frame, 10);
+     report_workload(6, 4);
+     perf_wait_done(4'hf, 20);
+     report_counters();
+     expect_status(32'h0, "after the workload");
+   endtask
+ 
++  task automatic test_workload();
++    string mesh_name;
++    far_rate = 1000000;
++    longest_line = 0;
++    lowest_rate = 1000000;
++    longest_wait = 0;
++    if ($value$plusargs("mesh=%s", mesh_name)) begin
++      watchdog_cycles = 90000;
++      require_case(mesh_name);
++      workload_mesh(mesh_name, 0);
++    end else begin
++      watchdog_cycles = 200000;
++      require_case("worst");
++      require_case("aged_worst");
++      workload_mesh("worst", 0);
++      workload_mesh("aged_worst", 1);
++    end
++    report_lines();
++    report_rates();
++  endtask
++
+   // A lane returns at most one pixel per 4/R cycles, so a higher rate means
+   // that the counters left out cycles in which the lane was working.
+   task automatic check_rate_possible(int lane);
+@@ -847,22 +891,26 @@
+   endtask
+ 
+   // lane rates over the window from the counters, 400 * pixels / cycles
++  int lowest_rate;
++  int longest_wait;
++
+   task automatic report_counters();
+-    int worst_rate;
+-    int longest_wait;
+     perf_read_all(4);
+-    worst_rate = 1000000;
+-    longest_wait = 0;
+     for (int lane = 0; lane < 4; lane++) begin
+-      if (perf_rate[lane] < worst_rate) worst_rate = perf_rate[lane];
++      if (perf_rate[lane] < lowest_rate) lowest_rate = perf_rate[lane];
+       if (perf_wait[lane] > longest_wait) longest_wait = perf_wait[lane];
+       check_rate_possible(lane);
+     end
+-    $display("FIGURE worst_lane_rate_pct %0d", worst_rate);
++  endtask
++
++  // The sign-off goals judge these figures, so a miss is printed and the run goes on.
++  task automatic report_rates();
++    $display("FIGURE worst_lane_rate_pct %0d", lowest_rate);
+     $display("FIGURE max_gather_wait %0d", longest_wait);
+-    // The sign-off goal judges this figure, so a miss is printed and the run goes on.
+-    if (worst_rate < 85)
+-      $display("lowest lane rate %0d%% of one pixel per 4 cycles is under requirement 6's 85%%", worst_rate);
++    if (lowest_rate < 85)
++      $display("lowest lane rate %0d%% of one pixel per 4 cycles is under requirement 6's 85%%", lowest_rate);
++    if (longest_wait > 8)
++      $display("longest gather wait %0d cycles is over the late change's 8", longest_wait);
+   endtask
+ 
+   // ---------------------------------------------------------------------------
+@@ -1755,6 +1803,34 @@
+     wait (out_line == line + 1 && out_column >= column);
+   endtask
+ 
++  // Layout C, for the aged rule. Both planes step 3 source pixels a column and read
++  // rows y+1 to y+4 on line y, the near plane 32 pixels right of the far one, so that
++  // lanes 2 and 3 name the banks of lanes 0 and 1 at the next address. Row 4 again
++  // releases every lane in one cycle, and the lanes then run on through line 0. Lane 0
++  // wins every bank until cycle 7, so each of its heads comes straight from the lane
++  // into an empty queue. In cycle 7 lane 3's head is aged and takes bank 5 from lane
++  // 0's new head, which is not, and lane 0 leaves a cycle late with wait 2. Had the
++  // new head been taken as aged, lane 0 would have won in lane order and read 1.
++  task automatic aged_burst(int frame);
++    logic [31:0] value;
++    start_source_frame(frame);
++    for (int row = 0; row < 4; row++)
++      send_row(frame, row, SOURCE_WIDTH);
++    blank(600);
++    perf_start(1);
++    send_row(frame, 4, SOURCE_WIDTH);
++    blank(40);
++    register_expect(ADDRESS_PERF_WAIT, 32'd2, "PERF_WAIT 0 after lane 0 lost bank 5 to an aged head in layout C");
++    register_expect(ADDRESS_PERF_WAIT + 12'd1, 32'd1, "PERF_WAIT 1 in layout C");
++    register_read(ADDRESS_PERF_WAIT + 12'd2, value);
++    if (value < 2 || value > 3)
++      fail($sformatf("PERF_WAIT 2 in layout C: 0x%08h, not 2 or 3", value));
++    register_expect(ADDRESS_PERF_WAIT + 12'd3, 32'd5, "PERF_WAIT 3 after its aged head won at once in layout C");
++    fork
++      feed_paced(frame, 5, 40, 8);
++    join_none
++  endtask
++
+   task automatic test_gather();
+     logic [31:0] value;
+     logic [31:0] first;
+@@ -1831,6 +1907,19 @@
+     expected_frames.push_back(1);
+     gather_burst(1, 1);
+     wait_output(1, 2);
++    expect_status(32'h0, "after layout B");
++
++    // an aged head against a head that came straight from the lane: layout C
++    core_reset(reset_min_ns);
++    mesh_affine(PLANE_FAR, 400.0, 3.0, 0.0, 2.96875, 0.0, 1.0);
++    mesh_affine(PLANE_NEAR, 432.0, 3.0, 0.0, 2.96875, 0.0, 1.0);
++    prepare_lines(40);
++    check_legal(40);
++    load_meshes();
++    enable(1'b1);
++    expected_frames.push_back(2);
++    aged_burst(2);
++    wait_output(2, 2);
+     expect_status(32'h0, "at the end");
+   endtask
+ 
+--- a/tests/wrp_trace_tb.sv
++++ b/tests/wrp_trace_tb.sv
+@@ -30,8 +30,8 @@
+   assign head_stamp[2] = bench.dut.u_bank_field.g_port[2].u_port.head_stamp;
+   assign head_stamp[3] = bench.dut.u_bank_field.g_port[3].u_port.head_stamp;
+ 
+-  // the frozen grant order has no aged flag
+-  assign head_aged = '0;
++  // each head's aged flag, as the banks see it
++  assign head_aged = bench.dut.u_bank_field.head_aged;
+ 
+   // Cycle c is the c-th core cycle after the reset, the count that the ports stamp
+   // requests with. A request that enters its queue at the edge starting cycle c and
