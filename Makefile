@@ -262,6 +262,37 @@ $(ECO_BUILD)/final/wrp_top.gds: $(call stamp,gds-top) $(call eco_db,final) $(FIN
 eco-cone: $(ECO_CONE)
 top-eco: $(call eco_db,final) $(ECO_BUILD)/final/wrp_top.gds
 
+# ECO record: cells added, removed, resized and moved, spares taken, nets routed again, and
+# the macros, lanes, pins and outline held against the frozen layout, which must not differ.
+# eco-record writes it to runs/eco for the run record, and check-eco-record to the build
+# folder, as one of the project's checks. check-eco-record-bad shows the comparison failing on
+# a copy of the ECO layout with one bank SRAM moved by a row. eco-timing adds the worst
+# paths of both sign-off runs.
+ECO_RECORD := runs/eco
+eco_record = python3 flow/lib/eco_record.py --frozen $(FINAL_DEF_top) --eco $(1) --stage $(ECO_BUILD)/eco \
+	--blocks $(BANK_SRAM) wrp_lane --out $(2)
+
+.PHONY: eco-record check-eco-record check-eco-record-bad eco-timing
+eco-record check-eco-record check-eco-record-bad: $(ECO_BUILD)/final/wrp_top.def $(FINAL_DEF_top) flow/lib/eco_record.py
+
+eco-record:
+	$(call eco_record,$(ECO_BUILD)/final/wrp_top.def,$(ECO_RECORD))
+
+check-eco-record:
+	$(call eco_record,$(ECO_BUILD)/final/wrp_top.def,build/checks/eco_record)
+
+check-eco-record-bad:
+	mkdir -p build/bad
+	awk '!moved && / $(BANK_SRAM) \+ FIXED \( / { $$(NF-3) = $$(NF-3) + 3780; moved = 1 } { print }' \
+	  $(ECO_BUILD)/final/wrp_top.def > build/bad/wrp_top_eco_moved.def
+	! $(call eco_record,build/bad/wrp_top_eco_moved.def,build/bad/eco_record) > build/bad/eco_record.log 2>&1
+	grep -q 'differ from the frozen layout' build/bad/eco_record.log
+	@echo "check-eco-record-bad: the moved SRAM fails the record, as it must"
+
+eco-timing:
+	python3 signoff/worst_paths.py --count $(WORST_PATHS_COUNT) build/signoff/wrp_top build/signoff/wrp_top_eco \
+	  > $(ECO_RECORD)/timing.txt
+
 # Checks of the layouts: the flow's own results, and the floorplan and scan targets
 
 # $(call check_flow,LEVEL,BUILD FOLDER) checks the final stage of a level: constraints that
@@ -323,21 +354,29 @@ worst-paths:
 # The project's own checks on the final layouts, and their planted faults
 -include flow/checks.mk
 
-# Hand-off views of the frozen database, after make signoff: the layouts, the lane's
-# abstract and timing views, the routed netlists, each corner's parasitics from the sign-off
-# extraction and each mode's constraints. A missing file stops the copy.
+# Hand-off views of the frozen and the ECO database, after make signoff: the layouts, the
+# lane's abstract and timing views, the routed netlists, each corner's parasitics from the
+# sign-off extraction and each mode's constraints, in a folder for each database. The ECO's
+# folder also gets the ECO record. A missing file stops the copy.
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
+# $(call handoff_views,FOLDER,TOP BUILD FOLDER,TOP SIGN-OFF FOLDER)
+handoff_views = mkdir -p $(1) && \
+	cp $(2)/final/wrp_top.gds $(FINAL_GDS_lane) $(LANE_LEF) $(LANE_LIB_slow) $(LANE_LIB_typ) $(LANE_LIB_fast) \
+	  $(2)/final/wrp_top.v $(LANE_BUILD)/final/wrp_lane.v $(1)/ && \
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(3)/parasitics/$${corner\#\#*:}.spef $(1)/wrp_top_$${corner%%:*}.spef || exit 1; \
+	  cp build/signoff/wrp_lane/parasitics/$${corner\#\#*:}.spef $(1)/wrp_lane_$${corner%%:*}.spef || exit 1; \
+	done && \
+	for level in wrp_top wrp_lane; do \
+	  for mode in func shift; do cp constraints/$$level.$$mode.sdc $(1)/ || exit 1; done; \
+	done
+
 .PHONY: handoff
 handoff:
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(FINAL_GDS_top) $(FINAL_GDS_lane) $(LANE_LEF) $(LANE_LIB_slow) $(LANE_LIB_typ) $(LANE_LIB_fast) \
-		$(TOP_BUILD)/final/wrp_top.v $(LANE_BUILD)/final/wrp_lane.v $(HANDOFF)/
-	for level in wrp_top wrp_lane; do \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    cp build/signoff/$$level/parasitics/$${corner##*:}.spef $(HANDOFF)/$${level}_$${corner%%:*}.spef || exit 1; \
-	  done; \
-	  for mode in func shift; do cp constraints/$$level.$$mode.sdc $(HANDOFF)/ || exit 1; done; \
-	done
-	ls $(HANDOFF)
+	rm -rf $(HANDOFF)
+	$(call handoff_views,$(HANDOFF)/frozen,$(TOP_BUILD),build/signoff/wrp_top)
+	$(call handoff_views,$(HANDOFF)/eco,$(ECO_BUILD),build/signoff/wrp_top_eco)
+	cp -r $(ECO_RECORD) $(HANDOFF)/eco/record
+	ls $(HANDOFF)/frozen $(HANDOFF)/eco
