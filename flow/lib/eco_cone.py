@@ -629,7 +629,7 @@ def main():
         connections = []
         for pin, net in sorted(pins.items()):
             if CLOCK_PINS.match(pin):
-                connections.append((pin, ("clock",) + clock_source(net)[1:]))
+                connections.append((pin, ("clock",) + clock_source(net)))
             else:
                 connections.append((pin, reference(net)))
         register_lines.append((name, master, connections))
