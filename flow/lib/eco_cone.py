@@ -471,6 +471,10 @@ def main():
         return eco_values.value(eco_net) == frozen_values.value(frozen_net) \
             and eco_supports.of(eco_net) == frozen_supports.of(frozen_net)
 
+    def same_frozen(net, other):
+        return frozen_values.value(net) == frozen_values.value(other) \
+            and frozen_supports.of(net) == frozen_supports.of(other)
+
     def ignored(name):
         return any(fnmatch.fnmatchcase(plain(name), plain(pattern)) for pattern in args.ignore_cells)
 
@@ -520,8 +524,12 @@ def main():
     named = {key for key in endpoints if matches(key, args.endpoints)}
     named_total = sum(1 for key in eco_ends if matches(key, args.endpoints))
 
-    # Frozen nets by signature, each at the root of its buffers, as cut points of the patched cone
+    # Frozen nets by signature, each at the root of its buffers, as cut points of the patched
+    # cone. The copies that the frozen buffers make are kept too: the ECO stage joins each new
+    # pin to the copy nearest to it, so that a new cell beside a bank reads the buffer tree's
+    # leaf there and not the register across the bank field.
     roots = {}
+    copies = {}
     for net, driver in frozen.driver.items():
         if driver[0] != "port" and (frozen.kind(driver[0]) in ("tie", "diode") or ignored(driver[0])):
             continue
@@ -532,6 +540,7 @@ def main():
         buffered = source[0] == "cell" and frozen.cells[source[1]][0].startswith(("sg13g2_buf_", "sg13g2_dlygate"))
         if value not in roots or (roots[value][1] and not buffered):
             roots[value] = (net, buffered)
+        copies.setdefault(value, []).append(net)
 
     def frozen_reference(net):
         driver = frozen.driver[net]
@@ -587,14 +596,33 @@ def main():
     # References of nets as the ECO stage finds them on the layout
     new_nets = {}
 
+    def nearest(frozen_net):
+        """A frozen net and its buffered copies that survive the edit, the root first."""
+        value = frozen_values.value(frozen_net)
+        found = [frozen_net]
+        for other in copies.get(value, []):
+            driver = frozen.driver[other]
+            if other == frozen_net or driver[0] in removed or not same_frozen(other, frozen_net):
+                continue
+            found.append(other)
+        if len(found) == 1:
+            return frozen_reference(frozen_net)
+        reference = ["near"]
+        for other in found:
+            reference.extend(frozen_reference(other)[1:] if frozen.driver[other][0] != "port" else [frozen_reference(other)[1], "port"])
+        return tuple(reference)
+
     def reference(net):
         if net in cuts:
-            return frozen_reference(cuts[net])
+            return nearest(cuts[net])
         source = eco.source(net)
         if (source[0] == "cell" and source[1] in added) or (source[0] == "pin" and source[1] in new_registers):
             new_nets[net] = net_name(net)
             return ("net", new_nets[net])
         if source[0] == "pin":
+            master, pins = frozen.cells[source[1]]
+            if source[2] in pins:
+                return nearest(pins[source[2]])
             return source
         if source[0] in ("port", "const"):
             return source
