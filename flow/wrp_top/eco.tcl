@@ -55,13 +55,18 @@ proc touch {net} {
   }
 }
 
+# A frozen cell under dont_touch, a clock gate or a spare, is opened for the change alone.
 proc connect_pin {iterm net} {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   touch [$iterm getNet]
   if {[$iterm getNet] ne "NULL"} {
     $iterm disconnect
   }
   $iterm connect $net
   touch $net
+  $inst setDoNotTouch $kept
 }
 
 # Incremental global routing follows every change from here on.
@@ -104,6 +109,9 @@ proc reference_net {reference} {
         $iterm connect $net
       }
     }
+    near {
+      set net [candidate_net $name $pin]
+    }
     port {
       set net [[$block findBTerm $name] getNet]
       set loads [$net getITerms]
@@ -130,6 +138,50 @@ proc reference_net {reference} {
 }
 set ties {}
 
+# A frozen net with buffered copies is named with all of them, the root first. A new pin
+# starts on the root and moves to the copy nearest to it once the new cells are placed.
+proc candidate_net {name pin} {
+  if {$pin eq "port"} {
+    return [[[ord::get_db_block] findBTerm $name] getNet]
+  }
+  return [[find_iterm [find_inst $name] $pin] getNet]
+}
+
+set near_pins {}
+proc connect_reference {iterm reference} {
+  if {[lindex $reference 0] eq "near"} {
+    lappend ::near_pins [list $iterm [lrange $reference 1 end]]
+  }
+  connect_pin $iterm [reference_net $reference]
+}
+
+proc join_nearest_copies {} {
+  set moved 0
+  foreach entry $::near_pins {
+    lassign $entry iterm candidates
+    lassign [pin_place $iterm] x y
+    set best [$iterm getNet]
+    set distance inf
+    foreach {name pin} $candidates {
+      set net [candidate_net $name $pin]
+      foreach other [$net getITerms] {
+        if {$other eq $iterm} continue
+        lassign [pin_place $other] ox oy
+        set away [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$away < $distance} {
+          set best $net
+          set distance $away
+        }
+      }
+    }
+    if {$best ne [$iterm getNet]} {
+      connect_pin $iterm $best
+      incr moved
+    }
+  }
+  puts "eco: $moved of [llength $::near_pins] pins joined to a nearer buffered copy of their net"
+}
+
 # Where new cells go
 # Each new cell starts at the middle of the frozen pins that it meets, and of the other new
 # cells on its nets, found in a few rounds of averaging.
@@ -150,7 +202,7 @@ foreach cell $eco_cells {
   foreach {pin reference} $pins {
     if {[lindex $reference 0] eq "net"} {
       dict lappend net_cells [lindex $reference 1] $name
-    } elseif {[lindex $reference 0] eq "pin"} {
+    } elseif {[lindex $reference 0] in {pin near} && [lindex $reference 2] ne "port"} {
       set iterm [find_iterm [find_inst [lindex $reference 1]] [lindex $reference 2]]
       dict lappend anchors $name [pin_place $iterm]
     }
@@ -206,7 +258,8 @@ for {set round 0} {$round < 8} {incr round} {
 
 # Spare gates
 # A new cell takes a free spare of its own master within reach of its place. The spare's
-# tie cells go, and it keeps its name and place.
+# tie cells go, and it keeps its name and place. A spare flop keeps every pin that is not
+# tied, so a scan spare stays in its chain.
 set spare_reach [expr {40 * $units}]
 set spares [dict create]
 foreach inst [$block getInsts] {
@@ -215,18 +268,20 @@ foreach inst [$block getInsts] {
   }
 }
 proc free_spare {inst} {
+  global tie_low tie_high
   $inst setDoNotTouch 0
+  dict unset ::frozen_kept [$inst getName]
+  set ties [list [lindex $tie_low 0] [lindex $tie_high 0]]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $ties} continue
     $iterm disconnect
-    foreach other [$net getITerms] {
-      set tie [$other getInst]
-      if {[string match *_tie_* [$tie getName]]} {
-        odb::dbInst_destroy $tie
-      }
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $net
     }
-    odb::dbNet_destroy $net
   }
 }
 
@@ -266,7 +321,7 @@ foreach cell $eco_cells {
     lappend added $inst
   }
   foreach {pin reference} $pins {
-    connect_pin [find_iterm $inst $pin] [reference_net $reference]
+    connect_reference [find_iterm $inst $pin] $reference
   }
 }
 
@@ -406,7 +461,8 @@ foreach register $eco_registers {
         }
       }
     } else {
-      set net [reference_net $reference]
+      connect_reference [find_iterm $best $pin] $reference
+      continue
     }
     connect_pin [find_iterm $best $pin] $net
   }
@@ -415,7 +471,7 @@ foreach register $eco_registers {
 # Endpoints onto the new cone
 foreach endpoint $eco_endpoints {
   lassign $endpoint name pin reference
-  connect_pin [find_iterm [find_inst $name] $pin] [reference_net $reference]
+  connect_reference [find_iterm [find_inst $name] $pin] $reference
 }
 foreach tie $ties {
   foreach iterm [[[lindex [$tie getITerms] end] getNet] getITerms] {
@@ -428,7 +484,8 @@ foreach tie $ties {
 }
 
 # Dead logic
-# Frozen cells left without loads go, with the diodes on nets that lose their driver.
+# Frozen cells that the edit leaves without loads go, with the diodes on nets that lose
+# their driver. Cells whose outputs were open in the frozen layout already stay.
 set swept 0
 while {1} {
   set dead {}
@@ -439,9 +496,12 @@ while {1} {
     set loaded 0
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal]} continue
-      incr outputs
       set net [$iterm getNet]
-      if {$net eq "NULL"} continue
+      if {$net eq "NULL" || ![dict exists $touched [$net getName]]} {
+        set loaded 1
+        continue
+      }
+      incr outputs
       if {[llength [$net getBTerms]]} {
         set loaded 1
       }
@@ -570,6 +630,16 @@ proc reroute_changes {} {
   return $count
 }
 
+# Places of the new cells
+# A global placement moves the new cells alone, among the locked frozen ones, into the free
+# room near their pins. Left at the middles of their pins, or put in the places of the
+# removed cells, the bank address muxes and the grant merge crowded the middle of the bank
+# field: 36,000 global routing tracks over 115%, which detailed routing could not part. At a
+# density of 0.75 that fell to about 12,000, near the frozen layout's own 9,000.
+lock_unchanged
+global_placement -timing_driven -density 0.75
+restore_status
+join_nearest_copies
 legalize_changes
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
@@ -601,6 +671,12 @@ set route_options [list -output_drc $stage_dir/drc.rpt -bottom_routing_layer Met
 puts "eco: [reroute_changes] nets to route"
 detailed_route {*}$route_options
 write_db [file join $stage_dir first_route.odb]
+
+# Extraction takes no layout with shorts, so the stage stops on any violation left.
+set violations [drc_count $stage_dir/drc.rpt]
+if {$violations > 0} {
+  error "eco: $violations router violations left after detailed routing (eco/first_route.odb)"
+}
 
 # Repair on detailed routes, as in the route stage
 remove_fillers
