@@ -1,0 +1,81 @@
+include = "signoff/wrp_top_eco.limits.toml"
+name = "wrp_top_eco"
+design = "build/wrp_top_eco/design.json"
+
+[files]
+synth = "build/wrp_top_eco/synth/synth.v"
+def = "build/wrp_top_eco/final/wrp_top.def"
+gds = "build/wrp_top_eco/final/wrp_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wrp_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wrp_top.shift.sdc"]
+
+# the late change: no gather wait over 8 cycles on the worst legal meshes of the workload
+[[goal]]
+figure = "bench_max_gather_wait"
+max = 8
+
+# The ECO starts from the frozen routed top and keeps its ports, pins, outline, lanes, SRAMs,
+# registers and clock tree in place. The changed cone's logic cells go, and they carry only
+# the numbered names of synthesis and repair, so they are named here by those patterns. The
+# spare flops that take the new registers become scan flops and may move, and the fill is
+# laid again around the new cells. The ECO record lists each cell that went or moved.
+[frozen]
+start = "build/wrp_top/final/wrp_top.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["_*_", "rebuffer*", "load_slew*", "fanout*", "wire*", "hold*", "spare_*", "FILLER*"]
+reason = "the late change replaces the logic cone behind the gather ports' heads, the grants and the bank read addresses: its cells are removed and the new ones placed in the room they and the spares leave"
+
+# source banks and near line buffers; the lane's mesh store sits inside each lane
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "wrp_lane"
+lef = "build/wrp_lane/views/wrp_lane.lef"
+gds = "build/wrp_lane/final/wrp_lane.gds"
+lib = { slow = "build/wrp_lane/views/wrp_lane_slow.lib", typical = "build/wrp_lane/views/wrp_lane_typ.lib", fast = "build/wrp_lane/views/wrp_lane_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own scan flops and its eight chains are put in by the layout flow, and the RTL ties their outputs low"
+
+# register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_mcu.request", "u_reg_core.ack"]
+reason = "request and acknowledge levels of the four-phase handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_mcu.held_write", "u_reg_mcu.held_addr", "u_reg_mcu.held_wdata", "u_reg_block.rdata"]
+reason = "held stable by the handshake, and taken only under a clock gate that the synchronized request or acknowledge opens"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "mcu_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, released through a reset synchronizer in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage2", "u_mcu_reset.stage2"]
+modes = ["func"]
+reason = "each domain's synchronized reset is brought into the other domain as a synchronous clear"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "mcu_rst_n"]
+modes = ["shift"]
+reason = "in shift the reset synchronizers are bypassed, so the tester's reset ports reach every clear pin and the other domain's synchronizers directly while the shift clock is stopped"
