@@ -5,9 +5,11 @@ Arboga-WRP chip integration
 ``wrp_top`` is handed over as one hard block: a rectangle with its pins on three edges, its
 own power grid up to TopMetal2, four placed copies of the ``wrp_lane`` partition inside and
 18 two-port SRAMs. The chip sees only the ports of doc/interface.rst, the supply pins and the
-views listed at the end. The database handed over is the frozen one. The late change (the
-aged grant order of the specification's late change section) is not built: its ECO is open,
-as the README says. Figures below that come from a layout name the run that gave them.
+views listed at the end. Two databases are handed over: the frozen one, and the ECO database
+of the late change (the aged grant order of the specification's late change section), which
+is the frozen one with the change's logic put in as an ECO. Both have the same outline, pins,
+lanes and SRAMs, so everything below holds for both unless it says otherwise. Figures below
+that come from a layout name the run that gave them.
 
 Outline and pins
 ================
@@ -225,42 +227,68 @@ Not checked at this level
 - The misses listed in ``signoff/pending`` at the time of hand-off, each with its figure.
 - Timing of the chip's paths to the ports beyond the external delays above.
 
+The ECO database
+================
+
+The ECO database (``make top-eco``, in ``build/wrp_top_eco``) starts from the frozen routed
+database and keeps its outline, pins, lanes, SRAMs and every cell that the change does not
+reach in place. The patched RTL is synthesized with the frozen top's own script, and
+``flow/lib/eco_cone.py`` compares the two netlists. Every endpoint whose logic differs (the
+gather ports' head, pending, pointer, occupancy and credit registers, the head clock gates,
+the return crossbar's grant record and the banks' read addresses) takes its cone from the
+patched netlist, joined to the frozen registers, ports and macro pins by name. The frozen cells
+of that cone are removed, the new cells are placed beside their pins or on the spare gates
+beside each arbiter, and the four ``head_aged`` flops take spare flops, which join the core
+scan chains. Only new and resized cells move, the touched nets are routed again, and the
+frozen final stage writes the database's views. ``make equivalence-eco-final`` proves its
+routed netlist equal to the patched RTL, and ``make eco-record`` lists the cells added,
+removed, resized and moved, the spares taken and the nets routed again in ``runs/eco``,
+where it also holds the macros, lanes, pins and outline against the frozen layout and fails
+on any difference. Its run record is in ``runs/`` beside the frozen design's.
+
 Hand-off views
 ==============
 
-``make handoff`` copies the views of the frozen database into ``build/handoff``, after
-``make signoff`` has built both levels and extracted their parasitics. Nothing of this
-folder is committed.
+``make handoff`` copies the views of both databases into ``build/handoff/frozen`` and
+``build/handoff/eco``, after ``make signoff`` has built both levels and the ECO and
+extracted their parasitics. The lane's views are the same in both folders, since the ECO
+leaves the partitions untouched, and the ECO folder also gets the ECO record
+(``record/``). A missing file, such as a corner's parasitics, stops the copy. Nothing of
+these folders is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 22 48
+   :widths: 28 16 56
 
    * - view
      - make target
-     - file in the hand-off folder
+     - file in each hand-off folder
    * - layout of the block, lanes and SRAMs merged
-     - ``handoff``
+     - ``top-gds``, ``top-eco``
      - ``wrp_top.gds``
    * - layout of the lane
-     - ``handoff``
+     - ``lane-gds``
      - ``wrp_lane.gds``
    * - abstract of the lane
-     - ``handoff``
+     - ``lane-views``
      - ``wrp_lane.lef``
    * - timing views of the lane
-     - ``handoff``
+     - ``lane-views``
      - ``wrp_lane_slow.lib``, ``wrp_lane_typ.lib``, ``wrp_lane_fast.lib``
    * - routed netlists
-     - ``handoff``
+     - ``top-final``, ``top-eco``, ``lane-final``
      - ``wrp_top.v``, ``wrp_lane.v``
    * - parasitics at each corner
-     - ``handoff``
+     - ``signoff``
      - ``wrp_top_slow.spef``, ``wrp_top_typ.spef``, ``wrp_top_fast.spef``, and the same for
        ``wrp_lane``
    * - constraints of each mode
-     - ``handoff``
+     - none (``constraints/``)
      - ``wrp_top.func.sdc``, ``wrp_top.shift.sdc``, ``wrp_lane.func.sdc``,
        ``wrp_lane.shift.sdc``
+   * - ECO record
+     - ``eco-record``
+     - ``record/`` in the ECO folder only
 
-A corner's parasitics are the sign-off run's own extraction at that corner.
+A corner's parasitics are the sign-off run's own extraction at that corner (the runs of
+``signoff/wrp_top.toml``, ``signoff/wrp_top_eco.toml`` and ``signoff/wrp_lane.toml``).
