@@ -1,6 +1,6 @@
 include = "signoff/wrp_top_eco.limits.toml"
 name = "wrp_top_eco"
-design = "build/wrp_top_eco/design.json"
+design = "build/eco/design.json"
 
 [files]
 synth = "build/wrp_top_eco/synth/synth.v"
