@@ -1,0 +1,20 @@
+# laypnr's own options for the ECO stage of the top, which reads this file through
+# ECO_LAYOUT_HOOKS after the flow's own hooks
+
+# ECO routing: the router stops early on a route whose violations fall slowly, as the
+# ECO's first routes do; given time it keeps starting anew while that gains. On the late
+# change a first call stopped with 1,328 violations and a further call of 900 s went on
+# below 100.
+set ::tool_options(eco_detailed_route) {-droute_time_limit 1200}
+
+# ECO repair: the frozen cells are kept by dont_touch, and neither logic is rebuilt nor
+# cells moved, nor late frozen nets routed again on faster layers.
+set ::tool_options(eco_repair_timing) {-skip_remap -skip_cell_moves}
+
+proc hook_eco_routed_repair {} {
+  repair_routed_timing -rounds 3 -setup_margin 0.05 -hold_margin 0.08 -skip_layers \
+    -repair_args {-skip_remap -skip_cell_moves -skip_pin_swap -skip_gate_cloning -skip_buffer_removal} \
+    -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
+    -design_args {-slew_margin 20 -cap_margin 20} \
+    -route_args $::route_options
+}
