@@ -234,7 +234,8 @@ STAMP_FILES_cone := flow/lib/eco_cone.py
 STAMP_VARIABLES_cone := ECO_ENDPOINTS ECO_SCOPE ECO_LEFS ECO_LIBERTY
 STAMP_FILES_eco := $(STAMP_FILES_top)
 STAMP_VARIABLES_eco := $(STAMP_VARIABLES_top) ECO_THREADS
-STAMP_FILES_eco-layout := $(TOP_FLOW)/eco.tcl
+ECO_LAYOUT_HOOKS := $(CURDIR)/tools/layout_hooks_eco.tcl
+STAMP_FILES_eco-layout := $(TOP_FLOW)/eco.tcl tools/layout_hooks_eco.tcl
 STAMP_FILES_eco-final := $(TOP_FLOW)/final.tcl
 
 $(ECO_CONE): $(call stamp,cone) $(ECO_NETLIST) $(TOP_BUILD)/final/wrp_top.v
@@ -248,7 +249,7 @@ $(call eco_db,route) $(call eco_db,final): private LAYOUT_THREADS = $(ECO_THREAD
 
 $(call eco_db,route): $(call stamp,eco-layout) $(ECO_CONE) $(call top_db,final)
 	rm -f $(ECO_BUILD)/stages.txt
-	$(call run_layout,$(TOP_FLOW)/eco.tcl,$(ECO_BUILD)/eco/eco.log,TOP_BUILD=$(ECO_BUILD) FROZEN_DB=$(call top_db,final) ECO_EDITS=$(ECO_CONE))
+	$(call run_layout,$(TOP_FLOW)/eco.tcl,$(ECO_BUILD)/eco/eco.log,TOP_BUILD=$(ECO_BUILD) FROZEN_DB=$(call top_db,final) ECO_EDITS=$(ECO_CONE) ECO_LAYOUT_HOOKS=$(ECO_LAYOUT_HOOKS))
 
 $(call eco_db,final): $(call stamp,eco-final) $(call eco_db,route)
 	$(call run_layout,$(TOP_FLOW)/final.tcl,$(ECO_BUILD)/final/final.log,TOP_BUILD=$(ECO_BUILD))

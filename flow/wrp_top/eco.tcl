@@ -1,5 +1,8 @@
 # Top ECO stage: the late change's logic cone on the frozen routed layout
 source [file join [file dirname [info script]] setup.tcl]
+if {[info exists ::env(ECO_LAYOUT_HOOKS)] && $::env(ECO_LAYOUT_HOOKS) ne ""} {
+  source $::env(ECO_LAYOUT_HOOKS)
+}
 
 set frozen_db [setting FROZEN_DB $root_dir/build/wrp_top/final/$design.odb]
 set edits_file [setting ECO_EDITS [file join $build_dir cone edits.tcl]]
@@ -69,8 +72,13 @@ proc connect_pin {iterm net} {
   $inst setDoNotTouch $kept
 }
 
-# Incremental global routing follows every change from here on.
+# Incremental global routing follows every change from here on. Metal5 and TopMetal1 are
+# kept lighter than in the route stage: over the SRAMs they are the only signal layers,
+# and most of what the detailed router left of the ECO's first routes lay there.
 set_route_adjustments
+foreach layer {Metal5 TopMetal1} {
+  set_global_routing_layer_adjustment $layer 0.4
+}
 remove_fillers
 global_route -start_incremental
 
@@ -598,7 +606,7 @@ proc legalize_changes {} {
 set routed_master $frozen_master
 set routed_place $frozen_place
 set rerouted [dict create]
-proc reroute_changes {} {
+proc reroute_changes {{destroy 1}} {
   global block touched rerouted routed_master routed_place
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -614,7 +622,7 @@ proc reroute_changes {} {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
+    if {$destroy && $wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
     dict set rerouted $name 1
@@ -667,13 +675,18 @@ legalize_changes
 filler_placement $fill_cells
 global_connect
 set route_options [list -output_drc $stage_dir/drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal2 \
-  {*}[tool_options detailed_route]]
+  {*}[tool_options detailed_route] {*}[tool_options eco_detailed_route]]
 puts "eco: [reroute_changes] nets to route"
 detailed_route {*}$route_options
+set violations [drc_count $stage_dir/drc.rpt]
+for {set round 0} {$round < 2 && $violations > 0} {incr round} {
+  puts "eco: $violations router violations left, routing on"
+  detailed_route {*}$route_options
+  set violations [drc_count $stage_dir/drc.rpt]
+}
 write_db [file join $stage_dir first_route.odb]
 
 # Extraction takes no layout with shorts, so the stage stops on any violation left.
-set violations [drc_count $stage_dir/drc.rpt]
 if {$violations > 0} {
   error "eco: $violations router violations left after detailed routing (eco/first_route.odb)"
 }
@@ -691,12 +704,13 @@ run_tool_hook eco_routed_repair
 restore_status
 filler_placement $fill_cells
 global_connect
-puts "eco: [reroute_changes] nets to route after repair"
+# The repair routes what it changes itself, so those nets are only noted here.
+puts "eco: [reroute_changes 0] nets changed by the repair"
 detailed_route {*}$route_options
 
 # Antennas on detailed routes
 set violations [check_antennas]
-for {set round 0} {$round < 3 && $violations > 0} {incr round} {
+for {set round 0} {$round < 2 && $violations > 0} {incr round} {
   remove_fillers
   lock_unchanged
   repair_antennas $antenna_diode -ratio_margin 30
