@@ -679,7 +679,7 @@ set route_options [list -output_drc $stage_dir/drc.rpt -bottom_routing_layer Met
 puts "eco: [reroute_changes] nets to route"
 detailed_route {*}$route_options
 set violations [drc_count $stage_dir/drc.rpt]
-for {set round 0} {$round < 2 && $violations > 0} {incr round} {
+for {set round 0} {$round < 6 && $violations > 0} {incr round} {
   puts "eco: $violations router violations left, routing on"
   detailed_route {*}$route_options
   set violations [drc_count $stage_dir/drc.rpt]
