@@ -23,12 +23,12 @@ max = 8
 # The ECO starts from the frozen routed top and keeps its ports, pins, outline, lanes, SRAMs,
 # registers and clock tree in place. The changed cone's logic cells go, and they carry only
 # the numbered names of synthesis and repair, so they are named here by those patterns. The
-# spare flops that take the new registers become scan flops and may move, and the fill is
-# laid again around the new cells. The ECO record lists each cell that went or moved.
+# spares that the new cells take are swapped or moved. The ECO record lists each cell that
+# went or moved.
 [frozen]
 start = "build/wrp_top/final/wrp_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_*_", "rebuffer*", "load_slew*", "fanout*", "wire*", "hold*", "spare_*", "FILLER*"]
+except = ["_*_", "rebuffer*", "load_slew*", "fanout*", "wire*", "hold*", "spare_*"]
 reason = "the late change replaces the logic cone behind the gather ports' heads, the grants and the bank read addresses: its cells are removed and the new ones placed in the room they and the spares leave"
 
 # source banks and near line buffers; the lane's mesh store sits inside each lane
