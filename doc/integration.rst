@@ -244,7 +244,9 @@ frozen final stage writes the database's views. ``make equivalence-eco-final`` p
 routed netlist equal to the patched RTL, and ``make eco-record`` lists the cells added,
 removed, resized and moved, the spares taken and the nets routed again in ``runs/eco``,
 where it also holds the macros, lanes, pins and outline against the frozen layout and fails
-on any difference. Its run record is in ``runs/`` beside the frozen design's.
+on any difference. Its run record is in ``runs/`` beside the frozen design's. On run 008's
+database the stage does not yet close its detailed route (run 013), so the ECO database and
+its hand-off folder do not exist yet.
 
 Hand-off views
 ==============

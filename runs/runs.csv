@@ -16,3 +16,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 008,wrp_top,routed (head-only frozen design),0.166,0.00,0.038,,0,6977300,36416
 010,wrp_lane,signed off (whole run PASS),0.437,0.00,0.062,0,0,600893,14996
 011,wrp_top,signed off (whole run OPEN on goals only),0.009,0.00,0.051,0,0,6977279,36416
+013,wrp_top_eco,ECO on run 008 (global routes after repair; detailed route stalls),0.110,0.00,0.101,,95,6977279,38122
