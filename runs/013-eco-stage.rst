@@ -111,11 +111,35 @@ DEF passed placement, ports, pins, pin order and outline, with the exceptions co
 changes; its first try failed only on an exception (the fill) that matched nothing, which
 is now gone.
 
+``signoff run`` with ``--only frozen,timing`` on the same DEF, before any routed repair and
+with the router's violations still in it, gives the timing below. The loop is the worst path:
+lane 1's head address through the grant merge to lane 2's credit count.
+
+======================  ============  ============  ============
+mode and check          slow          typical       fast
+======================  ============  ============  ============
+func setup              -0.476 ns     +2.127 ns     +2.628 ns
+func hold               +0.274 ns     +0.154 ns     +0.073 ns
+shift setup             +1.559 ns     +3.908 ns     +5.257 ns
+shift hold              +0.274 ns     +0.154 ns     +0.073 ns
+======================  ============  ============  ============
+
+::
+
+    fail setup/func/slow_1p08V_125C: -0.47585 ns (at least 0),
+      u_bank_field.g_port[1].u_port.head_addr[9]$_DFF_P_/Q to
+      u_bank_field.g_port[2].u_port.credits_owed[0]$_DFF_PP0_/D; 49 of 9733 endpoints miss, by 8.991 ns
+    fail slew/func/typ_1p20V_25C: 246.9 ps (at most 150), spare_bank9_flop_1/CLK; 8 of 4016 pins over
+
+It also fails a few slew and load limits (at most 6 pins a corner, among them a repair
+buffer at 341 fF against 300) and the clock slew at the flag flop that took spare flop 1 of
+bank 9, whose clock net it joined without a buffer of its own.
+
 Not run, and what is next
 -------------------------
 
-No timing on extracted wires exists for the ECO, so setup and hold at the slow and fast
-corners after the ECO are known only from the global routes above. The routed repair, the
+No timing on a clean route exists for the ECO, so setup and hold after the ECO are known only
+from the global routes and the trial above. The routed repair, the
 antenna rounds, the final stage, the scan shift simulation on the ECO netlist, the ECO
 record in ``runs/eco`` and the sign-off run all follow a clean route. The spares of the frozen
 design to come (scan spares beside every arbiter and gather port) are handled by the stage but
