@@ -51,7 +51,7 @@ LAYOUT_VARIABLES := LAYOUT LAYOUT_THREADS PLATFORM_DIR PDK_ROOT
 
 .PHONY: all test signoff worst-paths lane lane-floorplan lane-pdn lane-place lane-cts lane-route lane-final \
 	lane-views lane-views-early lane-gds lane-picture lane-eco clean-lane \
-	top top-floorplan top-pdn top-place top-cts top-route top-final top-eco top-gds top-picture \
+	top top-floorplan top-pdn top-place top-cts top-route top-final top-gds top-picture \
 	check-flow-lane check-flow-top
 
 all: lane top
@@ -171,7 +171,6 @@ STAMP_FILES_top-place := $(TOP_FLOW)/place.tcl
 STAMP_FILES_top-clock := $(TOP_FLOW)/clock.tcl
 STAMP_FILES_top-route := $(TOP_FLOW)/route.tcl
 STAMP_FILES_top-final := $(TOP_FLOW)/final.tcl
-STAMP_FILES_top-eco := $(TOP_FLOW)/eco.tcl
 
 $(call top_db,floorplan): $(call stamp,top-floorplan) $(TOP_NETLIST) $(LANE_LEF) $(LANE_LIB_slow)
 	$(call run_layout,$(TOP_FLOW)/floorplan.tcl,$(TOP_BUILD)/floorplan/floorplan.log)
@@ -191,9 +190,6 @@ $(call top_db,route): $(call stamp,top-route) $(call top_db,clock)
 $(call top_db,final): $(call stamp,top-final) $(call top_db,route)
 	$(call run_layout,$(TOP_FLOW)/final.tcl,$(TOP_BUILD)/final/final.log)
 
-$(call top_db,eco): $(call stamp,top-eco) $(call top_db,route)
-	$(call run_layout,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/eco/eco.log)
-
 top-floorplan: $(call top_db,floorplan)
 top-pdn: $(call top_db,pdn)
 top-place: $(call top_db,place)
@@ -206,7 +202,6 @@ $(FINAL_GDS_top): $(call stamp,gds-top) $(call top_db,final) $(FINAL_GDS_lane)
 	$(call merge_gds,$(FINAL_DEF_top),$@,wrp_top,$(BANK_SRAM_VIEWS)/lef/$(BANK_SRAM).lef $(LANE_LEF),$(BANK_SRAM_VIEWS)/gds/$(BANK_SRAM).gds $(FINAL_GDS_lane))
 
 top-final: $(call top_db,final)
-top-eco: $(call top_db,eco)
 top-gds: $(FINAL_GDS_top)
 
 # Layout picture of the routed top, kept in the build folder
@@ -267,6 +262,91 @@ top-trial: $(call trial_db,$(LOOP_STAGE)) $(call top_db,$(LOOP_STAGE)) $(TOP_FLO
 top-loop: $(call top_db,$(LOOP_STAGE)) $(TOP_FLOW)/loop_paths.tcl
 	$(call loop_paths,$(TOP_BUILD),$(TOP_NETLIST))
 	head -6 $(TOP_BUILD)/$(LOOP_STAGE)/loop_paths.rpt; grep '^bank ' $(TOP_BUILD)/$(LOOP_STAGE)/loop_paths.rpt | head -1
+
+# Late change, as an ECO on the frozen routed top
+
+# The patched RTL is synthesized by the frozen top's own script (synth-eco). Its logic cone
+# goes into the frozen database in place of the frozen one, and the final stage then runs
+# unchanged on the result in build/wrp_top_eco. The endpoints name what the change is meant
+# to reach, and every name must match; the cone also takes any other endpoint whose logic
+# differs between the two netlists.
+ECO_BUILD := build/wrp_top_eco
+ECO_THREADS := 4
+ECO_NETLIST ?= $(SYNTH_NETLIST_eco)
+ECO_CONE := $(ECO_BUILD)/cone/edits.tcl
+ECO_PORT := u_bank_field.g_port[*].u_port
+ECO_ENDPOINTS := $(foreach register,head_* occupancy* read_pointer* write_pointer* credit*,$(ECO_PORT).$(register)/D) \
+	$(ECO_PORT).u_head_gate.*/GATE $(ECO_PORT).g_entry[*].u_entry_gate.*/GATE \
+	$(foreach pin,B_ADDR* B_MEN B_REN,u_bank_field.g_bank[*].u_bank.u_sram.*/$(pin))
+ECO_SCOPE := u_bank_field.*
+ECO_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(BANK_SRAM_VIEWS)/lef/$(BANK_SRAM).lef $(LANE_LEF)
+ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export ECO_BUILD
+
+eco_db = $(ECO_BUILD)/$(1)/wrp_top.odb
+STAMP_FILES_cone := flow/lib/eco_cone.py
+STAMP_VARIABLES_cone := ECO_ENDPOINTS ECO_SCOPE ECO_LEFS ECO_LIBERTY
+STAMP_FILES_eco := $(STAMP_FILES_top)
+STAMP_VARIABLES_eco := $(STAMP_VARIABLES_top) ECO_THREADS
+ECO_LAYOUT_HOOKS := $(CURDIR)/tools/layout_hooks_eco.tcl
+STAMP_FILES_eco-layout := $(TOP_FLOW)/eco.tcl tools/layout_hooks_eco.tcl
+STAMP_FILES_eco-final := $(TOP_FLOW)/final.tcl
+
+$(ECO_CONE): $(call stamp,cone) $(ECO_NETLIST) $(TOP_BUILD)/final/wrp_top.v
+	mkdir -p $(@D)
+	python3 flow/lib/eco_cone.py --frozen $(TOP_BUILD)/final/wrp_top.v --eco $(ECO_NETLIST) \
+	  --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --endpoints $(foreach pattern,$(ECO_ENDPOINTS),'$(pattern)') \
+	  --scope '$(ECO_SCOPE)' --ignore-ports 'scan_out*' --ignore-cells 'spare_*' \
+	  --out $@ --summary $(@D)/summary.txt
+
+$(call eco_db,route) $(call eco_db,final): private LAYOUT_THREADS = $(ECO_THREADS)
+
+$(call eco_db,route): $(call stamp,eco-layout) $(ECO_CONE) $(call top_db,final)
+	rm -f $(ECO_BUILD)/stages.txt
+	$(call run_layout,$(TOP_FLOW)/eco.tcl,$(ECO_BUILD)/eco/eco.log,TOP_BUILD=$(ECO_BUILD) FROZEN_DB=$(call top_db,final) ECO_EDITS=$(ECO_CONE) ECO_LAYOUT_HOOKS=$(ECO_LAYOUT_HOOKS))
+
+$(call eco_db,final): $(call stamp,eco-final) $(call eco_db,route)
+	$(call run_layout,$(TOP_FLOW)/final.tcl,$(ECO_BUILD)/final/final.log,TOP_BUILD=$(ECO_BUILD))
+
+$(ECO_BUILD)/final/wrp_top.def $(ECO_BUILD)/final/wrp_top.v $(ECO_BUILD)/final/wrp_top.spef: $(call eco_db,final)
+
+$(ECO_BUILD)/final/wrp_top.gds: $(call stamp,gds-top) $(call eco_db,final) $(FINAL_GDS_lane)
+	$(call merge_gds,$(ECO_BUILD)/final/wrp_top.def,$@,wrp_top,$(BANK_SRAM_VIEWS)/lef/$(BANK_SRAM).lef $(LANE_LEF),$(BANK_SRAM_VIEWS)/gds/$(BANK_SRAM).gds $(FINAL_GDS_lane))
+
+.PHONY: eco-cone top-eco
+eco-cone: $(ECO_CONE)
+top-eco: $(call eco_db,final) $(ECO_BUILD)/final/wrp_top.gds
+
+# ECO record: cells added, removed, resized and moved, spares taken, nets routed again, and
+# the macros, lanes, pins and outline held against the frozen layout, which must not differ.
+# eco-record writes it to runs/eco for the run record, and check-eco-record to the build
+# folder, as one of the project's checks. check-eco-record-bad shows the comparison failing on
+# a copy of the ECO layout with one bank SRAM moved by a row. eco-timing adds the worst
+# paths of both sign-off runs.
+ECO_RECORD := runs/eco
+eco_record = python3 flow/lib/eco_record.py --frozen $(FINAL_DEF_top) --eco $(1) --stage $(ECO_BUILD)/eco \
+	--blocks $(BANK_SRAM) wrp_lane --out $(2)
+
+.PHONY: eco-record check-eco-record check-eco-record-bad eco-timing
+eco-record check-eco-record check-eco-record-bad: $(ECO_BUILD)/final/wrp_top.def $(FINAL_DEF_top) flow/lib/eco_record.py
+
+eco-record:
+	$(call eco_record,$(ECO_BUILD)/final/wrp_top.def,$(ECO_RECORD))
+
+check-eco-record:
+	$(call eco_record,$(ECO_BUILD)/final/wrp_top.def,build/checks/eco_record)
+
+check-eco-record-bad:
+	mkdir -p build/bad
+	awk '!moved && / $(BANK_SRAM) \+ FIXED \( / { $$(NF-3) = $$(NF-3) + 3780; moved = 1 } { print }' \
+	  $(ECO_BUILD)/final/wrp_top.def > build/bad/wrp_top_eco_moved.def
+	! $(call eco_record,build/bad/wrp_top_eco_moved.def,build/bad/eco_record) > build/bad/eco_record.log 2>&1
+	grep -q 'differ from the frozen layout' build/bad/eco_record.log
+	@echo "check-eco-record-bad: the moved SRAM fails the record, as it must"
+
+eco-timing:
+	python3 signoff/worst_paths.py --count $(WORST_PATHS_COUNT) build/signoff/wrp_top build/signoff/wrp_top_eco \
+	  > $(ECO_RECORD)/timing.txt
 
 # Checks of the layouts: the flow's own results, and the floorplan and scan targets
 
@@ -329,21 +409,29 @@ worst-paths:
 # The project's own checks on the final layouts, and their planted faults
 -include flow/checks.mk
 
-# Hand-off views of the frozen database, after make signoff: the layouts, the lane's
-# abstract and timing views, the routed netlists, each corner's parasitics from the sign-off
-# extraction and each mode's constraints. A missing file stops the copy.
+# Hand-off views of the frozen and the ECO database, after make signoff: the layouts, the
+# lane's abstract and timing views, the routed netlists, each corner's parasitics from the
+# sign-off extraction and each mode's constraints, in a folder for each database. The ECO's
+# folder also gets the ECO record. A missing file stops the copy.
 HANDOFF := build/handoff
 HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 
+# $(call handoff_views,FOLDER,TOP BUILD FOLDER,TOP SIGN-OFF FOLDER)
+handoff_views = mkdir -p $(1) && \
+	cp $(2)/final/wrp_top.gds $(FINAL_GDS_lane) $(LANE_LEF) $(LANE_LIB_slow) $(LANE_LIB_typ) $(LANE_LIB_fast) \
+	  $(2)/final/wrp_top.v $(LANE_BUILD)/final/wrp_lane.v $(1)/ && \
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(3)/parasitics/$${corner\#\#*:}.spef $(1)/wrp_top_$${corner%%:*}.spef || exit 1; \
+	  cp build/signoff/wrp_lane/parasitics/$${corner\#\#*:}.spef $(1)/wrp_lane_$${corner%%:*}.spef || exit 1; \
+	done && \
+	for level in wrp_top wrp_lane; do \
+	  for mode in func shift; do cp constraints/$$level.$$mode.sdc $(1)/ || exit 1; done; \
+	done
+
 .PHONY: handoff
 handoff:
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(FINAL_GDS_top) $(FINAL_GDS_lane) $(LANE_LEF) $(LANE_LIB_slow) $(LANE_LIB_typ) $(LANE_LIB_fast) \
-		$(TOP_BUILD)/final/wrp_top.v $(LANE_BUILD)/final/wrp_lane.v $(HANDOFF)/
-	for level in wrp_top wrp_lane; do \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    cp build/signoff/$$level/parasitics/$${corner##*:}.spef $(HANDOFF)/$${level}_$${corner%%:*}.spef || exit 1; \
-	  done; \
-	  for mode in func shift; do cp constraints/$$level.$$mode.sdc $(HANDOFF)/ || exit 1; done; \
-	done
-	ls $(HANDOFF)
+	rm -rf $(HANDOFF)
+	$(call handoff_views,$(HANDOFF)/frozen,$(TOP_BUILD),build/signoff/wrp_top)
+	$(call handoff_views,$(HANDOFF)/eco,$(ECO_BUILD),build/signoff/wrp_top_eco)
+	cp -r $(ECO_RECORD) $(HANDOFF)/eco/record
+	ls $(HANDOFF)/frozen $(HANDOFF)/eco
