@@ -21,4 +21,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 013,wrp_top,routed (frozen at Q=6),0.119,0.00,0.081,,0,6977280,36981
 013,wrp_top_trial,clock tree (late change trial at Q=6),0.389,0.00,0.100,,,6977280,33419
 013,wrp_top_trial,clock tree (late change trial at Q=6 oldest first),0.417,0.00,0.100,,,6977280,33187
+014,wrp_lane,signed off again at Q=6 (whole run PASS),0.437,0.00,0.062,0,0,600893,14994
+014,wrp_top,signed off at Q=6 (whole run OPEN on goals only; flat shift check -0.238),0.147,0.00,0.021,0,0,6977279,36959
 015,wrp_top_eco,ECO on run 008 (global routes after repair; detailed route stalls),0.110,0.00,0.101,,95,6977279,38122
