@@ -208,7 +208,9 @@ and measures every lane at its pins.
      - run 012's tables (Q = 6, oldest first, 77.0% and 8 cycles);
        ``model/compare_trace.py`` on the frozen RTL's grant trace (every
        request of lines 2 to 9 of the worst legal mesh waits as in the
-       model); the late change's workload on ``aged_worst``
+       model); the late change's workload on ``aged_worst`` (``make
+       eco-sim-workload``, 79% for the lowest lane, which fails on the rate
+       counters' reading of far lane 0, see the README)
    * - DR-20
      - A flag taken from the request behind the head marks a head loaded
        straight from the lane as aged in its first cycle, because the slot it
@@ -229,8 +231,9 @@ and measures every lane at its pins.
      - The re-freeze is accepted only when a placed trial of the frozen top
        with the late change's logic in it (flag select and grant level) meets
        setup on the loop at the slow corner.
-     - the placed trial's loop paths (run 013); the late change's sign-off
-       timing
+     - the placed trial's loop paths (run 013: +0.307 ns after the clock
+       tree); the late change's sign-off timing (planned, run 015 has no
+       routed ECO database yet)
    * - DR-22
      - Keeping the arbiter as a module for a swap broke the frozen top's
        routing (run 009), and the module does not hold the flag logic, which
@@ -240,7 +243,9 @@ and measures every lane at its pins.
        the change touches, found by register and pin names, and its netlist
        is proved equal to the patched RTL.
      - ``make check-eco-names`` on the frozen netlist (and its planted
-       fault); the ECO netlist's equivalence run; the ECO record's cell lists
+       fault); the ECO netlist's equivalence run (``make
+       equivalence-eco-final``, proved on run 015's trial); the ECO record's
+       cell lists (planned)
    * - DR-23
      - Spare flip-flops added after scan stitching are in no chain, so the
        late change's flag flip-flops would break full scan.
@@ -249,4 +254,4 @@ and measures every lane at its pins.
        into the top's ``clk`` chains, and the flags are mapped onto them.
      - the chain target, which requires every spare flop in a ``clk`` chain
        (``check-targets-spares-bad`` shows it failing); the scan shift
-       simulation on the ECO database
+       simulation on the ECO database (planned)
