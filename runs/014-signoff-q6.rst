@@ -58,4 +58,26 @@ layout except ``check-flat-timing``: flat timing of both levels in shift mode at
 misses by 0.238 ns on ``rst_n`` through the synchronizers' bypass into lane 2's gather request
 resets, against the 7.81 ns bound on asynchronous resets. Against the lane's timing view the top
 keeps 0.740 ns there, so the view does not show how long the lane's own reset tree is under that
-bound. The top was laid out again with a branch of its own to the lanes' reset pins (run 016).
+bound. The lanes' ``rst_n`` pins sit at the far end of one reset chain about 40 buffers deep,
+which also serves the top's registers, so the top reaches ``u_lane2/rst_n`` at 6.73 ns and the
+lane's own tree needs 1.17 ns more.
+
+A trial of the top flow, not kept in the repository (so its figures cannot be rebuilt from it),
+gave the four lane reset pins a branch of their own from the bypass mux and aimed the clock
+stage's shift repair 1.2 ns ahead of the bound there:
+
+==========================================  ============  =============================
+figure                                      run 014       trial
+==========================================  ============  =============================
+flat timing, shift, slow corner             -0.238 ns     +1.005 to +1.150 ns
+sign-off setup, functional                  +0.147 ns     -0.260 ns, then +0.094 ns with
+                                                          a 0.3 ns routed-repair margin
+sign-off electrical                         passes        1 to 4 bank 0 read-address pins
+                                                          over their slew limit
+==========================================  ============  =============================
+
+The trial's layouts fail the sign-off command's electrical check (``B_ADDR[6]`` of bank 0 at
+0.89 ns against 0.595 ns at the slow corner, where the flow's own extraction keeps it under the
+limit), so the frozen top stays the layout of this run and the flat-timing miss is listed in
+``signoff/pending``. The next step is a stronger, unrepaired lane reset branch with the bank 0
+read-address nets repaired on the sign-off extraction.
