@@ -81,3 +81,7 @@ The trial's layouts fail the sign-off command's electrical check (``B_ADDR[6]`` 
 limit), so the frozen top stays the layout of this run and the flat-timing miss is listed in
 ``signoff/pending``. The next step is a stronger, unrepaired lane reset branch with the bank 0
 read-address nets repaired on the sign-off extraction.
+
+A clean clone of commit c5cc7df ran ``.ci/run`` with an empty HOME: 16 steps passed and the two
+probe steps failed as listed, in 1,623 s, and its routed DEFs of both levels equal this run's
+(top ``2f781489``, lane ``e14cdad2``). ``make signoff`` from a clean checkout was not run.
