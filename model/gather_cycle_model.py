@@ -11,21 +11,26 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import wrp_model  # noqa: E402
 
 LANES = 4
-# pixels a far lane can have made ahead of the merge: the FIFO's eight entries, its input
-# register and the lane's own output register
-FAR_FIFO_PIXELS = 10
+# the top's pixel buffer behind each far lane
+FAR_FIFO_DEPTH = 8
 # Line sequencing, as the RTL's line sequencer and lanes do it: a plane's lanes get ln_start
 # three cycles after the last ln_done of their line (done seen, busy cleared, start
 # registered), the near lanes two cycles after the read of their buffer's last word too, and
-# a lane's first request comes a fixed set-up time after ln_start.
+# a lane's first request comes a fixed set-up time after ln_start. The model takes a line as
+# done in the cycle that its last pixel is taken and starts the next in the cycle before
+# ln_start reaches the lanes, one cycle ahead of both registers, so the buffer's gap is one.
 DONE_TO_START_CYCLES = 3
-FREE_TO_START_CYCLES = 2
+FREE_TO_START_CYCLES = 1
 START_TO_REQUEST_CYCLES = 23
 # near line buffer read: words in flight, and cycles from a read's issue to its word at the merge
 NEAR_PREFETCH = 4
 NEAR_READ_CYCLES = 4
-# cycles from the filter's last take of a pixel to the pixel in the top's buffer
-PIXEL_OUT_CYCLES = 5
+# A lane's pixel path as in the RTL: a pixel enters the lane's pixel queue 6 cycles after its
+# last request's words reach the lane, moves into the output register when that is free or
+# taken, and is taken while the top's px_ready was high in the cycle before. A pixel's first
+# request takes one of the queue's 4R + 2 places at issue, and the place comes back once the
+# pixel is taken, so a far lane held at the merge stops issuing after that many pixels.
+PIXEL_QUEUE_CYCLES = 6
 AGE_LIMIT = 4
 # requests of one lane that may have words on their way back: the one being
 # delivered and three behind it, whose words wait in the top's return places
@@ -110,12 +115,13 @@ def line_requests(mesh, parity, line, rows_per_request):
 
 
 class Request:
-    __slots__ = ("lane", "pixel", "last_of_pixel", "words", "pending", "entry", "arrival", "last_grant",
-                 "sequence")
+    __slots__ = ("lane", "pixel", "first_of_pixel", "last_of_pixel", "words", "pending", "entry", "arrival",
+                 "last_grant", "sequence")
 
-    def __init__(self, lane, pixel, last_of_pixel, words):
+    def __init__(self, lane, pixel, first_of_pixel, last_of_pixel, words):
         self.lane = lane
         self.pixel = pixel
+        self.first_of_pixel = first_of_pixel
         self.last_of_pixel = last_of_pixel
         self.words = words
         self.pending = set(range(len(words)))
@@ -143,6 +149,11 @@ class Lane:
         self.start_cycle = None
         self.issue_from = None
         self.in_transit = collections.deque()
+        # pixel queue, output register and the top's ready as the lane sees it
+        self.pixel_slots = 4 * rows_per_request + 2
+        self.pixel_queue = collections.deque()
+        self.output_line = None
+        self.ready_seen = number >= 2
         self.line_log = {}
         self.issued = 0
 
@@ -152,8 +163,10 @@ class Lane:
         self.start_cycle = cycle
         self.issue_from = cycle + start_delay
         self.to_issue.clear()
+        previous = None
         for pixel, last_of_pixel, words in line_requests(self.mesh, self.parity, line, self.rows_per_request):
-            self.to_issue.append(Request(self.number, pixel, last_of_pixel, words))
+            self.to_issue.append(Request(self.number, pixel, pixel != previous, last_of_pixel, words))
+            previous = pixel
         if trace is not None:
             trace.append("line %d %d %d %d" % (cycle, self.number, line, len(self.to_issue)))
 
@@ -196,6 +209,9 @@ class Simulation:
         self.credit_return = collections.defaultdict(list)
         self.place_return = collections.defaultdict(list)
         self.far_fifo = [collections.deque(), collections.deque()]
+        # the far buffers' px_ready now and in the cycle before
+        self.far_ready = [False, False]
+        self.far_ready_seen = [False, False]
         self.near_done = {}
         self.near_started = 0
         self.merge_line = 0
@@ -362,37 +378,49 @@ class Simulation:
                 port.successor = port.buffer.popleft()
 
     def lane_step(self, lane, cycle):
-        # filter takes the oldest request once all its words are in the lane
-        room = True
-        if lane.number < 2:
-            fifo = self.far_fifo[lane.number]
-            room = len(fifo) + len(lane.in_transit) < FAR_FIFO_PIXELS
-        head = lane.outstanding[0] if lane.outstanding else None
-        ready = head is not None and not head.pending and 0 <= head.arrival <= cycle
-        held = ready and head.last_of_pixel and not room
+        # output register: a pixel is taken while px_ready was high in the cycle before
+        waiting = lane.output_line is not None and not lane.ready_seen
+        taken = lane.output_line is not None and lane.ready_seen
+        if taken:
+            lane.in_transit.append((cycle + 1, lane.output_line))
+            lane.pixels_done += 1
+            lane.output_line = None
+        if lane.output_line is None and lane.pixel_queue and lane.pixel_queue[0][0] <= cycle:
+            lane.output_line = lane.pixel_queue.popleft()[1]
 
-        # a cycle counts for the rate while the lane has a line and its result is not held
-        if lane.line is not None:
-            self.active[lane.number]["cycles", lane.line] += 1
-            if not held:
-                self.active[lane.number]["room", lane.line] += 1
-        if ready and not held:
+        # filter takes the oldest request once all its words are in the lane
+        head = lane.outstanding[0] if lane.outstanding else None
+        if head is not None and not head.pending and 0 <= head.arrival <= cycle:
             lane.outstanding.popleft()
             self.place_return[cycle + 1].append(lane.number)
             if head.last_of_pixel:
-                lane.in_transit.append((cycle + PIXEL_OUT_CYCLES, lane.line))
-                lane.pixels_done += 1
+                lane.pixel_queue.append((cycle + PIXEL_QUEUE_CYCLES, lane.line))
 
-        # issue one request a cycle with a credit and a return place
-        if lane.to_issue and lane.credits > 0 and lane.places_used < lane.places and cycle >= lane.issue_from:
+        # issue one request a cycle with a credit, a return place and, for a pixel's first
+        # request, a place in the pixel queue
+        issue = lane.to_issue and lane.credits > 0 and lane.places_used < lane.places and cycle >= lane.issue_from \
+            and (lane.pixel_slots > 0 or not lane.to_issue[0].first_of_pixel)
+        if issue:
             request = lane.to_issue.popleft()
             request.entry = cycle + 2
             request.sequence = lane.issued
             lane.issued += 1
             lane.credits -= 1
             lane.places_used += 1
+            if request.first_of_pixel:
+                lane.pixel_slots -= 1
             lane.outstanding.append(request)
             self.entering.append(request)
+        if taken:
+            lane.pixel_slots += 1
+
+        # A cycle counts for the rate while the lane has a line, unless its pixel waits for
+        # the top and it sends no request either. While it still sends, it fills its own
+        # pipeline, so the cycle counts.
+        if lane.line is not None:
+            self.active[lane.number]["cycles", lane.line] += 1
+            if not (waiting and not issue):
+                self.active[lane.number]["room", lane.line] += 1
 
     def deliver(self, lane, cycle):
         while lane.in_transit and lane.in_transit[0][0] <= cycle:
@@ -401,9 +429,18 @@ class Simulation:
                 self.far_fifo[lane.number].append(line)
             else:
                 self.near_count[line] = self.near_count.get(line, 0) + 1
-        if lane.line is not None and lane.pixels_done == lane.width and not lane.in_transit \
-                and not lane.outstanding:
+        if lane.line is not None and lane.pixels_done == lane.width:
             self.line_done(lane, cycle)
+
+    def far_buffer_step(self):
+        """px_ready of each far buffer for the next cycle, from its entries after this cycle
+        and the pixels that may still arrive while ready is seen high."""
+        for number in range(2):
+            stored = len(self.far_fifo[number])
+            ready = stored + int(self.far_ready_seen[number]) + int(self.far_ready[number]) < FAR_FIFO_DEPTH
+            self.far_ready_seen[number] = self.far_ready[number]
+            self.far_ready[number] = ready
+            self.lanes[number].ready_seen = self.far_ready_seen[number]
 
     def merge(self, cycle):
         """Output merge: far columns from the far FIFOs in turn, then the near line from the
@@ -463,6 +500,7 @@ class Simulation:
                 self.lane_step(lane, cycle)
             for lane in self.lanes:
                 self.deliver(lane, cycle)
+            self.far_buffer_step()
             cycle += 1
         return cycle
 
@@ -514,7 +552,7 @@ def table(args):
                         for queue_depth in args.queue:
                             for delay in args.delays:
                                 simulation = Simulation(far_mesh, near_mesh, rows_per_request, queue_depth, rule,
-                                                        args.places, args.first + args.count, window,
+                                                        args.places, max(args.lines, args.first + args.count), window,
                                                         order == "alternate", delay, aged_order,
                                                         [] if args.trace else None)
                                 simulation.run()
@@ -664,6 +702,8 @@ def main():
     parser.add_argument("--rules", nargs="+", default=["far-first", "aged"], choices=["far-first", "aged"])
     parser.add_argument("--first", type=int, default=4, help="first measured output line")
     parser.add_argument("--count", type=int, default=4, help="measured output lines")
+    parser.add_argument("--lines", type=int, default=0,
+                        help="output lines run, if more than the measured ones need (for --trace)")
     parser.add_argument("--mesh", default="worst", choices=sorted(wrp_model.MESH_SHAPES),
                         help="mesh shape of both planes; worst is the worst legal mesh")
     parser.add_argument("--places", type=int, default=10, help="return buffer places per lane")
