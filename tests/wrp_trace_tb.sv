@@ -70,8 +70,117 @@ module wrp_trace_tb;
     end
   end
 
+  // Lanes held for the writer's rows, one line per stretch. The cycle model keeps the
+  // source ahead, so a comparison must leave out the lines that these cover.
+  logic [LANES-1:0] writer_hold;
+  longint           hold_first [LANES];
+
+  assign writer_hold = {bench.dut.u_lane3.ln_hold, bench.dut.u_lane2.ln_hold,
+                        bench.dut.u_lane1.ln_hold, bench.dut.u_lane0.ln_hold};
+
+  always @(posedge bench.clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!field_rst_n) begin
+        hold_first[lane] = -1;
+      end else if (writer_hold[lane] && hold_first[lane] < 0) begin
+        hold_first[lane] = trace_cycle;
+      end else if (!writer_hold[lane] && hold_first[lane] >= 0) begin
+        if (trace_file != 0)
+          $fdisplay(trace_file, "hold %0d %0d %0d", hold_first[lane], trace_cycle - 1, lane);
+        hold_first[lane] = -1;
+      end
+    end
+  end
+
+  // Every bank's grant, recomputed from the heads by the rule: an aged head word
+  // wins over every word that is not aged, the oldest aged head first with ties in
+  // lane order, otherwise the lowest lane and then its lowest word, and every head
+  // word naming the winner's address shares the read. With no aged flag this is
+  // the frozen far-first order.
+  longint decisions;
+  longint order_decisions;
+  longint mismatches;
+
+  initial begin
+    decisions = 0;
+    order_decisions = 0;
+    mismatches = 0;
+  end
+
+  logic [LANES-1:0][WORDS-1:0] head_pending;
+  logic [LANES-1:0][STAMP_BITS-1:0] head_age;
+
+  assign head_pending = bench.dut.u_bank_field.head_pending;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++)
+      head_age[lane] = now - head_stamp[lane];
+  end
+
+  always @(posedge bench.clk) begin
+    logic [LANES-1:0][WORDS-1:0] expected;
+    int winner_lane;
+    int winner_word;
+    int lane_order_lane;
+    int lane_order_word;
+    bit aged_seen;
+    if (field_rst_n) begin
+      expected = '0;
+      for (int b = 0; b < 16; b++) begin
+        winner_lane = -1;
+        winner_word = -1;
+        lane_order_lane = -1;
+        lane_order_word = -1;
+        aged_seen = 1'b0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          for (int k = 0; k < WORDS; k++) begin
+            if (head_pending[lane][k] && head_bank[lane][4*k +: 4] == 4'(b)) begin
+              if (head_aged[lane] && !aged_seen) begin
+                aged_seen = 1'b1;
+                winner_lane = lane;
+                winner_word = k;
+                lane_order_lane = lane;
+                lane_order_word = k;
+              end else if (head_aged[lane] && lane != winner_lane && head_age[lane] > head_age[winner_lane]) begin
+                winner_lane = lane;
+                winner_word = k;
+              end else if (!aged_seen && winner_lane < 0) begin
+                winner_lane = lane;
+                winner_word = k;
+              end
+            end
+          end
+        end
+        if (winner_lane >= 0) begin
+          decisions++;
+          if (aged_seen && head_addr[winner_lane][9*winner_word +: 9] != head_addr[lane_order_lane][9*lane_order_word +: 9])
+            order_decisions++;
+          for (int lane = 0; lane < LANES; lane++)
+            for (int k = 0; k < WORDS; k++)
+              if (head_pending[lane][k] && head_bank[lane][4*k +: 4] == 4'(b)
+                  && head_addr[lane][9*k +: 9] == head_addr[winner_lane][9*winner_word +: 9])
+                expected[lane][k] = 1'b1;
+        end
+      end
+      if (expected != granted) begin
+        mismatches++;
+        if (mismatches <= 10)
+          $error("TRACE FAIL cycle %0d: granted %b, the rule gives %b (aged %b, ages %0d %0d %0d %0d)", trace_cycle,
+                 granted, expected, head_aged, head_age[0], head_age[1], head_age[2], head_age[3]);
+      end
+    end
+  end
+
   final begin
     if (trace_file != 0) $fclose(trace_file);
+    if (decisions == 0)
+      $display("TRACE FAIL no grant decision was seen");
+    else if (mismatches != 0)
+      $display("TRACE FAIL %0d of %0d cycles granted otherwise than the rule", mismatches, trace_cycle);
+    else
+      $display("TRACE PASS %0d grant decisions by the rule, %0d of them where oldest first and lane order differ",
+               decisions, order_decisions);
+    $display("FIGURE order_decisions %0d", order_decisions);
   end
 
 endmodule
