@@ -14,6 +14,13 @@
 #   eco-probe           the same on both worst legal meshes (worst, aged_worst)
 #   eco-trace-RUN       the grant trace of run RUN, with each head's aged flag
 #   eco-test            every run of the sign-off list and frames_full, each tried
+#   eco-compare         the patched workload's grants on worst and aged_worst against the cycle
+#                       model's aged rule, oldest first: every decision by the rule, every request of
+#                       lines 3 to 9 with the model's wait, the lowest lane rates within two points,
+#                       and on aged_worst some decisions that lane order would take otherwise
+#   eco-compare-bad     the same comparison on aged_worst with the model in lane order, which must fail
+#   eco-order-bad       the grant check on a copy of the patched RTL that takes aged heads in lane
+#                       order, which must fail
 #
 # Each run compiles and simulates in one call and logs to build/sim/NAME.log. It passes when
 # the simulator exits 0 and the log holds the bench's BENCH PASS (and the probe's PROBE PASS)
@@ -36,9 +43,9 @@ SIM_FILES := $(RTL_FILES_top) $(call bench_files,design.json)
 simulate = @echo "simulating $(1)"; mkdir -p $(SIM_BUILD) && \
 	$(POPPY) sim +define+FUNCTIONAL -nospecify $(SIM_MODELS) $(SIM_FILES) $(3) --top $(2) \
 	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(4) > $(SIM_BUILD)/$(1).log 2>&1; \
-	status=$$?; grep -E '^(FIGURE|BENCH|PROBE)' $(SIM_BUILD)/$(1).log; \
+	status=$$?; grep -E '^(FIGURE|BENCH|PROBE|TRACE)' $(SIM_BUILD)/$(1).log; \
 	if [ $$status -ne 0 ]; then tail -5 $(SIM_BUILD)/$(1).log; echo "$(1): simulator exit $$status"; exit 1; fi; \
-	if grep -Eq '^(BENCH|PROBE) FAIL' $(SIM_BUILD)/$(1).log; then exit 1; fi; \
+	if grep -Eq '^(BENCH|PROBE|TRACE) FAIL' $(SIM_BUILD)/$(1).log; then exit 1; fi; \
 	for word in $(5); do grep -q "^$$word PASS" $(SIM_BUILD)/$(1).log || { echo "$(1): no $$word PASS"; exit 1; }; done
 
 bench_runs = $(shell python3 -c 'import json, sys; print(" ".join(a.removeprefix("+test=") for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1))
@@ -60,7 +67,7 @@ sim-%:
 	$(call simulate,$*,wrp_tb,,+test=$*,BENCH)
 
 sim-trace-%:
-	$(call simulate,trace_$*,wrp_trace_tb,tests/wrp_trace_tb.sv,+test=$* +grant_trace=$(SIM_BUILD)/$*.trace,BENCH)
+	$(call simulate,trace_$*,wrp_trace_tb,tests/wrp_trace_tb.sv,+test=$* +grant_trace=$(SIM_BUILD)/$*.trace,BENCH TRACE)
 
 # late change, on the copy that make eco-rtl patched
 ECO_SIM_SRC := build/eco/src
@@ -82,7 +89,7 @@ eco-probe-%: eco-rtl
 	$(call simulate,probe_$*,wrp_probe_tb,$(ECO_SIM_SRC)/tests/wrp_probe_tb.sv,+test=workload +mesh=$* +max_gather_wait=8 $(ECO_SIM_CASES),BENCH PROBE)
 
 eco-trace-%: eco-rtl
-	$(call simulate,trace_$*,wrp_trace_tb,$(ECO_SIM_SRC)/tests/wrp_trace_tb.sv,+test=$* $(ECO_SIM_CASES) +grant_trace=$(SIM_BUILD)/$*.trace,BENCH)
+	$(call simulate,trace_$*,wrp_trace_tb,$(ECO_SIM_SRC)/tests/wrp_trace_tb.sv,+test=$* $(ECO_SIM_CASES) +grant_trace=$(SIM_BUILD)/$*.trace,BENCH TRACE)
 
 # Every run is tried, and the summary names the ones that failed.
 eco-test: eco-rtl
@@ -90,3 +97,64 @@ eco-test: eco-rtl
 	  start=$$(date +%s); $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	  echo "$$target: $$(( $$(date +%s) - start )) s"; done; \
 	if [ -n "$$failed" ]; then echo "eco-test failed:$$failed"; exit 1; fi; echo "eco-test: every run passed"
+
+# Grants of the patched RTL against the cycle model. The workload runs one reference case under
+# the trace bench, which checks every bank's grant by the rule, and the model runs the same rule
+# at the package's Q with one line more than compared, since its run ends after its last line.
+# The comparison leaves out lines 0 to 2, in which the lanes wait for the source rows that the
+# testbench writes from the frame's start. The workload's own verdict is eco-sim-workload's, so a
+# grant run must only reach the bench's end and pass the trace bench's check.
+ECO_COMPARE_MESHES := worst aged_worst
+ECO_QUEUE_DEPTH := $(shell sed -n 's/.*int QUEUE_DEPTH = \([0-9]*\);.*/\1/p' rtl/wrp_pkg.sv)
+ECO_ORDER_SRC := build/eco/lane_order/src
+ECO_ORDER_ARBITER := $(ECO_ORDER_SRC)/rtl/top/wrp_bank_arbiter.sv
+
+# $(call grant_run,NAME,SOURCE FOLDER,MESH), logged to build/eco/sim/NAME.log with NAME.trace
+grant_run = @echo "simulating $(1)"; mkdir -p build/eco/sim && \
+	$(POPPY) sim +define+FUNCTIONAL -nospecify $(SIM_MODELS) $(addprefix $(2)/,$(RTL_FILES_top) $(call bench_files,design.json)) \
+	  $(2)/tests/wrp_trace_tb.sv --top wrp_trace_tb --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	  +test=workload +mesh=$(3) +cases=$(2)/tests/cases +grant_trace=build/eco/sim/$(1).trace \
+	  > build/eco/sim/$(1).log 2>&1; \
+	status=$$?; grep -E '^(FIGURE|BENCH|TRACE)' build/eco/sim/$(1).log; \
+	grep -Eq '^BENCH (PASS|FAIL)' build/eco/sim/$(1).log || { tail -5 build/eco/sim/$(1).log; echo "$(1): the workload did not reach its end"; exit 1; }
+
+# $(call model_run,NAME,MESH,AGED ORDER), the model's figures and trace in build/eco/sim
+model_run = python3 model/gather_cycle_model.py --rows 1 --rules aged --aged-order $(3) --queue $(ECO_QUEUE_DEPTH) \
+	  --mesh $(2) --first 6 --count 4 --lines 11 --trace build/eco/sim/$(1).trace > build/eco/sim/$(1).txt
+
+.PHONY: eco-compare eco-compare-bad eco-order-bad
+
+eco-compare: $(addprefix eco-compare-,$(ECO_COMPARE_MESHES))
+	@grep -Eq '^FIGURE order_decisions [1-9]' build/eco/sim/grants_aged_worst.log \
+	  || { echo "eco-compare: no decision on aged_worst in which lane order would grant otherwise"; exit 1; }
+	@echo "eco-compare: the patched RTL grants as the model's rule on every mesh"
+
+eco-grants-%: eco-rtl
+	$(call grant_run,grants_$*,$(ECO_SIM_SRC),$*); \
+	if [ $$status -ne 0 ] || ! grep -q '^TRACE PASS' build/eco/sim/grants_$*.log; then echo "grants_$*: simulator exit $$status"; exit 1; fi
+
+eco-compare-%: eco-grants-%
+	$(call model_run,model_$*,$*,oldest)
+	python3 model/compare_trace.py build/eco/sim/grants_$*.trace build/eco/sim/model_$*.trace \
+	  --rates build/eco/sim/grants_$*.log build/eco/sim/model_$*.txt
+
+eco-compare-bad: eco-grants-aged_worst
+	$(call model_run,model_aged_worst_lane_order,aged_worst,fixed)
+	@! python3 model/compare_trace.py build/eco/sim/grants_aged_worst.trace build/eco/sim/model_aged_worst_lane_order.trace \
+	  --rates build/eco/sim/grants_aged_worst.log build/eco/sim/model_aged_worst_lane_order.txt > build/eco/sim/compare_bad.log 2>&1 \
+	  || { cat build/eco/sim/compare_bad.log; echo "eco-compare-bad: the model in lane order was not told apart"; exit 1; }
+	@grep -E '^(lane|FAIL)' build/eco/sim/compare_bad.log
+	@grep -q 'with another wait' build/eco/sim/compare_bad.log
+	@echo "eco-compare-bad: the model in lane order fails the comparison, as it must"
+
+# The copy's arbiter orders the aged heads by the lower lanes instead of aged_ahead, the one change.
+eco-order-bad: eco-rtl
+	rm -rf $(dir $(ECO_ORDER_SRC)) && mkdir -p $(dir $(ECO_ORDER_SRC)) && cp -r $(ECO_SIM_SRC) $(ECO_ORDER_SRC)
+	sed -i 's/first_in_order(aged_request, aged_ahead)/first_in_order(aged_request, lower_lanes)/' $(ECO_ORDER_ARBITER)
+	@test "$$(grep -c 'first_in_order(aged_request, lower_lanes)' $(ECO_ORDER_ARBITER))" = 1 \
+	  || { echo "eco-order-bad: the lane-order copy was not made"; exit 1; }
+	$(call grant_run,grants_lane_order,$(ECO_ORDER_SRC),aged_worst); \
+	if ! grep -q '^TRACE FAIL .* granted otherwise than the rule' build/eco/sim/grants_lane_order.log; then \
+	  echo "eco-order-bad: the lane-order arbiter passed the grant check"; exit 1; fi
+	@grep -m 3 'TRACE FAIL cycle' build/eco/sim/grants_lane_order.log
+	@echo "eco-order-bad: the lane-order arbiter fails the grant check, as it must"
