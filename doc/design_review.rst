@@ -222,7 +222,9 @@ and measures every lane at its pins.
        queue, and not aged if it loads straight from the lane.
      - the late change's gather run (layout C, a head from an empty queue
        that must lose to an aged head); the port's assertions
-       ``head_aged_by_stamp`` and ``lane_head_not_aged``
+       ``head_aged_by_stamp`` and ``lane_head_not_aged``; the grant trace
+       bench's check of every grant and the request-by-request comparison
+       with the model on ``worst`` and ``aged_worst`` (``make eco-compare``)
    * - DR-21
      - Run 011's five worst setup paths all end on port 2's head advance
        (+0.009 ns). The flag's select adds a mux and wire to that net, before

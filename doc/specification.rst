@@ -802,10 +802,13 @@ registered boundaries, head-only arbitration with per-word pending bits, merging
 per bank and cycle, and the five-cycle round trip. Each lane requests its
 pixels' distinct footprint rows, R per request, from the reference model's
 footprint, issues at most one request per cycle, and has ten return places.
-Its filter takes one request per cycle. Its pixel reaches the top's buffer five
-cycles after the last take, and a far lane stops when it is ten pixels ahead of
-the merge (the FIFO's eight entries, its input register and the lane's own
-output register). The merge reads one far pixel per cycle and then the complete
+Its filter takes one request per cycle. A pixel enters the lane's pixel queue
+six cycles after its last request's words reach the lane, then its output
+register, and leaves when the top's ``px_ready`` was high in the cycle before.
+A far buffer keeps ``px_ready`` high only while its eight entries can hold the
+pixels that may still arrive. A pixel's first request needs one of the pixel
+queue's 4R + 2 places, which comes back when the pixel leaves, so a far lane
+held at the merge stops issuing after six pixels at R=1. The merge reads one far pixel per cycle and then the complete
 near line from its buffer, whose read keeps four words in flight, so the 400
 near words take 499 cycles. ``vout_ready`` is held at 1. The line sequencing is
 the RTL's: the near plane leads, a plane's lanes get ``ln_start`` three cycles
@@ -814,8 +817,8 @@ the read of their buffer's last word), and a lane's first request comes
 23 cycles after ``ln_start`` (``--delays`` sets this start delay). A line then
 takes 2863 cycles, exactly as in the RTL. All source rows are taken to be
 available, as once the ring has filled. A lane's rate counts the cycles from
-its ``ln_start`` to its ``ln_done``, less those in which a finished pixel was
-held for want of room, over output lines 4 to 7. The line figure is the longest time between two ``vout_eol`` among
+its ``ln_start`` to its ``ln_done``, less those in which its pixel waits for
+the top and it sends no request either, over output lines 4 to 7. The line figure is the longest time between two ``vout_eol`` among
 them. A gather wait runs from the request's entry into the queue to its last
 grant, and is 1 without contention.
 
@@ -927,8 +930,10 @@ RTL's line sequencing in the model, the two agree request by request:
 ``model/compare_trace.py`` compares the RTL's grant trace
 (``make sim-trace-workload``) with the model's (``--trace``), and under
 far-first on the worst legal mesh every request of lines 2 to 9 waits exactly
-as long in both (run 012). The frame's first two lines differ, because the
-RTL's first line waits for its mesh.
+as long in both (run 012). The frame's first lines differ, because there the
+lanes wait for the source rows, which the testbench writes from the frame's
+start at one pixel a cycle. The trace marks those waits, and a comparison over
+lines that meet one fails.
 
 Attempts to meet requirement 6
 ------------------------------
@@ -1441,12 +1446,33 @@ cases and the grant trace for the comparison with the cycle model, and
 tools/ the commands. The RTL follows the cycle model's rule with
 ``--aged-order oldest``.
 
-On the mesh ``worst`` at Q = 6, the grant trace of the patched RTL's workload
-up to its core reset and the model's trace (``--rules aged --aged-order
-oldest --first 6 --count 5``) give every one of the 51,200 requests of lines
-2 to 9 the same wait. With ``--count 4`` the model ends its run after line 9,
-so its near lanes start no line 10 and the far lanes' requests late in line 9
-meet less contention than in the RTL (2,271 and 2,270 waits differ in lanes 0
-and 1). That mesh never puts two aged heads of different ages on one bank, so
-the model in lane order gives the same trace, and the comparison does not
-separate the two orders.
+The grant trace bench checks every bank's grant of the patched RTL against
+the rule of this section, in every cycle, and counts the decisions in which
+the oldest aged head and the lowest aged lane name different addresses. The
+workload on ``aged_worst`` has 65 of them (188,426 decisions in all) and the
+gather run 15, while ``worst`` never puts two aged heads of different ages on
+one bank. A copy of the patched arbiter that takes aged heads in lane order
+fails the check in 81 cycles of the ``aged_worst`` workload, and its longest
+wait grows to 9 cycles.
+
+The grant traces of the patched workload on each mesh alone and the model's
+(``--rules aged --aged-order oldest --queue 6``, run one line past the
+compared ones) give every request of lines 3 to 9 the same wait:
+
+=========== ======== ======== ================ =================
+mesh        requests differing lowest rate RTL lowest rate model
+=========== ======== ======== ================ =================
+worst         44,800        0               92              92.1
+aged_worst    44,800        0               79              79.4
+=========== ======== ======== ================ =================
+
+The RTL's rate is the workload's counter figure over lines 6 to 9, and the
+model's is over the same lines. With lane order among aged heads the model
+differs from the RTL in 14,287 requests of ``aged_worst``. Two effects had
+kept the traces apart on ``aged_worst`` before. In line 2 the near lanes wait
+159 cycles for source row 7, which the testbench has not yet written, so the
+comparison starts at line 3. And once in every line a far lane held at the
+merge missed a cycle of issue in the RTL but not in the model, which had no
+pixel queue limit, so the model's lines were 3021 cycles against the RTL's
+3029. A model run that ends right after the compared lines also differs
+late in its last line, because it starts no line after it.
