@@ -845,16 +845,16 @@ cycles, line and wait in cycles), with the late change's rule as ``aged``:
 = ========= = ===== ===== ===== ===== ===== ==== ====
 R rule      Q lane0 lane1 lane2 lane3 worst line wait
 = ========= = ===== ===== ===== ===== ===== ==== ====
-1 far-first 4  98.6  98.6  50.7  50.5  50.5 2863    6
-1 far-first 5  98.6  98.6  50.7  50.5  50.5 2863    8
-1 far-first 6  98.6  98.6  50.7  50.5  50.5 2863   10
-1 aged      4  98.6  98.6  92.0  91.5  91.5 2863    5
-1 aged      5  98.5  98.5  90.6  90.2  90.2 2868    5
-1 aged      6  98.5  98.5  92.3  92.3  92.3 2868    5
-2 far-first 4 194.5 194.5  96.9  96.4  96.4 1699    8
-2 far-first 6 194.5 194.5  96.9  96.4  96.4 1699   12
-2 aged      4 193.5 141.3 104.0 103.5 103.5 2304    6
-2 aged      6 183.8 183.9 147.3 146.8 146.8 1781    7
+1 far-first 4  98.5  98.4  50.7  50.4  50.4 2863    6
+1 far-first 5  98.5  98.4  50.7  50.4  50.4 2863    8
+1 far-first 6  98.5  98.4  50.7  50.4  50.4 2863   10
+1 aged      4  98.5  98.4  91.7  91.3  91.3 2865    5
+1 aged      5  98.3  98.2  90.4  90.0  90.0 2870    5
+1 aged      6  98.3  98.2  92.1  92.1  92.1 2870    5
+2 far-first 4 194.6 194.6  96.9  96.4  96.4 1699    8
+2 far-first 6 194.6 194.6  96.9  96.4  96.4 1699   12
+2 aged      4 150.4 142.5 105.0 104.7 104.7 2284    6
+2 aged      6 182.1 182.6 144.7 144.1 144.1 1791    6
 = ========= = ===== ===== ===== ===== ===== ==== ====
 
 Queue depth and the line phase
@@ -892,6 +892,13 @@ the same bows), since the testbench cannot move the line start. Under
 far-first at Q = 6 (start delay 23) the lowest rate over the family is
 50.4%, on meshes like the worst legal one, and the longest wait 24 cycles.
 
+These searches ran before the model had the lanes' pixel queue limit (see
+the cycle model above). With it, the three worst meshes of run 012 at Q = 6,
+oldest first, give 76.8% and 6 cycles (50-cycle start), 79.4% and 6 cycles
+(``aged_worst``, 23-cycle start) and 81.1% and 8 cycles (10-cycle start),
+against 77.0 and 7, 79.5 and 6, and 81.3 and 8 before. The family has not been
+searched again.
+
 For comparison, smooth meshes under far-first with Q = 6, from
 ``python3 model/gather_cycle_model.py --mesh identity --rows 1 2 --rules far-first --queue 6``
 and the same with ``--mesh warp``:
@@ -899,10 +906,10 @@ and the same with ``--mesh warp``:
 ======== = ===== ===== ===== ===== ==== ====
 mesh     R lane0 lane1 lane2 lane3 line wait
 ======== = ===== ===== ===== ===== ==== ====
-identity 1  98.6  98.6  95.8  95.8 2863    7
-identity 2 194.5 194.5  56.5  56.5 1699   35
-warp     1  98.6  98.6  95.0  93.5 2863   11
-warp     2 194.5 194.5  62.7  58.7 1699   68
+identity 1  98.5  98.5  95.6  95.6 2862    7
+identity 2 194.6 194.6  57.0  57.0 1699   35
+warp     1  98.5  98.5  94.8  93.3 2862   11
+warp     2 194.6 194.6  63.2  58.4 1699   52
 ======== = ===== ===== ===== ===== ==== ====
 
 RTL against the model
@@ -914,10 +921,10 @@ output lines 6 to 9 (model: ``--first 6 --count 4``).
 =========== ===== ===== ===== ===== ==== ==== ================================
 mesh        lane0 lane1 lane2 lane3 line wait from
 =========== ===== ===== ===== ===== ==== ==== ================================
-worst legal  98.6  98.6  50.7  50.5 2863   10 model
+worst legal  98.5  98.4  50.7  50.4 2863   10 model
 worst legal    99    99    51    51 2863   10 RTL: probe, workload's line
 worst legal    99    99    50    50 2863   10 RTL: rate counters, workload
-per-plane    98.6  98.6  57.5  52.7 2863   15 model
+per-plane    98.5  98.4  57.4  52.6 2863   15 model
 per-plane      99    99    58    53 2863   15 RTL, ``+mesh=per_plane``
 =========== ===== ===== ===== ===== ==== ==== ================================
 
@@ -992,7 +999,7 @@ Conclusions
 -----------
 
 * The frozen design does not meet the customer's requirements, requirement 6.
-  On the worst legal mesh at R=1 under far-first, the near lanes sustain 50.5%
+  On the worst legal mesh at R=1 under far-first, the near lanes sustain 50.4%
   of one pixel per 4 cycles in the model and 51% in the RTL, against 85%. The
   far lanes run at full rate. A near lane's head loses every bank that a far
   head uses at another address, and with head-only arbitration nothing behind
