@@ -384,18 +384,19 @@
     * - backpressure
       - random ``vout_ready`` with long low stretches, random input gaps (DR-1)
     * - edges
-@@ -65,8 +66,8 @@
+@@ -65,8 +66,9 @@
         with the source ahead (DR-16) and at the panel's line rate (DR-18)
     * - gather
       - the head-only arbiter's grant order and merging, the counters'
 -       windows, and each reset alone in mid-count under contention (see
 -       below)
-+       windows, each reset alone in mid-count under contention, and an aged
-+       head against a head from an empty queue (see below)
++       windows, each reset alone in mid-count under contention, an aged
++       head against a head from an empty queue, and the order among aged
++       heads (see below)
     * - frames_full
       - not in the sign-off list: a whole 600-line frame reaching all four
         edges, ten rows past the 600th (LONG_FRAME), then a late ``vin_sof``;
-@@ -122,6 +123,10 @@
+@@ -122,6 +124,14 @@
       - regs
       - the values of the register map: all ones written to PERF_CTRL read
         0x0000000F, and 0x00000A5C reads 0x0000000C
@@ -403,10 +404,14 @@
 +       from the lane on one bank at two addresses (layout C, DR-20)
 +     - gather
 +     - PERF_WAIT 2, 1, 2 or 3, and 5 for lanes 0 to 3, every pixel exact
++   * - two aged heads of one age on one bank, then an older aged head of
++       lane 3 against a younger one of lane 2 (layout D)
++     - gather
++     - PERF_WAIT 1, 2, 6 and 6 for lanes 0 to 3, every pixel exact
     * - DR-16, an unblocked lane at full rate
       - regs
       - both far lanes at PERF_WAIT 1 and at least 98% with the source ahead
-@@ -242,6 +247,55 @@
+@@ -242,6 +252,130 @@
  under 4 a lane would stall inside the burst, so the run fails at once for such
  a Q.
  
@@ -451,18 +456,93 @@
 +names, which holds a stale stamp when the queue is empty, and the flag kept
 +from the old head when a new one is loaded.
 +
-+The order among aged heads (oldest first) does not change the checked waits of
-+layout C, where no two aged heads of different ages meet on one bank. At Q = 4
-+they never do in the whole gather run, and at Q = 6 they do 14 times, all in
-+the windows after layout A's burst, which the run prints but does not check.
-+There lane 3's aged head takes a bank from a younger aged head of lane 1 or 2,
-+and the order assertions of the bank field hold. The workload on ``worst``
-+meets aged heads only with equal stamps at Q = 4 and 6.
++The order among aged heads does not change the checked waits of layout C,
++where no two aged heads meet on one bank. Layout D, after layout C and a core
++reset, is the burst of layouts A and B with other steps: the far plane steps
++28 source pixels a column to the right from pixel 801 and the near plane 28 to
++the left from pixel 893. The lanes stop again on row 5, so the burst holds the
++same four requests a lane for every Q of 4 or more:
++
++.. list-table::
++   :header-rows: 1
++   :widths: 16 21 21 21 21
++
++   * - layout D, lane
++     - first pixel, row 4
++     - second pixel, row 2
++     - row 3
++     - row 4
++   * - 0
++     - 0-2 @225
++     - 4-6 @126
++     - 8-10 @176
++     - 12-14 @226
++   * - 1
++     - 14, 15 @225, 0 @226
++     - 2-4 @127
++     - 6-8 @177
++     - 10-12 @227
++   * - 2
++     - 14, 15 @227, 0 @228
++     - 10-12 @126
++     - 14, 15, 0 @176
++     - 2-4 @226
++   * - 3
++     - 0-2 @227
++     - 12-14 @125
++     - 0-2 @175
++     - 4-6 @225
++
++A request sent in cycle ``c`` is aged from cycle ``c+5``. The far lanes win
++every bank they name, so the near lanes' heads grow old behind them:
++
++.. list-table::
++   :header-rows: 1
++   :widths: 8 92
++
++   * - cycle
++     - grants
++   * - 1 to 4
++     - lane 0 takes each request in the cycle after it is sent (done, 1),
++       and lane 1 one cycle later (done, 2). Lane 2's first request loses
++       its banks to lanes 0 and 1 in cycle 1 and bank 0 to lane 1 in cycle
++       2, and is done in cycle 3 (wait 3). Lane 3's loses bank 0 to lanes
++       0, 1 and 2 in turn and is done in cycle 4 (wait 4). Lane 2's second
++       request takes banks 10 and 11 in cycle 4 and loses bank 12 to lane 0
++   * - 5
++     - lane 1 takes bank 12 @227 from lane 2's second request (@126) and
++       from lane 3's second (@125), which takes banks 13 and 14
++   * - 6
++     - both near heads were sent in cycle 1 and are aged, with one stamp,
++       so lane 2 takes bank 12 in lane order (done, 5)
++   * - 7
++     - lane 3 takes bank 12 (done, 6), and lane 2's third request, aged as
++       it comes up from the queue, takes its banks (done, 5)
++   * - 8
++     - lane 3's third request (sent in cycle 2) and lane 2's fourth (sent
++       in cycle 3) are both aged and name bank 2 at 175 and 226. Lane 3's
++       is older and takes banks 0 to 2 (done, 6), and lane 2's takes banks
++       3 and 4
++   * - 9
++     - lane 2 takes bank 2 (done, 6), and lane 3's fourth request its banks
++       (done, 6)
++
++PERF_WAIT then reads 1, 2, 6 and 6 for lanes 0 to 3. In fixed lane order lane
++2 would win bank 2 in cycle 8, and lanes 2 and 3 would read 5 and 7. With
++ties given to the higher lane, lane 3 would win bank 12 in cycle 6 and read 5.
++``make eco-gather-order-bad`` runs the gather run on a copy of the patched RTL
++that takes aged heads in lane order, which must fail on layout D's two reads.
++
++The windows after the bursts of layouts A and D hold more meetings of aged
++heads, 15 after A and 29 after D at Q = 6, in which lane order would grant
++otherwise. The run prints their waits but does not check them, because they
++depend on Q. The workload on ``worst`` meets aged heads only with equal stamps
++at Q = 4 and 6.
 +
  The 98% of DR-16 and DR-18 comes from the line start. A far lane's line of 600
  pixels at 4 cycles each is 2400 cycles, and the counters also count the 23
  cycles from ``ln_start`` to the lane's first request, so an unblocked lane
-@@ -315,7 +369,10 @@
+@@ -315,7 +449,10 @@
  Throughput figures
  ==================
  
@@ -474,7 +554,7 @@
  lane is on output line 5 (the far segment of output line 4 is sent, and the
  near lanes start line 6 only after that line's near segment), it writes
  PERF_CTRL with START and LINES = 4, so that each lane's window is exactly
-@@ -324,14 +381,16 @@
+@@ -324,14 +461,16 @@
  PERF_CYCLES and PERF_WAIT of all four lanes. Each lane must have counted
  exactly its pixels of four lines (2400 in a far lane, 800 in a near lane). A
  lane's rate is ``400 * PERF_PIXELS / PERF_CYCLES`` in integer arithmetic.
@@ -497,7 +577,7 @@
  The sign-off's goal for ``bench_worst_lane_rate_pct`` judges the figure, and
  the miss stands in the pending list. A failing workload run would stop every
  check that needs a passing bench (coverage, mutants and gate simulation) at
-@@ -470,11 +529,13 @@
+@@ -482,11 +621,13 @@
     leave cycle lane wait
  
  ``word`` is the word's index in its request (0 to ``3R-1``) and ``aged`` the
@@ -699,7 +779,84 @@
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -1764,6 +1812,34 @@
+@@ -1668,16 +1716,22 @@
+   // window, and each reset alone under contention
+ 
+   // Output line y reads rows y+1 to y+4 at columns 0 and 1 of each plane and
+-  // rows y+2 to y+5 from column 2 on. In the first cell the far plane steps 32
+-  // source pixels a column to the left, so lanes 0 and 1 start at words 448 and
+-  // 432 on banks 0 to 2 at two addresses. The near plane steps 28 pixels to the
+-  // right in layout A and 32 to the left in layout B, which puts lane 3 on lane
+-  // 1's address in A and on lane 0's in B. Past the first cell both planes clamp
+-  // at a source edge.
+-  localparam int GATHER_FAR_WORDS[4] = '{448, 432, 416, 400};
+-  localparam int GATHER_NEAR_WORDS[2][4] = '{'{418, 432, 446, 460}, '{463, 447, 431, 415}};
+-  localparam int GATHER_NEAR_FIRST[2] = '{837, 927};
+-  localparam int GATHER_NEAR_STEP[2] = '{28, -32};
++  // rows y+2 to y+5 from column 2 on. In the first cell of layouts A and B the
++  // far plane steps 32 source pixels a column to the left, so lanes 0 and 1
++  // start at words 448 and 432 on banks 0 to 2 at two addresses. The near plane
++  // steps 28 pixels to the right in layout A and 32 to the left in layout B,
++  // which puts lane 3 on lane 1's address in A and on lane 0's in B. Layout D,
++  // for the order among aged heads, has the far plane step 28 pixels to the
++  // right and the near plane 28 to the left. Past the first cell both planes
++  // clamp at a source edge.
++  localparam int GATHER_LAYOUTS = 3;
++  localparam string GATHER_LAYOUT_NAMES[GATHER_LAYOUTS] = '{"A", "B", "D"};
++  localparam int GATHER_FAR_WORDS[GATHER_LAYOUTS][4] = '{'{448, 432, 416, 400}, '{448, 432, 416, 400}, '{400, 414, 428, 442}};
++  localparam int GATHER_NEAR_WORDS[GATHER_LAYOUTS][4] = '{'{418, 432, 446, 460}, '{463, 447, 431, 415}, '{446, 432, 418, 404}};
++  localparam int GATHER_FAR_FIRST[GATHER_LAYOUTS] = '{897, 897, 801};
++  localparam int GATHER_FAR_STEP[GATHER_LAYOUTS] = '{-32, -32, 28};
++  localparam int GATHER_NEAR_FIRST[GATHER_LAYOUTS] = '{837, 927, 893};
++  localparam int GATHER_NEAR_STEP[GATHER_LAYOUTS] = '{28, -32, -28};
+ 
+   function automatic real clamp_node(real value);
+     if (value < -256.0) return -256.0;
+@@ -1690,7 +1744,8 @@
+     for (int j = 0; j < 20; j++) begin
+       for (int i = 0; i < mesh_columns(PLANE_FAR); i++) begin
+         v = 32.0 * j + (i == 0 ? 2.96875 : 3.34375);
+-        mesh[PLANE_FAR][node_index(PLANE_FAR, i, j)] = node_word(clamp_node(897.0 - 1024.0 * i), v);
++        mesh[PLANE_FAR][node_index(PLANE_FAR, i, j)] =
++          node_word(clamp_node(GATHER_FAR_FIRST[layout] + 32.0 * GATHER_FAR_STEP[layout] * i), v);
+       end
+       for (int i = 0; i < mesh_columns(PLANE_NEAR); i++) begin
+         v = 32.0 * j + (i == 0 ? 2.96875 : 3.34375);
+@@ -1705,7 +1760,7 @@
+     for (int plane = 0; plane < 2; plane++)
+       for (int x = 0; x < 4; x++) begin
+         f = pixel_footprint(plane, x, 0);
+-        if (f.start_word != (plane == PLANE_FAR ? GATHER_FAR_WORDS[x] : GATHER_NEAR_WORDS[layout][x])
++        if (f.start_word != (plane == PLANE_FAR ? GATHER_FAR_WORDS[layout][x] : GATHER_NEAR_WORDS[layout][x])
+             || f.row[0] != (x < 2 ? 1 : 2) || f.row[3] != (x < 2 ? 4 : 5))
+           fail($sformatf("bench mesh: plane %0d column %0d of line 0 starts at word %0d, rows %0d to %0d",
+                          plane, x, f.start_word, f.row[0], f.row[3]));
+@@ -1721,8 +1776,13 @@
+   // Layout A has lanes 1 and 3 merge on banks 0 to 2 while lane 2 loses bank 2
+   // at another address, and layout B has lanes 0 and 3 merge on banks 0 and 1
+   // while lane 3 loses bank 15 to lane 2. Lane 3 comes last in both and waits 4
+-  // cycles for its last request. Every pixel must still be exact.
+-  localparam int GATHER_WAITS[2][4] = '{'{1, 2, 3, 4}, '{1, 2, 3, 4}};
++  // cycles for its last request. In layout D the near lanes lose to the far ones
++  // until their heads are aged. In cycle 6 lanes 2 and 3 both hold aged heads
++  // sent in cycle 1 on bank 12, and lane 2 takes it. In cycle 8 lane 3's aged
++  // head sent in cycle 2 takes bank 2 from lane 2's sent in cycle 3, so both near
++  // lanes read 6. Lane order there would give 5 and 7, and ties taken by the
++  // higher lane 6 and 5. Every pixel must still be exact.
++  localparam int GATHER_WAITS[GATHER_LAYOUTS][4] = '{'{1, 2, 3, 4}, '{1, 2, 3, 4}, '{1, 2, 6, 6}};
+ 
+   task automatic gather_burst(int frame, int layout);
+     logic [31:0] value;
+@@ -1744,7 +1804,7 @@
+     blank(40);
+     for (int lane = 0; lane < 4; lane++)
+       register_expect(ADDRESS_PERF_WAIT + 12'(lane), 32'(GATHER_WAITS[layout][lane]),
+-                      $sformatf("PERF_WAIT %0d after the requests released in layout %s", lane, layout ? "B" : "A"));
++                      $sformatf("PERF_WAIT %0d after the requests released in layout %s", lane, GATHER_LAYOUT_NAMES[layout]));
+     fork
+       feed_paced(frame, 5, 40, 8);
+     join_none
+@@ -1764,6 +1824,34 @@
      wait (out_line == line + 1 && out_column >= column);
    endtask
  
@@ -734,7 +891,7 @@
    task automatic test_gather();
      logic [31:0] value;
      logic [31:0] first;
-@@ -1842,6 +1918,19 @@
+@@ -1842,6 +1930,32 @@
      expected_frames.push_back(1);
      gather_burst(1, 1);
      wait_output(1, 2);
@@ -751,6 +908,19 @@
 +    expected_frames.push_back(2);
 +    aged_burst(2);
 +    wait_output(2, 2);
++    expect_status(32'h0, "after layout C");
++
++    // the oldest aged head first, ties in lane order: layout D
++    core_reset(reset_min_ns);
++    mesh_gather(2);
++    prepare_lines(40);
++    check_legal(40);
++    check_gather_mesh(2);
++    load_meshes();
++    enable(1'b1);
++    expected_frames.push_back(3);
++    gather_burst(3, 2);
++    wait_output(3, 2);
      expect_status(32'h0, "at the end");
    endtask
  
