@@ -21,6 +21,9 @@
 #   eco-compare-bad     the same comparison on aged_worst with the model in lane order, which must fail
 #   eco-order-bad       the grant check on a copy of the patched RTL that takes aged heads in lane
 #                       order, which must fail
+#   eco-gather-order-bad
+#                       the patched testbench's gather run on that lane-order copy, which must fail
+#                       on layout D's waits
 #
 # Each run compiles and simulates in one call and logs to build/sim/NAME.log. It passes when
 # the simulator exits 0 and the log holds the bench's BENCH PASS (and the probe's PROBE PASS)
@@ -122,7 +125,7 @@ grant_run = @echo "simulating $(1)"; mkdir -p build/eco/sim && \
 model_run = python3 model/gather_cycle_model.py --rows 1 --rules aged --aged-order $(3) --queue $(ECO_QUEUE_DEPTH) \
 	  --mesh $(2) --first 6 --count 4 --lines 11 --trace build/eco/sim/$(1).trace > build/eco/sim/$(1).txt
 
-.PHONY: eco-compare eco-compare-bad eco-order-bad
+.PHONY: eco-compare eco-compare-bad eco-order-copy eco-order-bad eco-gather-order-bad
 
 eco-compare: $(addprefix eco-compare-,$(ECO_COMPARE_MESHES))
 	@grep -Eq '^FIGURE order_decisions [1-9]' build/eco/sim/grants_aged_worst.log \
@@ -148,13 +151,29 @@ eco-compare-bad: eco-grants-aged_worst
 	@echo "eco-compare-bad: the model in lane order fails the comparison, as it must"
 
 # The copy's arbiter orders the aged heads by the lower lanes instead of aged_ahead, the one change.
-eco-order-bad: eco-rtl
+eco-order-copy: eco-rtl
 	rm -rf $(dir $(ECO_ORDER_SRC)) && mkdir -p $(dir $(ECO_ORDER_SRC)) && cp -r $(ECO_SIM_SRC) $(ECO_ORDER_SRC)
 	sed -i 's/first_in_order(aged_request, aged_ahead)/first_in_order(aged_request, lower_lanes)/' $(ECO_ORDER_ARBITER)
 	@test "$$(grep -c 'first_in_order(aged_request, lower_lanes)' $(ECO_ORDER_ARBITER))" = 1 \
-	  || { echo "eco-order-bad: the lane-order copy was not made"; exit 1; }
+	  || { echo "eco-order-copy: the lane-order copy was not made"; exit 1; }
+
+eco-order-bad: eco-order-copy
 	$(call grant_run,grants_lane_order,$(ECO_ORDER_SRC),aged_worst); \
 	if ! grep -q '^TRACE FAIL .* granted otherwise than the rule' build/eco/sim/grants_lane_order.log; then \
 	  echo "eco-order-bad: the lane-order arbiter passed the grant check"; exit 1; fi
 	@grep -m 3 'TRACE FAIL cycle' build/eco/sim/grants_lane_order.log
 	@echo "eco-order-bad: the lane-order arbiter fails the grant check, as it must"
+
+# The sign-off testbench sees the grant order only through the counters. Layout D of the gather run
+# reads PERF_WAIT 6 and 6 for the near lanes by the rule, and 5 and 7 in lane order.
+eco-gather-order-bad: eco-order-copy
+	@echo "simulating gather_lane_order"; mkdir -p build/eco/sim && \
+	$(POPPY) sim +define+FUNCTIONAL -nospecify $(SIM_MODELS) $(addprefix $(ECO_ORDER_SRC)/,$(RTL_FILES_top) $(call bench_files,design.json)) \
+	  --top wrp_tb --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) +test=gather +cases=$(ECO_ORDER_SRC)/tests/cases \
+	  > build/eco/sim/gather_lane_order.log 2>&1; \
+	status=$$?; grep -E '^BENCH' build/eco/sim/gather_lane_order.log; \
+	grep -Eq '^BENCH FAIL [0-9]+ errors in gather' build/eco/sim/gather_lane_order.log \
+	  || { tail -5 build/eco/sim/gather_lane_order.log; echo "eco-gather-order-bad: simulator exit $$status, and the lane-order arbiter passed the gather run"; exit 1; }; \
+	grep -q '^BENCH FAIL read of PERF_WAIT [23] after the requests released in layout D' build/eco/sim/gather_lane_order.log \
+	  || { echo "eco-gather-order-bad: the gather run failed, but not on layout D's waits"; exit 1; }
+	@echo "eco-gather-order-bad: the patched testbench fails the lane-order arbiter on layout D, as it must"
