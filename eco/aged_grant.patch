@@ -396,7 +396,7 @@
     * - frames_full
       - not in the sign-off list: a whole 600-line frame reaching all four
         edges, ten rows past the 600th (LONG_FRAME), then a late ``vin_sof``;
-@@ -122,6 +124,14 @@
+@@ -122,6 +124,18 @@
       - regs
       - the values of the register map: all ones written to PERF_CTRL read
         0x0000000F, and 0x00000A5C reads 0x0000000C
@@ -408,10 +408,14 @@
 +       lane 3 against a younger one of lane 2 (layout D)
 +     - gather
 +     - PERF_WAIT 1, 2, 6 and 6 for lanes 0 to 3, every pixel exact
++   * - two aged heads of one age on one bank, one the head for a cycle
++       already and one just up from the queue (layout E)
++     - gather
++     - PERF_WAIT 1, 3, 5 and 6 for lanes 0 to 3, every pixel exact
     * - DR-16, an unblocked lane at full rate
       - regs
       - both far lanes at PERF_WAIT 1 and at least 98% with the source ahead
-@@ -242,6 +252,130 @@
+@@ -242,6 +256,206 @@
  under 4 a lane would stall inside the burst, so the run fails at once for such
  a Q.
  
@@ -533,16 +537,92 @@
 +``make eco-gather-order-bad`` runs the gather run on a copy of the patched RTL
 +that takes aged heads in lane order, which must fail on layout D's two reads.
 +
-+The windows after the bursts of layouts A and D hold more meetings of aged
-+heads, 15 after A and 29 after D at Q = 6, in which lane order would grant
-+otherwise. The run prints their waits but does not check them, because they
-+depend on Q. The workload on ``worst`` meets aged heads only with equal stamps
-+at Q = 4 and 6.
++The bank field keeps the order in the flip-flops ``aged_before``, which load at
++each edge by whether each head of a pair stays or comes up from the queue.
++Layout D decides only between two heads that both came up at the edge before.
++Layout E, after layout D and a core reset, starts the far plane at pixel 801
++stepping 32 to the left and the near plane at 861 stepping 28 to the left, so
++that a head that stays meets one that comes up:
++
++.. list-table::
++   :header-rows: 1
++   :widths: 16 21 21 21 21
++
++   * - layout E, lane
++     - first pixel, row 4
++     - second pixel, row 2
++     - row 3
++     - row 4
++   * - 0
++     - 0-2 @225
++     - 8-10 @123
++     - 12-14 @173
++     - 0-2 @223
++   * - 1
++     - 0-2 @224
++     - 8-10 @122
++     - 12-14 @172
++     - 0-2 @222
++   * - 2
++     - 14, 15 @226, 0 @227
++     - 10-12 @125
++     - 14, 15, 0 @175
++     - 2-4 @225
++   * - 3
++     - 0-2 @226
++     - 12-14 @124
++     - 0-2 @174
++     - 4-6 @224
++
++.. list-table::
++   :header-rows: 1
++   :widths: 8 92
++
++   * - cycle
++     - grants
++   * - 1 to 4
++     - lane 0 takes each request in the cycle after it is sent (done, 1),
++       and lane 1 its first three one cycle later (done, 2). Lane 2's first
++       request loses bank 0 to lanes 0 and 1 and is done in cycle 3 (wait 3).
++       Lane 3's first loses bank 0 in each cycle, to lanes 0, 1, 2 and 0
++       again. Lane 2's
++       second request takes banks 10 and 11 in cycle 4 and loses bank 12 to
++       lane 1
++   * - 5
++     - lane 3's first request is aged and takes bank 0 (done, 5) from lane
++       1's fourth (@222), which takes banks 1 and 2. Lane 2 takes bank 12
++       (done, 4)
++   * - 6
++     - lane 1 takes bank 0 (done, 3). Lane 3's second request is aged as it
++       comes up from the queue and takes banks 12 to 14 (done, 5). Lane 2's
++       third, not yet aged, takes bank 15 and loses banks 14 and 0
++   * - 7
++     - lane 2's third request, the head since cycle 6, and lane 3's third,
++       just up from the queue, were both sent in cycle 2 and are aged. They
++       meet on bank 0, and lane 2 takes it in lane order with bank 14 (done,
++       5). Lane 3's takes banks 1 and 2
++   * - 8
++     - lane 3 takes bank 0 (done, 6), and lane 2's fourth request its banks
++       (done, 5)
++   * - 9
++     - lane 3's fourth request takes its banks (done, 6)
++
++PERF_WAIT then reads 1, 3, 5 and 6 for lanes 0 to 3. Had the order flip-flop
++of lanes 2 and 3 loaded at the edge before cycle 7 as if lane 2's head came up
++and lane 3's stayed, it would have compared lane 2's next request (sent in cycle 3) with
++lane 3's old head (sent in cycle 1) and put lane 3 first, and lanes 2 and 3
++would read 6 and 5. Ties given to the higher lane give the same.
++
++The windows after the bursts of layouts A, D and E hold more meetings of aged
++heads, 15 after A, 29 after D and 16 after E at Q = 6, in which lane order
++would grant otherwise. The run prints their waits but does not check them,
++because they depend on Q. The workload on ``worst`` meets aged heads only with
++equal stamps at Q = 4 and 6.
 +
  The 98% of DR-16 and DR-18 comes from the line start. A far lane's line of 600
  pixels at 4 cycles each is 2400 cycles, and the counters also count the 23
  cycles from ``ln_start`` to the lane's first request, so an unblocked lane
-@@ -315,7 +449,10 @@
+@@ -315,7 +529,10 @@
  Throughput figures
  ==================
  
@@ -554,7 +634,7 @@
  lane is on output line 5 (the far segment of output line 4 is sent, and the
  near lanes start line 6 only after that line's near segment), it writes
  PERF_CTRL with START and LINES = 4, so that each lane's window is exactly
-@@ -324,14 +461,16 @@
+@@ -324,14 +541,16 @@
  PERF_CYCLES and PERF_WAIT of all four lanes. Each lane must have counted
  exactly its pixels of four lines (2400 in a far lane, 800 in a near lane). A
  lane's rate is ``400 * PERF_PIXELS / PERF_CYCLES`` in integer arithmetic.
@@ -577,7 +657,7 @@
  The sign-off's goal for ``bench_worst_lane_rate_pct`` judges the figure, and
  the miss stands in the pending list. A failing workload run would stop every
  check that needs a passing bench (coverage, mutants and gate simulation) at
-@@ -482,11 +621,13 @@
+@@ -482,11 +701,13 @@
     leave cycle lane wait
  
  ``word`` is the word's index in its request (0 to ``3R-1``) and ``aged`` the
@@ -779,7 +859,7 @@
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -1668,16 +1716,22 @@
+@@ -1668,16 +1716,25 @@
    // window, and each reset alone under contention
  
    // Output line y reads rows y+1 to y+4 at columns 0 and 1 of each plane and
@@ -797,22 +877,25 @@
 +  // far plane steps 32 source pixels a column to the left, so lanes 0 and 1
 +  // start at words 448 and 432 on banks 0 to 2 at two addresses. The near plane
 +  // steps 28 pixels to the right in layout A and 32 to the left in layout B,
-+  // which puts lane 3 on lane 1's address in A and on lane 0's in B. Layout D,
-+  // for the order among aged heads, has the far plane step 28 pixels to the
-+  // right and the near plane 28 to the left. Past the first cell both planes
-+  // clamp at a source edge.
-+  localparam int GATHER_LAYOUTS = 3;
-+  localparam string GATHER_LAYOUT_NAMES[GATHER_LAYOUTS] = '{"A", "B", "D"};
-+  localparam int GATHER_FAR_WORDS[GATHER_LAYOUTS][4] = '{'{448, 432, 416, 400}, '{448, 432, 416, 400}, '{400, 414, 428, 442}};
-+  localparam int GATHER_NEAR_WORDS[GATHER_LAYOUTS][4] = '{'{418, 432, 446, 460}, '{463, 447, 431, 415}, '{446, 432, 418, 404}};
-+  localparam int GATHER_FAR_FIRST[GATHER_LAYOUTS] = '{897, 897, 801};
-+  localparam int GATHER_FAR_STEP[GATHER_LAYOUTS] = '{-32, -32, 28};
-+  localparam int GATHER_NEAR_FIRST[GATHER_LAYOUTS] = '{837, 927, 893};
-+  localparam int GATHER_NEAR_STEP[GATHER_LAYOUTS] = '{28, -32, -28};
++  // which puts lane 3 on lane 1's address in A and on lane 0's in B. Layouts D
++  // and E, for the order among aged heads, start the far plane at pixel 801 and
++  // step it 28 pixels to the right in D and 32 to the left in E, and step the
++  // near plane 28 pixels to the left. Past the first cell both planes clamp at
++  // a source edge.
++  localparam int GATHER_LAYOUTS = 4;
++  localparam string GATHER_LAYOUT_NAMES[GATHER_LAYOUTS] = '{"A", "B", "D", "E"};
++  localparam int GATHER_FAR_WORDS[GATHER_LAYOUTS][4] =
++    '{'{448, 432, 416, 400}, '{448, 432, 416, 400}, '{400, 414, 428, 442}, '{400, 384, 368, 352}};
++  localparam int GATHER_NEAR_WORDS[GATHER_LAYOUTS][4] =
++    '{'{418, 432, 446, 460}, '{463, 447, 431, 415}, '{446, 432, 418, 404}, '{430, 416, 402, 388}};
++  localparam int GATHER_FAR_FIRST[GATHER_LAYOUTS] = '{897, 897, 801, 801};
++  localparam int GATHER_FAR_STEP[GATHER_LAYOUTS] = '{-32, -32, 28, -32};
++  localparam int GATHER_NEAR_FIRST[GATHER_LAYOUTS] = '{837, 927, 893, 861};
++  localparam int GATHER_NEAR_STEP[GATHER_LAYOUTS] = '{28, -32, -28, -28};
  
    function automatic real clamp_node(real value);
      if (value < -256.0) return -256.0;
-@@ -1690,7 +1744,8 @@
+@@ -1690,7 +1747,8 @@
      for (int j = 0; j < 20; j++) begin
        for (int i = 0; i < mesh_columns(PLANE_FAR); i++) begin
          v = 32.0 * j + (i == 0 ? 2.96875 : 3.34375);
@@ -822,7 +905,7 @@
        end
        for (int i = 0; i < mesh_columns(PLANE_NEAR); i++) begin
          v = 32.0 * j + (i == 0 ? 2.96875 : 3.34375);
-@@ -1705,7 +1760,7 @@
+@@ -1705,7 +1763,7 @@
      for (int plane = 0; plane < 2; plane++)
        for (int x = 0; x < 4; x++) begin
          f = pixel_footprint(plane, x, 0);
@@ -831,7 +914,7 @@
              || f.row[0] != (x < 2 ? 1 : 2) || f.row[3] != (x < 2 ? 4 : 5))
            fail($sformatf("bench mesh: plane %0d column %0d of line 0 starts at word %0d, rows %0d to %0d",
                           plane, x, f.start_word, f.row[0], f.row[3]));
-@@ -1721,8 +1776,13 @@
+@@ -1721,8 +1779,16 @@
    // Layout A has lanes 1 and 3 merge on banks 0 to 2 while lane 2 loses bank 2
    // at another address, and layout B has lanes 0 and 3 merge on banks 0 and 1
    // while lane 3 loses bank 15 to lane 2. Lane 3 comes last in both and waits 4
@@ -842,12 +925,15 @@
 +  // sent in cycle 1 on bank 12, and lane 2 takes it. In cycle 8 lane 3's aged
 +  // head sent in cycle 2 takes bank 2 from lane 2's sent in cycle 3, so both near
 +  // lanes read 6. Lane order there would give 5 and 7, and ties taken by the
-+  // higher lane 6 and 5. Every pixel must still be exact.
-+  localparam int GATHER_WAITS[GATHER_LAYOUTS][4] = '{'{1, 2, 3, 4}, '{1, 2, 3, 4}, '{1, 2, 6, 6}};
++  // higher lane 6 and 5. In cycle 7 of layout E lane 2's head, the head since
++  // cycle 6, and lane 3's, just up from the queue, are aged with one stamp on
++  // bank 0, and lane 2 takes it in lane order, so they read 5 and 6. Every
++  // pixel must still be exact.
++  localparam int GATHER_WAITS[GATHER_LAYOUTS][4] = '{'{1, 2, 3, 4}, '{1, 2, 3, 4}, '{1, 2, 6, 6}, '{1, 3, 5, 6}};
  
    task automatic gather_burst(int frame, int layout);
      logic [31:0] value;
-@@ -1744,7 +1804,7 @@
+@@ -1744,7 +1810,7 @@
      blank(40);
      for (int lane = 0; lane < 4; lane++)
        register_expect(ADDRESS_PERF_WAIT + 12'(lane), 32'(GATHER_WAITS[layout][lane]),
@@ -856,7 +942,7 @@
      fork
        feed_paced(frame, 5, 40, 8);
      join_none
-@@ -1764,6 +1824,34 @@
+@@ -1764,11 +1830,39 @@
      wait (out_line == line + 1 && out_column >= column);
    endtask
  
@@ -891,7 +977,13 @@
    task automatic test_gather();
      logic [31:0] value;
      logic [31:0] first;
-@@ -1842,6 +1930,32 @@
+     int wait_before[4];
+-    watchdog_cycles = 260000;
++    watchdog_cycles = 320000;
+     mesh_gather(0);
+     prepare_lines(40);
+     check_legal(40);
+@@ -1842,6 +1936,45 @@
      expected_frames.push_back(1);
      gather_burst(1, 1);
      wait_output(1, 2);
@@ -921,8 +1013,32 @@
 +    expected_frames.push_back(3);
 +    gather_burst(3, 2);
 +    wait_output(3, 2);
++    expect_status(32'h0, "after layout D");
++
++    // one aged head staying against one coming up from the queue: layout E
++    core_reset(reset_min_ns);
++    mesh_gather(3);
++    prepare_lines(40);
++    check_legal(40);
++    check_gather_mesh(3);
++    load_meshes();
++    enable(1'b1);
++    expected_frames.push_back(4);
++    gather_burst(4, 3);
++    wait_output(4, 2);
      expect_status(32'h0, "at the end");
    endtask
+ 
+--- a/tb/wrp_tb_pkg.sv
++++ b/tb/wrp_tb_pkg.sv
+@@ -2,7 +2,7 @@
+ package wrp_tb_pkg;
+   import wrp_ref_pkg::*;
+ 
+-  localparam int FRAMES = 4;
++  localparam int FRAMES = 5;
+   localparam int STYLE_NOISE = 0;
+   localparam int STYLE_SMOOTH = 1;
  
 --- a/tests/wrp_trace_tb.sv
 +++ b/tests/wrp_trace_tb.sv
