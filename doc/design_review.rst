@@ -76,8 +76,9 @@ and measures every lane at its pins.
      - The wait counts from queue entry to the last grant, aged requests beat
        all others, oldest first, ties in lane order.
      - cycle model's longest wait under the later rule: 6 cycles at R=1 over
-       the legal family; ``+test=workload`` with the gather probe's
-       ``+max_gather_wait=8`` on the ECO database (planned)
+       the legal family; the patched ``+test=gather``, whose layout D fails
+       an arbiter that takes aged heads in lane order; ``+test=workload`` with
+       the gather probe's ``+max_gather_wait=8`` on the ECO database (planned)
    * - DR-7
      - ``rst_n`` alone during an access left the MCU side with a stale
        acknowledge, and ``mcu_rst_n`` alone let the core write with changing

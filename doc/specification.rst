@@ -1447,20 +1447,28 @@ Tests of the change
 The patched testbench runs the same twelve runs. Its workload runs the
 far-first rule's worst legal mesh (``worst``) and, after a core reset, the aged
 rule's own worst mesh (``aged_worst``), and prints the lowest lane rate and the
-longest wait over both. Its gather run adds a case in which a head loaded
-straight from the lane meets an aged head. The testbench README gives the
-cases and the grant trace for the comparison with the cycle model, and
-tools/ the commands. The RTL follows the cycle model's rule with
-``--aged-order oldest``.
+longest wait over both. Its gather run adds three bursts. In layout C a head
+loaded straight from the lane meets an aged head. In layout D two aged heads
+with one stamp meet on one bank, and then an older aged head of lane 3 meets a
+younger one of lane 2, so the near lanes' PERF_WAIT reads 6 and 6 by the rule
+of this section, 5 and 7 in lane order, and 6 and 5 with ties given to the
+higher lane. In layout E an aged head that stays meets one of the same stamp
+that has just come up from the queue, and a fault that mixes up the stay and
+load cases of ``aged_before`` changes its reads. The testbench sees the grants only through the
+counters at the ports and checks the order in these bursts. Every grant of a run is checked by
+the grant trace bench below. The testbench README gives the cases and the
+grant trace for the comparison with the cycle model, and tools/ the commands.
+The RTL follows the cycle model's rule with ``--aged-order oldest``.
 
 The grant trace bench checks every bank's grant of the patched RTL against
 the rule of this section, in every cycle, and counts the decisions in which
 the oldest aged head and the lowest aged lane name different addresses. The
 workload on ``aged_worst`` has 65 of them (188,426 decisions in all) and the
-gather run 15, while ``worst`` never puts two aged heads of different ages on
+gather run 61, while ``worst`` never puts two aged heads of different ages on
 one bank. A copy of the patched arbiter that takes aged heads in lane order
 fails the check in 81 cycles of the ``aged_worst`` workload, and its longest
-wait grows to 9 cycles.
+wait grows to 9 cycles. The same copy fails the patched testbench's gather
+run on layout D, with PERF_WAIT 5 and 7 for lanes 2 and 3.
 
 The grant traces of the patched workload on each mesh alone and the model's
 (``--rules aged --aged-order oldest --queue 6``, run one line past the
