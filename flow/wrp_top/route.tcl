@@ -181,4 +181,87 @@ for {set round 0} {$round < 3 && $violations > 0} {incr round} {
 }
 puts "route: $violations antenna violations after detailed routing"
 
+# Limits on the last routes
+# The routed repair and the antenna rounds route nets again after the limit repair above,
+# and one such route took a read address of bank 0 round its SRAM to the far edge (2.7 kohm,
+# 0.27 pF): 0.88 ns at the pin against the limit of 0.60 ns, in this flow's own timing as at
+# sign-off. The last routes are extracted and judged again, and a net over a limit is
+# repaired and routed again until none is left, for three rounds at most. Repair does not
+# cut such a routed net, and each round took that pin further over (1.01 ns), so an SRAM
+# input within 5% of its limit gets a buffer of its own beside it, which leaves the long
+# wire to a cell input with a limit of 2.5 ns. Sign-off read one pin 3% above this flow,
+# just over its limit, so the margin is kept.
+set sram_input_slew_limit {slow 0.5952 fast 0.38}
+proc limit_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+proc pin_slew {pin corner} {
+  sta::redirect_string_begin
+  report_slews -corner $corner $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+    error "route: no slew read for [get_full_name $pin] at $corner"
+  }
+  return [expr {max($rise, $fall)}]
+}
+
+proc sram_pins_near_limit {margin} {
+  global sram_master sram_input_slew_limit loaded_corners
+  set near {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      foreach corner $loaded_corners {
+        if {[pin_slew $pin $corner] > [dict get $sram_input_slew_limit $corner] * (1 - $margin / 100.0)} {
+          lappend near $iterm
+          break
+        }
+      }
+    }
+  }
+  return $near
+}
+
+proc buffer_sram_pins {iterms} {
+  set units [[ord::get_db_block] getDefUnits]
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name sram_pin_buffer -net_name sram_pin_net
+  }
+}
+
+for {set round 0} {$round <= 3} {incr round} {
+  remove_fillers
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $stage_dir/routed.spef
+  read_corner_parasitics $stage_dir/routed.spef
+  set over [limit_violations]
+  set near [sram_pins_near_limit 5]
+  puts "route: $over slew and load limits missed on the last routes, [llength $near] SRAM inputs within 5% of their slew limit"
+  if {($over == 0 && [llength $near] == 0) || $round == 3} {
+    break
+  }
+  report_check_types -max_slew -max_capacitance -violators > $stage_dir/limits_round_$round.rpt
+  global_route -start_incremental
+  buffer_sram_pins $near
+  repair_design -cap_margin 5 -slew_margin 5
+  detailed_placement
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+  detailed_route {*}$route_options
+}
+if {$over > 0 || [llength $near] > 0} {
+  report_check_types -max_slew -max_capacitance -violators > $stage_dir/limits_left.rpt
+  puts "route: $over slew and load limits and [llength $near] SRAM inputs near theirs still missed after three rounds, left to sign-off to judge"
+}
+puts "route: [check_antennas] antenna violations after the limit rounds"
+filler_placement $fill_cells
+global_connect
+
 save_stage route
