@@ -9,7 +9,7 @@ lane row and the bank field and two more inside the field. Every size below is c
 ``flow/wrp_top/floorplan.tcl`` and ``flow/wrp_top/pdn.tcl`` at run time from the lane's
 abstract view, the SRAM's LEF and the settings named here, so a new lane view moves the
 outline without an edit. The runs that produced the figures are listed in `Runs`_, and each
-figure names its run (F1 to F10).
+figure names its run (F1 to F11).
 
 Outline
 =======
@@ -504,6 +504,15 @@ route, extraction at the final stage).
        -0.113 ns after the second repair; routed with no violation, WNS +0.12 ns and hold
        +0.08 ns on extracted wires; sign-off slack setup +0.147 ns (the loop at least
        +0.152 ns), hold +0.021 ns
+   * - F11
+     - as F10, with a reset branch of its own from the synchronizers' bypass mux to the
+       four lanes' ``rst_n`` pins, aimed 1.2 ns early in shift mode for the lane's own reset
+       tree; the routed repair aiming 0.3 ns; slews and loads judged again on the last
+       routes, with a buffer beside any SRAM input within 5% of its slew limit (run 016)
+     - 37,022 cells; global routes -0.468 ns and +0.134 ns after the second repair; four
+       SRAM inputs of banks 0 and 1 buffered in two rounds; routed with no violation, WNS
+       +0.24 ns and hold +0.08 ns on extracted wires; flat timing met in every mode and
+       corner (shift slow +0.845 ns on the sign-off parasitics)
 
 The gather window's layouts on this floorplan (run 007) did not route: with the window on
 all four ports the column gaps overflowed, and on the near ports alone the detailed router
