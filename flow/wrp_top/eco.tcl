@@ -158,15 +158,23 @@ proc candidate_net {name pin} {
 set near_pins {}
 proc connect_reference {iterm reference} {
   if {[lindex $reference 0] eq "near"} {
-    lappend ::near_pins [list $iterm [lrange $reference 1 end]]
+    lappend ::near_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [lrange $reference 1 end]]
   }
   connect_pin $iterm [reference_net $reference]
 }
 
 proc join_nearest_copies {} {
   set moved 0
+  set gone 0
   foreach entry $::near_pins {
-    lassign $entry iterm candidates
+    lassign $entry inst_name pin_name candidates
+    # Timing-driven placement can remove a new buffer, so the pin is found again by name.
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+      incr gone
+      continue
+    }
+    set iterm [find_iterm $inst $pin_name]
     lassign [pin_place $iterm] x y
     set best [$iterm getNet]
     set distance inf
@@ -187,7 +195,7 @@ proc join_nearest_copies {} {
       incr moved
     }
   }
-  puts "eco: $moved of [llength $::near_pins] pins joined to a nearer buffered copy of their net"
+  puts "eco: $moved of [llength $::near_pins] pins joined to a nearer buffered copy of their net, $gone on cells that placement removed"
 }
 
 # Where new cells go
@@ -679,16 +687,61 @@ set route_options [list -output_drc $stage_dir/drc.rpt -bottom_routing_layer Met
 puts "eco: [reroute_changes] nets to route"
 detailed_route {*}$route_options
 set violations [drc_count $stage_dir/drc.rpt]
-for {set round 0} {$round < 6 && $violations > 0} {incr round} {
+
+# Further calls go on while each gains a fifth on the best so far; two calls without that
+# end the rounds (on run 008's layout: 1,054, 572, 167, 110, 95, 120).
+set best $violations
+set idle 0
+for {set round 0} {$round < 6 && $violations > 0 && $idle < 2} {incr round} {
   puts "eco: $violations router violations left, routing on"
+  detailed_route {*}$route_options
+  set violations [drc_count $stage_dir/drc.rpt]
+  if {$violations < 0.8 * $best} {
+    set idle 0
+  } else {
+    incr idle
+  }
+  set best [expr {min($best, $violations)}]
+}
+
+# Nets named in what is left lose their wires, unchanged ones too, and are routed anew.
+proc violation_nets {report} {
+  set file [open $report]
+  set names [dict create]
+  foreach line [split [read $file] \n] {
+    if {![string match "*srcs:*" $line]} continue
+    foreach source [lrange $line 1 end] {
+      if {[string match net:* $source]} {
+        dict set names [string range $source 4 end] 1
+      }
+    }
+  }
+  close $file
+  return [dict keys $names]
+}
+if {$violations > 0} {
+  set cleared 0
+  foreach name [violation_nets $stage_dir/drc.rpt] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    dict set rerouted $name 1
+    incr cleared
+  }
+  puts "eco: $violations router violations left, $cleared nets named in them routed anew"
   detailed_route {*}$route_options
   set violations [drc_count $stage_dir/drc.rpt]
 }
 write_db [file join $stage_dir first_route.odb]
+file copy -force $stage_dir/drc.rpt $stage_dir/first_route_drc.rpt
 
-# Extraction takes no layout with shorts, so the stage stops on any violation left.
+# A route that is left with violations goes on through the rest of the stage, so that the
+# database, its views and the sign-off run show the miss, and the later routes are not held
+# to the time limit.
 if {$violations > 0} {
-  error "eco: $violations router violations left after detailed routing (eco/first_route.odb)"
+  puts "eco: $violations router violations left after detailed routing (eco/first_route.odb), the stage goes on"
+  set route_options [list -output_drc $stage_dir/drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal2 \
+    {*}[tool_options detailed_route]]
 }
 
 # Repair on detailed routes, as in the route stage
