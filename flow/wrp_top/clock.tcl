@@ -133,6 +133,54 @@ detailed_placement
 check_placement
 report_stage clock
 
+# Lane reset branch
+# The core reset reaches the four lanes' rst_n pins at the far end of a tree that serves
+# every top register on the way, about 40 buffers deep once routed. The lanes' pins get a
+# branch of their own from the root of that tree, the synchronizer's bypass mux, buffered
+# for slew and load. Buffers of the old tree left driving nothing are removed.
+proc reset_tree_root {pin} {
+  set net [$pin getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return $net
+}
+
+set block [ord::get_db_block]
+set lane_reset_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $lane_master} {
+    lappend lane_reset_pins [$inst findITerm rst_n]
+  }
+}
+set roots [lsort -unique [lmap pin $lane_reset_pins { [reset_tree_root $pin] getName }]]
+if {[llength $roots] != 1} {
+  error "clock: the lanes' reset pins come from [llength $roots] roots ($roots), not one"
+}
+set root [$block findNet [lindex $roots 0]]
+set root_driver [[$root getFirstOutput] getInst]
+set branch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] lane_reset_buffer]
+set branch_net [odb::dbNet_create $block lane_reset]
+[$branch findITerm A] connect $root
+[$branch findITerm X] connect $branch_net
+set old_drivers {}
+foreach pin $lane_reset_pins {
+  lappend old_drivers [[[$pin getNet] getFirstOutput] getInst]
+  $pin disconnect
+  $pin connect $branch_net
+}
+foreach driver [lsort -unique $old_drivers] {
+  remove_unloaded $driver
+}
+$branch setLocation {*}[$root_driver getLocation]
+$branch setPlacementStatus PLACED
+global_connect
+puts "clock: lane reset pins moved to a branch from [$root getName] ([[$root_driver getMaster] getName] [$root_driver getName])"
+estimate_parasitics -placement
+repair_design
+
 # Reset tree in shift mode
 # With scan_mode at 1 the reset ports reach every register's reset pin through the
 # synchronizers' bypass within one core period, and only the shift constraints time that
@@ -144,6 +192,14 @@ report_stage clock
 # report above is functional.
 set_mode shift
 read_constraints [file join $root_dir constraints wrp_top.shift.sdc]
+
+# The lane's view times rst_n against the lane's clock, which reaches its registers about
+# 0.9 ns after the pin, so under the shift bound, which ignores clock latency, it asks that
+# much too little. The lane's reset tree takes 1.17 ns from the pin to the recovery check of
+# its last register at the slow corner, and the repair aims the pins that much earlier.
+set lane_reset_depth 1.2
+set_max_delay [expr {7.81 - $lane_reset_depth}] -ignore_clock_latency -from [get_ports rst_n] \
+  -to [get_pins [lmap pin $lane_reset_pins { string cat [[$pin getInst] getName] /rst_n }]]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.8 -sequence {size buffer} -skip_size_down -skip_buffer_removal -skip_gate_cloning
 detailed_placement
