@@ -8,3 +8,13 @@ proc hook_layer_settings {} {
   hook_layer_settings_levels
   set_opt_config -area_per_period 20 -close_reachable 1 -effort high
 }
+
+# The top's routed repair aims 0.3 ns further. On the layout with the lanes' reset branch a
+# configuration bus path into a lane, driven through buf_1 and buf_2 stages at 1.2 to 1.8 ns
+# of slew, met by 0.2 ns here and missed by 0.26 ns at sign-off.
+proc hook_routed_repair {} {
+  repair_routed_timing -rounds 3 -setup_margin 0.3 -hold_margin 0.08 \
+    -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
+    -design_args {-slew_margin 20 -cap_margin 20} \
+    -route_args $::route_options
+}
