@@ -181,4 +181,67 @@ for {set round 0} {$round < 3 && $violations > 0} {incr round} {
 }
 puts "route: $violations antenna violations after detailed routing"
 
+# Limits on the last routes
+# The routed repair and the antenna rounds route nets again after the limit repair above,
+# and one such route took a read address of bank 0 round its SRAM to the far edge (2.7 kohm,
+# 0.27 pF): 0.88 ns at the pin against the limit of 0.60 ns, in this flow's own timing as at
+# sign-off. The last routes are extracted and judged again, and a net over a limit is
+# repaired and routed again until none is left, for three rounds at most. Repair does not
+# cut such a routed net, and each round took that pin further over (1.01 ns), so an SRAM
+# pin over its limit gets a buffer of its own beside it, which leaves the long wire to a
+# cell input with a limit of 2.5 ns.
+proc limit_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+proc buffer_sram_pins {report} {
+  global sram_master
+  set file [open $report]
+  set lines [split [read $file] \n]
+  close $file
+  set units [[ord::get_db_block] getDefUnits]
+  set buffered 0
+  foreach line $lines {
+    if {![regexp {^(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set slash [string last / $name]
+    set inst_name [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $sram_master} continue
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $inst_name/[[$iterm getMTerm] getName]] -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name sram_pin_buffer -net_name sram_pin_net
+    incr buffered
+  }
+  return $buffered
+}
+for {set round 0} {$round <= 3} {incr round} {
+  remove_fillers
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $stage_dir/routed.spef
+  read_corner_parasitics $stage_dir/routed.spef
+  set over [limit_violations]
+  puts "route: $over slew and load limits missed on the last routes"
+  if {$over == 0 || $round == 3} {
+    break
+  }
+  report_check_types -max_slew -max_capacitance -violators > $stage_dir/limits_round_$round.rpt
+  global_route -start_incremental
+  puts "route: [buffer_sram_pins $stage_dir/limits_round_$round.rpt] SRAM pins over a limit buffered"
+  repair_design -cap_margin 5 -slew_margin 5
+  detailed_placement
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+  detailed_route {*}$route_options
+}
+if {$over > 0} {
+  report_check_types -max_slew -max_capacitance -violators > $stage_dir/limits_left.rpt
+  puts "route: $over slew and load limits still missed after three rounds, left to sign-off to judge"
+}
+puts "route: [check_antennas] antenna violations after the limit rounds"
+filler_placement $fill_cells
+global_connect
+
 save_stage route
