@@ -704,34 +704,6 @@ for {set round 0} {$round < 6 && $violations > 0 && $idle < 2} {incr round} {
   set best [expr {min($best, $violations)}]
 }
 
-# Nets named in what is left lose their wires, unchanged ones too, and are routed anew.
-proc violation_nets {report} {
-  set file [open $report]
-  set names [dict create]
-  foreach line [split [read $file] \n] {
-    if {![string match "*srcs:*" $line]} continue
-    foreach source [lrange $line 1 end] {
-      if {[string match net:* $source]} {
-        dict set names [string range $source 4 end] 1
-      }
-    }
-  }
-  close $file
-  return [dict keys $names]
-}
-if {$violations > 0} {
-  set cleared 0
-  foreach name [violation_nets $stage_dir/drc.rpt] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    dict set rerouted $name 1
-    incr cleared
-  }
-  puts "eco: $violations router violations left, $cleared nets named in them routed anew"
-  detailed_route {*}$route_options
-  set violations [drc_count $stage_dir/drc.rpt]
-}
 write_db [file join $stage_dir first_route.odb]
 file copy -force $stage_dir/drc.rpt $stage_dir/first_route_drc.rpt
 
