@@ -707,13 +707,56 @@ for {set round 0} {$round < 6 && $violations > 0 && $idle < 2} {incr round} {
 write_db [file join $stage_dir first_route.odb]
 file copy -force $stage_dir/drc.rpt $stage_dir/first_route_drc.rpt
 
-# A route that is left with violations goes on through the rest of the stage, so that the
-# database, its views and the sign-off run show the miss, and the later routes are not held
-# to the time limit.
+# Later routes are not held to the time limit.
+set route_options [list -output_drc $stage_dir/drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal2 \
+  {*}[tool_options detailed_route]]
+
+# Full route when the incremental one does not close
+# The new nets cross the bank field, where over the SRAMs only Metal5 and TopMetal1 carry
+# signals, and those tracks are held by the frozen routes. On the Q = 6 layout the
+# incremental routes stalled at about 200 shorts there and in the column gaps, whatever the
+# number of calls, and extraction refuses a layout with shorts. The routes are then made
+# anew as in the route stage, on the ECO's placement: every signal wire is taken up, global
+# routing runs over the whole design with the route stage's adjustments, and the detailed
+# router routes it all. Cells, pins and macros stay where they are.
+set incremental_violations $violations
+set full_route 0
 if {$violations > 0} {
-  puts "eco: $violations router violations left after detailed routing (eco/first_route.odb), the stage goes on"
-  set route_options [list -output_drc $stage_dir/drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal2 \
-    {*}[tool_options detailed_route]]
+  puts "eco: $violations router violations left on the incremental routes (eco/first_route.odb), every signal net is routed anew"
+  set full_route 1
+  remove_fillers
+  set taken 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr taken
+    }
+    dict set rerouted [$net getName] 1
+  }
+  puts "eco: wires of $taken signal nets taken up"
+  set_route_adjustments
+  global_route -allow_congestion -congestion_report_file $stage_dir/full_congestion.rpt -verbose
+  estimate_parasitics -global_routing
+  lassign [slack_figures] setup tns hold
+  puts [format "eco: new global routes give wns %.3f, tns %.2f, hold %.3f" $setup $tns $hold]
+  filler_placement $fill_cells
+  global_connect
+  detailed_route {*}$route_options
+  set violations [drc_count $stage_dir/drc.rpt]
+  for {set round 0} {$round < 3 && $violations > 0} {incr round} {
+    puts "eco: $violations router violations left on the full route, routing on"
+    detailed_route {*}$route_options
+    set violations [drc_count $stage_dir/drc.rpt]
+  }
+  puts "eco: $violations router violations after the full route"
+}
+
+# A route that is still left with violations goes on through the rest of the stage, so that
+# the database, its views and the sign-off run show the miss.
+if {$violations > 0} {
+  puts "eco: $violations router violations left after detailed routing, the stage goes on"
 }
 
 # Repair on detailed routes, as in the route stage
@@ -749,6 +792,91 @@ for {set round 0} {$round < 2 && $violations > 0} {incr round} {
 }
 puts "eco: $violations antenna violations after detailed routing"
 
+# Limits on the last routes, as in the route stage: slews and loads are judged on the
+# extracted last routes at each corner, and an SRAM input within 5% of its slew limit gets a
+# buffer beside its pin, since repair does not cut a long routed net into it. Three rounds
+# at most.
+set sram_input_slew_limit {slow 0.5952 fast 0.38}
+proc limit_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+proc pin_slew {pin corner} {
+  sta::redirect_string_begin
+  report_slews -corner $corner $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+    error "eco: no slew read for [get_full_name $pin] at $corner"
+  }
+  return [expr {max($rise, $fall)}]
+}
+
+proc sram_pins_near_limit {margin} {
+  global sram_master sram_input_slew_limit loaded_corners
+  set near {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      foreach corner $loaded_corners {
+        if {[pin_slew $pin $corner] > [dict get $sram_input_slew_limit $corner] * (1 - $margin / 100.0)} {
+          lappend near $iterm
+          break
+        }
+      }
+    }
+  }
+  return $near
+}
+
+proc buffer_sram_pins {iterms} {
+  set units [[ord::get_db_block] getDefUnits]
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] found x y
+    set pin [$inst getName]/[[$iterm getMTerm] getName]
+    if {[catch {insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin] \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name eco_sram_pin_buffer -net_name eco_sram_pin_net} message]} {
+      puts "eco: no buffer beside $pin ($message), its slew is left to sign-off to judge"
+    }
+  }
+}
+
+for {set round 0} {$round <= 3} {incr round} {
+  remove_fillers
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $stage_dir/routed.spef
+  read_corner_parasitics $stage_dir/routed.spef
+  set over [limit_violations]
+  set near [sram_pins_near_limit 5]
+  puts "eco: $over slew and load limits missed on the last routes, [llength $near] SRAM inputs within 5% of their slew limit"
+  if {($over == 0 && [llength $near] == 0) || $round == 3} {
+    break
+  }
+  report_check_types -max_slew -max_capacitance -violators > $stage_dir/limits_round_$round.rpt
+  global_route -start_incremental
+  buffer_sram_pins $near
+  lock_unchanged
+  repair_design -cap_margin 5 -slew_margin 5
+  restore_status
+  legalize_changes
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+  reroute_changes 0
+  detailed_route {*}$route_options
+}
+if {$over > 0 || [llength $near] > 0} {
+  report_check_types -max_slew -max_capacitance -violators > $stage_dir/limits_left.rpt
+  puts "eco: $over slew and load limits and [llength $near] SRAM inputs near theirs still missed after three rounds, left to sign-off to judge"
+}
+filler_placement $fill_cells
+global_connect
+set violations [drc_count $stage_dir/drc.rpt]
+puts "eco: [check_antennas] antenna violations and $violations router violations on the last routes"
+
 # Record of the stage
 set file [open [file join $stage_dir rerouted_nets.txt] w]
 puts $file [join [lsort [dict keys $rerouted]] \n]
@@ -763,7 +891,7 @@ foreach triple $restitched {
   puts $file [join $triple " "]
 }
 close $file
-puts "eco: [dict size $rerouted] nets routed again, [expr {[clock seconds] - $started}] s"
+puts "eco: [dict size $rerouted] nets routed again (full route: $full_route, incremental violations $incremental_violations), [expr {[clock seconds] - $started}] s"
 
 # The ECO database takes the routed stage's place in its own build folder, so the final
 # stage runs on it unchanged.
