@@ -5,6 +5,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
+# SIGNOFF_ARGS=--release judges every configuration against the release bars
+read -r -a signoff_args <<< "${SIGNOFF_ARGS:-}"
 failures=()
 
 # Layouts
@@ -22,7 +24,7 @@ for config in signoff/*.toml; do
   esac
 done
 for config in "${configs[@]}"; do
-  signoff run "$config" -j "$THREADS" || failures+=("signoff run $config")
+  signoff run "$config" -j "$THREADS" "${signoff_args[@]}" || failures+=("signoff run $config ${signoff_args[*]}")
 done
 
 # The project's own checks
