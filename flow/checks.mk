@@ -107,6 +107,18 @@ check-scan-shift: check-tools $(SCAN_BENCH) scripts/scan_shift_lane_tb.sv script
 	@python3 scripts/scan_shift.py $(CHECK_DIR)/scan_shift/wrp_top.log --level wrp_top --chains 16 \
 	  --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_LANE_NETLIST):4
 
+# The same shift through every chain of the ECO's routed netlist, whose flag flops took the
+# places of spare scan flops in the top's clk chains
+ECO_TOP_NETLIST := $(ECO_BUILD)/final/wrp_top.v
+check-scan-shift-eco: check-tools $(SCAN_BENCH) scripts/scan_shift_top_tb.sv $(CELL_MODELS) $(CHECK_LANE_NETLIST) \
+		$(ECO_TOP_NETLIST)
+	@mkdir -p $(CHECK_DIR)/scan_shift
+	@$(CHECK_SIM) $(SCAN_LANE_FILES) $(BANK_SRAM_MODELS) $(CHECK_LANE_NETLIST) $(ECO_TOP_NETLIST) \
+	  scripts/scan_chain_probe.sv scripts/scan_shift_top_tb.sv --top scan_shift_top_tb \
+	  > $(CHECK_DIR)/scan_shift/wrp_top_eco.log 2>&1 || { tail -5 $(CHECK_DIR)/scan_shift/wrp_top_eco.log; exit 1; }
+	@python3 scripts/scan_shift.py $(CHECK_DIR)/scan_shift/wrp_top_eco.log --level wrp_top --chains 16 \
+	  --netlist $(ECO_TOP_NETLIST) --netlist $(CHECK_LANE_NETLIST):4
+
 # One flop in the middle of the lane loses its scan input.
 check-scan-shift-bad: check-tools $(SCAN_BENCH) scripts/scan_shift_lane_tb.sv tests/cases/scan_chain_break.py \
 		$(CELL_MODELS) $(CHECK_LANE_NETLIST)
