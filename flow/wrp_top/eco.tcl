@@ -380,6 +380,10 @@ proc nearest_clock_net {root x y skip} {
   set distance inf
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isSequential] || [$inst getName] eq $skip || [string match spare_* [$inst getName]]} continue
+    # A clock gate is sequential too, but its clock pin sits on an upper net of the tree,
+    # about 1 ns ahead of the registers' leaves: a flag flop there took its clock 1.03 ns
+    # early on the Q = 6 layout. Only a register with a Q output lends its clock.
+    if {[$inst findITerm Q] eq "NULL"} continue
     set iterm [$inst findITerm CLK]
     if {$iterm eq "NULL"} continue
     lassign [inst_center $inst] fx fy
@@ -582,14 +586,58 @@ proc unchanged {inst} {
     && [dict get $::frozen_place $name] eq [$inst getLocation]}]
 }
 
-proc lock_unchanged {} {
+# A frozen gate or buffer that now drives a new cell carries load that it was not sized for:
+# on the Q = 6 layout a frozen inv_2 and buf_2 on a port's read pointer drove 0.29 and 0.35 pF
+# to the new flag logic, 1.2 ns of the worst path. For repair such a driver is left open to
+# be resized, and moves only if it is; registers, clock cells and the frozen design's kept
+# cells stay closed.
+#
+# Once every net is routed anew, frozen nets take new routes too: after the full route the
+# worst path was a frozen register read-back whose buffers drove 0.62 and 0.51 pF round the
+# new cells. Repair then treats every frozen gate and buffer so (mode 2), as the route stage
+# repairs the whole design on its routes.
+proc opened_driver {inst mode} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential] || [dict exists $::frozen_kept [$inst getName]]
+      || [string match clk* [$inst getName]] || [string match spare_* [$inst getName]]
+      || [string match *fill* [$master getName]] || [string match *tap* [$master getName]]
+      || [string match *antenna* [$master getName]] || [string match *tie* [$master getName]]} {
+    return 0
+  }
+  if {$mode == 2} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach load [$net getITerms] {
+      if {$load ne $iterm && ![unchanged [$load getInst]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc lock_unchanged {{open_drivers 0}} {
+  set opened 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[unchanged $inst]} {
-      $inst setPlacementStatus LOCKED
-      $inst setDoNotTouch 1
+      if {$open_drivers && [opened_driver $inst $open_drivers]} {
+        $inst setPlacementStatus PLACED
+        $inst setDoNotTouch 0
+        incr opened
+      } else {
+        $inst setPlacementStatus LOCKED
+        $inst setDoNotTouch 1
+      }
     } elseif {![[$inst getMaster] isBlock]} {
       $inst setPlacementStatus PLACED
     }
+  }
+  if {$open_drivers} {
+    puts "eco: $opened frozen gates and buffers open to resizing (mode $open_drivers)"
   }
 }
 
@@ -666,7 +714,7 @@ puts [format "eco: global routes after the edit give wns %.3f, tns %.2f, hold %.
 # Unchanged cells are locked and kept, so repair buffers and sizes only what is new.
 set repair_options [list -skip_pin_swap -skip_gate_cloning -skip_buffer_removal {*}[tool_options eco_repair_timing]]
 global_route -start_incremental
-lock_unchanged
+lock_unchanged 1
 repair_design -cap_margin 20 -slew_margin 20
 repair_timing -setup {*}$repair_options
 repair_timing -hold -hold_margin 0.1 {*}$repair_options
@@ -688,11 +736,12 @@ puts "eco: [reroute_changes] nets to route"
 detailed_route {*}$route_options
 set violations [drc_count $stage_dir/drc.rpt]
 
-# Further calls go on while each gains a fifth on the best so far; two calls without that
-# end the rounds (on run 008's layout: 1,054, 572, 167, 110, 95, 120).
+# Further calls go on while each gains a fifth on the best so far; a call without that ends
+# the rounds (on run 008's layout: 1,054, 572, 167, 110, 95, 120; on the Q = 6 layout 1,425
+# after the first call and 1,275 after the second).
 set best $violations
 set idle 0
-for {set round 0} {$round < 6 && $violations > 0 && $idle < 2} {incr round} {
+for {set round 0} {$round < 6 && $violations > 0 && $idle < 1} {incr round} {
   puts "eco: $violations router violations left, routing on"
   detailed_route {*}$route_options
   set violations [drc_count $stage_dir/drc.rpt]
@@ -736,11 +785,29 @@ if {$violations > 0} {
     dict set rerouted [$net getName] 1
   }
   puts "eco: wires of $taken signal nets taken up"
+  # The route stage's adjustments, TopMetal1 as it leaves it
   set_route_adjustments
+  set_global_routing_layer_adjustment TopMetal1 0.0
   global_route -allow_congestion -congestion_report_file $stage_dir/full_congestion.rpt -verbose
   estimate_parasitics -global_routing
   lassign [slack_figures] setup tns hold
   puts [format "eco: new global routes give wns %.3f, tns %.2f, hold %.3f" $setup $tns $hold]
+  # The first repair judged the incremental global routes, which led the new nets round the
+  # frozen wires (a stamp compare's input at 0.97 pF); the new cells are repaired again on
+  # these routes, as the route stage repairs on its own.
+  global_route -start_incremental
+  lock_unchanged 2
+  repair_design -cap_margin 20 -slew_margin 20
+  repair_timing -setup {*}$repair_options
+  repair_timing -hold -hold_margin 0.1 {*}$repair_options
+  restore_status
+  legalize_changes
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  lassign [slack_figures] setup tns hold
+  puts [format "eco: repair on the new global routes gives wns %.3f, tns %.2f, hold %.3f" $setup $tns $hold]
+  repair_antennas $antenna_diode -diode_only -ratio_margin 30
+  legalize_changes
   filler_placement $fill_cells
   global_connect
   detailed_route {*}$route_options
@@ -767,7 +834,7 @@ write_spef $stage_dir/routed.spef
 read_corner_parasitics $stage_dir/routed.spef
 lassign [slack_figures] setup tns hold
 puts [format "eco: detailed routes give wns %.3f, tns %.2f, hold %.3f" $setup $tns $hold]
-lock_unchanged
+lock_unchanged [expr {$full_route ? 2 : 1}]
 run_tool_hook eco_routed_repair
 restore_status
 filler_placement $fill_cells
@@ -858,7 +925,7 @@ for {set round 0} {$round <= 3} {incr round} {
   report_check_types -max_slew -max_capacitance -violators > $stage_dir/limits_round_$round.rpt
   global_route -start_incremental
   buffer_sram_pins $near
-  lock_unchanged
+  lock_unchanged [expr {$full_route ? 2 : 1}]
   repair_design -cap_margin 5 -slew_margin 5
   restore_status
   legalize_changes
