@@ -737,11 +737,12 @@ detailed_route {*}$route_options
 set violations [drc_count $stage_dir/drc.rpt]
 
 # Further calls go on while each gains a fifth on the best so far; a call without that ends
-# the rounds (on run 008's layout: 1,054, 572, 167, 110, 95, 120; on the Q = 6 layout 1,425
-# after the first call and 1,275 after the second).
+# the rounds (on run 008's layout: 1,054, 572, 167, 110, 95, 120). A first call that leaves
+# over 500 goes straight to the full route below: on the Q = 6 layout the first calls left
+# 1,229 to 2,185, and no later call got below 198.
 set best $violations
 set idle 0
-for {set round 0} {$round < 6 && $violations > 0 && $idle < 1} {incr round} {
+for {set round 0} {$round < 6 && $violations > 0 && $best < 500 && $idle < 1} {incr round} {
   puts "eco: $violations router violations left, routing on"
   detailed_route {*}$route_options
   set violations [drc_count $stage_dir/drc.rpt]
@@ -792,22 +793,10 @@ if {$violations > 0} {
   estimate_parasitics -global_routing
   lassign [slack_figures] setup tns hold
   puts [format "eco: new global routes give wns %.3f, tns %.2f, hold %.3f" $setup $tns $hold]
-  # The first repair judged the incremental global routes, which led the new nets round the
-  # frozen wires (a stamp compare's input at 0.97 pF); the new cells are repaired again on
-  # these routes, as the route stage repairs on its own.
-  global_route -start_incremental
-  lock_unchanged 2
-  repair_design -cap_margin 20 -slew_margin 20
-  repair_timing -setup {*}$repair_options
-  repair_timing -hold -hold_margin 0.1 {*}$repair_options
-  restore_status
-  legalize_changes
-  global_route -end_incremental -allow_congestion
-  estimate_parasitics -global_routing
-  lassign [slack_figures] setup tns hold
-  puts [format "eco: repair on the new global routes gives wns %.3f, tns %.2f, hold %.3f" $setup $tns $hold]
-  repair_antennas $antenna_diode -diode_only -ratio_margin 30
-  legalize_changes
+  # No repair runs on these global routes. With every frozen gate and buffer open to it, a
+  # repair here took the estimate from -3.55 to -0.45 ns, but its buffers and new sizes left
+  # the detailed router at 5,980 violations after four calls, where the same placement
+  # without it routed clean in one. Timing is repaired on the detailed routes below.
   filler_placement $fill_cells
   global_connect
   detailed_route {*}$route_options
