@@ -725,55 +725,31 @@ estimate_parasitics -global_routing
 lassign [slack_figures] setup tns hold
 puts [format "eco: repair on global routes gives wns %.3f, tns %.2f, hold %.3f" $setup $tns $hold]
 
-# Antennas and fill, then detailed route of the touched nets
+# Antennas and fill
 repair_antennas $antenna_diode -diode_only -ratio_margin 30
 legalize_changes
 filler_placement $fill_cells
 global_connect
-set route_options [list -output_drc $stage_dir/drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal2 \
-  {*}[tool_options detailed_route] {*}[tool_options eco_detailed_route]]
-puts "eco: [reroute_changes] nets to route"
-detailed_route {*}$route_options
-set violations [drc_count $stage_dir/drc.rpt]
+puts "eco: [reroute_changes] nets touched by the edit and its repair"
+write_db [file join $stage_dir global_route.odb]
 
-# Further calls go on while each gains a fifth on the best so far; a call without that ends
-# the rounds (on run 008's layout: 1,054, 572, 167, 110, 95, 120). A first call that leaves
-# over 500 goes straight to the full route below: on the Q = 6 layout the first calls left
-# 1,229 to 2,185, and no later call got below 198.
-set best $violations
-set idle 0
-for {set round 0} {$round < 6 && $violations > 0 && $best < 500 && $idle < 1} {incr round} {
-  puts "eco: $violations router violations left, routing on"
-  detailed_route {*}$route_options
-  set violations [drc_count $stage_dir/drc.rpt]
-  if {$violations < 0.8 * $best} {
-    set idle 0
-  } else {
-    incr idle
-  }
-  set best [expr {min($best, $violations)}]
-}
-
-write_db [file join $stage_dir first_route.odb]
-file copy -force $stage_dir/drc.rpt $stage_dir/first_route_drc.rpt
-
-# Later routes are not held to the time limit.
+# Detailed routes
+# The touched nets were first routed incrementally on the frozen wires, as the ECO's own
+# route. That never closed: on run 008's layout the detailed router stalled near 100
+# violations (run 015), and on the Q = 6 layout its first calls left 1,229 to 2,185 and no
+# later call got below 198 (run 017), mostly Metal5 and TopMetal1 shorts over the SRAMs and in
+# the column gaps, where the frozen routes hold the only tracks. Extraction refuses a layout
+# with shorts. The routes are therefore made anew, as in the route stage, on the ECO's
+# placement: every signal wire is taken up, global routing runs over the whole design with
+# the route stage's adjustments, and the detailed router routes it all, without the ECO's
+# time limit. Cells, pins and macros stay where they are. An incremental call ahead of it
+# is not kept either: after one, the full route rested at 12,881 violations on the Q = 6
+# layout, where it closes in one call without it (run 017).
 set route_options [list -output_drc $stage_dir/drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal2 \
   {*}[tool_options detailed_route]]
-
-# Full route when the incremental one does not close
-# The new nets cross the bank field, where over the SRAMs only Metal5 and TopMetal1 carry
-# signals, and those tracks are held by the frozen routes. On the Q = 6 layout the
-# incremental routes stalled at about 200 shorts there and in the column gaps, whatever the
-# number of calls, and extraction refuses a layout with shorts. The routes are then made
-# anew as in the route stage, on the ECO's placement: every signal wire is taken up, global
-# routing runs over the whole design with the route stage's adjustments, and the detailed
-# router routes it all. Cells, pins and macros stay where they are.
-set incremental_violations $violations
-set full_route 0
-if {$violations > 0} {
-  puts "eco: $violations router violations left on the incremental routes (eco/first_route.odb), every signal net is routed anew"
-  set full_route 1
+set full_route 1
+if {$full_route} {
+  puts "eco: every signal net is routed anew"
   remove_fillers
   set taken 0
   foreach net [$block getNets] {
@@ -947,7 +923,7 @@ foreach triple $restitched {
   puts $file [join $triple " "]
 }
 close $file
-puts "eco: [dict size $rerouted] nets routed again (full route: $full_route, incremental violations $incremental_violations), [expr {[clock seconds] - $started}] s"
+puts "eco: [dict size $rerouted] nets routed again (full route), [expr {[clock seconds] - $started}] s"
 
 # The ECO database takes the routed stage's place in its own build folder, so the final
 # stage runs on it unchanged.
