@@ -1,12 +1,6 @@
 # laypnr's own options for the ECO stage of the top, which reads this file through
 # ECO_LAYOUT_HOOKS after the flow's own hooks
 
-# ECO routing: the router stops early on a route whose violations fall slowly, as the
-# ECO's first routes do; given time it keeps starting anew while that gains. On the late
-# change a first call stopped with 1,328 violations and a further call of 900 s went on
-# below 100.
-set ::tool_options(eco_detailed_route) {-droute_time_limit 1200}
-
 # ECO repair: the frozen cells are kept by dont_touch, and neither logic is rebuilt nor
 # cells moved, nor late frozen nets routed again on faster layers.
 set ::tool_options(eco_repair_timing) {-skip_remap -skip_cell_moves}
