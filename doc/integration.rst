@@ -231,22 +231,33 @@ The ECO database
 ================
 
 The ECO database (``make top-eco``, in ``build/wrp_top_eco``) starts from the frozen routed
-database and keeps its outline, pins, lanes, SRAMs and every cell that the change does not
-reach in place. The patched RTL is synthesized with the frozen top's own script, and
-``flow/lib/eco_cone.py`` compares the two netlists. Every endpoint whose logic differs (the
-gather ports' head, pending, pointer, occupancy and credit registers, the head clock gates,
-the return crossbar's grant record and the banks' read addresses) takes its cone from the
-patched netlist, joined to the frozen registers, ports and macro pins by name. The frozen cells
-of that cone are removed, the new cells are placed beside their pins or on the spare gates
-beside each arbiter, and the four ``head_aged`` flops take spare flops, which join the core
-scan chains. Only new and resized cells move, the touched nets are routed again, and the
-frozen final stage writes the database's views. ``make equivalence-eco-final`` proves its
-routed netlist equal to the patched RTL, and ``make eco-record`` lists the cells added,
-removed, resized and moved, the spares taken and the nets routed again in ``runs/eco``,
-where it also holds the macros, lanes, pins and outline against the frozen layout and fails
-on any difference. Its run record is in ``runs/`` beside the frozen design's. On run 008's
-database the stage does not yet close its detailed route (run 015), so the ECO database and
-its hand-off folder do not exist yet.
+database and keeps its outline, pins, lanes, SRAMs and registers in place. The patched RTL is
+synthesized with the frozen top's own script, and ``flow/lib/eco_cone.py`` compares the two
+netlists. Every endpoint whose logic differs (the gather ports' head, pending, pointer,
+occupancy and credit registers, the head clock gates, the return crossbar's grant record and
+the banks' read addresses) takes its cone from the patched netlist, joined to the frozen
+registers, ports and macro pins by name. The frozen cells of that cone are removed, the new
+cells are placed beside their pins or on the spare gates beside each arbiter, and the ten new
+registers (the four ports' ``head_aged`` flags and the six bits of the heads' age order) take
+spare scan flops in the core ``clk`` chains, clocked from the nearest register's leaf of the
+tree. Only new and resized cells move. The touched nets could not be routed incrementally on
+the frozen wires (shorts over the SRAMs on Metal5 and TopMetal1, runs 015 and 017), so the
+stage routes every signal net anew on the ECO's placement, as the route stage does, and then
+repairs on the extracted routes, where every frozen gate and buffer may be resized in place.
+The frozen final stage writes the database's views. ``make equivalence-eco-final`` proves its
+routed netlist equal to the patched RTL, ``make check-scan-shift-eco`` shifts through every
+chain of its netlist, and ``make eco-record`` lists the cells added, removed, resized and
+moved, the spares taken and the nets routed again in ``runs/eco``, where it also holds the
+macros, lanes, pins and outline against the frozen layout and fails on any difference.
+
+The late change's rule is the grant order of the specification's section "The late change":
+a gather port's head is aged in every arbitration cycle that starts four or more edges after
+its entry, an aged head word beats every head word that is not aged, and among aged heads the
+oldest goes first, ties in lane order. At Q = 6 the
+cycle model gives 77.0% for the lowest lane over the legal family and the line phase, with
+every wait within 8 cycles (run 012), and the patched workload 79% on ``aged_worst`` and 92%
+on ``worst``, with waits within 6 cycles; requirement 6 is missed under this rule too. The
+ECO's figures, its sign-off verdict and what it leaves open are in run 017 and the README.
 
 Hand-off views
 ==============

@@ -23,13 +23,15 @@ max = 8
 # The ECO starts from the frozen routed top and keeps its ports, pins, outline, lanes, SRAMs,
 # registers and clock tree in place. The changed cone's logic cells go, and they carry only
 # the numbered names of synthesis and repair, so they are named here by those patterns. The
-# spares that the new cells take are swapped or moved. The ECO record lists each cell that
-# went or moved.
+# spares that the new cells take are swapped or moved. Every signal net is routed anew, and
+# the repair on those routes resizes frozen gates and buffers, which the legalizer then moves
+# with some of their neighbours. The ECO record lists each cell that went, moved or changed
+# size.
 [frozen]
 start = "build/wrp_top/final/wrp_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_*_", "rebuffer*", "load_slew*", "fanout*", "wire*", "hold*", "spare_*"]
-reason = "the late change replaces the logic cone behind the gather ports' heads, the grants and the bank read addresses: its cells are removed and the new ones placed in the room they and the spares leave"
+except = ["_*_", "rebuffer*", "load_slew*", "fanout*", "wire*", "hold*", "remap*", "max_cap*", "sram_pin_buffer*", "spare_*"]
+reason = "the late change replaces the logic cone behind the gather ports' heads, the grants and the bank read addresses: its cells are removed and the new ones placed in the room they and the spares leave; the repair on the ECO's new routes resizes frozen gates and buffers and moves them and some neighbours"
 
 # source banks and near line buffers; the lane's mesh store sits inside each lane
 [[macro]]
