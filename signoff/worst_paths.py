@@ -40,6 +40,10 @@ STAGES = {
         ("scan_", "scan"),
         ("rst_n", "core reset"),
         ("mcu_rst_n", "MCU reset"),
+        ("spare_", "spare flop, a late change register on the ECO layout"),
+        ("eco_", "late change cell"),
+        ("ANTENNA_", "antenna diode"),
+        ("edge_diode_", "antenna diode"),
         ("_", "unnamed synthesized cell"),
     ],
     "wrp_lane": [
