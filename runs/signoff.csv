@@ -33,3 +33,15 @@ wrp_top,setup_slack_ns,0.097092
 wrp_top,synth_cells,21586
 wrp_top,timed_endpoints,23094
 wrp_top,wire_length_um,4.97789e+06
+wrp_top_eco,cell_area_um2,614073
+wrp_top_eco,core_area_um2,6.93233e+06
+wrp_top_eco,die_area_um2,6.97728e+06
+wrp_top_eco,excepted_endpoints,1996
+wrp_top_eco,exceptions,14
+wrp_top_eco,hold_slack_ns,0.048503
+wrp_top_eco,max_delays_ns,7.81
+wrp_top_eco,period_ns,7.81
+wrp_top_eco,setup_slack_ns,-1.23496
+wrp_top_eco,synth_cells,22679
+wrp_top_eco,timed_endpoints,23118
+wrp_top_eco,wire_length_um,5.38316e+06
