@@ -25,3 +25,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 014,wrp_top,signed off at Q=6 (whole run OPEN on goals only; flat shift check -0.238),0.147,0.00,0.021,0,0,6977279,36959
 015,wrp_top_eco,ECO on run 008 (global routes after repair; detailed route stalls),0.110,0.00,0.101,,95,6977279,38122
 016,wrp_top,frozen top with the lanes' reset branch (whole run OPEN on goals only; flat checks pass),0.097,0.00,0.030,0,0,6977279,37000
+017,wrp_lane,release run (whole run PASS with --release),0.437,0.00,0.062,0,0,600893,14994
+017,wrp_top,release run (whole run FAIL with --release on goals only),0.097,0.00,0.030,0,0,6977279,37000
+017,wrp_top_eco,ECO attempt 1 (incremental then full route; sign-off setup -1.542),-1.342,-26.65,0.004,,0,6977279,40164
+017,wrp_top_eco,ECO attempt 3 (full route; frozen gates open to repair; sign-off setup -0.460),-0.331,-4.00,0.069,,0,6977279,40637
