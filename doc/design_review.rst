@@ -235,8 +235,9 @@ and measures every lane at its pins.
        with the late change's logic in it (flag select and grant level) meets
        setup on the loop at the slow corner.
      - the placed trial's loop paths (run 013: +0.307 ns after the clock
-       tree); the late change's sign-off timing (planned, run 015 has no
-       routed ECO database yet)
+       tree); the ECO database's sign-off timing (run 017: setup
+       -0.460 ns at the slow corner, port 1's flag to port 3's head clock
+       gate, a listed miss after three attempts; see the README)
    * - DR-22
      - Keeping the arbiter as a module for a swap broke the frozen top's
        routing (run 009), and the module does not hold the flag logic, which
@@ -247,8 +248,9 @@ and measures every lane at its pins.
        is proved equal to the patched RTL.
      - ``make check-eco-names`` on the frozen netlist (and its planted
        fault); the ECO netlist's equivalence run (``make
-       equivalence-eco-final``, proved on run 015's trial); the ECO record's
-       cell lists (planned)
+       equivalence-eco-final``, equivalent on run 017's routed ECO
+       netlist); the ECO record's cell lists in ``runs/eco`` (``make
+       eco-record``, run 017; ``check-eco-record`` and its planted fault)
    * - DR-23
      - Spare flip-flops added after scan stitching are in no chain, so the
        late change's flag flip-flops would break full scan.
@@ -257,4 +259,6 @@ and measures every lane at its pins.
        into the top's ``clk`` chains, and the flags are mapped onto them.
      - the chain target, which requires every spare flop in a ``clk`` chain
        (``check-targets-spares-bad`` shows it failing); the scan shift
-       simulation on the ECO database (planned)
+       simulation through all 16 chains of the ECO's routed netlist, with
+       the ten new registers on spare scan flops (``make
+       check-scan-shift-eco``, run 017: 11,896 flops, every bit intact)

@@ -257,7 +257,15 @@ oldest goes first, ties in lane order. At Q = 6 the
 cycle model gives 77.0% for the lowest lane over the legal family and the line phase, with
 every wait within 8 cycles (run 012), and the patched workload 79% on ``aged_worst`` and 92%
 on ``worst``, with waits within 6 cycles; requirement 6 is missed under this rule too. The
-ECO's figures, its sign-off verdict and what it leaves open are in run 017 and the README.
+ECO database's own sign-off (run 017) passes the frozen-database comparison, DRC, LVS, the
+electrical limits and hold (+0.049 ns), and misses setup at the slow corner: the arbitration
+loop by 0.460 ns and the core reset's recovery by 0.436 ns (1.235 ns in shift mode), since its
+full route undid part of the frozen top's closure. Its bench figures, power and drop are not
+measured, because the patched workload fails on the rate counters' rule. The ECO record
+(``runs/eco``) lists its 6,729 added, 3,114 removed, 462 resized and 446 moved cells, the 46
+spares taken and the 39,127 nets routed again, and ``runs/eco/timing.txt`` the worst paths of
+both databases at every mode and corner. An integrator who takes the ECO database takes these
+misses with it; the README lists them.
 
 Hand-off views
 ==============
