@@ -1,7 +1,9 @@
 // Performance counters. A START write clears the counters and arms every
 // lane, whose window then opens with its next line start and closes after
 // LINES line ends. Inside the window we count transferred pixels and the
-// cycles in which the lane could have made progress. The longest gather wait
+// cycles in which the lane could have made progress. A cycle in which the lane's
+// pixel waits for the top still counts while the lane sends a request, as in
+// the cycle model, so no lane reads over one pixel in 4 cycles. The longest gather wait
 // of each port is kept from START on, independent of the window.
 module wrp_perf_counters (
   input  logic                  clk,
@@ -19,6 +21,7 @@ module wrp_perf_counters (
   input  logic [3:0]            lane_px_valid,
   input  logic [3:0]            lane_px_ready,
   input  logic [3:0]            lane_hold,
+  input  logic [3:0]            lane_request,
 
   // gather ports
   input  logic [3:0]            wait_valid,
@@ -103,7 +106,7 @@ module wrp_perf_counters (
 
     // pixels and cycles
     assign transfer = lane_px_valid[l] & ready_seen[l];
-    assign stalled = (lane_px_valid[l] & ~ready_seen[l]) | lane_hold[l];
+    assign stalled = (lane_px_valid[l] & ~ready_seen[l] & ~lane_request[l]) | lane_hold[l];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

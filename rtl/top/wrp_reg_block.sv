@@ -39,6 +39,7 @@ module wrp_reg_block
   input  logic [3:0]            lane_px_valid,
   input  logic [3:0]            lane_px_ready,
   input  logic [3:0]            lane_hold,
+  input  logic [3:0]            lane_request,
   input  logic [3:0]            wait_valid,
   input  logic [3:0][11:0]      wait_cycles
 );
@@ -111,6 +112,7 @@ module wrp_reg_block
     .lane_px_valid (lane_px_valid),
     .lane_px_ready (lane_px_ready),
     .lane_hold     (lane_hold),
+    .lane_request  (lane_request),
     .wait_valid    (wait_valid),
     .wait_cycles   (wait_cycles)
   );

@@ -147,6 +147,7 @@ module wrp_top
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
+    .line_start   ({near_start, near_start, far_start, far_start}),
     .wr_valid     (wr_valid),
     .wr_bank      (wr_bank),
     .wr_addr      (wr_addr),
@@ -252,6 +253,7 @@ module wrp_top
     .lane_px_valid (px_valid),
     .lane_px_ready (px_ready),
     .lane_hold     (ln_hold),
+    .lane_request  (gq_valid),
     .wait_valid    (wait_valid),
     .wait_cycles   (wait_cycles)
   );
