@@ -27,7 +27,7 @@ power, workload            9.92 mW                  9.77 mW
 =========================  =======================  =========================
 
 The worst path of each mode, corner and check is below, as ``make worst-paths
-WORST_PATHS_COUNT=1`` read it from the run's folder ``/var/cache/arboga-build/signoff/wrp_lane``
+WORST_PATHS_COUNT=1`` read it from the run's folder ``build/signoff/wrp_lane``
 (the five worst of each are in ``runs/reports/worst_paths_wrp_lane_005.txt``). Setup at the slow
 corner is bound by the mesh SRAM's read into the mesh registers, and hold at every corner by
 the mesh load port's write data into the SRAM.

@@ -44,7 +44,7 @@ mutants, all / control                                 28 of 30 / 17 of 20
 =========================  ==========================  ============================
 
 The worst path of each mode, corner and check is below, as ``make worst-paths
-WORST_PATHS_COUNT=1`` read it from the run's folder ``/var/cache/arboga-build/signoff/wrp_top``
+WORST_PATHS_COUNT=1`` read it from the run's folder ``build/signoff/wrp_top``
 (the five worst of each are in ``runs/reports/worst_paths_wrp_top_006.txt``). Setup at the slow
 corner is bound by the bank SRAMs' reads into the bank read registers, and hold at the fast
 corner by the near line buffer's write data into its SRAM, with the writer's writes into the
@@ -84,7 +84,7 @@ Density was left out because the sign-off command runs the kit's density rules o
 configuration asks for them, and they are meant for a layout with fill. The block is handed over
 without metal and active fill, and fill with its density rules is the chip integrator's step. To
 show what that step starts from, the kit's density rules were run once on the top GDS that this
-run signed off (``/var/cache/arboga-build/wrp_top/final/wrp_top.gds``, sha256 ``d53b24c4...``,
+run signed off (``build/wrp_top/final/wrp_top.gds``, sha256 ``d53b24c4...``,
 lanes and SRAMs included), with the kit's runner in density-only mode on three threads: 1,004 s.
 Every miss is coverage below a minimum, over the whole die (the ``.j`` and ``.c`` rules and
 ``AFil.g``) or in 800 um windows (``MFil.h``), 105 markers in 12 rules. No maximum is broken, so

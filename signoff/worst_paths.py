@@ -220,7 +220,7 @@ def main():
                     paths = sorted(read_report(design, report, path_type), key=lambda path: path[0])
                     for slack, start, end, stage in paths[: arguments.count]:
                         rows.append((mode, corner, check, f"{slack:+.3f}", f"``{start}``", f"``{end}``", stage))
-            print(f"{design}: read from {run.resolve()} (verdict {verdict})")
+            print(f"{design}: read from {run} (verdict {verdict})")
             print()
             print(table(rows, ("mode", "corner", "check", "slack, ns", "start point", "end point", "stage")))
             print()

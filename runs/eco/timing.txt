@@ -1,4 +1,4 @@
-wrp_top: read from /var/cache/arboga-eco2-build/signoff/wrp_top (verdict FAIL)
+wrp_top: read from build/signoff/wrp_top (verdict FAIL)
 
 =====  ===============  =====  =========  ================================================================  ====================================================================  ============================================
 mode   corner           check  slack, ns  start point                                                       end point                                                             stage
@@ -65,7 +65,7 @@ shift  fast_1p32V_m40C  hold   +0.076     ``u_source_writer.wr_data[14]$_DFFE_PP
 shift  fast_1p32V_m40C  hold   +0.077     ``u_source_writer.wr_data[30]$_DFFE_PP_/Q``                       ``u_bank_field.g_bank[4].u_bank.u_sram.u_macro/A_DIN[30]``            writer to bank SRAM
 =====  ===============  =====  =========  ================================================================  ====================================================================  ============================================
 
-wrp_top: read from /var/cache/arboga-eco2-build/signoff/wrp_top_eco (verdict FAIL)
+wrp_top: read from build/signoff/wrp_top_eco (verdict FAIL)
 
 =====  ===============  =====  =========  ===============================================================  =====================================================================  ===================================================================
 mode   corner           check  slack, ns  start point                                                      end point                                                              stage
