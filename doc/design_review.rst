@@ -4,7 +4,7 @@ Arboga-WRP design review
 
 The plan was reviewed against the customer's requirements before design work
 began, again on the cases from DR-11 on, again when the gather window was
-tried (DR-16 to DR-18), and again before the late change (DR-19 to DR-23). Each row gives the case that failed, its severity, the
+tried (DR-16 to DR-18), and again before the late change (DR-19 to DR-23), and again before the second freeze (DR-24 to DR-28). Each row gives the case that failed, its severity, the
 fix now in the specification, and the test or run that must show it. A cover
 marked planned does not exist yet, and the row stays open until it exists and
 passes. Testbench runs are named by their
@@ -262,3 +262,61 @@ and measures every lane at its pins.
        simulation through all 16 chains of the ECO's routed netlist, with
        the ten new registers on spare scan flops (``make
        check-scan-shift-eco``, run 017: 11,896 flops, every bit intact)
+   * - DR-24
+     - The order between aged heads of lanes 0 and 2 is registered a cycle
+       ahead from both ports' head advance. Port 0's advance ends in channel
+       U and port 2's in channel L, 1,099 um and two channels apart, so one
+       of them crosses at least 0.55 mm plus a deeper select in the loop
+       (about 0.3 ns at the slow corner), where 0.25 ns were held for one gate
+       level.
+     - high
+     - The order registers may stand once per channel beside the banks that
+       read them, built from the banks' grants and the heads' registered
+       pending words. Whatever the choice, it is part of the late change's
+       logic in the acceptance run.
+     - planned: the ECO stage run on the candidate frozen database (DR-27);
+       the ECO database's sign-off timing
+   * - DR-25
+     - With texel reuse, Q = 6 gives 83.8% with waits of 7 and Q = 7 gives
+       84.9% with waits of 8 in a trial, so no depth reaches 85% within the
+       wait limit of 8 and the rule for Q has no answer.
+     - medium
+     - If no depth reaches 85% with every wait at most 8, Q is the depth with
+       the highest lowest rate among those within the limit, and requirement
+       6 is listed with that figure. The model keeps the lane's ten return
+       places.
+     - planned: the queue-depth search's tables in its run record
+   * - DR-26
+     - With reuse, ``worst`` gives 92.9% under far-first, while the family's
+       worst member gives about 73%. A workload on ``worst`` would read
+       requirement 6 as met.
+     - medium
+     - ``worst`` and ``aged_worst`` are found again by the family search with
+       reuse at the RTL's line start, the workloads run them, and the earlier
+       meshes stay as cases of their own.
+     - planned: the search's run record; the frozen and the patched workload
+       on the new cases
+   * - DR-27
+     - The ECO gives new loads to the request nets, new drivers to the winner
+       nets and new nets for flags and order, all routed around frozen wires.
+       A frozen loop at +0.26 ns and a placed trial at +0.03 ns both pass,
+       and a 0.1 ns detour at a crowded bank interface leaves the ECO at
+       -0.07 ns with no frozen cell free to move. Repair after routing leaves
+       its buffers unrouted.
+     - high
+     - The freeze is accepted only when the ECO stage itself, on the
+       candidate frozen database under all its restrictions, meets the loop
+       after extraction and routes with no DRC or LVS error. New cells are
+       repaired on estimated wires before routing, and every cell a repair
+       adds is placed and routed.
+     - planned: that acceptance run in its run record; the ECO database's
+       sign-off
+   * - DR-28
+     - The frozen router runs Metal1 and Metal2 over empty and filler sites,
+       most of all in channels U and L. A new gate placed there shorts a
+       frozen Metal1 wire or finds every Metal2 track over its pins taken,
+       and neither may move.
+     - medium
+     - Routing blockages on Metal1 and Metal2 over the held room in the
+       frozen flow, sized from the trial's cell count.
+     - planned: the acceptance run of DR-27 (DRC and LVS of the ECO database)

@@ -511,12 +511,15 @@ hold:
 
 * the lane is on a line, which here means from the cycle after ``ln_start``
   up to and including the cycle of ``ln_done``
-* the lane does not hold a finished pixel for want of ``px_ready``, that is,
-  not ``px_valid`` at 1 with ``px_ready`` at 0 in the cycle before
+* the lane does not hold a finished pixel for want of ``px_ready`` while it
+  sends no request, that is, not ``px_valid`` at 1 with ``px_ready`` at 0 in
+  the cycle before and ``gq_valid`` at 0
 * ``ln_hold`` is 0
 
 The lane rate in percent is ``400 * PERF_PIXELS / PERF_CYCLES``, the pixels
-over the counted cycles as a percentage of one pixel per 4 cycles. A far lane
+over the counted cycles as a percentage of one pixel per 4 cycles. Every
+pixel takes four requests, each sent in a counted cycle, so the rate never
+reads over 100%. A far lane
 that sends its 2400 pixels of four lines in 10240 counted cycles runs at
 93.75%. Both counters stop at 0xFFFF. A window of the longest 15 lines holds
 at most 9,000 pixels and 50,805 counted cycles of a line each 3,387 cycles, so
@@ -578,7 +581,11 @@ Gather return
 
 ``gr_valid[3j+k]`` is 1 in the cycle in which word ``3j+k`` of the lane's
 oldest outstanding request is on ``gr_data[32*(3j+k) +: 32]``. A word granted
-at edge ``G`` is on the port in cycle ``G+2``. Words of one request can arrive
+at edge ``G`` is on the port in cycle ``G+2``. A word that the gather port
+holds from the lane's last four requests (see `Where requests meet`_) is on the
+port in cycle ``F+2``, where ``F`` is the edge that ends the request's first
+cycle as the head of the queue, the earliest edge at which one of its words
+could be granted. Words of one request can arrive
 over several cycles, each exactly once. ``gr_last`` is 1 in the cycle in which
 the last words of a request arrive, those words included. A cycle never holds
 words of more than one request, and requests return in the order they were
@@ -725,6 +732,21 @@ Where requests meet
      - far first: the lower lane number is granted, and the other word waits
        for a later cycle. Other words of the waiting request that name free
        banks are granted meanwhile.
+   * - a word of a request that names the same bank and address as a word of
+       one of the lane's last four requests (texel reuse)
+     - held by the gather port: it is not read from its bank, and its data
+       comes from the port's copy of the earlier word, whether that request
+       has returned or is still queued or in flight. The word returns as
+       given under `Gather return`_.
+   * - a request whose words are all held
+     - leaves the gather queue in its first cycle as the head, with a gather
+       wait of 1, and returns its credit as an uncontended request does.
+   * - a word that matches a request of the lane from before its last
+       ``ln_start`` or before a core reset
+     - not held. Each ``ln_start`` and each core reset clear the port's tags,
+       so the word is read from its bank. Requests that entered before the
+       ``ln_start`` still return their held words. A request that enters in
+       the cycle of ``ln_start`` is compared with no tag.
    * - two near lanes with a pixel for the line buffer in one cycle
      - lane 2 writes first, and lane 3's pixel waits a cycle.
    * - near line buffer written and read in one cycle
