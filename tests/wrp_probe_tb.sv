@@ -70,7 +70,8 @@ module wrp_probe_tb;
   longint entry_edge[LANES][$];
 
   // the same lines under the performance counters' rule: every cycle from the
-  // one after ln_start to ln_done, less those held for px_ready or by ln_hold
+  // one after ln_start to ln_done, less those held by ln_hold or held for
+  // px_ready with no request sent
   bit counted_line[LANES];
   longint rule_pixels[LANES];
   longint rule_cycles[LANES];
@@ -126,7 +127,7 @@ module wrp_probe_tb;
         end
 
         if (counted_line[lane]) begin
-          if (!(px_valid[lane] && !ready_seen[lane]) && !ln_hold[lane]) rule_cycles[lane]++;
+          if (!(px_valid[lane] && !ready_seen[lane] && !gq_valid[lane]) && !ln_hold[lane]) rule_cycles[lane]++;
           if (px_valid[lane] && ready_seen[lane]) rule_pixels[lane]++;
         end
 
