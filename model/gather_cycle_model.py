@@ -32,6 +32,8 @@ NEAR_READ_CYCLES = 4
 # pixel is taken, so a far lane held at the merge stops issuing after that many pixels.
 PIXEL_QUEUE_CYCLES = 6
 AGE_LIMIT = 4
+# requests of a lane whose word tags each gather port keeps for reuse
+HISTORY_REQUESTS = 4
 # requests of one lane that may have words on their way back: the one being
 # delivered and three behind it, whose words wait in the top's return places
 REORDER_PLACES = 4
@@ -176,6 +178,8 @@ class Port:
 
     def __init__(self, queue_depth):
         self.buffer = collections.deque()
+        # word tags of the lane's last requests to enter, oldest first
+        self.history = collections.deque(maxlen=HISTORY_REQUESTS)
         # window registers: the head and its immediate successor; a successor
         # that completed before its head stays until the head completes
         self.head = None
@@ -193,8 +197,11 @@ class Port:
 class Simulation:
     def __init__(self, far_mesh, near_mesh, rows_per_request, queue_depth, rule,
                  return_places=10, lines=8, window=1, alternate=False, start_delay=START_TO_REQUEST_CYCLES,
-                 aged_order="fixed", trace=None):
+                 aged_order="fixed", trace=None, reuse=True):
+        if reuse and window != 1:
+            raise ValueError("reuse is modelled for head-only ports")
         self.rule = rule
+        self.reuse = reuse
         self.start_delay = start_delay
         self.aged_order = aged_order
         self.trace = trace
@@ -205,6 +212,7 @@ class Simulation:
         self.lanes = [Lane(number, far_mesh if number < 2 else near_mesh, rows_per_request,
                            queue_depth, return_places) for number in range(LANES)]
         self.ports = [Port(queue_depth) for _ in range(LANES)]
+        self.port_windows = [self.window_lanes(port) for port in self.ports]
         self.entering = collections.deque()
         self.credit_return = collections.defaultdict(list)
         self.place_return = collections.defaultdict(list)
@@ -236,6 +244,7 @@ class Simulation:
         if line < self.lines and when is not None and cycle >= when:
             for lane in self.lanes[2:]:
                 lane.start_line(line, cycle, self.start_delay, self.trace)
+                self.ports[lane.number].history.clear()
             self.near_next_start = (line + 1, None)
             self.near_started = line + 1
             self.try_near_start(cycle)
@@ -244,6 +253,7 @@ class Simulation:
         if line < self.lines and when is not None and cycle >= when and line < self.near_started:
             for lane in self.lanes[:2]:
                 lane.start_line(line, cycle, self.start_delay, self.trace)
+                self.ports[lane.number].history.clear()
             self.far_next_start = (line + 1, None)
 
     def line_done(self, lane, cycle):
@@ -297,23 +307,44 @@ class Simulation:
 
     def arbitrate(self, cycle):
         self.cycle = cycle
-        candidates = collections.defaultdict(list)
-        for port in self.ports:
+        granted = cycle + 1
+        candidates = {}
+        for port, width in zip(self.ports, self.port_windows):
             head = port.head
-            # a head-only lane completes in order and needs no return places
-            if head is None or (self.window_lanes(port) == 2 and not self.eligible(port, head)):
+            if head is None:
                 continue
+            # a head whose words are all held leaves in its first cycle
+            if not head.pending and head.last_grant is None:
+                head.last_grant = granted
+            # a head-only lane completes in order and needs no return places
+            if width == 2 and not self.eligible(port, head):
+                continue
+            words = head.words
             for index in head.pending:
-                bank, address = head.words[index]
-                candidates[bank].append((head, index, address, 0))
+                bank, address = words[index]
+                entry = (head, index, address, 0)
+                if bank in candidates:
+                    candidates[bank].append(entry)
+                else:
+                    candidates[bank] = [entry]
             successor = port.successor
-            if self.window_lanes(port) < 2 or successor is None or port.successor_done or not self.eligible(port, successor):
+            if width < 2 or successor is None or port.successor_done or not self.eligible(port, successor):
                 continue
             # one word per word position and lane on the return path, the head first
             for index in successor.pending - head.pending:
                 bank, address = successor.words[index]
-                candidates[bank].append((successor, index, address, 1))
+                candidates.setdefault(bank, []).append((successor, index, address, 1))
+        trace = self.trace
         for bank, words in candidates.items():
+            if len(words) == 1:
+                request, index, address, _ = words[0]
+                request.pending.discard(index)
+                request.last_grant = granted
+                if trace is not None:
+                    trace.append("%d %d %d %d %d %d" % (
+                        cycle, bank, request.lane, index, address,
+                        int(self.rule == "aged" and cycle - request.entry >= AGE_LIMIT)))
+                continue
             if self.rule == "aged":
                 aged = [word for word in words if cycle - word[0].entry >= AGE_LIMIT]
                 if aged and self.aged_order == "oldest":
@@ -327,19 +358,19 @@ class Simulation:
             for request, index, address, _ in words:
                 if address == winner[2]:
                     request.pending.discard(index)
-                    request.last_grant = cycle + 1
-                    if self.trace is not None:
-                        self.trace.append("%d %d %d %d %d %d" % (
+                    request.last_grant = granted
+                    if trace is not None:
+                        trace.append("%d %d %d %d %d %d" % (
                             cycle, bank, request.lane, index, address,
                             int(self.rule == "aged" and cycle - request.entry >= AGE_LIMIT)))
         for number, port in enumerate(self.ports):
             leaves = 0
             for request in (port.head, port.successor):
-                if request is not None and not request.pending and request.last_grant == cycle + 1:
+                if request is not None and not request.pending and request.last_grant == granted:
                     leaves += 1
-                    self.waits.append((number, request.last_grant - request.entry))
-                    if self.trace is not None:
-                        self.trace.append("leave %d %d %d" % (cycle, number, request.last_grant - request.entry))
+                    self.waits.append((number, granted - request.entry))
+                    if trace is not None:
+                        trace.append("leave %d %d %d" % (cycle, number, granted - request.entry))
                     self.complete(port, request, cycle)
             # credits go back one a cycle, the first in the cycle after the last grant
             port.credits_owed += leaves
@@ -347,6 +378,18 @@ class Simulation:
                 port.credits_owed -= 1
                 self.credit_return[cycle + 2].append(number)
             self.advance(port, cycle)
+
+    def hold(self, port, request):
+        """Words that match a tag of the lane's last requests are held: they are never
+        arbitrated and return from the port's history. A match on a request still queued or
+        in flight counts, because the port returns in order."""
+        tags = set()
+        for words in port.history:
+            tags.update(words)
+        for index, word in enumerate(request.words):
+            if word in tags:
+                request.pending.discard(index)
+        port.history.append(request.words)
 
     def complete(self, port, request, cycle):
         """Deliver completed requests to the lane in issue order, one a cycle."""
@@ -364,7 +407,8 @@ class Simulation:
         head_done = port.head is not None and not port.head.pending
         successor_done = port.successor is not None and not port.successor.pending
         if head_done:
-            if port.successor is not None and not successor_done:
+            # a head-only port's successor may have all its words held, and still waits its turn
+            if port.successor is not None and (not successor_done or self.window_lanes(port) < 2):
                 port.head, port.successor = port.successor, None
             else:
                 port.head, port.successor = None, None
@@ -488,7 +532,10 @@ class Simulation:
                 self.lanes[number].places_used -= 1
             while self.entering and self.entering[0].entry <= cycle + 1:
                 request = self.entering.popleft()
-                self.ports[request.lane].buffer.append(request)
+                port = self.ports[request.lane]
+                if self.reuse:
+                    self.hold(port, request)
+                port.buffer.append(request)
             for port in self.ports:
                 while port.deliveries and port.deliveries[0] <= cycle - 1:
                     port.deliveries.popleft()
@@ -520,12 +567,17 @@ class Simulation:
 
 
 def simulate(rows_per_request, queue_depth, rule, first, count, return_places, far_mesh, near_mesh, window=1,
-             alternate=False, start_delay=START_TO_REQUEST_CYCLES, aged_order="fixed"):
+             alternate=False, start_delay=START_TO_REQUEST_CYCLES, aged_order="fixed", reuse=True):
     simulation = Simulation(far_mesh, near_mesh, rows_per_request, queue_depth, rule,
-                            return_places, first + count, window, alternate, start_delay, aged_order)
+                            return_places, first + count, window, alternate, start_delay, aged_order,
+                            reuse=reuse)
     simulation.run()
     rates = [simulation.lane_rate(number, first, count) for number in range(LANES)]
     return rates, simulation.line_cycles(first, count), simulation.longest_wait()
+
+
+def reuse_text(reuse):
+    return "texel reuse over the last %d requests" % HISTORY_REQUESTS if reuse else "no texel reuse"
 
 
 def window_setting(text):
@@ -540,7 +592,8 @@ def table(args):
         print("%s mesh: %s" % (args.mesh, shape_text(NAMED_SHAPES[args.mesh])))
     print("mesh %s, widest line %d rows across both planes (far %d, near %d)%s" % (
         args.mesh, both, far, near, "" if both <= 6 else ", outside the legal rule"))
-    print("lines %d to %d, return places %d" % (args.first, args.first + args.count - 1, args.places))
+    print("lines %d to %d, return places %d, %s" % (args.first, args.first + args.count - 1, args.places,
+                                                     reuse_text(args.reuse)))
     print("%2s %-4s %-9s %-9s %-6s %2s %5s  %6s %6s %6s %6s  %6s  %6s  %5s" % (
         "R", "W", "order", "rule", "aged", "Q", "delay", "lane0", "lane1", "lane2", "lane3", "worst", "line",
         "wait"))
@@ -554,7 +607,7 @@ def table(args):
                                 simulation = Simulation(far_mesh, near_mesh, rows_per_request, queue_depth, rule,
                                                         args.places, max(args.lines, args.first + args.count), window,
                                                         order == "alternate", delay, aged_order,
-                                                        [] if args.trace else None)
+                                                        [] if args.trace else None, args.reuse)
                                 simulation.run()
                                 rates = [simulation.lane_rate(number, args.first, args.count)
                                          for number in range(LANES)]
@@ -595,13 +648,13 @@ def family(name, pool):
 
 def search_job(job):
     """Every setting on one mesh, whose request lists are built once."""
-    shape, settings, places, first, count = job
+    shape, settings, places, first, count, reuse = job
     far_mesh, near_mesh = hostile_mesh("far", shape), hostile_mesh("near", shape)
     results = []
     for setting in settings:
         rows_per_request, window, order, queue_depth, rule, delay, aged_order = setting
         rates, line, wait = simulate(rows_per_request, queue_depth, rule, first, count, places, far_mesh, near_mesh,
-                                     window, order == "alternate", delay, aged_order)
+                                     window, order == "alternate", delay, aged_order, reuse)
         results.append((min(rates), line, wait, shape, setting))
     REQUEST_CACHE.clear()
     return results
@@ -611,16 +664,11 @@ def shape_fields(shape):
     return "\t".join(str(value) for value in shape)
 
 
-def read_shapes(path, worst):
-    """The meshes of a results file: the worst of each queue depth, or all of them."""
+def read_shapes(paths, worst):
+    """The meshes of results files: the worst of each queue depth, or all of them."""
     by_depth = collections.defaultdict(list)
-    with open(path) as results:
-        for row in results:
-            if row.startswith("#"):
-                continue
-            fields = row.rstrip("\n").split("\t")
-            rate, wait, depth = float(fields[0]), int(fields[2]), int(fields[6])
-            by_depth[depth].append((rate, -wait, Shape(*(Fraction(field) for field in fields[-7:]))))
+    for rate, _, wait, shape, setting in read_results(paths)[0]:
+        by_depth[setting[3]].append((rate, -wait, shape))
     shapes = []
     for depth in sorted(by_depth):
         ranked = sorted(set(by_depth[depth]))
@@ -648,17 +696,21 @@ def search(args):
         if args.shapes:
             shapes = read_shapes(args.shapes, args.worst)
             source = "%d meshes from %s (the %d worst of each Q by rate, and a quarter as many by wait)" % (
-                len(shapes), os.path.basename(args.shapes), args.worst)
+                len(shapes), ", ".join(os.path.basename(path) for path in args.shapes), args.worst)
         else:
             shapes = family(args.family, pool)
             source = "%d meshes: steps 0.5 to 2.0 by 0.25, near shift 0 to 56 by 8" % len(shapes)
-        jobs = [(shape, settings, args.places, args.first, args.count) for shape in shapes]
+        if args.part:
+            number, parts = args.part
+            shapes = shapes[number - 1::parts]
+            source += ", part %d of %d (%d meshes)" % (number, parts, len(shapes))
+        jobs = [(shape, settings, args.places, args.first, args.count, args.reuse) for shape in shapes]
         results = [result for chunk in pool.imap_unordered(search_job, jobs, chunksize=2) for result in chunk]
     if args.results:
         with open(args.results, "w") as output:
-            output.write("# generated by model/gather_cycle_model.py --search; rate line wait R W order Q rule "
-                         "delay aged_order and the mesh's far_step near_step near_shift near_rows far_bow "
-                         "near_bow near_phase\n")
+            output.write("# generated by model/gather_cycle_model.py --search, %s; rate line wait R W order Q "
+                         "rule delay aged_order and the mesh's far_step near_step near_shift near_rows far_bow "
+                         "near_bow near_phase\n" % reuse_text(args.reuse))
             for rate, line, wait, shape, setting in sorted(results, key=lambda result: (result[4][3], result[0])):
                 rows_per_request, window, order, queue_depth, rule, delay, aged_order = setting
                 output.write("%.1f\t%d\t%d\t%d\t%s\t%s\t%d\t%s\t%d\t%s\t%s\n" % (
@@ -668,7 +720,32 @@ def search(args):
         print("per-plane family: each plane within six rows, up to seven across both, outside the legal rule")
     else:
         print("legal family: every output line within six rows across both planes")
-    print("%s, lines %d to %d, return places %d" % (source, args.first, args.first + args.count - 1, args.places))
+    print("%s, lines %d to %d, return places %d, %s" % (source, args.first, args.first + args.count - 1,
+                                                        args.places, reuse_text(args.reuse)))
+    report(results, settings, args.ranks)
+
+
+def read_results(paths):
+    """Every mesh's figures from results files, and their settings in order of appearance."""
+    results, settings = [], []
+    for path in paths:
+        with open(path) as rows:
+            for row in rows:
+                if row.startswith("#"):
+                    continue
+                fields = row.rstrip("\n").split("\t")
+                setting = (int(fields[3]), window_setting(fields[4]), fields[5], int(fields[6]), fields[7],
+                           int(fields[8]), fields[9])
+                shape = Shape(*(Fraction(field) for field in fields[-7:]))
+                results.append((float(fields[0]), int(fields[1]), int(fields[2]), shape, setting))
+                if setting not in settings:
+                    settings.append(setting)
+    settings.sort(key=lambda setting: (setting[0], str(setting[1]), setting[2], setting[4], setting[6], setting[3],
+                                       setting[5]))
+    return results, settings
+
+
+def report(results, settings, ranks):
     # one row per rule, Q and aged order, over every delay; then each delay alone
     groups = collections.OrderedDict()
     for setting in settings:
@@ -685,7 +762,7 @@ def search(args):
             head = "%2d %-4s %-9s %-9s %-6s %2d %-9s  %6.1f  %6d  %5d" % (
                 rows_per_request, window, order, rule, aged_order if rule == "aged" else "-", queue_depth, label,
                 by_rate[0][0], max(result[1] for result in chosen), longest[2])
-            listed = by_rate[:args.ranks] if label == "all" else by_rate[:1]
+            listed = by_rate[:ranks] if label == "all" else by_rate[:1]
             if label == "all" and longest not in listed:
                 listed.append(longest)
             for rank, result in enumerate(listed):
@@ -722,14 +799,26 @@ def main():
                         START_TO_REQUEST_CYCLES)
     parser.add_argument("--aged-order", nargs="+", default=["fixed"], choices=["fixed", "oldest"],
                         help="order among aged heads: lane order, or the oldest first")
+    parser.add_argument("--no-reuse", dest="reuse", action="store_false",
+                        help="no texel reuse at the gather ports, as in release 1.0")
     parser.add_argument("--trace", help="writes the grants and leaving heads of the last setting to this file")
     parser.add_argument("--results", help="--search writes every mesh's figures to this file")
-    parser.add_argument("--shapes", help="--search runs the meshes of this results file instead of the family")
+    parser.add_argument("--shapes", nargs="+", help="--search runs the meshes of these results files instead of the family")
+    parser.add_argument("--tables", nargs="+", metavar="RESULTS",
+                        help="prints the search's tables from results files, for a search run in parts")
+    parser.add_argument("--part", type=int, nargs=2, metavar=("K", "N"),
+                        help="--search runs every Nth mesh from the Kth only, so a long search can go in parts")
     parser.add_argument("--worst", type=int, default=0, help="with --shapes: the worst N meshes of each Q")
     args = parser.parse_args()
     global PHASE
     PHASE = args.phase
-    if args.search:
+    if args.reuse and args.window != ["1"]:
+        parser.error("texel reuse is modelled for head-only ports; a window needs --no-reuse")
+    if args.tables:
+        results, settings = read_results(args.tables)
+        print("%d figures from %s" % (len(results), ", ".join(os.path.basename(path) for path in args.tables)))
+        report(results, settings, args.ranks)
+    elif args.search:
         search(args)
     else:
         table(args)
