@@ -177,3 +177,86 @@ eco-gather-order-bad: eco-order-copy
 	grep -q '^BENCH FAIL read of PERF_WAIT [23] after the requests released in layout D' build/eco/sim/gather_lane_order.log \
 	  || { echo "eco-gather-order-bad: the gather run failed, but not on layout D's waits"; exit 1; }
 	@echo "eco-gather-order-bad: the patched testbench fails the lane-order arbiter on layout D, as it must"
+
+# Texel reuse of the gather ports: tests/wrp_reuse_tb.sv drives the bank field alone, logged to build/reuse.
+#
+#   sim-reuse           the bench on the RTL, which must print BENCH PASS with no REUSE FAIL
+#   sim-reuse-bad       the bench on a copy whose ports keep their tags across a line start, which
+#                       must fail in the line_start phase
+#   sim-reuse-mutants   the bench on each mutant of tests/wrp_reuse_mutants.txt, every one of which
+#                       must end in BENCH FAIL
+#   sim-reuse-verilator the bench built and run by Verilator (several minutes of C++ compilation)
+
+REUSE_BUILD := build/reuse
+REUSE_THREADS := 4
+REUSE_BENCH := tests/wrp_reuse_tb.sv
+REUSE_FIELD_FILES := rtl/wrp_pkg.sv rtl/common/wrp_clock_gate.sv rtl/common/wrp_sram_2p.sv \
+	rtl/top/wrp_bank_arbiter.sv rtl/top/wrp_bank_unit.sv rtl/top/wrp_gather_port.sv \
+	rtl/top/wrp_gather_merge.sv rtl/top/wrp_gather_crossbar.sv rtl/top/wrp_bank_field.sv
+
+# $(call reuse_run,NAME,SOURCE FOLDER), the simulator's exit status left in $$status
+reuse_run = mkdir -p $(REUSE_BUILD) && \
+	$(POPPY) sim +define+FUNCTIONAL -nospecify $(SIM_MODELS) $(addprefix $(2)/,$(REUSE_FIELD_FILES)) $(REUSE_BENCH) \
+	  --top wrp_reuse_tb --threads $(REUSE_THREADS) --build-threads $(REUSE_THREADS) > $(REUSE_BUILD)/$(1).log 2>&1; \
+	status=$$?
+
+# $(call reuse_copy,FOLDER): the bank field's RTL copied under FOLDER
+reuse_copy = rm -rf $(1) && mkdir -p $(1) && cp --parents $(REUSE_FIELD_FILES) $(1)
+
+.PHONY: sim-reuse sim-reuse-bad sim-reuse-mutants sim-reuse-verilator
+
+sim-reuse:
+	@echo "simulating reuse"; $(call reuse_run,reuse,.); \
+	grep -E '^(REUSE (PASS|FAIL)|BENCH)' $(REUSE_BUILD)/reuse.log; \
+	if [ $$status -ne 0 ] || grep -q '^REUSE FAIL' $(REUSE_BUILD)/reuse.log || ! grep -q '^BENCH PASS' $(REUSE_BUILD)/reuse.log; then \
+	  grep -m 10 '^REUSE ERROR' $(REUSE_BUILD)/reuse.log; tail -3 $(REUSE_BUILD)/reuse.log; echo "sim-reuse: simulator exit $$status"; exit 1; fi
+
+# The copy's tag clear drops its line-start term, so its tags live on across a line start.
+REUSE_BAD_SRC := $(REUSE_BUILD)/bad/src
+
+sim-reuse-bad:
+	@$(call reuse_copy,$(REUSE_BAD_SRC))
+	@sed -i 's/end else if (line_start) begin/end else if (1'"'"'b0) begin/' $(REUSE_BAD_SRC)/rtl/top/wrp_gather_port.sv
+	@test "$$(diff rtl/top/wrp_gather_port.sv $(REUSE_BAD_SRC)/rtl/top/wrp_gather_port.sv | grep -c '^>')" = 1 \
+	  || { echo "sim-reuse-bad: the copy that keeps its tags was not made"; exit 1; }
+	@echo "simulating reuse_bad"; $(call reuse_run,reuse_bad,$(REUSE_BAD_SRC)); \
+	grep -E '^(REUSE (PASS|FAIL)|BENCH)' $(REUSE_BUILD)/reuse_bad.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^REUSE FAIL line_start' $(REUSE_BUILD)/reuse_bad.log; then \
+	  tail -3 $(REUSE_BUILD)/reuse_bad.log; echo "sim-reuse-bad: simulator exit $$status, and the line_start phase did not fail"; exit 1; fi; \
+	grep -m 3 '^REUSE ERROR line_start' $(REUSE_BUILD)/reuse_bad.log; \
+	echo "sim-reuse-bad: the ports that keep their tags fail the line_start phase, as they must"
+
+# A mutant is killed when the bench's verdict is BENCH FAIL. One that passes, or that ends
+# without a verdict or without a change of exactly one line, fails the target.
+REUSE_MUTANTS := tests/wrp_reuse_mutants.txt
+
+sim-reuse-mutants:
+	@mkdir -p $(REUSE_BUILD)/mutants; killed=0; missed=""; \
+	while read -r name file script; do \
+	  case "$$name" in ""|"#"*) continue ;; esac; \
+	  source=$(REUSE_BUILD)/mutants/$$name; \
+	  $(call reuse_copy,$$source); \
+	  sed -i "$$script" $$source/$$file; \
+	  if [ "$$(diff $$file $$source/$$file | grep -c '^>')" != 1 ]; then echo "$$name: not applied"; missed="$$missed $$name"; continue; fi; \
+	  $(call reuse_run,mutants/$$name,$$source); \
+	  if grep -q '^BENCH FAIL' $(REUSE_BUILD)/mutants/$$name.log; then \
+	    killed=$$((killed + 1)); \
+	    echo "$$name: killed in$$(sed -n 's/^REUSE FAIL \([a-z_]*\):.*/ \1/p' $(REUSE_BUILD)/mutants/$$name.log | tr -d '\n')"; \
+	  else \
+	    echo "$$name: survived (simulator exit $$status)"; missed="$$missed $$name"; \
+	  fi; \
+	done < $(REUSE_MUTANTS); \
+	echo "sim-reuse-mutants: $$killed killed"; \
+	if [ -n "$$missed" ]; then echo "sim-reuse-mutants: not killed:$$missed"; exit 1; fi
+
+REUSE_VERILATOR := $(REUSE_BUILD)/verilator
+
+sim-reuse-verilator:
+	@mkdir -p $(REUSE_VERILATOR)
+	verilator --binary --timing -j $(REUSE_THREADS) -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL --top-module wrp_reuse_tb \
+	  -Mdir $(REUSE_VERILATOR)/obj $(SIM_MODELS) $(REUSE_FIELD_FILES) $(REUSE_BENCH) > $(REUSE_VERILATOR)/build.log 2>&1 \
+	  || { tail -20 $(REUSE_VERILATOR)/build.log; exit 1; }
+	@$(REUSE_VERILATOR)/obj/Vwrp_reuse_tb > $(REUSE_VERILATOR)/run.log 2>&1; status=$$?; \
+	grep -E '^(REUSE (PASS|FAIL)|BENCH)' $(REUSE_VERILATOR)/run.log; \
+	if [ $$status -ne 0 ] || grep -q '^REUSE FAIL' $(REUSE_VERILATOR)/run.log || ! grep -q '^BENCH PASS' $(REUSE_VERILATOR)/run.log; then \
+	  tail -3 $(REUSE_VERILATOR)/run.log; echo "sim-reuse-verilator: exit $$status"; exit 1; fi
