@@ -10,11 +10,6 @@ package wrp_pkg;
   // gather port queue places per lane, and the credits that the top sends
   localparam int QUEUE_DEPTH = 6;
 
-  // texel reuse: the words of each lane's last requests, by slot and word
-  localparam int HISTORY_SLOTS = 4;
-  localparam int HISTORY_SLOT_BITS = 2;
-  localparam int HISTORY_INDEX_BITS = 4;
-
   // entry stamp and gather wait
   localparam int STAMP_BITS = 12;
 

@@ -2,15 +2,13 @@
 // arbiters, and the return crossbar. Each bank grants its lowest pending head
 // word (lowest lane, then lowest word) and every head word naming the same
 // bank and address shares that read. A request that meets no contention
-// returns five cycles after the lane registered it. Words that a port finds in
-// its lane's last four requests are held and come back from the history.
+// returns five cycles after the lane registered it.
 module wrp_bank_field
   import wrp_pkg::*;
 (
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          scan_en,
-  input  logic [3:0]                    line_start,
 
   input  logic                          wr_valid,
   input  logic [3:0]                    wr_bank,
@@ -56,9 +54,6 @@ module wrp_bank_field
   logic [3:0][STAMP_BITS-1:0] next_stamp;
   logic [3:0]                buffer_empty;
   logic [3:0]                head_leave;
-  logic [3:0][WORDS-1:0]     head_held;
-  logic [3:0][WORDS*HISTORY_INDEX_BITS-1:0] head_source;
-  logic [3:0][HISTORY_SLOT_BITS-1:0] head_slot;
   logic [3:0][WORDS-1:0]     granted;
 
   for (genvar l = 0; l < 4; l++) begin : g_port
@@ -67,7 +62,6 @@ module wrp_bank_field
       .rst_n             (rst_n),
       .scan_en           (scan_en),
       .now               (now),
-      .line_start        (line_start[l]),
       .request_valid     (gq_valid[l]),
       .request_row_valid (gq_row_valid[l]),
       .request_bank      (gq_bank[l]),
@@ -83,9 +77,6 @@ module wrp_bank_field
       .next_stamp        (next_stamp[l]),
       .buffer_empty      (buffer_empty[l]),
       .head_leave        (head_leave[l]),
-      .head_held         (head_held[l]),
-      .head_source       (head_source[l]),
-      .head_slot         (head_slot[l]),
       .credit            (gq_credit[l]),
       .wait_valid        (wait_valid[l]),
       .wait_cycles       (wait_cycles[l])
@@ -153,9 +144,6 @@ module wrp_bank_field
     .granted    (granted),
     .head_bank  (head_bank),
     .head_leave (head_leave),
-    .head_held  (head_held),
-    .head_source (head_source),
-    .head_slot  (head_slot),
     .read_data  (read_data),
     .gr_valid   (gr_valid),
     .gr_last    (gr_last),

@@ -5,9 +5,6 @@
 // and the head free or leaving is registered straight into the head, so it is
 // arbitrated in the very next cycle. After reset the port sends the lane its
 // Q credits, one a cycle, and it reports the wait of each request that leaves.
-// The port also keeps the tags of its lane's last four requests. A word of an
-// entering request that matches one of them is held: it is never pending, and
-// the crossbar returns it from its history in the head's first return cycle.
 module wrp_gather_port
   import wrp_pkg::*;
 (
@@ -15,7 +12,6 @@ module wrp_gather_port
   input  logic                     rst_n,
   input  logic                     scan_en,
   input  logic [STAMP_BITS-1:0]    now,
-  input  logic                     line_start,
 
   input  logic                     request_valid,
   input  logic [ROWS-1:0]          request_row_valid,
@@ -33,98 +29,18 @@ module wrp_gather_port
   output logic [STAMP_BITS-1:0]    next_stamp,
   output logic                     buffer_empty,
   output logic                     head_leave,
-  output logic [WORDS-1:0]         head_held,
-  output logic [WORDS*HISTORY_INDEX_BITS-1:0] head_source,
-  output logic [HISTORY_SLOT_BITS-1:0] head_slot,
   output logic                     credit,
   output logic                     wait_valid,
   output logic [STAMP_BITS-1:0]    wait_cycles
 );
 
   localparam int BUFFER_DEPTH = QUEUE_DEPTH - 1;
-  localparam int TAG_BITS = 4 + 9;
-  localparam int SOURCE_BITS = WORDS * HISTORY_INDEX_BITS;
-
-  // tags of the last requests, one slot a request
-  logic [HISTORY_SLOTS-1:0][WORDS-1:0]              tag_valid;
-  logic [HISTORY_SLOTS-1:0][WORDS-1:0][TAG_BITS-1:0] tag;
-  logic [HISTORY_SLOT_BITS-1:0]                     tag_slot;
-
-  // match of the entering request's words, lowest history index first
-  logic [WORDS-1:0]     request_held;
-  logic [SOURCE_BITS-1:0] request_source;
-
-  always_comb begin
-    request_held = '0;
-    request_source = '0;
-    for (int k = 0; k < WORDS; k++) begin
-      for (int i = HISTORY_SLOTS * WORDS - 1; i >= 0; i--) begin
-        if (request_row_valid[k / 3] & !line_start & tag_valid[i / WORDS][i % WORDS]
-            & (tag[i / WORDS][i % WORDS] == {request_bank[4*k +: 4], request_addr[9*k +: 9]})) begin
-          request_held[k] = 1'b1;
-          request_source[HISTORY_INDEX_BITS*k +: HISTORY_INDEX_BITS] = HISTORY_INDEX_BITS'(i);
-        end
-      end
-    end
-  end
-
-  // tag slots: written in turn on every request, cleared at a line start
-  logic [WORDS-1:0] request_word_valid;
-
-  always_comb begin
-    for (int k = 0; k < WORDS; k++) begin
-      request_word_valid[k] = request_row_valid[k / 3];
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tag_valid <= '0;
-      tag_slot <= '0;
-    end else begin
-      for (int s = 0; s < HISTORY_SLOTS; s++) begin
-        if (request_valid & (tag_slot == HISTORY_SLOT_BITS'(s))) begin
-          tag_valid[s] <= request_word_valid;
-        end else if (line_start) begin
-          tag_valid[s] <= '0;
-        end
-      end
-      if (request_valid) begin
-        tag_slot <= tag_slot + 1'b1;
-      end
-    end
-  end
-
-  for (genvar s = 0; s < HISTORY_SLOTS; s++) begin : g_tag
-
-    logic                          tag_clk;
-    logic [WORDS-1:0][TAG_BITS-1:0] words;
-
-    wrp_clock_gate u_tag_gate (
-      .clk         (clk),
-      .enable      (request_valid & (tag_slot == HISTORY_SLOT_BITS'(s))),
-      .test_enable (scan_en),
-      .gated_clk   (tag_clk)
-    );
-
-    always_ff @(posedge tag_clk) begin
-      for (int k = 0; k < WORDS; k++) begin
-        words[k] <= {request_bank[4*k +: 4], request_addr[9*k +: 9]};
-      end
-    end
-
-    assign tag[s] = words;
-
-  end
 
   // buffer entries, written on every request, one-hot pointers
   logic [ROWS-1:0]                      entry_row_valid [BUFFER_DEPTH];
   logic [WORDS*4-1:0]                   entry_bank [BUFFER_DEPTH];
   logic [WORDS*9-1:0]                   entry_addr [BUFFER_DEPTH];
   logic [STAMP_BITS-1:0]                entry_stamp [BUFFER_DEPTH];
-  logic [WORDS-1:0]                     entry_held [BUFFER_DEPTH];
-  logic [SOURCE_BITS-1:0]               entry_source [BUFFER_DEPTH];
-  logic [HISTORY_SLOT_BITS-1:0]         entry_slot [BUFFER_DEPTH];
   logic [BUFFER_DEPTH-1:0]              write_pointer;
   logic [BUFFER_DEPTH-1:0]              read_pointer;
   logic [BUFFER_DEPTH-1:0]              occupancy;
@@ -141,9 +57,6 @@ module wrp_gather_port
     logic [WORDS*4-1:0] bank;
     logic [WORDS*9-1:0] addr;
     logic [STAMP_BITS-1:0] stamp;
-    logic [WORDS-1:0]   held;
-    logic [SOURCE_BITS-1:0] source;
-    logic [HISTORY_SLOT_BITS-1:0] slot;
 
     wrp_clock_gate u_entry_gate (
       .clk         (clk),
@@ -157,18 +70,12 @@ module wrp_gather_port
       bank <= request_bank;
       addr <= request_addr;
       stamp <= now;
-      held <= request_held;
-      source <= request_source;
-      slot <= tag_slot;
     end
 
     assign entry_row_valid[e] = row_valid;
     assign entry_bank[e] = bank;
     assign entry_addr[e] = addr;
     assign entry_stamp[e] = stamp;
-    assign entry_held[e] = held;
-    assign entry_source[e] = source;
-    assign entry_slot[e] = slot;
 
   end
 
@@ -176,9 +83,6 @@ module wrp_gather_port
   logic [ROWS-1:0]      next_row_valid;
   logic [WORDS*4-1:0]   next_bank;
   logic [WORDS*9-1:0]   next_addr;
-  logic [WORDS-1:0]     next_held;
-  logic [SOURCE_BITS-1:0] next_source;
-  logic [HISTORY_SLOT_BITS-1:0] next_slot;
   logic [WORDS-1:0]     next_pending;
   logic [WORDS*BANKS-1:0] next_select;
 
@@ -188,33 +92,24 @@ module wrp_gather_port
       next_bank = request_bank;
       next_addr = request_addr;
       next_stamp = now;
-      next_held = request_held;
-      next_source = request_source;
-      next_slot = tag_slot;
     end else begin
       next_row_valid = '0;
       next_bank = '0;
       next_addr = '0;
       next_stamp = '0;
-      next_held = '0;
-      next_source = '0;
-      next_slot = '0;
       for (int e = 0; e < BUFFER_DEPTH; e++) begin
         next_row_valid = next_row_valid | (entry_row_valid[e] & {ROWS{read_pointer[e]}});
         next_bank = next_bank | (entry_bank[e] & {WORDS*4{read_pointer[e]}});
         next_addr = next_addr | (entry_addr[e] & {WORDS*9{read_pointer[e]}});
         next_stamp = next_stamp | (entry_stamp[e] & {STAMP_BITS{read_pointer[e]}});
-        next_held = next_held | (entry_held[e] & {WORDS{read_pointer[e]}});
-        next_source = next_source | (entry_source[e] & {SOURCE_BITS{read_pointer[e]}});
-        next_slot = next_slot | (entry_slot[e] & {HISTORY_SLOT_BITS{read_pointer[e]}});
       end
     end
   end
 
-  // only words of valid rows that are not held wait for a grant; banks decoded ahead of the arbiters
+  // only words of valid rows wait for a grant; banks decoded ahead of the arbiters
   always_comb begin
     for (int k = 0; k < WORDS; k++) begin
-      next_pending[k] = next_row_valid[k / 3] & !next_held[k];
+      next_pending[k] = next_row_valid[k / 3];
       for (int b = 0; b < BANKS; b++) begin
         next_select[BANKS*k + b] = next_bank[4*k +: 4] == 4'(b);
       end
@@ -223,8 +118,6 @@ module wrp_gather_port
 
   // head
   logic head_clk;
-  logic head_first;
-  logic [WORDS-1:0] head_held_words;
 
   assign head_leave = head_valid & ((head_pending & ~granted) == '0);
   assign head_load = (!head_valid | head_leave) & (request_valid | !buffer_empty);
@@ -240,7 +133,6 @@ module wrp_gather_port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-      head_first <= 1'b0;
       head_pending <= '0;
       write_pointer <= BUFFER_DEPTH'(1);
       read_pointer <= BUFFER_DEPTH'(1);
@@ -250,7 +142,6 @@ module wrp_gather_port
       wait_valid <= 1'b0;
     end else begin
       head_valid <= head_load | (head_valid & !head_leave);
-      head_first <= head_load;
       if (head_load) begin
         head_pending <= next_pending;
       end else begin
@@ -286,13 +177,7 @@ module wrp_gather_port
     head_bank <= next_bank;
     head_addr <= next_addr;
     head_stamp <= next_stamp;
-    head_held_words <= next_held;
-    head_source <= next_source;
-    head_slot <= next_slot;
   end
-
-  // held words go to the crossbar in the head's first cycle only
-  assign head_held = head_held_words & {WORDS{head_valid & head_first}};
 
   // wait of a leaving head, from its entry to its last grant, for the counters
   always_ff @(posedge clk) begin
@@ -303,8 +188,6 @@ module wrp_gather_port
   queue_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(request_valid & buffer_full));
 
   grant_not_pending : assert property (@(posedge clk) disable iff (!rst_n) (granted & ~head_pending) == '0);
-
-  all_held_leaves_at_once : assert property (@(posedge clk) disable iff (!rst_n) (head_valid & head_first & (head_pending == '0)) |-> head_leave);
 
   for (genvar k = 0; k < WORDS; k++) begin : g_address_check
     address_in_slot_range : assert property (@(posedge clk) disable iff (!rst_n) !(request_valid & request_row_valid[k / 3]) | (request_addr[9*k +: 9] < 9'(RING_SLOTS * SLOT_WORDS)));

@@ -147,7 +147,6 @@ module wrp_top
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
-    .line_start   ({near_start, near_start, far_start, far_start}),
     .wr_valid     (wr_valid),
     .wr_bank      (wr_bank),
     .wr_addr      (wr_addr),
