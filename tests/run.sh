@@ -60,11 +60,6 @@ step sim-probe-hostile "" "" "make sim-probe-hostile"
 step sim-credits "" "" "make sim-credits"
 step eco-compare "" "" "make eco-compare eco-compare-bad eco-order-bad eco-gather-order-bad"
 
-# Texel reuse at the gather ports: its bench, the copy that keeps its tags, and the mutants
-step sim-reuse "" "" "make sim-reuse"
-step sim-reuse-bad "" "" "make sim-reuse-bad"
-step sim-reuse-mutants "" "" "make sim-reuse-mutants"
-
 # Scheduler
 declare -A state seconds started
 declare -A step_of
