@@ -565,7 +565,7 @@ banks differ. The words of an unused row are ignored and never return.
 The lane holds no credits after reset. Each request spends one, and each
 ``gq_credit`` pulse returns one. The lane sends a request only while it holds a
 credit and has a free place in its return buffer for all the request's words.
-After a core reset the top pulses ``gq_credit`` Q times (``QUEUE_DEPTH``, 4),
+After a core reset the top pulses ``gq_credit`` Q times (``QUEUE_DEPTH``, 6),
 once a cycle from the first cycle after the reset ends, and then once for each
 request that leaves the lane's gather queue, at most once per cycle. The lane
 counts up to 15 credits.
@@ -581,11 +581,7 @@ Gather return
 
 ``gr_valid[3j+k]`` is 1 in the cycle in which word ``3j+k`` of the lane's
 oldest outstanding request is on ``gr_data[32*(3j+k) +: 32]``. A word granted
-at edge ``G`` is on the port in cycle ``G+2``. A word that the gather port
-holds from the lane's last four requests (see `Where requests meet`_) is on the
-port in cycle ``F+2``, where ``F`` is the edge that ends the request's first
-cycle as the head of the queue, the earliest edge at which one of its words
-could be granted. Words of one request can arrive
+at edge ``G`` is on the port in cycle ``G+2``. Words of one request can arrive
 over several cycles, each exactly once. ``gr_last`` is 1 in the cycle in which
 the last words of a request arrive, those words included. A cycle never holds
 words of more than one request, and requests return in the order they were
@@ -732,21 +728,6 @@ Where requests meet
      - far first: the lower lane number is granted, and the other word waits
        for a later cycle. Other words of the waiting request that name free
        banks are granted meanwhile.
-   * - a word of a request that names the same bank and address as a word of
-       one of the lane's last four requests (texel reuse)
-     - held by the gather port: it is not read from its bank, and its data
-       comes from the port's copy of the earlier word, whether that request
-       has returned or is still queued or in flight. The word returns as
-       given under `Gather return`_.
-   * - a request whose words are all held
-     - leaves the gather queue in its first cycle as the head, with a gather
-       wait of 1, and returns its credit as an uncontended request does.
-   * - a word that matches a request of the lane from before its last
-       ``ln_start`` or before a core reset
-     - not held. Each ``ln_start`` and each core reset clear the port's tags,
-       so the word is read from its bank. Requests that entered before the
-       ``ln_start`` still return their held words. A request that enters in
-       the cycle of ``ln_start`` is compared with no tag.
    * - two near lanes with a pixel for the line buffer in one cycle
      - lane 2 writes first, and lane 3's pixel waits a cycle.
    * - near line buffer written and read in one cycle

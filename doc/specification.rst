@@ -245,56 +245,6 @@ places and would reach only 6/7 of its rate with six. The lane has ten, which
 keeps its full rate over the seven-cycle round trip that the requirement
 allows.
 
-Texel reuse
------------
-
-A lane asks for all three words of a row on every pixel, although its previous
-request of that row usually fetched one or two of them already. Each gather
-port therefore keeps the words of its lane's last four requests, and a word
-that it already has is not read again.
-
-The port holds four history slots, written in turn, one for each request that
-enters. A slot keeps each word's tag (its bank and address, 13 bits) with a
-valid bit, and the crossbar keeps each word's data in a matching slot beside
-the lane's return register. When a request enters, each of its words is
-compared with the twelve valid tags of the four requests that entered before
-it. A word that matches is held: its pending bit stays clear, so it is never
-offered to a bank, and its data comes from the history. The request keeps the
-held word's source (slot and word) with it through the queue.
-
-The tags are written at entry, while the data arrives only when the request
-returns. This is safe because a port returns its requests in order: a request
-becomes the head only after the one before it has left, and its first return
-cycle comes one cycle after that request's last. By then every word that a
-held word names is in the history. Every word that a lane receives, held or
-read, is also written to its request's slot, so a held word can serve later
-requests in turn. A request's slot is the one of the request four places
-earlier, and the crossbar reads a held word from it in the same cycle as it
-writes the new one, which takes the old value.
-
-Held words return in the request's first return cycle, three cycles after its
-first cycle as the head, at the same word position as a bank word would. Bank
-words of the request return three cycles after their grants as before, and
-``gr_last`` comes three cycles after the head leaves, so the lane sees the same
-words in the same order at ``gr_`` as without reuse. A request whose words are
-all held has nothing pending. It leaves in its first cycle as the head with a
-wait of 1, as an uncontended request does, and returns its credit as usual.
-
-The tags are invalidated by a core reset and by each line start of the lane
-(``ln_start`` as the top sends it, so lanes 0 and 1 together and lanes 2 and 3
-together). A line start clears the tags only. Requests already queued or in
-flight keep their held marks and still take their held words from the history,
-whose data keeps being written. A request that enters in the same cycle as a
-line start is compared with no tag, and its own tags are kept. So a match
-never spans a line or a frame, or a ring slot that the writer has reused since.
-A word taken from the history equals the bank's word, except after a writer
-overrun, when the pixels are undefined anyway.
-
-Merging of equal addresses between lanes stays as it was. The history costs
-each port 156 tag and 384 data flip-flops, 36 compares of 13 bits in the
-request's entry cycle, and a 12-to-1 select of 32 bits per word, registered a
-cycle ahead, in front of the 2-to-1 select before the return register.
-
 Warp lane
 =========
 
