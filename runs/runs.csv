@@ -29,3 +29,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 017,wrp_top,release run (whole run FAIL with --release on goals only),0.097,0.00,0.030,0,0,6977279,37000
 017,wrp_top_eco,ECO attempt 1 (incremental then full route; sign-off setup -1.542),-1.342,-26.65,0.004,,0,6977279,40164
 017,wrp_top_eco,ECO attempt 3 (full route; frozen gates open to repair; sign-off setup -0.460),-0.331,-4.00,0.069,,0,6977279,40637
+022,wrp_top,detailed route stopped (texel reuse; flow as it was; 135k to 174k violations),0.164,,,75649,135000,6977300,48674
+022,wrp_top,detailed route stopped (texel reuse; placement density 0.75),0.337,,,52647,179324,6977300,48329
