@@ -73,12 +73,16 @@ def shape_text(shape):
         shape.near_phase)
 
 
-# The worst legal mesh that the legal family search found for R=1 under far-first.
+# The worst legal mesh under far-first that the legal family search found for R=1.
 WORST_LEGAL = Shape(Fraction(1, 2), Fraction(1), 32, 0, Fraction(95, 32), Fraction(0), 0)
 
-# The worst legal mesh of the late change's rule at Q = 6 (oldest first among aged heads) at the
-# RTL's own line start, from the family search over the line phase.
-AGED_WORST = Shape(Fraction(7, 4), Fraction(2), 24, 1, Fraction(95, 32), Fraction(63, 32), 0)
+# The worst legal mesh of the late change's rule with texel reuse at Q = 7 (oldest first) and the
+# RTL's line start; the longer wait breaks a tie of rates.
+AGED_WORST = Shape(Fraction(1), Fraction(2), 8, 0, Fraction(95, 32), Fraction(95, 32), 0)
+
+# worst legal meshes without texel reuse, far-first and the late change's rule at Q = 6
+WORST_RELEASE1 = Shape(Fraction(1, 2), Fraction(1), 32, 0, Fraction(95, 32), Fraction(0), 0)
+AGED_WORST_RELEASE1 = Shape(Fraction(7, 4), Fraction(2), 24, 1, Fraction(95, 32), Fraction(63, 32), 0)
 
 # The worst of the earlier family, which kept each plane within six rows but
 # spans seven rows across both planes, so it is outside the legal rule.
@@ -824,7 +828,8 @@ def main():
         table(args)
 
 
-NAMED_SHAPES = {"worst": WORST_LEGAL, "aged_worst": AGED_WORST, "per_plane": PER_PLANE}
+NAMED_SHAPES = {"worst": WORST_LEGAL, "aged_worst": AGED_WORST, "worst_release1": WORST_RELEASE1,
+                "aged_worst_release1": AGED_WORST_RELEASE1, "per_plane": PER_PLANE}
 
 
 if __name__ == "__main__":
