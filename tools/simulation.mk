@@ -177,3 +177,24 @@ eco-gather-order-bad: eco-order-copy
 	grep -q '^BENCH FAIL read of PERF_WAIT [23] after the requests released in layout D' build/eco/sim/gather_lane_order.log \
 	  || { echo "eco-gather-order-bad: the gather run failed, but not on layout D's waits"; exit 1; }
 	@echo "eco-gather-order-bad: the patched testbench fails the lane-order arbiter on layout D, as it must"
+
+# The probe against a copy of the counters that takes the old rule's opposite for a waiting
+# pixel (sign-off's surviving mutant of that line). The probe reads the counters' rule at the
+# lanes' pins, so it must fail the copy.
+RULE_BAD_SRC := build/sim/rule_bad
+RULE_BAD_COUNTERS := $(RULE_BAD_SRC)/rtl/top/wrp_perf_counters.sv
+
+.PHONY: sim-probe-rule-bad
+
+sim-probe-rule-bad:
+	rm -rf $(RULE_BAD_SRC) && mkdir -p $(RULE_BAD_SRC) && cp -r rtl $(RULE_BAD_SRC)/
+	sed -i 's/assign stalled = (lane_px_valid\[l\] & ~ready_seen\[l\] & ~lane_request\[l\])/assign stalled = ~(lane_px_valid[l] \& ~ready_seen[l] \& ~lane_request[l])/' $(RULE_BAD_COUNTERS)
+	@test "$$(grep -c 'assign stalled = ~(' $(RULE_BAD_COUNTERS))" = 1 \
+	  || { echo "sim-probe-rule-bad: the copy was not made"; exit 1; }
+	@echo "simulating probe_rule_bad"; mkdir -p $(SIM_BUILD); \
+	$(POPPY) sim +define+FUNCTIONAL -nospecify $(SIM_MODELS) $(subst rtl/,$(RULE_BAD_SRC)/rtl/,$(RTL_FILES_top)) \
+	  $(call bench_files,design.json) tests/wrp_probe_tb.sv --top wrp_probe_tb \
+	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) +test=workload > $(SIM_BUILD)/probe_rule_bad.log 2>&1; \
+	grep -E '^PROBE FAIL lane [0-9]: the counters differ' $(SIM_BUILD)/probe_rule_bad.log \
+	  || { tail -5 $(SIM_BUILD)/probe_rule_bad.log; echo "sim-probe-rule-bad: the probe passed the counters with the inverted rule"; exit 1; }
+	@echo "sim-probe-rule-bad: the probe fails the counters with the inverted rule, as it must"
