@@ -27,6 +27,12 @@ set_register_policy keep
 set_keep_registers
 set_reset_inputs {rst_n mcu_rst_n}
 
+# Each bank's arbiter is built apart, so no logic of the address mux, merge or grant return
+# is shared with it, and its cells are named under its instance in the flat netlist. The nets
+# that the late change edits between keep their names (flow/wrp_top/kept_nets.tcl).
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow wrp_top kept_nets.tcl]
+set_keep_hierarchy -in_place $arbiter_module
+
 # The four lanes are hardened apart and stay instances.
 read_rtl -top wrp_top -blackbox wrp_lane {*}$sources
 read_sdc -read_dir /opt/signoff constraints/wrp_top.func.sdc
@@ -37,6 +43,20 @@ if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
 
+set kept {}
+dict for {group names} [kept_nets] {
+  foreach name $names {
+    lappend kept [get_nets $name]
+  }
+}
+set_dont_touch $kept
+
+# A bound on the arbiter alone, about a quarter of the period, has it built once for every bank as
+# a tree of four levels. Built in place, each came out as a chain of seven or eight small
+# gates, all in the arbitration loop.
+set_max_delay 2.1 -from [get_pins u_bank_field.g_bank*.u_bank.u_arbiter/request*] \
+  -to [get_pins u_bank_field.g_bank*.u_bank.u_arbiter/grant*]
+
 synthesize -stages $out/stages
 
 report_results > $out/results.txt
@@ -45,4 +65,4 @@ report_cell_usage -flat > $out/cells.txt
 report_checks -path_count 4 > $out/paths.txt
 report_self_check > $out/self_check.txt
 write_register_record $out/registers.tsv
-write_netlist $out/synth.v
+write_netlist -flat -paths $out/synth.v

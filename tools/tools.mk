@@ -51,7 +51,7 @@ synth-top: $(SYNTH_NETLIST_top)
 # Each run depends on the content stamp of its sources (see the Makefile). The top reads the
 # routed lane's slow timing view, so it follows the lane's layout.
 STAMP_FILES_synth-lane := tools/synth_lane.tcl tools/cell_counts.awk constraints/wrp_lane.func.sdc designs/wrp_lane.json $(RTL_FILES_lane)
-STAMP_FILES_synth-top := tools/synth_top.tcl tools/cell_counts.awk constraints/wrp_top.func.sdc design.json $(RTL_FILES_top)
+STAMP_FILES_synth-top := tools/synth_top.tcl flow/wrp_top/kept_nets.tcl tools/cell_counts.awk constraints/wrp_top.func.sdc design.json $(RTL_FILES_top)
 STAMP_VARIABLES_synth := GATESYN PDK_ROOT
 
 $(SYNTH_NETLIST_lane): $(call stamp,synth-lane)
@@ -76,7 +76,7 @@ SYNTH_NETLIST_trial := build/wrp_top_trial/synth/synth.v
 
 synth-trial: $(SYNTH_NETLIST_trial)
 
-$(SYNTH_NETLIST_trial): $(TRIAL_RTL)/design.json tools/synth_top.tcl tools/cell_counts.awk constraints/wrp_top.func.sdc $(LANE_LIB_slow)
+$(SYNTH_NETLIST_trial): $(TRIAL_RTL)/design.json tools/synth_top.tcl flow/wrp_top/kept_nets.tcl tools/cell_counts.awk constraints/wrp_top.func.sdc $(LANE_LIB_slow)
 	mkdir -p $(@D)
 	rm -rf $(@D)/stages
 	files=$$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["files"]))' \
@@ -136,7 +136,7 @@ equivalence-top-final: $(EQ_FINAL_NETLIST_top) tools/eqcheck/wrp_top.yaml tools/
 ECO_DESIGN ?= build/eco/design.json
 SYNTH_NETLIST_eco := build/wrp_top_eco/synth/synth.v
 eco_rtl_files = $(call design_files,$(ECO_DESIGN))
-STAMP_FILES_synth-eco := tools/synth_top.tcl tools/cell_counts.awk constraints/wrp_top.func.sdc
+STAMP_FILES_synth-eco := tools/synth_top.tcl flow/wrp_top/kept_nets.tcl tools/cell_counts.awk constraints/wrp_top.func.sdc
 STAMP_VARIABLES_synth-eco := ECO_DESIGN
 
 .PHONY: synth-eco
