@@ -162,7 +162,7 @@ TOP_SDC ?= constraints/wrp_top.func.sdc
 export TOP_BUILD TOP_NETLIST TOP_SDC LANE_LEF LANE_LIB_slow LANE_LIB_typ LANE_LIB_fast
 
 top_db = $(TOP_BUILD)/$(1)/wrp_top.odb
-STAMP_FILES_top := $(wildcard $(TOP_FLOW)/setup.tcl) $(FLOW_LIB) tools/layout_hooks.tcl tools/layout_hooks_top.tcl
+STAMP_FILES_top := $(wildcard $(TOP_FLOW)/setup.tcl) $(TOP_FLOW)/kept_nets.tcl $(FLOW_LIB) tools/layout_hooks.tcl tools/layout_hooks_top.tcl
 STAMP_VARIABLES_top := $(LAYOUT_VARIABLES) TOP_NETLIST TOP_SDC LANE_LEF LANE_LIB_slow LANE_LIB_typ LANE_LIB_fast
 
 STAMP_FILES_top-floorplan := $(TOP_FLOW)/floorplan.tcl $(TOP_SDC)

@@ -12,6 +12,44 @@ set units [$block getDefUnits]
 set site_width 0.48
 set row_height 3.78
 
+# Kept nets
+# Synthesis keeps the nets that the late change edits under their names (kept_nets.tcl), and
+# builds each bank's arbiter apart under its instance name. Repair rebuilds logic and removes
+# buffers, which would take those names and borders away, so the arbiters' cells and the
+# gate that drives each kept net stay as synthesis left them (registers keep their names in
+# any case). Their nets may still be buffered, which keeps the driver's net and its name.
+set net_names {}
+foreach net [$block getNets] {
+  dict set net_names [string map {\\ {}} [$net getName]] $net
+}
+set missing {}
+set kept_cells 0
+dict for {group names} [kept_nets] {
+  foreach name $names {
+    if {![dict exists $net_names $name]} {
+      lappend missing $name
+      continue
+    }
+    set driver [[dict get $net_names $name] getFirstOutput]
+    if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isSequential]} {
+      [$driver getInst] setDoNotTouch 1
+      incr kept_cells
+    }
+  }
+}
+if {[llength $missing] > 0} {
+  error "floorplan: [llength $missing] kept nets are missing from the netlist, such as [lrange $missing 0 2]"
+}
+for {set bank 0} {$bank < $kept_banks} {incr bank} {
+  foreach inst [$block getInsts] {
+    if {[string first [arbiter_prefix $bank] [string map {\\ {}} [$inst getName]]] == 0 && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      incr kept_cells
+    }
+  }
+}
+puts "floorplan: every kept net found, $kept_cells drivers and arbiter cells kept as they are"
+
 proc microns {dbu} {
   return [expr {double($dbu) / $::units}]
 }

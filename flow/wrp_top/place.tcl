@@ -38,7 +38,7 @@ proc read_port_pins {sram} {
 
 # Room at the arbiters
 # A stretch of channel in front of each bank's read port is held at half density, so the
-# spare cells placed there now and the cells of a later arbiter change find room.
+# arbiter, its spares and the room held below for the late change find space there.
 set room_width 80.0
 set room_depth 24.0
 set room_density 50
@@ -220,6 +220,126 @@ dict for {port heads} $port_heads {
 }
 global_connect
 puts "place: $spares spare cells beside [llength [bank_srams]] arbiters and [dict size $port_heads] gather ports"
+
+# Held room for the late change
+# Free rows are held beside each bank's arbiter, each gather port's head registers and, for
+# the order logic that reads all four ports, at the middle of the four ports' heads. A hard
+# blockage keeps the frozen cells out, and routing blockages keep Metal1 and Metal2 free
+# over it, so the change's cells can be placed there without shorts and their pins reached.
+# Each room is also a region named after its place (held_bank3, held_port1, held_order),
+# listed with its size in held_rooms.txt for the ECO stage. A room is centred on its logic
+# where the rows are free and is otherwise moved by rows and half widths to the nearest free
+# place; detailed placement then moves the cells that it covers.
+set row_height 3.78
+set site_width 0.48
+set row_boxes [lmap row [$block getRows] {
+  set box [$row getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc overlap_area {box x1 y1 x2 y2} {
+  lassign $box a b c d
+  return [expr {max(0.0, double(min($c, $x2) - max($a, $x1))) * max(0.0, double(min($d, $y2) - max($b, $y1)))}]
+}
+
+# A room is free when rows cover it whole and no hard blockage or macro overlaps it.
+proc room_free {x1 y1 x2 y2} {
+  set covered 0.0
+  foreach row $::row_boxes {
+    set covered [expr {$covered + [overlap_area $row $x1 $y1 $x2 $y2]}]
+  }
+  if {$covered < 0.999 * double($x2 - $x1) * ($y2 - $y1)} {
+    return 0
+  }
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
+    set box [$blockage getBBox]
+    if {[overlap_area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $x1 $y1 $x2 $y2] > 0} {
+      return 0
+    }
+  }
+  foreach box $::macro_boxes {
+    if {[overlap_area $box $x1 $y1 $x2 $y2] > 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set room_file [open $stage_dir/held_rooms.txt w]
+puts $room_file "# room x1 y1 x2 y2 (um) cell area held (um2)"
+set metal1 [[[ord::get_db] getTech] findLayer Metal1]
+set metal2 [[[ord::get_db] getTech] findLayer Metal2]
+
+proc hold_room {name kind center} {
+  global block units row_height site_width held_rooms held_room_use room_file metal1 metal2
+  set setting [dict get $held_rooms $kind]
+  set height [expr {[dict get $setting rows] * $row_height}]
+  set width [expr {ceil([dict get $setting added] / $held_room_use / $height / $site_width) * $site_width}]
+  set core [$block getCoreArea]
+  set row_step [expr {round($row_height * $units)}]
+  set site_step [expr {round($site_width * $units)}]
+  lassign $center x y
+  set x0 [expr {[$core xMin] + round(($x - $width * $units / 2 - [$core xMin]) / $site_step) * $site_step}]
+  set y0 [expr {[$core yMin] + round(($y - $height * $units / 2 - [$core yMin]) / $row_step) * $row_step}]
+  set dx [expr {round($width * $units)}]
+  set dy [expr {round($height * $units)}]
+  set offsets {}
+  for {set halves -8} {$halves <= 8} {incr halves} {
+    for {set rows -72} {$rows <= 72} {incr rows} {
+      set ox [expr {$halves * $dx / 2 / $site_step * $site_step}]
+      set oy [expr {$rows * $row_step}]
+      lappend offsets [list [expr {abs($ox) + abs($oy)}] $ox $oy]
+    }
+  }
+  set offsets [lsort -integer -index 0 $offsets]
+  foreach offset $offsets {
+    lassign $offset distance ox oy
+    set x1 [expr {$x0 + $ox}]
+    set y1 [expr {$y0 + $oy}]
+    if {[room_free $x1 $y1 [expr {$x1 + $dx}] [expr {$y1 + $dy}]]} {
+      set x2 [expr {$x1 + $dx}]
+      set y2 [expr {$y1 + $dy}]
+      odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+      odb::dbObstruction_create $block $metal1 $x1 $y1 $x2 $y2
+      odb::dbObstruction_create $block $metal2 $x1 $y1 $x2 $y2
+      set region [odb::dbRegion_create $block $name]
+      odb::dbBox_create $region $x1 $y1 $x2 $y2
+      $region setRegionType SUGGESTED
+      puts $room_file [format "%s %.2f %.2f %.2f %.2f %d" $name [expr {double($x1) / $units}] [expr {double($y1) / $units}] \
+        [expr {double($x2) / $units}] [expr {double($y2) / $units}] [dict get $setting added]]
+      return
+    }
+  }
+  error "place: no free rows for $name near [format {%.1f %.1f} [expr {double($x) / $units}] [expr {double($y) / $units}]]"
+}
+
+foreach sram [bank_srams] {
+  regexp {(\d+)\D*$} [$sram getName] -> bank
+  set arbiter {}
+  foreach inst [$block getInsts] {
+    if {[string first [arbiter_prefix $bank] [plain_name $inst]] == 0} {
+      lappend arbiter $inst
+    }
+  }
+  if {[llength $arbiter] == 0} {
+    error "place: no cells under [arbiter_prefix $bank]"
+  }
+  hold_room held_bank$bank bank [centroid $arbiter]
+}
+dict for {port heads} $port_heads {
+  hold_room held_port$port port [centroid $heads]
+}
+hold_room held_order order [centroid [concat {*}[dict values $port_heads]]]
+close $room_file
+puts "place: [expr {[dict size $port_heads] + [llength [bank_srams]] + 1}] rooms held for the late change"
 
 # Scan chains
 # Stitched by location now that the flops, spares included, have places. The open areas

@@ -6,6 +6,7 @@ set root_dir [file dirname $flow_dir]
 foreach library [lsort [glob $flow_dir/lib/*.tcl]] {
   source $library
 }
+source [file join $flow_dir wrp_top kept_nets.tcl]
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -117,6 +118,41 @@ set scan_chains {
   clk     {north {8 9} middle {10 11 12} south {13 14}}
   mcu_clk {all {15}}
 }
+
+# Setup repair before routing aims this far past the constraints. The arbitration loop must
+# keep 0.25 ns at sign-off, so that the late change's gate level fits, and release 1.0's loop
+# read 0.08 ns less at sign-off than in this flow's final stage. Repair that aimed at 0 left
+# the loop at +0.08 ns after the tree, behind chains of small inverters on the head
+# addresses' fan-out, and at 0.4 ns it reached +0.48 ns with 170 cells more.
+set repair_setup_margin 0.4
+
+# Kept cells
+# The arbiters' cells and the gates that drive kept nets are kept from every repair, which
+# would rebuild their logic and take the names away (floorplan.tcl). Synthesis sized them by
+# its own estimate, so the repair stages size them once by timing alone, without new logic,
+# and keep them again.
+proc size_kept_cells {} {
+  set kept [lmap inst [[ord::get_db_block] getInsts] { expr {[$inst isDoNotTouch] && ![string match spare_* [$inst getName]] ? $inst : [continue]} }]
+  foreach inst $kept {
+    $inst setDoNotTouch 0
+  }
+  repair_timing -setup -setup_margin $::repair_setup_margin -sequence {size}
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
+  puts "[llength $kept] kept cells sized by timing"
+}
+
+# Held room for the late change
+# Cell area that the change's placed trial adds beside each bank's arbiter, at each gather
+# port and in the order logic that reads all four ports (um2), and the room's height in cell
+# rows. The new cells may fill the room to held_room_use.
+set held_rooms {
+  bank  {added 680 rows 4}
+  port  {added 640 rows 4}
+  order {added 4480 rows 6}
+}
+set held_room_use 0.6
 
 # Power grid
 # TopMetal1 north-south over the bank field and the channels, TopMetal2 east-west over
