@@ -5,9 +5,11 @@ CHECK_BANK_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_5
 CHECK_MESH_LEF = $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 CHECK_BAD_CASE = tests/cases/floorplan_bad
 
-.PHONY: check-targets check-targets-top check-targets-lane check-targets-bad check-targets-spares-bad
+.PHONY: check-targets check-targets-top check-targets-lane check-targets-bad check-targets-spares-bad \
+	check-targets-rooms-bad check-targets-kept check-targets-kept-bad
 
-check-targets: check-targets-lane check-targets-top check-targets-bad check-targets-spares-bad
+check-targets: check-targets-lane check-targets-top check-targets-bad check-targets-spares-bad \
+	check-targets-rooms-bad check-targets-kept check-targets-kept-bad
 
 check-targets-top: $(call top_db,place)
 	CHECK_LEVEL=wrp_top CHECK_DEF=$(TOP_BUILD)/place/wrp_top.def CHECK_SETUP=$(TOP_FLOW)/setup.tcl \
@@ -43,3 +45,42 @@ check-targets-spares-bad: $(call top_db,place) tests/cases/spare_off_chain.tcl
 	if [ $$status -eq 0 ] || ! grep -Eq '^FAIL spare flops in clk chains: .* 1 outside' build/tests/targets_spares_bad.log; then \
 	  echo "check-targets-spares-bad: the spare left out of its chain was not found"; exit 1; fi; \
 	echo "check-targets-spares-bad: the spare left out of its chain is found, as it must be"
+
+# The placed top with a spare gate set down in bank 5's held room and port 2's room left open on
+# Metal2, which the room target must fail; this target fails if it does not.
+check-targets-rooms-bad: $(call top_db,place) tests/cases/held_room_filled.tcl
+	mkdir -p build/tests
+	CHECK_LEVEL=wrp_top CHECK_DEF=$(TOP_BUILD)/place/wrp_top.def CHECK_SETUP=$(TOP_FLOW)/setup.tcl \
+	CHECK_PLANT=tests/cases/held_room_filled.tcl CHECK_LEFS="$(CHECK_KIT_LEFS) $(CHECK_BANK_LEF) $(LANE_LEF)" \
+	openroad -exit -no_splash flow/check_targets.tcl > build/tests/targets_rooms_bad.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|targets)' build/tests/targets_rooms_bad.log; \
+	if [ $$status -eq 0 ] || ! grep -Eq '^FAIL held rooms: .*held_bank5 holds 1 cells.*held_port2 has no Metal2 blockage' \
+	  build/tests/targets_rooms_bad.log; then \
+	  echo "check-targets-rooms-bad: the filled and opened rooms were not found"; exit 1; fi; \
+	echo "check-targets-rooms-bad: the filled and opened rooms are found, as they must be"
+
+# Kept nets of the routed top: every net that the late change edits, by name in the final DEF
+# and netlist, and the arbiters alone between the request and winner nets
+# (scripts/layout_targets.tcl).
+kept_targets = TARGET_LEVEL=wrp_top TARGET_DEF=$(1) TARGET_NETLIST=$(2) \
+	TARGET_LEFS="$(CHECK_KIT_LEFS) $(CHECK_BANK_LEF) $(LANE_LEF)" \
+	openroad -exit -no_splash scripts/layout_targets.tcl > $(3) 2>&1
+
+check-targets-kept: $(call top_db,final) scripts/layout_targets.tcl $(TOP_FLOW)/kept_nets.tcl
+	mkdir -p build/tests
+	$(call kept_targets,$(TOP_BUILD)/final/wrp_top.def,$(TOP_BUILD)/final/wrp_top.v,build/tests/targets_kept.log); \
+	status=$$?; grep -E '^(PASS|FAIL|layout targets)' build/tests/targets_kept.log; exit $$status
+
+# Bank 7's winner net of candidate 4 renamed and an address mux gate of bank 3 moved onto a
+# net inside its arbiter, in copies of the final DEF and netlist; this target fails if the
+# check passes them.
+check-targets-kept-bad: $(call top_db,final) scripts/layout_targets.tcl tests/cases/kept_nets_break.py
+	mkdir -p build/tests
+	python3 tests/cases/kept_nets_break.py $(TOP_BUILD)/final/wrp_top.def build/tests/wrp_top_kept_bad.def \
+	  $(TOP_BUILD)/final/wrp_top.v build/tests/wrp_top_kept_bad.v
+	$(call kept_targets,build/tests/wrp_top_kept_bad.def,build/tests/wrp_top_kept_bad.v,build/tests/targets_kept_bad.log); \
+	status=$$?; grep -E '^FAIL' build/tests/targets_kept_bad.log; \
+	if [ $$status -eq 0 ] || ! grep -Eq '^FAIL kept nets winner: .*missing 1 ' build/tests/targets_kept_bad.log \
+	  || ! grep -Eq '^FAIL arbiters between the kept nets: .*outside the arbiter reads' build/tests/targets_kept_bad.log; then \
+	  echo "check-targets-kept-bad: the renamed net and the gate inside the arbiter were not both found"; exit 1; fi; \
+	echo "check-targets-kept-bad: the renamed net and the gate inside the arbiter are found, as they must be"

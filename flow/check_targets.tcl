@@ -265,14 +265,13 @@ proc check_chains {chains {spare_clock ""}} {
     [llength $outside] outside the $spare_clock chains [lrange $outside 0 2]"
 }
 
-# Room for the late change
-# The free row area in a window around each group of spares, less cells and hard blockages,
-# must hold the cells that the late change adds there: window width and height (um) and the
-# area added per bank and per gather port (um2), from synthesis of the patched units.
-set late_change_room {
-  bank {width 120 height 40 added 602}
-  port {width 200 height 100 added 874}
-}
+# Held room for the late change
+# Each bank's arbiter, each gather port and the order logic between the ports has a region
+# named held_bank<n>, held_port<n> or held_order. A region must be covered by a hard placement
+# blockage and by routing blockages on Metal1 and Metal2, hold no cell, have rows for the
+# change's cells at the flow's fill (held_rooms and held_room_use of the level's setup) and
+# stand within reach of the logic that it serves.
+set held_room_reach 150.0
 
 proc overlap {a1 a2 b1 b2} {
   return [expr {max(0.0, min($a2, $b2) - max($a1, $b1))}]
@@ -283,65 +282,112 @@ proc box_overlap {box x1 y1 x2 y2} {
   return [expr {[overlap $a $c $x1 $x2] * [overlap $b $d $y1 $y2]}]
 }
 
-proc check_late_change_room {} {
-  set groups {}
-  foreach inst [$::block getInsts] {
-    if {[regexp {^spare_((bank|port)\d+)_} [$inst getName] -> group]} {
-      dict lappend groups $group $inst
+proc covers {box x1 y1 x2 y2} {
+  lassign $box a b c d
+  return [expr {$a <= $x1 + 1e-3 && $b <= $y1 + 1e-3 && $c >= $x2 - 1e-3 && $d >= $y2 - 1e-3}]
+}
+
+proc centre_of {insts} {
+  set xs [lmap inst $insts { lindex [inst_center $inst] 0 }]
+  set ys [lmap inst $insts { lindex [inst_center $inst] 1 }]
+  return [list [um [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]] [um [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
+}
+
+proc check_held_rooms {} {
+  if {![info exists ::held_rooms]} {
+    check "held rooms" 0 "no held_rooms setting read (CHECK_SETUP)"
+    return
+  }
+  set rooms {}
+  foreach region [$::block getRegions] {
+    set boxes [$region getBoundaries]
+    if {[regexp {^held_} [$region getName]] && [llength $boxes] == 1} {
+      set box [lindex $boxes 0]
+      dict set rooms [$region getName] [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+  }
+  set placement {}
+  set routing {Metal1 {} Metal2 {}}
+  foreach blockage [$::block getBlockages] {
+    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
+    set box [$blockage getBBox]
+    lappend placement [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+  foreach obstruction [$::block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [[$box getTechLayer] getName]
+    if {[dict exists $routing $layer]} {
+      dict lappend routing $layer [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
     }
   }
   set rows [lmap row [$::block getRows] {
     set box [$row getBBox]
     list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
   }]
-  set blocked {}
-  foreach blockage [$::block getBlockages] {
-    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
-    set box [$blockage getBBox]
-    lappend blocked [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  set logic {}
+  foreach inst [$::block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_bank_field\.g_bank\[(\d+)\]\.u_bank\.u_arbiter\.} $name -> bank]} {
+      dict lappend logic held_bank$bank $inst
+    } elseif {[regexp {^u_bank_field\.g_port\[(\d+)\]\.u_port\.head_} $name -> port]} {
+      dict lappend logic held_port$port $inst
+      dict lappend logic held_order $inst
+    }
   }
-  set cells [lmap inst [standard_cells] { box_of $inst }]
-  set short {}
+  set cells [standard_cells]
+  set want {held_order}
+  for {set index 0} {$index < 16} {incr index} {
+    lappend want held_bank$index
+  }
+  for {set index 0} {$index < 4} {incr index} {
+    lappend want held_port$index
+  }
+  set faults {}
   set least {}
-  dict for {group members} $groups {
-    regexp {^[a-z]+} $group kind
-    set window [dict get $::late_change_room $kind]
-    set xs [lmap inst $members { lindex [inst_center $inst] 0 }]
-    set ys [lmap inst $members { lindex [inst_center $inst] 1 }]
-    set x [um [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
-    set y [um [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-    set x1 [expr {$x - [dict get $window width] / 2.0}]
-    set x2 [expr {$x + [dict get $window width] / 2.0}]
-    set y1 [expr {$y - [dict get $window height] / 2.0}]
-    set y2 [expr {$y + [dict get $window height] / 2.0}]
-    set free 0.0
+  foreach name $want {
+    if {![dict exists $rooms $name]} {
+      lappend faults "$name missing"
+      continue
+    }
+    lassign [dict get $rooms $name] x1 y1 x2 y2
+    regexp {^held_([a-z]+)} $name -> kind
+    set setting [dict get $::held_rooms $kind]
+    set need [expr {[dict get $setting added] / $::held_room_use}]
+    set area 0.0
     foreach row $rows {
-      set free [expr {$free + [box_overlap $row $x1 $y1 $x2 $y2]}]
-      foreach box $blocked {
-        lassign $row a b c d
-        set free [expr {$free - [box_overlap $box [expr {max($a, $x1)}] [expr {max($b, $y1)}] [expr {min($c, $x2)}] [expr {min($d, $y2)}]]}]
+      set area [expr {$area + [box_overlap $row $x1 $y1 $x2 $y2]}]
+    }
+    if {$area < $need - 1.0} {
+      lappend faults [format "%s has %.0f um2 of rows, needs %.0f" $name $area $need]
+    }
+    if {![llength [lmap box $placement { expr {[covers $box $x1 $y1 $x2 $y2] ? 1 : [continue]} }]]} {
+      lappend faults "$name has no hard placement blockage"
+    }
+    foreach layer {Metal1 Metal2} {
+      if {![llength [lmap box [dict get $routing $layer] { expr {[covers $box $x1 $y1 $x2 $y2] ? 1 : [continue]} }]]} {
+        lappend faults "$name has no $layer blockage"
       }
     }
-    foreach box $cells {
-      set free [expr {$free - [box_overlap $box $x1 $y1 $x2 $y2]}]
+    set inside [cells_in $cells $x1 $y1 $x2 $y2]
+    if {[llength $inside] > 0} {
+      lappend faults "$name holds [llength $inside] cells such as [lindex $inside 0]"
     }
-    if {![dict exists $least $kind] || $free < [lindex [dict get $least $kind] 1]} {
-      dict set least $kind [list $group $free]
+    if {![dict exists $logic $name]} {
+      lappend faults "$name serves no logic"
+      continue
     }
-    if {$free < [dict get $window added]} {
-      lappend short [format "%s %.0f" $group $free]
+    lassign [centre_of [dict get $logic $name]] x y
+    set distance [expr {abs(($x1 + $x2) / 2 - $x) + abs(($y1 + $y2) / 2 - $y)}]
+    if {$distance > $::held_room_reach} {
+      lappend faults [format "%s stands %.0f um from its logic" $name $distance]
+    }
+    if {![dict exists $least $kind] || $area < [lindex [dict get $least $kind] 1]} {
+      dict set least $kind [list $name $area]
     }
   }
-  set detail {}
-  dict for {kind entry} $least {
-    lappend detail [format "least %s room %.0f um2 at %s (needs %d)" $kind [lindex $entry 1] [lindex $entry 0] \
-      [dict get $::late_change_room $kind added]]
-  }
-  if {$detail eq {}} {
-    set detail {no room measured}
-  }
-  check "room for the late change" [expr {[dict size $groups] == 20 && [llength $short] == 0}] \
-    "[dict size $groups] spare groups (want 20); [join $detail {, }]; short: [lrange $short 0 3]"
+  set detail [lmap {kind entry} $least { format "least %s room %.0f um2 at %s" $kind [lindex $entry 1] [lindex $entry 0] }]
+  check "held rooms" [expr {[llength $faults] == 0}] \
+    "[dict size $rooms] of [llength $want] rooms found; [join $detail {, }]; faults: [lrange $faults 0 3]"
 }
 
 # TopMetal2 lines wider than 5 um keep 5 um from any line beside them over more than 50 um
@@ -582,7 +628,7 @@ proc check_top {} {
 
   # chains and layers
   check_chains {clk {8 9 10 11 12 13 14} mcu_clk {15}} clk
-  check_late_change_room
+  check_held_rooms
   check_tm2_spacing
 }
 

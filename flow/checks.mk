@@ -152,23 +152,24 @@ check-four-state-bad: check-tools scripts/four_state_tb.sv tests/cases/four_stat
 	@$(call four_state,$(subst $(FOUR_STATE_PLANT),$(CHECK_DIR)/bad/$(notdir $(FOUR_STATE_PLANT)),$(CHECK_RTL)),$(CHECK_DIR)/bad/four_state.log); \
 	$(call detected,$(CHECK_DIR)/bad/four_state.log,u_lane[0-3]\.px_valid is x after reset)
 
-# Targets read from the final layouts: utilization, channels between the lanes, TopMetal2 spacing
+# Targets read from the final layouts: utilization, channels between the lanes, TopMetal2
+# spacing, and the top's kept nets
 
 CHECK_KIT_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 CHECK_LANE_LEFS := $(CHECK_KIT_LEF) $(PLATFORM_DIR)/lef/$(MESH_SRAM).lef
 CHECK_TOP_LEFS := $(CHECK_KIT_LEF) $(BANK_SRAM_VIEWS)/lef/$(BANK_SRAM).lef $(LANE_LEF)
 CHECK_LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
 
-# $(call layout_targets,LEVEL,DEF,LEFS,LOG)
-layout_targets = TARGET_LEVEL=$(1) TARGET_DEF=$(2) TARGET_LEFS="$(3)" \
+# $(call layout_targets,LEVEL,DEF,LEFS,LOG[,NETLIST])
+layout_targets = TARGET_LEVEL=$(1) TARGET_DEF=$(2) TARGET_LEFS="$(3)" TARGET_NETLIST=$(5) \
 	openroad -exit -no_splash scripts/layout_targets.tcl > $(4) 2>&1
 tm2_spacing = python3 scripts/tm2_spacing.py $(1) --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --map $(CHECK_LAYER_MAP) > $(2) 2>&1
 
-check-layout-targets: scripts/layout_targets.tcl scripts/tm2_spacing.py $(FINAL_DEF_lane) $(FINAL_DEF_top) $(LANE_LEF)
+check-layout-targets: scripts/layout_targets.tcl scripts/tm2_spacing.py $(FINAL_DEF_lane) $(FINAL_DEF_top) $(CHECK_TOP_NETLIST) $(LANE_LEF)
 	@mkdir -p $(CHECK_DIR)/layout_targets
 	@status=0; \
 	$(call layout_targets,wrp_lane,$(FINAL_DEF_lane),$(CHECK_LANE_LEFS),$(CHECK_DIR)/layout_targets/wrp_lane.log) || status=1; \
-	$(call layout_targets,wrp_top,$(FINAL_DEF_top),$(CHECK_TOP_LEFS),$(CHECK_DIR)/layout_targets/wrp_top.log) || status=1; \
+	$(call layout_targets,wrp_top,$(FINAL_DEF_top),$(CHECK_TOP_LEFS),$(CHECK_DIR)/layout_targets/wrp_top.log,$(CHECK_TOP_NETLIST)) || status=1; \
 	$(call tm2_spacing,$(FINAL_DEF_top),$(CHECK_DIR)/layout_targets/tm2_spacing.log) || status=1; \
 	grep -hE '^(PASS|FAIL|TopMetal2|  )' $(CHECK_DIR)/layout_targets/wrp_lane.log $(CHECK_DIR)/layout_targets/wrp_top.log \
 	  $(CHECK_DIR)/layout_targets/tm2_spacing.log; \

@@ -24,6 +24,151 @@ proc result {ok text} {
   }
 }
 
+# Kept nets and the arbiters between them
+# Every net of flow/wrp_top/kept_nets.tcl must be in the layout, driven and read, and in the
+# netlist written beside it. At each bank the cells named under the arbiter's instance must
+# drive the twelve winner nets and read only the twelve request nets and one another, and no
+# other cell may read a net between them, so that the late change replaces the arbiter alone.
+# Buffers and inverters that repair puts on such nets are followed through.
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow wrp_top kept_nets.tcl]
+
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc repeater {inst} {
+  return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+}
+
+# The nets that a net reaches through repeaters outside the cells given, itself included
+proc repeated_nets {net within} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [repeater $inst] && ![dict exists $within [$inst getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets {*}[repeated_nets [$output getNet] $within]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# The net that a net comes from through repeaters
+proc source_net {net} {
+  set driver [$net getFirstOutput]
+  while {$driver ne "NULL" && [repeater [$driver getInst]]} {
+    set input {}
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq {}} break
+    set net $input
+    set driver [$net getFirstOutput]
+  }
+  return $net
+}
+
+proc check_kept_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach net [$block getNets] {
+    dict set nets [plain [$net getName]] $net
+  }
+  set netlist_wires {}
+  if {[info exists ::env(TARGET_NETLIST)] && $::env(TARGET_NETLIST) ne ""} {
+    set file [open $::env(TARGET_NETLIST)]
+    while {[gets $file line] >= 0} {
+      if {[regexp {^\s*wire\s+\\?(\S+)\s*;} $line -> name]} {
+        dict set netlist_wires $name 1
+      }
+    }
+    close $file
+  }
+  dict for {group names} [kept_nets] {
+    set missing {}
+    set open {}
+    set unlisted {}
+    foreach name $names {
+      if {![dict exists $nets $name]} {
+        lappend missing $name
+        continue
+      }
+      set net [dict get $nets $name]
+      set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
+      if {[$net getFirstOutput] eq "NULL" || $loads == 0} {
+        lappend open $name
+      }
+      if {![dict exists $netlist_wires $name]} {
+        lappend unlisted $name
+      }
+    }
+    result [expr {[llength $missing] == 0 && [llength $open] == 0 && [llength $unlisted] == 0}] \
+      "kept nets $group: [llength $names] by name; missing [llength $missing] [lrange $missing 0 1],\
+      undriven or unread [llength $open] [lrange $open 0 1], not in the netlist [llength $unlisted] [lrange $unlisted 0 1]"
+  }
+
+  set faults {}
+  set cells 0
+  for {set bank 0} {$bank < $::kept_banks} {incr bank} {
+    set prefix [arbiter_prefix $bank]
+    set arbiter {}
+    foreach inst [$block getInsts] {
+      if {[string first $prefix [plain [$inst getName]]] == 0} {
+        dict set arbiter [$inst getName] 1
+      }
+    }
+    incr cells [dict size $arbiter]
+    set requests {}
+    set winners {}
+    for {set candidate 0} {$candidate < $::kept_candidates} {incr candidate} {
+      foreach {kind name} [list requests [kept_request_net $bank $candidate] winners [kept_winner_net $bank $candidate]] {
+        if {[dict exists $nets $name]} {
+          dict set $kind [[dict get $nets $name] getName] 1
+        }
+      }
+    }
+    if {[dict size $arbiter] == 0 || [dict size $requests] != $::kept_candidates || [dict size $winners] != $::kept_candidates} {
+      lappend faults "bank $bank: [dict size $arbiter] arbiter cells, [dict size $requests] request and [dict size $winners] winner nets"
+      continue
+    }
+    foreach name [dict keys $winners] {
+      set driver [[$block findNet $name] getFirstOutput]
+      if {$driver eq "NULL" || ![dict exists $arbiter [[$driver getInst] getName]]} {
+        lappend faults "bank $bank: [plain $name] is not driven by the arbiter"
+      }
+    }
+    foreach name [dict keys $arbiter] {
+      foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} {
+          set origin [source_net $net]
+          set driver [$origin getFirstOutput]
+          if {![dict exists $requests [$origin getName]] && ($driver eq "NULL" || ![dict exists $arbiter [[$driver getInst] getName]])} {
+            lappend faults "bank $bank: [plain $name] reads [plain [$origin getName]]"
+          }
+        } elseif {[$iterm isOutputSignal] && ![dict exists $winners [$net getName]]} {
+          foreach reached [repeated_nets $net $arbiter] {
+            foreach load [$reached getITerms] {
+              set inst [$load getInst]
+              if {![$load isInputSignal] || [dict exists $arbiter [$inst getName]] || [repeater $inst]} continue
+              if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} continue
+              lappend faults "bank $bank: [plain [$inst getName]] outside the arbiter reads [plain [$reached getName]]"
+            }
+          }
+        }
+      }
+    }
+  }
+  result [expr {[llength $faults] == 0}] \
+    "arbiters between the kept nets: $cells cells under $::kept_banks arbiters, [llength $faults] faults [lrange $faults 0 2]"
+}
+
 switch $level {
   wrp_lane {
     # Cells and the mesh SRAM over the core; filler cells are room, not use.
@@ -52,6 +197,7 @@ switch $level {
         $utilization $target $tolerance $cells $used $core_area $cell_share]
   }
   wrp_top {
+    check_kept_nets
     set lanes {}
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getName] eq "wrp_lane"} {
