@@ -3,10 +3,12 @@
 # The arbiter of each bank reads its twelve request nets and drives its twelve winner nets,
 # and no other logic lies between them or reads what lies between them, so the late change
 # can take out exactly the cells under the arbiter's instance and put its own in their place.
-# The gather ports' head stamps, next stamp, load, leave, valid and empty nets and the
-# field's cycle count are what the change's flag and order logic reads. Names are written as
-# synthesis gives them, without the layout database's escapes. A request net is numbered
-# 12 x bank + candidate, since the field holds the requests as one array.
+# The gather ports' head stamps, next stamp, load, leave and valid nets, the first occupancy
+# bit and the field's cycle count are what the change's flag and order logic reads. A port's
+# buffer_empty is the complement of occupancy[0], and synthesis folds that inverter into its
+# readers, so the register's net stands for it. Names are written as synthesis gives them,
+# without the layout database's escapes. A request net is numbered 12 x bank + candidate,
+# since the field holds the requests as one array.
 set kept_banks 16
 set kept_candidates 12
 set kept_ports 4
@@ -36,7 +38,7 @@ proc kept_nets {} {
   }
   for {set port 0} {$port < $::kept_ports} {incr port} {
     set prefix "u_bank_field.g_port\[$port\].u_port"
-    foreach name {head_load head_leave head_valid buffer_empty} {
+    foreach name {head_load head_leave head_valid occupancy[0]} {
       dict lappend groups port $prefix.$name
     }
     for {set bit 0} {$bit < $::kept_stamp_bits} {incr bit} {
