@@ -126,7 +126,7 @@ read_constraints
 estimate_parasitics -placement
 
 # Repair
-size_kept_cells
+size_kept_cells $repair_setup_margin
 repair_timing -setup -setup_margin $repair_setup_margin
 # Hold into the SRAMs' inputs needs the wider margin at the fast corner.
 repair_timing -hold -hold_margin 0.1

@@ -222,8 +222,10 @@ global_connect
 puts "place: $spares spare cells beside [llength [bank_srams]] arbiters and [dict size $port_heads] gather ports"
 
 # Held room for the late change
-# Free rows are held beside each bank's arbiter, each gather port's head registers and, for
-# the order logic that reads all four ports, at the middle of the four ports' heads. A hard
+# Free rows are held beside each bank's arbiter, each gather port's head clock gate and, for
+# the order logic that reads all four ports, at the middle of the four gates. The gate takes
+# the head's load, on which the late change's flag selects; a port's head registers can stand
+# on both sides of a pair of bank rows, with their middle over the SRAMs. A hard
 # blockage keeps the frozen cells out, and routing blockages keep Metal1 and Metal2 free
 # over it, so the change's cells can be placed there without shorts and their pins reached.
 # Each room is also a region named after its place (held_bank3, held_port1, held_order),
@@ -334,10 +336,16 @@ foreach sram [bank_srams] {
   }
   hold_room held_bank$bank bank [centroid $arbiter]
 }
+set head_gates {}
 dict for {port heads} $port_heads {
-  hold_room held_port$port port [centroid $heads]
+  set gate [$block findInst "u_bank_field.g_port\\\[$port\\\].u_port.u_head_gate.u_cell"]
+  if {$gate eq "NULL"} {
+    error "place: no head clock gate in gather port $port"
+  }
+  lappend head_gates $gate
+  hold_room held_port$port port [inst_center $gate]
 }
-hold_room held_order order [centroid [concat {*}[dict values $port_heads]]]
+hold_room held_order order [centroid $head_gates]
 close $room_file
 puts "place: [expr {[dict size $port_heads] + [llength [bank_srams]] + 1}] rooms held for the late change"
 

@@ -89,8 +89,8 @@ estimate_parasitics -global_routing
 # sign-off than the nominal rules give, and the detailed routes and diodes add more.
 global_route -start_incremental
 repair_design -cap_margin 20 -slew_margin 20
-size_kept_cells
-repair_timing -setup -setup_margin $repair_setup_margin
+size_kept_cells 0
+repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 add_edge_diodes
 detailed_placement
@@ -105,7 +105,7 @@ puts [format "route: global routes give wns %.3f, tns %.2f, hold %.3f" $setup $t
 if {$setup < 0} {
   global_route -start_incremental
   repair_design -cap_margin 20 -slew_margin 20
-  repair_timing -setup -setup_margin $repair_setup_margin
+  repair_timing -setup
   repair_timing -hold -hold_margin 0.1
   detailed_placement
   global_route -end_incremental

@@ -119,11 +119,13 @@ set scan_chains {
   mcu_clk {all {15}}
 }
 
-# Setup repair before routing aims this far past the constraints. The arbitration loop must
-# keep 0.25 ns at sign-off, so that the late change's gate level fits, and release 1.0's loop
-# read 0.08 ns less at sign-off than in this flow's final stage. Repair that aimed at 0 left
-# the loop at +0.08 ns after the tree, behind chains of small inverters on the head
-# addresses' fan-out, and at 0.4 ns it reached +0.48 ns with 170 cells more.
+# Setup repair after the clock tree aims this far past the constraints. The arbitration loop
+# must keep 0.25 ns at sign-off, so that the late change's gate level fits, and release 1.0's
+# loop read 0.08 ns less at sign-off than in this flow's final stage. Repair that aimed at 0
+# left the loop at +0.08 ns after the tree, behind chains of small inverters on the head
+# addresses' fan-out, and at 0.4 ns it reached +0.48 ns with 170 cells more. The route stage
+# aims at 0 on global routes: at 0.4 ns there its buffers and detours left the detailed
+# router at 11,147 violations, where it gave up, and at 0 the same placement routed on.
 set repair_setup_margin 0.4
 
 # Kept cells
@@ -131,12 +133,12 @@ set repair_setup_margin 0.4
 # would rebuild their logic and take the names away (floorplan.tcl). Synthesis sized them by
 # its own estimate, so the repair stages size them once by timing alone, without new logic,
 # and keep them again.
-proc size_kept_cells {} {
+proc size_kept_cells {margin} {
   set kept [lmap inst [[ord::get_db_block] getInsts] { expr {[$inst isDoNotTouch] && ![string match spare_* [$inst getName]] ? $inst : [continue]} }]
   foreach inst $kept {
     $inst setDoNotTouch 0
   }
-  repair_timing -setup -setup_margin $::repair_setup_margin -sequence {size}
+  repair_timing -setup -setup_margin $margin -sequence {size}
   foreach inst $kept {
     $inst setDoNotTouch 1
   }
