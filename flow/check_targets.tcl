@@ -266,11 +266,11 @@ proc check_chains {chains {spare_clock ""}} {
 }
 
 # Held room for the late change
-# Each bank's arbiter, each gather port and the order logic between the ports has a region
-# named held_bank<n>, held_port<n> or held_order. A region must be covered by a hard placement
-# blockage and by routing blockages on Metal1 and Metal2, hold no cell, have rows for the
-# change's cells at the flow's fill (held_rooms and held_room_use of the level's setup) and
-# stand within reach of the logic that it serves.
+# Each bank's arbiter, each gather port's head clock gate and the order logic between the
+# ports has a region named held_bank<n>, held_port<n> or held_order. A region must be covered
+# by a hard placement blockage and by routing blockages on Metal1 and Metal2, hold no cell,
+# have rows for the change's cells at the flow's fill (held_rooms and held_room_use of the
+# level's setup) and stand within reach of the logic that it serves.
 set held_room_reach 150.0
 
 proc overlap {a1 a2 b1 b2} {
@@ -329,7 +329,7 @@ proc check_held_rooms {} {
     set name [string map {\\ {}} [$inst getName]]
     if {[regexp {^u_bank_field\.g_bank\[(\d+)\]\.u_bank\.u_arbiter\.} $name -> bank]} {
       dict lappend logic held_bank$bank $inst
-    } elseif {[regexp {^u_bank_field\.g_port\[(\d+)\]\.u_port\.head_} $name -> port]} {
+    } elseif {[regexp {^u_bank_field\.g_port\[(\d+)\]\.u_port\.u_head_gate\.} $name -> port]} {
       dict lappend logic held_port$port $inst
       dict lappend logic held_order $inst
     }
