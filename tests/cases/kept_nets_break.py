@@ -13,7 +13,10 @@ renamed = r"u_bank_field.g_bank\[7\].u_bank.winner\[4\]"
 winner = r"u_bank_field.g_bank\[3\].u_bank.winner\[0\]"
 arbiter = r"u_bank_field.g_bank\[3\].u_bank.u_arbiter."
 found = {}
-for index, line in enumerate(lines):
+start = next((i for i, line in enumerate(lines) if line.startswith("NETS ")), None)
+if start is None:
+    sys.exit(f"{def_in}: no NETS section")
+for index, line in enumerate(lines[start:], start):
     fields = line.split()
     if len(fields) < 2 or fields[0] != "-":
         continue
@@ -33,7 +36,8 @@ if moved is None:
     sys.exit(f"{def_in}: bank 3's winner 0 has no load outside the arbiter")
 text = f"( {moved[0]} {moved[1]} )"
 lines[found["winner"]] = lines[found["winner"]].replace(" " + text, "", 1)
-lines[found["inside"]] = lines[found["inside"]].replace(" + USE SIGNAL", f" {text} + USE SIGNAL", 1)
+inside = lines[found["inside"]].split()[1]
+lines[found["inside"]] = lines[found["inside"]].replace(f"- {inside} ", f"- {inside} {text} ", 1)
 open(def_out, "w").write("\n".join(lines))
 
 netlist = open(netlist_in).read()
