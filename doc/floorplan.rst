@@ -9,7 +9,7 @@ lane row and the bank field and two more inside the field. Every size below is c
 ``flow/wrp_top/floorplan.tcl`` and ``flow/wrp_top/pdn.tcl`` at run time from the lane's
 abstract view, the SRAM's LEF and the settings named here, so a new lane view moves the
 outline without an edit. The runs that produced the figures are listed in `Runs`_, and each
-figure names its run (F1 to F11).
+figure names its run (F1 to F13).
 
 Outline
 =======
@@ -246,8 +246,8 @@ Keep-outs
 - Hard blockages keep cells out of the column gaps of the bank rows and the channel between
   the lanes of a row, which carry wires only.
 - Before global placement, 80 x 24 um of channel in front of each bank's read port is held
-  at 50% density, for the spare cells and for the cells of the late change (see `Spare
-  cells`_).
+  at 50% density, for the spare cells placed there (see `Spare cells`_). The room for the
+  late change's cells is held by hard blockages (see `Held room`_).
 
 Pins
 ====
@@ -412,17 +412,99 @@ spare that a reset held would not shift, which is why a tied reset is never take
 target fails if any spare flop is outside the ``clk`` chains, and the scan shift simulation
 counts them with the rest.
 
-The room is checked on the placed layout. In a window of 120 x 40 um around each bank's
-spares and 200 x 100 um around each port's, the row area left by cells and hard blockages
-must hold the area that the change adds there (602 and 874 um2). The placer puts the four
-ports' head registers in the west half of the middle of the die (channel M1, the writer's
-half of row 3 and channel M2), where the bank field's wires meet, and not in channels U and
-L beside the lanes. Run 013 placed the frozen top at Q = 6 with at least 930 um2 free at a
-bank (bank 7) and 3,899 um2 at a port (port 1). The tree, the repairs and the diodes fill
-part of that room later: on the routed layout every group but one still holds the added
-area. Bank 4's arbiter stands among port 1's entry registers and has 266 um2, which holds
-the change's net growth at a bank (602 um2 added, 348 um2 removed), and port 1's window
-around the same place has 3,209 um2 free.
+Kept nets
+=========
+
+The late change replaces each bank's grant order and adds logic that reads the gather ports'
+heads, so the frozen netlist keeps the nets between which that logic stands under fixed
+names. The names are listed once, in ``flow/wrp_top/kept_nets.tcl``, which synthesis, the
+floorplan stage and the checks read.
+
+.. list-table:: Kept nets, as they appear in the final netlist and DEF
+   :header-rows: 1
+   :widths: 46 12 42
+
+   * - name
+     - count
+     - what
+   * - ``u_bank_field.bank_request[N]``, N = 12 x bank + candidate
+     - 192
+     - the arbiter's inputs, candidate = 3 x lane + word
+   * - ``u_bank_field.g_bank[b].u_bank.winner[c]``
+     - 192
+     - the arbiter's outputs, read by the address mux, the merge and the crossbar
+   * - ``u_bank_field.g_port[l].u_port.head_stamp[i]``, ``.next_stamp[i]``
+     - 96
+     - the head's entry stamp and the next head's
+   * - ``u_bank_field.g_port[l].u_port.head_load``, ``.head_leave``, ``.head_valid``
+     - 12
+     - the head's advance
+   * - ``u_bank_field.g_port[l].u_port.occupancy[0]``
+     - 4
+     - the complement of ``buffer_empty``, which synthesis folds into its readers
+   * - ``u_bank_field.now[i]``
+     - 12
+     - the field's cycle count
+
+In the DEF every bracket of these names is escaped (``u_bank_field.g_bank\[3\].u_bank.winner\[0\]``).
+Synthesis builds ``wrp_bank_arbiter`` apart, once for all 16 banks, and flattens it into the
+netlist with its instance path in its cell names (``u_bank_field.g_bank[3].u_bank.u_arbiter._14_``),
+so nothing of the address mux, the merge or the crossbar is shared with it. A bound of 2.1 ns
+across the arbiter makes it a tree of four gate levels (about 22 cells a bank). Layout repair
+rebuilds logic across nets and removes buffers, which took 167 arbiter cells and 32 kept nets
+away before the clock tree in a first trial, so the floorplan stage keeps every arbiter cell and
+the gate that drives each kept net from repair. Each repair stage sizes them once by timing
+alone. Buffers that repair puts on a kept net stand behind its driver, so the net keeps its
+name. ``make check-targets-kept`` reads the final DEF and netlist and fails when a kept net is
+missing, undriven or unread, or when a cell outside an arbiter reads a net inside it.
+
+Held room
+=========
+
+Beside each bank's arbiter, each gather port's head clock gate and, for the order logic that
+reads all four ports, at the middle of the four gates, the place stage holds a room for the
+late change's cells. The gate takes the head's load, on which the change's flag selects, and
+stands in a cell row, while a port's head registers can lie on both sides of a pair of bank
+rows with their middle over the SRAMs. The rooms are sized from the change's placed trial
+(``eco/aged_grant.patch`` on the release 1.0 RTL, synthesized with the frozen script), since
+the patch does not yet apply to the reuse RTL. The new cells may fill a room to 60%.
+
+.. list-table:: Held rooms
+   :header-rows: 1
+
+   * - room
+     - cells of the trial (um2)
+     - rows
+     - size (um)
+   * - ``held_bank0`` to ``held_bank15``
+     - 680 (about 80 cells, against 22 of the frozen arbiter)
+     - 4
+     - 75.36 x 15.12
+   * - ``held_port0`` to ``held_port3``
+     - 640 (the aged flag and its stamp compares)
+     - 4
+     - 70.56 x 15.12
+   * - ``held_order``
+     - 4,480 (the six order registers with their compares and fan-out)
+     - 6
+     - 329.28 x 22.68
+
+A room is centred on the logic that it serves and moves by rows and half widths to the nearest
+place where rows cover it whole and no macro, halo or other room lies. Each room is a hard
+placement blockage, so no frozen cell stands in it, and a routing blockage on Metal1 and on
+Metal2, so the frozen route leaves those layers free and a new cell can be placed there
+without a short and reach its pins from Metal2. The cells that global placement had put
+there are moved out by detailed placement.
+
+The ECO stage finds the rooms in two ways. Each room is a region of the database and of the
+DEF (``REGIONS``, type ``GUIDE``), named ``held_bank<b>``, ``held_port<l>`` or
+``held_order``, with its blockages at the same box. The place stage also writes
+``build/wrp_top/place/held_rooms.txt`` with one line a room: its name, the box in um and the
+cell area held. To place the change's cells the ECO stage removes a room's placement and
+Metal1/Metal2 blockages first. ``make check-targets`` holds every room on the placed layout:
+a region with its three blockages, rows for the held area, no cell in it, and its centre
+within 150 um of the logic that it serves (the arbiter's cells, the head clock gate, or the
+middle of the four gates).
 
 Runs
 ====
@@ -513,6 +595,18 @@ route, extraction at the final stage).
        SRAM inputs of banks 0 and 1 buffered in two rounds; routed with no violation, WNS
        +0.24 ns and hold +0.08 ns on extracted wires; flat timing met in every mode and
        corner (shift slow +0.845 ns on the sign-off parasitics)
+   * - F12
+     - release 1.0's RTL with the second freeze's flow: arbiters built apart and kept nets,
+       21 held rooms with Metal1 and Metal2 blockages, setup repair aiming 0.4 ns after the
+       tree (run 020)
+     - 37,770 cells; the loop +0.38 ns on extracted wires (+0.18 ns in F11); routed with
+       no violation, WNS +0.14 ns and hold +0.08 ns; every kept net in the final netlist and
+       DEF, no routed Metal1 or Metal2 wire in a room
+   * - F13
+     - the reuse RTL (33,590 cells after synthesis) on the same floorplan, placed eight ways
+       (run 020)
+     - 46,221 cells placed; at best 24% of the die over capacity, and 1,689 to 37,907 gcell
+       edges short of tracks against 2 in F12; not routed
 
 The gather window's layouts on this floorplan (run 007) did not route: with the window on
 all four ports the column gaps overflowed, and on the near ports alone the detailed router

@@ -29,3 +29,10 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 017,wrp_top,release run (whole run FAIL with --release on goals only),0.097,0.00,0.030,0,0,6977279,37000
 017,wrp_top_eco,ECO attempt 1 (incremental then full route; sign-off setup -1.542),-1.342,-26.65,0.004,,0,6977279,40164
 017,wrp_top_eco,ECO attempt 3 (full route; frozen gates open to repair; sign-off setup -0.460),-0.331,-4.00,0.069,,0,6977279,40637
+020,wrp_top,release 1.0 RTL with kept nets and held rooms: placement (2 gcell edges short),-2.389,-55.40,-0.334,2,,6977279,31810
+020,wrp_top,release 1.0 RTL: route with 0.4 ns margin on global routes (router gave up),-0.643,-3.50,0.100,,11147,6977279,
+020,wrp_top,release 1.0 RTL: route with no margin (router gave up),0.006,0.00,0.100,,13539,6977279,
+020,wrp_top,release 1.0 RTL: 0.4 ns margin after the tree only (final; loop +0.381; sign-off setup +0.154 and loop +0.513),0.136,0.00,0.081,0,0,6977279,37770
+020,wrp_top,reuse RTL: placement by the placer (3557 gcell edges short),-3.999,-690.01,-0.229,3557,,6977279,46221
+020,wrp_top,reuse RTL: histories set down in the lane margins (best of ten placements; 3303 gcell edges short),-3.123,-136.46,-0.337,3303,,6977279,45610
+020,wrp_top,reuse RTL: global routes after the tree (22124 gcell edges short after repair; stopped before detailed routing),-0.306,-1.35,0.067,22124,,6977279,49184
