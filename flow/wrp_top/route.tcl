@@ -89,6 +89,7 @@ estimate_parasitics -global_routing
 # sign-off than the nominal rules give, and the detailed routes and diodes add more.
 global_route -start_incremental
 repair_design -cap_margin 20 -slew_margin 20
+size_kept_cells 0
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 add_edge_diodes
