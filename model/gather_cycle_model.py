@@ -73,8 +73,9 @@ def shape_text(shape):
         shape.near_phase)
 
 
-# The worst legal mesh under far-first that the legal family search found for R=1.
-WORST_LEGAL = Shape(Fraction(1, 2), Fraction(1), 32, 0, Fraction(95, 32), Fraction(0), 0)
+# The worst legal mesh under far-first with texel reuse at the RTL's line start, from the legal
+# family search for R=1; its rates do not depend on Q.
+WORST_LEGAL = Shape(Fraction(2), Fraction(2), 8, 0, Fraction(95, 32), Fraction(95, 32), 1)
 
 # The worst legal mesh of the late change's rule with texel reuse at Q = 7 (oldest first) and the
 # RTL's line start; the longer wait breaks a tie of rates.

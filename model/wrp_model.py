@@ -307,7 +307,8 @@ MESH_SHAPES = {
 # reference case files
 
 SEARCHED_SHAPES = {
-    "worst": "worst legal mesh of the gather cycle model",
+    "worst": "worst legal mesh of the gather cycle model under far-first with texel reuse, "
+             "at the RTL's line start",
     "aged_worst": "worst legal mesh of the late change's rule at Q = 7, oldest first, with texel reuse, "
                   "at the RTL's line start",
     "worst_release1": "worst legal mesh of the gather cycle model under far-first without texel reuse "
