@@ -989,13 +989,37 @@ pass's figure, and the RTL measured 66%. The gain comes from which lane's
 requests happen to fall in the favoured cycles, not from the order itself, so
 the change was not taken.
 
-What limits all three is fixed priority between two lanes that want the same
+*Texel reuse (the second freeze).* A lane asks for all three words of a row
+on every pixel, although its request of that row for the previous pixel
+fetched one or two of them already. Each gather port was given the tags and
+data of its lane's last four requests: a word of an entering request that
+matched a tag, even one of a request still in flight, was held, never
+arbitrated, and returned from the port's history in the request's first return
+cycle, and each line start cleared the tags. The RTL (commit 1d1ea73) passed the
+locked testbench, with 93% for the lowest lane on the reference mesh
+``worst`` and waits of 5, and a bench of its own (run 019). In the cycle model
+with reuse (``--reuse``, run 018), far-first gives 75.0% over the legal family
+at the RTL's line start, with waits of 18. Under the late change's rule, oldest
+first, the family at that line start gives 85.8% at Q = 6 and 87.6% at Q = 7,
+but its worst meshes over line starts of 10, 23 and 50 cycles give 83.2% and
+84.9%, with waits of 7 and 8. So reuse meets requirement 6 under neither rule
+over the family, and it costs 0.23 mm2 of cells (156 tag and 384 data
+flip-flops a port, with their compares and selects). Laid out on the frozen
+outline, it left the global router 44,873 to 75,649 tracks over capacity and
+the detailed router 135,000 to 179,000 violations, against 8,817 and 50,820 for
+the design without it, because a lane's history and its return logic exchange
+about 200 bits with the crossbar in channels U and L, which already carry the
+returns and requests (runs 020 and 022). The channels may not grow, so reuse
+was not kept.
+
+What limits all four is fixed priority between two lanes that want the same
 banks at different addresses in most cycles. Under far-first a near lane can
 only use the banks that no far head holds in that cycle, and a window or a
-deeper queue only helps while the banks left free are different ones. The
-best family figure found under far-first is 72.9%, with a window that does not
-fit 7.0 mm2. The frozen design therefore keeps head-only far-first arbitration
-with Q = 4 and misses requirement 6, as listed in the Conclusions.
+deeper queue only helps while the banks left free are different ones. Reuse
+lowers every lane's demand but leaves that priority as it is. The best family
+figure found under far-first is 75.0%, with reuse that does not fit 7.0 mm2.
+The frozen design therefore keeps head-only far-first arbitration without
+reuse, with Q = 6, and misses requirement 6, as listed in the Conclusions.
 
 Conclusions
 -----------
@@ -1021,9 +1045,10 @@ Conclusions
 * At R=2 under far-first the near lanes fall to 50.3% over the family, with
   waits of up to 440 cycles, and to 57% even on the identity mesh (figures of
   the earlier sequencing, run 007). R=2 does not fit 7.0 mm2 (see `Sizes`_).
-* Three changes of the gather path were tried (see `Attempts to meet
+* Four changes of the gather path were tried (see `Attempts to meet
   requirement 6`_). None meets 85% over the legal family under far-first, and
-  the gather window, the best of them, does not fit the outline.
+  the two best, texel reuse (75.0%) and the gather window, do not fit the
+  outline.
 
 A mesh that keeps each plane within six rows, but spans seven across both, is
 outside the rule, and nothing in the design detects it. We list it because the
@@ -1272,7 +1297,12 @@ commit 04c55ce, which changes only ``QUEUE_DEPTH``. The placed trial with the
 late change's logic met the arbitration loop before that freeze was accepted
 (run 013). The sign-off and layout runs from that commit on read this RTL. A later RTL change needs a reason from a sign-off report, a
 review finding or a failing test, and its commit message gives that reason.
-The late change below is the one planned exception, made as an ECO.
+The freeze was lifted a third time for the second freeze: the counters'
+rule for a lane whose pixel waits at the merge while it still sends requests,
+and the ports' head stamp, next stamp, load, valid and empty brought out as
+named signals of the bank field for the late change (commit 41c4fd5). Texel
+reuse was tried in that freeze and not kept (see `Attempts to meet requirement
+6`_). The late change below is the one planned exception, made as an ECO.
 
 The late change
 ===============
