@@ -285,7 +285,10 @@ and measures every lane at its pins.
        the highest lowest rate among those within the limit, and requirement
        6 is listed with that figure. The model keeps the lane's ten return
        places.
-     - planned: the queue-depth search's tables in its run record
+     - the queue-depth search of run 018 with reuse (Q = 7 by this rule,
+       84.9% and waits of 8 over line starts of 10, 23 and 50 cycles); reuse
+       was not kept (runs 020 and 022), so the frozen design keeps run 012's
+       Q = 6 (77.0%, waits within 8), which the same rule gives without reuse
    * - DR-26
      - With reuse, ``worst`` gives 92.9% under far-first, while the family's
        worst member gives about 73%. A workload on ``worst`` would read
@@ -294,8 +297,10 @@ and measures every lane at its pins.
      - ``worst`` and ``aged_worst`` are found again by the family search with
        reuse at the RTL's line start, the workloads run them, and the earlier
        meshes stay as cases of their own.
-     - planned: the search's run record; the frozen and the patched workload
-       on the new cases
+     - not needed in the frozen design: reuse was not kept (runs 020 and
+       022), and without it release 1.0's ``worst`` and ``aged_worst`` are
+       still the worst meshes (run 012), which the frozen and the patched
+       workloads run; the reuse search's worst meshes are in run 018
    * - DR-27
      - The ECO gives new loads to the request nets, new drivers to the winner
        nets and new nets for flags and order, all routed around frozen wires.
@@ -319,4 +324,7 @@ and measures every lane at its pins.
      - medium
      - Routing blockages on Metal1 and Metal2 over the held room in the
        frozen flow, sized from the trial's cell count.
-     - planned: the acceptance run of DR-27 (DRC and LVS of the ECO database)
+     - the held rooms of the frozen flow (run 020: 21 rooms, each a hard
+       placement blockage with Metal1 and Metal2 routing blockages, listed in
+       ``held_rooms.txt``), held to their targets by ``make check-targets``;
+       planned: the acceptance run of DR-27 (DRC and LVS of the ECO database)
