@@ -84,39 +84,52 @@
 +// names the bank, the oldest aged head's first, and otherwise its lowest
 +// pending head word (lowest lane, then lowest word). Every head word naming the
 +// same bank and address shares that read. A request that meets no contention
- // returns five cycles after the lane registered it.
+ // returns five cycles after the lane registered it. Words that a port finds in
+ // its lane's last four requests are held and come back from the history.
  module wrp_bank_field
-   import wrp_pkg::*;
-@@ -48,6 +49,12 @@
-   logic [3:0][WORDS*BANKS-1:0] head_select;
-   logic [3:0][WORDS*4-1:0]   head_bank;
-   logic [3:0][WORDS*9-1:0]   head_addr;
-+  logic [3:0]                head_aged;
-+  logic [3:0]                head_valid;
-+  logic [3:0]                head_load;
-+  logic [3:0][STAMP_BITS-1:0] head_stamp;
-+  logic [3:0][STAMP_BITS-1:0] next_stamp;
-+  logic [3:0]                buffer_empty;
-   logic [3:0]                head_leave;
-   logic [3:0][WORDS-1:0]     granted;
- 
-@@ -66,6 +73,12 @@
-       .head_select       (head_select[l]),
-       .head_bank         (head_bank[l]),
-       .head_addr         (head_addr[l]),
-+      .head_aged         (head_aged[l]),
-+      .head_valid        (head_valid[l]),
-+      .head_load         (head_load[l]),
-+      .head_stamp        (head_stamp[l]),
-+      .next_stamp        (next_stamp[l]),
-+      .buffer_empty      (buffer_empty[l]),
-       .head_leave        (head_leave[l]),
-       .credit            (gq_credit[l]),
-       .wait_valid        (wait_valid[l]),
-@@ -84,6 +97,83 @@
-     end
+@@ -92,6 +93,122 @@
+     );
    end
  
++  // Aged flag of each port's head. A request is aged in every arbitration cycle
++  // that starts AGED_EDGES or more edges after its entry edge, so an aged head
++  // that wins at once has waited AGED_EDGES + 1. The flag is registered one
++  // cycle ahead from the port's head and next-head stamps, so the ages count to
++  // the coming edge and both are taken from registers. Only the last select, on
++  // the head's advance, sits in the arbitration loop.
++  localparam int AGED_EDGES = 4;
++
++  logic [3:0] head_aged;
++
++  for (genvar l = 0; l < 4; l++) begin : g_aged
++    logic [STAMP_BITS-1:0] staying_age;
++    logic [STAMP_BITS-1:0] queued_age;
++    logic                  staying_aged;
++    logic                  queued_aged;
++
++    assign staying_age = now - head_stamp[l];
++    assign queued_age = now - next_stamp[l];
++    assign staying_aged = head_valid[l] & (staying_age >= STAMP_BITS'(AGED_EDGES));
++
++    // a head loaded straight from the lane is never aged in its first cycle
++    assign queued_aged = !buffer_empty[l] & (queued_age >= STAMP_BITS'(AGED_EDGES));
++
++    always_ff @(posedge clk or negedge rst_n) begin
++      if (!rst_n) begin
++        head_aged[l] <= 1'b0;
++      end else if (head_load[l]) begin
++        head_aged[l] <= queued_aged;
++      end else begin
++        head_aged[l] <= staying_aged;
++      end
++    end
++
++    // the flag against the head's own age in this cycle
++    head_aged_by_stamp : assert property (@(posedge clk) disable iff (!rst_n) head_valid[l] |-> (head_aged[l] == (staying_age > STAMP_BITS'(AGED_EDGES))));
++
++    lane_head_not_aged : assert property (@(posedge clk) disable iff (!rst_n) (head_load[l] & buffer_empty[l]) |=> !head_aged[l]);
++  end
++
 +  // each head word carries its lane's aged flag
 +  logic [CANDIDATES-1:0] candidate_aged;
 +
@@ -194,10 +207,10 @@
 +    end
 +  end
 +
-   // banks
-   logic [BANKS-1:0][CANDIDATES-1:0] bank_winner;
-   logic [BANKS-1:0][31:0]           read_data;
-@@ -101,6 +191,8 @@
+   // pending head words naming each bank
+   logic [BANKS-1:0][CANDIDATES-1:0] bank_request;
+ 
+@@ -120,6 +237,8 @@
        .write_addr  (wr_addr),
        .write_data  (wr_data),
        .request     (bank_request[b]),
@@ -206,7 +219,7 @@
        .addr        (head_addr),
        .winner      (bank_winner[b]),
        .read_data   (read_data[b])
-@@ -127,6 +219,29 @@
+@@ -146,6 +265,29 @@
      .granted (granted)
    );
  
@@ -260,112 +273,6 @@
    );
  
    // winner's address onto port B
---- a/rtl/top/wrp_gather_port.sv
-+++ b/rtl/top/wrp_gather_port.sv
-@@ -5,6 +5,10 @@
- // and the head free or leaving is registered straight into the head, so it is
- // arbitrated in the very next cycle. After reset the port sends the lane its
- // Q credits, one a cycle, and it reports the wait of each request that leaves.
-+// The head also carries an aged flag, registered one cycle ahead from the
-+// entry stamp of the request that will be the head, which wins it the banks.
-+// The stamps of the head and of the next head go out to the order among the
-+// aged heads, which the bank field keeps.
- module wrp_gather_port
-   import wrp_pkg::*;
- (
-@@ -23,6 +27,12 @@
-   output logic [WORDS*BANKS-1:0]   head_select,
-   output logic [WORDS*4-1:0]       head_bank,
-   output logic [WORDS*9-1:0]       head_addr,
-+  output logic                     head_aged,
-+  output logic                     head_valid,
-+  output logic                     head_load,
-+  output logic [STAMP_BITS-1:0]    head_stamp,
-+  output logic [STAMP_BITS-1:0]    next_stamp,
-+  output logic                     buffer_empty,
-   output logic                     head_leave,
-   output logic                     credit,
-   output logic                     wait_valid,
-@@ -39,7 +49,6 @@
-   logic [BUFFER_DEPTH-1:0]              write_pointer;
-   logic [BUFFER_DEPTH-1:0]              read_pointer;
-   logic [BUFFER_DEPTH-1:0]              occupancy;
--  logic                                 buffer_empty;
-   logic                                 buffer_full;
- 
-   // occupancy is a thermometer code: bit i set when more than i entries wait
-@@ -79,7 +88,6 @@
-   logic [ROWS-1:0]      next_row_valid;
-   logic [WORDS*4-1:0]   next_bank;
-   logic [WORDS*9-1:0]   next_addr;
--  logic [STAMP_BITS-1:0] next_stamp;
-   logic [WORDS-1:0]     next_pending;
-   logic [WORDS*BANKS-1:0] next_select;
- 
-@@ -114,8 +122,6 @@
-   end
- 
-   // head
--  logic head_valid;
--  logic head_load;
-   logic head_clk;
- 
-   assign head_leave = head_valid & ((head_pending & ~granted) == '0);
-@@ -171,8 +177,6 @@
-     .gated_clk   (head_clk)
-   );
- 
--  logic [STAMP_BITS-1:0] head_stamp;
--
-   always_ff @(posedge head_clk) begin
-     head_select <= next_select;
-     head_bank <= next_bank;
-@@ -185,11 +189,45 @@
-     wait_cycles <= now - head_stamp;
-   end
- 
-+  // Aged flag. A request is aged in every arbitration cycle that starts AGED_EDGES
-+  // or more edges after its entry edge, so an aged head that wins at once has
-+  // waited AGED_EDGES + 1. The flag is registered one cycle ahead, so the ages
-+  // count to the coming edge and both are taken from registers. Only the last
-+  // select, on the head's advance, sits in the arbitration loop.
-+  localparam int AGED_EDGES = 4;
-+
-+  logic [STAMP_BITS-1:0] staying_age;
-+  logic [STAMP_BITS-1:0] queued_age;
-+  logic                  staying_aged;
-+  logic                  queued_aged;
-+
-+  assign staying_age = now - head_stamp;
-+  assign queued_age = now - next_stamp;
-+  assign staying_aged = head_valid & (staying_age >= STAMP_BITS'(AGED_EDGES));
-+
-+  // a head loaded straight from the lane is never aged in its first cycle
-+  assign queued_aged = !buffer_empty & (queued_age >= STAMP_BITS'(AGED_EDGES));
-+
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      head_aged <= 1'b0;
-+    end else if (head_load) begin
-+      head_aged <= queued_aged;
-+    end else begin
-+      head_aged <= staying_aged;
-+    end
-+  end
-+
-   // checks
-   queue_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(request_valid & buffer_full));
- 
-   grant_not_pending : assert property (@(posedge clk) disable iff (!rst_n) (granted & ~head_pending) == '0);
- 
-+  // the flag against the head's own age in this cycle
-+  head_aged_by_stamp : assert property (@(posedge clk) disable iff (!rst_n) head_valid |-> (head_aged == (staying_age > STAMP_BITS'(AGED_EDGES))));
-+
-+  lane_head_not_aged : assert property (@(posedge clk) disable iff (!rst_n) (head_load & buffer_empty) |=> !head_aged);
-+
-   for (genvar k = 0; k < WORDS; k++) begin : g_address_check
-     address_in_slot_range : assert property (@(posedge clk) disable iff (!rst_n) !(request_valid & request_row_valid[k / 3]) | (request_addr[9*k +: 9] < 9'(RING_SLOTS * SLOT_WORDS)));
-   end
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -22,10 +22,11 @@
