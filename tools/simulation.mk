@@ -110,7 +110,7 @@ eco-test: eco-rtl
 ECO_COMPARE_MESHES := worst aged_worst
 ECO_QUEUE_DEPTH := $(shell sed -n 's/.*int QUEUE_DEPTH = \([0-9]*\);.*/\1/p' rtl/wrp_pkg.sv)
 ECO_ORDER_SRC := build/eco/lane_order/src
-ECO_ORDER_ARBITER := $(ECO_ORDER_SRC)/rtl/top/wrp_bank_arbiter.sv
+ECO_ORDER_FIELD := $(ECO_ORDER_SRC)/rtl/top/wrp_bank_field.sv
 
 # $(call grant_run,NAME,SOURCE FOLDER,MESH), logged to build/eco/sim/NAME.log with NAME.trace
 grant_run = @echo "simulating $(1)"; mkdir -p build/eco/sim && \
@@ -150,11 +150,11 @@ eco-compare-bad: eco-grants-aged_worst
 	@grep -q 'with another wait' build/eco/sim/compare_bad.log
 	@echo "eco-compare-bad: the model in lane order fails the comparison, as it must"
 
-# The copy's arbiter orders the aged heads by the lower lanes instead of aged_ahead, the one change.
+# The copy's bank field orders the aged heads by the lower lanes instead of by their entry, the one change.
 eco-order-copy: eco-rtl
 	rm -rf $(dir $(ECO_ORDER_SRC)) && mkdir -p $(dir $(ECO_ORDER_SRC)) && cp -r $(ECO_SIM_SRC) $(ECO_ORDER_SRC)
-	sed -i 's/first_in_order(aged_request, aged_ahead)/first_in_order(aged_request, lower_lanes)/' $(ECO_ORDER_ARBITER)
-	@test "$$(grep -c 'first_in_order(aged_request, lower_lanes)' $(ECO_ORDER_ARBITER))" = 1 \
+	sed -i 's/assign aged_first = aged_before;/assign aged_first = '"'"'1;/' $(ECO_ORDER_FIELD)
+	@test "$$(grep -c "assign aged_first = '1;" $(ECO_ORDER_FIELD))" = 1 \
 	  || { echo "eco-order-copy: the lane-order copy was not made"; exit 1; }
 
 eco-order-bad: eco-order-copy
