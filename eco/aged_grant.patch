@@ -1,78 +1,31 @@
 --- a/rtl/top/wrp_bank_arbiter.sv
 +++ b/rtl/top/wrp_bank_arbiter.sv
-@@ -1,35 +1,58 @@
+@@ -1,12 +1,14 @@
 -// Grant order of one bank: the lowest lane wins, then its lowest word
-+// Grant order of one bank: aged head words first, the oldest aged head ahead of
-+// the others, then the lowest lane, then its lowest word
++// Grant order of one bank: the first lane in the order that lane_ahead gives,
++// then its lowest word
  module wrp_bank_arbiter
    import wrp_pkg::*;
  (
    input  logic [4*WORDS-1:0] request,
-+  input  logic [4*WORDS-1:0] aged,
-+  input  logic [3:0][3:0]    aged_ahead,
++  input  logic [3:0][3:0]    lane_ahead,
    output logic [4*WORDS-1:0] grant
  );
  
 -  // requests per lane and from the lanes before it
--  logic [3:0] lane_request;
--  logic [3:0] earlier_lane;
-+  // The order is formed for all requests and for the aged ones side by side,
-+  // and only the last select waits for the aged requests' OR. Both take the same
-+  // shape, with a lane's earlier lanes given as a mask: the lower lanes for all
-+  // requests, and the lanes whose heads go before it (aged_ahead) for the aged.
-+  logic [4*WORDS-1:0] aged_request;
-+  logic               any_aged;
-+
-+  assign aged_request = request & aged;
-+  assign any_aged = |aged_request;
-+
-+  function automatic logic [4*WORDS-1:0] first_in_order(logic [4*WORDS-1:0] candidates, logic [3:0][3:0] ahead);
-+    logic [3:0]         lane_request;
-+    logic [3:0]         earlier_lane;
-+    logic [4*WORDS-1:0] lower_request;
++  // requests per lane and from the lanes that go before it
+   logic [3:0] lane_request;
+   logic [3:0] earlier_lane;
  
--  always_comb begin
-+    // requests per lane and from the lanes before it
-     for (int l = 0; l < 4; l++) begin
--      lane_request[l] = |request[WORDS*l +: WORDS];
-+      lane_request[l] = |candidates[WORDS*l +: WORDS];
+@@ -15,7 +17,7 @@
+       lane_request[l] = |request[WORDS*l +: WORDS];
      end
      for (int l = 0; l < 4; l++) begin
 -      earlier_lane[l] = |(lane_request & ((4'(1) << l) - 4'(1)));
-+      earlier_lane[l] = |(lane_request & ahead[l]);
++      earlier_lane[l] = |(lane_request & lane_ahead[l]);
      end
--  end
--
--  // each word loses to an earlier lane or to a lower word of its own lane
--  logic [4*WORDS-1:0] lower_request;
- 
--  always_comb begin
-+    // each word loses to an earlier lane or to a lower word of its own lane
-     for (int l = 0; l < 4; l++) begin
-       for (int k = 0; k < WORDS; k++) begin
--        lower_request[WORDS*l + k] = earlier_lane[l] | (|(request[WORDS*l +: WORDS] & ((WORDS'(1) << k) - WORDS'(1))));
-+        lower_request[WORDS*l + k] = earlier_lane[l] | (|(candidates[WORDS*l +: WORDS] & ((WORDS'(1) << k) - WORDS'(1))));
-       end
-     end
-+    return candidates & ~lower_request;
-+  endfunction
-+
-+  logic [3:0][3:0]    lower_lanes;
-+  logic [4*WORDS-1:0] plain_grant;
-+  logic [4*WORDS-1:0] aged_grant;
-+
-+  always_comb begin
-+    for (int l = 0; l < 4; l++) begin
-+      lower_lanes[l] = (4'(1) << l) - 4'(1);
-+    end
    end
  
--  assign grant = request & ~lower_request;
-+  assign plain_grant = first_in_order(request, lower_lanes);
-+  assign aged_grant = first_in_order(aged_request, aged_ahead);
-+  assign grant = any_aged ? aged_grant : plain_grant;
- 
- endmodule
 --- a/rtl/top/wrp_bank_field.sv
 +++ b/rtl/top/wrp_bank_field.sv
 @@ -1,7 +1,8 @@
@@ -87,7 +40,7 @@
  // returns five cycles after the lane registered it. Words that a port finds in
  // its lane's last four requests are held and come back from the history.
  module wrp_bank_field
-@@ -92,6 +93,122 @@
+@@ -92,6 +93,123 @@
      );
    end
  
@@ -97,22 +50,27 @@
 +  // cycle ahead from the port's head and next-head stamps, so the ages count to
 +  // the coming edge and both are taken from registers. Only the last select, on
 +  // the head's advance, sits in the arbitration loop.
++  //
++  // Ages are taken over the low AGE_BITS bits of the stamps, which is exact
++  // because no head waits over LONGEST_WAIT cycles.
 +  localparam int AGED_EDGES = 4;
++  localparam int LONGEST_WAIT = 4 * QUEUE_DEPTH + 4;
++  localparam int AGE_BITS = $clog2(LONGEST_WAIT + 1);
 +
 +  logic [3:0] head_aged;
 +
 +  for (genvar l = 0; l < 4; l++) begin : g_aged
-+    logic [STAMP_BITS-1:0] staying_age;
-+    logic [STAMP_BITS-1:0] queued_age;
-+    logic                  staying_aged;
-+    logic                  queued_aged;
++    logic [AGE_BITS-1:0] staying_age;
++    logic [AGE_BITS-1:0] queued_age;
++    logic                staying_aged;
++    logic                queued_aged;
 +
-+    assign staying_age = now - head_stamp[l];
-+    assign queued_age = now - next_stamp[l];
-+    assign staying_aged = head_valid[l] & (staying_age >= STAMP_BITS'(AGED_EDGES));
++    assign staying_age = now[AGE_BITS-1:0] - head_stamp[l][AGE_BITS-1:0];
++    assign queued_age = now[AGE_BITS-1:0] - next_stamp[l][AGE_BITS-1:0];
++    assign staying_aged = head_valid[l] & (staying_age >= AGE_BITS'(AGED_EDGES));
 +
 +    // a head loaded straight from the lane is never aged in its first cycle
-+    assign queued_aged = !buffer_empty[l] & (queued_age >= STAMP_BITS'(AGED_EDGES));
++    assign queued_aged = !buffer_empty[l] & (queued_age >= AGE_BITS'(AGED_EDGES));
 +
 +    always_ff @(posedge clk or negedge rst_n) begin
 +      if (!rst_n) begin
@@ -125,18 +83,9 @@
 +    end
 +
 +    // the flag against the head's own age in this cycle
-+    head_aged_by_stamp : assert property (@(posedge clk) disable iff (!rst_n) head_valid[l] |-> (head_aged[l] == (staying_age > STAMP_BITS'(AGED_EDGES))));
++    head_aged_by_stamp : assert property (@(posedge clk) disable iff (!rst_n) head_valid[l] |-> (head_aged[l] == (STAMP_BITS'(now - head_stamp[l]) > STAMP_BITS'(AGED_EDGES))));
 +
 +    lane_head_not_aged : assert property (@(posedge clk) disable iff (!rst_n) (head_load[l] & buffer_empty[l]) |=> !head_aged[l]);
-+  end
-+
-+  // each head word carries its lane's aged flag
-+  logic [CANDIDATES-1:0] candidate_aged;
-+
-+  always_comb begin
-+    for (int c = 0; c < CANDIDATES; c++) begin
-+      candidate_aged[c] = head_aged[c / WORDS];
-+    end
 +  end
 +
 +  // Order among the aged heads. For each lane pair i < j, aged_before holds when
@@ -151,7 +100,6 @@
 +  // their entries lie at most 4Q - 1 edges apart.
 +  localparam int PAIRS = 6;
 +  localparam int ORDER_BITS = $clog2(4 * QUEUE_DEPTH) + 1;
-+  localparam int LONGEST_WAIT = 4 * QUEUE_DEPTH + 4;
 +
 +  // pairs 0-1, 0-2, 0-3, 1-2, 1-3, 2-3
 +  function automatic int pair_index(int first, int second);
@@ -194,15 +142,21 @@
 +    end
 +  end
 +
-+  // lanes whose aged heads go before each lane's, the same at every bank
-+  logic [3:0][3:0] aged_ahead;
++  // Lanes whose heads go before each lane's head, the same at every bank: an
++  // aged head before every head that is not aged, two aged heads by their entry,
++  // and otherwise the lower lane first. It comes from registers alone, so each
++  // bank's grant keeps the depth of the far-first order.
++  logic [PAIRS-1:0] aged_first;
++  logic [3:0][3:0]  lane_ahead;
++
++  assign aged_first = aged_before;
 +
 +  always_comb begin
-+    aged_ahead = '0;
++    lane_ahead = '0;
 +    for (int i = 0; i < 4; i++) begin
 +      for (int j = i + 1; j < 4; j++) begin
-+        aged_ahead[j][i] = aged_before[pair_index(i, j)];
-+        aged_ahead[i][j] = !aged_before[pair_index(i, j)];
++        lane_ahead[j][i] = head_aged[i] ? (!head_aged[j] | aged_first[pair_index(i, j)]) : !head_aged[j];
++        lane_ahead[i][j] = !lane_ahead[j][i];
 +      end
 +    end
 +  end
@@ -210,12 +164,11 @@
    // pending head words naming each bank
    logic [BANKS-1:0][CANDIDATES-1:0] bank_request;
  
-@@ -120,6 +237,8 @@
+@@ -120,6 +238,7 @@
        .write_addr  (wr_addr),
        .write_data  (wr_data),
        .request     (bank_request[b]),
-+      .aged        (candidate_aged),
-+      .aged_ahead  (aged_ahead),
++      .lane_ahead  (lane_ahead),
        .addr        (head_addr),
        .winner      (bank_winner[b]),
        .read_data   (read_data[b])
@@ -241,7 +194,7 @@
 +      end
 +
 +      if (i != j) begin : g_lane_head
-+        lane_head_behind_aged : assert property (@(posedge clk) disable iff (!rst_n) (head_load[j] & buffer_empty[j]) |=> (!(head_valid[i] & head_aged[i]) | aged_ahead[j][i]));
++        lane_head_behind_aged : assert property (@(posedge clk) disable iff (!rst_n) (head_load[j] & buffer_empty[j]) |=> (!(head_valid[i] & head_aged[i]) | lane_ahead[j][i]));
 +      end
 +    end
 +  end
@@ -251,24 +204,22 @@
      .rst_n      (rst_n),
 --- a/rtl/top/wrp_bank_unit.sv
 +++ b/rtl/top/wrp_bank_unit.sv
-@@ -15,6 +15,8 @@
+@@ -15,6 +15,7 @@
    input  logic [31:0]               write_data,
  
    input  logic [CANDIDATES-1:0]     request,
-+  input  logic [CANDIDATES-1:0]     aged,
-+  input  logic [3:0][3:0]           aged_ahead,
++  input  logic [3:0][3:0]           lane_ahead,
    input  logic [CANDIDATES*9-1:0]   addr,
    output logic [CANDIDATES-1:0]     winner,
  
-@@ -22,8 +24,10 @@
+@@ -22,8 +23,9 @@
  );
  
    wrp_bank_arbiter u_arbiter (
 -    .request (request),
 -    .grant   (winner)
 +    .request    (request),
-+    .aged       (aged),
-+    .aged_ahead (aged_ahead),
++    .lane_ahead (lane_ahead),
 +    .grant      (winner)
    );
  
