@@ -265,39 +265,37 @@ top-loop: $(call top_db,$(LOOP_STAGE)) $(TOP_FLOW)/loop_paths.tcl
 
 # Late change, as an ECO on the frozen routed top
 
-# The patched RTL is synthesized by the frozen top's own script (synth-eco). Its logic cone
-# goes into the frozen database in place of the frozen one, and the final stage then runs
-# unchanged on the result in build/wrp_top_eco. The endpoints name what the change is meant
-# to reach, and every name must match; the cone also takes any other endpoint whose logic
-# differs between the two netlists.
+# The patched RTL is synthesized by the frozen top's own script (synth-eco). The frozen layout
+# keeps each bank's request and winner nets and the gather ports' head nets under their names
+# (flow/wrp_top/kept_nets.tcl), and the edit list takes out the frozen arbiter cells between
+# them and puts in the patched netlist's cells there, with the new registers and the logic that
+# loads them from the kept nets. The ECO stage applies it to the frozen database, and the final
+# stage then runs unchanged on the result in build/wrp_top_eco.
 ECO_BUILD := build/wrp_top_eco
 ECO_THREADS := 4
 ECO_NETLIST ?= $(SYNTH_NETLIST_eco)
 ECO_CONE := $(ECO_BUILD)/cone/edits.tcl
-ECO_PORT := u_bank_field.g_port[*].u_port
-ECO_ENDPOINTS := $(foreach register,head_* occupancy* read_pointer* write_pointer* credit*,$(ECO_PORT).$(register)/D) \
-	$(ECO_PORT).u_head_gate.*/GATE $(ECO_PORT).g_entry[*].u_entry_gate.*/GATE \
-	$(foreach pin,B_ADDR* B_MEN B_REN,u_bank_field.g_bank[*].u_bank.u_sram.*/$(pin))
-ECO_SCOPE := u_bank_field.*
+ECO_KEPT := $(ECO_BUILD)/cone/kept_nets.txt
 ECO_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(BANK_SRAM_VIEWS)/lef/$(BANK_SRAM).lef $(LANE_LEF)
-ECO_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 export ECO_BUILD
 
 eco_db = $(ECO_BUILD)/$(1)/wrp_top.odb
-STAMP_FILES_cone := flow/lib/eco_cone.py
-STAMP_VARIABLES_cone := ECO_ENDPOINTS ECO_SCOPE ECO_LEFS ECO_LIBERTY
+STAMP_FILES_cone := flow/lib/eco_cone.py $(TOP_FLOW)/kept_nets.tcl
+STAMP_VARIABLES_cone := ECO_LEFS
 STAMP_FILES_eco := $(STAMP_FILES_top)
 STAMP_VARIABLES_eco := $(STAMP_VARIABLES_top) ECO_THREADS
 ECO_LAYOUT_HOOKS := $(CURDIR)/tools/layout_hooks_eco.tcl
 STAMP_FILES_eco-layout := $(TOP_FLOW)/eco.tcl tools/layout_hooks_eco.tcl
 STAMP_FILES_eco-final := $(TOP_FLOW)/final.tcl
 
-$(ECO_CONE): $(call stamp,cone) $(ECO_NETLIST) $(TOP_BUILD)/final/wrp_top.v
+$(ECO_KEPT): $(call stamp,cone)
 	mkdir -p $(@D)
+	echo 'source $(TOP_FLOW)/kept_nets.tcl; dict for {group names} [kept_nets] { foreach name $$names { puts "$$group $$name" } }' \
+	  | tclsh > $@.new && mv $@.new $@
+
+$(ECO_CONE): $(call stamp,cone) $(ECO_KEPT) $(ECO_NETLIST) $(TOP_BUILD)/final/wrp_top.v
 	python3 flow/lib/eco_cone.py --frozen $(TOP_BUILD)/final/wrp_top.v --eco $(ECO_NETLIST) \
-	  --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) --endpoints $(foreach pattern,$(ECO_ENDPOINTS),'$(pattern)') \
-	  --scope '$(ECO_SCOPE)' --ignore-ports 'scan_out*' --ignore-cells 'spare_*' \
-	  --out $@ --summary $(@D)/summary.txt
+	  --lef $(ECO_LEFS) --kept $(ECO_KEPT) --shared-groups count --ignore-cells 'spare_*' --out $@ --summary $(@D)/summary.txt
 
 $(call eco_db,route) $(call eco_db,final): private LAYOUT_THREADS = $(ECO_THREADS)
 

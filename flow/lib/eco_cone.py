@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
-"""Edit list of the late change: the logic cone that it touches, taken out of the frozen routed
-netlist and put in from the patched one, joined at registers, ports and macro pins by name."""
+"""Edit list of the late change: the frozen arbiter cells between each bank's kept request and
+winner nets go, and the patched netlist's cells between the same nets, with the new registers
+and the logic that loads them from the kept port nets, come in."""
 
 import argparse
 import fnmatch
-import hashlib
 import re
 import sys
 
@@ -228,175 +228,6 @@ class Netlist:
         return result
 
 
-class Supports:
-    """The boundary sources that each net depends on, memoized."""
-
-    def __init__(self, netlist):
-        self.netlist = netlist
-        self.memo = {}
-
-    def of(self, net):
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in self.memo:
-                stack.pop()
-                continue
-            source = self.netlist.source(current)
-            if source[0] != "cell":
-                self.memo[current] = frozenset([source])
-                stack.pop()
-                continue
-            inputs = self.netlist.inputs(source[1])
-            waiting = [other for other in inputs if other not in self.memo]
-            if waiting:
-                stack.extend(waiting)
-                continue
-            self.memo[current] = frozenset().union(*[self.memo[other] for other in inputs])
-            stack.pop()
-        return self.memo[net]
-
-
-def read_functions(path):
-    """Output functions of the kit's cells, from their Liberty view."""
-    functions = {}
-    cell = None
-    pin = None
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*cell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)", line)
-            if match:
-                cell = match.group(1)
-                functions[cell] = {}
-                continue
-            match = re.match(r"\s*pin\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)", line)
-            if match:
-                pin = match.group(1)
-                continue
-            match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
-            if match and cell and pin:
-                functions[cell][pin] = match.group(1)
-    return functions
-
-
-class Expression:
-    """A Liberty function, evaluated on the bits of wide integers."""
-
-    def __init__(self, text):
-        self.tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!'*&+|^()]", text)
-        self.position = 0
-
-    def evaluate(self, values, mask):
-        self.values = values
-        self.mask = mask
-        self.position = 0
-        return self.either()
-
-    def peek(self):
-        return self.tokens[self.position] if self.position < len(self.tokens) else None
-
-    def either(self):
-        value = self.both()
-        while self.peek() in ("+", "|", "^"):
-            operator = self.tokens[self.position]
-            self.position += 1
-            other = self.both()
-            value = value ^ other if operator == "^" else value | other
-        return value
-
-    def both(self):
-        value = self.unary()
-        while self.peek() is not None and self.peek() not in ("+", "|", "^", ")"):
-            if self.peek() in ("*", "&"):
-                self.position += 1
-            value &= self.unary()
-        return value
-
-    def unary(self):
-        token = self.tokens[self.position]
-        self.position += 1
-        if token == "!":
-            value = self.mask ^ self.unary()
-        elif token == "(":
-            value = self.either()
-            assert self.tokens[self.position] == ")"
-            self.position += 1
-        elif token == "0":
-            value = 0
-        elif token == "1":
-            value = self.mask
-        else:
-            value = self.values[token]
-        while self.peek() == "'":
-            self.position += 1
-            value = self.mask ^ value
-        return value
-
-
-class Signatures:
-    """Random simulation of a netlist's logic between its boundary sources. Both netlists draw
-    the same values for a source of the same name, so nets of equal signature compute the same
-    function of the registers, ports and macro outputs, almost surely."""
-
-    # Each source takes 256 bits at each of four densities of ones (1/2, 1/8, 7/8, 1/32), so
-    # that comparators and counters also meet their rare cases.
-    SEGMENT = 256
-    BITS = 4 * SEGMENT
-
-    def __init__(self, netlist, functions, seed=12):
-        self.netlist = netlist
-        self.functions = functions
-        self.mask = (1 << self.BITS) - 1
-        self.seed = seed
-        self.memo = {}
-        self.expressions = {}
-
-    def draw(self, key):
-        words = []
-        for index in range(5):
-            digest = hashlib.sha256(("%d %d %s" % (self.seed, index, key)).encode()).digest()
-            words.append(int.from_bytes(digest, "big"))
-        half, eighth, seven_eighths, thirty_second = words[0], words[1] & words[2] & words[3], \
-            words[1] | words[2] | words[3], words[0] & words[1] & words[2] & words[3] & words[4]
-        value = 0
-        for segment in (half, eighth, seven_eighths, thirty_second):
-            value = (value << self.SEGMENT) | segment
-        return value
-
-    def value(self, net):
-        if net in self.memo:
-            return self.memo[net]
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in self.memo:
-                stack.pop()
-                continue
-            source = self.netlist.source(current)
-            if source[0] == "const":
-                self.memo[current] = self.mask if source[1] == "1" else 0
-            elif source[0] == "pin" and source[2] == "Q_N":
-                self.memo[current] = self.mask ^ self.draw("pin %s Q" % source[1])
-            elif source[0] != "cell":
-                self.memo[current] = self.draw(" ".join(source))
-            else:
-                master, pins = self.netlist.cells[source[1]]
-                inputs = {pin: other for pin, other in pins.items()
-                          if self.netlist.direction(master, pin) != "output"}
-                waiting = [other for other in inputs.values() if other not in self.memo]
-                if waiting:
-                    stack.extend(waiting)
-                    continue
-                pin = self.netlist.driver[current][1]
-                text = self.functions[master][pin]
-                expression = self.expressions.setdefault(text, Expression(text))
-                values = {name: 0 for name in self.netlist.lef_pins[master]}
-                values.update({name: self.memo[other] for name, other in inputs.items()})
-                self.memo[current] = expression.evaluate(values, self.mask)
-            stack.pop()
-        return self.memo[net]
-
-
 def read_lef_pins(paths):
     pins = {}
     for path in paths:
@@ -427,17 +258,25 @@ def plain(text):
     return text.replace("\\", "").replace("[", "<").replace("]", ">")
 
 
-def matches(key, patterns):
-    text = key[1] if key[0] == "port" else "%s/%s" % (key[1], key[2])
-    return any(fnmatch.fnmatchcase(plain(text), plain(pattern)) for pattern in patterns)
+def matches(name, patterns):
+    return any(fnmatch.fnmatchcase(plain(name), plain(pattern)) for pattern in patterns)
 
 
 def tcl(text):
     return "{%s}" % text
 
 
-def net_name(net):
+def new_net(net):
     return "eco_" + re.sub(r"[\\\[\].$]+", "_", net).strip("_")
+
+
+def kept_nets(netlist, patterns, label, expected):
+    nets = set(netlist.driver) | set(netlist.loads)
+    found = sorted(net for net in nets if matches(net, patterns))
+    if len(found) != expected:
+        raise SystemExit("eco cone: %d %s nets in %s, %d expected (patterns %s)"
+                         % (len(found), label, netlist.path, expected, " ".join(patterns)))
+    return found
 
 
 def main():
@@ -445,209 +284,162 @@ def main():
     parser.add_argument("--frozen", required=True, help="netlist of the frozen routed layout")
     parser.add_argument("--eco", required=True, help="netlist of the patched RTL")
     parser.add_argument("--lef", nargs="+", required=True, help="views that give pin directions")
-    parser.add_argument("--liberty", required=True, help="the kit's cell functions")
-    parser.add_argument("--endpoints", nargs="+", required=True,
-                        help="INSTANCE/PIN patterns of the endpoints that the change is expected to reach")
-    parser.add_argument("--scope", nargs="+", required=True,
-                        help="instance patterns of the logic that the patch changes")
-    parser.add_argument("--ignore-ports", nargs="*", default=[], help="output ports that scan rewires")
+    parser.add_argument("--kept", required=True, help="kept nets, a group and a name a line")
+    parser.add_argument("--shared-groups", nargs="*", default=[],
+                        help="kept groups that every port shares, which do not place a new register")
     parser.add_argument("--ignore-cells", nargs="*", default=[], help="frozen cells outside the design")
     parser.add_argument("--out", required=True, help="Tcl edit list")
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
 
     lef_pins = read_lef_pins(args.lef)
-    functions = read_functions(args.liberty)
     frozen = Netlist(args.frozen, lef_pins)
     eco = Netlist(args.eco, lef_pins)
-    frozen_values = Signatures(frozen, functions)
-    eco_values = Signatures(eco, functions)
-    frozen_supports = Supports(frozen)
-    eco_supports = Supports(eco)
+    kept = {}
+    with open(args.kept) as handle:
+        for line in handle:
+            if line.strip():
+                group, name = line.split()
+                kept.setdefault(group, []).append(name)
+    if not kept.get("request") or len(kept["request"]) != len(kept.get("winner", [])):
+        raise SystemExit("eco cone: %s names no request nets, or not as many winner nets" % args.kept)
 
-    # Two nets are taken as equal when they depend on the same sources and agree on every
-    # pattern of the random simulation. Either test alone let changed endpoints through.
-    def same(eco_net, frozen_net):
-        return eco_values.value(eco_net) == frozen_values.value(frozen_net) \
-            and eco_supports.of(eco_net) == frozen_supports.of(frozen_net)
+    # Kept nets, the same names on both sides
+    def find_kept(netlist, names):
+        nets = {plain(net): net for net in set(netlist.driver) | set(netlist.loads)}
+        missing = [name for name in names if plain(name) not in nets]
+        if missing:
+            raise SystemExit("eco cone: kept nets missing from %s: %s" % (netlist.path, " ".join(missing[:10])))
+        return [nets[plain(name)] for name in names]
 
-    def same_frozen(net, other):
-        return frozen_values.value(net) == frozen_values.value(other) \
-            and frozen_supports.of(net) == frozen_supports.of(other)
+    frozen_requests = find_kept(frozen, kept["request"])
+    frozen_winners = find_kept(frozen, kept["winner"])
+    eco_winners = find_kept(eco, kept["winner"])
+    others = [name for group, names in kept.items() if group not in ("request", "winner") for name in names]
+    find_kept(frozen, others)
+    boundary = set(frozen_requests)
+    readable = {plain(net) for net in frozen_requests + find_kept(frozen, others)}
+    winners = set(frozen_winners)
 
     def ignored(name):
-        return any(fnmatch.fnmatchcase(plain(name), plain(pattern)) for pattern in args.ignore_cells)
+        return matches(name, args.ignore_cells)
 
-    # Registers of both netlists
-    new_registers = sorted(name for name in eco.cells
-                           if eco.kind(name) == "register" and name not in frozen.cells)
     gone = sorted(name for name in frozen.cells
                   if frozen.kind(name) in ("register", "macro") and name not in eco.cells and not ignored(name))
     if gone:
         raise SystemExit("eco cone: registers of the frozen netlist missing from the patched one: %s"
                          % " ".join(gone[:10]))
+    new_registers = sorted(name for name in eco.cells if eco.kind(name) == "register" and name not in frozen.cells)
 
-    # Endpoints whose function changed, and every input but the clock of a new register
-    frozen_ends = frozen.endpoints(args.ignore_ports)
-    eco_ends = eco.endpoints(args.ignore_ports)
-    lost = [key for key in frozen_ends if key not in eco_ends and not ignored(key[1])]
-    if lost:
-        raise SystemExit("eco cone: frozen endpoints missing from the patched netlist: %s" % lost[:10])
-    unmatched = [pattern for pattern in args.endpoints if not any(matches(key, [pattern]) for key in eco_ends)]
-    if unmatched:
-        raise SystemExit("eco cone: endpoint patterns that match nothing: %s" % " ".join(unmatched))
-    # Synthesis shares logic between like counters differently in the two netlists, which
-    # changes the sources of some endpoints outside the patched modules but not their values.
-    # There the simulation alone decides.
-    endpoints = {}
-    outside = []
-    for key, net in eco_ends.items():
-        if key[0] == "pin" and key[1] in new_registers:
-            continue
-        if key not in frozen_ends:
-            endpoints[key] = net
-        elif key[0] == "pin" and not any(fnmatch.fnmatchcase(plain(key[1]), plain(pattern)) for pattern in args.scope):
-            if eco_values.value(net) != frozen_values.value(frozen_ends[key]):
-                endpoints[key] = net
-            elif not same(net, frozen_ends[key]):
-                outside.append(key)
-        elif not same(net, frozen_ends[key]):
-            endpoints[key] = net
-    for name in new_registers:
-        master, pins = eco.cells[name]
-        for pin, net in pins.items():
-            if eco.direction(master, pin) != "output" and not CLOCK_PINS.match(pin):
-                endpoints[("pin", name, pin)] = net
-    ports = [key for key in endpoints if key[0] == "port"]
-    if ports:
-        raise SystemExit("eco cone: output ports in the cone, which keep their port buffers: %s" % ports)
-    named = {key for key in endpoints if matches(key, args.endpoints)}
-    named_total = sum(1 for key in eco_ends if matches(key, args.endpoints))
-
-    # Frozen nets by signature, each at the root of its buffers, as cut points of the patched
-    # cone. The copies that the frozen buffers make are kept too: the ECO stage joins each new
-    # pin to the copy nearest to it, so that a new cell beside a bank reads the buffer tree's
-    # leaf there and not the register across the bank field.
-    roots = {}
-    copies = {}
-    for net, driver in frozen.driver.items():
-        if driver[0] != "port" and (frozen.kind(driver[0]) in ("tie", "diode") or ignored(driver[0])):
-            continue
-        value = frozen_values.value(net)
-        if value in (0, frozen_values.mask):
-            continue
-        source = frozen.source(net)
-        buffered = source[0] == "cell" and frozen.cells[source[1]][0].startswith(("sg13g2_buf_", "sg13g2_dlygate"))
-        if value not in roots or (roots[value][1] and not buffered):
-            roots[value] = (net, buffered)
-        copies.setdefault(value, []).append(net)
-
-    def frozen_reference(net):
-        driver = frozen.driver[net]
-        if driver[0] == "port":
-            return driver
-        return ("pin", driver[0], driver[1])
-
-    # Patched cone, down to registers, ports, macros and frozen nets of equal function
-    added = set()
-    cuts = {}
-    stack = list(endpoints.values())
+    # Frozen arbiters: every cell between a bank's winner nets and its request nets. The
+    # frozen netlist must keep them apart from the address mux and the merge, so a cell that
+    # reads anything but request nets and arbiter cells, or that drives anything but them
+    # and the winner nets, stops the edit.
+    removed = set()
+    stack = list(frozen_winners)
     while stack:
         net = stack.pop()
-        source = eco.source(net)
-        if source[0] != "cell" or source[1] in added or net in cuts:
+        if net in boundary:
             continue
-        value = eco_values.value(net)
-        if value in roots and not net.startswith("1'b") and same(net, roots[value][0]):
-            cuts[net] = roots[value][0]
+        source = frozen.source(net)
+        if source[0] == "const":
+            continue
+        if source[0] != "cell":
+            raise SystemExit("eco cone: frozen winner logic reaches %s through %s, not a request net" % (" ".join(source), net))
+        if source[1] in removed:
+            continue
+        removed.add(source[1])
+        stack.extend(frozen.inputs(source[1]))
+    shared = []
+    for name in sorted(removed):
+        master, pins = frozen.cells[name]
+        for pin, net in pins.items():
+            if frozen.direction(master, pin) != "output":
+                continue
+            for load in frozen.loads.get(net, []):
+                if load[0] != "port" and (load[0] in removed or frozen.kind(load[0]) == "diode"):
+                    continue
+                if net in winners:
+                    continue
+                shared.append("%s/%s -> %s" % (name, pin, "/".join(load)))
+    if shared:
+        raise SystemExit("eco cone: frozen arbiter cells with loads outside the arbiter: %s" % "; ".join(shared[:10]))
+    diodes = sorted(load[0] for name in removed for pin, net in frozen.cells[name][1].items()
+                    if frozen.direction(frozen.cells[name][0], pin) == "output"
+                    for load in frozen.loads.get(net, []) if load[0] != "port" and frozen.kind(load[0]) == "diode")
+
+    # Patched logic: the cells behind its winner nets and behind every input of a new
+    # register, down to kept nets, registers, ports and constants.
+    added = set()
+    eco_winner_set = set(eco_winners)
+    starts = list(eco_winners)
+    for name in new_registers:
+        master, pins = eco.cells[name]
+        starts += [net for pin, net in pins.items() if pin == "D"]
+    stack = list(starts)
+    while stack:
+        net = stack.pop()
+        if plain(net) in readable:
+            continue
+        source = eco.source(net)
+        if source[0] == "pin" and source[1] not in frozen.cells and source[1] not in new_registers:
+            raise SystemExit("eco cone: the patched logic reads %s, which the frozen netlist lacks" % source[1])
+        if source[0] != "cell" or source[1] in added:
             continue
         added.add(source[1])
         stack.extend(eco.inputs(source[1]))
 
-    # Frozen cells behind the changed endpoints go, unless a load outside them or a cut
-    # point keeps them
-    frozen_keys = {key for key in endpoints if key in frozen_ends}
-    removed = set()
-    stack = [frozen_ends[key] for key in frozen_keys]
-    while stack:
-        source = frozen.source(stack.pop())
-        if source[0] == "cell" and source[1] not in removed and not ignored(source[1]):
-            removed.add(source[1])
-            stack.extend(frozen.inputs(source[1]))
-    cut_drivers = {frozen.driver[net][0] for net in cuts.values() if frozen.driver[net][0] != "port"}
-    while True:
-        keep = removed & cut_drivers
-        for name in removed - keep:
-            master, pins = frozen.cells[name]
-            for pin, net in pins.items():
-                if frozen.direction(master, pin) != "output":
-                    continue
-                for load in frozen.loads.get(net, []):
-                    if load[0] == "port":
-                        keep.add(name)
-                    elif load[0] in removed or (("pin",) + load) in frozen_keys or frozen.kind(load[0]) == "diode":
-                        continue
-                    else:
-                        keep.add(name)
-        if not keep:
-            break
-        removed -= keep
+    # References as the ECO stage finds them on the layout
+    created = {}
 
-    # References of nets as the ECO stage finds them on the layout
-    new_nets = {}
-
-    def nearest(frozen_net):
-        """A frozen net and its buffered copies that survive the edit, the root first."""
-        value = frozen_values.value(frozen_net)
-        found = [frozen_net]
-        for other in copies.get(value, []):
-            driver = frozen.driver[other]
-            if other == frozen_net or driver[0] in removed or not same_frozen(other, frozen_net):
-                continue
-            found.append(other)
-        if len(found) == 1:
-            return frozen_reference(frozen_net)
-        reference = ["near"]
-        for other in found:
-            reference.extend(frozen_reference(other)[1:] if frozen.driver[other][0] != "port" else [frozen_reference(other)[1], "port"])
-        return tuple(reference)
+    frozen_names = {plain(net): net for net in set(frozen.driver) | set(frozen.loads)}
 
     def reference(net):
-        if net in cuts:
-            return nearest(cuts[net])
+        if plain(net) in readable or net in eco_winner_set:
+            return ("kept", frozen_names[plain(net)])
         source = eco.source(net)
         if (source[0] == "cell" and source[1] in added) or (source[0] == "pin" and source[1] in new_registers):
-            new_nets[net] = net_name(net)
-            return ("net", new_nets[net])
+            created[net] = new_net(net)
+            return ("net", created[net])
         if source[0] == "pin":
             master, pins = frozen.cells[source[1]]
-            if source[2] in pins:
-                return nearest(pins[source[2]])
+            if source[2] not in pins:
+                raise SystemExit("eco cone: no pin %s on frozen %s" % (source[2], source[1]))
             return source
         if source[0] in ("port", "const"):
             return source
         raise SystemExit("eco cone: %s has no driver that the layout can give (%s)" % (net, source))
 
-    def clock_source(net):
-        """A new register's clock: the port or clock gate behind the patched netlist's buffers."""
+    # A new register's clock and reset: the port or register behind the patched netlist's
+    # buffers, whose buffered copy on the layout the ECO stage finds.
+    def root_source(net):
         for _ in range(32):
             source = eco.source(net)
             if source[0] != "cell":
                 return source
             master, pins = eco.cells[source[1]]
             if not master.startswith("sg13g2_buf_"):
-                raise SystemExit("eco cone: the clock of a new register passes %s" % source[1])
+                raise SystemExit("eco cone: the clock or reset of a new register passes %s" % source[1])
             net = pins["A"]
-        raise SystemExit("eco cone: clock buffer chain too long at %s" % net)
+        raise SystemExit("eco cone: buffer chain too long at %s" % net)
 
-    cone_pins = set(endpoints)
+    # A new register's reset comes through the scan bypass mux, so it is taken from a frozen
+    # register that reads the same net in the patched netlist.
+    def like_pin(net, pin):
+        for load in eco.loads.get(net, []):
+            if load[0] != "port" and load[1] == pin and load[0] in frozen.cells and eco.kind(load[0]) == "register" \
+                    and pin in frozen.cells[load[0]][1]:
+                return ("like", load[0], pin)
+        return root_source(net)
+
     cell_lines = []
     for name in sorted(added):
         master, pins = eco.cells[name]
         connections = []
         for pin, net in sorted(pins.items()):
             if eco.direction(master, pin) == "output":
-                if not any(load[0] in added or (("pin",) + load) in cone_pins for load in eco.loads.get(net, [])):
+                if net not in eco_winner_set and not any(load[0] in added or load[0] in new_registers
+                                                  for load in eco.loads.get(net, [])):
                     continue
             connections.append((pin, reference(net)))
         cell_lines.append(("eco_" + name.replace("\\", ""), master, connections))
@@ -657,12 +449,34 @@ def main():
         connections = []
         for pin, net in sorted(pins.items()):
             if CLOCK_PINS.match(pin):
-                connections.append((pin, ("clock",) + clock_source(net)))
-            else:
+                connections.append((pin, ("clock",) + root_source(net)))
+            elif pin == "D" or eco.direction(master, pin) == "output":
                 connections.append((pin, reference(net)))
+            else:
+                connections.append((pin, like_pin(net, pin)))
         register_lines.append((name, master, connections))
-    endpoint_lines = [(key[1], key[2], reference(net)) for key, net in sorted(endpoints.items())
-                      if key[1] not in new_registers]
+
+    # Places of the new registers: the frozen registers that drive the kept nets behind
+    # each, without the groups that all ports share.
+    shared = {plain(name) for group in args.shared_groups for name in kept.get(group, [])}
+    anchors = {}
+    for name in new_registers:
+        found = set()
+        stack = [eco.cells[name][1]["D"]]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if plain(net) in readable:
+                if plain(net) not in shared:
+                    found.add(frozen_names[plain(net)])
+                continue
+            source = eco.source(net)
+            if source[0] == "cell" and source[1] in added:
+                stack.extend(eco.inputs(source[1]))
+        anchors[name] = sorted(found)
 
     def words(reference):
         return " ".join(tcl(part) for part in reference)
@@ -673,10 +487,10 @@ def main():
     with open(args.out, "w") as out:
         out.write("# generated by flow/lib/eco_cone.py from %s and %s\n" % (args.frozen, args.eco))
         out.write("set eco_removed {\n")
-        for name in sorted(removed):
+        for name in sorted(removed) + diodes:
             out.write("  %s\n" % tcl(name))
         out.write("}\nset eco_nets {\n")
-        for name in sorted(set(new_nets.values())):
+        for name in sorted(set(created.values())):
             out.write("  %s\n" % tcl(name))
         out.write("}\nset eco_cells {\n")
         for line in cell_lines:
@@ -684,29 +498,27 @@ def main():
         out.write("}\nset eco_registers {\n")
         for line in register_lines:
             out.write(cell_text(*line))
-        out.write("}\nset eco_endpoints {\n")
-        for name, pin, ref in endpoint_lines:
-            out.write("  {%s %s {%s}}\n" % (tcl(name), pin, words(ref)))
+        out.write("}\nset eco_anchors {\n")
+        for name in new_registers:
+            out.write("  %s {%s}\n" % (tcl(name), " ".join(tcl(net) for net in anchors[name])))
         out.write("}\n")
 
-    groups = {}
-    for key in endpoints:
-        label = re.sub(r"\\?\[\d+\\?\]", "[*]", key[1])
-        label = re.sub(r"\$.*$", "", label)
-        pin = re.sub(r"\[\d+\]", "[*]", key[2])
-        group = (label, pin, "named" if key in named else "other")
-        groups[group] = groups.get(group, 0) + 1
+    masters = {}
+    for name in added:
+        masters[eco.cells[name][0]] = masters.get(eco.cells[name][0], 0) + 1
+    read = sorted({ref[1] for line in cell_lines + register_lines for pin, ref in line[2] if ref[0] == "kept"} - winners - boundary)
     with open(args.summary, "w") as out:
         out.write("# generated by flow/lib/eco_cone.py from %s and %s\n" % (args.frozen, args.eco))
-        out.write("changed endpoints %d, %d of the %d named ones\n" % (len(endpoints), len(named), named_total))
-        for (label, pin, reason), count in sorted(groups.items()):
-            out.write("  %-64s %-9s %-6s %4d\n" % (label, pin, reason, count))
-        out.write("endpoints outside the patched modules with other sources but equal values %d\n" % len(outside))
-        out.write("new registers %d: %s\n" % (len(new_registers), " ".join(new_registers)))
-        out.write("frozen cells removed %d\n" % len(removed))
+        out.write("kept request nets %d, winner nets %d\n" % (len(frozen_requests), len(frozen_winners)))
+        out.write("frozen arbiter cells removed %d, with %d antenna diodes\n" % (len(removed), len(diodes)))
         out.write("patched cells added %d\n" % len(added))
-        out.write("cut points on frozen nets %d\n" % len(set(cuts.values())))
-        out.write("new nets %d\n" % len(set(new_nets.values())))
+        for master, count in sorted(masters.items()):
+            out.write("  %-24s %4d\n" % (master, count))
+        out.write("new registers %d: %s\n" % (len(new_registers), " ".join(new_registers)))
+        out.write("kept port nets read %d\n" % len(read))
+        for net in read:
+            out.write("  %s\n" % net.replace("\\", ""))
+        out.write("new nets %d\n" % len(set(created.values())))
     with open(args.summary) as handle:
         sys.stdout.write(handle.read())
 

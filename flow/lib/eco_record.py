@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Record of the ECO against the frozen layout: instances added, removed, resized and moved,
-the spares taken, the nets routed again, and the places of every macro, lane and pin."""
+the spares taken, the nets routed again, and the places of every macro, lane and pin. A frozen
+cell that moved fails it, as do a moved macro or pin and another outline."""
 
 import argparse
 import csv
@@ -132,6 +133,8 @@ def main():
         raise SystemExit("eco record: no macros or pins read from %s" % args.frozen)
     if block_changes or pin_changes or outline[0][1] != outline[0][2]:
         raise SystemExit("eco record: macros, pins or outline differ from the frozen layout")
+    if counts["moved"]:
+        raise SystemExit("eco record: %d frozen cells moved, which the ECO must not do" % counts["moved"])
 
 
 if __name__ == "__main__":

@@ -1,4 +1,4 @@
-# Top ECO stage: the late change's logic cone on the frozen routed layout
+# Top ECO stage: the late change between the kept arbiter nets of the frozen routed layout
 source [file join [file dirname [info script]] setup.tcl]
 if {[info exists ::env(ECO_LAYOUT_HOOKS)] && $::env(ECO_LAYOUT_HOOKS) ne ""} {
   source $::env(ECO_LAYOUT_HOOKS)
@@ -23,15 +23,10 @@ source $edits_file
 set frozen_master [dict create]
 set frozen_place [dict create]
 set frozen_status [dict create]
-set frozen_kept [dict create]
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  dict set frozen_master $name [[$inst getMaster] getName]
-  dict set frozen_place $name [$inst getLocation]
-  dict set frozen_status $name [$inst getPlacementStatus]
-  if {[$inst isDoNotTouch]} {
-    dict set frozen_kept $name 1
-  }
+  dict set frozen_master [$inst getName] [[$inst getMaster] getName]
+  dict set frozen_place [$inst getName] [$inst getLocation]
+  dict set frozen_status [$inst getName] [list [$inst getPlacementStatus] [$inst isDoNotTouch]]
 }
 
 proc find_inst {name} {
@@ -50,6 +45,18 @@ proc find_iterm {inst pin} {
   return $iterm
 }
 
+# The netlist writes a kept bus bit with plain brackets, the database may keep them escaped.
+proc find_net {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name] [string map {\\[ [ \\] ]} $name]] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL"} {
+      return $net
+    }
+  }
+  error "eco: no net $name on the frozen layout"
+}
+
 # Nets whose pins change lose their wires before detailed routing.
 set touched [dict create]
 proc touch {net} {
@@ -58,38 +65,203 @@ proc touch {net} {
   }
 }
 
-# A frozen cell under dont_touch, a clock gate or a spare, is opened for the change alone.
+# Kept nets and cells are under dont_touch, which the database also holds against a new
+# connection, so it is lifted for the one change and put back.
 proc connect_pin {iterm net} {
   set inst [$iterm getInst]
-  set kept [$inst isDoNotTouch]
+  set old [$iterm getNet]
+  set kept [list [$inst isDoNotTouch] [expr {$old ne "NULL" && [$old isDoNotTouch]}] [$net isDoNotTouch]]
   $inst setDoNotTouch 0
-  touch [$iterm getNet]
-  if {[$iterm getNet] ne "NULL"} {
+  $net setDoNotTouch 0
+  touch $old
+  if {$old ne "NULL"} {
+    $old setDoNotTouch 0
     $iterm disconnect
+    $old setDoNotTouch [lindex $kept 1]
   }
   $iterm connect $net
   touch $net
-  $inst setDoNotTouch $kept
+  $inst setDoNotTouch [lindex $kept 0]
+  $net setDoNotTouch [lindex $kept 2]
 }
 
-# Incremental global routing follows every change from here on. Metal5 and TopMetal1 are
-# kept lighter than in the route stage: over the SRAMs they are the only signal layers,
-# and most of what the detailed router left of the ECO's first routes lay there.
-set_route_adjustments
-foreach layer {Metal5 TopMetal1} {
-  set_global_routing_layer_adjustment $layer 0.4
+proc remove_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      touch $net
+      $net setDoNotTouch 0
+    }
+  }
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
 }
+
+proc pin_place {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [inst_center [$iterm getInst]] x y
+  }
+  return [list $x $y]
+}
+
+proc middle {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {round($x / [llength $points])}] [expr {round($y / [llength $points])}]]
+}
+
+# Held room
+# The frozen layout holds free rows for the change beside each bank's arbiter, each gather
+# port's head registers and the order logic, as regions named held_*. A hard placement
+# blockage kept the frozen cells out of each and routing blockages kept Metal1 and Metal2
+# free over it. New cells go only there, so the placement blockages go now, and the routing
+# blockages before routing, since the new cells' pins lie under them.
+set held_room {}
+set room_groups {}
+foreach region [$block getRegions] {
+  if {![string match held_* [$region getName]]} continue
+  foreach box [$region getBoundaries] {
+    lappend held_room [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend room_groups $region
+  }
+}
+if {![llength $held_room]} {
+  error "eco: the frozen layout holds no room for the change (no region held_*)"
+}
+
+proc over_room {box} {
+  foreach room $::held_room {
+    lassign $room x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set room_blockages 0
+foreach blockage [$block getBlockages] {
+  if {[over_room [$blockage getBBox]]} {
+    odb::dbBlockage_destroy $blockage
+    incr room_blockages
+  }
+}
+set held_obstructions {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in {Metal1 Metal2} && [over_room $box]} {
+    lappend held_obstructions $obstruction
+  }
+}
+puts "eco: [llength $held_room] held rooms, $room_blockages placement and [llength $held_obstructions] routing blockages over them"
+
+# Each room takes new cells up to room_use of its area, and up to room_full once every room
+# is that full. A bank's arbiter cells take that bank's room and the rest of the change the
+# rooms at the ports and the order logic, each the nearest with space, and what finds no
+# space there takes the nearest room that has some.
+set room_use 0.7
+set room_full 0.8
+set room_space {}
+foreach room $held_room {
+  lassign $room x0 y0 x1 y1
+  lappend room_space [expr {$room_use * double($x1 - $x0) * ($y1 - $y0)}]
+}
+
+proc room_with_space {x y area rule} {
+  set best -1
+  set distance inf
+  foreach room $::held_room space $::room_space index [lsearch -all $::held_room *] {
+    if {$space < $area || ![apply $rule [[lindex $::room_groups $index] getName]]} continue
+    lassign $room x0 y0 x1 y1
+    set cx [expr {min(max($x, $x0), $x1)}]
+    set cy [expr {min(max($y, $y0), $y1)}]
+    set away [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$away < $distance} {
+      set best $index
+      set distance $away
+    }
+  }
+  return $best
+}
+
+proc nearest_room {x y area bank} {
+  if {$bank ne ""} {
+    set rule [list name "expr {\$name eq {held_bank$bank}}"]
+  } else {
+    set rule {name {expr {![string match held_bank* $name]}}}
+  }
+  set best [room_with_space $x $y $area $rule]
+  if {$best < 0} {
+    set best [room_with_space $x $y $area {name {expr 1}}]
+  }
+  if {$best < 0 && $::room_use < $::room_full} {
+    foreach room $::held_room index [lsearch -all $::held_room *] {
+      lassign $room x0 y0 x1 y1
+      lset ::room_space $index [expr {[lindex $::room_space $index] + ($::room_full - $::room_use) * double($x1 - $x0) * ($y1 - $y0)}]
+    }
+    set ::room_use $::room_full
+    return [nearest_room $x $y $area $bank]
+  }
+  if {$best < 0} {
+    error "eco: the held room is full"
+  }
+  lset ::room_space $best [expr {[lindex $::room_space $best] - $area}]
+  return $best
+}
+
+# The legalizer keeps a new cell in its room as a member of the room's group, whose region
+# becomes a fence.
+proc room_group {index} {
+  set region [lindex $::room_groups $index]
+  if {[llength [$region getGroups]]} {
+    return [lindex [$region getGroups] 0]
+  }
+  $region setRegionType INCLUSIVE
+  return [odb::dbGroup_create $region "[$region getName]_cells"]
+}
+
+proc in_room {inst} {
+  set box [$inst getBBox]
+  foreach room $::held_room {
+    lassign $room x0 y0 x1 y1
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A new cell starts in the held room nearest to where it should stand.
+proc place_in_room {inst x y} {
+  set master [$inst getMaster]
+  set bank ""
+  regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank
+  set index [nearest_room $x $y [expr {double([$master getWidth]) * [$master getHeight]}] $bank]
+  lassign [lindex $::held_room $index] x0 y0 x1 y1
+  if {[$inst getGroup] ne "NULL"} {
+    [$inst getGroup] removeInst $inst
+  }
+  [room_group $index] addInst $inst
+  set left [expr {min(max($x - [$master getWidth] / 2, $x0), $x1 - [$master getWidth])}]
+  set bottom [expr {min(max($y - [$master getHeight] / 2, $y0), $y1 - [$master getHeight])}]
+  $inst setLocation $left $bottom
+  $inst setPlacementStatus PLACED
+}
+
+# Incremental global routing follows every change from here on.
+set_route_adjustments
 remove_fillers
 global_route -start_incremental
 
-# Frozen cone out
+# Frozen arbiters out
 set removed 0
 foreach name $eco_removed {
-  set inst [find_inst $name]
-  foreach iterm [$inst getITerms] {
-    touch [$iterm getNet]
-  }
-  odb::dbInst_destroy $inst
+  remove_inst [find_inst $name]
   incr removed
 }
 foreach name $eco_nets {
@@ -99,34 +271,29 @@ foreach name $eco_nets {
   odb::dbNet_create $block $name
 }
 
-# References of the edit list: new nets, output pins of frozen cells, registers and macros,
-# ports, constants. A port's own buffer is taken in its place, as every port has one.
+# References of the edit list: new and kept nets, output pins of frozen registers, ports,
+# constants, and the pin of a frozen register that reads the same net.
+set ties {}
 set tie_count 0
 proc reference_net {reference} {
   global block tie_low tie_high
   lassign $reference kind name pin
   switch $kind {
     net {
-      set net [$block findNet $name]
+      return [$block findNet $name]
     }
-    pin {
+    kept {
+      return [find_net $name]
+    }
+    pin - like {
       set iterm [find_iterm [find_inst $name] $pin]
-      set net [$iterm getNet]
-      if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "[$iterm getInst]_$pin"]
-        $iterm connect $net
+      if {[$iterm getNet] eq "NULL"} {
+        error "eco: $name/$pin has no net"
       }
-    }
-    near {
-      set net [candidate_net $name $pin]
+      return [$iterm getNet]
     }
     port {
-      set net [[$block findBTerm $name] getNet]
-      set loads [$net getITerms]
-      if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[lindex $loads 0] getInst] getMaster] getName]]} {
-        set net [[[lindex $loads 0] getInst] findITerm X]
-        set net [$net getNet]
-      }
+      return [[$block findBTerm $name] getNet]
     }
     const {
       lassign [expr {$name ? $tie_high : $tie_low}] master port
@@ -134,52 +301,49 @@ proc reference_net {reference} {
       set net [odb::dbNet_create $block "[$tie getName]_$port"]
       [$tie findITerm $port] connect $net
       lappend ::ties $tie
-    }
-    default {
-      error "eco: reference $reference"
+      return $net
     }
   }
-  if {$net eq "NULL"} {
-    error "eco: no net for $reference"
-  }
-  return $net
-}
-set ties {}
-
-# A frozen net with buffered copies is named with all of them, the root first. A new pin
-# starts on the root and moves to the copy nearest to it once the new cells are placed.
-proc candidate_net {name pin} {
-  if {$pin eq "port"} {
-    return [[[ord::get_db_block] findBTerm $name] getNet]
-  }
-  return [[find_iterm [find_inst $name] $pin] getNet]
+  error "eco: reference $reference"
 }
 
-set near_pins {}
+# An input on a frozen net that repair has buffered joins the copy nearest to it, once the
+# new cells have places.
+proc copies {net} {
+  set found [list $net]
+  for {set index 0} {$index < [llength $found]} {incr index} {
+    foreach iterm [[lindex $found $index] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm X]
+      if {[$output getNet] ne "NULL" && [$output getNet] ni $found} {
+        lappend found [$output getNet]
+      }
+    }
+  }
+  return $found
+}
+
+set joined_pins {}
 proc connect_reference {iterm reference} {
-  if {[lindex $reference 0] eq "near"} {
-    lappend ::near_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [lrange $reference 1 end]]
+  set net [reference_net $reference]
+  if {[lindex $reference 0] in {kept pin} && [$iterm isInputSignal]} {
+    lappend ::joined_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName]]
   }
-  connect_pin $iterm [reference_net $reference]
+  connect_pin $iterm $net
 }
 
 proc join_nearest_copies {} {
   set moved 0
-  set gone 0
-  foreach entry $::near_pins {
-    lassign $entry inst_name pin_name candidates
-    # Timing-driven placement can remove a new buffer, so the pin is found again by name.
+  foreach entry $::joined_pins {
+    lassign $entry inst_name pin_name root
     set inst [[ord::get_db_block] findInst $inst_name]
-    if {$inst eq "NULL"} {
-      incr gone
-      continue
-    }
+    if {$inst eq "NULL"} continue
     set iterm [find_iterm $inst $pin_name]
     lassign [pin_place $iterm] x y
     set best [$iterm getNet]
     set distance inf
-    foreach {name pin} $candidates {
-      set net [candidate_net $name $pin]
+    foreach net [copies [[ord::get_db_block] findNet $root]] {
       foreach other [$net getITerms] {
         if {$other eq $iterm} continue
         lassign [pin_place $other] ox oy
@@ -195,64 +359,218 @@ proc join_nearest_copies {} {
       incr moved
     }
   }
-  puts "eco: $moved of [llength $::near_pins] pins joined to a nearer buffered copy of their net, $gone on cells that placement removed"
+  puts "eco: $moved of [llength $::joined_pins] pins on frozen nets joined to a nearer buffered copy"
+}
+
+proc free_spare {inst} {
+  global tie_low tie_high
+  $inst setDoNotTouch 0
+  set ties [list [lindex $tie_low 0] [lindex $tie_high 0]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $ties} continue
+    touch $net
+    $iterm disconnect
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# New registers on spare scan flops
+# Each takes the free spare scan flop nearest to the registers that drive the kept nets
+# behind it (its anchors in the edit list), so a port's flag takes its own port's spare
+# beside the head registers. The spare stays in its chain, with its scan input, scan enable
+# and reset. The clock comes from the nearest register on the same clock, and the data pin
+# and output from the change.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential] && [$inst findITerm SCD] ne "NULL"} {
+    lappend spare_flops $inst
+  }
+}
+
+proc clock_root {iterm} {
+  for {set step 0} {$step < 32} {incr step} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [list port [$bterm getName]]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set cell [$driver getInst]
+    if {![string match sg13g2_buf_* [[$cell getMaster] getName]] && ![string match sg13g2_inv_* [[$cell getMaster] getName]]} {
+      return [list pin [$cell getName] [[$driver getMTerm] getName]]
+    }
+    set iterm [$cell findITerm A]
+  }
+  return ""
+}
+
+# A clock gate's clock pin sits on an upper net of the tree, about 1 ns ahead of the
+# registers' leaves, so only a register with a Q output lends its clock.
+proc nearest_clock_net {root x y skip} {
+  set best "NULL"
+  set distance inf
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isSequential] || [$inst getName] eq $skip || [string match spare_* [$inst getName]]} continue
+    if {[$inst findITerm Q] eq "NULL"} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} continue
+    lassign [inst_center $inst] fx fy
+    set away [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$away < $distance && [clock_root $iterm] eq $root} {
+      set best [$iterm getNet]
+      set distance $away
+    }
+  }
+  if {$best eq "NULL"} {
+    error "eco: no register on clock $root"
+  }
+  return $best
+}
+
+# A spare serves a register of the same kind (data, reset and outputs) at its own size.
+proc flop_kind {master} {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND} || [$mterm getName] in {SCD SCE}} continue
+    lappend pins [$mterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Registers with the fewest kept nets behind them stand closest to one place, so they
+# choose first: a port's flag before the order registers that read two ports.
+set register_order [lsort -command {apply {{a b} {
+  expr {[llength [dict get $::eco_anchors [lindex $a 0]]] - [llength [dict get $::eco_anchors [lindex $b 0]]]}
+}}} $eco_registers]
+set register_spares [dict create]
+foreach register $register_order {
+  lassign $register name master_name pins
+  set points {}
+  set register_points {}
+  foreach net [dict get $eco_anchors $name] {
+    set driver [[find_net $net] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lappend points [pin_place $driver]
+    if {[[[$driver getInst] getMaster] isSequential]} {
+      lappend register_points [pin_place $driver]
+    }
+  }
+  if {[llength $register_points]} {
+    set points $register_points
+  }
+  if {![llength $points]} {
+    error "eco: no kept net places the register $name"
+  }
+  lassign [middle $points] x y
+  set best ""
+  set distance inf
+  foreach spare $spare_flops {
+    if {[flop_kind [$spare getMaster]] ne [flop_kind [[ord::get_db] findMaster $master_name]]} continue
+    lassign [inst_center $spare] sx sy
+    set away [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$away < $distance} {
+      set best $spare
+      set distance $away
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no spare scan flop left for $name ($master_name)"
+  }
+  set spare_flops [lsearch -all -inline -not -exact $spare_flops $best]
+  set spare_name [$best getName]
+  free_spare $best
+  lappend used_spares [list $spare_name $name]
+  dict set register_spares $name $spare_name
+  puts [format "eco: %s on %s, %.1f um from its kept nets' drivers" $name $spare_name [expr {double($distance) / $units}]]
+
+  foreach {pin reference} $pins {
+    set iterm [find_iterm $best $pin]
+    switch [lindex $reference 0] {
+      clock {
+        connect_pin $iterm [nearest_clock_net [lrange $reference 1 end] {*}[inst_center $best] $spare_name]
+      }
+      like {
+        # The spare's own reset is that of the registers beside it, the same core reset.
+        if {[$iterm getNet] eq "NULL"} {
+          connect_reference $iterm $reference
+        }
+      }
+      default {
+        if {$pin eq "Q"} {
+          # The chain's next scan input moves with the output onto the change's net.
+          set net [$block findNet [lindex $reference 1]]
+          set old [$iterm getNet]
+          if {$old ne "NULL" && $old ne $net} {
+            foreach load [$old getITerms] {
+              if {[$load getInst] ne $best} {
+                connect_pin $load $net
+              }
+            }
+          }
+          connect_pin $iterm $net
+        } else {
+          connect_reference $iterm $reference
+        }
+      }
+    }
+  }
 }
 
 # Where new cells go
-# Each new cell starts at the middle of the frozen pins that it meets, and of the other new
-# cells on its nets, found in a few rounds of averaging.
-proc pin_place {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    lassign [inst_center [$iterm getInst]] x y
+# Each new cell starts at the middle of the frozen pins on the nets that it meets, and of the
+# other new cells on its nets, found in a few rounds of averaging.
+set register_places [dict create]
+foreach register $eco_registers {
+  lassign $register name master pins
+  set spare [find_inst [dict get $register_spares $name]]
+  foreach {pin reference} $pins {
+    if {[lindex $reference 0] eq "net"} {
+      dict lappend register_places [lindex $reference 1] [inst_center $spare]
+    }
   }
-  return [list $x $y]
 }
-
 set anchors [dict create]
 set neighbours [dict create]
 set net_cells [dict create]
+set outputs [dict create]
 foreach cell $eco_cells {
   lassign $cell name master pins
   dict set anchors $name {}
   foreach {pin reference} $pins {
-    if {[lindex $reference 0] eq "net"} {
-      dict lappend net_cells [lindex $reference 1] $name
-    } elseif {[lindex $reference 0] in {pin near} && [lindex $reference 2] ne "port"} {
-      set iterm [find_iterm [find_inst [lindex $reference 1]] [lindex $reference 2]]
-      dict lappend anchors $name [pin_place $iterm]
+    switch [lindex $reference 0] {
+      net {
+        dict lappend net_cells [lindex $reference 1] $name
+        if {[dict exists $register_places [lindex $reference 1]]} {
+          dict lappend anchors $name {*}[dict get $register_places [lindex $reference 1]]
+        }
+      }
+      kept {
+        foreach iterm [[find_net [lindex $reference 1]] getITerms] {
+          dict lappend anchors $name [pin_place $iterm]
+        }
+      }
     }
-  }
-}
-foreach endpoint $eco_endpoints {
-  lassign $endpoint name pin reference
-  if {[lindex $reference 0] eq "net"} {
-    dict lappend net_cells [lindex $reference 1] [list endpoint $name $pin]
   }
 }
 dict for {net cells} $net_cells {
-  set endpoints [lsearch -all -inline -index 0 $cells endpoint]
-  set cells [lsearch -all -inline -not -index 0 $cells endpoint]
   foreach cell $cells {
-    foreach endpoint $endpoints {
-      lassign [lrange $endpoint 1 2] name pin
-      dict lappend anchors $cell [pin_place [find_iterm [find_inst $name] $pin]]
-    }
     foreach other $cells {
       if {$other ne $cell} {
         dict lappend neighbours $cell $other
       }
     }
   }
-}
-proc middle {points} {
-  set x 0.0
-  set y 0.0
-  foreach point $points {
-    set x [expr {$x + [lindex $point 0]}]
-    set y [expr {$y + [lindex $point 1]}]
-  }
-  return [list [expr {round($x / [llength $points])}] [expr {round($y / [llength $points])}]]
 }
 set core [$block getCoreArea]
 set places [dict create]
@@ -274,33 +592,14 @@ for {set round 0} {$round < 8} {incr round} {
 
 # Spare gates
 # A new cell takes a free spare of its own master within reach of its place. The spare's
-# tie cells go, and it keeps its name and place. A spare flop keeps every pin that is not
-# tied, so a scan spare stays in its chain.
+# tie cell goes, and the spare keeps its name and place.
 set spare_reach [expr {40 * $units}]
 set spares [dict create]
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && ![[$inst getMaster] isSequential] && ![string match *_tie_* [$inst getName]]} {
+  if {[string match spare_* [$inst getName]] && ![[$inst getMaster] isSequential] && ![string match *_tie* [$inst getName]]} {
     dict lappend spares [[$inst getMaster] getName] $inst
   }
 }
-proc free_spare {inst} {
-  global tie_low tie_high
-  $inst setDoNotTouch 0
-  dict unset ::frozen_kept [$inst getName]
-  set ties [list [lindex $tie_low 0] [lindex $tie_high 0]]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $ties} continue
-    $iterm disconnect
-    if {[llength [$net getITerms]] == 1} {
-      odb::dbInst_destroy [$driver getInst]
-      odb::dbNet_destroy $net
-    }
-  }
-}
-
 # New cells in
 set added {}
 set used_spares {}
@@ -332,8 +631,7 @@ foreach cell $eco_cells {
       error "eco: no master $master_name"
     }
     set inst [odb::dbInst_create $block $master $name]
-    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    $inst setPlacementStatus PLACED
+    place_in_room $inst $x $y
     lappend added $inst
   }
   foreach {pin reference} $pins {
@@ -341,457 +639,161 @@ foreach cell $eco_cells {
   }
 }
 
-# New registers
-# Each takes a spare flop near the cells that it feeds. A spare that is not a scan flop is
-# swapped for its scan twin and joins the nearest core chain after the scan flop nearest
-# to it. Scan input and enable of a scan spare stay as they are. The clock comes from the
-# nearest flop on the same clock, and the other pins from the cone.
-set spare_flops {}
-foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
-    lappend spare_flops $inst
-  }
-}
-
-proc clock_root {iterm} {
-  for {set step 0} {$step < 32} {incr step} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      return [list port [$bterm getName]]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set cell [$driver getInst]
-    if {![string match sg13g2_buf_* [[$cell getMaster] getName]] && ![string match sg13g2_inv_* [[$cell getMaster] getName]]} {
-      return [list pin [$cell getName] [[$driver getMTerm] getName]]
-    }
-    set iterm [$cell findITerm A]
-  }
-  return ""
-}
-
-proc nearest_clock_net {root x y skip} {
-  set best "NULL"
-  set distance inf
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isSequential] || [$inst getName] eq $skip || [string match spare_* [$inst getName]]} continue
-    # A clock gate is sequential too, but its clock pin sits on an upper net of the tree,
-    # about 1 ns ahead of the registers' leaves: a flag flop there took its clock 1.03 ns
-    # early on the Q = 6 layout. Only a register with a Q output lends its clock.
-    if {[$inst findITerm Q] eq "NULL"} continue
-    set iterm [$inst findITerm CLK]
-    if {$iterm eq "NULL"} continue
-    lassign [inst_center $inst] fx fy
-    set away [expr {abs($fx - $x) + abs($fy - $y)}]
-    if {$away < $distance && [clock_root $iterm] eq $root} {
-      set best [$iterm getNet]
-      set distance $away
-    }
-  }
-  if {$best eq "NULL"} {
-    error "eco: no flop on clock $root"
-  }
-  return $best
-}
-
-set restitched {}
-foreach register $eco_registers {
-  lassign $register name master_name pins
-  set points {}
-  foreach {pin reference} $pins {
-    if {[lindex $reference 0] eq "net"} {
-      set net [$block findNet [lindex $reference 1]]
-      foreach iterm [$net getITerms] {
-        lappend points [pin_place $iterm]
-      }
-    }
-  }
-  lassign [middle $points] x y
-  set best ""
-  set distance inf
-  foreach spare $spare_flops {
-    lassign [inst_center $spare] sx sy
-    set away [expr {abs($sx - $x) + abs($sy - $y)}]
-    if {$away < $distance} {
-      set best $spare
-      set distance $away
-    }
-  }
-  if {$best eq ""} {
-    error "eco: no spare flop left for $name"
-  }
-  set spare_flops [lsearch -all -inline -not -exact $spare_flops $best]
-  set spare_name [$best getName]
-  lassign [$best getLocation] sx sy
-
-  if {[$best findITerm SCD] eq "NULL"} {
-    set twin [[ord::get_db] findMaster [dict get $scan_twins [[$best getMaster] getName]]]
-    free_spare $best
-    foreach iterm [$best getITerms] {
-      touch [$iterm getNet]
-    }
-    odb::dbInst_destroy $best
-    set best [odb::dbInst_create $block $twin $spare_name]
-    $best setLocation $sx $sy
-    $best setPlacementStatus PLACED
-    lappend added $best
-    set previous ""
-    set distance inf
-    foreach flop [scan_flops] {
-      if {$flop eq $best || [string match spare_* [$flop getName]]} continue
-      set q [[$flop findITerm Q] getNet]
-      if {$q eq "NULL" || [lindex [clock_root [$flop findITerm CLK]] 1] ne "clk"} continue
-      set chained [lsearch -all -inline [lmap iterm [$q getITerms] { expr {[[$iterm getMTerm] getName] eq "SCD" ? $iterm : ""} }] ?*]
-      if {[llength $chained] != 1} continue
-      lassign [inst_center $flop] fx fy
-      set away [expr {abs($fx - $sx) + abs($fy - $sy)}]
-      if {$away < $distance} {
-        set previous $flop
-        set distance $away
-        set next_scan [lindex $chained 0]
-      }
-    }
-    set q [output_net $best Q]
-    connect_pin $next_scan $q
-    connect_pin [$best findITerm SCD] [[$previous findITerm Q] getNet]
-    connect_pin [$best findITerm SCE] [[$previous findITerm SCE] getNet]
-    lappend restitched [list $spare_name [$previous getName] [[$next_scan getInst] getName]]
-    puts "eco: spare $spare_name swapped to [$twin getName] and stitched after [$previous getName]"
-  } else {
-    free_spare $best
-  }
-  lappend used_spares [list $spare_name $name]
-
-  foreach {pin reference} $pins {
-    if {[lindex $reference 0] eq "clock"} {
-      set net [nearest_clock_net [lrange $reference 1 end] {*}[inst_center $best] $spare_name]
-    } elseif {$pin eq "Q"} {
-      set net [$block findNet [lindex $reference 1]]
-      set old [[$best findITerm Q] getNet]
-      if {$old ne "NULL" && $old ne $net} {
-        foreach iterm [$old getITerms] {
-          if {[$iterm getInst] ne $best} {
-            connect_pin $iterm $net
-          }
-        }
-      }
-    } else {
-      connect_reference [find_iterm $best $pin] $reference
-      continue
-    }
-    connect_pin [find_iterm $best $pin] $net
-  }
-}
-
-# Endpoints onto the new cone
-foreach endpoint $eco_endpoints {
-  lassign $endpoint name pin reference
-  connect_reference [find_iterm [find_inst $name] $pin] $reference
-}
 foreach tie $ties {
-  foreach iterm [[[lindex [$tie getITerms] end] getNet] getITerms] {
-    if {[$iterm getInst] ne $tie} {
-      $tie setLocation {*}[lrange [pin_place $iterm] 0 1]
-    }
-  }
-  $tie setPlacementStatus PLACED
+  set loads [lsearch -all -inline -not -exact [[[lindex [$tie getITerms] end] getNet] getITerms] [lindex [$tie getITerms] end]]
+  lassign [pin_place [lindex $loads 0]] x y
+  place_in_room $tie $x $y
   lappend added $tie
 }
-
-# Dead logic
-# Frozen cells that the edit leaves without loads go, with the diodes on nets that lose
-# their driver. Cells whose outputs were open in the frozen layout already stay.
-set swept 0
-while {1} {
-  set dead {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master isSequential] || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} continue
-    set outputs 0
-    set loaded 0
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL" || ![dict exists $touched [$net getName]]} {
-        set loaded 1
-        continue
-      }
-      incr outputs
-      if {[llength [$net getBTerms]]} {
-        set loaded 1
-      }
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ne $antenna_diode} {
-          set loaded 1
-        }
-      }
-    }
-    if {$outputs && !$loaded} {
-      lappend dead $inst
-    }
-  }
-  if {![llength $dead]} break
-  foreach inst $dead {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      touch $net
-      if {[$iterm isOutputSignal]} {
-        foreach load [$net getITerms] {
-          if {[$load getInst] ne $inst} {
-            odb::dbInst_destroy [$load getInst]
-          }
-        }
-      }
-    }
-    odb::dbInst_destroy $inst
-    incr swept
-  }
-}
-set empty 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
-  set driven 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driven 1
-    }
-  }
-  if {!$driven} {
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] getName] eq $antenna_diode} {
-        odb::dbInst_destroy [$iterm getInst]
-      }
-    }
-    if {[llength [$net getITerms]] == 0} {
-      dict unset touched [$net getName]
-      odb::dbNet_destroy $net
-      incr empty
-    }
-  }
-}
-puts "eco: $removed frozen cells removed, [llength $added] cells added, [llength $used_spares] spares used, $swept dead cells swept, $empty empty nets"
+puts "eco: $removed frozen cells removed, [llength $added] cells added, [llength $used_spares] spares taken"
 global_connect
 
-# Legal places for what changed
-# Every unchanged cell is locked, so only new and resized cells move.
+# Locks
+# Every frozen cell is locked and kept, so placement and repair touch only the new cells.
 proc unchanged {inst} {
   set name [$inst getName]
-  return [expr {[dict exists $::frozen_master $name] && [dict get $::frozen_master $name] eq [[$inst getMaster] getName]
-    && [dict get $::frozen_place $name] eq [$inst getLocation]}]
+  return [expr {[dict exists $::frozen_master $name] && [dict get $::frozen_master $name] eq [[$inst getMaster] getName]}]
 }
 
-# A frozen gate or buffer that now drives a new cell carries load that it was not sized for:
-# on the Q = 6 layout a frozen inv_2 and buf_2 on a port's read pointer drove 0.29 and 0.35 pF
-# to the new flag logic, 1.2 ns of the worst path. For repair such a driver is left open to
-# be resized, and moves only if it is; registers, clock cells and the frozen design's kept
-# cells stay closed.
-#
-# Once every net is routed anew, frozen nets take new routes too: after the full route the
-# worst path was a frozen register read-back whose buffers drove 0.62 and 0.51 pF round the
-# new cells. Repair then treats every frozen gate and buffer so (mode 2), as the route stage
-# repairs the whole design on its routes.
-proc opened_driver {inst mode} {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master isSequential] || [dict exists $::frozen_kept [$inst getName]]
-      || [string match clk* [$inst getName]] || [string match spare_* [$inst getName]]
-      || [string match *fill* [$master getName]] || [string match *tap* [$master getName]]
-      || [string match *antenna* [$master getName]] || [string match *tie* [$master getName]]} {
-    return 0
-  }
-  if {$mode == 2} {
-    return 1
-  }
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    foreach load [$net getITerms] {
-      if {$load ne $iterm && ![unchanged [$load getInst]]} {
-        return 1
+# Nets without a data pin on a new cell or a taken spare are kept too, or repair would
+# buffer frozen nets.
+set taken [dict create]
+foreach pair $used_spares {
+  dict set taken [lindex $pair 0] 1
+}
+set frozen_nets [dict create]
+foreach net [$block getNets] {
+  dict set frozen_nets [$net getName] [$net isDoNotTouch]
+}
+
+proc lock_frozen {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![dict exists $::frozen_nets [$net getName]] || [$net getSigType] ne "SIGNAL"} continue
+    set new 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {(![unchanged $inst] || [dict exists $::taken [$inst getName]])
+          && [[$iterm getMTerm] getName] ni {CLK RESET_B SCD SCE}} {
+        set new 1
+        break
       }
     }
+    $net setDoNotTouch [expr {$new ? [dict get $::frozen_nets [$net getName]] : 1}]
   }
-  return 0
-}
-
-proc lock_unchanged {{open_drivers 0}} {
-  set opened 0
   foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" || [[$inst getMaster] isBlock]} continue
     if {[unchanged $inst]} {
-      if {$open_drivers && [opened_driver $inst $open_drivers]} {
-        $inst setPlacementStatus PLACED
-        $inst setDoNotTouch 0
-        incr opened
-      } else {
-        $inst setPlacementStatus LOCKED
-        $inst setDoNotTouch 1
-      }
-    } elseif {![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus LOCKED
+      $inst setDoNotTouch 1
+    } else {
       $inst setPlacementStatus PLACED
+      $inst setDoNotTouch 0
     }
-  }
-  if {$open_drivers} {
-    puts "eco: $opened frozen gates and buffers open to resizing (mode $open_drivers)"
   }
 }
 
-proc restore_status {} {
+# New cells that a step left outside the held room go back to its nearest part, and the
+# legalizer then moves them alone.
+proc legalize_new {} {
+  lock_frozen
   foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $::frozen_status $name] && [dict get $::frozen_master $name] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus [dict get $::frozen_status $name]
-      $inst setDoNotTouch [dict exists $::frozen_kept $name]
+    if {![unchanged $inst] && ([$inst getGroup] eq "NULL" || ![in_room $inst])} {
+      place_in_room $inst {*}[inst_center $inst]
     }
   }
-}
-
-proc legalize_changes {} {
-  lock_unchanged
   detailed_placement
   check_placement
-  restore_status
+  set outside 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![unchanged $inst] && ![in_room $inst]} {
+      incr outside
+    }
+  }
+  return $outside
 }
 
-# Nets of cells that moved or changed master since the last detailed route
-set routed_master $frozen_master
-set routed_place $frozen_place
-set rerouted [dict create]
-proc reroute_changes {{destroy 1}} {
-  global block touched rerouted routed_master routed_place
-  foreach inst [$block getInsts] {
+proc moved_frozen {} {
+  set moved {}
+  foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $routed_master $name] && [dict get $routed_master $name] eq [[$inst getMaster] getName]
-        && [dict get $routed_place $name] eq [$inst getLocation]} continue
-    if {[string match FILLER* $name]} continue
+    if {[dict exists $::frozen_place $name] && [dict get $::frozen_place $name] ne [$inst getLocation]} {
+      lappend moved $name
+    }
+  }
+  return $moved
+}
+
+set outside [legalize_new]
+join_nearest_copies
+puts "eco: new cells legal, $outside outside the held room"
+
+# Repair on estimated wires
+# Only new cells are sized or buffered, and the buffers that repair adds are placed in the
+# held room and routed like the other new cells.
+estimate_parasitics -placement
+lassign [slack_figures] setup tns hold
+puts [format "eco: placed change gives wns %.3f, tns %.2f, hold %.3f" $setup $tns $hold]
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $stage_dir/edit_paths.rpt
+set repair_options [tool_options eco_repair_timing]
+lock_frozen
+repair_design -cap_margin 20 -slew_margin 20
+repair_timing -setup -setup_margin 0.1 {*}$repair_options
+repair_timing -hold -hold_margin 0.1 {*}$repair_options
+set outside [legalize_new]
+estimate_parasitics -placement
+lassign [slack_figures] setup tns hold
+puts [format "eco: repair on estimated wires gives wns %.3f, tns %.2f, hold %.3f, %d new cells outside the held room" \
+  $setup $tns $hold $outside]
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $stage_dir/placed_paths.rpt
+
+# Nets routed again
+# Every net whose pins changed loses its wire, and global and detailed routing then route
+# those alone among the frozen wires.
+proc nets_of_changes {} {
+  global block touched
+  foreach inst [$block getInsts] {
+    if {[unchanged $inst] && [dict get $::frozen_place [$inst getName]] eq [$inst getLocation]} continue
     foreach iterm [$inst getITerms] {
       touch [$iterm getNet]
     }
   }
+  return [dict keys $touched]
+}
+
+set rerouted [dict create]
+proc take_up_wires {} {
+  global block rerouted touched
   set count 0
-  foreach name [dict keys $touched] {
+  foreach name [nets_of_changes] {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$destroy && $wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
     dict set rerouted $name 1
     incr count
   }
   set touched [dict create]
-  set routed_master [dict create]
-  set routed_place [dict create]
-  foreach inst [$block getInsts] {
-    dict set routed_master [$inst getName] [[$inst getMaster] getName]
-    dict set routed_place [$inst getName] [$inst getLocation]
-  }
   return $count
 }
 
-# Places of the new cells
-# A global placement moves the new cells alone, among the locked frozen ones, into the free
-# room near their pins. Left at the middles of their pins, or put in the places of the
-# removed cells, the bank address muxes and the grant merge crowded the middle of the bank
-# field: 36,000 global routing tracks over 115%, which detailed routing could not part. At a
-# density of 0.75 that fell to about 12,000, near the frozen layout's own 9,000.
-lock_unchanged
-global_placement -timing_driven -density 0.75
-restore_status
-join_nearest_copies
-legalize_changes
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-lassign [slack_figures] setup tns hold
-puts [format "eco: global routes after the edit give wns %.3f, tns %.2f, hold %.3f" $setup $tns $hold]
-
-# Repair on global routes
-# Unchanged cells are locked and kept, so repair buffers and sizes only what is new.
-set repair_options [list -skip_pin_swap -skip_gate_cloning -skip_buffer_removal {*}[tool_options eco_repair_timing]]
-global_route -start_incremental
-lock_unchanged 1
-repair_design -cap_margin 20 -slew_margin 20
-repair_timing -setup {*}$repair_options
-repair_timing -hold -hold_margin 0.1 {*}$repair_options
-restore_status
-legalize_changes
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-lassign [slack_figures] setup tns hold
-puts [format "eco: repair on global routes gives wns %.3f, tns %.2f, hold %.3f" $setup $tns $hold]
-
-# Antennas and fill
-repair_antennas $antenna_diode -diode_only -ratio_margin 30
-legalize_changes
+foreach obstruction $held_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 filler_placement $fill_cells
 global_connect
-puts "eco: [reroute_changes] nets touched by the edit and its repair"
+global_route -end_incremental -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
+puts "eco: [take_up_wires] nets routed again"
 write_db [file join $stage_dir global_route.odb]
 
-# Detailed routes
-# The touched nets were first routed incrementally on the frozen wires, as the ECO's own
-# route. That never closed: on run 008's layout the detailed router stalled near 100
-# violations (run 015), and on the Q = 6 layout its first calls left 1,229 to 2,185 and no
-# later call got below 198 (run 017), mostly Metal5 and TopMetal1 shorts over the SRAMs and in
-# the column gaps, where the frozen routes hold the only tracks. Extraction refuses a layout
-# with shorts. The routes are therefore made anew, as in the route stage, on the ECO's
-# placement: every signal wire is taken up, global routing runs over the whole design with
-# the route stage's adjustments, and the detailed router routes it all, without the ECO's
-# time limit. Cells, pins and macros stay where they are. An incremental call ahead of it
-# is not kept either: after one, the full route rested at 12,881 violations on the Q = 6
-# layout, where it closes in one call without it (run 017).
 set route_options [list -output_drc $stage_dir/drc.rpt -bottom_routing_layer Metal1 -top_routing_layer TopMetal2 \
   {*}[tool_options detailed_route]]
-set full_route 1
-if {$full_route} {
-  puts "eco: every signal net is routed anew"
-  remove_fillers
-  set taken 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr taken
-    }
-    dict set rerouted [$net getName] 1
-  }
-  puts "eco: wires of $taken signal nets taken up"
-  # The route stage's adjustments, TopMetal1 as it leaves it
-  set_route_adjustments
-  set_global_routing_layer_adjustment TopMetal1 0.0
-  global_route -allow_congestion -congestion_report_file $stage_dir/full_congestion.rpt -verbose
-  estimate_parasitics -global_routing
-  lassign [slack_figures] setup tns hold
-  puts [format "eco: new global routes give wns %.3f, tns %.2f, hold %.3f" $setup $tns $hold]
-  # No repair runs on these global routes. With every frozen gate and buffer open to it, a
-  # repair here took the estimate from -3.55 to -0.45 ns, but its buffers and new sizes left
-  # the detailed router at 5,980 violations after four calls, where the same placement
-  # without it routed clean in one. Timing is repaired on the detailed routes below.
-  filler_placement $fill_cells
-  global_connect
-  detailed_route {*}$route_options
-  set violations [drc_count $stage_dir/drc.rpt]
-  for {set round 0} {$round < 3 && $violations > 0} {incr round} {
-    puts "eco: $violations router violations left on the full route, routing on"
-    detailed_route {*}$route_options
-    set violations [drc_count $stage_dir/drc.rpt]
-  }
-  puts "eco: $violations router violations after the full route"
-}
+detailed_route {*}$route_options
+set violations [drc_count $stage_dir/drc.rpt]
+puts "eco: $violations router violations after the incremental route"
 
-# A route that is still left with violations goes on through the rest of the stage, so that
-# the database, its views and the sign-off run show the miss.
-if {$violations > 0} {
-  puts "eco: $violations router violations left after detailed routing, the stage goes on"
-}
-
-# Repair on detailed routes, as in the route stage
+# Repair on detailed routes
+# The new cells are sized on extracted wires; what repair changes it routes again itself.
 remove_fillers
 restore_cut_resistance
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -799,117 +801,42 @@ write_spef $stage_dir/routed.spef
 read_corner_parasitics $stage_dir/routed.spef
 lassign [slack_figures] setup tns hold
 puts [format "eco: detailed routes give wns %.3f, tns %.2f, hold %.3f" $setup $tns $hold]
-lock_unchanged [expr {$full_route ? 2 : 1}]
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $stage_dir/routed_paths.rpt
+lock_frozen
 run_tool_hook eco_routed_repair
-restore_status
+set outside [legalize_new]
 filler_placement $fill_cells
 global_connect
-# The repair routes what it changes itself, so those nets are only noted here.
-puts "eco: [reroute_changes 0] nets changed by the repair"
+puts "eco: [take_up_wires] nets changed by the routed repair"
 detailed_route {*}$route_options
 
 # Antennas on detailed routes
 set violations [check_antennas]
 for {set round 0} {$round < 2 && $violations > 0} {incr round} {
   remove_fillers
-  lock_unchanged
+  lock_frozen
   repair_antennas $antenna_diode -ratio_margin 30
-  restore_status
-  legalize_changes
+  set outside [legalize_new]
   filler_placement $fill_cells
   global_connect
-  reroute_changes
+  take_up_wires
   detailed_route {*}$route_options
   set violations [check_antennas]
 }
-puts "eco: $violations antenna violations after detailed routing"
-
-# Limits on the last routes, as in the route stage: slews and loads are judged on the
-# extracted last routes at each corner, and an SRAM input within 5% of its slew limit gets a
-# buffer beside its pin, since repair does not cut a long routed net into it. Three rounds
-# at most.
-set sram_input_slew_limit {slow 0.5952 fast 0.38}
-proc limit_violations {} {
-  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-}
-
-proc pin_slew {pin corner} {
-  sta::redirect_string_begin
-  report_slews -corner $corner $pin
-  set text [sta::redirect_string_end]
-  if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
-    error "eco: no slew read for [get_full_name $pin] at $corner"
-  }
-  return [expr {max($rise, $fall)}]
-}
-
-proc sram_pins_near_limit {margin} {
-  global sram_master sram_input_slew_limit loaded_corners
-  set near {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $sram_master} continue
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      foreach corner $loaded_corners {
-        if {[pin_slew $pin $corner] > [dict get $sram_input_slew_limit $corner] * (1 - $margin / 100.0)} {
-          lappend near $iterm
-          break
-        }
-      }
-    }
-  }
-  return $near
-}
-
-proc buffer_sram_pins {iterms} {
-  set units [[ord::get_db_block] getDefUnits]
-  foreach iterm $iterms {
-    set inst [$iterm getInst]
-    lassign [$iterm getAvgXY] found x y
-    set pin [$inst getName]/[[$iterm getMTerm] getName]
-    if {[catch {insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin] \
-        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-        -buffer_name eco_sram_pin_buffer -net_name eco_sram_pin_net} message]} {
-      puts "eco: no buffer beside $pin ($message), its slew is left to sign-off to judge"
-    }
-  }
-}
-
-for {set round 0} {$round <= 3} {incr round} {
-  remove_fillers
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $stage_dir/routed.spef
-  read_corner_parasitics $stage_dir/routed.spef
-  set over [limit_violations]
-  set near [sram_pins_near_limit 5]
-  puts "eco: $over slew and load limits missed on the last routes, [llength $near] SRAM inputs within 5% of their slew limit"
-  if {($over == 0 && [llength $near] == 0) || $round == 3} {
-    break
-  }
-  report_check_types -max_slew -max_capacitance -violators > $stage_dir/limits_round_$round.rpt
-  global_route -start_incremental
-  buffer_sram_pins $near
-  lock_unchanged [expr {$full_route ? 2 : 1}]
-  repair_design -cap_margin 5 -slew_margin 5
-  restore_status
-  legalize_changes
-  global_route -end_incremental
-  filler_placement $fill_cells
-  global_connect
-  reroute_changes 0
-  detailed_route {*}$route_options
-}
-if {$over > 0 || [llength $near] > 0} {
-  report_check_types -max_slew -max_capacitance -violators > $stage_dir/limits_left.rpt
-  puts "eco: $over slew and load limits and [llength $near] SRAM inputs near theirs still missed after three rounds, left to sign-off to judge"
-}
-filler_placement $fill_cells
-global_connect
 set violations [drc_count $stage_dir/drc.rpt]
 puts "eco: [check_antennas] antenna violations and $violations router violations on the last routes"
 
+remove_fillers
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stage_dir/routed.spef
+read_corner_parasitics $stage_dir/routed.spef
+lassign [slack_figures] setup tns hold
+puts [format "eco: last routes give wns %.3f, tns %.2f, hold %.3f" $setup $tns $hold]
+filler_placement $fill_cells
+global_connect
+
 # Record of the stage
+set moved [moved_frozen]
 set file [open [file join $stage_dir rerouted_nets.txt] w]
 puts $file [join [lsort [dict keys $rerouted]] \n]
 close $file
@@ -919,12 +846,39 @@ foreach pair $used_spares {
 }
 close $file
 set file [open [file join $stage_dir restitched.txt] w]
-foreach triple $restitched {
-  puts $file [join $triple " "]
-}
 close $file
-puts "eco: [dict size $rerouted] nets routed again (full route), [expr {[clock seconds] - $started}] s"
+puts "eco: [dict size $rerouted] nets routed again, [llength $moved] frozen cells moved, $outside new cells outside the held room, [expr {[clock seconds] - $started}] s"
+
+# The rooms' fences go, and frozen cells and nets go back to their own placement status and
+# dont_touch.
+foreach region [lsort -unique $room_groups] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  $region setRegionType SUGGESTED
+}
+foreach net [$block getNets] {
+  if {[dict exists $frozen_nets [$net getName]]} {
+    $net setDoNotTouch [dict get $frozen_nets [$net getName]]
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $frozen_status $name] && [unchanged $inst]} {
+    lassign [dict get $frozen_status $name] status kept
+    $inst setPlacementStatus $status
+    $inst setDoNotTouch $kept
+  }
+}
 
 # The ECO database takes the routed stage's place in its own build folder, so the final
-# stage runs on it unchanged.
+# stage runs on it unchanged. A frozen cell that moved fails the stage after the database
+# is written, so that it can be looked at.
+restore_cut_resistance
 save_stage route
+if {[llength $moved]} {
+  error "eco: frozen cells moved: [lrange $moved 0 9]"
+}
