@@ -1,13 +1,13 @@
 # laypnr's own options for the ECO stage of the top, which reads this file through
 # ECO_LAYOUT_HOOKS after the flow's own hooks
 
-# ECO repair: the frozen cells are kept by dont_touch, and neither logic is rebuilt nor
-# cells moved, nor late frozen nets routed again on faster layers.
-set ::tool_options(eco_repair_timing) {-skip_remap -skip_cell_moves}
+# ECO repair: frozen cells and nets are kept by dont_touch, so only the change's own cells
+# are rebuilt, swapped or buffered; none is moved, since new cells stay in the held room.
+set ::tool_options(eco_repair_timing) {-skip_cell_moves}
 
 proc hook_eco_routed_repair {} {
   repair_routed_timing -rounds 3 -setup_margin 0.05 -hold_margin 0.08 -skip_layers \
-    -repair_args {-skip_remap -skip_cell_moves -skip_pin_swap -skip_gate_cloning -skip_buffer_removal} \
+    -repair_args {-skip_cell_moves} \
     -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
     -design_args {-slew_margin 20 -cap_margin 20} \
     -route_args $::route_options
