@@ -40,7 +40,7 @@
  // returns five cycles after the lane registered it. Words that a port finds in
  // its lane's last four requests are held and come back from the history.
  module wrp_bank_field
-@@ -92,6 +93,123 @@
+@@ -92,6 +93,125 @@
      );
    end
  
@@ -62,8 +62,8 @@
 +  for (genvar l = 0; l < 4; l++) begin : g_aged
 +    logic [AGE_BITS-1:0] staying_age;
 +    logic [AGE_BITS-1:0] queued_age;
-+    logic                staying_aged;
-+    logic                queued_aged;
++    (* keep *) logic     staying_aged;
++    (* keep *) logic     queued_aged;
 +
 +    assign staying_age = now[AGE_BITS-1:0] - head_stamp[l][AGE_BITS-1:0];
 +    assign queued_age = now[AGE_BITS-1:0] - next_stamp[l][AGE_BITS-1:0];
@@ -112,10 +112,12 @@
 +    return !difference[ORDER_BITS-1];
 +  endfunction
 +
-+  logic [PAIRS-1:0] stay_stay;
-+  logic [PAIRS-1:0] stay_load;
-+  logic [PAIRS-1:0] load_stay;
-+  logic [PAIRS-1:0] load_load;
++  // The four cases are kept as nets, so synthesis cannot move the compares
++  // behind the select on head_load, into the arbitration loop.
++  (* keep *) logic [PAIRS-1:0] stay_stay;
++  (* keep *) logic [PAIRS-1:0] stay_load;
++  (* keep *) logic [PAIRS-1:0] load_stay;
++  (* keep *) logic [PAIRS-1:0] load_load;
 +  logic [PAIRS-1:0] aged_before;
 +
 +  for (genvar i = 0; i < 4; i++) begin : g_order_first
@@ -164,7 +166,7 @@
    // pending head words naming each bank
    logic [BANKS-1:0][CANDIDATES-1:0] bank_request;
  
-@@ -120,6 +238,7 @@
+@@ -120,6 +240,7 @@
        .write_addr  (wr_addr),
        .write_data  (wr_data),
        .request     (bank_request[b]),
@@ -172,7 +174,7 @@
        .addr        (head_addr),
        .winner      (bank_winner[b]),
        .read_data   (read_data[b])
-@@ -146,6 +265,29 @@
+@@ -146,6 +267,29 @@
      .granted (granted)
    );
  
