@@ -350,20 +350,28 @@ def main():
             continue
         removed.add(source[1])
         stack.extend(frozen.inputs(source[1]))
+    # A buffer or inverter on a request net that the arbiter shares with other logic stays,
+    # as a copy of that request; any other shared cell stops the edit.
     shared = []
-    for name in sorted(removed):
-        master, pins = frozen.cells[name]
-        for pin, net in pins.items():
-            if frozen.direction(master, pin) != "output":
-                continue
-            for load in frozen.loads.get(net, []):
-                if load[0] != "port" and (load[0] in removed or frozen.kind(load[0]) == "diode"):
+    while True:
+        kept_cells = set()
+        for name in sorted(removed):
+            master, pins = frozen.cells[name]
+            for pin, net in pins.items():
+                if frozen.direction(master, pin) != "output" or net in winners:
                     continue
-                if net in winners:
-                    continue
-                shared.append("%s/%s -> %s" % (name, pin, "/".join(load)))
-    if shared:
-        raise SystemExit("eco cone: frozen arbiter cells with loads outside the arbiter: %s" % "; ".join(shared[:10]))
+                for load in frozen.loads.get(net, []):
+                    if load[0] != "port" and (load[0] in removed or frozen.kind(load[0]) == "diode"):
+                        continue
+                    if master.startswith(("sg13g2_buf_", "sg13g2_inv_")):
+                        kept_cells.add(name)
+                    else:
+                        shared.append("%s/%s -> %s" % (name, pin, "/".join(load)))
+        if shared:
+            raise SystemExit("eco cone: frozen arbiter cells with loads outside the arbiter: %s" % "; ".join(shared[:10]))
+        if not kept_cells:
+            break
+        removed -= kept_cells
     diodes = sorted(load[0] for name in removed for pin, net in frozen.cells[name][1].items()
                     if frozen.direction(frozen.cells[name][0], pin) == "output"
                     for load in frozen.loads.get(net, []) if load[0] != "port" and frozen.kind(load[0]) == "diode")

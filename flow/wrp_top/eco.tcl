@@ -29,6 +29,15 @@ foreach inst [$block getInsts] {
   dict set frozen_status [$inst getName] [list [$inst getPlacementStatus] [$inst isDoNotTouch]]
 }
 
+# The router may move frozen wires to make way, so each net's wire is noted to find the
+# nets that it routed again.
+set frozen_wires [dict create]
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    dict set frozen_wires [$net getName] [[$net getWire] getLength]
+  }
+}
+
 proc find_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
@@ -652,7 +661,8 @@ global_connect
 # Every frozen cell is locked and kept, so placement and repair touch only the new cells.
 proc unchanged {inst} {
   set name [$inst getName]
-  return [expr {[dict exists $::frozen_master $name] && [dict get $::frozen_master $name] eq [[$inst getMaster] getName]}]
+  set master [[$inst getMaster] getName]
+  return [expr {$master in $::fill_cells || ([dict exists $::frozen_master $name] && [dict get $::frozen_master $name] eq $master)}]
 }
 
 # Nets without a data pin on a new cell or a taken spare are kept too, or repair would
@@ -716,6 +726,7 @@ proc moved_frozen {} {
   set moved {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
+    if {[[$inst getMaster] getName] in $::fill_cells} continue
     if {[dict exists $::frozen_place $name] && [dict get $::frozen_place $name] ne [$inst getLocation]} {
       lappend moved $name
     }
@@ -752,6 +763,7 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 proc nets_of_changes {} {
   global block touched
   foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::fill_cells} continue
     if {[unchanged $inst] && [dict get $::frozen_place [$inst getName]] eq [$inst getLocation]} continue
     foreach iterm [$inst getITerms] {
       touch [$iterm getNet]
@@ -837,6 +849,16 @@ global_connect
 
 # Record of the stage
 set moved [moved_frozen]
+set shoved 0
+dict for {name length} $frozen_wires {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $rerouted $name]} continue
+  if {[$net getWire] eq "NULL" || [[$net getWire] getLength] != $length} {
+    dict set rerouted $name 1
+    incr shoved
+  }
+}
+puts "eco: $shoved frozen nets whose wires the router moved to make way"
 set file [open [file join $stage_dir rerouted_nets.txt] w]
 puts $file [join [lsort [dict keys $rerouted]] \n]
 close $file
