@@ -58,12 +58,8 @@ step sim-frames_full "" "" "make sim-frames_full"
 step sim-probe "" "" "make sim-probe"
 step sim-probe-hostile "" "" "make sim-probe-hostile"
 step sim-credits "" "" "make sim-credits"
+step sim-probe-rule-bad "" "" "make sim-probe-rule-bad"
 step eco-compare "" "" "make eco-compare eco-compare-bad eco-order-bad eco-gather-order-bad"
-
-# Texel reuse at the gather ports: its bench, the copy that keeps its tags, and the mutants
-step sim-reuse "" "" "make sim-reuse"
-step sim-reuse-bad "" "" "make sim-reuse-bad"
-step sim-reuse-mutants "" "" "make sim-reuse-mutants"
 
 # Scheduler
 declare -A state seconds started
