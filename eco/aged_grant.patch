@@ -37,10 +37,10 @@
 +// names the bank, the oldest aged head's first, and otherwise its lowest
 +// pending head word (lowest lane, then lowest word). Every head word naming the
 +// same bank and address shares that read. A request that meets no contention
- // returns five cycles after the lane registered it. Words that a port finds in
- // its lane's last four requests are held and come back from the history.
+ // returns five cycles after the lane registered it.
  module wrp_bank_field
-@@ -92,6 +93,125 @@
+   import wrp_pkg::*;
+@@ -83,6 +84,125 @@
      );
    end
  
@@ -166,7 +166,7 @@
    // pending head words naming each bank
    logic [BANKS-1:0][CANDIDATES-1:0] bank_request;
  
-@@ -120,6 +240,7 @@
+@@ -111,6 +231,7 @@
        .write_addr  (wr_addr),
        .write_data  (wr_data),
        .request     (bank_request[b]),
@@ -174,7 +174,7 @@
        .addr        (head_addr),
        .winner      (bank_winner[b]),
        .read_data   (read_data[b])
-@@ -146,6 +267,29 @@
+@@ -137,6 +258,29 @@
      .granted (granted)
    );
  
