@@ -1,78 +1,31 @@
 --- a/rtl/top/wrp_bank_arbiter.sv
 +++ b/rtl/top/wrp_bank_arbiter.sv
-@@ -1,35 +1,58 @@
+@@ -1,12 +1,14 @@
 -// Grant order of one bank: the lowest lane wins, then its lowest word
-+// Grant order of one bank: aged head words first, the oldest aged head ahead of
-+// the others, then the lowest lane, then its lowest word
++// Grant order of one bank: the first lane in the order that lane_ahead gives,
++// then its lowest word
  module wrp_bank_arbiter
    import wrp_pkg::*;
  (
    input  logic [4*WORDS-1:0] request,
-+  input  logic [4*WORDS-1:0] aged,
-+  input  logic [3:0][3:0]    aged_ahead,
++  input  logic [3:0][3:0]    lane_ahead,
    output logic [4*WORDS-1:0] grant
  );
  
 -  // requests per lane and from the lanes before it
--  logic [3:0] lane_request;
--  logic [3:0] earlier_lane;
-+  // The order is formed for all requests and for the aged ones side by side,
-+  // and only the last select waits for the aged requests' OR. Both take the same
-+  // shape, with a lane's earlier lanes given as a mask: the lower lanes for all
-+  // requests, and the lanes whose heads go before it (aged_ahead) for the aged.
-+  logic [4*WORDS-1:0] aged_request;
-+  logic               any_aged;
-+
-+  assign aged_request = request & aged;
-+  assign any_aged = |aged_request;
-+
-+  function automatic logic [4*WORDS-1:0] first_in_order(logic [4*WORDS-1:0] candidates, logic [3:0][3:0] ahead);
-+    logic [3:0]         lane_request;
-+    logic [3:0]         earlier_lane;
-+    logic [4*WORDS-1:0] lower_request;
++  // requests per lane and from the lanes that go before it
+   logic [3:0] lane_request;
+   logic [3:0] earlier_lane;
  
--  always_comb begin
-+    // requests per lane and from the lanes before it
-     for (int l = 0; l < 4; l++) begin
--      lane_request[l] = |request[WORDS*l +: WORDS];
-+      lane_request[l] = |candidates[WORDS*l +: WORDS];
+@@ -15,7 +17,7 @@
+       lane_request[l] = |request[WORDS*l +: WORDS];
      end
      for (int l = 0; l < 4; l++) begin
 -      earlier_lane[l] = |(lane_request & ((4'(1) << l) - 4'(1)));
-+      earlier_lane[l] = |(lane_request & ahead[l]);
++      earlier_lane[l] = |(lane_request & lane_ahead[l]);
      end
--  end
--
--  // each word loses to an earlier lane or to a lower word of its own lane
--  logic [4*WORDS-1:0] lower_request;
- 
--  always_comb begin
-+    // each word loses to an earlier lane or to a lower word of its own lane
-     for (int l = 0; l < 4; l++) begin
-       for (int k = 0; k < WORDS; k++) begin
--        lower_request[WORDS*l + k] = earlier_lane[l] | (|(request[WORDS*l +: WORDS] & ((WORDS'(1) << k) - WORDS'(1))));
-+        lower_request[WORDS*l + k] = earlier_lane[l] | (|(candidates[WORDS*l +: WORDS] & ((WORDS'(1) << k) - WORDS'(1))));
-       end
-     end
-+    return candidates & ~lower_request;
-+  endfunction
-+
-+  logic [3:0][3:0]    lower_lanes;
-+  logic [4*WORDS-1:0] plain_grant;
-+  logic [4*WORDS-1:0] aged_grant;
-+
-+  always_comb begin
-+    for (int l = 0; l < 4; l++) begin
-+      lower_lanes[l] = (4'(1) << l) - 4'(1);
-+    end
    end
  
--  assign grant = request & ~lower_request;
-+  assign plain_grant = first_in_order(request, lower_lanes);
-+  assign aged_grant = first_in_order(aged_request, aged_ahead);
-+  assign grant = any_aged ? aged_grant : plain_grant;
- 
- endmodule
 --- a/rtl/top/wrp_bank_field.sv
 +++ b/rtl/top/wrp_bank_field.sv
 @@ -1,7 +1,8 @@
@@ -87,43 +40,52 @@
  // returns five cycles after the lane registered it.
  module wrp_bank_field
    import wrp_pkg::*;
-@@ -48,6 +49,12 @@
-   logic [3:0][WORDS*BANKS-1:0] head_select;
-   logic [3:0][WORDS*4-1:0]   head_bank;
-   logic [3:0][WORDS*9-1:0]   head_addr;
-+  logic [3:0]                head_aged;
-+  logic [3:0]                head_valid;
-+  logic [3:0]                head_load;
-+  logic [3:0][STAMP_BITS-1:0] head_stamp;
-+  logic [3:0][STAMP_BITS-1:0] next_stamp;
-+  logic [3:0]                buffer_empty;
-   logic [3:0]                head_leave;
-   logic [3:0][WORDS-1:0]     granted;
- 
-@@ -66,6 +73,12 @@
-       .head_select       (head_select[l]),
-       .head_bank         (head_bank[l]),
-       .head_addr         (head_addr[l]),
-+      .head_aged         (head_aged[l]),
-+      .head_valid        (head_valid[l]),
-+      .head_load         (head_load[l]),
-+      .head_stamp        (head_stamp[l]),
-+      .next_stamp        (next_stamp[l]),
-+      .buffer_empty      (buffer_empty[l]),
-       .head_leave        (head_leave[l]),
-       .credit            (gq_credit[l]),
-       .wait_valid        (wait_valid[l]),
-@@ -84,6 +97,83 @@
-     end
+@@ -83,6 +84,125 @@
+     );
    end
  
-+  // each head word carries its lane's aged flag
-+  logic [CANDIDATES-1:0] candidate_aged;
++  // Aged flag of each port's head. A request is aged in every arbitration cycle
++  // that starts AGED_EDGES or more edges after its entry edge, so an aged head
++  // that wins at once has waited AGED_EDGES + 1. The flag is registered one
++  // cycle ahead from the port's head and next-head stamps, so the ages count to
++  // the coming edge and both are taken from registers. Only the last select, on
++  // the head's advance, sits in the arbitration loop.
++  //
++  // Ages are taken over the low AGE_BITS bits of the stamps, which is exact
++  // because no head waits over LONGEST_WAIT cycles.
++  localparam int AGED_EDGES = 4;
++  localparam int LONGEST_WAIT = 4 * QUEUE_DEPTH + 4;
++  localparam int AGE_BITS = $clog2(LONGEST_WAIT + 1);
 +
-+  always_comb begin
-+    for (int c = 0; c < CANDIDATES; c++) begin
-+      candidate_aged[c] = head_aged[c / WORDS];
++  logic [3:0] head_aged;
++
++  for (genvar l = 0; l < 4; l++) begin : g_aged
++    logic [AGE_BITS-1:0] staying_age;
++    logic [AGE_BITS-1:0] queued_age;
++    (* keep *) logic     staying_aged;
++    (* keep *) logic     queued_aged;
++
++    assign staying_age = now[AGE_BITS-1:0] - head_stamp[l][AGE_BITS-1:0];
++    assign queued_age = now[AGE_BITS-1:0] - next_stamp[l][AGE_BITS-1:0];
++    assign staying_aged = head_valid[l] & (staying_age >= AGE_BITS'(AGED_EDGES));
++
++    // a head loaded straight from the lane is never aged in its first cycle
++    assign queued_aged = !buffer_empty[l] & (queued_age >= AGE_BITS'(AGED_EDGES));
++
++    always_ff @(posedge clk or negedge rst_n) begin
++      if (!rst_n) begin
++        head_aged[l] <= 1'b0;
++      end else if (head_load[l]) begin
++        head_aged[l] <= queued_aged;
++      end else begin
++        head_aged[l] <= staying_aged;
++      end
 +    end
++
++    // the flag against the head's own age in this cycle
++    head_aged_by_stamp : assert property (@(posedge clk) disable iff (!rst_n) head_valid[l] |-> (head_aged[l] == (STAMP_BITS'(now - head_stamp[l]) > STAMP_BITS'(AGED_EDGES))));
++
++    lane_head_not_aged : assert property (@(posedge clk) disable iff (!rst_n) (head_load[l] & buffer_empty[l]) |=> !head_aged[l]);
 +  end
 +
 +  // Order among the aged heads. For each lane pair i < j, aged_before holds when
@@ -138,7 +100,6 @@
 +  // their entries lie at most 4Q - 1 edges apart.
 +  localparam int PAIRS = 6;
 +  localparam int ORDER_BITS = $clog2(4 * QUEUE_DEPTH) + 1;
-+  localparam int LONGEST_WAIT = 4 * QUEUE_DEPTH + 4;
 +
 +  // pairs 0-1, 0-2, 0-3, 1-2, 1-3, 2-3
 +  function automatic int pair_index(int first, int second);
@@ -151,10 +112,12 @@
 +    return !difference[ORDER_BITS-1];
 +  endfunction
 +
-+  logic [PAIRS-1:0] stay_stay;
-+  logic [PAIRS-1:0] stay_load;
-+  logic [PAIRS-1:0] load_stay;
-+  logic [PAIRS-1:0] load_load;
++  // The four cases are kept as nets, so synthesis cannot move the compares
++  // behind the select on head_load, into the arbitration loop.
++  (* keep *) logic [PAIRS-1:0] stay_stay;
++  (* keep *) logic [PAIRS-1:0] stay_load;
++  (* keep *) logic [PAIRS-1:0] load_stay;
++  (* keep *) logic [PAIRS-1:0] load_load;
 +  logic [PAIRS-1:0] aged_before;
 +
 +  for (genvar i = 0; i < 4; i++) begin : g_order_first
@@ -181,32 +144,37 @@
 +    end
 +  end
 +
-+  // lanes whose aged heads go before each lane's, the same at every bank
-+  logic [3:0][3:0] aged_ahead;
++  // Lanes whose heads go before each lane's head, the same at every bank: an
++  // aged head before every head that is not aged, two aged heads by their entry,
++  // and otherwise the lower lane first. It comes from registers alone, so each
++  // bank's grant keeps the depth of the far-first order.
++  logic [PAIRS-1:0] aged_first;
++  logic [3:0][3:0]  lane_ahead;
++
++  assign aged_first = aged_before;
 +
 +  always_comb begin
-+    aged_ahead = '0;
++    lane_ahead = '0;
 +    for (int i = 0; i < 4; i++) begin
 +      for (int j = i + 1; j < 4; j++) begin
-+        aged_ahead[j][i] = aged_before[pair_index(i, j)];
-+        aged_ahead[i][j] = !aged_before[pair_index(i, j)];
++        lane_ahead[j][i] = head_aged[i] ? (!head_aged[j] | aged_first[pair_index(i, j)]) : !head_aged[j];
++        lane_ahead[i][j] = !lane_ahead[j][i];
 +      end
 +    end
 +  end
 +
-   // banks
-   logic [BANKS-1:0][CANDIDATES-1:0] bank_winner;
-   logic [BANKS-1:0][31:0]           read_data;
-@@ -101,6 +191,8 @@
+   // pending head words naming each bank
+   logic [BANKS-1:0][CANDIDATES-1:0] bank_request;
+ 
+@@ -111,6 +231,7 @@
        .write_addr  (wr_addr),
        .write_data  (wr_data),
        .request     (bank_request[b]),
-+      .aged        (candidate_aged),
-+      .aged_ahead  (aged_ahead),
++      .lane_ahead  (lane_ahead),
        .addr        (head_addr),
        .winner      (bank_winner[b]),
        .read_data   (read_data[b])
-@@ -127,6 +219,29 @@
+@@ -137,6 +258,29 @@
      .granted (granted)
    );
  
@@ -228,7 +196,7 @@
 +      end
 +
 +      if (i != j) begin : g_lane_head
-+        lane_head_behind_aged : assert property (@(posedge clk) disable iff (!rst_n) (head_load[j] & buffer_empty[j]) |=> (!(head_valid[i] & head_aged[i]) | aged_ahead[j][i]));
++        lane_head_behind_aged : assert property (@(posedge clk) disable iff (!rst_n) (head_load[j] & buffer_empty[j]) |=> (!(head_valid[i] & head_aged[i]) | lane_ahead[j][i]));
 +      end
 +    end
 +  end
@@ -238,134 +206,26 @@
      .rst_n      (rst_n),
 --- a/rtl/top/wrp_bank_unit.sv
 +++ b/rtl/top/wrp_bank_unit.sv
-@@ -15,6 +15,8 @@
+@@ -15,6 +15,7 @@
    input  logic [31:0]               write_data,
  
    input  logic [CANDIDATES-1:0]     request,
-+  input  logic [CANDIDATES-1:0]     aged,
-+  input  logic [3:0][3:0]           aged_ahead,
++  input  logic [3:0][3:0]           lane_ahead,
    input  logic [CANDIDATES*9-1:0]   addr,
    output logic [CANDIDATES-1:0]     winner,
  
-@@ -22,8 +24,10 @@
+@@ -22,8 +23,9 @@
  );
  
    wrp_bank_arbiter u_arbiter (
 -    .request (request),
 -    .grant   (winner)
 +    .request    (request),
-+    .aged       (aged),
-+    .aged_ahead (aged_ahead),
++    .lane_ahead (lane_ahead),
 +    .grant      (winner)
    );
  
    // winner's address onto port B
---- a/rtl/top/wrp_gather_port.sv
-+++ b/rtl/top/wrp_gather_port.sv
-@@ -5,6 +5,10 @@
- // and the head free or leaving is registered straight into the head, so it is
- // arbitrated in the very next cycle. After reset the port sends the lane its
- // Q credits, one a cycle, and it reports the wait of each request that leaves.
-+// The head also carries an aged flag, registered one cycle ahead from the
-+// entry stamp of the request that will be the head, which wins it the banks.
-+// The stamps of the head and of the next head go out to the order among the
-+// aged heads, which the bank field keeps.
- module wrp_gather_port
-   import wrp_pkg::*;
- (
-@@ -23,6 +27,12 @@
-   output logic [WORDS*BANKS-1:0]   head_select,
-   output logic [WORDS*4-1:0]       head_bank,
-   output logic [WORDS*9-1:0]       head_addr,
-+  output logic                     head_aged,
-+  output logic                     head_valid,
-+  output logic                     head_load,
-+  output logic [STAMP_BITS-1:0]    head_stamp,
-+  output logic [STAMP_BITS-1:0]    next_stamp,
-+  output logic                     buffer_empty,
-   output logic                     head_leave,
-   output logic                     credit,
-   output logic                     wait_valid,
-@@ -39,7 +49,6 @@
-   logic [BUFFER_DEPTH-1:0]              write_pointer;
-   logic [BUFFER_DEPTH-1:0]              read_pointer;
-   logic [BUFFER_DEPTH-1:0]              occupancy;
--  logic                                 buffer_empty;
-   logic                                 buffer_full;
- 
-   // occupancy is a thermometer code: bit i set when more than i entries wait
-@@ -79,7 +88,6 @@
-   logic [ROWS-1:0]      next_row_valid;
-   logic [WORDS*4-1:0]   next_bank;
-   logic [WORDS*9-1:0]   next_addr;
--  logic [STAMP_BITS-1:0] next_stamp;
-   logic [WORDS-1:0]     next_pending;
-   logic [WORDS*BANKS-1:0] next_select;
- 
-@@ -114,8 +122,6 @@
-   end
- 
-   // head
--  logic head_valid;
--  logic head_load;
-   logic head_clk;
- 
-   assign head_leave = head_valid & ((head_pending & ~granted) == '0);
-@@ -171,8 +177,6 @@
-     .gated_clk   (head_clk)
-   );
- 
--  logic [STAMP_BITS-1:0] head_stamp;
--
-   always_ff @(posedge head_clk) begin
-     head_select <= next_select;
-     head_bank <= next_bank;
-@@ -185,11 +189,45 @@
-     wait_cycles <= now - head_stamp;
-   end
- 
-+  // Aged flag. A request is aged in every arbitration cycle that starts AGED_EDGES
-+  // or more edges after its entry edge, so an aged head that wins at once has
-+  // waited AGED_EDGES + 1. The flag is registered one cycle ahead, so the ages
-+  // count to the coming edge and both are taken from registers. Only the last
-+  // select, on the head's advance, sits in the arbitration loop.
-+  localparam int AGED_EDGES = 4;
-+
-+  logic [STAMP_BITS-1:0] staying_age;
-+  logic [STAMP_BITS-1:0] queued_age;
-+  logic                  staying_aged;
-+  logic                  queued_aged;
-+
-+  assign staying_age = now - head_stamp;
-+  assign queued_age = now - next_stamp;
-+  assign staying_aged = head_valid & (staying_age >= STAMP_BITS'(AGED_EDGES));
-+
-+  // a head loaded straight from the lane is never aged in its first cycle
-+  assign queued_aged = !buffer_empty & (queued_age >= STAMP_BITS'(AGED_EDGES));
-+
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      head_aged <= 1'b0;
-+    end else if (head_load) begin
-+      head_aged <= queued_aged;
-+    end else begin
-+      head_aged <= staying_aged;
-+    end
-+  end
-+
-   // checks
-   queue_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(request_valid & buffer_full));
- 
-   grant_not_pending : assert property (@(posedge clk) disable iff (!rst_n) (granted & ~head_pending) == '0);
- 
-+  // the flag against the head's own age in this cycle
-+  head_aged_by_stamp : assert property (@(posedge clk) disable iff (!rst_n) head_valid |-> (head_aged == (staying_age > STAMP_BITS'(AGED_EDGES))));
-+
-+  lane_head_not_aged : assert property (@(posedge clk) disable iff (!rst_n) (head_load & buffer_empty) |=> !head_aged);
-+
-   for (genvar k = 0; k < WORDS; k++) begin : g_address_check
-     address_in_slot_range : assert property (@(posedge clk) disable iff (!rst_n) !(request_valid & request_row_valid[k / 3]) | (request_addr[9*k +: 9] < 9'(RING_SLOTS * SLOT_WORDS)));
-   end
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -22,10 +22,11 @@
