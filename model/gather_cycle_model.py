@@ -73,17 +73,17 @@ def shape_text(shape):
         shape.near_phase)
 
 
-# The worst legal mesh under far-first with texel reuse at the RTL's line start, from the legal
-# family search for R=1; its rates do not depend on Q.
-WORST_LEGAL = Shape(Fraction(2), Fraction(2), 8, 0, Fraction(95, 32), Fraction(95, 32), 1)
+# The worst legal mesh that the legal family search found for R=1 under far-first.
+WORST_LEGAL = Shape(Fraction(1, 2), Fraction(1), 32, 0, Fraction(95, 32), Fraction(0), 0)
 
-# The worst legal mesh of the late change's rule with texel reuse at Q = 7 (oldest first) and the
-# RTL's line start; the longer wait breaks a tie of rates.
-AGED_WORST = Shape(Fraction(1), Fraction(2), 8, 0, Fraction(95, 32), Fraction(95, 32), 0)
+# The worst legal mesh of the late change's rule at Q = 6 (oldest first among aged heads) at the
+# RTL's own line start, from the family search over the line phase.
+AGED_WORST = Shape(Fraction(7, 4), Fraction(2), 24, 1, Fraction(95, 32), Fraction(63, 32), 0)
 
-# worst legal meshes without texel reuse, far-first and the late change's rule at Q = 6
-WORST_RELEASE1 = Shape(Fraction(1, 2), Fraction(1), 32, 0, Fraction(95, 32), Fraction(0), 0)
-AGED_WORST_RELEASE1 = Shape(Fraction(7, 4), Fraction(2), 24, 1, Fraction(95, 32), Fraction(63, 32), 0)
+# Worst legal meshes with texel reuse at the RTL's line start: far-first (at any Q), and the late
+# change's rule at Q = 7, oldest first, the longer wait breaking a tie of rates
+REUSE_WORST = Shape(Fraction(2), Fraction(2), 8, 0, Fraction(95, 32), Fraction(95, 32), 1)
+REUSE_AGED_WORST = Shape(Fraction(1), Fraction(2), 8, 0, Fraction(95, 32), Fraction(95, 32), 0)
 
 # The worst of the earlier family, which kept each plane within six rows but
 # spans seven rows across both planes, so it is outside the legal rule.
@@ -202,7 +202,7 @@ class Port:
 class Simulation:
     def __init__(self, far_mesh, near_mesh, rows_per_request, queue_depth, rule,
                  return_places=10, lines=8, window=1, alternate=False, start_delay=START_TO_REQUEST_CYCLES,
-                 aged_order="fixed", trace=None, reuse=True):
+                 aged_order="fixed", trace=None, reuse=False):
         if reuse and window != 1:
             raise ValueError("reuse is modelled for head-only ports")
         self.rule = rule
@@ -572,7 +572,7 @@ class Simulation:
 
 
 def simulate(rows_per_request, queue_depth, rule, first, count, return_places, far_mesh, near_mesh, window=1,
-             alternate=False, start_delay=START_TO_REQUEST_CYCLES, aged_order="fixed", reuse=True):
+             alternate=False, start_delay=START_TO_REQUEST_CYCLES, aged_order="fixed", reuse=False):
     simulation = Simulation(far_mesh, near_mesh, rows_per_request, queue_depth, rule,
                             return_places, first + count, window, alternate, start_delay, aged_order,
                             reuse=reuse)
@@ -804,8 +804,8 @@ def main():
                         START_TO_REQUEST_CYCLES)
     parser.add_argument("--aged-order", nargs="+", default=["fixed"], choices=["fixed", "oldest"],
                         help="order among aged heads: lane order, or the oldest first")
-    parser.add_argument("--no-reuse", dest="reuse", action="store_false",
-                        help="no texel reuse at the gather ports, as in release 1.0")
+    parser.add_argument("--reuse", action="store_true",
+                        help="texel reuse at the gather ports, as the second freeze tried it")
     parser.add_argument("--trace", help="writes the grants and leaving heads of the last setting to this file")
     parser.add_argument("--results", help="--search writes every mesh's figures to this file")
     parser.add_argument("--shapes", nargs="+", help="--search runs the meshes of these results files instead of the family")
@@ -818,7 +818,7 @@ def main():
     global PHASE
     PHASE = args.phase
     if args.reuse and args.window != ["1"]:
-        parser.error("texel reuse is modelled for head-only ports; a window needs --no-reuse")
+        parser.error("texel reuse is modelled for head-only ports, not with a window")
     if args.tables:
         results, settings = read_results(args.tables)
         print("%d figures from %s" % (len(results), ", ".join(os.path.basename(path) for path in args.tables)))
@@ -829,8 +829,8 @@ def main():
         table(args)
 
 
-NAMED_SHAPES = {"worst": WORST_LEGAL, "aged_worst": AGED_WORST, "worst_release1": WORST_RELEASE1,
-                "aged_worst_release1": AGED_WORST_RELEASE1, "per_plane": PER_PLANE}
+NAMED_SHAPES = {"worst": WORST_LEGAL, "aged_worst": AGED_WORST, "reuse_worst": REUSE_WORST,
+                "reuse_aged_worst": REUSE_AGED_WORST, "per_plane": PER_PLANE}
 
 
 if __name__ == "__main__":

@@ -298,8 +298,8 @@ MESH_SHAPES = {
     "edges_bottom": edges_bottom_mesh,
     "worst": hostile_mesh("worst"),
     "aged_worst": hostile_mesh("aged_worst"),
-    "worst_release1": hostile_mesh("worst_release1"),
-    "aged_worst_release1": hostile_mesh("aged_worst_release1"),
+    "reuse_worst": hostile_mesh("reuse_worst"),
+    "reuse_aged_worst": hostile_mesh("reuse_aged_worst"),
     "per_plane": hostile_mesh("per_plane"),
 }
 
@@ -307,14 +307,12 @@ MESH_SHAPES = {
 # reference case files
 
 SEARCHED_SHAPES = {
-    "worst": "worst legal mesh of the gather cycle model under far-first with texel reuse, "
-             "at the RTL's line start",
-    "aged_worst": "worst legal mesh of the late change's rule at Q = 7, oldest first, with texel reuse, "
-                  "at the RTL's line start",
-    "worst_release1": "worst legal mesh of the gather cycle model under far-first without texel reuse "
-                      "(release 1.0)",
-    "aged_worst_release1": "worst legal mesh of the late change's rule at Q = 6 and the RTL's line start "
-                           "without texel reuse (release 1.0)",
+    "worst": "worst legal mesh of the gather cycle model",
+    "aged_worst": "worst legal mesh of the late change's rule at Q = 6 and the RTL's line start",
+    "reuse_worst": "worst legal mesh of the gather cycle model under far-first with texel reuse, "
+                   "at the RTL's line start",
+    "reuse_aged_worst": "worst legal mesh of the late change's rule at Q = 7, oldest first, with texel "
+                        "reuse, at the RTL's line start",
     "per_plane": "worst mesh of the per-plane family, seven rows across both planes",
 }
 
