@@ -4,9 +4,11 @@ Run 018: texel reuse in the cycle model, queue depth and reference meshes
 The second freeze adds texel reuse at the gather ports, and reuse changes both the queue depth
 that the late change's rule wants and which legal meshes are worst. So we added reuse to the
 cycle model, searched the legal family again for Q = 4 to 7 under far-first and the aged rule,
-and found the reference meshes ``worst`` and ``aged_worst`` again at the RTL's line start. Every
-figure here is from ``model/gather_cycle_model.py`` at commit 10bdbd3 (the searches ran on a
-copy of that commit), R=1, measured over output lines 2 to 5, with ten return places a lane and
+and found the worst meshes again at the RTL's line start. The second freeze did not keep reuse,
+because its layout did not route (runs 020 and 022), so the design keeps Q = 6 from run 012 and
+its reference meshes, and this search records the fourth attempt at requirement 6. Every figure
+here is from ``model/gather_cycle_model.py`` at commit 10bdbd3 (the searches ran on a copy of
+that commit, where reuse was on by default; from commit 5092bd0 on it needs ``--reuse``), R=1, measured over output lines 2 to 5, with ten return places a lane and
 the aged rule oldest first.
 
 Reuse in the model
@@ -18,25 +20,24 @@ and a word that matches is held. A held word is never arbitrated and comes back 
 history, even where the matching request is still queued or in flight, because the port returns
 in order. A request whose words are all held leaves in its first cycle as the head, with a wait
 of 1, and returns its credit as usual. The lane's line start clears the tags. Merging of equal
-bank addresses between lanes is unchanged. Reuse is on by default, and ``--no-reuse`` gives
-release 1.0's ports.
+bank addresses between lanes is unchanged.
 
 Without reuse the model repeats release 1.0: its worst legal mesh gives 50.4% and 10 cycles
-under far-first at Q = 6, as in run 012. Release 1.0's ``aged_worst`` gives 79.4% and 6 cycles
+under far-first at Q = 6, as in run 012. ``aged_worst`` gives 79.4% and 6 cycles
 oldest first, where run 012 recorded 79.5%. The 0.1 point comes from the lanes' pixel path of
 commit 6b3d022, which is later than run 012, and the model at commit eed6428 still gives 79.5%.
 
-Release 1.0's reference meshes at a line start of 23 cycles, lowest lane rate in percent and
-longest wait in cycles:
+The reference meshes ``worst`` and ``aged_worst`` at a line start of 23 cycles, lowest lane rate
+in percent and longest wait in cycles:
 
 =======================  ==  ==============  ==============  ==============  ==============
 mesh                     Q   far-first       far-first       aged            aged
                              without reuse   with reuse      without reuse   with reuse
 =======================  ==  ==============  ==============  ==============  ==============
-``worst_release1``       6   50.4, 10        92.9, 5         92.1, 5         92.9, 5
-``worst_release1``       7   50.4, 12        92.9, 6         92.1, 7         94.2, 7
-``aged_worst_release1``  6   62.5, 16        85.5, 9         79.4, 6         90.2, 5
-``aged_worst_release1``  7   62.5, 18        85.5, 10        85.6, 8         90.8, 7
+``worst``                6   50.4, 10        92.9, 5         92.1, 5         92.9, 5
+``worst``                7   50.4, 12        92.9, 6         92.1, 7         94.2, 7
+``aged_worst``           6   62.5, 16        85.5, 9         79.4, 6         90.2, 5
+``aged_worst``           7   62.5, 18        85.5, 10        85.6, 8         90.8, 7
 =======================  ==  ==============  ==============  ==============  ==============
 
 Search
@@ -49,23 +50,23 @@ start (24 settings) would have taken about ten hours. We ran the following, in t
 .. code-block:: text
 
    # whole family, aged rule, Q = 6 and 7, line start 23 (in four parts, 45 minutes)
-   python3 model/gather_cycle_model.py --search --rows 1 --rules aged --aged-order oldest \
+   python3 model/gather_cycle_model.py --reuse --search --rows 1 --rules aged --aged-order oldest \
        --queue 6 7 --delays 23 --first 2 --count 4 --ranks 5 --jobs 6 --part K 4 \
        --results coarse_aged_d23_partK.tsv
    # worst meshes of each half of the family, Q = 4 to 7, line starts 10 to 80 (11 minutes)
-   python3 model/gather_cycle_model.py --search --rows 1 --rules aged --aged-order oldest \
+   python3 model/gather_cycle_model.py --reuse --search --rows 1 --rules aged --aged-order oldest \
        --queue 4 5 6 7 --delays 10 20 23 30 40 50 60 70 80 --first 2 --count 4 --jobs 6 \
        --shapes coarse_aged_d23_part1.tsv coarse_aged_d23_part2.tsv --worst 50 --results fine1_aged.tsv
-   python3 model/gather_cycle_model.py ... --shapes coarse_aged_d23_part3.tsv coarse_aged_d23_part4.tsv \
+   python3 model/gather_cycle_model.py --reuse ... --shapes coarse_aged_d23_part3.tsv coarse_aged_d23_part4.tsv \
        --worst 50 --results fine2_aged.tsv
    # whole family, aged rule, Q = 7, line starts 10 and 50 (in four parts, 59 minutes)
-   python3 model/gather_cycle_model.py --search --rows 1 --rules aged --aged-order oldest \
+   python3 model/gather_cycle_model.py --reuse --search --rows 1 --rules aged --aged-order oldest \
        --queue 7 --delays 10 50 --first 2 --count 4 --ranks 5 --jobs 6 --part K 4 \
        --results coarse_aged_q7_d10_50_partK.tsv
    # whole family, far-first, line start 23 (27 minutes), then its worst meshes (1 minute)
-   python3 model/gather_cycle_model.py --search --rows 1 --rules far-first --queue 7 --delays 23 \
+   python3 model/gather_cycle_model.py --reuse --search --rows 1 --rules far-first --queue 7 --delays 23 \
        --first 2 --count 4 --ranks 5 --jobs 6 --results coarse_far_first_d23.tsv
-   python3 model/gather_cycle_model.py --search --rows 1 --rules far-first --queue 4 5 6 7 \
+   python3 model/gather_cycle_model.py --reuse --search --rows 1 --rules far-first --queue 4 5 6 7 \
        --delays 10 20 23 30 40 50 60 70 80 --first 2 --count 4 --jobs 6 \
        --shapes coarse_far_first_d23.tsv --worst 20 --results fine_far_first.tsv
    # tables from the parts
@@ -123,11 +124,11 @@ on the whole family at 23 cycles only, and its figure at 10, 23 and 50 cycles on
 Queue depth
 -----------
 
-No depth reaches 85% with every wait at most 8 cycles, so Q is the depth with the highest
-lowest rate among those within the wait limit. That is Q = 7: 84.0% at line starts of 10, 23
+With reuse, no depth reaches 85% with every wait at most 8 cycles, so Q would be the depth with
+the highest lowest rate among those within the wait limit. That is Q = 7: 84.0% at line starts of 10, 23
 and 50 cycles over the whole family, 81.7% over 10 to 80 cycles on the worst meshes, and a
-longest wait of 8 cycles everywhere. Requirement 6 stays a listed miss under the aged rule with that
-figure.
+longest wait of 8 cycles everywhere. Without reuse run 012's Q = 6 stands, and requirement 6
+stays a listed miss under both rules.
 
 Far-first
 ---------
@@ -151,31 +152,25 @@ The longest far-first wait over the whole family, 18 cycles at Q = 7, comes on a
 lowest lane gets 81.6% (far step 1.75, near step 1.5 from 8). Reuse lifts far-first from 50.4% to
 75.0% at the RTL's line start, and requirement 6 stays a miss under far-first.
 
-Reference meshes
-----------------
+Worst meshes with reuse
+-----------------------
 
-Both reference meshes are the lowest lane rate at the RTL's line start of 23 cycles, found with
-reuse over the whole family. Both bow the far and near plane by 2.97 rows (95/32) on alternate
+The lowest lane rates at the RTL's line start of 23 cycles over the whole family are kept in the
+model as the shapes ``reuse_worst`` (far-first) and ``reuse_aged_worst`` (aged rule at Q = 7, the
+longer wait breaking a tie). Both bow the far and near plane by 2.97 rows (95/32) on alternate
 mesh columns and keep the near plane on the far plane's rows. A near shift of 8 and one of 40
-source pixels give the same figures, since 16 words are one turn of the bank map, and the cases
-take 8.
+source pixels give the same figures, since 16 words are one turn of the bank map, and the shapes
+take 8. No case is committed for them, because the design has no reuse, and the reference cases
+``worst`` and ``aged_worst`` stay release 1.0's meshes.
 
-========================  ======================================================  ==========  ==========
-case                      mesh                                                    far-first   aged, Q = 7
-========================  ======================================================  ==========  ==========
-``worst``                 far step 2, near step 2 from 8, near bows on even       75.0, 15    88.1, 7
-                          columns (near phase 1)
-``aged_worst``            far step 1, near step 2 from 8, near bows on odd        79.9, 14    87.6, 7
-                          columns (near phase 0)
-``worst_release1``        release 1.0's ``worst`` (far step 0.5, near step 1      92.9, 6     94.2, 7
-                          from 32, far bow only)
-``aged_worst_release1``   release 1.0's ``aged_worst`` (far step 1.75, near       85.5, 10    90.8, 7
-                          step 2 from 24, near plane a row down, near bow 1.97)
-========================  ======================================================  ==========  ==========
-
-The cases were written by ``python3 model/wrp_model.py --case NAME --lines 8``. The release 1.0
-cases hold the same mesh words and expected pixels as the earlier ``worst`` and ``aged_worst``,
-only with their new names in the header.
+======================  ======================================================  ==========  ===========
+shape                   mesh                                                    far-first   aged, Q = 7
+======================  ======================================================  ==========  ===========
+``reuse_worst``         far step 2, near step 2 from 8, near bows on even       75.0, 15    88.1, 7
+                        columns (near phase 1)
+``reuse_aged_worst``    far step 1, near step 2 from 8, near bows on odd        79.9, 14    87.6, 7
+                        columns (near phase 0)
+======================  ======================================================  ==========  ===========
 
 Not run
 -------
@@ -186,5 +181,5 @@ line starts of 10 and 50, and under far-first at 10 and 50 did not run, and neit
 starts other than 10, 23 and 50 outside the worst meshes. The arguments above cover the choice
 of Q, but the family's own lowest figures at those settings are not known. The aged rule's worst
 meshes at 10 and 50 cycles were not run again at other depths or line starts. Nothing here was
-compared with the RTL, whose reuse is not in yet, so the request-by-request comparison
-(``make eco-compare``) and the workloads on the new cases remain to be run.
+compared with the reuse RTL request by request (``make eco-compare``), and no workload ran on
+the reuse meshes.

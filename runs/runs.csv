@@ -38,4 +38,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 020,wrp_top,reuse RTL: global routes after the tree (22124 gcell edges short after repair; stopped before detailed routing),-0.306,-1.35,0.067,22124,,6977279,49184
 022,wrp_top,detailed route stopped (texel reuse; flow as it was; 135k to 174k violations),0.164,,,75649,135000,6977300,48674
 022,wrp_top,detailed route stopped (texel reuse; placement density 0.75),0.337,,,52647,179324,6977300,48329
-018,wrp_top,cycle model with texel reuse: queue depth search (aged oldest-first Q=7 84.0% wait 8; far-first 75.0%),,,,,,,
+018,wrp_top,cycle model with texel reuse: queue depth search (aged oldest-first Q=7 84.0% wait 8; far-first 75.0%; reuse not kept so Q=6 stands),,,,,,,
