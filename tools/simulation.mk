@@ -122,7 +122,7 @@ grant_run = @echo "simulating $(1)"; mkdir -p build/eco/sim && \
 	grep -Eq '^BENCH (PASS|FAIL)' build/eco/sim/$(1).log || { tail -5 build/eco/sim/$(1).log; echo "$(1): the workload did not reach its end"; exit 1; }
 
 # $(call model_run,NAME,MESH,AGED ORDER), the model's figures and trace in build/eco/sim
-model_run = python3 model/gather_cycle_model.py --rows 1 --no-reuse --rules aged --aged-order $(3) --queue $(ECO_QUEUE_DEPTH) \
+model_run = python3 model/gather_cycle_model.py --rows 1 --rules aged --aged-order $(3) --queue $(ECO_QUEUE_DEPTH) \
 	  --mesh $(2) --first 6 --count 4 --lines 11 --trace build/eco/sim/$(1).trace > build/eco/sim/$(1).txt
 
 .PHONY: eco-compare eco-compare-bad eco-order-copy eco-order-bad eco-gather-order-bad
