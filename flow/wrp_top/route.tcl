@@ -214,6 +214,9 @@ proc sram_pins_near_limit {margin} {
     if {[[$inst getMaster] getName] ne $sram_master} continue
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      # The SRAM's clock pins take no buffer: it would delay the clock that the read registers
+      # need to lead them (a line buffer's B_CLK came 0.85 ns late behind one).
+      if {[[$iterm getNet] getSigType] eq "CLOCK" || [string match *_CLK [[$iterm getMTerm] getName]]} continue
       set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       foreach corner $loaded_corners {
         if {[pin_slew $pin $corner] > [dict get $sram_input_slew_limit $corner] * (1 - $margin / 100.0)} {
