@@ -20,7 +20,8 @@ The first placement with these nets lost them: the repair at placement and after
 rebuilds logic across nets and removes buffers, and after the tree 188 of the 355 arbiter cells
 and 32 kept nets (17 requests, 5 winners and 10 of the ports' nets, among them ``head_leave``
 and ``buffer_empty``) were gone. The floorplan stage now keeps the arbiters' cells and the gate
-that drives each kept net from repair, and each repair stage sizes them once by timing alone.
+that drives each kept net from repair, and each repair stage sizes them once by timing alone
+(later also buffering, below).
 Buffers that repair adds to a kept net stand behind its driver, so the driver's net keeps its
 name (the ``now`` nets of release 1.0 already showed this). In the reuse RTL ``buffer_empty``
 is a port of the gather port whose inverter synthesis folds into its readers, so its
@@ -113,13 +114,15 @@ history and its return logic exchange about 200 bits there with the crossbar and
 pins, and a channel of 53 to 60 um has about that many horizontal tracks left over the
 returns and requests that it already carries.
 
-The placer's choice went on through the clock tree (loop +0.067 ns, the head gate clocked
-1.27 ns ahead of the heads) to the route stage. Its global route left 2,663 gcell edges short
-of tracks, and 22,124 after the repair on global routes, where the tool reads that the layout
-is unlikely to close; the run was stopped before detailed routing, as was an earlier one with
-2,823 and 19,823. No attempt came near the reference, so the reuse logic could not be placed
-within the outline with routable congestion, and the second freeze has to go ahead without it
-unless the outline or the channels may change.
+The placer's choice went on through the clock tree to the route stage twice. After the tree
+the loop read +0.067 ns in the first run (the head gate clocked 1.27 ns ahead of the heads) and
++0.308 ns in the second, with the flow as committed. The route stage's global route left 2,823
+and 2,663 gcell edges short of tracks, and 19,823 and 22,124 after its repair on global
+routes, where the tool reads that the layout is unlikely to close; both runs were stopped
+before detailed routing. No attempt came near the reference, so the reuse logic could not be
+placed within the outline with routable congestion. The main line then took reuse out of the
+second freeze (its run 022 has four more layouts of the reuse RTL), and the freeze goes on
+with release 1.0's gather path and the ports' named outputs.
 
 Routes of release 1.0's RTL
 ---------------------------
@@ -184,18 +187,73 @@ Metal1 or Metal2 wire lies in a room. The kept-net target passes on it (every ke
 in DEF and netlist, 352 cells under the 16 arbiters, no fault), and fails its planted copy on
 both faults: bank 7's renamed winner net and a gate of bank 3's address mux moved onto a net
 inside the arbiter. The flow check passes (11 of 11), and so do the floorplan and scan targets
-on the placed layout (31 of 31) and their planted held-room case.
+on the placed layout (31 of 31) and their planted held-room case. Flat timing of both levels
+passes in every mode and corner, with the top's parasitics from its sign-off extraction and
+the lane's nominal extraction (the lane's sign-off parasitics are not in this build):
+
+=====  ======  ==========  =========
+mode   corner  setup, ns   hold, ns
+=====  ======  ==========  =========
+func   slow    +0.145      +0.199
+func   typ     +2.280      +0.123
+func   fast    +2.768      +0.074
+shift  slow    +0.544      +0.199
+shift  typ     +3.272      +0.123
+shift  fast    +4.842      +0.074
+=====  ======  ==========  =========
+
+The reuse RTL's synthesized netlist is not proved equal to its RTL: the equivalence job ends
+without an answer (exit 2, 144 registers of the reference left unknown, the suspects in the
+return crossbar), with this run's synthesis script and with release 1.0's alike, while release
+1.0's RTL synthesized with this run's script is proved equal.
+
+The RTL without reuse
+---------------------
+
+The main line's RTL without reuse keeps release 1.0's gather path, brings the ports' head
+stamps, next stamp, load, valid and empty out as named outputs and counts by the new rule. Its
+``buffer_empty`` output again loses its name to its readers, so ``occupancy[0]`` stays in the
+list. With the flow as it stood, the route stage stopped on global routes (a kept next-stamp
+driver that repair could not buffer drove 0.72 pF at 4.66 ns of slew), so kept cells are now
+opened to sizing and buffering, which keep the names. The next run placed with 2 gcell edges
+short of tracks and read the loop at +0.485 ns after the tree, but its global routes ended at
+-0.920 ns on the cycle count's inverter to the wait counters, taken round bank rows 1 and 2 on
+0.68 pF by the incremental route after the second repair; a third repair left -1.161 ns on a few
+endpoints, within the stage's bound. The detailed router then rested after one start at 14,123
+violations, and at 12,039 with another seed and a time limit of 30 minutes. The route stage
+now starts the router again from its wires with new seeds. With seeds 3, 7 and 13 that took
+the count to 514 and left 620 when the time ran out, and extraction refused the layout (275
+shorts). With the committed seeds (0, 5 and 11) the first start went on under the time limit
+to about 1,300 violations after 30 minutes, and the second start closed: 0 router violations,
+0 antenna violations, no slew or load limit missed, 38,499 cells. Its timing misses, though:
+the final stage reads WNS -0.371 ns and TNS -40.89 ns (hold +0.080 ns), the loop -0.302 ns
+(port 0's ``head_pending[1]`` into port 1's head gate), and the route stage's own figure was
+-0.456 ns. The loop had +0.485 ns after the tree, so the route stage's three repairs on global
+routes and the two router starts gave up about 0.8 ns; this is the next work, and the layout
+is not yet a freeze candidate.
 
 What was run and what was not
 -----------------------------
 
 Run: synthesis of both RTLs with the new script; placements and clock trees as listed, with
 ``make top-loop``; the route and final stages of release 1.0's RTL four times; the kept-net,
-flow and floorplan targets with their planted cases; ``signoff run --only slack`` on the routed
-layout of release 1.0's RTL. All at four layout threads, at most two layouts at a time.
+flow and floorplan targets with their planted cases; flat timing; the equivalence job on both
+synthesized netlists; ``signoff run --only slack`` on the routed layout of release 1.0's RTL.
+All layouts at four layout threads, at most two at a time.
 
-Not run: detailed routing of the reuse RTL (stopped at its global routes, as above); the
-whole sign-off, flat timing, scan shift, four-state and equivalence checks of the new
+Not run on the routed layout of the RTL without reuse: the checks after its final stage and
+sign-off. Not run: detailed routing of the reuse RTL (stopped at its global routes, as above); the
+whole sign-off, scan shift, four-state and routed-netlist equivalence checks of the new
 layouts; the late change's placed trial on the reuse RTL, since the patch does not apply to
 it (the rooms rest on the trial on release 1.0's RTL); the ECO stage on the new frozen
 database, which DR-27 asks for before the freeze is accepted.
+
+What the main line took
+-----------------------
+
+The main line merged this flow as of commit 1f5b0ca, before kept cells were opened to
+buffering, the router's time limit and its restarts with new seeds. On the RTL without reuse
+that flow routed to 0 violations in one start, and the SRAM pin rounds of its route stage then
+put a buffer on line buffer 0's clock pin, which left the buffer's read registers at -0.404 ns.
+With the clock pins left out of those rounds the layout was built again; run 023 records it.
+The later changes of this branch stay on it, since their layout missed timing by more.

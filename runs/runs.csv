@@ -36,6 +36,9 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 020,wrp_top,reuse RTL: placement by the placer (3557 gcell edges short),-3.999,-690.01,-0.229,3557,,6977279,46221
 020,wrp_top,reuse RTL: histories set down in the lane margins (best of ten placements; 3303 gcell edges short),-3.123,-136.46,-0.337,3303,,6977279,45610
 020,wrp_top,reuse RTL: global routes after the tree (22124 gcell edges short after repair; stopped before detailed routing),-0.306,-1.35,0.067,22124,,6977279,49184
+020,wrp_top,RTL without reuse: after the tree (loop +0.485),0.304,0.00,0.100,2,,6977279,33433
+020,wrp_top,RTL without reuse: global routes after three repairs; router rested after one start,-1.161,-3.88,0.101,,14123,6977279,
+020,wrp_top,RTL without reuse: committed flow (router restarts; final; loop -0.302),-0.371,-40.89,0.080,0,0,6977279,38499
 022,wrp_top,detailed route stopped (texel reuse; flow as it was; 135k to 174k violations),0.164,,,75649,135000,6977300,48674
 022,wrp_top,detailed route stopped (texel reuse; placement density 0.75),0.337,,,52647,179324,6977300,48329
 018,wrp_top,cycle model with texel reuse: queue depth search (aged oldest-first Q=7 84.0% wait 8; far-first 75.0%; reuse not kept so Q=6 stands),,,,,,,
