@@ -802,6 +802,11 @@ set route_options [list -output_drc $stage_dir/drc.rpt -bottom_routing_layer Met
   {*}[tool_options detailed_route]]
 detailed_route {*}$route_options
 set violations [drc_count $stage_dir/drc.rpt]
+for {set round 0} {$round < 2 && $violations > 0} {incr round} {
+  puts "eco: $violations router violations left on the incremental route, routing on"
+  detailed_route {*}$route_options
+  set violations [drc_count $stage_dir/drc.rpt]
+}
 puts "eco: $violations router violations after the incremental route"
 
 # Repair on detailed routes
@@ -816,9 +821,12 @@ puts [format "eco: detailed routes give wns %.3f, tns %.2f, hold %.3f" $setup $t
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $stage_dir/routed_paths.rpt
 lock_frozen
 run_tool_hook eco_routed_repair
+remove_fillers
+global_route -start_incremental
 set outside [legalize_new]
 filler_placement $fill_cells
 global_connect
+global_route -end_incremental -allow_congestion
 puts "eco: [take_up_wires] nets changed by the routed repair"
 detailed_route {*}$route_options
 
@@ -826,11 +834,13 @@ detailed_route {*}$route_options
 set violations [check_antennas]
 for {set round 0} {$round < 2 && $violations > 0} {incr round} {
   remove_fillers
+  global_route -start_incremental
   lock_frozen
   repair_antennas $antenna_diode -ratio_margin 30
   set outside [legalize_new]
   filler_placement $fill_cells
   global_connect
+  global_route -end_incremental -allow_congestion
   take_up_wires
   detailed_route {*}$route_options
   set violations [check_antennas]
