@@ -758,13 +758,22 @@ puts [format "eco: repair on estimated wires gives wns %.3f, tns %.2f, hold %.3f
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $stage_dir/placed_paths.rpt
 
 # Nets routed again
-# Every net whose pins changed loses its wire, and global and detailed routing then route
-# those alone among the frozen wires.
+# Every net whose pins changed since the last route loses its wire, and global and detailed
+# routing then route those alone among the frozen wires. A cell counts as changed when it is
+# new or has another master or place than at the last route.
+set routed_cells [dict create]
+dict for {name master} $frozen_master {
+  dict set routed_cells $name [list $master [dict get $frozen_place $name]]
+}
+
 proc nets_of_changes {} {
-  global block touched
+  global block touched routed_cells
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $::fill_cells} continue
-    if {[unchanged $inst] && [dict get $::frozen_place [$inst getName]] eq [$inst getLocation]} continue
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $routed_cells $name] && [dict get $routed_cells $name] eq $state} continue
+    dict set routed_cells $name $state
     foreach iterm [$inst getITerms] {
       touch [$iterm getNet]
     }
