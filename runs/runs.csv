@@ -31,3 +31,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 017,wrp_top_eco,ECO attempt 3 (full route; frozen gates open to repair; sign-off setup -0.460),-0.331,-4.00,0.069,,0,6977279,40637
 022,wrp_top,detailed route stopped (texel reuse; flow as it was; 135k to 174k violations),0.164,,,75649,135000,6977300,48674
 022,wrp_top,detailed route stopped (texel reuse; placement density 0.75),0.337,,,52647,179324,6977300,48329
+021,wrp_top_eco,small ECO on run 020's candidate: repair on estimated wires,-2.387,-42.49,0.017,,,6977279,38812
+021,wrp_top_eco,small ECO on run 020's candidate: incremental route and extraction,-4.339,-100.56,0.060,,0,6977279,38812

@@ -21,17 +21,15 @@ figure = "bench_max_gather_wait"
 max = 8
 
 # The ECO starts from the frozen routed top and keeps its ports, pins, outline, lanes, SRAMs,
-# registers and clock tree in place. The changed cone's logic cells go, and they carry only
-# the numbered names of synthesis and repair, so they are named here by those patterns. The
-# spares that the new cells take are swapped or moved. Every signal net is routed anew, and
-# the repair on those routes resizes frozen gates and buffers, which the legalizer then moves
-# with some of their neighbours. The ECO record lists each cell that went, moved or changed
-# size.
+# registers, clock tree and every cell but the arbiters in place. Each bank's arbiter cells,
+# under its instance's name, go, and the change's cells stand in the rooms held for them; the
+# spares that its registers and gates take keep their places. The ECO record lists each cell
+# that went or came, and fails on a frozen cell that moved.
 [frozen]
 start = "build/wrp_top/final/wrp_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_*_", "rebuffer*", "load_slew*", "fanout*", "wire*", "hold*", "remap*", "max_cap*", "sram_pin_buffer*", "spare_*"]
-reason = "the late change replaces the logic cone behind the gather ports' heads, the grants and the bank read addresses: its cells are removed and the new ones placed in the room they and the spares leave; the repair on the ECO's new routes resizes frozen gates and buffers and moves them and some neighbours"
+except = ["u_bank_field.g_bank*.u_bank.u_arbiter.*", "spare_*"]
+reason = "the late change replaces each bank's arbiter between its kept request and winner nets, and its registers take spare flops whose tie cells go"
 
 # source banks and near line buffers; the lane's mesh store sits inside each lane
 [[macro]]
