@@ -30,9 +30,8 @@ test (``make``)                        result
                                        ``aged_worst``; 131,060 and 125,475 decisions checked
 ``eco-order-bad``                      fails the lane-order copy, as it must
 ``eco-gather-order-bad``               fails the lane-order copy on layout D, as it must
-``eco-compare-bad``                    FAIL: on ``aged_worst`` only one decision differs
-                                       between oldest-first and lane order, and it changes no
-                                       wait, so the lane-order model is not told apart
+``eco-compare-bad``                    fails the cycle model in lane order on ``aged_worst``,
+                                       as it must
 =====================================  ======================================================
 
 The stage
@@ -159,8 +158,9 @@ moved or changed size, and every new cell stands in a held room.
 Verdict and what the freeze needs
 ---------------------------------
 
-The candidate fails DR-27: the ECO stage under all its restrictions routes, but misses setup
-by 4.3 ns at the flags and by 1.3 ns on the loop after extraction. The causes lie in the
+The candidate fails DR-27: the ECO stage under all its restrictions routes the edit with no
+router violation, but misses setup by 4.3 ns at the flags and by 1.3 ns on the loop after
+extraction. The causes lie in the
 frozen database, and each can be mended there:
 
 - A port's ``head_stamp``, ``head_valid``, ``occupancy[0]`` and ``next_stamp`` drivers stand up
@@ -181,14 +181,27 @@ A placed trial of the same stage on an earlier placement of the candidate flow, 
 registers stood closer, gave -1.445 ns after repair on estimated wires, with the same
 pattern of worst ends (flags behind ``next_stamp``, then the loop through the new arbiters).
 
+How the run ended
+-----------------
+
+After the incremental route the stage repaired the new cells on the extracted routes and
+routed what the repair changed. That step took up the wires of all 1,691 nets of the change,
+not only of the cells that the repair had changed, and the detailed router, now routing them
+all again around the frozen wires, did not close: it ended with 20 violations (13 shorts and 7
+spacing faults, 9 on Metal5 and 7 on TopMetal1) and 38 antenna violations after the antenna
+rounds. Extraction refused the layout (``RCX-0577``, 22 faults), and the stage stopped there
+without writing the ECO database. The stage now routes again only the nets of cells that are
+new or changed since the last route (commit 3a6f0f0); a second run of it on the same candidate
+was started as this record was written.
+
 Not run
 -------
 
-The stage's repair on the routes, its antenna rounds and the final stage were still running
-when this record was written, so the ECO database, its GDS, the ECO record (``make
-eco-record``), the equivalence proof (``make equivalence-eco-final``), the scan shift
-(``make check-scan-shift-eco``), DRC, LVS and ``signoff run --only slack`` were not run on it.
-The acceptance run was made on the candidate of run 020, whose RTL is release 1.0's, not on
-the main line's RTL, which differs in the counters' rule and the ports' named outputs;
-``make top-eco`` on the main line needs a routed frozen top of that RTL, which no flow run has
-yet produced.
+Since the stage did not write its database, the final stage, GDS, the ECO record of the
+finished database (``make eco-record``), the equivalence proof (``make
+equivalence-eco-final``), the scan shift (``make check-scan-shift-eco``), DRC, LVS and
+``signoff run --only slack`` were not run. The timing figures above are the stage's own, on
+its extraction of the first incremental route. The acceptance run was made on the candidate of
+run 020, whose RTL is release 1.0's, not on the main line's RTL, which differs in the counters'
+rule and the ports' named outputs; ``make top-eco`` on the main line needs a routed frozen top
+of that RTL, which no flow run has produced yet.
