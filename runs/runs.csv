@@ -41,3 +41,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 018,wrp_top,cycle model with texel reuse: queue depth search (aged oldest-first Q=7 84.0% wait 8; far-first 75.0%; reuse not kept so Q=6 stands),,,,,,,
 021,wrp_top_eco,small ECO on run 020's candidate: repair on estimated wires,-2.387,-42.49,0.017,,,6977279,38812
 021,wrp_top_eco,small ECO on run 020's candidate: incremental route and extraction,-4.339,-100.56,0.060,,0,6977279,38812
+021,wrp_top_eco,small ECO on run 020's candidate: route after the repair on routes (all ECO nets taken up; stopped at extraction),,,,,20,6977279,
