@@ -191,13 +191,18 @@ all again around the frozen wires, did not close: it ended with 20 violations (1
 spacing faults, 9 on Metal5 and 7 on TopMetal1) and 38 antenna violations after the antenna
 rounds. Extraction refused the layout (``RCX-0577``, 22 faults), and the stage stopped there
 without writing the ECO database. The stage now routes again only the nets of cells that are
-new or changed since the last route (commit 3a6f0f0); a second run of it on the same candidate
-was started as this record was written.
+new or changed since the last route (commit 3a6f0f0). A second run on the same candidate
+followed the first step for step to the repair on the routes, which then changed 380 nets. Their
+route did not close either: after about ten minutes the router still restarted at 110 to 160
+violations, 53 on Metal5, 56 on TopMetal1 and 2 on TopVia1, and the run was stopped. So the
+route fails where the repair's buffers land on the long nets over the SRAMs, and the repair on
+the routes needs the same care as the first route: its buffers belong in the held rooms' reach,
+or the long nets need tracks held on Metal5 and TopMetal1.
 
 Not run
 -------
 
-Since the stage did not write its database, the final stage, GDS, the ECO record of the
+Since neither run of the stage wrote its database, the final stage, GDS, the ECO record of the
 finished database (``make eco-record``), the equivalence proof (``make
 equivalence-eco-final``), the scan shift (``make check-scan-shift-eco``), DRC, LVS and
 ``signoff run --only slack`` were not run. The timing figures above are the stage's own, on
