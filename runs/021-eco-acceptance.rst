@@ -194,10 +194,10 @@ without writing the ECO database. The stage now routes again only the nets of ce
 new or changed since the last route (commit 3a6f0f0). A second run on the same candidate
 followed the first step for step to the repair on the routes, which then changed 380 nets. Their
 route did not close either: after about ten minutes the router still restarted at 110 to 160
-violations, 53 on Metal5, 56 on TopMetal1 and 2 on TopVia1, and the run was stopped. So the
-route fails where the repair's buffers land on the long nets over the SRAMs, and the repair on
-the routes needs the same care as the first route: its buffers belong in the held rooms' reach,
-or the long nets need tracks held on Metal5 and TopMetal1.
+violations, 53 on Metal5, 56 on TopMetal1 and 2 on TopVia1, and the run was stopped. Where on
+those nets the violations lie was not read. The repair's new buffers must stand in the held
+rooms, so a buffer that cuts a long net over the SRAMs sits away from it, which may add wire
+on the same crowded layers; that is the next thing to check.
 
 Not run
 -------
