@@ -758,13 +758,22 @@ puts [format "eco: repair on estimated wires gives wns %.3f, tns %.2f, hold %.3f
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $stage_dir/placed_paths.rpt
 
 # Nets routed again
-# Every net whose pins changed loses its wire, and global and detailed routing then route
-# those alone among the frozen wires.
+# Every net whose pins changed since the last route loses its wire, and global and detailed
+# routing then route those alone among the frozen wires. A cell counts as changed when it is
+# new or has another master or place than at the last route.
+set routed_cells [dict create]
+dict for {name master} $frozen_master {
+  dict set routed_cells $name [list $master [dict get $frozen_place $name]]
+}
+
 proc nets_of_changes {} {
-  global block touched
+  global block touched routed_cells
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $::fill_cells} continue
-    if {[unchanged $inst] && [dict get $::frozen_place [$inst getName]] eq [$inst getLocation]} continue
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $routed_cells $name] && [dict get $routed_cells $name] eq $state} continue
+    dict set routed_cells $name $state
     foreach iterm [$inst getITerms] {
       touch [$iterm getNet]
     }
@@ -802,6 +811,11 @@ set route_options [list -output_drc $stage_dir/drc.rpt -bottom_routing_layer Met
   {*}[tool_options detailed_route]]
 detailed_route {*}$route_options
 set violations [drc_count $stage_dir/drc.rpt]
+for {set round 0} {$round < 2 && $violations > 0} {incr round} {
+  puts "eco: $violations router violations left on the incremental route, routing on"
+  detailed_route {*}$route_options
+  set violations [drc_count $stage_dir/drc.rpt]
+}
 puts "eco: $violations router violations after the incremental route"
 
 # Repair on detailed routes
@@ -816,9 +830,12 @@ puts [format "eco: detailed routes give wns %.3f, tns %.2f, hold %.3f" $setup $t
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $stage_dir/routed_paths.rpt
 lock_frozen
 run_tool_hook eco_routed_repair
+remove_fillers
+global_route -start_incremental
 set outside [legalize_new]
 filler_placement $fill_cells
 global_connect
+global_route -end_incremental -allow_congestion
 puts "eco: [take_up_wires] nets changed by the routed repair"
 detailed_route {*}$route_options
 
@@ -826,11 +843,13 @@ detailed_route {*}$route_options
 set violations [check_antennas]
 for {set round 0} {$round < 2 && $violations > 0} {incr round} {
   remove_fillers
+  global_route -start_incremental
   lock_frozen
   repair_antennas $antenna_diode -ratio_margin 30
   set outside [legalize_new]
   filler_placement $fill_cells
   global_connect
+  global_route -end_incremental -allow_congestion
   take_up_wires
   detailed_route {*}$route_options
   set violations [check_antennas]
