@@ -5,9 +5,9 @@ Arboga-WRP chip integration
 ``wrp_top`` is handed over as one hard block: a rectangle with its pins on three edges, its
 own power grid up to TopMetal2, four placed copies of the ``wrp_lane`` partition inside and
 18 two-port SRAMs. The chip sees only the ports of doc/interface.rst, the supply pins and the
-views listed at the end. Two databases are handed over: the frozen one, and the ECO database
-of the late change (the aged grant order of the specification's late change section), which
-is the frozen one with the change's logic put in as an ECO. Both have the same outline, pins,
+views listed at the end. The frozen database is handed over with the ECO stage that puts the late change (the aged
+grant order of the specification's late change section) into it. The ECO database of the
+second freeze is not accepted yet (see `The ECO database`_). Both have the same outline, pins,
 lanes and SRAMs, so everything below holds for both unless it says otherwise. Figures below
 that come from a layout name the run that gave them.
 
@@ -230,42 +230,35 @@ Not checked at this level
 The ECO database
 ================
 
-The ECO database (``make top-eco``, in ``build/wrp_top_eco``) starts from the frozen routed
-database and keeps its outline, pins, lanes, SRAMs and registers in place. The patched RTL is
-synthesized with the frozen top's own script, and ``flow/lib/eco_cone.py`` compares the two
-netlists. Every endpoint whose logic differs (the gather ports' head, pending, pointer,
-occupancy and credit registers, the head clock gates, the return crossbar's grant record and
-the banks' read addresses) takes its cone from the patched netlist, joined to the frozen
-registers, ports and macro pins by name. The frozen cells of that cone are removed, the new
-cells are placed beside their pins or on the spare gates beside each arbiter, and the ten new
-registers (the four ports' ``head_aged`` flags and the six bits of the heads' age order) take
-spare scan flops in the core ``clk`` chains, clocked from the nearest register's leaf of the
-tree. Only new and resized cells move. The touched nets could not be routed incrementally on
-the frozen wires (shorts over the SRAMs on Metal5 and TopMetal1, runs 015 and 017), so the
-stage routes every signal net anew on the ECO's placement, as the route stage does, and then
-repairs on the extracted routes, where every frozen gate and buffer may be resized in place.
-The frozen final stage writes the database's views. ``make equivalence-eco-final`` proves its
-routed netlist equal to the patched RTL, ``make check-scan-shift-eco`` shifts through every
-chain of its netlist, and ``make eco-record`` lists the cells added, removed, resized and
-moved, the spares taken and the nets routed again in ``runs/eco``, where it also holds the
-macros, lanes, pins and outline against the frozen layout and fails on any difference.
+The ECO stage (``make top-eco``, in ``build/wrp_top_eco``) is now a small edit of the frozen
+routed database. ``flow/lib/eco_cone.py`` takes out every frozen cell between each bank's kept
+request and winner nets and puts in the patched RTL's arbiter, synthesized with the frozen
+top's own script, with the ten new registers (the four ports' aged flags and the six bits of
+the heads' age order) on spare scan flops in the core ``clk`` chains. New cells are placed only
+in the held rooms, every frozen cell and net is locked, the new cells are repaired on
+estimated wires, the rooms' Metal1 and Metal2 blockages are lifted, and only the touched nets
+are routed, incrementally on the frozen wires. ``make eco-record`` lists the cells added,
+removed and resized, the spares taken and the nets routed again, and fails on any moved frozen
+cell or any change of the macros, lanes, pins and outline.
 
 The late change's rule is the grant order of the specification's section "The late change":
 a gather port's head is aged in every arbitration cycle that starts four or more edges after
 its entry, an aged head word beats every head word that is not aged, and among aged heads the
-oldest goes first, ties in lane order. At Q = 6 the
-cycle model gives 77.0% for the lowest lane over the legal family and the line phase, with
-every wait within 8 cycles (run 012), and the patched workload 79% on ``aged_worst`` and 92%
-on ``worst``, with waits within 6 cycles; requirement 6 is missed under this rule too. The
-ECO database's own sign-off (run 017) passes the frozen-database comparison, DRC, LVS, the
-electrical limits and hold (+0.049 ns), and misses setup at the slow corner: the arbitration
-loop by 0.460 ns and the core reset's recovery by 0.436 ns (1.235 ns in shift mode), since its
-full route undid part of the frozen top's closure. Its bench figures, power and drop are not
-measured, because the patched workload fails on the rate counters' rule. The ECO record
-(``runs/eco``) lists its 6,729 added, 3,114 removed, 462 resized and 446 moved cells, the 46
-spares taken and the 39,127 nets routed again, and ``runs/eco/timing.txt`` the worst paths of
-both databases at every mode and corner. An integrator who takes the ECO database takes these
-misses with it; the README lists them.
+oldest goes first, ties in lane order. At Q = 6 the cycle model gives 77.0% for the lowest
+lane over the legal family and the line phase, with every wait within 8 cycles (run 012), so
+requirement 6 is missed under this rule too. On the second freeze's RTL the patched workload
+passes under the counters' new rule, with 89% for the lowest lane and waits within 6 cycles,
+and its grants match the cycle model request by request on ``worst`` and ``aged_worst``.
+
+No ECO database of the second freeze is handed over yet. The stage's acceptance run on a
+candidate frozen database (run 021) replaced 366 arbiter cells by 1,418 new ones without
+moving a frozen cell and routed its 1,886 touched nets with no router violation, but missed
+setup after extraction by 4.339 ns at the new flag registers and by 1.273 ns on the arbitration
+loop. Its causes lie in the frozen placement (each port's head registers spread over the die,
+small kept drivers of ``next_stamp``, no spare flops in the order room), and the second freeze
+is not accepted until that run meets the loop. Release 1.0's ECO database (run 017), built on
+the first freeze by replacing the whole cone between registers and macro pins, is the last
+one built; its sign-off misses are listed in its run record.
 
 Hand-off views
 ==============
