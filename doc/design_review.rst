@@ -274,8 +274,12 @@ and measures every lane at its pins.
        read them, built from the banks' grants and the heads' registered
        pending words. Whatever the choice, it is part of the late change's
        logic in the acceptance run.
-     - planned: the ECO stage run on the candidate frozen database (DR-27);
-       the ECO database's sign-off timing
+     - the ECO stage on a candidate frozen database (run 021): the order
+       registers on spares 220 to 414 um from their drivers missed by up to
+       1.845 ns and the loop by 1.273 ns after extraction, so this fault is
+       shown and not yet mended; the run puts the cause in the frozen
+       placement (each port's head registers spread over the die), not in
+       the channels; planned: the ECO database's sign-off timing
    * - DR-25
      - With texel reuse, Q = 6 gives 83.8% with waits of 7 and Q = 7 gives
        84.9% with waits of 8 in a trial, so no depth reaches 85% within the
@@ -314,8 +318,10 @@ and measures every lane at its pins.
        after extraction and routes with no DRC or LVS error. New cells are
        repaired on estimated wires before routing, and every cell a repair
        adds is placed and routed.
-     - planned: that acceptance run in its run record; the ECO database's
-       sign-off
+     - the acceptance run of run 021, which fails: 0 router violations after
+       the incremental route of 1,886 touched nets, but setup -4.339 ns at the
+       new flags and -1.273 ns on the loop after extraction, so the second
+       freeze is not accepted; planned: the ECO database's sign-off
    * - DR-28
      - The frozen router runs Metal1 and Metal2 over empty and filler sites,
        most of all in channels U and L. A new gate placed there shorts a
