@@ -45,3 +45,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 021,wrp_top_eco,small ECO on run 020's candidate: repair on estimated wires,-2.387,-42.49,0.017,,,6977279,38812
 021,wrp_top_eco,small ECO on run 020's candidate: incremental route and extraction,-4.339,-100.56,0.060,,0,6977279,38812
 021,wrp_top_eco,small ECO on run 020's candidate: route after the repair on routes (all ECO nets taken up; stopped at extraction),,,,,20,6977279,
+023,wrp_top,routed (second freeze; SRAM clock pin buffered by the route stage),-0.404,-36.39,0.075,,0,6977279,38362
+023,wrp_top,routed (second freeze; SRAM clock pins left unbuffered; loop +0.006),-0.067,-2.56,0.082,,0,6977279,38357
+023,wrp_lane,signed off again on the second freeze's testbench (whole run PASS),0.437,0.00,0.062,0,0,600893,14994
