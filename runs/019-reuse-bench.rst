@@ -181,3 +181,7 @@ Not checked
 * ``held_return_at_leave`` and ``compare_at_line_start`` are killed by line_start and random
   alone, since only there does a head with held words stall, or a request come in the cycle of
   a pulse.
+
+Texel reuse was not kept in the second freeze (runs 020 and 022), so the bench, its bad copy,
+its mutants and their make targets were taken out with the reuse logic (commits b0022f2 and
+20a132f). They run on the reuse RTL of commit 1d1ea73, where these figures came from.
