@@ -61,9 +61,28 @@ Sign-off
 --------
 
 The whole sign-off run of ``wrp_top`` on this layout (``signoff run signoff/wrp_top.toml -j 8
---record``) was started at the end of the session; its excerpts, if it finished in time, are in
-``runs/reports/signoff_wrp_top_023.txt``.
+--record``, started with the layout's final stage) ended **SIGNOFF FAIL** with 27 checks passed,
+``slack`` and ``electrical`` failed and ``goals`` open (requirement 6 under far-first, 50%). The
+pending rows for the two failures were added while the run was going, after it had read the
+list, so it counts them as failed; a run of those two groups alone afterwards reads them
+against the rows. Excerpts are in ``runs/reports/signoff_023.txt``.
+
+==========================  =============================================
+figure                      sign-off, run 023
+==========================  =============================================
+setup, worst                -0.060 ns (line buffer 0, 56 endpoints)
+hold, worst                 +0.050 ns
+slew                        five SRAM clock pins at up to 0.658 ns
+                            against 0.5952 ns
+power, workload             64.7 mW
+DRC, LVS, routing, antenna  pass
+IR drop, coverage, bench,   pass
+gate-level, equivalence
+==========================  =============================================
+
+The lane's whole run on the same commit ended **SIGNOFF PASS** (29 checks).
 
 Not run on this layout: the project's own ``check-*`` targets other than ``check-flow-top``,
+``check-targets`` and ``equivalence-top-final`` (both pass),
 the ECO stage (its acceptance run, run 021, used run 020's candidate on release 1.0's RTL), and
 ``make signoff`` from a clean checkout.

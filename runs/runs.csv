@@ -48,3 +48,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 023,wrp_top,routed (second freeze; SRAM clock pin buffered by the route stage),-0.404,-36.39,0.075,,0,6977279,38362
 023,wrp_top,routed (second freeze; SRAM clock pins left unbuffered; loop +0.006),-0.067,-2.56,0.082,,0,6977279,38357
 023,wrp_lane,signed off again on the second freeze's testbench (whole run PASS),0.437,0.00,0.062,0,0,600893,14994
+023,wrp_top,whole sign-off (FAIL on slack and electrical at SRAM clock pins; goals open),-0.060,-2.02,0.050,,0,6977279,38357
