@@ -1506,12 +1506,12 @@ The grant traces of the patched workload on each mesh alone and the model's
 (``--rules aged --aged-order oldest --queue 6``, run one line past the
 compared ones) give every request of lines 3 to 9 the same wait:
 
-=========== ======== ======== ================ =================
+=========== ======== ========= ================ =================
 mesh        requests differing lowest rate RTL lowest rate model
-=========== ======== ======== ================ =================
-worst         44,800        0               92              92.1
-aged_worst    44,800        0               79              79.4
-=========== ======== ======== ================ =================
+=========== ======== ========= ================ =================
+worst         44,800         0               92              92.1
+aged_worst    44,800         0               79              79.4
+=========== ======== ========= ================ =================
 
 The RTL's rate is the workload's counter figure over lines 6 to 9, and the
 model's is over the same lines. With lane order among aged heads the model
