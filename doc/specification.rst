@@ -1507,7 +1507,7 @@ The grant traces of the patched workload on each mesh alone and the model's
 compared ones) give every request of lines 3 to 9 the same wait:
 
 =========== ======== ========= ================ =================
-mesh        requests differing lowest rate RTL lowest rate model
+mesh        requests differing lowest rate RTL  lowest rate model
 =========== ======== ========= ================ =================
 worst         44,800         0               92              92.1
 aged_worst    44,800         0               79              79.4
