@@ -64,8 +64,8 @@ The whole sign-off run of ``wrp_top`` on this layout (``signoff run signoff/wrp_
 --record``, started with the layout's final stage) ended **SIGNOFF FAIL** with 27 checks passed,
 ``slack`` and ``electrical`` failed and ``goals`` open (requirement 6 under far-first, 50%). The
 pending rows for the two failures were added while the run was going, after it had read the
-list, so it counts them as failed; a run of those two groups alone afterwards reads them
-against the rows. Excerpts are in ``runs/reports/signoff_023.txt``.
+list, so it counts them as failed. A run of those two groups alone afterwards
+(``--only slack,electrical``) reads both as OPEN against the rows, with the same figures. Excerpts are in ``runs/reports/signoff_023.txt``.
 
 ==========================  =============================================
 figure                      sign-off, run 023
