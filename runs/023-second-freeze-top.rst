@@ -82,7 +82,13 @@ gate-level, equivalence
 
 The lane's whole run on the same commit ended **SIGNOFF PASS** (29 checks).
 
-Not run on this layout: the project's own ``check-*`` targets other than ``check-flow-top``,
-``check-targets`` and ``equivalence-top-final`` (both pass),
+The project's own checks on this layout: ``check-flow-top`` (setup listed), ``check-targets``
+with its kept-net and room targets, ``check-scan-shift`` (16 chains, 11,896 flops intact),
+``check-four-state`` (1,240,893 checks, no unknown control output), ``check-eco-names`` and
+``equivalence-top-final`` pass. ``check-flat-timing`` misses in functional mode at the slow
+corner by 0.061 ns on the same SRAM read, and ``check-clock-tree`` finds the port registers'
+clock arrivals spread 0.607 ns against 0.500 ns at the slow corner; both are in the pending list.
+
+Not run on this layout: the remaining ``check-*`` targets,
 the ECO stage (its acceptance run, run 021, used run 020's candidate on release 1.0's RTL), and
 ``make signoff`` from a clean checkout.
