@@ -17,35 +17,32 @@ estimate_parasitics -placement
 
 # SRAM clocks
 # A read takes about 7 ns of the 7.81 ns period, so each bank's and line buffer's B_CLK
-# must lead the registers that capture B_DOUT. Where the tree gives it less than 0.2 ns, it
-# is moved one buffer stage up the tree, at most twice, and never past the clock port's own
-# net. The lead is read without derates, and sign-off's 5% on the two branches below their
-# common buffer costs about 0.09 ns of it, so a tenth of a nanosecond was too little (the
-# SRAM read paths came out at +0.04 ns).
+# must lead the registers that capture B_DOUT. The lead is read without derates, and
+# sign-off's 5% on the two branches below their common buffer costs about 0.09 ns of it, so
+# a tenth of a nanosecond was too little (the SRAM read paths came out at +0.04 ns); 0.2 ns
+# is asked for.
+#
+# Each B_CLK gets a buffer of its own, which starts on the SRAM's leaf net and is moved one
+# stage up the tree while the lead is short and the move adds to it, at most three times,
+# never onto the clock port's own net and never onto a net that already has the kit's fanout
+# limit of loads. The buffer stands beside the driver of the net that it hangs on, so that
+# net gains a stub and one input, and the buffer drives the wire to the SRAM alone. On the
+# first layout of the second freeze the pins themselves were moved up two stages, onto nets
+# that a buf_2 drove over 600 um: the routed B_CLK slews reached 0.66 to 0.73 ns against the
+# SRAM's limit of 0.595 ns, and line buffer 0's clock came 0.35 ns late (run 023). A buffer
+# beside each SRAM instead, at the end of such a wire, added 0.23 ns at bank 6 for its slow
+# input, and a move onto a net that the buf_2 drove that far made the lead shorter.
 set sram_lead 0.2
+set sram_clock_moves 3
+set sram_clock_buffer sg13g2_buf_8
+set fanout_limit 8
 set srams {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
     lappend srams [$inst getName]
   }
 }
-proc on_root_net {inst pin} {
-  set net [[[ord::get_db_block] findInst $inst] findITerm $pin]
-  return [expr {[[$net getNet] getFirstOutput] eq "NULL"}]
-}
 
-foreach sram $srams {
-  for {set move 0} {$move < 2 && ![on_root_net $sram B_CLK] && [macro_clock_lead $sram B_CLK B_DOUT*] < $sram_lead} {incr move} {
-    advance_macro_clock $sram B_CLK
-    estimate_parasitics -placement
-  }
-}
-
-# Fanout after the moves
-# A net one stage up already drives up to eight leaf buffers, the kit's fanout limit, so the
-# SRAM clocks moved onto it can take it past the limit. The SRAM clock pins of such a net move
-# to a copy of its driver on the same input, which gives them the same lead.
-set fanout_limit 8
 proc clock_loads {net} {
   set loads 0
   foreach iterm [$net getITerms] {
@@ -56,44 +53,68 @@ proc clock_loads {net} {
   return $loads
 }
 
-proc driver_input {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return $iterm
+# The net one stage up the tree from a buffer's input, or "" at the clock port's net.
+proc net_above {buffer} {
+  set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  foreach input [[$driver getInst] getITerms] {
+    if {[$input isInputSignal]} {
+      return [$input getNet]
     }
   }
-  error "clock: [$inst getName] has no input"
+  return ""
+}
+
+proc hang_buffer {buffer net} {
+  [$buffer findITerm A] connect $net
+  set driver [$net getFirstOutput]
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+}
+
+proc sram_short_name {sram} {
+  if {[regexp {g_bank\\?\[(\d+)\\?\]} $sram -> index]} {
+    return bank$index
+  }
+  if {[regexp {g_buffer\\?\[(\d+)\\?\]} $sram -> index]} {
+    return line_buffer$index
+  }
+  error "clock: no short name for SRAM $sram"
 }
 
 set block [ord::get_db_block]
-set crowded {}
 foreach sram $srams {
-  set net [[[$block findInst $sram] findITerm B_CLK] getNet]
-  if {[clock_loads $net] > $fanout_limit} {
-    dict lappend crowded [$net getName] $sram
+  set pin [[$block findInst $sram] findITerm B_CLK]
+  set leaf [$pin getNet]
+  set name [sram_short_name $sram]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] ${name}_clock_buffer]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  $pin disconnect
+  $pin connect $net
+  [$buffer findITerm X] connect $net
+  hang_buffer $buffer $leaf
+  set lead [macro_clock_lead $sram B_CLK B_DOUT*]
+  for {set move 0} {$move < $sram_clock_moves && $lead < $sram_lead} {incr move} {
+    set from [[$buffer findITerm A] getNet]
+    set above [net_above $buffer]
+    if {$above eq "" || [$above getFirstOutput] eq "NULL" || [clock_loads $above] >= $fanout_limit} {
+      puts "clock: ${name}_clock_buffer stays on [$from getName], with no room above"
+      break
+    }
+    hang_buffer $buffer $above
+    set next [macro_clock_lead $sram B_CLK B_DOUT*]
+    if {$next <= $lead} {
+      hang_buffer $buffer $from
+      puts "clock: ${name}_clock_buffer goes back to [$from getName], since [$above getName] gave less lead"
+      break
+    }
+    puts "clock: ${name}_clock_buffer/A moved from [$from getName] to [$above getName]"
+    set lead $next
   }
-}
-dict for {name members} $crowded {
-  set net [$block findNet $name]
-  set driver [[$net getFirstOutput] getInst]
-  set input [driver_input $driver]
-  if {[clock_loads [$input getNet]] >= $fanout_limit} {
-    error "clock: no room on [[$input getNet] getName] for a copy of [$driver getName]"
-  }
-  set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_sram"]
-  set copy_net [odb::dbNet_create $block "${name}_sram"]
-  $copy_net setSigType CLOCK
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $copy_net setNonDefaultRule [$net getNonDefaultRule]
-  }
-  [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
-  [$copy findITerm [[[$net getFirstOutput] getMTerm] getName]] connect $copy_net
-  foreach sram $members {
-    [[$block findInst $sram] findITerm B_CLK] connect $copy_net
-  }
-  $copy setLocation {*}[$driver getLocation]
-  $copy setPlacementStatus PLACED
-  puts "clock: [llength $members] SRAM clocks moved from $name to a copy of [$driver getName]"
 }
 global_connect
 estimate_parasitics -placement

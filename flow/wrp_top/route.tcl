@@ -87,10 +87,15 @@ estimate_parasitics -global_routing
 # Repair on global routes
 # Limits keep a fifth in hand: the slow corner's wires carry 12% more capacitance at
 # sign-off than the nominal rules give, and the detailed routes and diodes add more.
+# Setup is repaired to the routed repair's margin of 0.3 ns. Repaired to zero here, the
+# first layout of the second freeze reached detailed routing with the arbitration loop at
+# +0.1 ns, and the routed repair, held at one unrepairable SRAM read, did not come back to it
+# (the loop ended at +0.006 ns against the +0.25 ns asked at sign-off, run 023).
+set route_setup_margin 0.3
 global_route -start_incremental
 repair_design -cap_margin 20 -slew_margin 20
 size_kept_cells 0
-repair_timing -setup
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin 0.1
 add_edge_diodes
 detailed_placement
@@ -102,10 +107,10 @@ puts [format "route: global routes give wns %.3f, tns %.2f, hold %.3f" $setup $t
 # The diodes and legal places move cells, and the incremental route that follows can take a
 # net the long way round a crowded channel (one at Q = 6 grew to 0.76 pF and missed by
 # 1.87 ns). A miss then gets one more repair on the new routes.
-if {$setup < 0} {
+if {$setup < $route_setup_margin} {
   global_route -start_incremental
   repair_design -cap_margin 20 -slew_margin 20
-  repair_timing -setup
+  repair_timing -setup -setup_margin $route_setup_margin
   repair_timing -hold -hold_margin 0.1
   detailed_placement
   global_route -end_incremental
