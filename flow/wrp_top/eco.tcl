@@ -659,10 +659,13 @@ global_connect
 
 # Locks
 # Every frozen cell is locked and kept, so placement and repair touch only the new cells.
+# A frozen cell resized where it stands (below) counts as unchanged: it stays locked and kept.
+set resized_frozen [dict create]
 proc unchanged {inst} {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  return [expr {$master in $::fill_cells || ([dict exists $::frozen_master $name] && [dict get $::frozen_master $name] eq $master)}]
+  return [expr {$master in $::fill_cells || [dict exists $::resized_frozen $name]
+    || ([dict exists $::frozen_master $name] && [dict get $::frozen_master $name] eq $master)}]
 }
 
 # Nets without a data pin on a new cell or a taken spare are kept too, or repair would
@@ -737,6 +740,147 @@ proc moved_frozen {} {
 set outside [legalize_new]
 join_nearest_copies
 puts "eco: new cells legal, $outside outside the held room"
+
+# Frozen drivers of new load
+# A frozen cell whose output now reaches new cells may be resized where it stands, never
+# moved. In the first acceptance run (run 021) the frozen drivers of next_stamp, an inv_1 and
+# a buf_1 sized for their local loads, drove 0.2 pF each to the change and cost 2.9 ns on its
+# worst path. Each such driver tries the larger sizes of its own function whose outline fits
+# between its neighbours in its row (fill is out) where it stands, and keeps
+# the one that gives its output the best slack on estimated wires, if that beats its own.
+proc same_function_sizes {master} {
+  if {![regexp {^(.*)_(\d+)$} [$master getName] -> base size]} {
+    return {}
+  }
+  set sizes {}
+  foreach larger {2 4 8 16} {
+    if {$larger <= $size} continue
+    set candidate [[ord::get_db] findMaster ${base}_$larger]
+    if {$candidate ne "NULL"} {
+      lappend sizes $candidate
+    }
+  }
+  return $sizes
+}
+
+# Cells are indexed once by the rows they start in.
+proc index_rows {} {
+  set ::row_cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} continue
+    dict lappend ::row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+}
+
+# Free span of a cell's row around it: from the nearest edge of the cells, blockages or row
+# end on its left to those on its right.
+proc free_span {inst} {
+  set box [$inst getBBox]
+  set left -inf
+  set right inf
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] <= [$box yMin] && [$row_box yMax] >= [$box yMax]
+        && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= [$box xMax]} {
+      set left [expr {max($left, [$row_box xMin])}]
+      set right [expr {min($right, [$row_box xMax])}]
+    }
+  }
+  if {$left == -inf} {
+    return [list [$box xMin] [$box xMax]]
+  }
+  set spans {}
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
+    set b [$blockage getBBox]
+    lappend spans [list [$b xMin] [$b xMax] [$b yMin] [$b yMax]]
+  }
+  # Cells whose rows reach this one's (none is over two rows high)
+  set reach [expr {10 * $::units}]
+  foreach y [dict keys $::row_cells] {
+    if {$y <= [$box yMin] - $reach || $y >= [$box yMax]} continue
+    foreach cell [dict get $::row_cells $y] {
+      lassign $cell x1 x2 other
+      if {$other eq $inst} continue
+      set b [$other getBBox]
+      lappend spans [list [$b xMin] [$b xMax] [$b yMin] [$b yMax]]
+    }
+  }
+  foreach span $spans {
+    lassign $span x1 x2 y1 y2
+    if {$y2 <= [$box yMin] || $y1 >= [$box yMax]} continue
+    if {$x1 >= [$box xMax]} {
+      set right [expr {min($right, $x1)}]
+    } elseif {$x2 <= [$box xMin]} {
+      set left [expr {max($left, $x2)}]
+    } else {
+      return [list [$box xMin] [$box xMax]]
+    }
+  }
+  return [list $left $right]
+}
+
+proc output_slack {inst} {
+  set worst inf
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+estimate_parasitics -placement
+index_rows
+set drivers [dict create]
+foreach inst [$block getInsts] {
+  if {[unchanged $inst] && ![dict exists $taken [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set source [$driver getInst]
+    if {[[$source getMaster] isBlock] || ![dict exists $frozen_master [$source getName]]} continue
+    if {[[$source getMaster] getName] ne [dict get $frozen_master [$source getName]]} continue
+    dict set drivers [$source getName] $source
+  }
+}
+set resize_lines {}
+dict for {name inst} $drivers {
+  set own [$inst getMaster]
+  lassign [free_span $inst] left right
+  set best $own
+  set best_slack [output_slack $inst]
+  set start_slack $best_slack
+  # dont_touch, which kept cells carry, also bars a new master; it is lifted for the trial.
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  foreach candidate [same_function_sizes $own] {
+    $inst swapMaster $candidate
+    set box [$inst getBBox]
+    if {[$box xMin] < $left || [$box xMax] > $right} continue
+    set slack [output_slack $inst]
+    if {$slack > $best_slack + 0.005} {
+      set best $candidate
+      set best_slack $slack
+    }
+  }
+  $inst swapMaster $best
+  $inst setDoNotTouch $kept
+  if {$best ne $own} {
+    dict set resized_frozen $name [$best getName]
+    lappend resize_lines [format "%s %s -> %s, output slack %.3f -> %.3f ns" $name [$own getName] [$best getName] $start_slack $best_slack]
+  }
+}
+set resize_file [open $stage_dir/resized_frozen.txt w]
+puts $resize_file "# frozen drivers of new load resized where they stand: cell, sizes, slack at the output on estimated wires"
+puts $resize_file [join $resize_lines \n]
+close $resize_file
+puts "eco: [dict size $resized_frozen] of [dict size $drivers] frozen drivers of new load resized where they stand"
+check_placement
 
 # Repair on estimated wires
 # Only new cells are sized or buffered, and the buffers that repair adds are placed in the
