@@ -57,17 +57,21 @@ flat_runs = mkdir -p $(2); status=0; \
 	if [ $$status -ne 0 ]; then echo "$(2): FAIL, see the logs there"; exit 1; fi; echo "$(2): PASS"
 
 check-flat-timing: check-tools $(FLAT_SCRIPTS) $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
-	@$(call flat_runs,scripts/flat_timing.tcl,$(CHECK_DIR)/flat_timing,^(FAIL|parasitics w|flat ))
+	@$(call flat_runs,scripts/flat_timing.tcl,$(CHECK_DIR)/flat_timing,^(FAIL|parasitics w|flat |loop ))
 
 check-clock-tree: check-tools $(FLAT_SCRIPTS) $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 	@$(call flat_runs,scripts/clock_tree.tcl,$(CHECK_DIR)/clock_tree,^(FAIL|PASS|clk |clock slew))
 
-# Every clock setup check loses 6 ns, and a lane's parasitics are missing.
+# Every clock setup check loses 6 ns, so setup and the arbitration loop both fail, and a
+# lane's parasitics are missing.
 check-flat-timing-bad: check-tools $(FLAT_SCRIPTS) $(CHECK_TOP_NETLIST) $(CHECK_LANE_NETLIST)
 	@mkdir -p $(CHECK_DIR)/bad
 	@$(call flat_env,func,slow,$(CHECK_DIR)/bad/flat_tight) FLAT_SDC=tests/cases/flat_timing_tight.sdc \
 	  $(CHECK_TIMER) scripts/flat_timing.tcl > $(CHECK_DIR)/bad/flat_tight.log 2>&1; \
 	$(call detected,$(CHECK_DIR)/bad/flat_tight.log,^FAIL setup func slow: worst slack -)
+	@grep -Eq '^FAIL loop func slow: worst slack' $(CHECK_DIR)/bad/flat_tight.log || \
+	  { echo "$(CHECK_DIR)/bad/flat_tight.log: the loop under the tight constraints was not caught"; exit 1; }; \
+	grep -E '^FAIL loop' $(CHECK_DIR)/bad/flat_tight.log | head -1; echo "$(CHECK_DIR)/bad/flat_tight.log: loop detected, as it must be"
 	@$(call flat_env,func,slow,$(CHECK_DIR)/bad/flat_unextracted) FLAT_LANE_PARASITICS=tests/cases/no_such_parasitics \
 	  $(CHECK_TIMER) scripts/flat_timing.tcl > $(CHECK_DIR)/bad/flat_unextracted.log 2>&1; \
 	$(call detected,$(CHECK_DIR)/bad/flat_unextracted.log,^FAIL parasitics)

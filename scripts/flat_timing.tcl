@@ -27,6 +27,34 @@ foreach {check side} {setup max hold min} {
     -fields {slew cap input_pin} -digits 3 > $report_dir/$check.rpt
 }
 
+# Arbitration loop
+# From the gather ports' head registers through the bank arbiters and merged grants back to
+# the ports' registers and head clock gate enables, in functional mode at the slow corner.
+# The second freeze asks for +0.25 ns here (specification, "Second freeze").
+set loop_target 0.25
+if {$mode eq "func" && $corner eq "slow"} {
+  set heads [get_pins -quiet u_bank_field.g_port*.u_port.head_*/CLK]
+  set port_ends [concat [get_pins -quiet u_bank_field.g_port*.u_port.*/D] [get_pins -quiet u_bank_field.g_port*.u_port.*u_cell/GATE]]
+  set paths {}
+  if {[llength $heads] && [llength $port_ends]} {
+    set paths [find_timing_paths -from $heads -to $port_ends -path_delay max -group_path_count 1 -sort_by_slack]
+  }
+  if {[llength $paths] == 0} {
+    fail "loop $mode $corner: no path from [llength $heads] head registers to [llength $port_ends] port ends"
+  } else {
+    set path [lindex $paths 0]
+    set loop [get_property $path slack]
+    lappend figures [format "loop %.3f" $loop]
+    puts [format "loop %s %s: %.3f ns, %s -> %s" $mode $corner $loop [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]]
+    if {$loop < $loop_target} {
+      fail [format "loop %s %s: worst slack %.3f ns, under the freeze's %.2f ns" $mode $corner $loop $loop_target]
+    }
+    report_checks -from $heads -to $port_ends -path_delay max -group_path_count 3 -endpoint_path_count 1 \
+      -format full_clock_expanded -fields {slew cap input_pin} -digits 3 > $report_dir/loop.rpt
+  }
+}
+
 puts "flat $mode $corner: [join $figures {, }]"
 if {[llength $failures] > 0} {
   puts "flat timing $mode $corner: FAIL"
