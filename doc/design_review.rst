@@ -279,7 +279,10 @@ and measures every lane at its pins.
        1.845 ns and the loop by 1.273 ns after extraction, so this fault is
        shown and not yet mended; the run puts the cause in the frozen
        placement (each port's head registers spread over the die), not in
-       the channels; planned: the ECO database's sign-off timing
+       the channels; the second acceptance run (run 024, on the signed-off
+       frozen top) placed the order registers 293 to 602 um from their
+       drivers and read -7.913 ns on estimated wires after repair, so the
+       fault stands; planned: the ECO database's sign-off timing
    * - DR-25
      - With texel reuse, Q = 6 gives 83.8% with waits of 7 and Q = 7 gives
        84.9% with waits of 8 in a trial, so no depth reaches 85% within the
@@ -320,8 +323,13 @@ and measures every lane at its pins.
        adds is placed and routed.
      - the acceptance run of run 021, which fails: 0 router violations after
        the incremental route of 1,886 touched nets, but setup -4.339 ns at the
-       new flags and -1.273 ns on the loop after extraction, so the second
-       freeze is not accepted; planned: the ECO database's sign-off
+       new flags and -1.273 ns on the loop after extraction; and run 024's,
+       on the signed-off frozen top with the frozen drivers of new load
+       resized where they stand, which fails earlier: -7.913 ns on
+       estimated wires after repair and 17,547 router violations left by the
+       incremental route over the bank SRAMs, so it was not extracted. The
+       second freeze is not accepted (two attempts); planned: the ECO
+       database's sign-off
    * - DR-28
      - The frozen router runs Metal1 and Metal2 over empty and filler sites,
        most of all in channels U and L. A new gate placed there shorts a

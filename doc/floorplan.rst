@@ -349,16 +349,18 @@ synchronizer's first stage ends on the flop before it.
 
 The tree on ``clk`` takes each lane's ``clk`` pin as a sink with the insertion delay of the
 lane's timing view (about 1.1 ns at the slow corner). Each SRAM's ``B_CLK`` must lead the
-registers that capture ``B_DOUT``; where the tree gives less than 0.2 ns it is moved one
-buffer stage up, at most twice. The lead is read without derates, and sign-off's 5% on the
-two branches below their common buffer takes about 0.09 ns of it: with the 0.1 ns of runs
-F6 and F7, the read path of bank 11 kept +0.04 ns at sign-off. A net one stage up already
-drives up to eight leaf buffers, the kit's fanout limit, so where the moved SRAM clocks take
-it past the limit they go on to a copy of its driver on the same input. In run F6 all 16
-banks and both line buffers were moved once, and then led by 0.153 to 0.256 ns. In the
-layout that followed it, three tree nets drove 9 or 10 loads that way. In run F8 the SRAM
-clocks took 29 moves and then led by 0.202 to 0.393 ns, and one driver was copied for two
-of them.
+registers that capture ``B_DOUT`` by 0.2 ns. The lead is read without derates, and sign-off's
+5% on the two branches below their common buffer takes about 0.09 ns of it: with the 0.1 ns
+of runs F6 and F7, the read path of bank 11 kept +0.04 ns at sign-off. Up to F14 the pin
+itself was moved one buffer stage up where the lead was short, at most twice, and a group of
+moved pins that took a net past the kit's fanout limit of 8 went to a copy of its driver. In
+F14 that left five SRAM clock pins on tree nets that a ``buf_2`` drove over 450 to 650 um,
+at 0.66 ns of slew against the SRAM's 0.595 ns, and line buffer 0's clock 0.35 ns late. Since
+F15 each ``B_CLK`` hangs on a ``sg13g2_buf_8`` of its own (``bank3_clock_buffer``), which
+stands at the driver of the tree net that it hangs on and drives the SRAM alone. It starts on
+the SRAM's leaf net and climbs one stage while the lead is short, at most three times, never
+onto the clock port's net or a net at the fanout limit, and a climb that shortens the lead is
+undone. In F15 the SRAM clocks led by 0.167 ns (bank 6, below a full net) to 0.344 ns.
 
 Spare cells
 ===========
@@ -607,6 +609,19 @@ route, extraction at the final stage).
        (run 020)
      - 46,221 cells placed; at best 24% of the die over capacity, and 1,689 to 37,907 gcell
        edges short of tracks against 2 in F12; not routed
+   * - F14
+     - the second freeze's RTL with F12's flow, each SRAM's ``B_CLK`` moved up the tree by
+       the pin itself, the route stage leaving SRAM clock pins unbuffered (run 023)
+     - 38,357 cells; routed with no violation; setup -0.060 ns at sign-off on line buffer
+       0's reads and five SRAM clock slews at 0.658 ns against 0.595 ns, from the long
+       ``buf_2`` tree nets that the pins were moved onto; loop +0.006 ns at the final stage
+   * - F15
+     - as F14, each SRAM's ``B_CLK`` on a ``buf_8`` of its own at the tree buffer it climbs
+       to (lead 0.2 ns), repair on global routes aiming 0.3 ns (run 024)
+     - 38,250 cells; routed with no violation; sign-off setup +0.154 ns and hold
+       +0.067 ns, every SRAM clock slew within its limit; the loop +0.302 ns on sign-off's
+       parasitics; port registers' clock within 0.231 ns of their mean. The same with a lead
+       of 0.3 ns did not route (11,235 violations left)
 
 The gather window's layouts on this floorplan (run 007) did not route: with the window on
 all four ports the column gaps overflowed, and on the near ports alone the detailed router

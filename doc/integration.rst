@@ -250,13 +250,17 @@ requirement 6 is missed under this rule too. On the second freeze's RTL the patc
 passes under the counters' new rule, with 89% for the lowest lane and waits within 6 cycles,
 and its grants match the cycle model request by request on ``worst`` and ``aged_worst``.
 
-No ECO database of the second freeze is handed over yet. The stage's acceptance run on a
-candidate frozen database (run 021) replaced 366 arbiter cells by 1,418 new ones without
+No ECO database of the second freeze is handed over yet. The stage's first acceptance run, on
+a candidate frozen database (run 021), replaced 366 arbiter cells by 1,418 new ones without
 moving a frozen cell and routed its 1,886 touched nets with no router violation, but missed
 setup after extraction by 4.339 ns at the new flag registers and by 1.273 ns on the arbitration
-loop. Its causes lie in the frozen placement (each port's head registers spread over the die,
-small kept drivers of ``next_stamp``, no spare flops in the order room), and the second freeze
-is not accepted until that run meets the loop. Release 1.0's ECO database (run 017), built on
+loop. The second, on the signed-off frozen top (run 024), also resized 57 frozen drivers of the
+change's new load where they stand, and failed earlier: -7.913 ns on estimated wires after
+repair, and 17,547 router violations left by the incremental route over the bank SRAMs, so it
+was not extracted. The causes lie in the frozen placement (each port's head registers spread
+over the die, spare flops hundreds of microns from the nets that the change reads, all 16
+arbiter rooms together beside the port rooms), and the second freeze is not accepted until
+that run meets the loop. Release 1.0's ECO database (run 017), built on
 the first freeze by replacing the whole cone between registers and macro pins, is the last
 one built; its sign-off misses are listed in its run record.
 

@@ -49,3 +49,7 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 023,wrp_top,routed (second freeze; SRAM clock pins left unbuffered; loop +0.006),-0.067,-2.56,0.082,,0,6977279,38357
 023,wrp_lane,signed off again on the second freeze's testbench (whole run PASS),0.437,0.00,0.062,0,0,600893,14994
 023,wrp_top,whole sign-off (FAIL on slack and electrical at SRAM clock pins; goals open),-0.060,-2.02,0.050,,0,6977279,38357
+024,wrp_top,routed (second freeze; each SRAM B_CLK on a buffer of its own at lead 0.2 ns; loop +0.187 at the final stage),0.190,0.00,0.081,,0,6977279,38250
+024,wrp_top,whole sign-off (OPEN on requirement 6 alone; loop +0.302 on sign-off's parasitics),0.154,0.00,0.067,,0,6977279,38250
+024,wrp_top,routed at SRAM lead 0.3 ns in a separate build (detailed route gave up at 11235 violations; not kept),,,,,11235,6977279,
+024,wrp_top_eco,second small ECO acceptance run on run 024's layout (-7.913 on estimated wires; incremental route left 17547 violations; not extracted),,,,,17547,6977279,
