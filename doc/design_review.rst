@@ -327,9 +327,11 @@ and measures every lane at its pins.
        on the signed-off frozen top with the frozen drivers of new load
        resized where they stand, which fails earlier: -7.913 ns on
        estimated wires after repair and 17,547 router violations left by the
-       incremental route over the bank SRAMs, so it was not extracted. The
-       second freeze is not accepted (two attempts); planned: the ECO
-       database's sign-off
+       incremental route over the bank SRAMs, so it was not extracted; and
+       run 025's candidate, with the port and order rooms and spares at the
+       drivers of the change's nets, which did not route itself (11,718
+       violations), so the ECO was not run on it. The second freeze is not
+       accepted; planned: the ECO database's sign-off
    * - DR-28
      - The frozen router runs Metal1 and Metal2 over empty and filler sites,
        most of all in channels U and L. A new gate placed there shorts a

@@ -257,7 +257,9 @@ setup after extraction by 4.339 ns at the new flag registers and by 1.273 ns on 
 loop. The second, on the signed-off frozen top (run 024), also resized 57 frozen drivers of the
 change's new load where they stand, and failed earlier: -7.913 ns on estimated wires after
 repair, and 17,547 router violations left by the incremental route over the bank SRAMs, so it
-was not extracted. The causes lie in the frozen placement (each port's head registers spread
+was not extracted. A third candidate frozen layout, with the port and order rooms and spares
+moved to the drivers of the nets that the change reads, did not route (run 025). The causes lie
+in the frozen placement (each port's head registers spread
 over the die, spare flops hundreds of microns from the nets that the change reads, all 16
 arbiter rooms together beside the port rooms), and the second freeze is not accepted until
 that run meets the loop. Release 1.0's ECO database (run 017), built on

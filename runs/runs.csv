@@ -53,3 +53,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 024,wrp_top,whole sign-off (OPEN on requirement 6 alone; loop +0.302 on sign-off's parasitics),0.154,0.00,0.067,,0,6977279,38250
 024,wrp_top,routed at SRAM lead 0.3 ns in a separate build (detailed route gave up at 11235 violations; not kept),,,,,11235,6977279,
 024,wrp_top_eco,second small ECO acceptance run on run 024's layout (-7.913 on estimated wires; incremental route left 17547 violations; not extracted),,,,,17547,6977279,
+025,wrp_top,third ECO acceptance candidate (rooms and spares at the change's nets; branch accept3): detailed route gave up,,,,,11718,6977279,
