@@ -170,9 +170,12 @@ foreach obstruction [$block getObstructions] {
 puts "eco: [llength $held_room] held rooms, $room_blockages placement and [llength $held_obstructions] routing blockages over them"
 
 # Each room takes new cells up to room_use of its area, and up to room_full once every room
-# is that full. A bank's arbiter cells take that bank's room and the rest of the change the
-# rooms at the ports and the order logic, each the nearest with space, and what finds no
-# space there takes the nearest room that has some.
+# is that full. A bank's arbiter cells take that bank's room, and the rest of the change the
+# nearest room with space of any kind. The bank cells are placed first, so that what is left
+# of the bank rooms serves the rest. In the second acceptance run (run 024) the rest took
+# only the port and order rooms: once the order and port 0 rooms beside the ports' registers
+# were full, 59 of its nets ran 800 um over the SRAMs of banks 4 and 0 to port 1's room at
+# lane 0, and the incremental route left 4,661 violations there on Metal5 and TopMetal1.
 set room_use 0.7
 set room_full 0.8
 set room_space {}
@@ -202,7 +205,7 @@ proc nearest_room {x y area bank} {
   if {$bank ne ""} {
     set rule [list name "expr {\$name eq {held_bank$bank}}"]
   } else {
-    set rule {name {expr {![string match held_bank* $name]}}}
+    set rule {name {expr 1}}
   }
   set best [room_with_space $x $y $area $rule]
   if {$best < 0} {
@@ -537,8 +540,9 @@ foreach register $register_order {
 }
 
 # Where new cells go
-# Each new cell starts at the middle of the frozen pins on the nets that it meets, and of the
-# other new cells on its nets, found in a few rounds of averaging.
+# Each new cell starts at the middle of its anchors (the frozen pins that its kept nets tie it
+# to, below, and the spares of the registers on its nets) and of the other new cells on its
+# nets, found in a few rounds of averaging.
 set register_places [dict create]
 foreach register $eco_registers {
   lassign $register name master pins
@@ -565,9 +569,27 @@ foreach cell $eco_cells {
         }
       }
       kept {
-        foreach iterm [[find_net [lindex $reference 1]] getITerms] {
-          dict lappend anchors $name [pin_place $iterm]
+        # A new input on a kept net starts a branch at the net's frozen driver, so it is drawn
+        # to that driver alone; a new driver of a kept net is drawn to the net's loads. Drawn to
+        # every pin of a kept net, as in the second acceptance run (run 024), the change's
+        # readers of port 1's head stamp and of the stamp counter stood halfway to lane 0 and
+        # took port 1's room there, and their nets crossed the SRAMs of banks 4 and 0.
+        set kept_net [find_net [lindex $reference 1]]
+        set mterm [[[ord::get_db] findMaster $master] findMTerm $pin]
+        set output [expr {$mterm ne "NULL" && [$mterm getIoType] eq "OUTPUT"}]
+        set driver [$kept_net getFirstOutput]
+        set points {}
+        foreach iterm [$kept_net getITerms] {
+          if {$output ? ![$iterm isOutputSignal] : ($driver ne "NULL" && $iterm eq $driver)} {
+            lappend points [pin_place $iterm]
+          }
         }
+        if {![llength $points]} {
+          foreach iterm [$kept_net getITerms] {
+            lappend points [pin_place $iterm]
+          }
+        }
+        dict lappend anchors $name {*}$points
       }
     }
   }
@@ -612,7 +634,16 @@ foreach inst [$block getInsts] {
 # New cells in
 set added {}
 set used_spares {}
+set bank_cells {}
+set other_cells {}
 foreach cell $eco_cells {
+  if {[regexp {g_bank\\?\[(\d+)\\?\]} [lindex $cell 0]]} {
+    lappend bank_cells $cell
+  } else {
+    lappend other_cells $cell
+  }
+}
+foreach cell [concat $bank_cells $other_cells] {
   lassign $cell name master_name pins
   lassign [dict get $places $name] x y
   set inst ""
@@ -674,6 +705,7 @@ set taken [dict create]
 foreach pair $used_spares {
   dict set taken [lindex $pair 0] 1
 }
+set reopened [dict create]
 set frozen_nets [dict create]
 foreach net [$block getNets] {
   dict set frozen_nets [$net getName] [$net isDoNotTouch]
@@ -691,7 +723,11 @@ proc lock_frozen {} {
         break
       }
     }
-    $net setDoNotTouch [expr {$new ? [dict get $::frozen_nets [$net getName]] : 1}]
+    # A frozen net with new load loses its dont_touch, kept nets too, so that repair can buffer
+    # the change's long branches off it: its name stays with its frozen driver. In the second
+    # acceptance run (run 024) a kept next-stamp net stayed unbuffered at 0.268 pF and 3.4 ns
+    # of slew to spares 150 to 600 um away.
+    $net setDoNotTouch [expr {$new || [dict exists $::reopened [$net getName]] ? 0 : 1}]
   }
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "FIRM" || [[$inst getMaster] isBlock]} continue
@@ -707,19 +743,32 @@ proc lock_frozen {} {
 
 # New cells that a step left outside the held room go back to its nearest part, and the
 # legalizer then moves them alone.
+# The change's own cells stay in the held room. A buffer or resized copy that repair adds
+# stands where repair put it, on the wire that it drives, and the legalizer gives it a free
+# site among the locked frozen cells: held in a room, run 024's buffers could not shorten a
+# 150 to 600 um branch. Cells named at the repair's start are the change's own.
+set change_cells {}
+proc change_cell {inst} {
+  return [expr {[dict size $::change_cells] == 0 || [dict exists $::change_cells [$inst getName]]}]
+}
 proc legalize_new {} {
   lock_frozen
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![unchanged $inst] && ([$inst getGroup] eq "NULL" || ![in_room $inst])} {
+    if {![unchanged $inst] && [change_cell $inst] && ([$inst getGroup] eq "NULL" || ![in_room $inst])} {
       place_in_room $inst {*}[inst_center $inst]
     }
   }
   detailed_placement
   check_placement
+  set ::repair_outside 0
   set outside 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![unchanged $inst] && ![in_room $inst]} {
-      incr outside
+      if {[change_cell $inst]} {
+        incr outside
+      } else {
+        incr ::repair_outside
+      }
     }
   }
   return $outside
@@ -858,10 +907,13 @@ dict for {name inst} $drivers {
   # dont_touch, which kept cells carry, also bars a new master; it is lifted for the trial.
   set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
+  # A flipped cell swapped to a wider master grows towards its origin, which moves its corner
+  # (the fourth try of run 026 moved 13 resized head-stamp flops by 0.48 um): each size
+  # stands at the frozen cell's own corner.
+  set corner [$inst getLocation]
   foreach candidate [same_function_sizes $own] {
+    if {[lindex $corner 0] < $left || [lindex $corner 0] + [$candidate getWidth] > $right} continue
     $inst swapMaster $candidate
-    set box [$inst getBBox]
-    if {[$box xMin] < $left || [$box xMax] > $right} continue
     set slack [output_slack $inst]
     if {$slack > $best_slack + 0.005} {
       set best $candidate
@@ -869,6 +921,12 @@ dict for {name inst} $drivers {
     }
   }
   $inst swapMaster $best
+  if {[$inst getLocation] ne $corner} {
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation {*}$corner
+    $inst setPlacementStatus $status
+  }
   $inst setDoNotTouch $kept
   if {$best ne $own} {
     dict set resized_frozen $name [$best getName]
@@ -883,13 +941,19 @@ puts "eco: [dict size $resized_frozen] of [dict size $drivers] frozen drivers of
 check_placement
 
 # Repair on estimated wires
-# Only new cells are sized or buffered, and the buffers that repair adds are placed in the
-# held room and routed like the other new cells.
+# Only new cells are sized, and only nets with new load buffered. The buffers that repair
+# adds are placed on their wires in free sites, and routed like the other new cells.
 estimate_parasitics -placement
 lassign [slack_figures] setup tns hold
 puts [format "eco: placed change gives wns %.3f, tns %.2f, hold %.3f" $setup $tns $hold]
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $stage_dir/edit_paths.rpt
 set repair_options [tool_options eco_repair_timing]
+set change_cells [dict create]
+foreach inst [$block getInsts] {
+  if {![unchanged $inst]} {
+    dict set change_cells [$inst getName] 1
+  }
+}
 lock_frozen
 repair_design -cap_margin 20 -slew_margin 20
 repair_timing -setup -setup_margin 0.1 {*}$repair_options
@@ -897,8 +961,8 @@ repair_timing -hold -hold_margin 0.1 {*}$repair_options
 set outside [legalize_new]
 estimate_parasitics -placement
 lassign [slack_figures] setup tns hold
-puts [format "eco: repair on estimated wires gives wns %.3f, tns %.2f, hold %.3f, %d new cells outside the held room" \
-  $setup $tns $hold $outside]
+puts [format "eco: repair on estimated wires gives wns %.3f, tns %.2f, hold %.3f, %d change cells outside the held room, %d repair cells on their wires" \
+  $setup $tns $hold $outside $repair_outside]
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $stage_dir/placed_paths.rpt
 
 # Nets routed again
@@ -962,6 +1026,39 @@ for {set round 0} {$round < 2 && $violations > 0} {incr round} {
 }
 puts "eco: $violations router violations after the incremental route"
 
+# Nets left in violation
+# The router mends a violation by moving wires around it, frozen ones too, and from partly
+# kept wires it can go round in circles: in the third try of run 026 the count went from
+# 1,010 to 239 and back to 508 over three calls, most of it shorts and spacing between frozen
+# nets over the SRAMs of banks 4 and 0. The nets that the report names lose their whole wires
+# and are routed again from their global routes, for up to four rounds. A round can leave
+# more than it found (the fifth try of run 026 went from 11 violations to 17 opens), so the
+# rounds go on while any is left.
+proc violation_nets {report} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set names [dict create]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    dict set names $name 1
+  }
+  return [dict keys $names]
+}
+for {set round 0} {$round < 4 && $violations > 0} {incr round} {
+  set count 0
+  global_route -start_incremental
+  foreach name [violation_nets $stage_dir/drc.rpt] {
+    if {[catch {find_net $name} net] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    dict set rerouted [$net getName] 1
+    incr count
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route {*}$route_options
+  set violations [drc_count $stage_dir/drc.rpt]
+  puts "eco: wires of $count nets in violation taken up and routed again, $violations router violations left"
+}
+
 # Repair on detailed routes
 # The new cells are sized on extracted wires; what repair changes it routes again itself.
 remove_fillers
@@ -972,6 +1069,18 @@ read_corner_parasitics $stage_dir/routed.spef
 lassign [slack_figures] setup tns hold
 puts [format "eco: detailed routes give wns %.3f, tns %.2f, hold %.3f" $setup $tns $hold]
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $stage_dir/routed_paths.rpt
+# A frozen net that the router took the long way round may be buffered too: its frozen wire
+# is gone anyway. In the fourth try of run 026 the writer's near_wr_rows[9], routed again
+# round the change, came back with 0.664 pF on its flop and missed by 2.2 ns, with no
+# repair allowed on it.
+dict for {name length} $frozen_wires {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {[dict exists $rerouted $name] || [$net getWire] eq "NULL" || [[$net getWire] getLength] != $length} {
+    dict set reopened $name 1
+  }
+}
+puts "eco: [dict size $reopened] frozen nets routed again open to the routed repair"
 lock_frozen
 run_tool_hook eco_routed_repair
 remove_fillers
@@ -985,7 +1094,7 @@ detailed_route {*}$route_options
 
 # Antennas on detailed routes
 set violations [check_antennas]
-for {set round 0} {$round < 2 && $violations > 0} {incr round} {
+for {set round 0} {$round < 3 && $violations > 0} {incr round} {
   remove_fillers
   global_route -start_incremental
   lock_frozen
@@ -1032,7 +1141,7 @@ foreach pair $used_spares {
 close $file
 set file [open [file join $stage_dir restitched.txt] w]
 close $file
-puts "eco: [dict size $rerouted] nets routed again, [llength $moved] frozen cells moved, $outside new cells outside the held room, [expr {[clock seconds] - $started}] s"
+puts "eco: [dict size $rerouted] nets routed again, [llength $moved] frozen cells moved, $outside change cells outside the held room, $repair_outside repair cells on their wires, [expr {[clock seconds] - $started}] s"
 
 # The rooms' fences go, and frozen cells and nets go back to their own placement status and
 # dont_touch.
