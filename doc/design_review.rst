@@ -330,8 +330,12 @@ and measures every lane at its pins.
        incremental route over the bank SRAMs, so it was not extracted; and
        run 025's candidate, with the port and order rooms and spares at the
        drivers of the change's nets, which did not route itself (11,718
-       violations), so the ECO was not run on it. The second freeze is not
-       accepted; planned: the ECO database's sign-off
+       violations), so the ECO was not run on it; and run 026's five tries on
+       the signed-off top, with the change's branches buffered on their wires,
+       its cells drawn to its nets' drivers and nets in violation routed again
+       whole, of which the fourth routed clean but missed setup by 2.182 ns and
+       the loop by 1.059 ns after extraction and the fifth left 17 opens. The
+       second freeze is not accepted; planned: the ECO database's sign-off
    * - DR-28
      - The frozen router runs Metal1 and Metal2 over empty and filler sites,
        most of all in channels U and L. A new gate placed there shorts a
@@ -343,4 +347,7 @@ and measures every lane at its pins.
      - the held rooms of the frozen flow (run 020: 21 rooms, each a hard
        placement blockage with Metal1 and Metal2 routing blockages, listed in
        ``held_rooms.txt``), held to their targets by ``make check-targets``;
+       the buffers that the ECO's repair adds stand outside the rooms, on their
+       wires (run 026), and the fifth try there left 17 opens at Metal1 pins
+       with more nets than tracks, the fault that this row describes;
        planned: the acceptance run of DR-27 (DRC and LVS of the ECO database)

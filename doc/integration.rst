@@ -234,10 +234,14 @@ The ECO stage (``make top-eco``, in ``build/wrp_top_eco``) is now a small edit o
 routed database. ``flow/lib/eco_cone.py`` takes out every frozen cell between each bank's kept
 request and winner nets and puts in the patched RTL's arbiter, synthesized with the frozen
 top's own script, with the ten new registers (the four ports' aged flags and the six bits of
-the heads' age order) on spare scan flops in the core ``clk`` chains. New cells are placed only
-in the held rooms, every frozen cell and net is locked, the new cells are repaired on
-estimated wires, the rooms' Metal1 and Metal2 blockages are lifted, and only the touched nets
-are routed, incrementally on the frozen wires. ``make eco-record`` lists the cells added,
+the heads' age order) on spare scan flops in the core ``clk`` chains. The change's cells are
+placed only in the held rooms (a bank's arbiter in its bank's room, the rest in the nearest
+room with space, each drawn to the drivers of the kept nets it reads), every frozen cell is
+locked, a frozen driver of new load may be resized where it stands, the new cells are
+repaired on estimated wires with the buffers that repair adds standing on their wires, the
+rooms' Metal1 and Metal2 blockages are lifted, and only the touched nets are routed,
+incrementally on the frozen wires; nets that the router leaves in violation are routed again
+whole, for up to four rounds. ``make eco-record`` lists the cells added,
 removed and resized, the spares taken and the nets routed again, and fails on any moved frozen
 cell or any change of the macros, lanes, pins and outline.
 
@@ -258,7 +262,10 @@ loop. The second, on the signed-off frozen top (run 024), also resized 57 frozen
 change's new load where they stand, and failed earlier: -7.913 ns on estimated wires after
 repair, and 17,547 router violations left by the incremental route over the bank SRAMs, so it
 was not extracted. A third candidate frozen layout, with the port and order rooms and spares
-moved to the drivers of the nets that the change reads, did not route (run 025). The causes lie
+moved to the drivers of the nets that the change reads, did not route (run 025). Five tries of
+the mended stage on the signed-off top (run 026) met setup on estimated wires (+0.149 ns) and
+routed clean once (try 4), but then missed setup by 2.182 ns and the loop by 1.059 ns after
+extraction and moved 13 frozen cells, and the last left 17 opens at crowded Metal1 pins. The causes lie
 in the frozen placement (each port's head registers spread
 over the die, spare flops hundreds of microns from the nets that the change reads, all 16
 arbiter rooms together beside the port rooms), and the second freeze is not accepted until

@@ -54,3 +54,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 024,wrp_top,routed at SRAM lead 0.3 ns in a separate build (detailed route gave up at 11235 violations; not kept),,,,,11235,6977279,
 024,wrp_top_eco,second small ECO acceptance run on run 024's layout (-7.913 on estimated wires; incremental route left 17547 violations; not extracted),,,,,17547,6977279,
 025,wrp_top,third ECO acceptance candidate (rooms and spares at the change's nets; branch accept3): detailed route gave up,,,,,11718,6977279,
+026,wrp_top_eco,ECO try 1 on run 024's layout (branches buffered on their wires; -0.189 on estimated wires; route left 4661 violations; not extracted),,,,3718,4661,6977279,
+026,wrp_top_eco,ECO try 2 (rest of the change in the nearest room of any kind; stopped in detailed route),,,,4648,16120,6977279,
+026,wrp_top_eco,ECO try 3 (new readers of kept nets drawn to their drivers; route left 508 violations; not extracted),,,,1587,508,6977279,
+026,wrp_top_eco,ECO try 4 (nets in violation routed again whole; routed clean; loop -1.059; 13 frozen cells moved),-2.182,-34.33,0.072,1587,0,6977279,39350
+026,wrp_top_eco,ECO try 5 (resized cells at their frozen corners; routed-again frozen nets open to repair; +0.149 on estimated wires; 17 opens; not extracted),,,,1604,17,6977279,
