@@ -348,6 +348,7 @@ and measures every lane at its pins.
        placement blockage with Metal1 and Metal2 routing blockages, listed in
        ``held_rooms.txt``), held to their targets by ``make check-targets``;
        the buffers that the ECO's repair adds stand outside the rooms, on their
-       wires (run 026), and the fifth try there left 17 opens at Metal1 pins
-       with more nets than tracks, the fault that this row describes;
+       wires (run 026); the fifth try there left 17 opens at Metal1 pins with
+       more nets than tracks, 12 of them on frozen cells whose nets were routed
+       again whole and three on repair cells;
        planned: the acceptance run of DR-27 (DRC and LVS of the ECO database)

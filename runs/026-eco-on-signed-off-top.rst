@@ -95,14 +95,15 @@ Try 5 ran twice. Its first run left 11 violations after the incremental route, a
 rip-up round, which then stopped because the count had not fallen, left 17 opens, so
 extraction refused it. The rounds were then let go on while any violation is left (up to
 four), and the second run, whose figures the table gives, came to the same 11 violations and
-the same 17 opens after its first round: the router reports each open at a Metal1 pin with
-more nets than tracks around it (at (97.96, 1317.34) um, beside bank 4's SRAM, and at
-(217.38, 1846.70) um, below lane 0, among others), and with the same cells, pins and layers
-given up on, its three further calls only counted. Those are the places that DR-28 warns of:
-a repair cell that now stands on its wire in a free site can stand under frozen Metal1 and
-Metal2 wires or crowd a frozen pin, where the held rooms, kept clear of both, never do. Try
-4's route closed around such places and try 5's, with the flipped flops 0.48 um further right,
-did not.
+the same 17 opens after its first round, and with the same cells, pins and layers given up
+on, its three further calls only counted. The router reports each open at a Metal1 pin with
+more nets than tracks around it. Of the 17 pins, 12 are on locked frozen cells (six of them
+in port 1's frozen logic below lane 0, around (155 to 275, 1835 to 1855) um), one on the spare
+flop that took an order register and one on bank 4's SRAM, on nets that the rip-up round had
+taken up because the report named them; once their wires were gone, the change's wires held
+the tracks into their pins. The other three are repair cells. So routing a frozen net again whole, which closed try 4, can
+also leave it with no way back into a crowded pin; try 4's route closed round such places and
+try 5's, with the flipped flops 0.48 um further right, did not.
 
 Verdict
 -------
