@@ -1031,9 +1031,11 @@ puts "eco: $violations router violations after the incremental route"
 # kept wires it can go round in circles: in the third try of run 026 the count went from
 # 1,010 to 239 and back to 508 over three calls, most of it shorts and spacing between frozen
 # nets over the SRAMs of banks 4 and 0. The nets that the report names lose their whole wires
-# and are routed again from their global routes, for up to four rounds. A round can leave
-# more than it found (the fifth try of run 026 went from 11 violations to 17 opens), so the
-# rounds go on while any is left.
+# and are routed again from their global routes, for up to four rounds, if the change routed
+# them: a frozen net whose pins did not change keeps its wire, since in the fifth try of run
+# 026 taking up such nets turned 11 violations into 17 opens at crowded frozen pins whose
+# tracks the change's wires then held. Each round's call has a seed of its own, since the
+# router rests on a call that gives up on the same cells, pins and layers as the one before.
 proc violation_nets {report} {
   set file [open $report]
   set text [read $file]
@@ -1044,19 +1046,20 @@ proc violation_nets {report} {
   }
   return [dict keys $names]
 }
+set change_nets $rerouted
 for {set round 0} {$round < 4 && $violations > 0} {incr round} {
   set count 0
   global_route -start_incremental
   foreach name [violation_nets $stage_dir/drc.rpt] {
     if {[catch {find_net $name} net] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+    if {![dict exists $change_nets [$net getName]]} continue
     odb::dbWire_destroy [$net getWire]
-    dict set rerouted [$net getName] 1
     incr count
   }
   global_route -end_incremental -allow_congestion
-  detailed_route {*}$route_options
+  detailed_route {*}$route_options -or_seed [expr {$round + 1}]
   set violations [drc_count $stage_dir/drc.rpt]
-  puts "eco: wires of $count nets in violation taken up and routed again, $violations router violations left"
+  puts "eco: wires of $count of the change's nets in violation taken up and routed again, $violations router violations left"
 }
 
 # Repair on detailed routes
