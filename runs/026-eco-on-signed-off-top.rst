@@ -1,5 +1,5 @@
-Run 026: the late change's ECO on the signed-off frozen top, five tries
-=======================================================================
+Run 026: the late change's ECO on the signed-off frozen top, six tries
+======================================================================
 
 Run 024's ECO stage on the second freeze's signed-off top (layout of commit bb38002, DEF md5
 ``f402e083``) ended at -7.913 ns on estimated wires and 17,547 router violations, and run 025's
@@ -43,6 +43,11 @@ Tries
    taken round the change, came back at 0.664 pF on a ``sdfrbpq_1`` and missed by 2.2 ns with
    no repair allowed on it; a frozen net that the router routed again is now open to the
    routed repair, whose buffers stand on its wire. The antenna repair gets a third round.
+6. **The rip-up rounds take up only the change's own nets, each call with a seed of its own.**
+   Try 5's round took up frozen nets whose pins had not changed, and 12 of them could not get
+   back into their crowded pins (below). A round now takes up only nets that the change routed
+   again, and since the router rests on a call that gives up where the one before did, each
+   round's call gets a seed of its own.
 
 Results
 -------
@@ -51,34 +56,34 @@ Each try's figures from its stage log (``build/wrp_top_eco/eco/eco.log``); the t
 layout flow's own, at the slow corner with the constraints' uncertainty and derates, on
 estimated wires after the repair and on the flow's extraction after routing.
 
-======================  ==========  ==========  ==========  ==========  ==========  ==========
-figure                  run 024     try 1       try 2       try 3       try 4       try 5
-======================  ==========  ==========  ==========  ==========  ==========  ==========
-frozen cells removed    358         358         358         358         358         358
-cells added             1,107       1,107       1,107       1,097       1,097       1,097
-spares taken            6           6           6           16          16          16
-frozen drivers resized  57 of 277   57 of 277   58 of 277   62 of 287   62 of 287   66 of 287
-placed change, wns      -12.838 ns  -12.838 ns  -12.899 ns  -11.354 ns  -11.354 ns  -11.355 ns
-after repair, wns       -7.913 ns   -0.189 ns   -0.294 ns   -0.719 ns   -0.719 ns   +0.149 ns
-repair cells on wires   0           335         353         426         426         374
-incremental global      303% near   overflow    overflow    overflow    overflow    overflow
-route                   (720, 893)  3,718       4,648       1,587       1,587       1,604
-router violations,      17,547      4,661       stopped at  508         508         11
+======================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+figure                  run 024     try 1       try 2       try 3       try 4       try 5       try 6
+======================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+frozen cells removed    358         358         358         358         358         358         358
+cells added             1,107       1,107       1,107       1,097       1,097       1,097       1,097
+spares taken            6           6           6           16          16          16          16
+frozen drivers resized  57 of 277   57 of 277   58 of 277   62 of 287   62 of 287   66 of 287   66 of 287
+placed change, wns      -12.838 ns  -12.838 ns  -12.899 ns  -11.354 ns  -11.354 ns  -11.355 ns  -11.355 ns
+after repair, wns       -7.913 ns   -0.189 ns   -0.294 ns   -0.719 ns   -0.719 ns   +0.149 ns   +0.149 ns
+repair cells on wires   0           335         353         426         426         374         374
+incremental global      303% near   overflow    overflow    overflow    overflow    overflow    overflow
+route                   (720, 893)  3,718       4,648       1,587       1,587       1,604       1,604
+router violations,      17,547      4,661       stopped at  508         508         11          11
 incremental route                               7,667
-after the rip-up        --          --          --          --          1           17 opens
+after the rip-up        --          --          --          --          1           17 opens    1 open
 rounds
-extraction              refused     refused     --          refused     -2.169 ns   refused (17 opens)
-                        (1,208      (564                    (172
+extraction              refused     refused     --          refused     -2.169 ns   refused     refused
+                        (1,208      (564                    (172                    (17 opens)  (1 open)
                         shorts)     faults)                 faults)
-last routes             --          --          --          --          -2.182 ns,  --
+last routes             --          --          --          --          -2.182 ns,  --          --
                                                                         hold
                                                                         +0.072, 0
                                                                         router and
                                                                         14 antenna
                                                                         violations
-arbitration loop,       --          --          --          --          -1.059 ns   --
+arbitration loop,       --          --          --          --          -1.059 ns   --          --
 flow's extraction
-======================  ==========  ==========  ==========  ==========  ==========  ==========
+======================  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
 Try 2 was stopped in its second detailed-route call, since its count had risen again to
 16,120; its change stayed in for the tries after it. In try 4, 4,017 nets were routed again
@@ -105,20 +110,28 @@ the tracks into their pins. The other three are repair cells. So routing a froze
 also leave it with no way back into a crowded pin; try 4's route closed round such places and
 try 5's, with the flipped flops 0.48 um further right, did not.
 
+Try 6 came to the same 11 violations after the incremental route, and its rounds, taking up
+only the change's nets, went to 12, 2, 1 and 1. The one left is an open at a Metal1 pin of a
+``sg13g2_buf_2`` that the routed-wire repair had put on its wire just below port 1's held room,
+at (311.11, 1884.64) um, with more nets than tracks around it: a cell outside the held rooms,
+where frozen Metal1 and Metal2 wires cross, which is the fault that DR-28 describes. So
+extraction refused it, and it has no timing after routing.
+
 Verdict
 -------
 
 No try gives an ECO database: try 4 routed clean, but missed setup by 2.182 ns and the loop by
-1.059 ns after extraction and moved 13 frozen cells, and try 5, which mends the move, leaves 17
-opens. The ECO stage now reaches a clean route on the signed-off top where run 024's left
-17,547 violations, and repair on estimated wires meets setup (+0.149 ns in try 5), but after
-routing the change's branches to the spare flops that the frozen layout holds 565 to 602 um
-from their nets, and the frozen nets that the router moved round them, still miss by about
-2 ns. So the second freeze stays unaccepted and no ECO database of it exists: with runs 021,
-024 and 025 and this run's five tries, the ECO acceptance has had more than three attempts,
-each from the cause that the one before showed. What is left is the frozen layout itself,
-whose spare flops and port 1's room stand far from the change's nets (run 024's finding), and
-whose repair cells would need held free sites along the change's long branches.
+1.059 ns after extraction and moved 13 frozen cells; try 5, which mends the move, left 17
+opens, and try 6 one open at a repair cell outside the held rooms. The ECO stage now comes
+within one open of a routed ECO on the signed-off top where run 024's left 17,547 violations,
+and repair on estimated wires meets setup (+0.149 ns in tries 5 and 6), but on try 4's routes
+the change's branches to the spare flops that the frozen layout holds 565 to 602 um from their
+nets, and the frozen nets that the router moved round them, still missed by about 2 ns. So the
+second freeze stays unaccepted and no ECO database of it exists: with runs 021, 024 and 025 and
+this run's six tries, the ECO acceptance has had more than three attempts, each from the cause
+that the one before showed. What is left lies in the frozen layout, whose spare flops and port
+1's room stand far from the change's nets (run 024's finding), and which holds no free sites
+clear of frozen wires along the change's long branches for the buffers that repair adds.
 
 The project's tests
 -------------------
