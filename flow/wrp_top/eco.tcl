@@ -1062,6 +1062,51 @@ for {set round 0} {$round < 4 && $violations > 0} {incr round} {
   puts "eco: wires of $count of the change's nets in violation taken up and routed again, $violations router violations left"
 }
 
+# Repair cells at pins that the router cannot reach
+# A cell that repair put on its wire can stand where frozen Metal1 and Metal2 wires leave no
+# way into its pins (DR-28): in the sixth try of run 026 one buffer just below port 1's room
+# stayed open at a pin with more nets than tracks. Such a cell goes into the nearest held
+# room, which the frozen route kept clear of both layers, and its nets are routed again.
+proc open_points {report} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set points {}
+  foreach {match x y} [regexp -all -inline {violation type: Open\s+srcs:[^\n]*\n\s+bbox = \( ?([-0-9.]+),? ([-0-9.]+)} $text] {
+    lappend points [list $x $y]
+  }
+  return $points
+}
+for {set round 0} {$round < 2 && $violations > 0} {incr round} {
+  set stuck {}
+  foreach point [open_points $stage_dir/drc.rpt] {
+    set px [expr {round([lindex $point 0] * $units)}]
+    set py [expr {round([lindex $point 1] * $units)}]
+    foreach inst [$block getInsts] {
+      if {[unchanged $inst] || [change_cell $inst] || [in_room $inst]} continue
+      set box [$inst getBBox]
+      if {$px >= [$box xMin] && $px <= [$box xMax] && $py >= [$box yMin] && $py <= [$box yMax]} {
+        lappend stuck $inst
+      }
+    }
+  }
+  if {![llength $stuck]} break
+  remove_fillers
+  global_route -start_incremental
+  foreach inst [lsort -unique $stuck] {
+    place_in_room $inst {*}[inst_center $inst]
+    dict set change_cells [$inst getName] 1
+  }
+  legalize_new
+  filler_placement $fill_cells
+  global_connect
+  global_route -end_incremental -allow_congestion
+  set count [take_up_wires]
+  detailed_route {*}$route_options -or_seed [expr {11 + $round}]
+  set violations [drc_count $stage_dir/drc.rpt]
+  puts "eco: [llength [lsort -unique $stuck]] repair cells at unreachable pins moved into held rooms, $count nets routed again, $violations router violations left"
+}
+
 # Repair on detailed routes
 # The new cells are sized on extracted wires; what repair changes it routes again itself.
 remove_fillers
