@@ -330,12 +330,12 @@ and measures every lane at its pins.
        incremental route over the bank SRAMs, so it was not extracted; and
        run 025's candidate, with the port and order rooms and spares at the
        drivers of the change's nets, which did not route itself (11,718
-       violations), so the ECO was not run on it; and run 026's six tries on
+       violations), so the ECO was not run on it; and run 026's seven tries on
        the signed-off top, with the change's branches buffered on their wires,
        its cells drawn to its nets' drivers and nets in violation routed again
        whole, of which the fourth routed clean but missed setup by 2.182 ns and
-       the loop by 1.059 ns after extraction and the last two left 17 opens
-       and one open. The
+       the loop by 1.059 ns after extraction and the last three left 17
+       opens, one open and one short. The
        second freeze is not accepted; planned: the ECO database's sign-off
    * - DR-28
      - The frozen router runs Metal1 and Metal2 over empty and filler sites,
@@ -352,5 +352,6 @@ and measures every lane at its pins.
        wires (run 026); the fifth try there left 17 opens at Metal1 pins with
        more nets than tracks, 12 of them on frozen cells whose nets were routed
        again whole and three on repair cells, and the sixth one open at a
-       repair buffer beside port 1's room;
+       repair buffer beside port 1's room, which the seventh moved into
+       the room, clearing the open;
        planned: the acceptance run of DR-27 (DRC and LVS of the ECO database)

@@ -262,11 +262,11 @@ loop. The second, on the signed-off frozen top (run 024), also resized 57 frozen
 change's new load where they stand, and failed earlier: -7.913 ns on estimated wires after
 repair, and 17,547 router violations left by the incremental route over the bank SRAMs, so it
 was not extracted. A third candidate frozen layout, with the port and order rooms and spares
-moved to the drivers of the nets that the change reads, did not route (run 025). Six tries of
+moved to the drivers of the nets that the change reads, did not route (run 025). Seven tries of
 the mended stage on the signed-off top (run 026) met setup on estimated wires (+0.149 ns) and
 routed clean once (try 4), but then missed setup by 2.182 ns and the loop by 1.059 ns after
-extraction and moved 13 frozen cells, and the last two left 17 opens and then one at crowded
-Metal1 pins. The causes lie
+extraction and moved 13 frozen cells, and the last three left 17 opens, then one, then one short
+between frozen nets. The causes lie
 in the frozen placement (each port's head registers spread
 over the die, spare flops hundreds of microns from the nets that the change reads, all 16
 arbiter rooms together beside the port rooms), and the second freeze is not accepted until

@@ -1,5 +1,5 @@
-Run 026: the late change's ECO on the signed-off frozen top, six tries
-======================================================================
+Run 026: the late change's ECO on the signed-off frozen top, seven tries
+========================================================================
 
 Run 024's ECO stage on the second freeze's signed-off top (layout of commit bb38002, DEF md5
 ``f402e083``) ended at -7.913 ns on estimated wires and 17,547 router violations, and run 025's
@@ -48,6 +48,10 @@ Tries
    back into their crowded pins (below). A round now takes up only nets that the change routed
    again, and since the router rests on a call that gives up where the one before did, each
    round's call gets a seed of its own.
+7. **A repair cell left open goes into a held room.** Try 6's one open was at a repair buffer
+   that stood on its wire below port 1's room, where frozen wires leave no way into its pin
+   (DR-28). After the rip-up rounds, a repair cell at an open pin moves into the nearest held
+   room, which the frozen route kept clear of Metal1 and Metal2, and its nets are routed again.
 
 Results
 -------
@@ -117,18 +121,24 @@ at (311.11, 1884.64) um, with more nets than tracks around it: a cell outside th
 where frozen Metal1 and Metal2 wires cross, which is the fault that DR-28 describes. So
 extraction refused it, and it has no timing after routing.
 
+Try 7 came to the same single open after the rip-up rounds; the buffer then moved into port
+1's room and its two nets were routed again, which cleared the open, but the call left one
+short on TopMetal1 between two frozen nets over the top edge of bank 0's SRAM, at (89.38,
+1801.82) um, so extraction refused it again (two faults).
+
 Verdict
 -------
 
 No try gives an ECO database: try 4 routed clean, but missed setup by 2.182 ns and the loop by
 1.059 ns after extraction and moved 13 frozen cells; try 5, which mends the move, left 17
-opens, and try 6 one open at a repair cell outside the held rooms. The ECO stage now comes
-within one open of a routed ECO on the signed-off top where run 024's left 17,547 violations,
+opens, try 6 one open at a repair cell outside the held rooms, and try 7, which moves that
+cell into a held room, one short between frozen nets. The ECO stage now comes within one
+router violation of a routed ECO on the signed-off top where run 024's left 17,547,
 and repair on estimated wires meets setup (+0.149 ns in tries 5 and 6), but on try 4's routes
 the change's branches to the spare flops that the frozen layout holds 565 to 602 um from their
 nets, and the frozen nets that the router moved round them, still missed by about 2 ns. So the
 second freeze stays unaccepted and no ECO database of it exists: with runs 021, 024 and 025 and
-this run's six tries, the ECO acceptance has had more than three attempts, each from the cause
+this run's seven tries, the ECO acceptance has had more than three attempts, each from the cause
 that the one before showed. What is left lies in the frozen layout, whose spare flops and port
 1's room stand far from the change's nets (run 024's finding), and which holds no free sites
 clear of frozen wires along the change's long branches for the buffers that repair adds.

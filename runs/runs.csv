@@ -60,3 +60,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 026,wrp_top_eco,ECO try 4 (nets in violation routed again whole; routed clean; loop -1.059; 13 frozen cells moved),-2.182,-34.33,0.072,1587,0,6977279,39350
 026,wrp_top_eco,ECO try 5 (resized cells at their frozen corners; routed-again frozen nets open to repair; +0.149 on estimated wires; 17 opens; not extracted),,,,1604,17,6977279,
 026,wrp_top_eco,ECO try 6 (rip-up rounds take only the change's own nets; a seed per call; one open at a repair buffer; not extracted),,,,1604,1,6977279,
+026,wrp_top_eco,ECO try 7 (a repair cell at an open pin moved into the nearest held room; one short between frozen nets left; not extracted),,,,1604,1,6977279,
