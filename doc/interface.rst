@@ -725,9 +725,13 @@ Where requests meet
    * - two lanes on one bank and one address in one cycle
      - merged into one read, whose data goes to both lanes. Neither waits.
    * - two lanes on one bank and different addresses in one cycle
-     - far first: the lower lane number is granted, and the other word waits
-       for a later cycle. Other words of the waiting request that name free
-       banks are granted meanwhile.
+     - far first in the frozen design: the lower lane number is granted, and
+       the other word waits for a later cycle. Other words of the waiting
+       request that name free banks are granted meanwhile. With the late
+       change, a head that has waited four cycles (aged) wins its bank over
+       every head that is not aged, the oldest aged head first and heads
+       that entered at the same edge in lane order, so lane 0 can wait
+       behind an aged near head (specification, The late change).
    * - two near lanes with a pixel for the line buffer in one cycle
      - lane 2 writes first, and lane 3's pixel waits a cycle.
    * - near line buffer written and read in one cycle
