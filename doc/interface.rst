@@ -517,9 +517,11 @@ hold:
 * ``ln_hold`` is 0
 
 The lane rate in percent is ``400 * PERF_PIXELS / PERF_CYCLES``, the pixels
-over the counted cycles as a percentage of one pixel per 4 cycles. Every
-pixel takes four requests, each sent in a counted cycle, so the rate never
-reads over 100%. A far lane
+over the counted cycles as a percentage of one pixel per 4 cycles. A lane
+sends one request for each R of a pixel's distinct footprint rows, four at R=1
+away from the top and bottom edges, and each request goes out in a counted
+cycle. The rate can therefore read over 100% at R=2 and on rows whose
+footprints clamp at an edge. A far lane
 that sends its 2400 pixels of four lines in 10240 counted cycles runs at
 93.75%. Both counters stop at 0xFFFF. A window of the longest 15 lines holds
 at most 9,000 pixels and 50,805 counted cycles of a line each 3,387 cycles, so

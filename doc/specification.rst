@@ -782,8 +782,10 @@ at the pixel ports. The top therefore counts each lane's rate at its pins
 in which it is on a line and not holding a request for the writer's rows
 (``ln_hold``). A cycle in which its finished pixel waits for the top is left out
 only when the lane sends no request in it either, because a lane that still
-sends fills its own pipeline. Each pixel takes four request cycles, so no lane
-can read over one pixel per 4 cycles. This is the model's definition, which takes all source rows as available, so a source that runs at
+sends fills its own pipeline. A pixel takes one request for each R of its
+distinct footprint rows, four at R=1 away from the top and bottom edges, so the
+rate can read over 100% at R=2 and on rows whose footprints clamp at an edge.
+This is the model's definition, which takes all source rows as available, so a source that runs at
 the panel's own line rate does not lower the figure (DR-18). The workload run
 reads the counters over the register port after output lines 6 to 9 and prints
 ``FIGURE worst_lane_rate_pct`` (the lowest lane) and ``FIGURE max_gather_wait``
