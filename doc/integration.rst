@@ -251,8 +251,10 @@ its entry, an aged head word beats every head word that is not aged, and among a
 oldest goes first, ties in lane order. At Q = 6 the cycle model gives 77.0% for the lowest
 lane over the legal family and the line phase, with every wait within 8 cycles (run 012), so
 requirement 6 is missed under this rule too. On the second freeze's RTL the patched workload
-passes under the counters' new rule, with 89% for the lowest lane and waits within 6 cycles,
-and its grants match the cycle model request by request on ``worst`` and ``aged_worst``.
+passes under the counters' new rule, with waits within 6 cycles, and its grants match the cycle
+model request by request on ``worst`` and ``aged_worst`` (run 021). On the committed cases the
+lowest lane is at 79% in the patched workload (run 017, on the first freeze's RTL) and at 79.4%
+in the cycle model (run 018), both on ``aged_worst``.
 
 No ECO database of the second freeze is handed over yet. The stage's first acceptance run, on
 a candidate frozen database (run 021), replaced 366 arbiter cells by 1,418 new ones without
