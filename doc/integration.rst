@@ -213,7 +213,9 @@ Neighbours
   any cycle in which ``vin_valid`` is 1. What it cannot store it drops and reports in STATUS.
 - The panel timing controller may hold ``vout_ready`` low at any time. The block holds the
   pixel and its markers, and the lanes stop once the merge's buffers are full. With
-  ``vout_ready`` held at 1 each output line takes at most 3387 cycles.
+  ``vout_ready`` held at 1 each output line takes at most 3387 cycles, except the first lines
+  of a frame, which wait until the writer can put their rows into slots that the previous
+  frame's last lines have released.
 - The MCU holds ``reg_addr``, ``reg_write`` and ``reg_wdata`` stable from ``reg_req`` rising
   until ``reg_ack`` rises.
 - In functional use ``scan_en`` and ``scan_mode`` are tied to 0.

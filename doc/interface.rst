@@ -367,8 +367,9 @@ taken after ENABLE rose. It reads the source frame of that ``vin_sof``. The
 next output frame reads the next input frame, and starts once the previous
 output frame's last line is done and that input frame's ``vin_sof`` has been
 taken. With ``vout_ready`` held at 1 and both planes on a
-legal mesh, each output line takes at most 3387 cycles once the source ring has
-filled.
+legal mesh, each output line takes at most 3387 cycles, except the first lines
+of a frame, which wait until the writer can put their rows into slots that the
+previous frame's last lines have released.
 
 While ENABLE is 0, the frame tag follows the writer's toggle, so the first
 output frame after ENABLE rises is the input frame of the next ``vin_sof``.
