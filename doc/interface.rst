@@ -338,11 +338,14 @@ dropped.
        ``vin_sof``.
    * - a pixel after 600 completed rows, before the next ``vin_sof``
      - dropped, STATUS.LONG_FRAME is set. Every such pixel is dropped until
-       the next ``vin_sof``.
+       the next ``vin_sof``. A pixel after row 599's ``vin_eol`` is dropped
+       and sets LONG_FRAME even while row 599 is still being padded, and the
+       padding completes the row.
    * - ``vin_sof`` before 600 rows are complete
      - the old frame ends with the rows completed so far, and a row in
        progress is not counted. Lines of the old frame that still need missing
-       rows set STATUS.OVERRUN.
+       rows set STATUS.OVERRUN. A line that the ``vin_sof`` cuts before its
+       1600th pixel also sets STATUS.SHORT_LINE.
 
 A row is complete when all its 800 words are written. The WRITER register
 shows the rows completed in the current frame.
