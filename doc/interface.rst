@@ -402,6 +402,8 @@ both clocks. With both clocks at their nominal periods and no reset, ``reg_ack``
 rises within 64 ``mcu_clk`` cycles of ``reg_req`` rising, and falls within 16
 ``mcu_clk`` cycles of ``reg_req`` falling. The order of accesses is the order
 of requests, and an access is done in the core before its acknowledge rises.
+``mcu_clk`` may stop between accesses, while ``reg_req`` and ``reg_ack`` are
+both 0.
 
 Register map
 ============
