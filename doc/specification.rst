@@ -633,6 +633,9 @@ Clocks and resets
      - 20.83 ns (48 MHz), asynchronous to ``clk``
      - MCU half of the register port
 
+The two clocks may have any ratio, each at or below its nominal frequency. The
+acknowledge bounds of the register port hold at the nominal periods.
+
 The resets ``rst_n`` (core) and ``mcu_rst_n`` (MCU) are active low. Each is
 asserted asynchronously and released through a two-stage reset synchronizer
 (``wrp_reset_sync``) in its own domain, which ``scan_mode`` bypasses. Each
