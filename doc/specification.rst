@@ -895,7 +895,8 @@ down, bows of 2.97 and 1.97 rows, at a 50-cycle start), with every wait within
 together, and the rate falls again at Q = 7. At the RTL's own 23-cycle start
 the lowest rate is 79.5%, on the mesh that the reference case ``aged_worst``
 holds (far step 1.75, near step 2.0 from column 24, the near plane a row down,
-the same bows), since the testbench cannot move the line start. Under
+and the same bows, 2.97 rows in the far plane and 1.97 rows in the near plane,
+both on odd mesh cells), since the testbench cannot move the line start. Under
 far-first at Q = 6 (start delay 23) the lowest rate over the family is
 50.4%, on meshes like the worst legal one, and the longest wait 24 cycles.
 
