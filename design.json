@@ -25,6 +25,7 @@
     "rtl/top/wrp_line_buffer.sv",
     "rtl/top/wrp_output_merge.sv",
     "rtl/top/wrp_line_sequencer.sv",
+      "rtl/top/wrp_writer_status.sv",
     "rtl/top/wrp_reg_mcu.sv",
     "rtl/top/wrp_reg_core.sv",
     "rtl/top/wrp_perf_counters.sv",

@@ -20,6 +20,7 @@ module wrp_lane_request
   input  logic                  writer_frame,
   input  logic [9:0]            writer_rows,
   input  logic [9:0]            writer_last_rows,
+  input  logic                  writer_last_cut,
 
   // footprint queue head
   input  logic                  desc_valid,
@@ -104,6 +105,7 @@ module wrp_lane_request
 
   logic        same_frame;
   logic        released;
+  logic        rewritten;
   logic        overrun;
   logic        credit_ok;
   logic        place_ok;
@@ -189,12 +191,16 @@ module wrp_lane_request
   end
 
   // A row of the current frame is released once the writer has completed it.
-  // A line tagged with the other toggle reads a frame that has ended.
+  // A line tagged with the other toggle reads a frame that has ended. A row
+  // that the ended frame began and never completed has written into the slot
+  // of the row ten above it.
   assign same_frame = line_frame == writer_frame;
   assign released = ~same_frame | (stage_high < writer_rows);
+  assign rewritten = writer_last_cut ? (stage_low9 < 11'(writer_last_rows))
+                                     : (stage_low10 < 11'(writer_last_rows));
   assign overrun = same_frame ? (stage_low9 < 11'(writer_rows))
                               : ((stage_high >= writer_last_rows)
-                                 | (stage_low10 < 11'(writer_last_rows))
+                                 | rewritten
                                  | (10'(stage_slot_low) <= writer_rows));
 
   // flow control

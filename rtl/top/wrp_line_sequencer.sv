@@ -1,14 +1,15 @@
-// Line sequencer. A frame starts on the near lanes once ENABLE is set and the
-// writer's frame toggle differs from the last frame's tag, and every line is
-// tagged with that toggle. Near lines run up to one line ahead, each into the
-// buffer of its parity as soon as that buffer is free, and the far lanes
-// follow line by line. Clearing ENABLE stops new lines, and once the started
-// lines are out the merge is flushed and the next frame waits for a new
-// vin_sof.
+// Line sequencer. A frame starts on the near lanes once ENABLE is set and a
+// vin_sof has come since the last frame started or ENABLE rose, and every line
+// is tagged with the writer's toggle as it stood then. Near lines run up to one
+// line ahead, each into the buffer of its parity as soon as that buffer is
+// free, and the far lanes follow line by line. Clearing ENABLE stops new lines,
+// and once the started lines are out the merge is flushed and the next frame
+// waits for a vin_sof taken after ENABLE rose again.
 module wrp_line_sequencer (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       enable,
+  input  logic       wr_sof,
   input  logic       wr_frame,
 
   // lanes
@@ -20,6 +21,7 @@ module wrp_line_sequencer (
   output logic       near_start,
   output logic [9:0] near_line,
   output logic       near_frame,
+  output logic       frame_start,
 
   // merge
   input  logic [1:0] buffer_free,
@@ -40,6 +42,7 @@ module wrp_line_sequencer (
   logic [1:0] ahead;
   logic [1:0] pending;
   logic       stopping;
+  logic       frame_pending;
   logic       running;
   logic       drained;
   logic       frame_go;
@@ -65,13 +68,24 @@ module wrp_line_sequencer (
   end
 
   // start conditions
-  assign frame_go = enable & ~stopping & ~near_active & (wr_frame != near_frame);
+  assign frame_go = enable & ~stopping & ~near_active & (frame_pending | wr_sof);
   assign near_go = enable & ~stopping & near_active & ~busy[2] & ~busy[3] & buffer_free[near_y[0]];
   assign far_go = enable & ~stopping & (ahead != 2'd0) & ~busy[0] & ~busy[1];
 
   assign running = near_active | (ahead != 2'd0) | (far_y != '0) | (|busy) | (pending != 2'd0);
   assign drained = ~|busy & (pending == 2'd0) & merge_idle;
   assign flush_go = stopping & drained;
+
+  // vin_sof taken while ENABLE is set
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_pending <= 1'b0;
+    end else if (!enable || frame_go) begin
+      frame_pending <= 1'b0;
+    end else if (wr_sof) begin
+      frame_pending <= 1'b1;
+    end
+  end
 
   // frame and line counters
   always_ff @(posedge clk or negedge rst_n) begin
@@ -87,18 +101,13 @@ module wrp_line_sequencer (
     end else if (flush_go) begin
       near_active <= 1'b0;
       near_y <= '0;
-      near_frame <= wr_frame;
       far_y <= '0;
       ahead <= 2'd0;
       pending <= 2'd0;
       stopping <= 1'b0;
     end else begin
-      if (!enable) begin
-        if (running) begin
-          stopping <= 1'b1;
-        end else begin
-          near_frame <= wr_frame;
-        end
+      if (!enable && running) begin
+        stopping <= 1'b1;
       end
 
       if (frame_go) begin
@@ -140,12 +149,14 @@ module wrp_line_sequencer (
       near_start <= 1'b0;
       alloc <= 1'b0;
       flush <= 1'b0;
+      frame_start <= 1'b0;
     end else begin
       lane_enable <= enable;
       far_start <= far_go;
       near_start <= near_go;
       alloc <= near_go;
       flush <= flush_go;
+      frame_start <= frame_go;
     end
   end
 

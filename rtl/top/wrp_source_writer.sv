@@ -4,7 +4,9 @@
 // port-A cycles that carry no new word, so its padding runs on into the next
 // line. If that line also ends short, or a vin_sof arrives, before the
 // padding is done, the padding is cut short and its row never counts as
-// completed: wr_rows then stays below that row until the next vin_sof.
+// completed: wr_rows then stays below that row until the next vin_sof. At a
+// vin_sof, wr_last_cut tells whether the ended frame had begun a row that it
+// did not complete.
 module wrp_source_writer
   import wrp_pkg::*;
 (
@@ -21,9 +23,11 @@ module wrp_source_writer
   output logic [8:0]  wr_addr,
   output logic [31:0] wr_data,
 
+  output logic        wr_sof,
   output logic        wr_frame,
   output logic [9:0]  wr_rows,
   output logic [9:0]  wr_last_rows,
+  output logic        wr_last_cut,
 
   output logic        long_line,
   output logic        short_line,
@@ -265,17 +269,36 @@ module wrp_source_writer
 
   assign done_counts = done_valid & (done_row == wr_rows);
 
+  // rows of the ending frame at a vin_sof
+  logic [9:0]  completed;
+  logic        row_begun;
+  logic        cut;
+
+  assign completed = wr_rows + 10'(done_counts);
+  assign row_begun = (row != 10'(SOURCE_HEIGHT)) & ((word != 10'd0) | odd);
+  assign cut = in_frame & ((completed < row) | ((completed == row) & row_begun));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_frame <= 1'b0;
       wr_rows <= 10'd0;
       wr_last_rows <= 10'd0;
+      wr_last_cut <= 1'b0;
     end else if (start_frame) begin
       wr_frame <= !wr_frame;
       wr_rows <= 10'd0;
-      wr_last_rows <= wr_rows + 10'(done_counts);
+      wr_last_rows <= completed;
+      wr_last_cut <= cut;
     end else if (done_counts) begin
       wr_rows <= wr_rows + 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_sof <= 1'b0;
+    end else begin
+      wr_sof <= start_frame;
     end
   end
 

@@ -42,9 +42,11 @@ module wrp_top
   logic [3:0]                wr_bank;
   logic [8:0]                wr_addr;
   logic [31:0]               wr_data;
+  logic                      wr_sof;
   logic                      wr_frame;
   logic [9:0]                wr_rows;
   logic [9:0]                wr_last_rows;
+  logic                      wr_last_cut;
   logic                      long_line;
   logic                      short_line;
   logic                      long_frame;
@@ -52,9 +54,11 @@ module wrp_top
   logic                      far_wr_frame;
   logic [9:0]                far_wr_rows;
   logic [9:0]                far_wr_last_rows;
+  logic                      far_wr_last_cut;
   logic                      near_wr_frame;
   logic [9:0]                near_wr_rows;
   logic [9:0]                near_wr_last_rows;
+  logic                      near_wr_last_cut;
 
   logic [3:0]                gq_valid;
   logic [3:0][ROWS-1:0]      gq_row_valid;
@@ -97,6 +101,7 @@ module wrp_top
   logic                      near_start;
   logic [9:0]                near_line;
   logic                      near_frame;
+  logic                      frame_start;
 
   logic [3:0]                px_valid;
   logic [3:0][23:0]          px_data;
@@ -135,9 +140,11 @@ module wrp_top
     .wr_bank      (wr_bank),
     .wr_addr      (wr_addr),
     .wr_data      (wr_data),
+    .wr_sof       (wr_sof),
     .wr_frame     (wr_frame),
     .wr_rows      (wr_rows),
     .wr_last_rows (wr_last_rows),
+    .wr_last_cut  (wr_last_cut),
     .long_line    (long_line),
     .short_line   (short_line),
     .long_frame   (long_frame)
@@ -164,23 +171,39 @@ module wrp_top
   );
 
   // writer state for each plane's lanes
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      far_wr_frame <= 1'b0;
-      far_wr_rows <= '0;
-      far_wr_last_rows <= '0;
-      near_wr_frame <= 1'b0;
-      near_wr_rows <= '0;
-      near_wr_last_rows <= '0;
-    end else begin
-      far_wr_frame <= wr_frame;
-      far_wr_rows <= wr_rows;
-      far_wr_last_rows <= wr_last_rows;
-      near_wr_frame <= wr_frame;
-      near_wr_rows <= wr_rows;
-      near_wr_last_rows <= wr_last_rows;
-    end
-  end
+  wrp_writer_status u_far_writer_status (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .wr_sof          (wr_sof),
+    .wr_rows         (wr_rows),
+    .wr_last_rows    (wr_last_rows),
+    .wr_last_cut     (wr_last_cut),
+    .frame_start     (frame_start),
+    .line_start      (far_start),
+    .line            (far_line),
+    .line_frame      (far_frame),
+    .ln_wr_frame     (far_wr_frame),
+    .ln_wr_rows      (far_wr_rows),
+    .ln_wr_last_rows (far_wr_last_rows),
+    .ln_wr_last_cut  (far_wr_last_cut)
+  );
+
+  wrp_writer_status u_near_writer_status (
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .wr_sof          (wr_sof),
+    .wr_rows         (wr_rows),
+    .wr_last_rows    (wr_last_rows),
+    .wr_last_cut     (wr_last_cut),
+    .frame_start     (frame_start),
+    .line_start      (near_start),
+    .line            (near_line),
+    .line_frame      (near_frame),
+    .ln_wr_frame     (near_wr_frame),
+    .ln_wr_rows      (near_wr_rows),
+    .ln_wr_last_rows (near_wr_last_rows),
+    .ln_wr_last_cut  (near_wr_last_cut)
+  );
 
   // register port
   wrp_reg_mcu u_reg_mcu (
@@ -240,8 +263,8 @@ module wrp_top
     .short_line (short_line),
     .long_frame (long_frame),
     .overrun    (|overrun_seen),
-    .wr_frame   (near_wr_frame),
-    .wr_rows    (near_wr_rows),
+    .wr_frame   (wr_frame),
+    .wr_rows    (wr_rows),
     .enable     (enable),
     .cfg_valid  (cfg_valid),
     .cfg_done   (cfg_done),
@@ -262,7 +285,8 @@ module wrp_top
     .clk          (clk),
     .rst_n        (core_rst_n),
     .enable       (enable),
-    .wr_frame     (near_wr_frame),
+    .wr_sof       (wr_sof),
+    .wr_frame     (wr_frame),
     .lane_enable  (lane_enable),
     .ln_done      (ln_done),
     .far_start    (far_start),
@@ -271,6 +295,7 @@ module wrp_top
     .near_start   (near_start),
     .near_line    (near_line),
     .near_frame   (near_frame),
+    .frame_start  (frame_start),
     .buffer_free  (buffer_free),
     .merge_idle   (merge_idle),
     .line_sent    (line_sent),
@@ -325,6 +350,7 @@ module wrp_top
     .ln_wr_frame     (far_wr_frame),
     .ln_wr_rows      (far_wr_rows),
     .ln_wr_last_rows (far_wr_last_rows),
+    .ln_wr_last_cut  (far_wr_last_cut),
     .gq_valid        (gq_valid[0]),
     .gq_row_valid    (gq_row_valid[0]),
     .gq_bank         (gq_bank[0]),
@@ -362,6 +388,7 @@ module wrp_top
     .ln_wr_frame     (far_wr_frame),
     .ln_wr_rows      (far_wr_rows),
     .ln_wr_last_rows (far_wr_last_rows),
+    .ln_wr_last_cut  (far_wr_last_cut),
     .gq_valid        (gq_valid[1]),
     .gq_row_valid    (gq_row_valid[1]),
     .gq_bank         (gq_bank[1]),
@@ -399,6 +426,7 @@ module wrp_top
     .ln_wr_frame     (near_wr_frame),
     .ln_wr_rows      (near_wr_rows),
     .ln_wr_last_rows (near_wr_last_rows),
+    .ln_wr_last_cut  (near_wr_last_cut),
     .gq_valid        (gq_valid[2]),
     .gq_row_valid    (gq_row_valid[2]),
     .gq_bank         (gq_bank[2]),
@@ -436,6 +464,7 @@ module wrp_top
     .ln_wr_frame     (near_wr_frame),
     .ln_wr_rows      (near_wr_rows),
     .ln_wr_last_rows (near_wr_last_rows),
+    .ln_wr_last_cut  (near_wr_last_cut),
     .gq_valid        (gq_valid[3]),
     .gq_row_valid    (gq_row_valid[3]),
     .gq_bank         (gq_bank[3]),
