@@ -114,11 +114,17 @@ and measures every lane at its pins.
      - A ``vin_sof`` arrives before the last lines of a frame are gathered.
        The old lines would wait for rows of a frame that has ended.
      - high
-     - A frame toggle that differs from the line's tag means the frame has
-       ended: all its rows count as available, and rows overwritten or never
-       written are read and flagged as OVERRUN.
+     - Once a ``vin_sof`` has come after a line's frame, the top drives the
+       lane pair's ``ln_wr_frame`` to differ from the line's tag, counting up
+       to two ``vin_sof`` so that a toggle that flips back still ends the
+       frame. All rows then count as available, and rows overwritten or never
+       written, a row that the ``vin_sof`` cut included, are read and
+       flagged as OVERRUN. The next frame starts on a noted ``vin_sof``, not
+       on a change of the toggle.
      - ``+test=frames`` (short frames, delayed second ``vin_sof``),
-       ``+test=writer_limits`` (overrun)
+       ``+test=writer_limits`` (overrun), ``make sim-frame-sequence`` (two
+       ``vin_sof`` in one output frame, a row cut by ``vin_sof``, a
+       ``vin_sof`` while a cut frame drains)
    * - DR-12
      - ``reg_req`` is still high when a core reset ends, after the core may
        already have done the access.

@@ -114,7 +114,7 @@ from the lane's port widths and the SRAM's pins:
      - 2 x 78
      - ``cfg_*``
    * - line control and writer status
-     - 2 x 35
+     - 2 x 37
      - ``ln_*``
    * - requests of the other lane row, to the band's banks
      - 2 x 42
@@ -126,10 +126,10 @@ from the lane's port widths and the SRAM's pins:
      - 46
      - ``A_DIN``, ``A_ADDR``, bank select and valid
    * - total
-     - 820
+     - 824
      -
 
-At R=2 the same count gives 1,178.
+At R=2 the same count gives 1,182.
 
 TopMetal1 is counted at its width plus its spacing, 3.28 um, since the kit's track pitch of
 2.28 um would place wires closer than the spacing rule. A strap of the grid takes its width,
@@ -141,9 +141,10 @@ per um of gap.
 
 The first global route (run F1) crossed each band 1.14 times for every net that crosses it,
 since trees branch on both sides and some nets come back, so the count is taken at 70% use.
-The three gaps then share ``820 / 0.7 - 797 = 375`` tracks:
-``375 / (3 x 2.79) = 44.8 um``, 45.12 um on the site grid. At R=2 the gaps would be
-106.08 um.
+The three gaps then share ``824 / 0.7 - 797 = 380`` tracks:
+``380 / (3 x 2.79) = 45.4 um``. We keep 45.12 um on the site grid, where the count takes
+70.2% of the tracks. At R=2 the gaps would be
+106.56 um.
 
 .. list-table:: Crossing a band in the global route
    :header-rows: 1

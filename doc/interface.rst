@@ -248,15 +248,22 @@ on ``clk``.
    * - ``ln_wr_frame``
      - in
      - 1
-     - level, the writer's frame toggle
+     - level, the line's tag until a ``vin_sof`` comes after the line's
+       frame, then the other value
    * - ``ln_wr_rows``
      - in
      - 10
-     - level, rows completed in the writer's current frame (0 to 600)
+     - level, rows completed in the writer's current frame (0 to 600),
+       raised to the slots that earlier frames took once two ``vin_sof``
+       have come after the line's frame
    * - ``ln_wr_last_rows``
      - in
      - 10
-     - level, rows completed in the writer's previous frame (0 to 600)
+     - level, rows completed in the line's frame once it has ended (0 to 600)
+   * - ``ln_wr_last_cut``
+     - in
+     - 1
+     - level, the line's frame began a row that it never completed
    * - ``gq_valid``
      - out
      - 1
@@ -367,15 +374,18 @@ reads and the meshes loaded.
 
 An output frame starts only after CTRL.ENABLE is 1 and a ``vin_sof`` has been
 taken after ENABLE rose. It reads the source frame of that ``vin_sof``. The
-next output frame reads the next input frame, and starts once the previous
-output frame's last line is done and that input frame's ``vin_sof`` has been
-taken. With ``vout_ready`` held at 1 and both planes on a
+next output frame starts once the previous output frame's last line is done
+and a later ``vin_sof`` has been taken. It reads the input frame of the latest
+``vin_sof``, so an input frame that begins and ends within one output frame is
+not read. With ``vout_ready`` held at 1 and both planes on a
 legal mesh, each output line takes at most 3387 cycles, except the first lines
 of a frame, which wait until the writer can put their rows into slots that the
 previous frame's last lines have released.
 
-While ENABLE is 0, the frame tag follows the writer's toggle, so the first
+A ``vin_sof`` taken while ENABLE is 0 starts no output frame, so the first
 output frame after ENABLE rises is the input frame of the next ``vin_sof``.
+This holds also while the lines started before ENABLE fell are still being
+sent.
 Clearing ENABLE stops new lines from starting. It is meant for use between
 frames, after the last ``vout_eol`` of a frame. If it is cleared during a
 frame, the lines that the far lanes have already started are sent in full, a
@@ -627,8 +637,8 @@ accepted. For example, if the last pixel transfers in cycle ``m``,
 ``ln_done`` is 1 in cycle ``m+1``, and a ``ln_start`` in cycle ``m`` is
 ignored while one in cycle ``m+1`` starts the next line.
 
-``ln_wr_frame``, ``ln_wr_rows`` and ``ln_wr_last_rows`` are levels registered
-at the top. They may change in any cycle, and the lane uses them as given in
+``ln_wr_frame``, ``ln_wr_rows``, ``ln_wr_last_rows`` and ``ln_wr_last_cut``
+are levels registered at the top, one set for each lane pair. They may change in any cycle, and the lane uses them as given in
 the specification's release rule. The lane releases a request when all its
 rows are released, and checks the overrun condition on its rows at the same
 time. ``ln_overrun`` is then a one-cycle pulse in the cycle of the request's
@@ -757,4 +767,7 @@ Where requests meet
        next ``vin_sof``.
    * - ``vin_sof`` before the last lines of the previous frame are gathered
      - the remaining lines of the previous frame read all rows at once and
-       flag rows overwritten or never written as OVERRUN.
+       flag rows overwritten or never written as OVERRUN, however many
+       ``vin_sof`` come before they are gathered. A row that the
+       ``vin_sof`` cut has rewritten the slot of the row ten above it. The previous output
+       frame then completes with its markers.

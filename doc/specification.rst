@@ -115,10 +115,12 @@ The writer takes ``vin_data`` in each cycle in which ``vin_valid`` is high.
 ``vin_sof`` marks the first pixel of a frame and ``vin_eol`` the last pixel of
 each line. It writes a word to port A of its bank once both pixels of the word
 have arrived. A row is complete when all 800 of its words are written. The
-writer publishes the number of rows completed in the current frame
-(``ln_wr_rows``, 0 to 600), the number completed in the previous frame
-(``ln_wr_last_rows``) and a frame toggle (``ln_wr_frame``) that flips at each
-``vin_sof``.
+writer publishes the number of rows completed in the current frame (0 to
+600), the number completed in the previous frame, whether the previous frame
+began a row that it never completed, and a frame toggle that flips at each
+``vin_sof``. The top turns these into the levels ``ln_wr_*`` at each lane
+pair's pins, as the pair's current line sees them (see `Line and frame
+sequencing`_).
 
 Nothing may stall the writer, so it limits what it writes and reports the rest
 in sticky status bits:
@@ -576,15 +578,47 @@ Line and frame sequencing
 
 The line sequencer starts each output line in the lanes with ``ln_start``,
 ``ln_line`` and the frame toggle ``ln_frame`` of the source frame that the
-line reads. Once CTRL.ENABLE is set and the writer has seen a ``vin_sof``
-after it, the sequencer starts an output frame tagged with the writer's
-current toggle. The far lanes start line ``y+1`` once both have finished line
-``y`` (``ln_done``). The near lanes run one line ahead, and start line ``y+1``
-as soon as the other line buffer is free. After line 599 the sequencer waits
-for a frame toggle that differs from the last frame's tag, that is, for the
-next ``vin_sof``, unless it has already come. An output frame, the near lanes'
-early first line included, never starts before the writer has seen that
-frame's ``vin_sof``.
+line reads. The sequencer notes each ``vin_sof`` that the writer takes while
+CTRL.ENABLE is 1, and drops the note while ENABLE is 0 and when it starts a
+frame. It starts an output frame once the note is set and no frame is running,
+tagged with the writer's toggle at that point, so the frame reads the input
+frame of the latest ``vin_sof`` however many have come. The far lanes start
+line ``y+1`` once both have finished line ``y`` (``ln_done``). The near lanes
+run one line ahead, and start line ``y+1`` as soon as the other line buffer is
+free. An output frame, the near lanes' early first line included, never starts
+before the writer has seen that frame's ``vin_sof``.
+
+For each lane pair the top counts the ``vin_sof`` that come after the frame of
+the pair's current line, up to two, and drives the pair's pins from that count:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - pin
+     - no ``vin_sof`` since
+     - one or more
+   * - ``ln_wr_frame``
+     - the line's tag
+     - the other value
+   * - ``ln_wr_rows``
+     - rows completed in the writer's current frame
+     - the same, raised after two or more to ``t - 1`` when a frame between
+       the line's and the current one began ``t`` rows (at most 10) and
+       ``t - 1`` is higher
+   * - ``ln_wr_last_rows``
+     - not used
+     - rows completed in the line's frame
+   * - ``ln_wr_last_cut``
+     - not used
+     - 1 if the line's frame began a row that it never completed
+
+When the pair starts line 0 of an output frame, the count takes the
+``vin_sof`` that have come since the sequencer started that frame.
+For example, a line of frame 0 that reads rows 20 to 23 (slots 0 to 3), after
+a ``vin_sof`` that ended frame 0 at 30 rows and a second one after six rows of
+frame 1, sees ``ln_wr_rows`` of at least 5 and is flagged, because frame 1 has
+written slots 0 to 5.
 
 A lane releases the request for row ``r`` of a line tagged ``f`` as follows:
 
@@ -601,11 +635,12 @@ A lane releases the request for row ``r`` of a line tagged ``f`` as follows:
    * - ``f != ln_wr_frame``
      - at once
      - ``r >= ln_wr_last_rows`` (never written), or
-       ``r + 10 < ln_wr_last_rows`` (overwritten in that frame), or
-       ``(r mod 10) <= ln_wr_rows`` (slot taken by the new frame)
+       ``r + 10 < ln_wr_last_rows + ln_wr_last_cut`` (overwritten in that
+       frame, by a row that it completed or began), or
+       ``(r mod 10) <= ln_wr_rows`` (slot taken by a later frame)
 
-A toggle that differs from the line's tag means that the writer has passed
-the line's frame, which has ended. Every row of that frame is then available,
+An ``ln_wr_frame`` that differs from the line's tag means that the writer has
+passed the line's frame, which has ended. Every row of that frame is then available,
 and the lane goes on at once rather than wait for rows that will never come.
 A row that was overwritten or never written is still read, and the lane pulses
 ``ln_overrun``, which sets STATUS.OVERRUN. The pixels computed from such a row
@@ -616,6 +651,15 @@ or a frame of fewer than 600 rows, is handled.
 With an identity mesh, the last line of a frame needs rows 598 and 599, in
 slots 8 and 9, so the writer may complete eight rows of the next frame before
 that line is flagged.
+
+The writer reports one begun row past the completed ones. Two cases of short
+lines write further rows that no rule counts. A short line's padding still
+runs while the next line writes its first words, so during the padding of row
+``k`` the rule of the current frame does not flag row ``k - 9``, whose slot
+row ``k + 1`` is rewriting. A row whose padding the next short line cuts
+never counts as completed, and the rows written after it are not counted
+either, so a rewrite of a slot by them is not flagged. Both need a line
+shorter than 1600 pixels, which sets SHORT_LINE.
 
 Clocks and resets
 =================
@@ -677,9 +721,10 @@ Reset of one domain alone
 Four cases are settled as follows.
 
 * A ``vin_sof`` that arrives before the last lines of a frame have been
-  gathered flips the writer's toggle. A line of the old frame then sees a
-  toggle that differs from its tag, treats all rows as available and flags
-  overwritten or missing rows as OVERRUN (see `Line and frame sequencing`_).
+  gathered ends that frame for its lines, however many ``vin_sof`` follow. A
+  line of the old frame then sees an ``ln_wr_frame`` that differs from its
+  tag, treats all rows as available and flags overwritten or missing rows as
+  OVERRUN (see `Line and frame sequencing`_).
 * A ``reg_req`` still high when a core reset ends is a new request. It is
   executed in full and acknowledged. If the core had already done it before
   the reset, a write is simply repeated, which is harmless for every register
@@ -1162,10 +1207,10 @@ levels: R=2 if its outline fits 7.0 mm2, otherwise R=1. The first synthesis
      - 1156.80 x 578.34 um
    * - column gap, from the crossing count
      - 45.12 um
-     - 106.08 um
+     - 106.56 um
    * - outline from the synthesized area
      - 2888.64 x 2385.18 um, 6.890 mm2
-     - 3071.52 x 2498.58 um, 7.674 mm2
+     - 3072.96 x 2498.58 um, 7.678 mm2
 
 R=2 does not fit 7.0 mm2. R=1 fits at 6.89 mm2, near 1.2:1. Counted with every
 flop at its scan flop's area and one tie cell per tied pin, as the lane's
@@ -1202,12 +1247,12 @@ would put wires closer than the spacing rule allows.
 
 The top floorplan counts the wires that cross each band between two channels:
 the ports of the lanes on the far side, the requests of the other lane row,
-four banks' read data and the writer's bus. That gives 820 wires at R=1 and
-1,178 at R=2. After the top's TopMetal1 straps, 797 TopMetal1 tracks lie over
+four banks' read data and the writer's bus. That gives 824 wires at R=1 and
+1,182 at R=2. After the top's TopMetal1 straps, 797 TopMetal1 tracks lie over
 the four macro columns. A column gap carries 2.79 wires per um, TopMetal1
 over it plus Metal2 and Metal4 at the share that the global router leaves them
-(35% and 85%). At 70% use the three gaps then come to 45.12 um each at R=1
-(106.08 um at R=2). The return bits and the head requests also leave the bank
+(35% and 85%). At 70% use the three gaps come to 45.4 um each at R=1, and
+45.12 um on the site grid takes 70.2% (106.56 um at R=2). The return bits and the head requests also leave the bank
 field through channels U and L, whose heights are set from the first global
 route's congestion map, not guessed.
 
