@@ -6,6 +6,8 @@
 #   sim-trace-RUN       run RUN under tests/wrp_trace_tb.sv, grant trace in build/sim/RUN.trace
 #   sim-credits         the gather credit check tests/wrp_credit_tb.sv on every run of the sign-off list
 #   sim-credits-RUN     the same on one run
+#   sim-frames-seq      every case of the frame sequencing bench tests/wrp_frame_tb.sv, each tried
+#   sim-frames-seq-CASE the same on one case (sof_twice, cut_row, enable_again ...)
 #
 # The same on the late change's patched copy (make eco-rtl), logged to build/eco/sim:
 #
@@ -53,13 +55,25 @@ simulate = @echo "simulating $(1)"; mkdir -p $(SIM_BUILD) && \
 
 bench_runs = $(shell python3 -c 'import json, sys; print(" ".join(a.removeprefix("+test=") for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1))
 
-.PHONY: sim-probe sim-probe-hostile sim-credits
+.PHONY: sim-probe sim-probe-hostile sim-credits sim-frames-seq
 
 sim-probe:
 	$(call simulate,probe,wrp_probe_tb,tests/wrp_probe_tb.sv,+test=workload,BENCH PROBE)
 
 sim-probe-hostile:
 	$(call simulate,probe_hostile,wrp_probe_tb,tests/wrp_probe_tb.sv,+test=workload +mesh=per_plane,BENCH PROBE)
+
+# Every case of the frame sequencing bench is tried, and the summary names the ones that failed.
+FRAME_SEQ_CASES := sof_twice sof_twice_rows sof_once cut_row cut_row_none cut_row_full enable_again
+
+sim-frames-seq:
+	@failed=""; for name in $(FRAME_SEQ_CASES); do \
+	  start=$$(date +%s); $(MAKE) --no-print-directory sim-frames-seq-$$name || failed="$$failed $$name"; \
+	  echo "sim-frames-seq-$$name: $$(( $$(date +%s) - start )) s"; done; \
+	if [ -n "$$failed" ]; then echo "sim-frames-seq failed:$$failed"; exit 1; fi; echo "sim-frames-seq: every case passed"
+
+sim-frames-seq-%:
+	$(call simulate,frames_seq_$*,wrp_frame_tb,tests/wrp_frame_tb.sv,+case=$*,BENCH)
 
 sim-credits: $(addprefix sim-credits-,$(call bench_runs,design.json))
 
