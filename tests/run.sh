@@ -58,6 +58,7 @@ step sim-frames_full "" "" "make sim-frames_full"
 step sim-probe "" "" "make sim-probe"
 step sim-probe-hostile "" "" "make sim-probe-hostile"
 step sim-credits "" "" "make sim-credits"
+step sim-frames-seq "" "" "make sim-frames-seq"
 step sim-probe-rule-bad "" "" "make sim-probe-rule-bad"
 step eco-compare "" "" "make eco-compare eco-compare-bad eco-order-bad eco-gather-order-bad"
 
