@@ -122,7 +122,7 @@ and measures every lane at its pins.
        flagged as OVERRUN. The next frame starts on a noted ``vin_sof``, not
        on a change of the toggle.
      - ``+test=frames`` (short frames, delayed second ``vin_sof``),
-       ``+test=writer_limits`` (overrun), ``make sim-frame-sequence`` (two
+       ``+test=writer_limits`` (overrun), ``make sim-frames-seq`` (two
        ``vin_sof`` in one output frame, a row cut by ``vin_sof``, a
        ``vin_sof`` while a cut frame drains)
    * - DR-12
