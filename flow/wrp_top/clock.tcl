@@ -206,8 +206,9 @@ repair_design
 # Reset tree in shift mode
 # With scan_mode at 1 the reset ports reach every register's reset pin through the
 # synchronizers' bypass within one core period, and only the shift constraints time that
-# path. The tree is repaired against them last, with a margin for the wires that routing adds
-# (0.65 ns on the first layout at Q = 6). Only buffers and larger cells are allowed: every
+# path. The tree is repaired against them last, with a margin for the wires and repairs that
+# routing adds (0.65 ns on the first layout at Q = 6, 0.9 ns in run 027, where the spare flops
+# of bank 7 missed recovery by 0.10 ns at sign-off). Only buffers and larger cells are allowed: every
 # other shift path has most of its 50 ns to spare, and a free repair gave that slack away on
 # the functional paths (the arbitration loop fell to -2.7 ns). The session's first mode is
 # replaced, so the functional constraints go; the next stage reads them again. The stage's
@@ -223,7 +224,7 @@ set lane_reset_depth 1.2
 set_max_delay [expr {7.81 - $lane_reset_depth}] -ignore_clock_latency -from [get_ports rst_n] \
   -to [get_pins [lmap pin $lane_reset_pins { string cat [[$pin getInst] getName] /rst_n }]]
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.8 -sequence {size buffer} -skip_size_down -skip_buffer_removal -skip_gate_cloning
+repair_timing -setup -setup_margin 1.4 -sequence {size buffer} -skip_size_down -skip_buffer_removal -skip_gate_cloning
 detailed_placement
 check_placement
 

@@ -76,6 +76,41 @@ add_edge_diodes
 detailed_placement
 check_placement
 
+# Buffer chains
+# Repair can't put a buffer over an SRAM, so a buffer that it adds on a wire across a bank row
+# is legalized beside the one before, and each later repair adds another: bank 0's read
+# address crossed two bank rows behind 17 such buffers within 100 um (3.3 ns, run 027). Before
+# each repair, a buffer put in by repair whose input comes from another buffer within
+# chain_reach, and feeds nothing else, is taken out, so the repair sizes or buffers the net
+# anew. Kept nets and clock nets stay.
+set chain_reach 30.0
+
+proc collapse_buffer_chains {} {
+  global chain_reach
+  set block [ord::get_db_block]
+  set reach [expr {$chain_reach * [$block getDefUnits]}]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(load_slew|rebuffer|wire|fanout|split)[0-9]+$} [$inst getName]]} continue
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    set input [$inst findITerm A]
+    set net [$input getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    lassign [$inst getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names] > 0} {
+    remove_buffers {*}[lmap name $names { get_cells $name }]
+  }
+  puts "route: [llength $names] chained buffers taken out"
+}
+
 # Global route
 # Overflow is counted against the capacity that set_route_adjustments leaves, which keeps
 # two thirds of Metal2 for pin access everywhere, the column gaps too, where no cell
@@ -93,6 +128,7 @@ estimate_parasitics -global_routing
 # (the loop ended at +0.006 ns against the +0.25 ns asked at sign-off, run 023).
 set route_setup_margin 0.3
 global_route -start_incremental
+collapse_buffer_chains
 repair_design -cap_margin 20 -slew_margin 20
 size_kept_cells 0
 repair_timing -setup -setup_margin $route_setup_margin
@@ -106,9 +142,12 @@ puts [format "route: global routes give wns %.3f, tns %.2f, hold %.3f" $setup $t
 
 # The diodes and legal places move cells, and the incremental route that follows can take a
 # net the long way round a crowded channel (one at Q = 6 grew to 0.76 pF and missed by
-# 1.87 ns). A miss then gets one more repair on the new routes.
-if {$setup < $route_setup_margin} {
+# 1.87 ns). A miss then gets one more repair on the new routes. A shortfall against the
+# margin alone does not: that repair's own new buffers take new routes too, and one left the
+# arbitration loop at -0.634 ns where the first repair had left +0.080 (run 027).
+if {$setup < 0.0} {
   global_route -start_incremental
+  collapse_buffer_chains
   repair_design -cap_margin 20 -slew_margin 20
   repair_timing -setup -setup_margin $route_setup_margin
   repair_timing -hold -hold_margin 0.1
@@ -157,6 +196,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/routed.spef
 read_corner_parasitics $stage_dir/routed.spef
 global_route -start_incremental
+collapse_buffer_chains
 repair_design -cap_margin 5 -slew_margin 5
 detailed_placement
 global_route -end_incremental
@@ -258,6 +298,7 @@ for {set round 0} {$round <= 3} {incr round} {
   report_check_types -max_slew -max_capacitance -violators > $stage_dir/limits_round_$round.rpt
   global_route -start_incremental
   buffer_sram_pins $near
+  collapse_buffer_chains
   repair_design -cap_margin 5 -slew_margin 5
   detailed_placement
   global_route -end_incremental
