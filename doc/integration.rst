@@ -255,7 +255,7 @@ lane over the legal family and the line phase, with every wait within 8 cycles (
 requirement 6 is missed under this rule too. On the second freeze's RTL the patched workload
 passes under the counters' new rule, with waits within 6 cycles, and its grants match the cycle
 model request by request on ``worst`` and ``aged_worst`` (run 021). On the committed cases the
-lowest lane is at 79% in the patched workload (run 017, on the first freeze's RTL) and at 79.4%
+lowest lane is at 79% in the patched workload (run 027, on the RTL of commit 9fa6e30) and at 79.4%
 in the cycle model (run 018), both on ``aged_worst``.
 
 No ECO database of the second freeze is handed over yet. The stage's first acceptance run, on

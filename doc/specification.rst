@@ -1353,7 +1353,11 @@ rule for a lane whose pixel waits at the merge while it still sends requests,
 and the ports' head stamp, next stamp, load, valid and empty brought out as
 named signals of the bank field for the late change (commit 41c4fd5). Texel
 reuse was tried in that freeze and not kept (see `Attempts to meet requirement
-6`_). The late change below is the one planned exception, made as an ECO.
+6`_). The RTL then changed at commit 9fa6e30 for three faults of the frame
+sequencing that directed tests showed with legal input (DR-11): two
+``vin_sof`` in one output frame, a row cut by ``vin_sof``, and a ``vin_sof``
+taken while a cut frame drains. Both levels were laid out again on it (run
+027). The late change below is the one planned exception, made as an ECO.
 
 The late change
 ===============
