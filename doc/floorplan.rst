@@ -56,8 +56,8 @@ whole cell rows of 3.78 um, plus a margin of one row at the north and south edge
 
 A macro row is 219.77 um; the pair of rows that stand back to back takes 59 cell rows each,
 so 3.25 um is left between them and every macro starts on a row boundary. With the lane's
-view of run F5 (1096.32 x 548.10 um) the die is 2888.64 x 2415.42 um, 6.977 mm2, at an
-aspect of 1.196. The outline limit is 7.0 mm2.
+view (1096.32 x 548.10 um) the die is 2890.08 x 2415.42 um, 6.981 mm2, at an
+aspect of 1.197 (run 027). The outline limit is 7.0 mm2.
 
 Macro positions
 ===============
@@ -142,8 +142,7 @@ per um of gap.
 The first global route (run F1) crossed each band 1.14 times for every net that crosses it,
 since trees branch on both sides and some nets come back, so the count is taken at 70% use.
 The three gaps then share ``824 / 0.7 - 797 = 380`` tracks:
-``380 / (3 x 2.79) = 45.4 um``. We keep 45.12 um on the site grid, where the count takes
-70.2% of the tracks. At R=2 the gaps would be
+``380 / (3 x 2.79) = 45.4 um``, 45.60 um on the site grid. At R=2 the gaps would be
 106.56 um.
 
 .. list-table:: Crossing a band in the global route

@@ -15,7 +15,7 @@ Outline and pins
 ================
 
 The outline is computed by the floorplan stage from the lane's abstract and the SRAM's LEF
-(doc/floorplan.rst, Outline). It is 2888.64 x 2415.42 um, 6.977 mm2, with
+(doc/floorplan.rst, Outline). It is 2890.08 x 2415.42 um, 6.981 mm2 (run 027), with
 the far lanes along the north edge and the near lanes along the south edge. The block uses
 every routing layer from Metal1 to TopMetal2, so the chip routes over it only where its own
 TopMetal2 grid leaves room, which is best avoided.
@@ -90,8 +90,8 @@ Clocks
 Each clock port is driven by the equivalent of ``sg13g2_buf_8`` in the budgets. The tree on
 ``clk`` reaches the lanes' clock pins ahead of the top's own registers by the lanes'
 insertion delay, so the registers at the ports see the latest arrival. ``make
-check-clock-tree`` reads the arrivals at the 2,764 registers beside the ports on the final
-layout (run 008):
+check-clock-tree`` reads the arrivals at the 3,114 registers beside the ports on the final
+layout that is handed over, in functional mode on sign-off's parasitics (run 027):
 
 .. list-table::
    :header-rows: 1
@@ -101,17 +101,17 @@ layout (run 008):
      - mean
      - furthest from the mean
    * - slow
-     - 2.120 to 2.490 ns
-     - 2.269 ns
-     - 0.221 ns
+     - 1.955 to 2.377 ns
+     - 2.104 ns
+     - 0.273 ns
    * - typical
-     - 1.414 to 1.673 ns
-     - 1.516 ns
-     - 0.158 ns
+     - 1.229 to 1.581 ns
+     - 1.350 ns
+     - 0.231 ns
    * - fast
-     - 0.994 to 1.212 ns
-     - 1.077 ns
-     - 0.135 ns
+     - 0.821 to 1.115 ns
+     - 0.915 ns
+     - 0.200 ns
 
 Budgets
 =======
@@ -196,8 +196,9 @@ through while ``scan_mode`` is 1. There are 16 chains, and no chain mixes the tw
 
 The chains are stitched by location in the placement stage of each level, which lists every
 chain's flops in order (``build/wrp_top/place/scan_chains.txt`` and the lane's), and
-``make check-scan-shift`` shifts a pattern through each. In run 008 each lane chain holds 929
-flops; the top's own chain lengths are listed in that file.
+``make check-scan-shift`` shifts a pattern through each. On the layouts handed over (run 027)
+each lane's two chains hold 929 and 930 flops, and the top's own chains 557 to 780 flops on
+``clk`` and 85 on ``mcu_clk``, 11,976 flops in all; that file lists every chain.
 
 Registers
 =========

@@ -1206,10 +1206,10 @@ levels: R=2 if its outline fits 7.0 mm2, otherwise R=1. The first synthesis
      - 1043.52 x 521.64 um
      - 1156.80 x 578.34 um
    * - column gap, from the crossing count
-     - 45.12 um
+     - 45.60 um
      - 106.56 um
    * - outline from the synthesized area
-     - 2888.64 x 2385.18 um, 6.890 mm2
+     - 2890.08 x 2385.18 um, 6.893 mm2
      - 3072.96 x 2498.58 um, 7.678 mm2
 
 R=2 does not fit 7.0 mm2. R=1 fits at 6.89 mm2, near 1.2:1. Counted with every
@@ -1251,8 +1251,8 @@ four banks' read data and the writer's bus. That gives 824 wires at R=1 and
 1,182 at R=2. After the top's TopMetal1 straps, 797 TopMetal1 tracks lie over
 the four macro columns. A column gap carries 2.79 wires per um, TopMetal1
 over it plus Metal2 and Metal4 at the share that the global router leaves them
-(35% and 85%). At 70% use the three gaps come to 45.4 um each at R=1, and
-45.12 um on the site grid takes 70.2% (106.56 um at R=2). The return bits and the head requests also leave the bank
+(35% and 85%). At 70% use the three gaps then come to 45.60 um each at R=1
+on the site grid (106.56 um at R=2). The return bits and the head requests also leave the bank
 field through channels U and L, whose heights are set from the first global
 route's congestion map, not guessed.
 
