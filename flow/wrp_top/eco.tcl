@@ -428,7 +428,10 @@ proc clock_root {iterm} {
 }
 
 # A clock gate's clock pin sits on an upper net of the tree, about 1 ns ahead of the
-# registers' leaves, so only a register with a Q output lends its clock.
+# registers' leaves, so only a register with a Q output lends its clock. A leaf that already
+# drives the kit's fanout limit of 8 lends none: two spares of bank 4 on a leaf of 7 loads
+# took it to 9 (run 027).
+set leaf_fanout_limit 8
 proc nearest_clock_net {root x y skip} {
   set best "NULL"
   set distance inf
@@ -437,6 +440,7 @@ proc nearest_clock_net {root x y skip} {
     if {[$inst findITerm Q] eq "NULL"} continue
     set iterm [$inst findITerm CLK]
     if {$iterm eq "NULL"} continue
+    if {[llength [[$iterm getNet] getITerms]] - 1 >= $::leaf_fanout_limit} continue
     lassign [inst_center $inst] fx fy
     set away [expr {abs($fx - $x) + abs($fy - $y)}]
     if {$away < $distance && [clock_root $iterm] eq $root} {
@@ -839,10 +843,15 @@ proc free_span {inst} {
   if {$left == -inf} {
     return [list [$box xMin] [$box xMax]]
   }
+  # A cell may stand under a half-density blockage, but one that grows across its edge fails
+  # the placement check (an inv_4 beside port 2's room that became an inv_8, run 027), so
+  # such a blockage bounds the cells outside it.
   set spans {}
   foreach blockage [[ord::get_db_block] getBlockages] {
-    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
+    if {[$blockage isSoft]} continue
     set b [$blockage getBBox]
+    if {[$blockage getMaxDensity] > 0 && [$b xMin] < [$box xMax] && [$b xMax] > [$box xMin]
+        && [$b yMin] < [$box yMax] && [$b yMax] > [$box yMin]} continue
     lappend spans [list [$b xMin] [$b xMax] [$b yMin] [$b yMax]]
   }
   # Cells whose rows reach this one's (none is over two rows high)
@@ -955,8 +964,10 @@ foreach inst [$block getInsts] {
   }
 }
 lock_frozen
+# Setup aims 0.4 ns over zero: on run 027's layout the change met with +0.107 ns on estimated
+# wires and missed by 1.315 ns once routed, where its long branches run round frozen wires.
 repair_design -cap_margin 20 -slew_margin 20
-repair_timing -setup -setup_margin 0.1 {*}$repair_options
+repair_timing -setup -setup_margin 0.4 {*}$repair_options
 repair_timing -hold -hold_margin 0.1 {*}$repair_options
 set outside [legalize_new]
 estimate_parasitics -placement
@@ -1166,6 +1177,20 @@ lassign [slack_figures] setup tns hold
 puts [format "eco: last routes give wns %.3f, tns %.2f, hold %.3f" $setup $tns $hold]
 filler_placement $fill_cells
 global_connect
+
+# Names of removed cells
+# A cell that the stage adds can take the name of a removed frozen cell (a new antenna diode
+# became ANTENNA_220, the name of a diode removed with bank 7's arbiter, run 027), which the
+# frozen comparison reads as a frozen cell moved. Such a cell takes the prefix eco_.
+set renamed {}
+foreach name $eco_removed {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst rename "eco_[$inst getName]"
+    lappend renamed [$inst getName]
+  }
+}
+puts "eco: [llength $renamed] added cells renamed off removed frozen names $renamed"
 
 # Record of the stage
 set moved [moved_frozen]
