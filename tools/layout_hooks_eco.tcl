@@ -5,8 +5,10 @@
 # are rebuilt, swapped or buffered; none is moved, since new cells stay in the held room.
 set ::tool_options(eco_repair_timing) {-skip_cell_moves}
 
+# Five rounds with 0.15 ns in hand: three rounds at 0.05 ns left run 027's ECO at -0.909 ns
+# on its last routes.
 proc hook_eco_routed_repair {} {
-  repair_routed_timing -rounds 3 -setup_margin 0.05 -hold_margin 0.08 -skip_layers \
+  repair_routed_timing -rounds 5 -setup_margin 0.15 -hold_margin 0.08 -skip_layers \
     -repair_args {-skip_cell_moves} \
     -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
     -design_args {-slew_margin 20 -cap_margin 20} \
