@@ -20,19 +20,19 @@ wrp_top,bench_far_lane_rate_pct,100
 wrp_top,bench_max_gather_wait,10
 wrp_top,bench_worst_lane_rate_pct,50
 wrp_top,bench_worst_line_cycles,2863
-wrp_top,cell_area_um2,586287
-wrp_top,core_area_um2,6.93233e+06
-wrp_top,die_area_um2,6.97728e+06
-wrp_top,excepted_endpoints,1988
+wrp_top,cell_area_um2,587036
+wrp_top,core_area_um2,6.93579e+06
+wrp_top,die_area_um2,6.98076e+06
+wrp_top,excepted_endpoints,2140
 wrp_top,exceptions,14
-wrp_top,hold_slack_ns,0.066699
+wrp_top,hold_slack_ns,0.047148
 wrp_top,max_delays_ns,7.81
 wrp_top,period_ns,7.81
-wrp_top,power_mw,64.966
-wrp_top,setup_slack_ns,0.153692
-wrp_top,synth_cells,21366
-wrp_top,timed_endpoints,23094
-wrp_top,wire_length_um,5.23908e+06
+wrp_top,power_mw,64.818
+wrp_top,setup_slack_ns,0.23019
+wrp_top,synth_cells,21825
+wrp_top,timed_endpoints,23558
+wrp_top,wire_length_um,5.04477e+06
 wrp_top_eco,cell_area_um2,614073
 wrp_top_eco,core_area_um2,6.93233e+06
 wrp_top_eco,die_area_um2,6.97728e+06
