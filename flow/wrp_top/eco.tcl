@@ -674,7 +674,10 @@ foreach cell [concat $bank_cells $other_cells] {
     if {$master eq "NULL"} {
       error "eco: no master $master_name"
     }
-    set inst [odb::dbInst_create $block $master $name]
+    # The edit list names cells as the netlist writes them; the database escapes their
+    # brackets, and a name with bare ones is not the same instance to a reader of the DEF,
+    # whose extraction then left 778 nets of the change partly annotated (run 027).
+    set inst [odb::dbInst_create $block $master [string map [list {[} {\[} {]} {\]}] $name]]
     place_in_room $inst $x $y
     lappend added $inst
   }
@@ -1152,18 +1155,51 @@ puts "eco: [take_up_wires] nets changed by the routed repair"
 detailed_route {*}$route_options
 
 # Antennas on detailed routes
+# The router moves frozen wires to make way, and one of them, a clock net, came back with a
+# TopMetal1 antenna (ratio 563 at a tree buffer, run 027) that repair left alone under its
+# dont_touch. A net that still breaks a rule is opened to the repair for its round, and from
+# the second round on its wire is taken up and routed again with a seed of the round's own.
+proc antenna_nets {file} {
+  check_antennas -report_file $file
+  set handle [open $file]
+  set names {}
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^Net: (\S+)} $line -> name]} {
+      lappend names $name
+    }
+  }
+  close $handle
+  return [lsort -unique $names]
+}
+
 set violations [check_antennas]
 for {set round 0} {$round < 3 && $violations > 0} {incr round} {
   remove_fillers
   global_route -start_incremental
   lock_frozen
+  set opened {}
+  foreach name [antenna_nets $stage_dir/antenna_round_$round.rpt] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend opened $net
+    }
+    if {$round > 0 && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      dict set rerouted [$net getName] 1
+    }
+  }
   repair_antennas $antenna_diode -ratio_margin 30
+  foreach net $opened {
+    $net setDoNotTouch 1
+  }
   set outside [legalize_new]
   filler_placement $fill_cells
   global_connect
   global_route -end_incremental -allow_congestion
   take_up_wires
-  detailed_route {*}$route_options
+  detailed_route {*}$route_options -or_seed [expr {21 + $round}]
   set violations [check_antennas]
 }
 set violations [drc_count $stage_dir/drc.rpt]
