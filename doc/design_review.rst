@@ -341,8 +341,12 @@ and measures every lane at its pins.
        its cells drawn to its nets' drivers and nets in violation routed again
        whole, of which the fourth routed clean but missed setup by 2.182 ns and
        the loop by 1.059 ns after extraction and the last three left 17
-       opens, one open and one short. The
-       second freeze is not accepted; planned: the ECO database's sign-off
+       opens, one open and one short; and run 027's six runs on the frozen
+       top of the mended frame sequencing, the last of which routes with no
+       router or antenna violation and no frozen cell moved, and signs off
+       with setup 0.114 ns short at two spare-flop flags, one frozen output
+       at 303.8 fF against 300 fF, and the loop at +0.070 ns in the flat
+       check. The second freeze is not accepted
    * - DR-28
      - The frozen router runs Metal1 and Metal2 over empty and filler sites,
        most of all in channels U and L. A new gate placed there shorts a
@@ -359,5 +363,5 @@ and measures every lane at its pins.
        more nets than tracks, 12 of them on frozen cells whose nets were routed
        again whole and three on repair cells, and the sixth one open at a
        repair buffer beside port 1's room, which the seventh moved into
-       the room, clearing the open;
-       planned: the acceptance run of DR-27 (DRC and LVS of the ECO database)
+       the room, clearing the open; the ECO database of run 027 passes the
+       router's check, DRC and LVS

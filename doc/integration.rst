@@ -7,7 +7,7 @@ own power grid up to TopMetal2, four placed copies of the ``wrp_lane`` partition
 18 two-port SRAMs. The chip sees only the ports of doc/interface.rst, the supply pins and the
 views listed at the end. The frozen database is handed over with the ECO stage that puts the late change (the aged
 grant order of the specification's late change section) into it. The ECO database of the
-second freeze is not accepted yet (see `The ECO database`_). Both have the same outline, pins,
+second freeze is built but not signed off (see `The ECO database`_). Both have the same outline, pins,
 lanes and SRAMs, so everything below holds for both unless it says otherwise. Figures below
 that come from a layout name the run that gave them.
 
@@ -259,25 +259,20 @@ model request by request on ``worst`` and ``aged_worst`` (run 021). On the commi
 lowest lane is at 79% in the patched workload (run 027, on the RTL of commit 9fa6e30) and at 79.4%
 in the cycle model (run 018), both on ``aged_worst``.
 
-No ECO database of the second freeze is handed over yet. The stage's first acceptance run, on
-a candidate frozen database (run 021), replaced 366 arbiter cells by 1,418 new ones without
-moving a frozen cell and routed its 1,886 touched nets with no router violation, but missed
-setup after extraction by 4.339 ns at the new flag registers and by 1.273 ns on the arbitration
-loop. The second, on the signed-off frozen top (run 024), also resized 57 frozen drivers of the
-change's new load where they stand, and failed earlier: -7.913 ns on estimated wires after
-repair, and 17,547 router violations left by the incremental route over the bank SRAMs, so it
-was not extracted. A third candidate frozen layout, with the port and order rooms and spares
-moved to the drivers of the nets that the change reads, did not route (run 025). Seven tries of
-the mended stage on the signed-off top (run 026) met setup on estimated wires (+0.149 ns) and
-routed clean once (try 4), but then missed setup by 2.182 ns and the loop by 1.059 ns after
-extraction and moved 13 frozen cells, and the last three left 17 opens, then one, then one short
-between frozen nets. The causes lie
-in the frozen placement (each port's head registers spread
-over the die, spare flops hundreds of microns from the nets that the change reads, all 16
-arbiter rooms together beside the port rooms), and the second freeze is not accepted until
-that run meets the loop. Release 1.0's ECO database (run 017), built on
-the first freeze by replacing the whole cone between registers and macro pins, is the last
-one built; its sign-off misses are listed in its run record.
+On run 027's frozen top the stage builds an ECO database (DEF md5 ``1c36a5ad``). Its record
+(``runs/eco``) gives 374 cells out (352 arbiter cells, nine repair buffers that the frozen
+layout had put on nets inside the arbiters, one antenna diode and twelve tie cells of the spares
+taken), 1,532 cells in (1,090 of the change and its rebuilt logic, 436 repair buffers and six
+antenna diodes), 70 frozen drivers resized where they stand, no frozen cell moved, eight spare
+gates and ten spare flops taken and 3,608 nets routed again. The 22 macros and lanes, the 166
+pins and the outline are those of the frozen layout, the routed netlist is proved equal to the
+patched RTL (``make equivalence-eco-final``), and the scan shift passes through its 16 chains
+(``make check-scan-shift-eco``). The database is not signed off. Sign-off reads setup 0.114 ns
+short at two endpoints, an aged flag and an order register on spare flops 257 to 568 um from
+the registers whose nets they read, and one frozen register's output at 303.8 fF against its
+limit of 300 fF after the change's routes went round it. The flat check reads the arbitration
+loop at +0.070 ns on this database. The earlier acceptance runs (runs 021, 024, 025 and 026)
+and release 1.0's full-cone ECO database (run 017) missed further, as their records give.
 
 Hand-off views
 ==============

@@ -61,3 +61,9 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 026,wrp_top_eco,ECO try 5 (resized cells at their frozen corners; routed-again frozen nets open to repair; +0.149 on estimated wires; 17 opens; not extracted),,,,1604,17,6977279,
 026,wrp_top_eco,ECO try 6 (rip-up rounds take only the change's own nets; a seed per call; one open at a repair buffer; not extracted),,,,1604,1,6977279,
 026,wrp_top_eco,ECO try 7 (a repair cell at an open pin moved into the nearest held room; one short between frozen nets left; not extracted),,,,1604,1,6977279,
+027,wrp_lane,routed on the frame sequencing mend (commit 9fa6e30; new input ln_wr_last_cut),0.541,0.00,0.096,0,0,600893,15013
+027,wrp_lane,whole sign-off (PASS),0.540,0.00,0.077,0,0,600893,15013
+027,wrp_top,first layout (flow of 394bed1): stopped after the second repair on global routes,-0.634,-9.22,0.100,,,6980757,
+027,wrp_top,second layout (second global-route repair only on a miss): routed; sign-off slack -0.561 and shift recovery -0.100,-0.183,-0.18,0.081,,0,6980757,37921
+027,wrp_top,third layout (commit 15028c2; repair-made buffer chains taken out; shift reset 1.4 ns in hand),0.227,0.00,0.041,,0,6980757,37755
+027,wrp_top,whole sign-off (OPEN on requirement 6 alone; loop +0.469 on sign-off's parasitics),0.230,0.00,0.047,,0,6980757,37755
