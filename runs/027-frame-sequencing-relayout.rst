@@ -197,3 +197,43 @@ nine repair buffers, one diode and twelve tie cells of the spares taken), 1,532 
 the change and its rebuilt logic, 436 repair buffers and six antenna diodes), 70 frozen cells
 resized where they stand, 0 moved, 8 spare gates and ten spare flops taken, 3,608 nets routed
 again, and the 22 macros and lanes, 166 pins and the outline as frozen.
+
+Sign-off of the ECO database
+----------------------------
+
+``signoff run signoff/wrp_top_eco.toml -j 12 --record`` on run F's database, with the pending
+list of commit 7e908cf: **SIGNOFF FAIL**, 28 checks passed, among them frozen, equivalence with
+the patched RTL, antenna, parasitics, routing, DRC, LVS, IR, power (64.934 mW), bench,
+coverage, mutants and gate-level simulation.
+
+.. code-block:: text
+
+   FAIL  electrical  capacitance/func/slow_1p08V_125C: 1 pins over; worst u_bank_field.u_crossbar.issue_valid[1]$_DFF_PP0_/Q 303.8 fF (at most 300)
+   OPEN  slack       setup/func/slow_1p08V_125C: -0.11408 ns, u_bank_field.now[0]$_DFF_PP0_/Q to spare_bank0_flop_0/D; 2 of 10819 endpoints miss
+   FAIL  goals       nothing fails under the pending row wrp_top_eco:goals: remove the row
+
+The goals row fails for a reason that is no pass: under sign-off's simulator the patched
+testbench's workload prints ``FIGURE worst_lane_rate_pct 1000000`` and ``FIGURE
+max_gather_wait 0``, the values it starts from, while the counter lines of the same log give
+lanes 2 and 3 at 81% and 79% and waits of 6 on ``aged_worst``, as the four-state simulator
+prints (``make eco-sim-workload``). The row stays, with that stated. The capacitance miss is a
+frozen register whose net the change's routes pushed round them; the ECO stage has no limit
+repair on extracted wires at the slow corner's spread, as the frozen route stage has. Both are
+rows of ``signoff/pending``.
+
+Worst paths of both sign-off runs at every mode and corner are in ``runs/eco/timing.txt``
+(``make eco-timing``). At the slow corner in functional mode, setup goes from +0.230 ns (bank
+10's read) to -0.114 ns (``u_bank_field.now[0]`` into ``spare_bank0_flop_0``, an order
+register) and hold from +0.268 to +0.259 ns; at the fast corner hold goes from +0.047 to
++0.056 ns; shift-mode setup goes from +2.619 to +1.898 ns, both at ``spare_bank1_flop_1``'s
+reset. The flat check on the ECO database's parasitics (``make check-flat-timing`` with the ECO
+netlist) reads setup -0.115 ns and the arbitration loop +0.070 ns at the slow corner, and
+passes at the other corners and in shift mode. ``check-scan-shift-eco`` passes (16 chains,
+11,976 flops) and ``check-eco-record`` passes.
+
+Not run
+-------
+
+``make signoff`` from a clean checkout, ``make handoff``, and ``signoff run --release`` on the
+three configurations. The lane's whole sign-off was run without ``--record``, so its rows in
+``runs/signoff.csv`` are still those of run 023.

@@ -33,15 +33,20 @@ wrp_top,setup_slack_ns,0.23019
 wrp_top,synth_cells,21825
 wrp_top,timed_endpoints,23558
 wrp_top,wire_length_um,5.04477e+06
-wrp_top_eco,cell_area_um2,614073
-wrp_top_eco,core_area_um2,6.93233e+06
-wrp_top_eco,die_area_um2,6.97728e+06
-wrp_top_eco,excepted_endpoints,1996
+wrp_top_eco,bench_far_lane_rate_pct,1e+06
+wrp_top_eco,bench_max_gather_wait,0
+wrp_top_eco,bench_worst_lane_rate_pct,1e+06
+wrp_top_eco,bench_worst_line_cycles,0
+wrp_top_eco,cell_area_um2,599677
+wrp_top_eco,core_area_um2,6.93579e+06
+wrp_top_eco,die_area_um2,6.98076e+06
+wrp_top_eco,excepted_endpoints,2140
 wrp_top_eco,exceptions,14
-wrp_top_eco,hold_slack_ns,0.048503
+wrp_top_eco,hold_slack_ns,0.055944
 wrp_top_eco,max_delays_ns,7.81
 wrp_top_eco,period_ns,7.81
-wrp_top_eco,setup_slack_ns,-1.23496
-wrp_top_eco,synth_cells,22679
-wrp_top_eco,timed_endpoints,23118
-wrp_top_eco,wire_length_um,5.38316e+06
+wrp_top_eco,power_mw,64.9343
+wrp_top_eco,setup_slack_ns,-0.114077
+wrp_top_eco,synth_cells,22237
+wrp_top_eco,timed_endpoints,23578
+wrp_top_eco,wire_length_um,5.2092e+06
