@@ -27,7 +27,7 @@ set core [at_mean_arrival clk]
 # The top keeps 75% of the period on every lane port, the lane the remaining quarter. The reset pin
 # comes from the top's reset synchronizer, so its release is timed like any other input.
 set outside [expr {0.75 * $period}]
-set lane_in [get_ports {rst_n lane_id[*] cfg_valid cfg_write cfg_node[*] cfg_wdata[*] cfg_enable ln_start ln_line[*] ln_frame ln_wr_frame ln_wr_rows[*] ln_wr_last_rows[*] ln_wr_last_cut gq_credit gr_valid[*] gr_last gr_data[*] px_ready}]
+set lane_in [get_ports {rst_n lane_id[*] cfg_valid cfg_write cfg_node[*] cfg_wdata[*] cfg_enable ln_start ln_line[*] ln_frame ln_wr_frame ln_wr_rows[*] ln_wr_last_rows[*] ln_wr_open[*] gq_credit gr_valid[*] gr_last gr_data[*] px_ready}]
 set lane_out [get_ports {cfg_done cfg_rdata[*] ln_done ln_overrun ln_hold gq_valid gq_row_valid[*] gq_bank[*] gq_addr[*] px_valid px_data[*]}]
 set_input_delay {*}$core -max $outside $lane_in
 set_input_delay {*}$core -min 0.0 $lane_in

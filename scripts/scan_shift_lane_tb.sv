@@ -32,7 +32,7 @@ module scan_shift_lane_tb;
     .ln_wr_frame     (1'b0),
     .ln_wr_rows      (10'd0),
     .ln_wr_last_rows (10'd0),
-    .ln_wr_last_cut  (1'b0),
+    .ln_wr_open      (4'd0),
     .gq_valid        (),
     .gq_row_valid    (),
     .gq_bank         (),

@@ -39,7 +39,7 @@ module wrp_lane
   input  logic                  ln_wr_frame,
   input  logic [9:0]            ln_wr_rows,
   input  logic [9:0]            ln_wr_last_rows,
-  input  logic                  ln_wr_last_cut,
+  input  logic [3:0]            ln_wr_open,
 
   // gather request
   output logic                  gq_valid,
@@ -77,7 +77,7 @@ module wrp_lane
   logic              ln_wr_frame_q;
   logic [9:0]        ln_wr_rows_q;
   logic [9:0]        ln_wr_last_rows_q;
-  logic              ln_wr_last_cut_q;
+  logic [3:0]        ln_wr_open_q;
   logic              gq_credit_q;
   logic [WORDS-1:0]  gr_valid_q;
   logic              gr_last_q;
@@ -156,7 +156,7 @@ module wrp_lane
     ln_wr_frame_q <= ln_wr_frame;
     ln_wr_rows_q <= ln_wr_rows;
     ln_wr_last_rows_q <= ln_wr_last_rows;
-    ln_wr_last_cut_q <= ln_wr_last_cut;
+    ln_wr_open_q <= ln_wr_open;
   end
 
   // Returned words only arrive while a line runs.
@@ -240,7 +240,7 @@ module wrp_lane
     .writer_frame     (ln_wr_frame_q),
     .writer_rows      (ln_wr_rows_q),
     .writer_last_rows (ln_wr_last_rows_q),
-    .writer_last_cut  (ln_wr_last_cut_q),
+    .writer_open      (ln_wr_open_q),
     .desc_valid       (desc_valid),
     .desc_pop         (desc_pop),
     .desc_word        (desc_word),

@@ -20,7 +20,7 @@ module wrp_lane_request
   input  logic                  writer_frame,
   input  logic [9:0]            writer_rows,
   input  logic [9:0]            writer_last_rows,
-  input  logic                  writer_last_cut,
+  input  logic [3:0]            writer_open,
 
   // footprint queue head
   input  logic                  desc_valid,
@@ -92,7 +92,6 @@ module wrp_lane_request
   logic [1:0]  stage_rotation [ROWS];
   logic [ROWS-1:0] stage_used;
   logic [9:0]  stage_high;
-  logic [10:0] stage_low9;
   logic [10:0] stage_low10;
   logic [3:0]  stage_slot_low;
   logic [2:0]  stage_lead;
@@ -177,7 +176,6 @@ module wrp_lane_request
         stage_used[j] <= load_used[j];
       end
       stage_high <= load_high;
-      stage_low9 <= 11'(load_low) + 11'd9;
       stage_low10 <= 11'(load_low) + 11'd10;
       stage_slot_low <= load_slot_low;
       stage_lead <= desc_lead;
@@ -191,17 +189,16 @@ module wrp_lane_request
   end
 
   // A row of the current frame is released once the writer has completed it.
-  // A line tagged with the other toggle reads a frame that has ended. A row
-  // that the ended frame began and never completed has written into the slot
-  // of the row ten above it.
+  // A line tagged with the other toggle reads a frame that has ended. The
+  // writer's open rows are those it has begun past the completed ones, and
+  // row r + 10 shares row r's slot. Once the line's frame has ended,
+  // writer_rows counts the rows that later frames have begun.
   assign same_frame = line_frame == writer_frame;
   assign released = ~same_frame | (stage_high < writer_rows);
-  assign rewritten = writer_last_cut ? (stage_low9 < 11'(writer_last_rows))
-                                     : (stage_low10 < 11'(writer_last_rows));
-  assign overrun = same_frame ? (stage_low9 < 11'(writer_rows))
-                              : ((stage_high >= writer_last_rows)
-                                 | rewritten
-                                 | (10'(stage_slot_low) <= writer_rows));
+  assign rewritten = stage_low10 < (same_frame ? 11'(writer_rows) : 11'(writer_last_rows)) + 11'(writer_open);
+  assign overrun = rewritten
+                   | (~same_frame & ((stage_high >= writer_last_rows)
+                                     | (10'(stage_slot_low) < writer_rows)));
 
   // flow control
   assign credit_ok = (credits != '0) | credit_q;

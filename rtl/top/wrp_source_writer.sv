@@ -4,9 +4,9 @@
 // port-A cycles that carry no new word, so its padding runs on into the next
 // line. If that line also ends short, or a vin_sof arrives, before the
 // padding is done, the padding is cut short and its row never counts as
-// completed: wr_rows then stays below that row until the next vin_sof. At a
-// vin_sof, wr_last_cut tells whether the ended frame had begun a row that it
-// did not complete.
+// completed: wr_rows then stays below that row until the next vin_sof. The
+// rows begun past the completed ones are reported as wr_open, for the frame
+// being written and, at a vin_sof, for the frame that ended.
 module wrp_source_writer
   import wrp_pkg::*;
 (
@@ -26,8 +26,9 @@ module wrp_source_writer
   output logic        wr_sof,
   output logic        wr_frame,
   output logic [9:0]  wr_rows,
+  output logic [3:0]  wr_open,
   output logic [9:0]  wr_last_rows,
-  output logic        wr_last_cut,
+  output logic [3:0]  wr_last_open,
 
   output logic        long_line,
   output logic        short_line,
@@ -269,26 +270,40 @@ module wrp_source_writer
 
   assign done_counts = done_valid & (done_row == wr_rows);
 
-  // rows of the ending frame at a vin_sof
+  // rows begun past the completed ones
+  // In the frame being written, the row at the writer's index counts as begun
+  // before its first pixel comes, because that pixel's word reaches the bank
+  // before the lanes could see a count that waited for it. A frame that has
+  // ended counts the rows it really began. Ten or more rows take every slot,
+  // so the count stops at ten.
   logic [9:0]  completed;
   logic        row_begun;
-  logic        cut;
+  logic [10:0] begun_now;
+  logic [10:0] begun_last;
+
+  function automatic logic [3:0] open_rows(input logic [10:0] begun, input logic [9:0] done);
+    logic [10:0] open;
+    open = begun - 11'(done);
+    return (open > 11'(RING_SLOTS)) ? 4'(RING_SLOTS) : open[3:0];
+  endfunction
 
   assign completed = wr_rows + 10'(done_counts);
   assign row_begun = (row != 10'(SOURCE_HEIGHT)) & ((word != 10'd0) | odd);
-  assign cut = in_frame & ((completed < row) | ((completed == row) & row_begun));
+  assign begun_now = 11'(row) + 11'(row != 10'(SOURCE_HEIGHT));
+  assign begun_last = 11'(row) + 11'(row_begun);
+  assign wr_open = open_rows(begun_now, wr_rows);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_frame <= 1'b0;
       wr_rows <= 10'd0;
       wr_last_rows <= 10'd0;
-      wr_last_cut <= 1'b0;
+      wr_last_open <= 4'd0;
     end else if (start_frame) begin
       wr_frame <= !wr_frame;
       wr_rows <= 10'd0;
       wr_last_rows <= completed;
-      wr_last_cut <= cut;
+      wr_last_open <= open_rows(begun_last, completed);
     end else if (done_counts) begin
       wr_rows <= wr_rows + 10'd1;
     end

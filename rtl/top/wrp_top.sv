@@ -45,8 +45,9 @@ module wrp_top
   logic                      wr_sof;
   logic                      wr_frame;
   logic [9:0]                wr_rows;
+  logic [3:0]                wr_open;
   logic [9:0]                wr_last_rows;
-  logic                      wr_last_cut;
+  logic [3:0]                wr_last_open;
   logic                      long_line;
   logic                      short_line;
   logic                      long_frame;
@@ -54,11 +55,11 @@ module wrp_top
   logic                      far_wr_frame;
   logic [9:0]                far_wr_rows;
   logic [9:0]                far_wr_last_rows;
-  logic                      far_wr_last_cut;
+  logic [3:0]                far_wr_open;
   logic                      near_wr_frame;
   logic [9:0]                near_wr_rows;
   logic [9:0]                near_wr_last_rows;
-  logic                      near_wr_last_cut;
+  logic [3:0]                near_wr_open;
 
   logic [3:0]                gq_valid;
   logic [3:0][ROWS-1:0]      gq_row_valid;
@@ -143,8 +144,9 @@ module wrp_top
     .wr_sof       (wr_sof),
     .wr_frame     (wr_frame),
     .wr_rows      (wr_rows),
+    .wr_open      (wr_open),
     .wr_last_rows (wr_last_rows),
-    .wr_last_cut  (wr_last_cut),
+    .wr_last_open (wr_last_open),
     .long_line    (long_line),
     .short_line   (short_line),
     .long_frame   (long_frame)
@@ -176,8 +178,9 @@ module wrp_top
     .rst_n           (core_rst_n),
     .wr_sof          (wr_sof),
     .wr_rows         (wr_rows),
+    .wr_open         (wr_open),
     .wr_last_rows    (wr_last_rows),
-    .wr_last_cut     (wr_last_cut),
+    .wr_last_open    (wr_last_open),
     .frame_start     (frame_start),
     .line_start      (far_start),
     .line            (far_line),
@@ -185,7 +188,7 @@ module wrp_top
     .ln_wr_frame     (far_wr_frame),
     .ln_wr_rows      (far_wr_rows),
     .ln_wr_last_rows (far_wr_last_rows),
-    .ln_wr_last_cut  (far_wr_last_cut)
+    .ln_wr_open      (far_wr_open)
   );
 
   wrp_writer_status u_near_writer_status (
@@ -193,8 +196,9 @@ module wrp_top
     .rst_n           (core_rst_n),
     .wr_sof          (wr_sof),
     .wr_rows         (wr_rows),
+    .wr_open         (wr_open),
     .wr_last_rows    (wr_last_rows),
-    .wr_last_cut     (wr_last_cut),
+    .wr_last_open    (wr_last_open),
     .frame_start     (frame_start),
     .line_start      (near_start),
     .line            (near_line),
@@ -202,7 +206,7 @@ module wrp_top
     .ln_wr_frame     (near_wr_frame),
     .ln_wr_rows      (near_wr_rows),
     .ln_wr_last_rows (near_wr_last_rows),
-    .ln_wr_last_cut  (near_wr_last_cut)
+    .ln_wr_open      (near_wr_open)
   );
 
   // register port
@@ -350,7 +354,7 @@ module wrp_top
     .ln_wr_frame     (far_wr_frame),
     .ln_wr_rows      (far_wr_rows),
     .ln_wr_last_rows (far_wr_last_rows),
-    .ln_wr_last_cut  (far_wr_last_cut),
+    .ln_wr_open      (far_wr_open),
     .gq_valid        (gq_valid[0]),
     .gq_row_valid    (gq_row_valid[0]),
     .gq_bank         (gq_bank[0]),
@@ -388,7 +392,7 @@ module wrp_top
     .ln_wr_frame     (far_wr_frame),
     .ln_wr_rows      (far_wr_rows),
     .ln_wr_last_rows (far_wr_last_rows),
-    .ln_wr_last_cut  (far_wr_last_cut),
+    .ln_wr_open      (far_wr_open),
     .gq_valid        (gq_valid[1]),
     .gq_row_valid    (gq_row_valid[1]),
     .gq_bank         (gq_bank[1]),
@@ -426,7 +430,7 @@ module wrp_top
     .ln_wr_frame     (near_wr_frame),
     .ln_wr_rows      (near_wr_rows),
     .ln_wr_last_rows (near_wr_last_rows),
-    .ln_wr_last_cut  (near_wr_last_cut),
+    .ln_wr_open      (near_wr_open),
     .gq_valid        (gq_valid[2]),
     .gq_row_valid    (gq_row_valid[2]),
     .gq_bank         (gq_bank[2]),
@@ -464,7 +468,7 @@ module wrp_top
     .ln_wr_frame     (near_wr_frame),
     .ln_wr_rows      (near_wr_rows),
     .ln_wr_last_rows (near_wr_last_rows),
-    .ln_wr_last_cut  (near_wr_last_cut),
+    .ln_wr_open      (near_wr_open),
     .gq_valid        (gq_valid[3]),
     .gq_row_valid    (gq_row_valid[3]),
     .gq_bank         (gq_bank[3]),
