@@ -8,6 +8,7 @@ module wrp_frame_tb;
   localparam int QUEUE_DEPTH = wrp_pkg::QUEUE_DEPTH;
   localparam logic [11:0] ADDRESS_CTRL = 12'h000;
   localparam logic [11:0] ADDRESS_STATUS = 12'h001;
+  localparam logic [11:0] ADDRESS_WRITER = 12'h002;
   localparam logic [11:0] ADDRESS_FAR_MESH = 12'h400;
   localparam logic [11:0] ADDRESS_NEAR_MESH = 12'h800;
   localparam int STATUS_OVERRUN = 3;
@@ -320,6 +321,15 @@ module wrp_frame_tb;
   task automatic send_rows(int frame, int first_row, int last_row);
     for (int row = first_row; row <= last_row; row++)
       send_row(frame, row);
+  endtask
+
+  // a row of length pixels that ends with vin_eol, which the writer pads
+  task automatic send_short_row(int frame, int row, int length);
+    for (int column = 0; column < length; column++) begin
+      sent_pixel[frame][row][column] = source_pixel(frame, row, column);
+      drive_pixel(sent_pixel[frame][row][column], row == 0 && column == 0, column == length - 1);
+    end
+    row_length[frame][row] = length;
   endtask
 
   // A row is sent only once every line that reads nine rows below it is out, so
@@ -694,6 +704,93 @@ module wrp_frame_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // short_cut and short_cut_none: a short row whose padding the next short row cuts
+
+  // Rows M and M+1 are short and come back to back, so row M's padding stops and
+  // the writer stays at M rows until the next vin_sof. Rows M+1 to M+1+n are still
+  // written, into the slots of rows M-9 to M-9+n. In short_cut every line reads
+  // rows M-9 to M-6, so the lanes read rewritten rows once they go on and OVERRUN
+  // must be set. In short_cut_none the lines read rows M-8 to M-5 and row M+1 is
+  // the last row sent, so no row that is read is touched and OVERRUN must stay clear.
+  task automatic run_short_cut(bit rewrite);
+    int row_m;
+    int first_row;
+    int short_pixels;
+    int next_pixels;
+    int rows_after;
+    bit reached;
+    logic [31:0] status;
+    logic [31:0] writer;
+    longint idle_cycle;
+
+    if (!$value$plusargs("row_m=%d", row_m)) row_m = 48;
+    if (!$value$plusargs("short_pixels=%d", short_pixels)) short_pixels = 25;
+    if (!$value$plusargs("next_pixels=%d", next_pixels)) next_pixels = 135;
+    if (!$value$plusargs("rows_after=%d", rows_after)) rows_after = 2;
+    if (!rewrite) rows_after = 0;
+    first_row = rewrite ? row_m - 9 : row_m - 8;
+    case_limit = 300000;
+    if (row_m < 24 || row_m > 70 || short_pixels < 2 || short_pixels > 400 || next_pixels < 2 || next_pixels > 400
+        || (rewrite && (rows_after < 1 || rows_after > 3))) begin
+      fail($sformatf("M %0d, rows of %0d and %0d pixels, %0d rows after: M must be 24 to 70, the rows 2 to 400 pixels and 1 to 3 rows follow",
+                     row_m, short_pixels, next_pixels, rows_after));
+      return;
+    end
+    mesh_constant_rows(first_row);
+    prepare_lines();
+    for (int y = 0; y < 8; y++)
+      if (line_low[y] != first_row || line_high[y] != first_row + 3)
+        fail($sformatf("bench mesh: line %0d reads rows %0d to %0d, not %0d to %0d", y, line_low[y],
+                       line_high[y], first_row, first_row + 3));
+    bring_up();
+    expected_source[0] = 0;
+    check_last[0] = rewrite ? 2 : 7;
+    hold_after_line = 2;
+    send_rows(0, 0, row_m - 1);
+
+    wait_output_line(0, 3, 20000, cycle + 60000, "frame 0 before the stall", reached);
+    if (!reached) return;
+    blank(6000);
+    if (lines_done != 3 || out_column != 0)
+      fail($sformatf("bench timing: the output stopped at line %0d column %0d, not at line 3", out_line, out_column));
+
+    // back to back, with the full rows at one pixel a cycle
+    send_short_row(0, row_m, short_pixels);
+    send_short_row(0, row_m + 1, next_pixels);
+    send_rows(0, row_m + 2, row_m + 1 + rows_after);
+    idle_cycle = cycle;
+    note($sformatf("M %0d, lines read rows %0d to %0d, rows %0d and %0d of %0d and %0d pixels, %0d full row%s after",
+                   row_m, first_row, first_row + 3, row_m, row_m + 1, short_pixels, next_pixels, rows_after,
+                   (rows_after == 1) ? "" : "s"));
+
+    // with the lanes stopped
+    register_read(ADDRESS_WRITER, writer);
+    read_status(status);
+    note($sformatf("WRITER 0x%08h and STATUS 0x%08h with the lanes stopped", writer, status));
+    if (writer !== (32'h0001_0000 | 32'(row_m)))
+      fail($sformatf("WRITER 0x%08h after row %0d's padding was cut, not %0d rows of frame toggle 1", writer, row_m,
+                     row_m));
+    if (status !== 32'h2)
+      fail($sformatf("STATUS 0x%08h before the lanes went on, not SHORT_LINE alone", status));
+    if (cycle > idle_cycle + 3000)
+      fail($sformatf("bench timing: the register reads ended %0d cycles after the input went idle",
+                     cycle - idle_cycle));
+    while (cycle < idle_cycle + 3000) @(posedge clk);
+
+    release_output();
+    wait_output_line(0, 8, 20000, cycle + 8 * LINE_LIMIT, "frame 0 after vout_ready rose", reached);
+    read_status(status);
+    note($sformatf("STATUS 0x%08h at frame 0 line %0d", status, out_line));
+    if (rewrite) begin
+      if (status[STATUS_OVERRUN] !== 1'b1)
+        fail($sformatf("OVERRUN clear after lines 3 to %0d read rows %0d to %0d, whose slots rows %0d to %0d rewrote",
+                       lines_done - 1, first_row, first_row + rows_after, row_m + 1, row_m + 1 + rows_after));
+    end else if (status[STATUS_OVERRUN] !== 1'b0) begin
+      fail($sformatf("OVERRUN set although no row that lines 0 to %0d read was rewritten", lines_done - 1));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // enable_again: a vin_sof taken while a cut frame drains after ENABLE is set again
 
   // CTRL is written 0 and at once 1 while the far lanes are on line 3, and frame 1's
@@ -838,6 +935,8 @@ module wrp_frame_tb;
       "cut_row": run_cut_row(1);
       "cut_row_none": run_cut_row(0);
       "cut_row_full": run_cut_row(2);
+      "short_cut": run_short_cut(1'b1);
+      "short_cut_none": run_short_cut(1'b0);
       "enable_again": run_enable_again();
       default: fail($sformatf("unknown case %s", case_name));
     endcase
