@@ -64,7 +64,7 @@ sim-probe-hostile:
 	$(call simulate,probe_hostile,wrp_probe_tb,tests/wrp_probe_tb.sv,+test=workload +mesh=per_plane,BENCH PROBE)
 
 # Every case of the frame sequencing bench is tried, and the summary names the ones that failed.
-FRAME_SEQ_CASES := sof_twice sof_twice_rows sof_once cut_row cut_row_none cut_row_full enable_again
+FRAME_SEQ_CASES := sof_twice sof_twice_rows sof_once cut_row cut_row_none cut_row_full short_cut short_cut_none enable_again
 
 sim-frames-seq:
 	@failed=""; for name in $(FRAME_SEQ_CASES); do \
