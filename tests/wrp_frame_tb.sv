@@ -710,8 +710,10 @@ module wrp_frame_tb;
   // the writer stays at M rows until the next vin_sof. Rows M+1 to M+1+n are still
   // written, into the slots of rows M-9 to M-9+n. In short_cut every line reads
   // rows M-9 to M-6, so the lanes read rewritten rows once they go on and OVERRUN
-  // must be set. In short_cut_none the lines read rows M-8 to M-5 and row M+1 is
-  // the last row sent, so no row that is read is touched and OVERRUN must stay clear.
+  // must be set. In short_cut_none row M+1 is the last row sent and the lines read
+  // rows M-7 to M-4. Row M+2 may begin with any pixel, so its slot, that of row
+  // M-8, counts as being rewritten; the slots that are read are never touched and
+  // OVERRUN must stay clear.
   task automatic run_short_cut(bit rewrite);
     int row_m;
     int first_row;
@@ -728,7 +730,7 @@ module wrp_frame_tb;
     if (!$value$plusargs("next_pixels=%d", next_pixels)) next_pixels = 135;
     if (!$value$plusargs("rows_after=%d", rows_after)) rows_after = 2;
     if (!rewrite) rows_after = 0;
-    first_row = rewrite ? row_m - 9 : row_m - 8;
+    first_row = rewrite ? row_m - 9 : row_m - 7;
     case_limit = 300000;
     if (row_m < 24 || row_m > 70 || short_pixels < 2 || short_pixels > 400 || next_pixels < 2 || next_pixels > 400
         || (rewrite && (rows_after < 1 || rows_after > 3))) begin
