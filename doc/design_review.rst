@@ -94,8 +94,11 @@ and measures every lane at its pins.
        of more than 600 rows wraps the row count.
      - medium
      - Write at most 800 words a line and 600 rows a frame, pad a short line,
-       drop the excess, and set sticky status bits.
-     - ``+test=writer_limits``
+       drop the excess, and set sticky status bits. The overrun rules count
+       every row begun, so rows written after a short row that never
+       completes are flagged where they rewrite a slot that a line reads.
+     - ``+test=writer_limits``, ``make sim-frames-seq`` (two short rows, the
+       second cutting the first's padding, then full rows)
    * - DR-9
      - With unsigned coordinates a node left of or above the source cannot be
        stored, so an output near the edge lands 8 source pixels off.

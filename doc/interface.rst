@@ -253,17 +253,19 @@ on ``clk``.
    * - ``ln_wr_rows``
      - in
      - 10
-     - level, rows completed in the writer's current frame (0 to 600),
-       raised to the slots that earlier frames took once two ``vin_sof``
-       have come after the line's frame
+     - level, rows completed in the writer's current frame (0 to 600); once
+       a ``vin_sof`` has come after the line's frame, the slots that later
+       frames may have written (rows begun, 0 to 610)
    * - ``ln_wr_last_rows``
      - in
      - 10
      - level, rows completed in the line's frame once it has ended (0 to 600)
-   * - ``ln_wr_last_cut``
+   * - ``ln_wr_open``
      - in
-     - 1
-     - level, the line's frame began a row that it never completed
+     - 4
+     - level, rows begun past the completed ones (0 to 10), in the writer's
+       current frame until a ``vin_sof`` comes after the line's frame, then
+       in the line's frame
    * - ``gq_valid``
      - out
      - 1
@@ -342,7 +344,9 @@ dropped.
        line also ends short, or a ``vin_sof`` comes, before the padding is
        done, the padding stops and its row never counts as completed: the
        WRITER row count then stays below that row until the next
-       ``vin_sof``.
+       ``vin_sof``. The rows written after it still take their ring slots,
+       and a line that reads a row whose slot they rewrote sets
+       STATUS.OVERRUN.
    * - a pixel after 600 completed rows, before the next ``vin_sof``
      - dropped, STATUS.LONG_FRAME is set. Every such pixel is dropped until
        the next ``vin_sof``. A pixel after row 599's ``vin_eol`` is dropped
@@ -637,7 +641,7 @@ accepted. For example, if the last pixel transfers in cycle ``m``,
 ``ln_done`` is 1 in cycle ``m+1``, and a ``ln_start`` in cycle ``m`` is
 ignored while one in cycle ``m+1`` starts the next line.
 
-``ln_wr_frame``, ``ln_wr_rows``, ``ln_wr_last_rows`` and ``ln_wr_last_cut``
+``ln_wr_frame``, ``ln_wr_rows``, ``ln_wr_last_rows`` and ``ln_wr_open``
 are levels registered at the top, one set for each lane pair. They may change in any cycle, and the lane uses them as given in
 the specification's release rule. The lane releases a request when all its
 rows are released, and checks the overrun condition on its rows at the same

@@ -116,9 +116,15 @@ The writer takes ``vin_data`` in each cycle in which ``vin_valid`` is high.
 each line. It writes a word to port A of its bank once both pixels of the word
 have arrived. A row is complete when all 800 of its words are written. The
 writer publishes the number of rows completed in the current frame (0 to
-600), the number completed in the previous frame, whether the previous frame
-began a row that it never completed, and a frame toggle that flips at each
-``vin_sof``. The top turns these into the levels ``ln_wr_*`` at each lane
+600) and in the previous frame, the number of open rows in each, and a frame
+toggle that flips at each ``vin_sof``. An open row has been begun and not
+completed. In the current frame, the row after the last ``vin_eol`` counts as
+begun before its first pixel comes, because that pixel's word can reach the
+bank before the lanes see a count raised by it. The previous frame counts the
+rows it really began. Ten open rows take every slot, so the count stops at 10.
+For example, a frame whose row 48 is padded and whose row 49 ends short
+before that padding is done has 48 completed rows, and once row 51 is being
+written it has 4 open rows (48 to 51). The top turns these into the levels ``ln_wr_*`` at each lane
 pair's pins, as the pair's current line sees them (see `Line and frame
 sequencing`_).
 
@@ -603,21 +609,21 @@ the pair's current line, up to two, and drives the pair's pins from that count:
      - the other value
    * - ``ln_wr_rows``
      - rows completed in the writer's current frame
-     - the same, raised after two or more to ``t - 1`` when a frame between
-       the line's and the current one began ``t`` rows (at most 10) and
-       ``t - 1`` is higher
+     - rows begun in the writer's current frame, raised after two or more to
+       ``t`` when a frame between the line's and the current one began ``t``
+       rows (at most 10) and ``t`` is higher
    * - ``ln_wr_last_rows``
      - not used
      - rows completed in the line's frame
-   * - ``ln_wr_last_cut``
-     - not used
-     - 1 if the line's frame began a row that it never completed
+   * - ``ln_wr_open``
+     - open rows of the writer's current frame
+     - open rows of the line's frame
 
 When the pair starts line 0 of an output frame, the count takes the
 ``vin_sof`` that have come since the sequencer started that frame.
 For example, a line of frame 0 that reads rows 20 to 23 (slots 0 to 3), after
 a ``vin_sof`` that ended frame 0 at 30 rows and a second one after six rows of
-frame 1, sees ``ln_wr_rows`` of at least 5 and is flagged, because frame 1 has
+frame 1, sees ``ln_wr_rows`` of at least 6 and is flagged, because frame 1 has
 written slots 0 to 5.
 
 A lane releases the request for row ``r`` of a line tagged ``f`` as follows:
@@ -631,13 +637,14 @@ A lane releases the request for row ``r`` of a line tagged ``f`` as follows:
      - overrun flagged when
    * - ``f == ln_wr_frame``
      - when ``r < ln_wr_rows``
-     - ``r + 9 < ln_wr_rows`` (slot rewritten or being rewritten)
+     - ``r + 10 < ln_wr_rows + ln_wr_open`` (slot rewritten or being
+       rewritten)
    * - ``f != ln_wr_frame``
      - at once
      - ``r >= ln_wr_last_rows`` (never written), or
-       ``r + 10 < ln_wr_last_rows + ln_wr_last_cut`` (overwritten in that
-       frame, by a row that it completed or began), or
-       ``(r mod 10) <= ln_wr_rows`` (slot taken by a later frame)
+       ``r + 10 < ln_wr_last_rows + ln_wr_open`` (overwritten in that frame,
+       by a row that it completed or began), or ``(r mod 10) < ln_wr_rows``
+       (slot taken by a later frame)
 
 An ``ln_wr_frame`` that differs from the line's tag means that the writer has
 passed the line's frame, which has ended. Every row of that frame is then available,
@@ -652,14 +659,26 @@ With an identity mesh, the last line of a frame needs rows 598 and 599, in
 slots 8 and 9, so the writer may complete eight rows of the next frame before
 that line is flagged.
 
-The writer reports one begun row past the completed ones. Two cases of short
-lines write further rows that no rule counts. A short line's padding still
-runs while the next line writes its first words, so during the padding of row
-``k`` the rule of the current frame does not flag row ``k - 9``, whose slot
-row ``k + 1`` is rewriting. A row whose padding the next short line cuts
-never counts as completed, and the rows written after it are not counted
-either, so a rewrite of a slot by them is not flagged. Both need a line
-shorter than 1600 pixels, which sets SHORT_LINE.
+Both overrun rules count every row that the writer has begun, not only the
+completed ones, while release waits for completed rows. This covers the short
+lines of the malformed input. For example, with row 48 padded, row 49 ending
+short before that padding is done, and rows 50 and 51 full, the writer counts
+48 completed rows for the rest of the frame. A line that reads rows 39 to 42 is released
+and is flagged, because rows 49 to 51 have rewritten the slots of rows 39 to
+41. While a short row ``k`` is still being padded and row ``k + 1`` is
+written, row ``k - 9`` is flagged in the same way.
+
+The counts reach a lane's decision two cycles after the writer changes them
+(the writer status register and the lane's input register), and the bank
+reads a request two cycles after the lane decides it. That leaves a window,
+found by counting registers and not seen in simulation. The first word of row
+``r + 10`` reaches its bank at the end of the third cycle after the writer takes
+row ``r + 9``'s ``vin_eol``, at the bank address of word 8 of row ``r``. A
+request decided in the first or second cycle after that ``vin_eol`` is not yet
+flagged, so if it reads word 8 of row ``r`` it gets the new or an undefined
+word without OVERRUN. After a ``vin_sof`` the window is the three cycles from
+the one that takes it, for the word of the ended frame at the bank address of
+the new frame's first word.
 
 Clocks and resets
 =================
