@@ -26,3 +26,17 @@ proc hook_routed_repair {} {
     -design_args {-slew_margin 20 -cap_margin 20} \
     -route_args $::route_options
 }
+
+# Trials: the route stage takes a repair back whole, wires and parasitics included, when
+# it leaves setup worse than before it
+proc hook_trial_begin {} {
+  begin_trial
+}
+
+proc hook_trial_end {keep} {
+  if {$keep} {
+    end_trial -keep
+  } else {
+    end_trial -undo
+  }
+}
