@@ -52,10 +52,12 @@ proc tool_options {command} {
   return {}
 }
 
-proc run_tool_hook {name} {
+proc run_tool_hook {name args} {
   if {[info commands ::hook_$name] ne ""} {
-    ::hook_$name
+    ::hook_$name {*}$args
+    return 1
   }
+  return 0
 }
 
 proc slack_figures {} {

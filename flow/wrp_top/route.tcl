@@ -144,8 +144,12 @@ puts [format "route: global routes give wns %.3f, tns %.2f, hold %.3f" $setup $t
 # net the long way round a crowded channel (one at Q = 6 grew to 0.76 pF and missed by
 # 1.87 ns). A miss then gets one more repair on the new routes. A shortfall against the
 # margin alone does not: that repair's own new buffers take new routes too, and one left the
-# arbitration loop at -0.634 ns where the first repair had left +0.080 (run 027).
+# arbitration loop at -0.634 ns where the first repair had left +0.080 (run 027). Where the
+# layout tool can take a step back, a second repair that leaves setup worse is undone: one
+# took a writer bus net round a crowded channel and went from -1.077 to -2.719 ns (run 028).
 if {$setup < 0.0} {
+  set first_figures [list $setup $tns $hold]
+  run_tool_hook trial_begin
   global_route -start_incremental
   collapse_buffer_chains
   repair_design -cap_margin 20 -slew_margin 20
@@ -156,6 +160,11 @@ if {$setup < 0.0} {
   estimate_parasitics -global_routing
   lassign [slack_figures] setup tns hold
   puts [format "route: global routes after a second repair give wns %.3f, tns %.2f, hold %.3f" $setup $tns $hold]
+  set better [expr {$setup >= [lindex $first_figures 0]}]
+  if {[run_tool_hook trial_end $better] && !$better} {
+    lassign $first_figures setup tns hold
+    puts "route: the second repair is taken back"
+  }
 }
 # A miss on a few endpoints goes on to the repair on detailed routes below, which mended
 # single long crossings of the bank field; a miss spread over many endpoints stops here.
