@@ -535,53 +535,28 @@
  ===============
 --- a/tb/wrp_tb.sv
 +++ b/tb/wrp_tb.sv
-@@ -649,31 +649,33 @@
+@@ -649,9 +649,7 @@
    // The far lanes alternate over columns 0 to 1199, so each made 600 pixels of the
    // far segment, less what its FIFO already held. The near line is finished long
    // before the merge reads it, so the near lanes are not seen here.
-+  int far_rate;
-+  int longest_line;
-+
-   task automatic report_workload(int first_line, int count);
+-  task automatic report_workload(int first_line, int count);
 -    int worst_rate;
 -    int worst_line;
++  task automatic report_workload(int first_line, int count, output int worst_rate, output int worst_line);
      int rate;
      longint far_cycles;
      longint line_cycles;
--    worst_rate = 1000000;
--    worst_line = 0;
-     for (int y = first_line; y < first_line + count; y++) begin
-       far_cycles = far_last_cycle[y] - line_first_cycle[y] + 1;
-       rate = int'(100 * 4 * (600 - FAR_FIFO_DEPTH) / far_cycles);
--      if (rate < worst_rate) worst_rate = rate;
-+      if (rate < far_rate) far_rate = rate;
-       line_cycles = line_end_cycle[y] - line_end_cycle[y - 1];
--      if (line_cycles > worst_line) worst_line = int'(line_cycles);
-+      if (line_cycles > longest_line) longest_line = int'(line_cycles);
-       $display("line %0d: far segment %0d cycles, near segment from %0d cycles after it, line %0d cycles",
-                y, far_cycles, near_first_cycle[y] - far_last_cycle[y], line_cycles);
+@@ -668,6 +666,9 @@
        if (near_first_cycle[y] != far_last_cycle[y] + 1)
          fail($sformatf("line %0d: the near segment waited for its lanes", y));
      end
--    $display("FIGURE far_lane_rate_pct %0d", worst_rate);
--    $display("FIGURE worst_line_cycles %0d", worst_line);
--    if (worst_rate < 85)
--      fail($sformatf("far lanes at %0d%% of one pixel per 4 cycles, under 85%%", worst_rate));
--    if (worst_line > 3387)
--      fail($sformatf("longest line %0d cycles, over 3387", worst_line));
 +  endtask
 +
-+  task automatic report_lines();
-+    $display("FIGURE far_lane_rate_pct %0d", far_rate);
-+    $display("FIGURE worst_line_cycles %0d", longest_line);
-+    if (far_rate < 85)
-+      fail($sformatf("far lanes at %0d%% of one pixel per 4 cycles, under 85%%", far_rate));
-+    if (longest_line > 3387)
-+      fail($sformatf("longest line %0d cycles, over 3387", longest_line));
-   endtask
- 
-   // ---------------------------------------------------------------------------
-@@ -740,6 +742,22 @@
++  task automatic report_lines(int worst_rate, int worst_line);
+     $display("FIGURE far_lane_rate_pct %0d", worst_rate);
+     $display("FIGURE worst_line_cycles %0d", worst_line);
+     if (worst_rate < 85)
+@@ -740,6 +741,22 @@
    // ---------------------------------------------------------------------------
    // meshes of the runs
  
@@ -604,7 +579,7 @@
    // both meshes of a reference case, as the model wrote them
    task automatic load_case_meshes(string name);
      logic [31:0] words[1024];
-@@ -807,39 +825,65 @@
+@@ -807,39 +824,85 @@
    // ---------------------------------------------------------------------------
    // workload: requirement 6
  
@@ -619,7 +594,8 @@
 +  // far-first rule's (worst) and the aged rule's (aged_worst), with the source
 +  // running ahead as in normal use. A core reset separates the two. +mesh=NAME
 +  // takes one other reference case alone, which is held to six rows per plane only.
-+  task automatic workload_mesh(string mesh_name, int frame);
++  task automatic workload_mesh(string mesh_name, int frame, output int far_rate, output int longest_line,
++                              output int lowest_rate, output int longest_wait);
      load_case_meshes(mesh_name);
      prepare_lines(16);
 -    if (mesh_name == "worst") check_legal(16);
@@ -652,74 +628,88 @@
        fail("bench timing: the counters were armed after output line 4");
  
 -    wait_output(0, 10);
+-    report_workload(6, 4);
 +    wait_output(frame, 10);
-     report_workload(6, 4);
++    report_workload(6, 4, far_rate, longest_line);
      perf_wait_done(4'hf, 20);
-     report_counters();
+-    report_counters();
++    report_counters(lowest_rate, longest_wait);
      expect_status(32'h0, "after the workload");
    endtask
  
 +  task automatic test_workload();
 +    string mesh_name;
++    string meshes[$];
++    int far_rate;
++    int longest_line;
++    int lowest_rate;
++    int longest_wait;
++    int mesh_far_rate;
++    int mesh_longest_line;
++    int mesh_lowest_rate;
++    int mesh_longest_wait;
++    if ($value$plusargs("mesh=%s", mesh_name)) begin
++      watchdog_cycles = 90000;
++      meshes = '{mesh_name};
++    end else begin
++      watchdog_cycles = 200000;
++      meshes = '{"worst", "aged_worst"};
++    end
++    foreach (meshes[i])
++      require_case(meshes[i]);
++
++    // The meshes run in a loop at the level where the figures start, not in the if and
++    // else above, because the sign-off simulator loses a write made in a branch that
++    // waits after it and then printed the starting values.
 +    far_rate = 1000000;
 +    longest_line = 0;
 +    lowest_rate = 1000000;
 +    longest_wait = 0;
-+    if ($value$plusargs("mesh=%s", mesh_name)) begin
-+      watchdog_cycles = 90000;
-+      require_case(mesh_name);
-+      workload_mesh(mesh_name, 0);
-+    end else begin
-+      watchdog_cycles = 200000;
-+      require_case("worst");
-+      require_case("aged_worst");
-+      workload_mesh("worst", 0);
-+      workload_mesh("aged_worst", 1);
++    foreach (meshes[frame]) begin
++      workload_mesh(meshes[frame], frame, mesh_far_rate, mesh_longest_line,
++                    mesh_lowest_rate, mesh_longest_wait);
++      if (mesh_far_rate < far_rate) far_rate = mesh_far_rate;
++      if (mesh_longest_line > longest_line) longest_line = mesh_longest_line;
++      if (mesh_lowest_rate < lowest_rate) lowest_rate = mesh_lowest_rate;
++      if (mesh_longest_wait > longest_wait) longest_wait = mesh_longest_wait;
 +    end
-+    report_lines();
-+    report_rates();
++    report_lines(far_rate, longest_line);
++    report_rates(lowest_rate, longest_wait);
 +  endtask
 +
    // A lane returns at most one pixel per 4/R cycles, so a higher rate means
    // that the counters left out cycles in which the lane was working.
    task automatic check_rate_possible(int lane);
-@@ -848,22 +892,26 @@
+@@ -848,9 +911,7 @@
    endtask
  
    // lane rates over the window from the counters, 400 * pixels / cycles
-+  int lowest_rate;
-+  int longest_wait;
-+
-   task automatic report_counters();
+-  task automatic report_counters();
 -    int worst_rate;
 -    int longest_wait;
++  task automatic report_counters(output int worst_rate, output int longest_wait);
      perf_read_all(4);
--    worst_rate = 1000000;
--    longest_wait = 0;
-     for (int lane = 0; lane < 4; lane++) begin
--      if (perf_rate[lane] < worst_rate) worst_rate = perf_rate[lane];
-+      if (perf_rate[lane] < lowest_rate) lowest_rate = perf_rate[lane];
+     worst_rate = 1000000;
+     longest_wait = 0;
+@@ -859,11 +920,16 @@
        if (perf_wait[lane] > longest_wait) longest_wait = perf_wait[lane];
        check_rate_possible(lane);
      end
--    $display("FIGURE worst_lane_rate_pct %0d", worst_rate);
 +  endtask
 +
 +  // The sign-off goals judge these figures, so a miss is printed and the run goes on.
-+  task automatic report_rates();
-+    $display("FIGURE worst_lane_rate_pct %0d", lowest_rate);
++  task automatic report_rates(int worst_rate, int longest_wait);
+     $display("FIGURE worst_lane_rate_pct %0d", worst_rate);
      $display("FIGURE max_gather_wait %0d", longest_wait);
 -    // The sign-off goal judges this figure, so a miss is printed and the run goes on.
--    if (worst_rate < 85)
--      $display("lowest lane rate %0d%% of one pixel per 4 cycles is under requirement 6's 85%%", worst_rate);
-+    if (lowest_rate < 85)
-+      $display("lowest lane rate %0d%% of one pixel per 4 cycles is under requirement 6's 85%%", lowest_rate);
+     if (worst_rate < 85)
+       $display("lowest lane rate %0d%% of one pixel per 4 cycles is under requirement 6's 85%%", worst_rate);
 +    if (longest_wait > 8)
 +      $display("longest gather wait %0d cycles is over the late change's 8", longest_wait);
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -1668,16 +1716,25 @@
+@@ -1668,16 +1734,25 @@
    // window, and each reset alone under contention
  
    // Output line y reads rows y+1 to y+4 at columns 0 and 1 of each plane and
@@ -755,7 +745,7 @@
  
    function automatic real clamp_node(real value);
      if (value < -256.0) return -256.0;
-@@ -1690,7 +1747,8 @@
+@@ -1690,7 +1765,8 @@
      for (int j = 0; j < 20; j++) begin
        for (int i = 0; i < mesh_columns(PLANE_FAR); i++) begin
          v = 32.0 * j + (i == 0 ? 2.96875 : 3.34375);
@@ -765,7 +755,7 @@
        end
        for (int i = 0; i < mesh_columns(PLANE_NEAR); i++) begin
          v = 32.0 * j + (i == 0 ? 2.96875 : 3.34375);
-@@ -1705,7 +1763,7 @@
+@@ -1705,7 +1781,7 @@
      for (int plane = 0; plane < 2; plane++)
        for (int x = 0; x < 4; x++) begin
          f = pixel_footprint(plane, x, 0);
@@ -774,7 +764,7 @@
              || f.row[0] != (x < 2 ? 1 : 2) || f.row[3] != (x < 2 ? 4 : 5))
            fail($sformatf("bench mesh: plane %0d column %0d of line 0 starts at word %0d, rows %0d to %0d",
                           plane, x, f.start_word, f.row[0], f.row[3]));
-@@ -1721,8 +1779,16 @@
+@@ -1721,8 +1797,16 @@
    // Layout A has lanes 1 and 3 merge on banks 0 to 2 while lane 2 loses bank 2
    // at another address, and layout B has lanes 0 and 3 merge on banks 0 and 1
    // while lane 3 loses bank 15 to lane 2. Lane 3 comes last in both and waits 4
@@ -793,7 +783,7 @@
  
    task automatic gather_burst(int frame, int layout);
      logic [31:0] value;
-@@ -1744,7 +1810,7 @@
+@@ -1744,7 +1828,7 @@
      blank(40);
      for (int lane = 0; lane < 4; lane++)
        register_expect(ADDRESS_PERF_WAIT + 12'(lane), 32'(GATHER_WAITS[layout][lane]),
@@ -802,7 +792,7 @@
      fork
        feed_paced(frame, 5, 40, 8);
      join_none
-@@ -1764,11 +1830,39 @@
+@@ -1764,11 +1848,39 @@
      wait (out_line == line + 1 && out_column >= column);
    endtask
  
@@ -843,7 +833,7 @@
      mesh_gather(0);
      prepare_lines(40);
      check_legal(40);
-@@ -1842,6 +1936,45 @@
+@@ -1842,6 +1954,45 @@
      expected_frames.push_back(1);
      gather_burst(1, 1);
      wait_output(1, 2);
