@@ -18,3 +18,9 @@ proc hook_routed_repair {} {
     -design_args {-slew_margin 20 -cap_margin 20} \
     -route_args $::route_options
 }
+
+# The router ends a route whose count it judges to fall too slowly after three starts. On the
+# overrun mend's top it stopped at 6,418 violations while the count still fell by a third a
+# pass (17,235, 11,065, 6,418), and extraction then refused the shorts (run 028). With a time
+# limit it spends the time on new starts while they gain, and a route that closes ends at once.
+set ::tool_options(detailed_route) {-droute_time_limit 3600}
