@@ -293,6 +293,11 @@ proc buffer_sram_pins {iterms} {
   }
 }
 
+# A round's repair sizes its new buffers on estimated wires, so it keeps a fifth in hand, as
+# the repair on global routes does. At 5% the third round buffered port 3's head_stamp[9]
+# (0.34 pF) with a buf_1 that came out at 306 fF against 300 at sign-off, with no round left
+# (run 028).
+set limit_round_margin 20
 for {set round 0} {$round <= 3} {incr round} {
   remove_fillers
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -308,7 +313,7 @@ for {set round 0} {$round <= 3} {incr round} {
   global_route -start_incremental
   buffer_sram_pins $near
   collapse_buffer_chains
-  repair_design -cap_margin 5 -slew_margin 5
+  repair_design -cap_margin $limit_round_margin -slew_margin $limit_round_margin
   detailed_placement
   global_route -end_incremental
   filler_placement $fill_cells
