@@ -152,6 +152,7 @@ $(FINAL_GDS_lane): $(call stamp,gds-lane) $(call lane_db,final)
 lane-picture: $(call lane_db,final)
 	PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/wrp_lane/picture.tcl \
 		> $(LANE_BUILD)/final/picture.log 2>&1
+	convert $(LANE_BUILD)/final/wrp_lane.png -resize 400x -colors 32 PNG8:$(LANE_BUILD)/final/wrp_lane_doc.png
 
 # Top level, on the lane's views
 
