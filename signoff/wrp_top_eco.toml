@@ -29,9 +29,10 @@ max = 8
 start = "build/wrp_top/final/wrp_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["u_bank_field.g_bank*.u_bank.u_arbiter.*", "spare_*",
-  "rebuffer13827", "rebuffer13830", "rebuffer13836", "rebuffer13839", "rebuffer13847",
-  "rebuffer13855", "rebuffer13858", "rebuffer13866", "rebuffer13869"]
-reason = "the late change replaces each bank's arbiter between its kept request and winner nets, with the nine buffers that the frozen layout's repair put on nets inside those arbiters (named in the ECO stage's edit list of the frozen layout of run 027), and its registers take spare flops whose tie cells go"
+  "rebuffer13962", "rebuffer13965", "rebuffer13970", "rebuffer13973", "rebuffer13980",
+  "rebuffer13984", "rebuffer13989", "rebuffer13992", "rebuffer13995", "rebuffer14001",
+  "rebuffer14004"]
+reason = "the late change replaces each bank's arbiter between its kept request and winner nets, with the eleven buffers that the frozen layout's repair put on nets inside those arbiters (named in the ECO stage's edit list of the frozen layout of run 028), and its registers take spare flops whose tie cells go"
 
 # source banks and near line buffers; the lane's mesh store sits inside each lane
 [[macro]]
