@@ -56,8 +56,8 @@ whole cell rows of 3.78 um, plus a margin of one row at the north and south edge
 
 A macro row is 219.77 um; the pair of rows that stand back to back takes 59 cell rows each,
 so 3.25 um is left between them and every macro starts on a row boundary. With the lane's
-view (1096.32 x 548.10 um) the die is 2890.08 x 2415.42 um, 6.981 mm2, at an
-aspect of 1.197 (run 027). The outline limit is 7.0 mm2.
+view (1096.32 x 548.10 um) the die is 2892.96 x 2415.42 um, 6.988 mm2, at an
+aspect of 1.198 (run 028). The outline limit is 7.0 mm2.
 
 Macro positions
 ===============
@@ -114,7 +114,7 @@ from the lane's port widths and the SRAM's pins:
      - 2 x 78
      - ``cfg_*``
    * - line control and writer status
-     - 2 x 37
+     - 2 x 40
      - ``ln_*``
    * - requests of the other lane row, to the band's banks
      - 2 x 42
@@ -126,10 +126,10 @@ from the lane's port widths and the SRAM's pins:
      - 46
      - ``A_DIN``, ``A_ADDR``, bank select and valid
    * - total
-     - 824
+     - 830
      -
 
-At R=2 the same count gives 1,182.
+At R=2 the same count gives 1,188.
 
 TopMetal1 is counted at its width plus its spacing, 3.28 um, since the kit's track pitch of
 2.28 um would place wires closer than the spacing rule. A strap of the grid takes its width,
@@ -141,9 +141,9 @@ per um of gap.
 
 The first global route (run F1) crossed each band 1.14 times for every net that crosses it,
 since trees branch on both sides and some nets come back, so the count is taken at 70% use.
-The three gaps then share ``824 / 0.7 - 797 = 380`` tracks:
-``380 / (3 x 2.79) = 45.4 um``, 45.60 um on the site grid. At R=2 the gaps would be
-106.56 um.
+The three gaps then share ``830 / 0.7 - 797 = 389`` tracks:
+``389 / (3 x 2.79) = 46.5 um``, 46.56 um on the site grid. At R=2 the gaps would be
+108.00 um.
 
 .. list-table:: Crossing a band in the global route
    :header-rows: 1
@@ -506,7 +506,10 @@ cell area held. To place the change's cells the ECO stage removes a room's place
 Metal1/Metal2 blockages first. ``make check-targets`` holds every room on the placed layout:
 a region with its three blockages, rows for the held area, no cell in it, and its centre
 within 150 um of the logic that it serves (the arbiter's cells, the head clock gate, or the
-middle of the four gates).
+middle of the four gates). On run 028's placement the order room misses this at 192 um: the
+gates of ports 2 and 3 stand in channel L and those of ports 0 and 1 north of channel M2, so
+their middle falls over bank row 4 and the nearest free rows are in channel M2. The miss is
+on the pending list.
 
 Runs
 ====

@@ -15,7 +15,7 @@ Outline and pins
 ================
 
 The outline is computed by the floorplan stage from the lane's abstract and the SRAM's LEF
-(doc/floorplan.rst, Outline). It is 2890.08 x 2415.42 um, 6.981 mm2 (run 027), with
+(doc/floorplan.rst, Outline). It is 2892.96 x 2415.42 um, 6.988 mm2 (run 028), with
 the far lanes along the north edge and the near lanes along the south edge. The block uses
 every routing layer from Metal1 to TopMetal2, so the chip routes over it only where its own
 TopMetal2 grid leaves room, which is best avoided.
@@ -90,8 +90,8 @@ Clocks
 Each clock port is driven by the equivalent of ``sg13g2_buf_8`` in the budgets. The tree on
 ``clk`` reaches the lanes' clock pins ahead of the top's own registers by the lanes'
 insertion delay, so the registers at the ports see the latest arrival. ``make
-check-clock-tree`` reads the arrivals at the 3,114 registers beside the ports on the final
-layout that is handed over, in functional mode on sign-off's parasitics (run 027):
+check-clock-tree`` reads the arrivals at the 3,132 registers beside the ports on the final
+layout that is handed over, in functional mode on sign-off's parasitics (run 028):
 
 .. list-table::
    :header-rows: 1
@@ -101,17 +101,17 @@ layout that is handed over, in functional mode on sign-off's parasitics (run 027
      - mean
      - furthest from the mean
    * - slow
-     - 1.955 to 2.377 ns
-     - 2.104 ns
-     - 0.273 ns
+     - 2.116 to 2.468 ns
+     - 2.243 ns
+     - 0.225 ns
    * - typical
-     - 1.229 to 1.581 ns
-     - 1.350 ns
-     - 0.231 ns
+     - 1.360 to 1.614 ns
+     - 1.454 ns
+     - 0.160 ns
    * - fast
-     - 0.821 to 1.115 ns
-     - 0.915 ns
-     - 0.200 ns
+     - 0.922 to 1.123 ns
+     - 0.998 ns
+     - 0.125 ns
 
 Budgets
 =======
@@ -196,9 +196,9 @@ through while ``scan_mode`` is 1. There are 16 chains, and no chain mixes the tw
 
 The chains are stitched by location in the placement stage of each level, which lists every
 chain's flops in order (``build/wrp_top/place/scan_chains.txt`` and the lane's), and
-``make check-scan-shift`` shifts a pattern through each. On the layouts handed over (run 027)
-each lane's two chains hold 929 and 930 flops, and the top's own chains 557 to 780 flops on
-``clk`` and 85 on ``mcu_clk``, 11,976 flops in all; that file lists every chain.
+``make check-scan-shift`` shifts a pattern through each. On the layouts handed over (run 028)
+each lane's two chains hold 925 and 926 flops, and the top's own chains 551 to 807 flops on
+``clk`` and 85 on ``mcu_clk``, 11,965 flops in all; that file lists every chain.
 
 Registers
 =========
@@ -256,23 +256,23 @@ lane over the legal family and the line phase, with every wait within 8 cycles (
 requirement 6 is missed under this rule too. On the second freeze's RTL the patched workload
 passes under the counters' new rule, with waits within 6 cycles, and its grants match the cycle
 model request by request on ``worst`` and ``aged_worst`` (run 021). On the committed cases the
-lowest lane is at 79% in the patched workload (run 027, on the RTL of commit 9fa6e30) and at 79.4%
+lowest lane is at 79% in the patched workload (run 028, on the RTL of commit 7f68416) and at 79.4%
 in the cycle model (run 018), both on ``aged_worst``.
 
-On run 027's frozen top the stage builds an ECO database (DEF md5 ``1c36a5ad``). Its record
-(``runs/eco``) gives 374 cells out (352 arbiter cells, nine repair buffers that the frozen
-layout had put on nets inside the arbiters, one antenna diode and twelve tie cells of the spares
-taken), 1,532 cells in (1,090 of the change and its rebuilt logic, 436 repair buffers and six
-antenna diodes), 70 frozen drivers resized where they stand, no frozen cell moved, eight spare
-gates and ten spare flops taken and 3,608 nets routed again. The 22 macros and lanes, the 166
-pins and the outline are those of the frozen layout, the routed netlist is proved equal to the
-patched RTL (``make equivalence-eco-final``), and the scan shift passes through its 16 chains
-(``make check-scan-shift-eco``). The database is not signed off. Sign-off reads setup 0.114 ns
-short at two endpoints, an aged flag and an order register on spare flops 257 to 568 um from
-the registers whose nets they read, and one frozen register's output at 303.8 fF against its
-limit of 300 fF after the change's routes went round it. The flat check reads the arbitration
-loop at +0.070 ns on this database. The earlier acceptance runs (runs 021, 024, 025 and 026)
-and release 1.0's full-cone ECO database (run 017) missed further, as their records give.
+On run 028's frozen top the stage builds an ECO database (DEF md5 ``29ee1da9``). Its record
+(``runs/eco``) gives 378 cells out (352 arbiter cells, eleven repair buffers that the frozen
+layout had put on nets inside the arbiters and fifteen tie cells of the spares taken), 1,369
+cells in (1,068 of the change and its rebuilt logic, 279 repair buffers, sixteen tie cells and
+six antenna diodes), 65 frozen drivers resized where they stand, no frozen cell moved, eleven
+spare gates and ten spare flops taken and 2,516 nets routed again. The 22 macros and lanes, the
+166 pins and the outline are those of the frozen layout, the routed netlist is proved equal to
+the patched RTL (``make equivalence-eco-final``), and the scan shift passes through its 16
+chains (``make check-scan-shift-eco``). The database is not signed off. Sign-off reads setup
+0.094 ns short at five endpoints, order registers and aged flags on spare flops 172 to 468 um
+from the registers whose nets they read, and the flat check reads the arbitration loop at
+-0.034 ns on this database. Every electrical limit is met. The earlier acceptance runs (runs
+021, 024 to 027) and release 1.0's full-cone ECO database (run 017) missed as their records
+give.
 
 Hand-off views
 ==============

@@ -255,7 +255,7 @@ on ``clk``.
      - 10
      - level, rows completed in the writer's current frame (0 to 600); once
        a ``vin_sof`` has come after the line's frame, the slots that later
-       frames may have written (rows begun, 0 to 610)
+       frames may have written (rows begun, 0 to 600)
    * - ``ln_wr_last_rows``
      - in
      - 10

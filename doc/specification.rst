@@ -1225,13 +1225,13 @@ levels: R=2 if its outline fits 7.0 mm2, otherwise R=1. The first synthesis
      - 1043.52 x 521.64 um
      - 1156.80 x 578.34 um
    * - column gap, from the crossing count
-     - 45.60 um
-     - 106.56 um
+     - 46.56 um
+     - 108.00 um
    * - outline from the synthesized area
-     - 2890.08 x 2385.18 um, 6.893 mm2
-     - 3072.96 x 2498.58 um, 7.678 mm2
+     - 2892.96 x 2385.18 um, 6.900 mm2
+     - 3077.28 x 2498.58 um, 7.689 mm2
 
-R=2 does not fit 7.0 mm2. R=1 fits at 6.89 mm2, near 1.2:1. Counted with every
+R=2 does not fit 7.0 mm2. R=1 fits at 6.90 mm2, near 1.2:1. Counted with every
 flop at its scan flop's area and one tie cell per tied pin, as the lane's
 layout sizes it, R=1 comes to 7.04 mm2, 0.6% over, which must come out of the
 four channel heights (52.92 um each, estimates until the first global route).
@@ -1266,12 +1266,12 @@ would put wires closer than the spacing rule allows.
 
 The top floorplan counts the wires that cross each band between two channels:
 the ports of the lanes on the far side, the requests of the other lane row,
-four banks' read data and the writer's bus. That gives 824 wires at R=1 and
-1,182 at R=2. After the top's TopMetal1 straps, 797 TopMetal1 tracks lie over
+four banks' read data and the writer's bus. That gives 830 wires at R=1 and
+1,188 at R=2. After the top's TopMetal1 straps, 797 TopMetal1 tracks lie over
 the four macro columns. A column gap carries 2.79 wires per um, TopMetal1
 over it plus Metal2 and Metal4 at the share that the global router leaves them
-(35% and 85%). At 70% use the three gaps then come to 45.60 um each at R=1
-on the site grid (106.56 um at R=2). The return bits and the head requests also leave the bank
+(35% and 85%). At 70% use the three gaps then come to 46.56 um each at R=1
+on the site grid (108.00 um at R=2). The return bits and the head requests also leave the bank
 field through channels U and L, whose heights are set from the first global
 route's congestion map, not guessed.
 
@@ -1376,7 +1376,11 @@ reuse was tried in that freeze and not kept (see `Attempts to meet requirement
 sequencing that directed tests showed with legal input (DR-11): two
 ``vin_sof`` in one output frame, a row cut by ``vin_sof``, and a ``vin_sof``
 taken while a cut frame drains. Both levels were laid out again on it (run
-027). The late change below is the one planned exception, made as an ECO.
+027). It changed again at commit 7f68416, where a directed test showed rows
+written after a short row that never completes rewriting slots that lines still
+read without OVERRUN (DR-8): the overrun rules now count every row begun. Both
+levels were laid out again on it (run 028). The late change below is the one
+planned exception, made as an ECO.
 
 The late change
 ===============

@@ -67,3 +67,13 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 027,wrp_top,second layout (second global-route repair only on a miss): routed; sign-off slack -0.561 and shift recovery -0.100,-0.183,-0.18,0.081,,0,6980757,37921
 027,wrp_top,third layout (commit 15028c2; repair-made buffer chains taken out; shift reset 1.4 ns in hand),0.227,0.00,0.041,,0,6980757,37755
 027,wrp_top,whole sign-off (OPEN on requirement 6 alone; loop +0.469 on sign-off's parasitics),0.230,0.00,0.047,,0,6980757,37755
+028,wrp_lane,routed on the overrun mend (commit 7f68416; ln_wr_open in place of ln_wr_last_cut),0.556,0.00,0.088,0,0,600893,14991
+028,wrp_lane,whole sign-off (PASS; run again on the lane GDS that make merged anew),0.550,0.00,0.063,0,0,600893,14991
+028,wrp_top,first layout (flow of e1247c2): stopped after the second repair on global routes,-2.719,-13.36,0.100,,,6987713,
+028,wrp_top,second layout (second repair taken back): router stopped after three starts,-1.077,-1.33,0.100,,6418,6987713,
+028,wrp_top,third layout (router with an hour a call): routed; 306.1 fF on one buffer at sign-off,0.118,0.00,0.080,,0,6987713,38101
+028,wrp_top,fourth layout (commit 17dd680; limit rounds keep 20% in hand),0.118,0.00,0.055,,0,6987713,38219
+028,wrp_top,whole sign-off (OPEN on requirement 6 alone; loop +0.193 flat),0.116,0.00,0.063,,0,6987713,38219
+028,wrp_top_eco,ECO stage on the fourth layout (last routes),-0.224,-1.90,0.060,,0,6987713,
+028,wrp_top_eco,whole sign-off (FAIL on the stale pending row of the capacitance miss alone),-0.094,-0.20,0.059,,0,6987713,39188
+028,wrp_top_eco,whole sign-off repeated (OPEN on setup and requirement 6),-0.094,-0.20,0.059,,0,6987713,39188
