@@ -237,8 +237,8 @@ on ``clk``.
    * - ``ln_overrun``
      - out
      - 1
-     - one-cycle pulse with ``gq_valid``: a row of that request was
-       overwritten or never written
+     - one-cycle pulse two cycles after a request's ``gr_last``: a row of
+       that request was overwritten or never written when the banks read it
    * - ``ln_hold``
      - out
      - 1
@@ -644,10 +644,15 @@ ignored while one in cycle ``m+1`` starts the next line.
 ``ln_wr_frame``, ``ln_wr_rows``, ``ln_wr_last_rows`` and ``ln_wr_open``
 are levels registered at the top, one set for each lane pair. They may change in any cycle, and the lane uses them as given in
 the specification's release rule. The lane releases a request when all its
-rows are released, and checks the overrun condition on its rows at the same
-time. ``ln_overrun`` is then a one-cycle pulse in the cycle of the request's
-``gq_valid``, once per request however many of its rows meet the condition.
-The top sets STATUS.OVERRUN on any pulse.
+rows are released. It checks the overrun condition on the request's rows when
+the request's ``gr_last`` comes, against the levels that were on its pins two
+cycles before that ``gr_last``. The top registers these levels one cycle after
+the writer state they describe, and the banks read a request's last words
+three cycles before its ``gr_last``, so the check describes the cycle of the
+read however long the request waited for its banks. ``ln_overrun`` is then a
+one-cycle pulse two cycles after the ``gr_last``, once per request however
+many of its rows meet the condition. The top sets STATUS.OVERRUN on any
+pulse.
 
 Pixels
 ------

@@ -668,17 +668,14 @@ and is flagged, because rows 49 to 51 have rewritten the slots of rows 39 to
 41. While a short row ``k`` is still being padded and row ``k + 1`` is
 written, row ``k - 9`` is flagged in the same way.
 
-The counts reach a lane's decision two cycles after the writer changes them
-(the writer status register and the lane's input register), and the bank
-reads a request two cycles after the lane decides it. That leaves a window,
-found by counting registers and not seen in simulation. The first word of row
-``r + 10`` reaches its bank at the end of the third cycle after the writer takes
-row ``r + 9``'s ``vin_eol``, at the bank address of word 8 of row ``r``. A
-request decided in the first or second cycle after that ``vin_eol`` is not yet
-flagged, so if it reads word 8 of row ``r`` it gets the new or an undefined
-word without OVERRUN. After a ``vin_sof`` the window is the three cycles from
-the one that takes it, for the word of the ended frame at the bank address of
-the new frame's first word.
+A lane decides release when it issues a request, but checks the overrun
+rule only when the request's last words come back, on the counts that
+describe the cycle in which the banks read them. A request that waits for its
+banks is therefore judged at its read. A row counts as begun from the cycle
+after the writer takes the previous row's ``vin_eol``, and a frame from the
+cycle after the writer takes its ``vin_sof``. Every read that can meet a newer
+word at its bank address, in the same cycle or later, is then flagged, and a
+read up to two cycles before the newer word is written can be flagged too.
 
 Clocks and resets
 =================

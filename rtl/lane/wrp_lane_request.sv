@@ -4,7 +4,8 @@
 // a run of three words placed by the bank map. A request waits in a staging
 // register until the writer has completed its rows, the lane holds a credit and
 // a return place, and, for a pixel's first request, a pixel queue entry. The
-// overrun check runs as it leaves.
+// overrun check runs when its last words come back, on the writer counts of the
+// cycle in which the banks read them.
 module wrp_lane_request
   import wrp_pkg::*;
 #(
@@ -91,8 +92,8 @@ module wrp_lane_request
   logic [BANK_ADDR_BITS-1:0] stage_base [ROWS];
   logic [1:0]  stage_rotation [ROWS];
   logic [ROWS-1:0] stage_used;
+  logic [9:0]  stage_low;
   logic [9:0]  stage_high;
-  logic [10:0] stage_low10;
   logic [3:0]  stage_slot_low;
   logic [2:0]  stage_lead;
   logic [4:0]  stage_phase_u;
@@ -104,8 +105,6 @@ module wrp_lane_request
 
   logic        same_frame;
   logic        released;
-  logic        rewritten;
-  logic        overrun;
   logic        credit_ok;
   logic        place_ok;
   logic        slot_ok;
@@ -175,8 +174,8 @@ module wrp_lane_request
         stage_rotation[j] <= load_row[j][1:0];
         stage_used[j] <= load_used[j];
       end
+      stage_low <= load_low;
       stage_high <= load_high;
-      stage_low10 <= 11'(load_low) + 11'd10;
       stage_slot_low <= load_slot_low;
       stage_lead <= desc_lead;
       stage_phase_u <= desc_phase_u;
@@ -189,16 +188,10 @@ module wrp_lane_request
   end
 
   // A row of the current frame is released once the writer has completed it.
-  // A line tagged with the other toggle reads a frame that has ended. The
-  // writer's open rows are those it has begun past the completed ones, and
-  // row r + 10 shares row r's slot. Once the line's frame has ended,
-  // writer_rows counts the rows that later frames have begun.
+  // A line tagged with the other toggle reads a frame that has ended, whose
+  // rows are all released.
   assign same_frame = line_frame == writer_frame;
   assign released = ~same_frame | (stage_high < writer_rows);
-  assign rewritten = stage_low10 < (same_frame ? 11'(writer_rows) : 11'(writer_last_rows)) + 11'(writer_open);
-  assign overrun = rewritten
-                   | (~same_frame & ((stage_high >= writer_last_rows)
-                                     | (10'(stage_slot_low) < writer_rows)));
 
   // flow control
   assign credit_ok = (credits != '0) | credit_q;
@@ -219,6 +212,87 @@ module wrp_lane_request
     end
   end
 
+  // rows of the requests in flight, oldest first
+  localparam int CHECK_BITS = $clog2(PLACES);
+
+  logic [9:0]  check_low [PLACES];
+  logic [3:0]  check_slot_low [PLACES];
+  logic [9:0]  check_high;
+  logic [CHECK_BITS-1:0] check_write;
+  logic [CHECK_BITS-1:0] check_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_write <= '0;
+      check_read <= '0;
+    end else begin
+      if (issue) begin
+        check_write <= (check_write == CHECK_BITS'(PLACES - 1)) ? '0 : check_write + 1'b1;
+      end
+      if (returned) begin
+        check_read <= (check_read == CHECK_BITS'(PLACES - 1)) ? '0 : check_read + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (issue) begin
+      check_low[check_write] <= stage_low;
+      check_slot_low[check_write] <= stage_slot_low;
+    end
+  end
+
+  // the rows of one request follow its lowest
+  if (ROWS > 1) begin : g_span
+    localparam int SPAN_BITS = $clog2(ROWS);
+    logic [SPAN_BITS-1:0] check_span [PLACES];
+
+    always_ff @(posedge gated_clk) begin
+      if (issue) begin
+        check_span[check_write] <= SPAN_BITS'(stage_high - stage_low);
+      end
+    end
+
+    assign check_high = check_low[check_read] + 10'(check_span[check_read]);
+  end else begin : g_single
+    assign check_high = check_low[check_read];
+  end
+
+  // The banks read a request's last words four cycles before returned, and the
+  // writer state of that cycle reaches these pins two cycles after it, so the
+  // counts are delayed two more cycles. A request can wait for its banks for
+  // any time, so the check is made only once it has been read.
+  logic       read_frame [2];
+  logic [9:0] read_rows [2];
+  logic [9:0] read_last_rows [2];
+  logic [3:0] read_open [2];
+
+  always_ff @(posedge gated_clk) begin
+    read_frame[0] <= writer_frame;
+    read_rows[0] <= writer_rows;
+    read_last_rows[0] <= writer_last_rows;
+    read_open[0] <= writer_open;
+    read_frame[1] <= read_frame[0];
+    read_rows[1] <= read_rows[0];
+    read_last_rows[1] <= read_last_rows[0];
+    read_open[1] <= read_open[0];
+  end
+
+  // Row r + 10 shares row r's slot, and the open rows are those the writer has
+  // begun past the completed ones. Once the line's frame has ended, the rows
+  // count holds the rows that later frames have begun.
+  logic        read_same_frame;
+  logic [10:0] read_low10;
+  logic        rewritten;
+  logic        overrun;
+
+  assign read_same_frame = line_frame == read_frame[1];
+  assign read_low10 = 11'(check_low[check_read]) + 11'd10;
+  assign rewritten = read_low10 < (read_same_frame ? 11'(read_rows[1]) : 11'(read_last_rows[1])) + 11'(read_open[1]);
+  assign overrun = rewritten
+                   | (~read_same_frame & ((check_high >= read_last_rows[1])
+                                          | (10'(check_slot_low[check_read]) < read_rows[1])));
+
   assign issue_lead = stage_lead;
   assign issue_phase_u = stage_phase_u;
   assign issue_phase_v = stage_phase_v;
@@ -238,7 +312,7 @@ module wrp_lane_request
       ln_hold <= 1'b0;
     end else begin
       gq_valid <= issue;
-      ln_overrun <= issue & overrun;
+      ln_overrun <= returned & overrun;
       ln_hold <= stage_valid & ~released;
       if (issue) begin
         gq_row_valid <= stage_used;
