@@ -42,14 +42,11 @@ set mesh_height [expr {double([[$mesh getMaster] getHeight]) / $units}]
 set cell_area [scan_cell_area]
 set core_area [expr {($cell_area + $mesh_width * $mesh_height) / $utilization}]
 
-# The die is twice as wide as it is high: core_width + 2 margin_x = 2 (core_height + 2 margin_y).
-# The row count is rounded down, so utilization is 66% or a little above and the
-# lane grows by a row only when its cells need it, since each row adds two rows
-# to the top's height.
-set offset [expr {4 * $margin_y - 2 * $margin_x}]
-set exact_height [expr {(sqrt($offset * $offset + 8 * $core_area) - $offset) / 4}]
-set rows [expr {int(floor($exact_height / $row_height))}]
-set sites [expr {int(round((2 * ($rows * $row_height + 2 * $margin_y) - 2 * $margin_x) / $site_width))}]
+# The lane's height sets both lane bands of the top, whose outline has no room for
+# another row, so the core keeps 141 rows (532.98 um) and its width follows the cells
+# at 66%, rounded up to whole sites.
+set rows 141
+set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
