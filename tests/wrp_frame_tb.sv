@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Frame and line sequencing at the ports: frames that end early, cut rows, ENABLE set again
+// Frame and line sequencing at the ports: frames that end early, cut rows, rows rewritten while read, ENABLE set again
 module wrp_frame_tb;
   import wrp_ref_pkg::*;
   import wrp_tb_pkg::*;
@@ -283,6 +283,7 @@ module wrp_frame_tb;
   // video source
 
   int rows_sent[FRAMES];
+  longint eol_cycle;
   bit feed_stop;
   bit feed_cut;
   bit feed_busy;
@@ -293,6 +294,7 @@ module wrp_frame_tb;
     vin_data = data;
     vin_sof = start;
     vin_eol = last;
+    if (last) eol_cycle = cycle;
     clk_drive_point();
     vin_valid = 1'b0;
     vin_sof = 1'b0;
@@ -368,6 +370,16 @@ module wrp_frame_tb;
   int hold_after_line;
   bit diagnose_only;
   int diagnose_mismatches;
+  bit ready_gaps;                // vout_ready low in every third cycle
+
+  // frame 0 line by line: mismatches are counted rather than failed when count_by_line is set
+  bit count_by_line;
+  int far_lines_out;
+  longint far_end_cycle[SOURCE_HEIGHT];
+  int line_mismatches[SOURCE_HEIGHT];
+  int mismatch_column[SOURCE_HEIGHT];
+  logic [23:0] mismatch_expected[SOURCE_HEIGHT];
+  logic [23:0] mismatch_seen[SOURCE_HEIGHT];
 
   int out_frame;              // output frames started, less one
   bit in_frame;
@@ -404,6 +416,13 @@ module wrp_frame_tb;
     hold_after_line = -1;
     diagnose_only = 1'b0;
     diagnose_mismatches = 0;
+    ready_gaps = 1'b0;
+    count_by_line = 1'b0;
+    far_lines_out = 0;
+    for (int y = 0; y < SOURCE_HEIGHT; y++) begin
+      far_end_cycle[y] = -1;
+      line_mismatches[y] = 0;
+    end
     for (int k = 0; k < OUTPUT_FRAMES; k++) begin
       expected_source[k] = -1;
       check_last[k] = -1;
@@ -443,13 +462,24 @@ module wrp_frame_tb;
     if (source >= 0 && out_line <= check_last[out_frame]) begin
       expected = expected_column(out_column, out_line, source);
       if (vout_data !== expected) begin
-        if (diagnose_only)
+        if (count_by_line && out_frame == 0) begin
+          if (line_mismatches[out_line] == 0) begin
+            mismatch_column[out_line] = out_column;
+            mismatch_expected[out_line] = expected;
+            mismatch_seen[out_line] = vout_data;
+          end
+          line_mismatches[out_line]++;
+        end else if (diagnose_only)
           diagnose_mismatches++;
         else
           fail($sformatf("output frame %0d (source frame %0d) line %0d column %0d: expected 0x%06h, seen 0x%06h",
                          out_frame, source, out_line, out_column, expected, vout_data));
       end
       pixels_checked++;
+    end
+    if (out_frame == 0 && out_column == plane_width(PLANE_FAR) - 1) begin
+      far_end_cycle[out_line] = cycle;
+      far_lines_out = out_line + 1;
     end
 
     out_column++;
@@ -485,7 +515,7 @@ module wrp_frame_tb;
         check_transfer();
       end
     end
-    vout_ready <= !ready_hold;
+    vout_ready <= !ready_hold && !(ready_gaps && cycle % 3 == 2);
   end
 
   // Wait for the output to reach a line of the current frame. The wait fails when
@@ -886,6 +916,182 @@ module wrp_frame_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // ring_boundary: row y+9 ends K cycles before line y's column 1199, with K one
+  // larger on each line
+
+  // Every line y reads rows y to y+3. Lane 1's last pixel reads words 8 to 10 of
+  // them, lane 0's last pixel reads the same banks at another address, and the rest
+  // of the far line reads column 0. From row first_line+9 on, a row comes as 64
+  // pixels at once after the last vin_eol and the rest after a gap, so that row
+  // y+10's first word goes to the bank address of word 8 of row y just as lane 1
+  // reads it.
+  longint row_eol_cycle[SOURCE_HEIGHT];
+
+  // Row y+9's vin_eol is placed by the period of lines y-2 and y-1. The case checks
+  // afterwards that it fell exactly K cycles before line y's column 1199.
+  task automatic feed_ring_boundary(int first_line, int first_k, int last_line);
+    int row;
+    longint due;
+    longint start;
+
+    // Full rows at one pixel a cycle. Once row r has ended, the slot of row r-9
+    // counts as being rewritten, so row r must end after line r-9's column 1199.
+    for (row = 0; row < first_line + 9; row++) begin
+      send_row(0, row);
+      row_eol_cycle[row] = eol_cycle;
+      if (row >= 9 && far_lines_out <= row - 9)
+        fail($sformatf("bench timing: row %0d's vin_eol came before line %0d's column 1199", row, row - 9));
+    end
+
+    // rows in two pieces
+    for (int y = first_line; y <= last_line; y++) begin
+      row = y + 9;
+      send_pixels(0, row, 0, 64);
+      while (far_lines_out < y) clk_drive_point();
+      due = 2 * far_end_cycle[y - 1] - far_end_cycle[y - 2];
+      start = due - (first_k + y - first_line) - (SOURCE_WIDTH - 64 - 1);
+      if (cycle > start)
+        fail($sformatf("bench timing: the rest of row %0d was due at cycle %0d, %0d cycles before its first 64 pixels were in",
+                       row, start, cycle - start));
+      while (cycle < start) clk_drive_point();
+      send_pixels(0, row, 64, SOURCE_WIDTH);
+      row_eol_cycle[row] = eol_cycle;
+    end
+  endtask
+
+  task automatic wait_far_end(int line, longint deadline, output bit reached);
+    while (far_lines_out <= line && cycle < deadline) @(posedge clk);
+    reached = far_lines_out > line;
+    if (!reached)
+      fail($sformatf("line %0d's column 1199 not out by cycle %0d, output at line %0d column %0d", line, deadline,
+                     out_line, out_column));
+  endtask
+
+  // A cycle here is the one in which a signal is at the port: vin_eol on the
+  // input, or column 1199 on vout with vout_valid and vout_ready high.
+  task automatic run_ring_boundary();
+    real far_low_u;
+    real far_high_u;
+    int lane0_word;
+    int first_line;
+    int first_k;
+    int last_k;
+    int last_line;
+    int k;
+    int offset;
+    int flagged_lines;
+    bit overrun;
+    bit reached;
+    logic [31:0] status;
+    footprint_t footprint;
+
+    // Settings by R. At R=2 vout_ready is low in every third cycle, so that a line
+    // takes longer than a source row. The first line is the earliest whose row y+9
+    // can end in time after the full rows before it, and K is y-4 at either R.
+    if (ROWS == 1) begin
+      far_low_u = -102.5;
+      far_high_u = 153.5;
+      lane0_word = 4;
+      first_line = 6;
+    end else begin
+      far_low_u = -222.5;
+      far_high_u = 289.5;
+      lane0_word = 0;
+      first_line = 10;
+    end
+    first_k = first_line - 4;
+    void'($value$plusargs("first_line=%d", first_line));
+    void'($value$plusargs("first_k=%d", first_k));
+    if (!$value$plusargs("last_k=%d", last_k)) last_k = 100;
+    last_line = first_line + last_k - first_k;
+    case_limit = 60000 + longint'(last_line + 2) * LINE_LIMIT;
+    if (first_line < 2 || first_k < 1 || last_k < first_k || last_line + 10 >= SOURCE_HEIGHT) begin
+      fail($sformatf("first line %0d, K %0d to %0d: the sweep must start at line 2 or later, with K of 1 or more",
+                     first_line, first_k, last_k));
+      return;
+    end
+
+    // meshes
+    for (int j = 0; j < 20; j++) begin
+      for (int i = 0; i < mesh_columns(PLANE_FAR); i++)
+        mesh[PLANE_FAR][node_index(PLANE_FAR, i, j)] =
+          node_word((i == mesh_columns(PLANE_FAR) - 1) ? far_high_u : far_low_u, 32.0 * j + 1.5);
+      for (int i = 0; i < mesh_columns(PLANE_NEAR); i++)
+        mesh[PLANE_NEAR][node_index(PLANE_NEAR, i, j)] = node_word(1200.5 + 32.0 * i, 32.0 * j + 1.5);
+    end
+    prepare_lines();
+    for (int y = 0; y < PREPARED_LINES; y++)
+      if (line_low[y] != y || line_high[y] != y + 3)
+        fail($sformatf("bench mesh: line %0d reads rows %0d to %0d, not %0d to %0d", y, line_low[y], line_high[y], y,
+                       y + 3));
+    footprint = pixel_footprint(PLANE_FAR, 1199, first_line);
+    if (footprint.start_word != 8)
+      fail($sformatf("bench mesh: pixel 1199 starts at word %0d, not 8", footprint.start_word));
+    footprint = pixel_footprint(PLANE_FAR, 1198, first_line);
+    if (footprint.start_word != lane0_word)
+      fail($sformatf("bench mesh: pixel 1198 starts at word %0d, not %0d", footprint.start_word, lane0_word));
+    if (bank_of(first_line, 8) != bank_of(first_line + 10, 0)
+        || address_of(first_line, 8) != address_of(first_line + 10, 0)
+        || bank_of(first_line, 8) != bank_of(first_line + ROWS, lane0_word))
+      fail("bench mesh: word 8 of row y, word 0 of row y+10 and lane 0's first word do not share a bank");
+
+    bring_up();
+    ready_gaps = ROWS == 2;
+    count_by_line = 1'b1;
+    expected_source[0] = 0;
+    check_last[0] = SOURCE_HEIGHT - 1;
+    eol_cycle = -1;
+    for (int r = 0; r < SOURCE_HEIGHT; r++)
+      row_eol_cycle[r] = -1;
+    fork
+      feed_ring_boundary(first_line, first_k, last_line);
+    join_none
+
+    // STATUS after each line's column 1199, OVERRUN cleared when set
+    flagged_lines = 0;
+    for (int y = 0; y <= last_line && flagged_lines < 3; y++) begin
+      wait_far_end(y, (y == 0) ? cycle + 60000 : far_end_cycle[y - 1] + 2 * LINE_LIMIT, reached);
+      if (!reached) return;
+      read_status(status);
+      overrun = status[STATUS_OVERRUN] === 1'b1;
+      if (overrun) register_write(ADDRESS_STATUS, 32'h1 << STATUS_OVERRUN);
+      if (row_eol_cycle[y + 10] >= 0 && row_eol_cycle[y + 10] + 3 <= ack_cycle)
+        fail($sformatf("bench timing: the STATUS access after line %0d ended at cycle %0d, after row %0d's vin_eol at %0d",
+                       y, ack_cycle, y + 10, row_eol_cycle[y + 10]));
+      wait_output_line(0, y + 1, 20000, cycle + 2 * LINE_LIMIT, "frame 0", reached);
+      if (!reached) return;
+
+      // verdict on the whole line
+      if ((status & ~(32'h1 << STATUS_OVERRUN)) !== 32'h0)
+        fail($sformatf("STATUS 0x%08h after line %0d, with bits other than OVERRUN", status, y));
+      if (line_mismatches[y] > 0 && !overrun)
+        fail($sformatf("line %0d: %s wrong, the first (%0d, %0d) 0x%06h where the source gives 0x%06h, yet the STATUS read after the line gives 0x%08h, OVERRUN 0",
+                       y, (line_mismatches[y] == 1) ? "1 pixel" : $sformatf("%0d pixels", line_mismatches[y]),
+                       mismatch_column[y], y, mismatch_seen[y], mismatch_expected[y], status));
+      if (y < first_line) begin
+        if (overrun && (row_eol_cycle[y + 9] < 0 || row_eol_cycle[y + 9] > far_end_cycle[y]))
+          fail($sformatf("OVERRUN after line %0d, which reads rows %0d to %0d, though row %0d ended after its column 1199",
+                         y, y, y + 3, y + 9));
+        continue;
+      end
+
+      k = first_k + y - first_line;
+      offset = int'(row_eol_cycle[y + 9] - far_end_cycle[y]);
+      note($sformatf("line %0d K %0d: row %0d's vin_eol %s, %s, STATUS 0x%08h", y, k, y + 9,
+                     (row_eol_cycle[y + 9] < 0) ? "not yet in" : $sformatf("at %0d", offset),
+                     (line_mismatches[y] == 0) ? "exact" : $sformatf("%0d wrong", line_mismatches[y]), status));
+      if (row_eol_cycle[y + 9] < 0)
+        fail($sformatf("bench timing: row %0d's vin_eol had not come by line %0d's column 1199", y + 9, y));
+      else if (offset != -k)
+        fail($sformatf("bench timing: row %0d's vin_eol at %0d cycles from line %0d's column 1199, not -%0d", y + 9,
+                       offset, y, k));
+      flagged_lines = overrun ? flagged_lines + 1 : 0;
+    end
+    if (flagged_lines < 3)
+      fail($sformatf("the sweep ended at K = %0d without OVERRUN on three successive lines", last_k));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // run control
 
   initial begin
@@ -940,6 +1146,7 @@ module wrp_frame_tb;
       "short_cut": run_short_cut(1'b1);
       "short_cut_none": run_short_cut(1'b0);
       "enable_again": run_enable_again();
+      "ring_boundary": run_ring_boundary();
       default: fail($sformatf("unknown case %s", case_name));
     endcase
     finish_run();
