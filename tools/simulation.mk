@@ -26,6 +26,8 @@
 #   eco-gather-order-bad
 #                       the patched testbench's gather run on that lane-order copy, which must fail
 #                       on layout D's waits
+#   eco-frames-seq-r2-CASE
+#                       a case of the frame sequencing bench on a copy of the patched RTL at R=2, Q=4
 #
 # Each run compiles and simulates in one call and logs to build/sim/NAME.log. It passes when
 # the simulator exits 0 and the log holds the bench's BENCH PASS (and the probe's PROBE PASS)
@@ -64,7 +66,8 @@ sim-probe-hostile:
 	$(call simulate,probe_hostile,wrp_probe_tb,tests/wrp_probe_tb.sv,+test=workload +mesh=per_plane,BENCH PROBE)
 
 # Every case of the frame sequencing bench is tried, and the summary names the ones that failed.
-FRAME_SEQ_CASES := sof_twice sof_twice_rows sof_once cut_row cut_row_none cut_row_full short_cut short_cut_none enable_again
+FRAME_SEQ_CASES := sof_twice sof_twice_rows sof_once cut_row cut_row_none cut_row_full short_cut short_cut_none enable_again \
+	ring_boundary
 
 sim-frames-seq:
 	@failed=""; for name in $(FRAME_SEQ_CASES); do \
@@ -191,6 +194,25 @@ eco-gather-order-bad: eco-order-copy
 	grep -q '^BENCH FAIL read of PERF_WAIT [23] after the requests released in layout D' build/eco/sim/gather_lane_order.log \
 	  || { echo "eco-gather-order-bad: the gather run failed, but not on layout D's waits"; exit 1; }
 	@echo "eco-gather-order-bad: the patched testbench fails the lane-order arbiter on layout D, as it must"
+
+# The frame sequencing bench at R=2 and Q=4, on a copy of the patched tree with both set in its
+# package. ring_boundary takes its mesh and vout_ready pattern from the package's ROWS.
+ECO_ROWS2_SRC := build/eco/rows2/src
+ECO_ROWS2_PACKAGE := $(ECO_ROWS2_SRC)/rtl/wrp_pkg.sv
+
+.PHONY: eco-rows2-copy
+
+eco-rows2-copy: eco-rtl
+	rm -rf $(dir $(ECO_ROWS2_SRC)) && mkdir -p $(dir $(ECO_ROWS2_SRC)) && cp -r $(ECO_SIM_SRC) $(ECO_ROWS2_SRC)
+	sed -i -e 's/int ROWS = [0-9]*;/int ROWS = 2;/' -e 's/int QUEUE_DEPTH = [0-9]*;/int QUEUE_DEPTH = 4;/' $(ECO_ROWS2_PACKAGE)
+	@grep -q 'localparam int ROWS = 2;' $(ECO_ROWS2_PACKAGE) && grep -q 'localparam int QUEUE_DEPTH = 4;' $(ECO_ROWS2_PACKAGE) \
+	  || { echo "eco-rows2-copy: ROWS and QUEUE_DEPTH were not set in the copy"; exit 1; }
+
+eco-frames-seq-r2-%: SIM_BUILD := build/eco/sim
+eco-frames-seq-r2-%: SIM_FILES = $(addprefix $(ECO_ROWS2_SRC)/,$(RTL_FILES_top) $(call bench_files,design.json))
+
+eco-frames-seq-r2-%: eco-rows2-copy
+	$(call simulate,frames_seq_r2_$*,wrp_frame_tb,$(ECO_ROWS2_SRC)/tests/wrp_frame_tb.sv,+case=$*,BENCH)
 
 # The probe against a copy of the counters that takes the old rule's opposite for a waiting
 # pixel (sign-off's surviving mutant of that line). The probe reads the counters' rule at the
