@@ -13,6 +13,7 @@ module wrp_frame_tb;
   localparam logic [11:0] ADDRESS_NEAR_MESH = 12'h800;
   localparam int STATUS_OVERRUN = 3;
   localparam int OUTPUT_FRAMES = 4;
+  localparam int MONITOR_FRAMES = 64;
   localparam int PREPARED_LINES = 64;
   localparam int LINE_LIMIT = 3387;
   localparam int MAX_ERRORS_SHOWN = 20;
@@ -284,6 +285,7 @@ module wrp_frame_tb;
 
   int rows_sent[FRAMES];
   longint eol_cycle;
+  longint sof_cycle;
   bit feed_stop;
   bit feed_cut;
   bit feed_busy;
@@ -294,6 +296,7 @@ module wrp_frame_tb;
     vin_data = data;
     vin_sof = start;
     vin_eol = last;
+    if (start) sof_cycle = cycle;
     if (last) eol_cycle = cycle;
     clk_drive_point();
     vin_valid = 1'b0;
@@ -361,10 +364,12 @@ module wrp_frame_tb;
   // output monitor
 
   // Output frame k reads source frame expected_source[k], its pixels are compared up
-  // to line check_last[k], and it ends after line cut_line[k].
-  int expected_source[OUTPUT_FRAMES];
-  int check_last[OUTPUT_FRAMES];
-  int cut_line[OUTPUT_FRAMES];
+  // to line check_last[k], and it ends after line cut_line[k]. A case may raise
+  // output_frames up to MONITOR_FRAMES.
+  int output_frames;
+  int expected_source[MONITOR_FRAMES];
+  int check_last[MONITOR_FRAMES];
+  int cut_line[MONITOR_FRAMES];
   int source_lines_done[FRAMES];
   bit ready_hold;
   int hold_after_line;
@@ -380,6 +385,15 @@ module wrp_frame_tb;
   int mismatch_column[SOURCE_HEIGHT];
   logic [23:0] mismatch_expected[SOURCE_HEIGHT];
   logic [23:0] mismatch_seen[SOURCE_HEIGHT];
+
+  // frame by frame: mismatches are counted rather than failed when count_by_frame is set
+  bit count_by_frame;
+  longint frame_far_end[MONITOR_FRAMES];
+  int frame_mismatches[MONITOR_FRAMES];
+  int frame_mismatch_line[MONITOR_FRAMES];
+  int frame_mismatch_column[MONITOR_FRAMES];
+  logic [23:0] frame_mismatch_expected[MONITOR_FRAMES];
+  logic [23:0] frame_mismatch_seen[MONITOR_FRAMES];
 
   int out_frame;              // output frames started, less one
   bit in_frame;
@@ -418,15 +432,19 @@ module wrp_frame_tb;
     diagnose_mismatches = 0;
     ready_gaps = 1'b0;
     count_by_line = 1'b0;
+    count_by_frame = 1'b0;
+    output_frames = OUTPUT_FRAMES;
     far_lines_out = 0;
     for (int y = 0; y < SOURCE_HEIGHT; y++) begin
       far_end_cycle[y] = -1;
       line_mismatches[y] = 0;
     end
-    for (int k = 0; k < OUTPUT_FRAMES; k++) begin
+    for (int k = 0; k < MONITOR_FRAMES; k++) begin
       expected_source[k] = -1;
       check_last[k] = -1;
       cut_line[k] = SOURCE_HEIGHT - 1;
+      frame_far_end[k] = -1;
+      frame_mismatches[k] = 0;
     end
     for (int f = 0; f < FRAMES; f++)
       source_lines_done[f] = 0;
@@ -446,9 +464,9 @@ module wrp_frame_tb;
       out_column = 0;
       lines_done = 0;
       frame_start_cycle = cycle;
-      if (out_frame >= OUTPUT_FRAMES) begin
+      if (out_frame >= output_frames) begin
         fail("more output frames than the case expects");
-        out_frame = OUTPUT_FRAMES - 1;
+        out_frame = output_frames - 1;
       end
     end else if (vout_sof !== 1'b0) begin
       fail($sformatf("vout_sof %b in output frame %0d at line %0d column %0d", vout_sof, out_frame, out_line,
@@ -469,6 +487,14 @@ module wrp_frame_tb;
             mismatch_seen[out_line] = vout_data;
           end
           line_mismatches[out_line]++;
+        end else if (count_by_frame) begin
+          if (frame_mismatches[out_frame] == 0) begin
+            frame_mismatch_line[out_frame] = out_line;
+            frame_mismatch_column[out_frame] = out_column;
+            frame_mismatch_expected[out_frame] = expected;
+            frame_mismatch_seen[out_frame] = vout_data;
+          end
+          frame_mismatches[out_frame]++;
         end else if (diagnose_only)
           diagnose_mismatches++;
         else
@@ -481,6 +507,8 @@ module wrp_frame_tb;
       far_end_cycle[out_line] = cycle;
       far_lines_out = out_line + 1;
     end
+    if (out_line == 0 && out_column == plane_width(PLANE_FAR) - 1)
+      frame_far_end[out_frame] = cycle;
 
     out_column++;
     if (out_column == SOURCE_WIDTH) begin
@@ -1092,6 +1120,191 @@ module wrp_frame_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // sof_boundary: frame n+1's vin_sof comes K cycles before output frame n's
+  // column 1199, with K one larger on each frame
+
+  // Every frame has rows 0 to 10 at one pixel a cycle, and every output frame is
+  // cut after line 0 by clearing ENABLE and setting it again while its lanes wait
+  // for row 10. Far line 0 reads rows 7 to 10, and lane 1's last request is words
+  // 8 to 10 of row 10, whose word 8 shares bank 0 address 0 with word 0 of the next
+  // frame's row 0. The near lanes read rows 5 to 8, whose slots the next frame
+  // reaches only long after they are done. Frame 1's vin_sof comes just after
+  // output frame 0's column 1199, and that frame gives the cycles from row 10's
+  // vin_eol to column 1199 on which every later vin_sof is placed.
+  localparam int BOUNDARY_ROWS = 11;
+
+  longint boundary_sof[MONITOR_FRAMES];
+  longint boundary_eol[MONITOR_FRAMES];
+  longint boundary_delay;
+
+  task automatic feed_sof_boundary(int frames, int first_k);
+    int source;
+    longint due;
+
+    for (int n = 0; n < frames; n++) begin
+      source = n % FRAMES;
+      if (n == 1) begin
+        while (frame_far_end[0] < 0) clk_drive_point();
+        boundary_delay = frame_far_end[0] - boundary_eol[0];
+      end else if (n > 1) begin
+        due = boundary_eol[n - 1] + boundary_delay - (first_k + n - 2);
+        if (cycle > due)
+          fail($sformatf("bench timing: frame %0d's vin_sof was due at cycle %0d, before frame %0d's last row was in",
+                         n, due, n - 1));
+        while (cycle < due) clk_drive_point();
+      end
+      frame_seed[source] = n * 7919 + 1;
+      send_pixels(source, 0, 0, 1);
+      boundary_sof[n] = sof_cycle;
+      send_pixels(source, 0, 1, SOURCE_WIDTH);
+      send_rows(source, 1, BOUNDARY_ROWS - 1);
+      boundary_eol[n] = eol_cycle;
+    end
+  endtask
+
+  // The output frame that has started stops after its line 0. Both writes must be
+  // done before row 8 is in, because the near lanes start line 1 as soon as they
+  // have done line 0.
+  task automatic cut_after_first_line(int frame);
+    enable(1'b0);
+    enable(1'b1);
+    if (ack_cycle > boundary_sof[frame] + 8 * SOURCE_WIDTH)
+      fail($sformatf("bench timing: CTRL 0 and 1 for output frame %0d done %0d cycles after its vin_sof, when row 8 could be in",
+                     frame, ack_cycle - boundary_sof[frame]));
+  endtask
+
+  // A cycle here is the one in which a signal is at the port: vin_sof on the
+  // input, or column 1199 on vout with vout_valid and vout_ready high.
+  task automatic run_sof_boundary();
+    real far_low_u;
+    real far_high_u;
+    int first_k;
+    int last_k;
+    int frames;
+    int k;
+    int offset;
+    int flagged_frames;
+    int low;
+    int high;
+    bit overrun;
+    bit reached;
+    logic [31:0] status;
+    footprint_t footprint;
+
+    // Settings by R, with lane 1's last pixel at word 8 as in ring_boundary. At
+    // either R the banks read that pixel's word 8 of row 10 15 cycles before
+    // column 1199, and the next frame's word 0 is written 3 cycles after its
+    // vin_sof, so the two meet at K = 18 and the sweep starts well clear of it.
+    if (ROWS == 1) begin
+      far_low_u = -102.5;
+      far_high_u = 153.5;
+    end else begin
+      far_low_u = -222.5;
+      far_high_u = 289.5;
+    end
+    if (!$value$plusargs("first_k=%d", first_k)) first_k = 10;
+    if (!$value$plusargs("last_k=%d", last_k)) last_k = first_k + 30;
+    frames = last_k - first_k + 3;
+    case_limit = 60000 + longint'(frames) * (BOUNDARY_ROWS + 3) * SOURCE_WIDTH;
+    if (first_k < 1 || last_k < first_k || frames > MONITOR_FRAMES) begin
+      fail($sformatf("K %0d to %0d: K must start at 1 or more, over at most %0d frames", first_k, last_k,
+                     MONITOR_FRAMES - 2));
+      return;
+    end
+
+    // meshes
+    for (int j = 0; j < 20; j++) begin
+      for (int i = 0; i < mesh_columns(PLANE_FAR); i++)
+        mesh[PLANE_FAR][node_index(PLANE_FAR, i, j)] =
+          node_word((i == mesh_columns(PLANE_FAR) - 1) ? far_high_u : far_low_u, 8.5);
+      for (int i = 0; i < mesh_columns(PLANE_NEAR); i++)
+        mesh[PLANE_NEAR][node_index(PLANE_NEAR, i, j)] = node_word(1200.5 + 32.0 * i, 6.5);
+    end
+    line_rows(PLANE_FAR, 0, low, high);
+    if (low != 7 || high != 10)
+      fail($sformatf("bench mesh: far line 0 reads rows %0d to %0d, not 7 to 10", low, high));
+    line_rows(PLANE_NEAR, 0, low, high);
+    if (low != 5 || high != 8)
+      fail($sformatf("bench mesh: near line 0 reads rows %0d to %0d, not 5 to 8", low, high));
+    footprint = pixel_footprint(PLANE_FAR, 1199, 0);
+    if (footprint.start_word != 8)
+      fail($sformatf("bench mesh: pixel 1199 starts at word %0d, not 8", footprint.start_word));
+    if (bank_of(10, 8) != bank_of(0, 0) || address_of(10, 8) != address_of(0, 0))
+      fail("bench mesh: word 8 of row 10 and word 0 of row 0 do not share a bank address");
+
+    bring_up();
+    count_by_frame = 1'b1;
+    output_frames = frames;
+    for (int n = 0; n < frames; n++) begin
+      expected_source[n] = n % FRAMES;
+      check_last[n] = 0;
+      cut_line[n] = 0;
+      boundary_sof[n] = -1;
+      boundary_eol[n] = -1;
+    end
+    sof_cycle = -1;
+    eol_cycle = -1;
+    fork
+      feed_sof_boundary(frames, first_k);
+    join_none
+
+    while (boundary_sof[0] < 0) @(posedge clk);
+    blank(100);
+    cut_after_first_line(0);
+
+    // STATUS after each output frame's line 0, OVERRUN cleared when set
+    flagged_frames = 0;
+    for (int n = 0; n < frames - 1 && flagged_frames < 3; n++) begin
+      wait_output_line(n, 1, (BOUNDARY_ROWS + 2) * SOURCE_WIDTH, cycle + (BOUNDARY_ROWS + 4) * SOURCE_WIDTH,
+                       $sformatf("output frame %0d", n), reached);
+      if (!reached) return;
+      if (boundary_sof[n + 1] < 0) begin
+        fail($sformatf("bench timing: frame %0d's vin_sof had not come by the end of output frame %0d", n + 1, n));
+        return;
+      end
+      read_status(status);
+      overrun = status[STATUS_OVERRUN] === 1'b1;
+      if (overrun) register_write(ADDRESS_STATUS, 32'h1 << STATUS_OVERRUN);
+      cut_after_first_line(n + 1);
+
+      // verdict on line 0
+      if ((status & ~(32'h1 << STATUS_OVERRUN)) !== 32'h0)
+        fail($sformatf("STATUS 0x%08h after output frame %0d, with bits other than OVERRUN", status, n));
+      if (frame_mismatches[n] > 0 && !overrun)
+        fail($sformatf("output frame %0d: %s wrong, the first (%0d, %0d) 0x%06h where the source gives 0x%06h, yet the STATUS read after the line gives 0x%08h, OVERRUN 0",
+                       n, (frame_mismatches[n] == 1) ? "1 pixel" : $sformatf("%0d pixels", frame_mismatches[n]),
+                       frame_mismatch_column[n], frame_mismatch_line[n], frame_mismatch_seen[n],
+                       frame_mismatch_expected[n], status));
+      offset = int'(boundary_sof[n + 1] - frame_far_end[n]);
+      if (n == 0) begin
+        note($sformatf("output frame 0: column 1199 %0d cycles after row 10's vin_eol, frame 1's vin_sof at %0d, %s, STATUS 0x%08h",
+                       boundary_delay, offset, (frame_mismatches[0] == 0) ? "exact" : "wrong", status));
+        if (offset < 0)
+          fail($sformatf("bench timing: frame 1's vin_sof at %0d cycles from output frame 0's column 1199", offset));
+        if (overrun)
+          fail("OVERRUN after output frame 0, whose line 0 was read before frame 1's vin_sof");
+        continue;
+      end
+
+      k = first_k + n - 1;
+      note($sformatf("output frame %0d K %0d: %s, STATUS 0x%08h", n, k,
+                     (frame_mismatches[n] == 0) ? "exact" : $sformatf("%0d wrong", frame_mismatches[n]), status));
+      if (offset != -k)
+        fail($sformatf("bench timing: frame %0d's vin_sof at %0d cycles from output frame %0d's column 1199, not -%0d",
+                       n + 1, offset, n, k));
+      if (frame_far_end[n] - boundary_eol[n] != boundary_delay)
+        fail($sformatf("bench timing: output frame %0d's column 1199 came %0d cycles after row 10's vin_eol, not %0d",
+                       n, frame_far_end[n] - boundary_eol[n], boundary_delay));
+      if (n == 1 && overrun)
+        fail($sformatf("bench timing: the sweep begins with OVERRUN at K = %0d, so it does not pass through the boundary",
+                       k));
+      flagged_frames = overrun ? flagged_frames + 1 : 0;
+    end
+    if (flagged_frames < 3)
+      fail($sformatf("the sweep ended at K = %0d without OVERRUN on three successive frames", last_k));
+  endtask
+
+  // ---------------------------------------------------------------------------
   // run control
 
   initial begin
@@ -1147,6 +1360,7 @@ module wrp_frame_tb;
       "short_cut_none": run_short_cut(1'b0);
       "enable_again": run_enable_again();
       "ring_boundary": run_ring_boundary();
+      "sof_boundary": run_sof_boundary();
       default: fail($sformatf("unknown case %s", case_name));
     endcase
     finish_run();
