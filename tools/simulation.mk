@@ -67,7 +67,7 @@ sim-probe-hostile:
 
 # Every case of the frame sequencing bench is tried, and the summary names the ones that failed.
 FRAME_SEQ_CASES := sof_twice sof_twice_rows sof_once cut_row cut_row_none cut_row_full short_cut short_cut_none enable_again \
-	ring_boundary
+	ring_boundary sof_boundary
 
 sim-frames-seq:
 	@failed=""; for name in $(FRAME_SEQ_CASES); do \
