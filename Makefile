@@ -51,7 +51,7 @@ LAYOUT_VARIABLES := LAYOUT LAYOUT_THREADS PLATFORM_DIR PDK_ROOT
 
 .PHONY: all test signoff worst-paths lane lane-floorplan lane-pdn lane-place lane-cts lane-route lane-final \
 	lane-views lane-views-early lane-gds lane-picture lane-eco clean-lane \
-	top top-floorplan top-pdn top-place top-cts top-route top-final top-gds top-picture \
+	top top-floorplan top-pdn top-place top-cts top-route top-antenna top-final top-gds top-picture \
 	check-flow-lane check-flow-top
 
 all: lane top
@@ -171,6 +171,7 @@ STAMP_FILES_top-pdn := $(TOP_FLOW)/pdn.tcl
 STAMP_FILES_top-place := $(TOP_FLOW)/place.tcl
 STAMP_FILES_top-clock := $(TOP_FLOW)/clock.tcl
 STAMP_FILES_top-route := $(TOP_FLOW)/route.tcl
+STAMP_FILES_top-antenna := $(TOP_FLOW)/antenna.tcl
 STAMP_FILES_top-final := $(TOP_FLOW)/final.tcl
 
 $(call top_db,floorplan): $(call stamp,top-floorplan) $(TOP_NETLIST) $(LANE_LEF) $(LANE_LIB_slow)
@@ -188,7 +189,10 @@ $(call top_db,clock): $(call stamp,top-clock) $(call top_db,place)
 $(call top_db,route): $(call stamp,top-route) $(call top_db,clock)
 	$(call run_layout,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/route/route.log)
 
-$(call top_db,final): $(call stamp,top-final) $(call top_db,route)
+$(call top_db,antenna): $(call stamp,top-antenna) $(call top_db,route)
+	$(call run_layout,$(TOP_FLOW)/antenna.tcl,$(TOP_BUILD)/antenna/antenna.log)
+
+$(call top_db,final): $(call stamp,top-final) $(call top_db,antenna)
 	$(call run_layout,$(TOP_FLOW)/final.tcl,$(TOP_BUILD)/final/final.log)
 
 top-floorplan: $(call top_db,floorplan)
@@ -196,6 +200,7 @@ top-pdn: $(call top_db,pdn)
 top-place: $(call top_db,place)
 top-cts: $(call top_db,clock)
 top-route: $(call top_db,route)
+top-antenna: $(call top_db,antenna)
 
 $(FINAL_DEF_top) $(TOP_BUILD)/final/wrp_top.v: $(call top_db,final)
 
@@ -287,6 +292,7 @@ STAMP_FILES_eco := $(STAMP_FILES_top)
 STAMP_VARIABLES_eco := $(STAMP_VARIABLES_top) ECO_THREADS
 ECO_LAYOUT_HOOKS := $(CURDIR)/tools/layout_hooks_eco.tcl
 STAMP_FILES_eco-layout := $(TOP_FLOW)/eco.tcl tools/layout_hooks_eco.tcl
+STAMP_FILES_eco-antenna := $(TOP_FLOW)/antenna.tcl
 STAMP_FILES_eco-final := $(TOP_FLOW)/final.tcl
 
 $(ECO_KEPT): $(call stamp,cone)
@@ -298,13 +304,16 @@ $(ECO_CONE): $(call stamp,cone) $(ECO_KEPT) $(ECO_NETLIST) $(TOP_BUILD)/final/wr
 	python3 flow/lib/eco_cone.py --frozen $(TOP_BUILD)/final/wrp_top.v --eco $(ECO_NETLIST) \
 	  --lef $(ECO_LEFS) --kept $(ECO_KEPT) --shared-groups count --ignore-cells 'spare_*' --out $@ --summary $(@D)/summary.txt
 
-$(call eco_db,route) $(call eco_db,final): private LAYOUT_THREADS = $(ECO_THREADS)
+$(call eco_db,route) $(call eco_db,antenna) $(call eco_db,final): private LAYOUT_THREADS = $(ECO_THREADS)
 
 $(call eco_db,route): $(call stamp,eco-layout) $(ECO_CONE) $(call top_db,final)
 	rm -f $(ECO_BUILD)/stages.txt
 	$(call run_layout,$(TOP_FLOW)/eco.tcl,$(ECO_BUILD)/eco/eco.log,TOP_BUILD=$(ECO_BUILD) FROZEN_DB=$(call top_db,final) ECO_EDITS=$(ECO_CONE) ECO_LAYOUT_HOOKS=$(ECO_LAYOUT_HOOKS))
 
-$(call eco_db,final): $(call stamp,eco-final) $(call eco_db,route)
+$(call eco_db,antenna): $(call stamp,eco-antenna) $(call eco_db,route)
+	$(call run_layout,$(TOP_FLOW)/antenna.tcl,$(ECO_BUILD)/antenna/antenna.log,TOP_BUILD=$(ECO_BUILD))
+
+$(call eco_db,final): $(call stamp,eco-final) $(call eco_db,antenna)
 	$(call run_layout,$(TOP_FLOW)/final.tcl,$(ECO_BUILD)/final/final.log,TOP_BUILD=$(ECO_BUILD))
 
 $(ECO_BUILD)/final/wrp_top.def $(ECO_BUILD)/final/wrp_top.v $(ECO_BUILD)/final/wrp_top.spef: $(call eco_db,final)

@@ -1,7 +1,9 @@
 # Top sign-off views of the routed layout: DEF, netlist, parasitics, reports, static IR drop
 source [file join [file dirname [info script]] setup.tcl]
 
-open_stage route
+# The antenna stage follows the clock tree, as routing does.
+lappend clocked_stages antenna
+open_stage antenna
 set stage_dir [file join $build_dir final]
 write_stage final
 
