@@ -6,10 +6,10 @@ CHECK_MESH_LEF = $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 CHECK_BAD_CASE = tests/cases/floorplan_bad
 
 .PHONY: check-targets check-targets-top check-targets-lane check-targets-bad check-targets-spares-bad \
-	check-targets-rooms-bad check-targets-kept check-targets-kept-bad
+	check-targets-rooms-bad check-targets-kept check-targets-kept-bad check-targets-lane-bad
 
 check-targets: check-targets-lane check-targets-top check-targets-bad check-targets-spares-bad \
-	check-targets-rooms-bad check-targets-kept check-targets-kept-bad
+	check-targets-rooms-bad check-targets-kept check-targets-kept-bad check-targets-lane-bad
 
 check-targets-top: $(call top_db,place)
 	CHECK_LEVEL=wrp_top CHECK_DEF=$(TOP_BUILD)/place/wrp_top.def CHECK_SETUP=$(TOP_FLOW)/setup.tcl \
@@ -22,6 +22,19 @@ check-targets-lane: $(call lane_db,place)
 	CHECK_LEFS="$(CHECK_KIT_LEFS) $(CHECK_MESH_LEF)" \
 	openroad -exit -no_splash flow/check_targets.tcl > $(LANE_BUILD)/place/targets.log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL|targets)' $(LANE_BUILD)/place/targets.log; exit $$status
+
+# A copy of the placed lane one row taller, which the outline target must fail; this target
+# fails if it does not.
+check-targets-lane-bad: $(call lane_db,place)
+	mkdir -p build/tests
+	awk '/^DIEAREA/ { $$8 = $$8 + 3780 } { print }' $(LANE_BUILD)/place/wrp_lane.def > build/tests/wrp_lane_tall.def
+	CHECK_LEVEL=wrp_lane CHECK_DEF=build/tests/wrp_lane_tall.def CHECK_SETUP=$(LANE_FLOW)/setup.tcl \
+	CHECK_LEFS="$(CHECK_KIT_LEFS) $(CHECK_MESH_LEF)" \
+	openroad -exit -no_splash flow/check_targets.tcl > build/tests/targets_lane_bad.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|targets)' build/tests/targets_lane_bad.log; \
+	if [ $$status -eq 0 ] || ! grep -Eq '^FAIL outline: .* 551.88 um, 548.10 um high' build/tests/targets_lane_bad.log; then \
+	  echo "check-targets-lane-bad: the taller lane was not failed on its outline"; exit 1; fi; \
+	echo "check-targets-lane-bad: the taller lane fails on its outline, as it must"
 
 # The check must fail here; this target fails if it does not.
 check-targets-bad:

@@ -636,7 +636,11 @@ proc check_top {} {
 proc check_lane {} {
   set width [um [$::die dx]]
   set height [um [$::die dy]]
-  check "outline" [expr {abs($width / $height - 2.0) <= 0.05}] [format "%.2f x %.2f um, aspect %.3f (2:1)" $width $height [expr {$width / $height}]]
+  # The lane's height sets both lane bands of the top: 141 rows and a margin of two rows
+  # at each edge. Its width follows its cells.
+  set lane_height [expr {(141 + 4) * 3.78}]
+  check "outline" [expr {abs($height - $lane_height) < 0.005}] \
+    [format "%.2f x %.2f um, %.2f um high (141 rows and their margins)" $width $height $lane_height]
   set core [$::block getCoreArea]
   set used 0.0
   foreach inst [$::block getInsts] {
