@@ -561,6 +561,7 @@ set anchors [dict create]
 set neighbours [dict create]
 set net_cells [dict create]
 set outputs [dict create]
+set kept_copies [dict create]
 foreach cell $eco_cells {
   lassign $cell name master pins
   dict set anchors $name {}
@@ -594,6 +595,13 @@ foreach cell $eco_cells {
           }
         }
         dict lappend anchors $name {*}$points
+        # An inverter or buffer on a kept net stays at the net's driver, where repair may hang
+        # the net's frozen loads on it. Drawn towards the change's cells, port 2's head_load
+        # inverter of run 029 stood in the order room, 480 um from its driver, and repair hung
+        # the port's own occupancy and read pointer logic behind it: -0.921 ns at sign-off.
+        if {!$output && [regexp {^sg13g2_(inv|buf)_} $master]} {
+          dict set kept_copies $name 1
+        }
       }
     }
   }
@@ -615,7 +623,7 @@ dict for {cell points} $anchors {
 for {set round 0} {$round < 8} {incr round} {
   set next [dict create]
   dict for {cell points} $anchors {
-    if {[dict exists $neighbours $cell]} {
+    if {[dict exists $neighbours $cell] && ![dict exists $kept_copies $cell]} {
       foreach other [lsort -unique [dict get $neighbours $cell]] {
         lappend points [dict get $places $other]
       }
