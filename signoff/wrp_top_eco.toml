@@ -29,10 +29,9 @@ max = 8
 start = "build/wrp_top/final/wrp_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["u_bank_field.g_bank*.u_bank.u_arbiter.*", "spare_*",
-  "rebuffer13962", "rebuffer13965", "rebuffer13970", "rebuffer13973", "rebuffer13980",
-  "rebuffer13984", "rebuffer13989", "rebuffer13992", "rebuffer13995", "rebuffer14001",
-  "rebuffer14004"]
-reason = "the late change replaces each bank's arbiter between its kept request and winner nets, with the eleven buffers that the frozen layout's repair put on nets inside those arbiters (named in the ECO stage's edit list of the frozen layout of run 028), and its registers take spare flops whose tie cells go"
+  "rebuffer13929", "rebuffer13932", "rebuffer13938", "rebuffer13942", "rebuffer13947",
+  "rebuffer13951", "rebuffer14091", "rebuffer14093", "rebuffer14116", "rebuffer14243"]
+reason = "the late change replaces each bank's arbiter between its kept request and winner nets, with the ten buffers that the frozen layout's repair put on nets inside those arbiters (named in the ECO stage's edit list of the frozen layout of run 029), and its registers take spare flops whose tie cells go"
 
 # source banks and near line buffers; the lane's mesh store sits inside each lane
 [[macro]]
