@@ -97,8 +97,12 @@ and measures every lane at its pins.
        drop the excess, and set sticky status bits. The overrun rules count
        every row begun, so rows written after a short row that never
        completes are flagged where they rewrite a slot that a line reads.
+       A lane checks them when a request's words return, on the counts of
+       the cycle in which the banks read it.
      - ``+test=writer_limits``, ``make sim-frames-seq`` (two short rows, the
-       second cutting the first's padding, then full rows)
+       second cutting the first's padding, then full rows; row ``r + 10``
+       or the next frame's row 0 written while a line's last request reads
+       the slot, ``ring_boundary`` and ``sof_boundary``)
    * - DR-9
      - With unsigned coordinates a node left of or above the source cannot be
        stored, so an output near the edge lands 8 source pixels off.

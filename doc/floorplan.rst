@@ -56,8 +56,16 @@ whole cell rows of 3.78 um, plus a margin of one row at the north and south edge
 
 A macro row is 219.77 um; the pair of rows that stand back to back takes 59 cell rows each,
 so 3.25 um is left between them and every macro starts on a row boundary. With the lane's
-view (1096.32 x 548.10 um) the die is 2892.96 x 2415.42 um, 6.988 mm2, at an
-aspect of 1.198 (run 028). The outline limit is 7.0 mm2.
+view (1155.84 x 548.10 um) the die is 2892.96 x 2415.42 um, 6.988 mm2, at an
+aspect of 1.198 (run 029). The outline limit is 7.0 mm2.
+
+The lane's height sets both lane bands, and the outline has no room for another row, so
+the lane keeps 141 cell rows and grows in width as its cells grow, at 66% utilization.
+Its width only has to leave the two lanes of a row within the bank field's width. The
+lane was 1096.32 um wide until run 028, and the overrun check's records of the requests
+in flight made it 1155.84 um in run 029, where at its earlier two-to-one aspect it would
+have taken three rows more and six at the top. ``make check-targets`` holds the placed lane
+to 548.10 um, and ``check-targets-lane-bad`` shows a copy one row taller failing.
 
 Macro positions
 ===============
@@ -506,10 +514,10 @@ cell area held. To place the change's cells the ECO stage removes a room's place
 Metal1/Metal2 blockages first. ``make check-targets`` holds every room on the placed layout:
 a region with its three blockages, rows for the held area, no cell in it, and its centre
 within 150 um of the logic that it serves (the arbiter's cells, the head clock gate, or the
-middle of the four gates). On run 028's placement the order room misses this at 192 um: the
-gates of ports 2 and 3 stand in channel L and those of ports 0 and 1 north of channel M2, so
-their middle falls over bank row 4 and the nearest free rows are in channel M2. The miss is
-on the pending list.
+middle of the four gates). On the placements of runs 028 and 029 the order room misses this,
+at 192 and 183 um: the gates of ports 2 and 3 stand in channel L and those of ports 0 and 1
+north of channel M2, so their middle falls over bank row 4 and the nearest free rows are in
+channel M2. The miss is on the pending list.
 
 Runs
 ====

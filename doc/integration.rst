@@ -15,7 +15,7 @@ Outline and pins
 ================
 
 The outline is computed by the floorplan stage from the lane's abstract and the SRAM's LEF
-(doc/floorplan.rst, Outline). It is 2892.96 x 2415.42 um, 6.988 mm2 (run 028), with
+(doc/floorplan.rst, Outline). It is 2892.96 x 2415.42 um, 6.988 mm2 (run 029), with
 the far lanes along the north edge and the near lanes along the south edge. The block uses
 every routing layer from Metal1 to TopMetal2, so the chip routes over it only where its own
 TopMetal2 grid leaves room, which is best avoided.
@@ -91,7 +91,7 @@ Each clock port is driven by the equivalent of ``sg13g2_buf_8`` in the budgets. 
 ``clk`` reaches the lanes' clock pins ahead of the top's own registers by the lanes'
 insertion delay, so the registers at the ports see the latest arrival. ``make
 check-clock-tree`` reads the arrivals at the 3,132 registers beside the ports on the final
-layout that is handed over, in functional mode on sign-off's parasitics (run 028):
+layout that is handed over, in functional mode on sign-off's parasitics (run 029):
 
 .. list-table::
    :header-rows: 1
@@ -101,17 +101,17 @@ layout that is handed over, in functional mode on sign-off's parasitics (run 028
      - mean
      - furthest from the mean
    * - slow
-     - 2.116 to 2.468 ns
-     - 2.243 ns
-     - 0.225 ns
+     - 2.200 to 2.524 ns
+     - 2.338 ns
+     - 0.186 ns
    * - typical
-     - 1.360 to 1.614 ns
-     - 1.454 ns
-     - 0.160 ns
+     - 1.408 to 1.622 ns
+     - 1.510 ns
+     - 0.113 ns
    * - fast
-     - 0.922 to 1.123 ns
-     - 0.998 ns
-     - 0.125 ns
+     - 0.948 to 1.120 ns
+     - 1.035 ns
+     - 0.087 ns
 
 Budgets
 =======
@@ -196,9 +196,9 @@ through while ``scan_mode`` is 1. There are 16 chains, and no chain mixes the tw
 
 The chains are stitched by location in the placement stage of each level, which lists every
 chain's flops in order (``build/wrp_top/place/scan_chains.txt`` and the lane's), and
-``make check-scan-shift`` shifts a pattern through each. On the layouts handed over (run 028)
-each lane's two chains hold 925 and 926 flops, and the top's own chains 551 to 807 flops on
-``clk`` and 85 on ``mcu_clk``, 11,965 flops in all; that file lists every chain.
+``make check-scan-shift`` shifts a pattern through each. On the layouts handed over (run 029)
+each lane's two chains hold 1,024 flops each, and the top's own chains 575 to 735 flops on
+``clk`` and 85 on ``mcu_clk``, 12,753 flops in all; that file lists every chain.
 
 Registers
 =========
@@ -256,23 +256,23 @@ lane over the legal family and the line phase, with every wait within 8 cycles (
 requirement 6 is missed under this rule too. On the second freeze's RTL the patched workload
 passes under the counters' new rule, with waits within 6 cycles, and its grants match the cycle
 model request by request on ``worst`` and ``aged_worst`` (run 021). On the committed cases the
-lowest lane is at 79% in the patched workload (run 028, on the RTL of commit 7f68416) and at 79.4%
+lowest lane is at 79% in the patched workload (run 029, on the RTL of commit d776c87) and at 79.4%
 in the cycle model (run 018), both on ``aged_worst``.
 
-On run 028's frozen top the stage builds an ECO database (DEF md5 ``29ee1da9``). Its record
-(``runs/eco``) gives 378 cells out (352 arbiter cells, eleven repair buffers that the frozen
-layout had put on nets inside the arbiters and fifteen tie cells of the spares taken), 1,369
-cells in (1,068 of the change and its rebuilt logic, 279 repair buffers, sixteen tie cells and
-six antenna diodes), 65 frozen drivers resized where they stand, no frozen cell moved, eleven
-spare gates and ten spare flops taken and 2,516 nets routed again. The 22 macros and lanes, the
+On run 029's frozen top the stage builds an ECO database (DEF md5 ``b0c91a24``). Its record
+(``runs/eco``) gives 372 cells out (352 arbiter cells, ten repair buffers that the frozen
+layout had put on nets inside the arbiters and ten tie cells of the spares taken), 1,438
+cells in (the change and its rebuilt logic, 331 repair cells, sixteen tie cells and two
+antenna diodes), 58 frozen drivers resized where they stand, no frozen cell moved, six spare
+gates and ten spare flops taken and 4,048 nets routed again. The 22 macros and lanes, the
 166 pins and the outline are those of the frozen layout, the routed netlist is proved equal to
 the patched RTL (``make equivalence-eco-final``), and the scan shift passes through its 16
 chains (``make check-scan-shift-eco``). The database is not signed off. Sign-off reads setup
-0.094 ns short at five endpoints, order registers and aged flags on spare flops 172 to 468 um
-from the registers whose nets they read, and the flat check reads the arbitration loop at
--0.034 ns on this database. Every electrical limit is met. The earlier acceptance runs (runs
-021, 024 to 027) and release 1.0's full-cone ECO database (run 017) missed as their records
-give.
+0.064 ns short at six endpoints, five on the arbitration loop into port 0's credit count and
+two head clock gates and one on the writer's bus into bank 3, and the flat check reads the
+loop at -0.065 ns on this database. Every electrical limit is met. The earlier acceptance
+runs (runs 021, 024 to 028) and release 1.0's full-cone ECO database (run 017) missed as
+their records give.
 
 Hand-off views
 ==============

@@ -1250,7 +1250,9 @@ cycle, so its request and horizontal filter paths are a single row wide. The
 top is larger than its estimate by its scan flops, repair and clock buffers,
 the diodes at the lanes' edges and the spare cells beside the arbiters; its
 synthesized netlist has 20,607 cells. These are the corrected planned sizes,
-and the design is neither padded nor cut to meet the estimates.
+and the design is neither padded nor cut to meet the estimates. From run 029 the
+lane keeps its 141 cell rows and grows in width with its cells, so that the
+outline keeps its height: it holds 15,707 cells at 66.2% in 1155.84 x 548.10 um.
 
 Crossing the bank field
 -----------------------
@@ -1376,8 +1378,11 @@ taken while a cut frame drains. Both levels were laid out again on it (run
 027). It changed again at commit 7f68416, where a directed test showed rows
 written after a short row that never completes rewriting slots that lines still
 read without OVERRUN (DR-8): the overrun rules now count every row begun. Both
-levels were laid out again on it (run 028). The late change below is the one
-planned exception, made as an ECO.
+levels were laid out again on it (run 028). It changed again at commit d776c87,
+where directed tests showed a request read after row ``r + 10``, or the next
+frame's row 0, had rewritten its slot, without OVERRUN: a lane now checks the
+rules when the request's words return. Both levels were laid out again on it
+(run 029). The late change below is the one planned exception, made as an ECO.
 
 The late change
 ===============

@@ -77,3 +77,10 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 028,wrp_top_eco,ECO stage on the fourth layout (last routes),-0.224,-1.90,0.060,,0,6987713,
 028,wrp_top_eco,whole sign-off (FAIL on the stale pending row of the capacitance miss alone),-0.094,-0.20,0.059,,0,6987713,39188
 028,wrp_top_eco,whole sign-off repeated (OPEN on setup and requirement 6),-0.094,-0.20,0.059,,0,6987713,39188
+029,wrp_lane,routed on the overrun check at the read (commit d776c87; lane of 141 rows grown in width),0.338,0.00,0.086,0,0,633516,15707
+029,wrp_lane,whole sign-off (PASS),0.327,0.00,0.078,0,0,633516,15707
+029,wrp_top,first layout: routed; two antenna violations left after the limit rounds,0.147,0.00,0.015,,0,6987713,38976
+029,wrp_top,whole sign-off of the first layout (stopped after FAIL on antenna),,,,,0,6987713,38976
+029,wrp_top,antenna stage on the first layout (commit aef9b3c; two diodes),0.147,0.00,0.015,,0,6987713,38979
+029,wrp_top,whole sign-off (OPEN on requirement 6 alone; loop +0.250 flat),0.071,0.00,0.043,,0,6987713,38979
+029,wrp_top_eco,ECO stage on the frozen top (final stage),-0.651,-10.55,0.012,,0,6987713,40293
