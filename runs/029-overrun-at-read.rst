@@ -253,6 +253,8 @@ commits change the lane's outline target, the ECO stage (which CI does not run),
 list and documents. On that clone, brought to commit 631d3d6 with its build kept, the same
 command gave 19 steps passed, 0 failed and four listed misses (``equivalence-wrp_lane``,
 ``targets``, ``sim-probe``, ``sim-probe-hostile``), 1,137 s, the layouts taken from the build.
+A clean clone of commit 8c0b62c at the defaults (8 threads, 4 steps side by side) gave the
+same 19 passed, 0 failed and four listed, in 2,438 s, with the same two DEFs.
 
 Not run
 -------
